@@ -1,0 +1,436 @@
+Omeyocan-LRF specification
+==========================
+
+Omeyocan-LRF computes long-range Coulomb forces for up to 512 atoms per frame.
+Atoms arrive sorted by cell on a 128-bit import stream, every pair closer than
+the cutoff is evaluated exactly once by an array of pair tiles, and the force on
+every atom leaves on a 128-bit export stream. The kernel is either the
+isotropic periodic sum or the damped shifted force, each given as a 16-segment
+quadratic in r\ :sup:`2`. The unit is built on ASAP7 and closed at 943 ps
+(1.06 GHz) at SS, 0.63 V, 100 C. The die carries eight units.
+
+The design has two levels. The pair tile ``lrf_tile`` is hardened once and
+placed ``TILES`` times. The top ``lrf_unit`` holds the import front end, the
+cell table, the sequencer, the spine, the force banks, export and all six
+SRAMs. ``TILES`` is a parameter of the top, planned at 16 and allowed to be 12,
+14 or 16. The pass-through latency, the spine tree, the outline's length and
+the number of scan ports follow it.
+
+Number formats
+--------------
+
+We write ``rhe(v, k)`` for v / 2\ :sup:`k` rounded to the nearest integer, with
+ties to the even integer. It is odd-symmetric, so ``rhe(-v, k) = -rhe(v, k)``.
+``sat(v, n)`` clamps v to the n-bit two's complement range, and ``wrap32(v)``
+is v modulo 2\ :sup:`32` read as two's complement.
+
+========================= ========================= ======================================
+quantity                  format                    note
+========================= ========================= ======================================
+coordinate x, y, z        32-bit two's complement   the box is the full 2\ :sup:`32` range
+charge q                  16-bit signed
+atom ID                   16 bits                   carried, never interpreted
+displacement d            16-bit signed             ±32,767, unit 2\ :sup:`16` coordinate units
+r\ :sup:`2`               32-bit unsigned           exact, unit 2\ :sup:`32` coordinate units squared
+cutoff r\ :sub:`c`\ :sup:`2` 32-bit unsigned       same unit, at most 32,767\ :sup:`2` = 1,073,676,289
+coefficient c0, c1, c2    18-bit signed
+segment offset t          18-bit unsigned           value t / 2\ :sup:`18`, in [0, 1)
+products                  18-bit signed             rounded by ``rhe``, then saturated
+force partial             32-bit two's complement   sums wrap
+========================= ========================= ======================================
+
+Cells
+-----
+
+The box is split into a fixed grid of 3 x 3 x 3 cells. For a coordinate u read
+as an unsigned 32-bit number, the cell index along that axis is
+``floor(3u / 2^32)``, which is 0, 1 or 2. The cell number is
+``c = cx + 3 cy + 9 cz``, from 0 to 26.
+
+The half-shell of a cell is the cell itself and 13 forward neighbours. For two
+cells, take the offset along each axis as ``o = (cj - ci) mod 3``, where 1 is a
+step forward and 2 a step back. The cell j is a forward neighbour of cell i when
+
+- ``oz = 1``, or
+- ``oz = 0`` and ``oy = 1``, or
+- ``oz = 0``, ``oy = 0`` and ``ox = 1``.
+
+With three cells a side, any two distinct cells are neighbours, and exactly one
+of them is a forward neighbour of the other. A pair of atoms in different cells
+is therefore evaluated by the tile that holds the atom whose half-shell contains
+the other's cell, and a pair in one cell by the tile that holds the lower
+address.
+
+Pair arithmetic
+---------------
+
+A tile holds one i atom (xi, yi, zi, qi, its address ai and its cell ci) and
+evaluates each broadcast j atom against it. The steps below are exact; the
+reference model and the RTL must agree bit for bit.
+
+1. Displacement, for each axis: ``w = wrap32(uj - ui)`` and
+   ``d = sat(rhe(w, 16), 16)`` clamped further to ±32,767. The wrapping
+   subtraction gives the periodic minimum image.
+2. Distance: ``r2 = dx^2 + dy^2 + dz^2``, exact. The squares are not rounded.
+3. Mask: the pair is evaluated when the tile holds an atom, ``r2 < rc2``
+   (strict), and either cj is a forward neighbour of ci, or ``cj = ci`` and
+   ``aj > ai``. A saturated component gives ``r2 >= 32,767^2 >= rc2``, so a
+   saturated displacement is always outside the cutoff.
+4. Segment: ``seg = r2[29:26]`` and ``t = r2[25:8]``. The 16 segments cover
+   r\ :sup:`2` from 0 to 2\ :sup:`30` in equal steps of 2\ :sup:`26`, which
+   spans the whole permitted cutoff. A pair with ``r2 >= 2^30`` is always
+   masked.
+5. Kernel, by Horner's rule with (c0, c1, c2) from segment ``seg`` of the
+   selected set:
+
+   - ``p1 = rhe(t * c2, 18)``
+   - ``s1 = sat(c1 + p1, 18)``
+   - ``p2 = rhe(t * s1, 18)``
+   - ``g = sat(c0 + p2, 18)``
+
+   p1 and p2 always fit in 18 bits, because t is below one.
+6. Charge: ``qq = sat(rhe(qi * qj, 13), 18)``.
+7. Force scale: ``k = sat(rhe(qq * g, 17), 18)``.
+8. Force, for each axis: ``f = sat(rhe(k * d, 15), 18)``. A masked pair has
+   ``f = 0``.
+9. The tile adds f to its own f\ :sub:`i` and returns −f for the j atom, both
+   sign-extended to 32 bits.
+
+Because ``rhe`` and ``sat`` are odd-symmetric and the displacement of j from i
+is the negation of that of i from j, the force of a pair does not depend on
+which atom the tile holds. The real-valued force is
+``qi qj g(r^2) d`` in the units above, with g the loaded kernel.
+
+The force on an atom is the wrapping 32-bit sum of f over every pair that
+contains it, taken as +f when it is the i atom and −f when it is the j atom.
+The sum is exact and independent of order.
+
+Frame
+-----
+
+A frame runs in three phases: load, compute and export. The import stream is
+ready only in the load phase.
+
+Load
+~~~~
+
+Import words are accepted on ``imp_valid`` and ``imp_ready``. ``imp_type``
+gives the kind of word.
+
+=========== =========================================================
+imp_type    word
+=========== =========================================================
+0           atom record
+1           atom record, the last of the frame
+2           configuration word
+3           reserved: the word is dropped and ``frame_error`` is set
+=========== =========================================================
+
+An atom record and a position memory entry have the same layout.
+
+============ ======= ======================
+bits         field   format
+============ ======= ======================
+[31:0]       x       coordinate
+[63:32]      y       coordinate
+[95:64]      z       coordinate
+[111:96]     q       charge
+[127:112]    id      atom ID
+============ ======= ======================
+
+Atoms are stored in arrival order, so an atom's address is its arrival index
+within the frame, from 0 to at most 511. The front end computes each atom's
+cell and keeps a 27-entry cell start table. When an atom at address a has a
+higher cell c than the previous stored atom of the frame (cell −1 before the
+first), every entry from the previous cell plus one up to c is set to a. When
+the last record of the frame is accepted, every entry after the cell of the
+last stored atom is set to the atom count N. Cell c then holds addresses
+``start[c]`` to ``start[c+1] - 1``, with ``start[27] = N``, and an empty cell
+has zero length in every frame.
+
+An atom is dropped, and ``frame_error`` set, when it would be the 513th atom of
+the frame or when its cell is lower than that of the previous stored atom. A
+dropped last record still ends the frame.
+
+A configuration word is applied to every tile. Its kind is in bits [127:124].
+
+==== ================ ========================================================
+kind content          fields
+==== ================ ========================================================
+0    coefficients     [116] set (0 isotropic periodic sum, 1 damped shifted
+                      force), [115:112] segment, [17:0] c0, [35:18] c1,
+                      [53:36] c2
+1    cutoff           [31:0] r\ :sub:`c`\ :sup:`2`. A value above 1,073,676,289
+                      is clamped to it and sets ``frame_error``
+2    kernel select    [0] set
+==== ================ ========================================================
+
+Any other kind is dropped and sets ``frame_error``. Bits not named are ignored.
+Configuration is kept across frames and across a reset. It is undefined after
+power-up, so it must be loaded before the first frame.
+
+Compute
+~~~~~~~
+
+The sequencer issues one slot per cycle on the j bus, which reaches every tile.
+It takes the atoms in groups of ``TILES`` consecutive addresses. Group g holds
+addresses ``g*TILES`` to ``min((g+1)*TILES, N) - 1``, and tile k holds address
+``g*TILES + k`` during the group's walk. With G groups, the slots are issued in
+this order for g = 0 to G:
+
+1. Exchange slots, for k = 0 to ``TILES - 1``, one for each tile that holds an
+   atom of group g − 1 or receives one of group g. The tile returns its f\
+   :sub:`i`, clears it and loads the new atom, or becomes empty when group g
+   has none for it. The returned f\ :sub:`i` is added into the force bank at
+   the old atom's address.
+2. For g < G, the walk. The home cells of the group are the cells of its
+   atoms, and the walk mask is the union of their half-shells. For every cell
+   with its mask bit set, in ascending cell order, one pair slot is issued for
+   each atom of the cell, in ascending address order. The sum of −f over the
+   tiles is added into the force bank at the j atom's address.
+
+A slot that adds into a force bank is a banked slot, and its bank is the parity
+of its address. A banked slot is not issued in a cycle when the banked slot
+issued exactly three cycles earlier used the same bank, and that cycle issues
+nothing. There are no other idle cycles between the first and the last slot of
+the compute phase. This rule follows from the bank schedule below.
+
+A pair evaluation is one pair slot at one tile that holds an atom, whether the
+pair is masked or not. The throughput figures count them.
+
+Export
+~~~~~~
+
+Export starts once the last write of the compute phase has reached the banks.
+For each address from 0 to N − 1 in order, one record is sent.
+
+============ ======================
+bits         field
+============ ======================
+[31:0]       fx
+[63:32]      fy
+[95:64]      fz
+[111:96]     atom ID
+[127:112]    zero
+============ ======================
+
+``exp_last`` is high with the record of address N − 1. Each force entry is
+written back to zero as it is read, so the banks start the next frame clear.
+The next frame's load phase starts after the last record has been accepted.
+
+Tile
+----
+
+The tile is a fixed pipeline. A slot on the ``jb_`` pins in cycle n gives its
+partial on the ``pp_`` pins in cycle n + 18, input and output registers
+included. The latency is the same in every tile and is frozen with the RTL,
+because the bank schedule depends on it.
+
+j bus
+~~~~~
+
+=========== ====== ===========================================================
+signal      width  meaning
+=========== ====== ===========================================================
+jb_kind     2      0 idle, 1 pair, 2 exchange, 3 configuration
+jb_data     128    slot contents, below
+jb_sel      1      this tile is the target of an exchange slot
+=========== ====== ===========================================================
+
+For pair and exchange slots, ``jb_data`` holds x [31:0], y [63:32], z [95:64],
+q [111:96], the address [120:112], the cell as cx [122:121], cy [124:123] and
+cz [126:125], and a load flag [127]. In an exchange slot the load flag is 1 when
+a new atom is loaded and 0 when the tile becomes empty. The top drives a
+separate ``jb_sel`` to each tile, decoded from the tile number. For a
+configuration slot, ``jb_data`` is the configuration word, with the cutoff
+already clamped.
+
+Partial
+~~~~~~~
+
+``pp_data`` holds fx [31:0], fy [63:32] and fz [95:64]. A pair slot gives −f of
+the pair, or zero when masked. An exchange slot gives f\ :sub:`i` at the
+selected tile and zero elsewhere. Idle and configuration slots give zero.
+
+Accumulator
+~~~~~~~~~~~
+
+f\ :sub:`i` is added in one cycle. An exchange slot reaches the accumulator
+after the last pair of the group, so f\ :sub:`i` is complete when it is read
+out, and the new i atom is in place before the next group's first pair. The i
+record, the segment index and the mask travel down the pipeline with each slot,
+so an exchange never disturbs a pair that is still in flight.
+
+Coefficient table
+~~~~~~~~~~~~~~~~~
+
+Two sets of 16 segments x 3 coefficients of 18 bits are held in flops, with the
+cutoff and the kernel select beside them. A reset leaves them unchanged.
+
+Pass-through
+~~~~~~~~~~~~
+
+Each tile has one 132-bit register from ``pt_in`` to ``pt_out``. It has no
+reset, so a reset of the unit never disturbs the chip network's traffic. At the
+top, ``pt_in[263:132]`` crosses the north row and ``pt_in[131:0]`` the south
+row, west to east, so ``pt_out`` equals ``pt_in`` delayed by exactly
+``TILES/2`` cycles (8 at 16 tiles).
+
+Spine and force banks
+---------------------
+
+The j bus is registered at the sequencer and again in the spine, so every tile
+receives a slot in the same cycle. The sixteen 96-bit partials are summed by a
+registered tree along the spine: north plus south at each column, then pairs
+of columns, then halves, then the final sum at the west block. The spine adds 2
+cycles on the way out and 4 on the way back.
+
+Forces are kept in two banks by address parity. Each bank is a 256x64 macro
+(fx, fy) beside a 256x32 macro (fz), at index ``address / 2``. A banked slot
+reads its entry when the slot's sum arrives and writes the new value 3 cycles
+later. The distance is odd, so a run of consecutive addresses alternates banks
+and never meets a write. A read that would meet a write of the same bank is
+prevented at issue by the rule under Compute, so the write always has priority.
+A read of an address whose write is still in flight takes the in-flight sum by
+forwarding. There is no back-pressure into the tiles or the spine.
+
+Position memory is two 256x128 macros by address parity, at index
+``address / 2``. It is written in the load phase, read by the sequencer in the
+compute phase and read for the atom ID in the export phase.
+
+After a reset, a walk of 256 cycles writes zero to every force entry.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must be held low for at least 16
+cycles. It is registered at the top and passed to the tiles through one more
+register. From the first cycle of the registered reset, ``imp_ready`` and
+``exp_valid`` are forced low, so no handshake completes while the logic behind
+either port is in reset. A transfer in the cycle in which ``rst_n`` is first
+sampled low completes on the port and is then discarded with the frame.
+
+A reset abandons the frame in progress, empties every tile, clears
+``frame_error`` and starts the clear walk of the force banks. Configuration and
+the pass-through registers are unchanged. ``imp_ready`` rises at most 300
+cycles after ``rst_n`` is sampled high, and the first word offered is then
+accepted.
+
+Errors
+------
+
+``frame_error`` is set by any of these, in the cycle after the word is
+accepted:
+
+- a 513th atom in one frame,
+- an atom whose cell is lower than the previous stored atom's,
+- a cutoff above 1,073,676,289, which is clamped,
+- a reserved ``imp_type`` or an unknown configuration kind.
+
+It stays set until the first word of the next frame is accepted, which clears
+it unless that word is itself in error, and a reset clears it.
+
+Clocks, modes and test
+----------------------
+
+There is one clock, ``clk``: 943 ps in mode ``func`` and 10 ns in mode
+``shift``. Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV on
+cells and nets, at SS and at FF. There is no other clock, no asynchronous input
+and no crossing.
+
+Port budgets count from the mean clock arrival at the unit's registers. The
+top's clock tree is a trunk along the spine, balanced through each tile's
+insertion delay taken from its Liberty, so that top and tile registers are
+clocked together. The chip must deliver ``clk`` early by the unit's insertion
+delay.
+
+Full scan has chains of at most 1,000 flops. ``scan_en`` holds the mode (0 in
+``func``, 1 in ``shift``) and drives every clock gate's test enable. The tile
+has 6 chains, each with its own pair of top ports, and the top has 6 chains of
+its own, so the top has ``6*TILES + 6`` scan inputs and outputs. Scan ports
+stand in the RTL, with outputs tied low until the chains are stitched.
+
+Every stage register bank is loaded through a clock gate whose enable is the
+stage's valid bit. Clock gates and SRAMs sit behind wrappers.
+
+Ports
+-----
+
+``lrf_unit``:
+
+============= ====== ============== ========= ====================================
+port          dir    width          edge      budget outside the unit
+============= ====== ============== ========= ====================================
+clk           in     1              west
+rst_n         in     1              west
+scan_en       in     1              west
+imp_valid     in     1              west      470 ps
+imp_data      in     128            west      470 ps
+imp_type      in     2              west      470 ps
+imp_ready     out    1              west      470 ps
+exp_valid     out    1              west      380 ps
+exp_data      out    128            west      380 ps
+exp_last      out    1              west      380 ps
+exp_ready     in     1              west      380 ps
+pt_in         in     264            west      425 ps
+pt_out        out    264            east      425 ps
+frame_error   out    1              west      470 ps
+scan_in       in     6*TILES + 6    tile edges half the shift period
+scan_out      out    6*TILES + 6    tile edges half the shift period
+============= ====== ============== ========= ====================================
+
+Scan bits ``6k`` to ``6k + 5`` belong to tile k and sit on the north or south
+edge beside it. The top's own chains are the last six bits and sit on the west
+edge.
+
+``lrf_tile``:
+
+============= ====== ====== ==========================
+port          dir    width  edge
+============= ====== ====== ==========================
+clk           in     1      spine
+rst_n         in     1      spine
+scan_en       in     1      spine
+jb_kind       in     2      spine
+jb_data       in     128    spine
+jb_sel        in     1      spine
+pp_data       out    96     spine
+pt_in         in     132    west
+pt_out        out    132    east
+scan_in       in     6      outer
+scan_out      out    6      outer
+============= ====== ====== ==========================
+
+Memories
+--------
+
+=================================== ================= ===== ======================
+use                                 macro             count wrapper
+=================================== ================= ===== ======================
+positions, even and odd address     fakeram_256x128   2     ``lrf_sram_256x128``
+force fx, fy, even and odd          fakeram_256x64    2     ``lrf_sram_256x64``
+force fz, even and odd              fakeram7_256x32   2     ``lrf_sram_256x32``
+=================================== ================= ===== ======================
+
+The SRAM views are typical only. Sign-off applies a 10% derate to them, and
+every figure that rests on them is an estimate. Their pins sit on one edge on
+M4 and need about 50 ps of hold at every corner.
+
+Throughput
+----------
+
+At full occupancy every tile evaluates one pair per cycle. A group's walk
+streams one slot per cycle, except for one bubble where a walk jumps between
+addresses of different parity, and each group costs up to ``TILES`` exchange
+slots. On a uniform 512-atom frame we expect about 0.93 pairs per tile per
+cycle over the compute phase. The goals are one pair per tile per cycle in the
+best 64-cycle window of the compute phase and at least 0.85 over the whole
+compute phase.
+
+Power and IR drop
+-----------------
+
+Static IR drop is held within 3% per rail, shared as 1.0% inside a tile and
+2.0% at the top. The top's analysis counts 3 mW per 256x128, 2 mW per 256x64
+and 1.2 mW per 256x32 macro, and each tile at the power of its own sign-off run
+under the tile's workload, drawn at the tile's M6 supply pins.
