@@ -1,0 +1,44 @@
+// Charge product qq of the pair.
+module lrf_tile_charge (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic [3:2]  enable,     // by destination rank
+  input  logic [15:0] charge_i,
+  input  logic [15:0] charge_j,
+  output logic [17:0] charge_product  // rank 3
+);
+
+  logic [31:0] product_d;
+  logic [31:0] product_q;
+  logic [17:0] charge_product_d;
+
+  // STAGE 1: PRODUCT
+  assign product_d = {{16{charge_i[15]}}, charge_i} * {{16{charge_j[15]}}, charge_j};
+
+  lrf_tile_bank #(.WIDTH(32)) u_rank2 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (enable[2]),
+    .d       (product_d),
+    .q       (product_q)
+  );
+
+  // STAGE 2: ROUND AND SATURATE
+  lrf_tile_round #(
+    .IN_WIDTH  (32),
+    .SHIFT     (13),
+    .OUT_WIDTH (18)
+  ) u_round (
+    .value  (product_q),
+    .result (charge_product_d)
+  );
+
+  lrf_tile_bank #(.WIDTH(18)) u_rank3 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (enable[3]),
+    .d       (charge_product_d),
+    .q       (charge_product)
+  );
+
+endmodule

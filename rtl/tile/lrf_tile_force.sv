@@ -1,0 +1,168 @@
+// Force scale and force of the pair, the f_i accumulator and the partial output.
+module lrf_tile_force (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [17:14] enable,          // by destination rank
+  input  logic [17:0] charge_product,   // rank 13
+  input  logic [17:0] kernel,           // rank 13
+  input  logic [47:0] displacement,     // rank 15, dz, dy, dx
+  input  logic        live,             // rank 17 holds an evaluated pair
+  input  logic        clear,            // rank 17 holds this tile's exchange
+  input  logic        readout,          // the exchange returns f_i
+  output logic [95:0] pp_data
+);
+
+  logic [53:0]  scale_partial_d;
+  logic [53:0]  scale_partial_q;
+  logic [35:0]  scale_product;
+  logic [17:0]  scale_d;
+  logic [17:0]  scale;
+  logic [155:0] force_partial_d;
+  logic [155:0] force_partial_q;
+  logic [53:0]  force_d;
+  logic [53:0]  force_q;
+  logic [95:0]  accumulator;
+  logic [95:0]  pp_data_d;
+  logic         pp_load;
+  logic         pp_dirty;
+
+  // STAGE 13: qq * g PARTIAL PRODUCTS
+  for (genvar half = 0; half < 2; half++) begin : g_scale_partial
+    logic [26:0] factor;
+    logic [26:0] part;
+
+    if (half == 0) begin : g_low
+      assign factor = {18'd0, kernel[8:0]};
+    end else begin : g_high
+      assign factor = {{18{kernel[17]}}, kernel[17:9]};
+    end
+
+    assign part = {{9{charge_product[17]}}, charge_product} * factor;
+
+    assign scale_partial_d[27*half +: 27] = part;
+  end
+
+  lrf_tile_bank #(.WIDTH(54)) u_rank14 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (enable[14]),
+    .d       (scale_partial_d),
+    .q       (scale_partial_q)
+  );
+
+  // STAGE 14: k = sat(rhe(qq * g, 17), 18)
+  assign scale_product = {scale_partial_q[53:27], 9'd0} + {{9{scale_partial_q[26]}}, scale_partial_q[26:0]};
+
+  lrf_tile_round #(
+    .IN_WIDTH  (36),
+    .SHIFT     (17),
+    .OUT_WIDTH (18)
+  ) u_scale_round (
+    .value  (scale_product),
+    .result (scale_d)
+  );
+
+  lrf_tile_bank #(.WIDTH(18)) u_rank15 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (enable[15]),
+    .d       (scale_d),
+    .q       (scale)
+  );
+
+  // STAGE 15: k * d PARTIAL PRODUCTS
+  for (genvar axis = 0; axis < 3; axis++) begin : g_force_partial
+    logic [25:0] scale_wide;
+    logic [25:0] high;
+    logic [25:0] low;
+    logic [25:0] high_part;
+    logic [25:0] low_part;
+
+    assign scale_wide = {{8{scale[17]}}, scale};
+    assign high       = {{18{displacement[16*axis+15]}}, displacement[16*axis+8 +: 8]};
+    assign low        = {18'd0, displacement[16*axis +: 8]};
+
+    assign high_part = scale_wide * high;
+    assign low_part  = scale_wide * low;
+
+    assign force_partial_d[52*axis +: 52] = {high_part, low_part};
+  end
+
+  lrf_tile_bank #(.WIDTH(156)) u_rank16 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (enable[16]),
+    .d       (force_partial_d),
+    .q       (force_partial_q)
+  );
+
+  // STAGE 16: f = sat(rhe(k * d, 15), 18)
+  for (genvar axis = 0; axis < 3; axis++) begin : g_force
+    logic [25:0] high_part;
+    logic [25:0] low_part;
+    logic [33:0] product;
+
+    assign {high_part, low_part} = force_partial_q[52*axis +: 52];
+
+    assign product = {high_part, 8'd0} + {{8{low_part[25]}}, low_part};
+
+    lrf_tile_round #(
+      .IN_WIDTH  (34),
+      .SHIFT     (15),
+      .OUT_WIDTH (18)
+    ) u_round (
+      .value  (product),
+      .result (force_d[18*axis +: 18])
+    );
+  end
+
+  lrf_tile_bank #(.WIDTH(54)) u_rank17 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (enable[17]),
+    .d       (force_d),
+    .q       (force_q)
+  );
+
+  // STAGE 17: ACCUMULATE f_i AND RETURN -f
+  for (genvar axis = 0; axis < 3; axis++) begin : g_accumulate
+    logic [31:0] force_wide;
+    logic [31:0] negated;
+
+    assign force_wide = {{14{force_q[18*axis+17]}}, force_q[18*axis +: 18]};
+    assign negated    = 32'd0 - force_wide;
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        accumulator[32*axis +: 32] <= 32'd0;
+      end else if (live) begin
+        accumulator[32*axis +: 32] <= accumulator[32*axis +: 32] + force_wide;
+      end
+    end
+
+    assign pp_data_d[32*axis +: 32] = ({32{live}} & negated) | ({32{readout}} & accumulator[32*axis +: 32]);
+  end
+
+  // PARTIAL OUTPUT REGISTER
+  // The register is loaded once more after each non-zero partial so that it returns to zero,
+  // and pp_dirty comes out of reset set to clear whatever it held.
+  assign pp_load = live | readout | pp_dirty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pp_dirty <= 1'b1;
+    end else begin
+      pp_dirty <= live | readout;
+    end
+  end
+
+  lrf_tile_bank #(.WIDTH(96)) u_pp (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (pp_load),
+    .d       (pp_data_d),
+    .q       (pp_data)
+  );
+
+endmodule
