@@ -1,0 +1,72 @@
+// Export stage: three-entry output buffer that absorbs exp_ready back-pressure.
+module lrf_export (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         scan_en,
+
+  input  logic         record_valid,
+  input  logic [95:0]  record_force,
+  input  logic [15:0]  record_id,
+  input  logic         record_last,
+  output logic         record_space,
+
+  output logic         exp_valid,
+  output logic [127:0] exp_data,
+  output logic         exp_last,
+  input  logic         exp_ready,
+  output logic         frame_sent
+);
+
+  localparam int DEPTH = 3;
+
+  logic [1:0]              count;
+  logic [1:0]              write_pointer;
+  logic [1:0]              read_pointer;
+  logic [DEPTH-1:0][112:0] entry;
+  logic                    pop;
+
+  // A record lands one cycle after its read, so a read is started only if the
+  // buffer still has room for it with the record already on its way
+  assign record_space = 3'(count) + 3'(record_valid) < 3'(DEPTH);
+
+  assign exp_valid = count != 2'd0 && reset_n;
+  assign pop = exp_valid && exp_ready;
+  assign {exp_last, exp_data[111:0]} = entry[read_pointer];
+  assign exp_data[127:112] = '0;
+  assign frame_sent = pop && exp_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      count <= count + 2'(record_valid) - 2'(pop);
+      if (record_valid) begin
+        write_pointer <= write_pointer == 2'(DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer == 2'(DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
+      end
+    end
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
+    logic         entry_clk;
+    logic [112:0] data;
+
+    lrf_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (record_valid && write_pointer == 2'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= {record_last, record_id, record_force};
+    end
+
+    assign entry[index] = data;
+  end
+
+endmodule
