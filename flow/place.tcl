@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage 4_gplace
+source $level_dir/place.tcl
+
+# DESIGN REPAIR
+# scan_en is released while the design is repaired, so that its net to every
+# scan flop and clock gate gets a buffer tree. Functional timing holds it low
+# again afterwards, as the constraints do.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+buffer_ports
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# LEGALIZATION
+detailed_placement
+improve_placement
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+set report_stage 5_place
+source $flow_dir/report.tcl
+
+write_verilog $build/5_place.v
+save_stage 5_place

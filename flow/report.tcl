@@ -1,0 +1,87 @@
+set block [ord::get_db_block]
+
+# SUMMARY
+set summary [open $build/reports/${report_stage}.txt w]
+with_output_to_variable area { report_design_area }
+puts $summary [string trim $area]
+foreach {label scene delay} {setup ss max hold ff min} {
+  with_output_to_variable text {
+    report_checks -path_delay $delay -scenes $scene -format slack_only -digits 1
+  }
+  if {![regexp {(-?[0-9.]+)\s*$} $text -> slack]} {
+    fail "no $label path at $scene"
+  }
+  puts $summary "worst $label slack at $scene: $slack ps"
+}
+with_output_to_variable text { report_tns -max -digits 1 }
+puts $summary [string trim $text]
+
+# STAGE TABLE
+# Worst setup slack at SS of each pipeline stage, taken from the register names
+foreach pin [all_registers -data_pins] {
+  if {[get_name $pin] ne "D"} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack > 1e20} {
+    continue
+  }
+  set name [get_full_name [$pin instance]]
+  if {![regexp $stage_pattern $name -> stage]} {
+    set stage other
+  }
+  if {![info exists worst($stage)] || $slack < $worst($stage)} {
+    set worst($stage) $slack
+    set worst_at($stage) [get_full_name $pin]
+  }
+  incr endpoints($stage)
+}
+puts $summary "\nstage      endpoints   worst_setup_ps   worst endpoint"
+foreach stage [lsort -dictionary [array names worst]] {
+  puts $summary [format "%-10s %9d %16.1f   %s" $stage $endpoints($stage) $worst($stage) $worst_at($stage)]
+}
+
+# SCAN ENABLE TREE
+set loads 0
+set buffers 0
+set widest 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr fanout
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      incr buffers
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    } else {
+      incr loads
+    }
+  }
+  set widest [expr {max($widest, $fanout)}]
+}
+puts $summary "\nscan_en: $loads loads behind $buffers buffers, widest fanout $widest"
+close $summary
+
+# PATHS
+report_to ${report_stage}_setup.txt {
+  report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1
+}
+report_to ${report_stage}_hold.txt {
+  report_checks -path_delay min -corner ff -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1
+}
+report_to ${report_stage}_limits.txt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

@@ -1,0 +1,113 @@
+# Every scan flop goes into one of the chains by location. The flops are cut
+# into vertical strips of equal count, west to east, one per chain, and each
+# strip is walked in an even number of columns, up and down, so that the chain
+# ends on the outer edge where its ports are. SDFH has only QN, so the chain
+# inverts at every flop.
+set columns 4
+
+proc port_net {name} {
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL"} {
+    fail "no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+# Remove the logic that drove a port before the chain took it over
+proc sweep {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+      return
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    sweep $input
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    lappend flops [concat [centre $inst] $inst]
+  }
+}
+set per_chain [expr {int(ceil([llength $flops] / double($scan_chains)))}]
+if {$per_chain > $scan_chain_limit} {
+  fail "[llength $flops] flops need chains of $per_chain, over the limit of $scan_chain_limit"
+}
+
+set flops [lsort -integer -index 0 $flops]
+set report [open $build/reports/4_scan.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set per_column [expr {int(ceil([llength $strip] / double($columns)))}]
+  set order {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set part [lrange $strip [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+    if {$column % 2} {
+      lappend order {*}[lsort -integer -decreasing -index 1 $part]
+    } else {
+      lappend order {*}[lsort -integer -increasing -index 1 $part]
+    }
+  }
+
+  set net [port_net "scan_in\[$chain\]"]
+  lassign [list 0 0 0] length last_x last_y
+  set first 1
+  set index 0
+  foreach flop $order {
+    lassign $flop x y inst
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_link_${chain}_$index"]
+      $output connect $net
+    }
+    if {!$first} {
+      set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
+    }
+    lassign [list $x $y 0] last_x last_y first
+    incr index
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    $port disconnect
+    sweep $old
+  }
+  $port connect $net
+  puts $report [format "chain %d  flops %4d  links_um %8.1f" $chain [llength $order] \
+    [expr {$length / double([$block getDbUnitsPerMicron])}]]
+}
+close $report
+puts "scan: [llength $flops] flops in $scan_chains chains"
