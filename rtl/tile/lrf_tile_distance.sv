@@ -12,10 +12,13 @@ module lrf_tile_distance (
   logic [50:0]  difference_d;
   logic [50:0]  difference_q;
   logic [47:0]  displacement_d;
-  logic [137:0] partial_d;
-  logic [137:0] partial_q;
-  logic [89:0]  square_d;
-  logic [89:0]  square_q;
+  logic [131:0] partial_d;
+  logic [131:0] partial_q;
+  logic [86:0]  square_d;
+  logic [86:0]  square_q;
+  logic [29:0]  square_x;
+  logic [29:0]  square_y;
+  logic [29:0]  square_z;
   logic [31:0]  distance_sq_d;
 
   // STAGE 1: WRAPPING DIFFERENCE
@@ -59,12 +62,15 @@ module lrf_tile_distance (
   );
 
   // STAGE 3: SQUARE PARTIAL PRODUCTS
+  // Bit 1 of a square is always zero, so it is dropped from the squares that are carried.
   for (genvar axis = 0; axis < 3; axis++) begin : g_partial
     logic [15:0] high;
     logic [15:0] low;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [13:0] high_square;
-    logic [15:0] mixed;
     logic [15:0] low_square;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0] mixed;
 
     assign high = {{8{displacement[16*axis+15]}}, displacement[16*axis+8 +: 8]};
     assign low  = {8'd0, displacement[16*axis +: 8]};
@@ -74,10 +80,10 @@ module lrf_tile_distance (
     assign mixed       = high * low;
     assign low_square  = low * low;
 
-    assign partial_d[46*axis +: 46] = {high_square, mixed, low_square};
+    assign partial_d[44*axis +: 44] = {high_square[13:2], high_square[0], mixed, low_square[15:2], low_square[0]};
   end
 
-  lrf_tile_bank #(.WIDTH(138)) u_rank4 (
+  lrf_tile_bank #(.WIDTH(132)) u_rank4 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[4]),
@@ -87,18 +93,23 @@ module lrf_tile_distance (
 
   // STAGE 4: SQUARES
   for (genvar axis = 0; axis < 3; axis++) begin : g_square
-    logic [13:0] high_square;
+    logic [12:0] high_square;
     logic [15:0] mixed;
-    logic [15:0] low_square;
+    logic [14:0] low_square;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [29:0] square;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign {high_square, mixed, low_square} = partial_q[46*axis +: 46];
+    assign {high_square, mixed, low_square} = partial_q[44*axis +: 44];
 
-    assign square_d[30*axis +: 30] = {high_square, 16'd0}
-                                   + {{5{mixed[15]}}, mixed, 9'd0}
-                                   + {14'd0, low_square};
+    assign square = {high_square[12:1], 1'b0, high_square[0], 16'd0}
+                  + {{5{mixed[15]}}, mixed, 9'd0}
+                  + {14'd0, low_square[14:1], 1'b0, low_square[0]};
+
+    assign square_d[29*axis +: 29] = {square[29:2], square[0]};
   end
 
-  lrf_tile_bank #(.WIDTH(90)) u_rank5 (
+  lrf_tile_bank #(.WIDTH(87)) u_rank5 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[5]),
@@ -107,7 +118,11 @@ module lrf_tile_distance (
   );
 
   // STAGE 5: SUM OF SQUARES
-  assign distance_sq_d = {2'd0, square_q[29:0]} + {2'd0, square_q[59:30]} + {2'd0, square_q[89:60]};
+  assign square_x = {square_q[28:1], 1'b0, square_q[0]};
+  assign square_y = {square_q[57:30], 1'b0, square_q[29]};
+  assign square_z = {square_q[86:59], 1'b0, square_q[58]};
+
+  assign distance_sq_d = {2'd0, square_x} + {2'd0, square_y} + {2'd0, square_z};
 
   lrf_tile_bank #(.WIDTH(32)) u_rank6 (
     .clk     (clk),
