@@ -12,6 +12,8 @@ module lrf_unit_tb;
   localparam int CLEAR_RESET_DELAY = 40;
   localparam int WINDOW = 64;
   localparam int ERROR_LIMIT = 20;
+  localparam int MAX_ATOMS = 512;
+  localparam logic [31:0] CUTOFF_LIMIT = 32'd1_073_676_289;
 
   typedef enum int {
     FLAG_ANY,
@@ -74,6 +76,7 @@ module lrf_unit_tb;
   int           word_total = 0;
   int           record_total = 0;
   int           word_start[];
+  bit           word_error[];
   int           record_start[];
   int           measured_cycles[];
   int           longest_issue = 0;
@@ -117,6 +120,7 @@ module lrf_unit_tb;
   flag_rule_t flag_next = FLAG_ANY;
   int         flag_delay = 0;
   int         flag_frame = 0;
+  bit         flag_expected = 1'b0;
 
   // reset control
   bit     rst_at_edge = 1'b0;
@@ -222,6 +226,60 @@ module lrf_unit_tb;
   function automatic bit frame_flag(input int f);
     return frame_lines[f][0];
   endfunction
+
+  // IMPORT RULES
+  function automatic int axis_cell(input logic [31:0] coordinate);
+    logic [33:0] scaled;
+    scaled = 34'(coordinate) * 34'd3;
+    return int'(scaled[33:32]);
+  endfunction
+
+  function automatic int atom_cell(input logic [127:0] record);
+    return axis_cell(record[31:0]) + 3 * axis_cell(record[63:32]) + 9 * axis_cell(record[95:64]);
+  endfunction
+
+  // Marks the words that set frame_error and counts the atoms each frame stores.
+  task automatic classify_imports();
+    logic [1:0]   kind;
+    logic [127:0] data;
+    int           stored;
+    int           previous_cell;
+    int           home_cell;
+    bit           any_error;
+
+    word_error = new[word_total];
+    for (int f = 0; f < frame_total; f++) begin
+      stored = 0;
+      previous_cell = -1;
+      any_error = 1'b0;
+      for (int w = word_start[f]; w < word_start[f + 1]; w++) begin
+        kind = import_words[w][129:128];
+        data = import_words[w][127:0];
+        word_error[w] = 1'b0;
+        if (kind == 2'd3) begin
+          word_error[w] = 1'b1;
+        end else if (kind == 2'd2) begin
+          if (data[127:124] > 4'd2) word_error[w] = 1'b1;
+          if (data[127:124] == 4'd1 && data[31:0] > CUTOFF_LIMIT) word_error[w] = 1'b1;
+        end else begin
+          home_cell = atom_cell(data);
+          if (stored == MAX_ATOMS || home_cell < previous_cell) begin
+            word_error[w] = 1'b1;
+          end else begin
+            stored++;
+            previous_cell = home_cell;
+          end
+        end
+        any_error |= word_error[w];
+      end
+      if (stored != frame_atoms(f)) begin
+        fail($sformatf("frame %0d: the imports store %0d atoms, frames.hex gives %0d", f, stored, frame_atoms(f)));
+      end
+      if (any_error != frame_flag(f)) begin
+        fail($sformatf("frame %0d: the imports give frame_error %b, frames.hex gives %b", f, any_error, frame_flag(f)));
+      end
+    end
+  endtask
 
   // VECTOR FILES
   function automatic string trim(input string text);
@@ -338,6 +396,7 @@ module lrf_unit_tb;
         end
       end
     end
+    classify_imports();
     if (errors > 0) finish_run();
   endtask
 
@@ -513,13 +572,12 @@ module lrf_unit_tb;
       f = active_frame;
     end
 
-    // first word clears frame_error
-    if (word_index == word_start[f]) begin
-      flag_rule = FLAG_ANY;
-      flag_delay = 1;
-      flag_next = frame_flag(f) ? FLAG_ANY : FLAG_LOW;
-      flag_frame = f;
-    end
+    // the first word clears frame_error, later errors add to it
+    if (word_index == word_start[f]) flag_expected = 1'b0;
+    flag_expected |= word_error[word_index];
+    flag_rule = flag_expected ? FLAG_HIGH : FLAG_LOW;
+    flag_delay = 0;
+    flag_frame = f;
 
     word_index++;
     offer_open = 1'b0;
@@ -584,10 +642,8 @@ module lrf_unit_tb;
     if (record_index == record_start[f + 1]) begin
       if (frame_error !== frame_flag(f)) begin
         fail($sformatf("frame %0d: frame_error is %b after the export, expected %b", f, frame_error, frame_flag(f)));
+        flag_rule = FLAG_ANY;
       end
-      flag_rule = frame_flag(f) ? FLAG_HIGH : FLAG_LOW;
-      flag_delay = 0;
-      flag_frame = f;
       $display("frame %0d: %0d records, %0d cycles from the last import to the first export", f, frame_atoms(f),
                measured_cycles[f]);
       active_frame++;
