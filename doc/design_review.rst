@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was read against the requirements before any design work, once for
+normal operation, once for limits, errors and mode changes, and once against
+the budgets. A second reading of the plan later added rows S1 and S2. Each row
+below was shown with a concrete failing case, and the plan was fixed as stated.
+The last column names the bench run or flow run that covers the row. A row
+whose run has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 512 atoms in a 4 x 4 x 4 grid give 8 atoms a cell. Groups drawn from
+       one home cell load 8 of 16 tiles, so the unit reaches 7.2 to 7.5 pair
+       evaluations a cycle, and the throughput figure, taken only over walks
+       with every tile loaded, never saw it.
+     - high
+     - A group is the next ``TILES`` consecutive addresses, across home cells.
+       The walk covers the union of their half-shells, the j bus carries the j
+       atom's cell and each tile masks cells outside its own i's half-shell.
+       Throughput is judged over the best 64-cycle window and over the whole
+       compute phase of a uniform 512-atom frame.
+     - bench runs ``workload`` (figures) and ``groups``
+   * - R2
+     - Exchange slots only between two walks leave the last group's f\ :sub:`i`
+       in the tiles. Export sends wrong forces for atoms 504 to 511, and the
+       next frame adds them in again.
+     - high
+     - Exchange slots also follow the last group and load an empty i. Export
+       waits for the last write-back.
+     - bench run ``frames`` (back-to-back frames of different sizes)
+   * - R3
+     - With four cells a side, a cutoff of 0.3 box misses pairs in cells 0
+       and 2. A displacement of 32,767.5 units rounds to 32,768 and wraps to
+       −32,768, which reverses the force.
+     - high
+     - Three cells a side, cutoff below half the box, r\ :sub:`c`\ :sup:`2`
+       clamped at 32,767\ :sup:`2` with ``frame_error``, displacements
+       saturated at ±32,767, strict compare.
+     - bench run ``bounds``, tile run ``tile_bounds``
+   * - R4
+     - An odd tile count (15) gives the two rows 8 and 7 cycles of
+       pass-through latency, so every output word mixes two input words.
+     - high
+     - ``TILES`` is 12, 14 or 16, and the pass-through latency is
+       ``TILES/2``, frozen with it.
+     - assertion in every bench run
+   * - R5
+     - A cell that was occupied in one frame and is empty in the next keeps
+       its old start entry, which splits its neighbour and loses pairs.
+     - high
+     - A cell's first atom writes its address into every empty entry before
+       it, and the last record writes the count into every entry after it.
+     - bench run ``cells``
+   * - R6
+     - A reset zeroes the pass-through registers, and 23 words of the chip
+       network are lost.
+     - high
+     - The pass-through registers have no reset.
+     - assertion in every bench run, bench run ``reset``
+   * - R7
+     - ``imp_ready`` is still high in the first cycle of the registered reset,
+       so a record is taken by logic in reset, and ``exp_valid`` can deliver a
+       record with no ``exp_last`` after it.
+     - medium
+     - ``imp_ready`` and ``exp_valid`` are forced low by the registered reset
+       from its first cycle.
+     - bench run ``reset``
+   * - R8
+     - Port budgets counted from the west ``clk`` port leave column 7's
+       pass-through register 500 to 800 ps late, and ``pt_out`` misses by up
+       to 386 ps.
+     - medium
+     - Budgets count from the mean clock arrival at the registers. The top's
+       tree is a trunk along the spine balanced through each tile's insertion
+       delay, and the chip delivers ``clk`` early by that delay.
+     - not run yet: the top's sign-off timing in both modes and flat timing
+   * - S1
+     - The top's IR-drop analysis counts the SRAMs (12.4 mW) and the top's
+       own cells, but no power for the sixteen tiles, which draw their
+       current through the top's M7 to M9 grid. Both levels could pass while
+       the real drop exceeds 3%.
+     - high
+     - Each tile counts in the top's analysis at the power of its own
+       sign-off run under the tile's workload, drawn at its M6 supply pins.
+     - not run yet: the top's ``ir`` check
+   * - S2
+     - The segment index was not fixed. Taking r\ :sup:`2`\ [31:28] leaves
+       every unmasked pair in segments 0 to 3, because the cutoff stays below
+       2\ :sup:`30`, and coefficients fitted over the permitted range would be
+       applied at the wrong distances while bit-exact tests still pass.
+     - medium
+     - The segment is r\ :sup:`2`\ [29:26] and t is r\ :sup:`2`\ [25:8], so
+       the 16 segments span the whole permitted cutoff.
+     - the reference model's kernel accuracy test
