@@ -17,21 +17,29 @@ module lrf_export (
   output logic         frame_sent
 );
 
-  localparam int DEPTH = 3;
-
-  logic [1:0]              count;
-  logic [1:0]              write_pointer;
-  logic [1:0]              read_pointer;
-  logic [DEPTH-1:0][112:0] entry;
-  logic                    pop;
+  logic [1:0]        count;
+  logic [1:0]        write_pointer;
+  logic [1:0]        read_pointer;
+  logic [2:0][112:0] entry;
+  logic [112:0]      head;
+  logic              pop;
 
   // A record lands one cycle after its read, so a read is started only if the
   // buffer still has room for it with the record already on its way
-  assign record_space = 3'(count) + 3'(record_valid) < 3'(DEPTH);
+  assign record_space = 3'(count) + 3'(record_valid) < 3'd3;
 
   assign exp_valid = count != 2'd0 && reset_n;
   assign pop = exp_valid && exp_ready;
-  assign {exp_last, exp_data[111:0]} = entry[read_pointer];
+
+  always_comb begin
+    case (read_pointer)
+      2'd1:    head = entry[1];
+      2'd2:    head = entry[2];
+      default: head = entry[0];
+    endcase
+  end
+
+  assign {exp_last, exp_data[111:0]} = head;
   assign exp_data[127:112] = '0;
   assign frame_sent = pop && exp_last;
 
@@ -43,15 +51,15 @@ module lrf_export (
     end else begin
       count <= count + 2'(record_valid) - 2'(pop);
       if (record_valid) begin
-        write_pointer <= write_pointer == 2'(DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
+        write_pointer <= write_pointer == 2'd2 ? 2'd0 : write_pointer + 2'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer == 2'(DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
+        read_pointer <= read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
       end
     end
   end
 
-  for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
+  for (genvar index = 0; index < 3; index++) begin : gen_entry
     logic         entry_clk;
     logic [112:0] data;
 
