@@ -128,6 +128,7 @@ module lrf_tile (
     end else begin
       live    <= live_d;
       clear   <= {clear[16:2], slot_load};
+      // An empty tile returns zero, since the accumulator has no reset.
       readout <= {readout[16:2], slot_load & atom_valid};
     end
   end

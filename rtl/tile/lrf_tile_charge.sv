@@ -2,20 +2,23 @@
 module lrf_tile_charge (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic [3:2]  enable,     // by destination rank
+  input  logic [3:2]  enable,         // by destination rank
   input  logic [15:0] charge_i,
   input  logic [15:0] charge_j,
   output logic [17:0] charge_product  // rank 3
 );
 
-  logic [31:0] product_d;
-  logic [31:0] product_q;
+  logic [31:0] product;
+  logic [21:0] product_d;
+  logic [21:0] product_q;
   logic [17:0] charge_product_d;
 
   // STAGE 1: PRODUCT
-  assign product_d = {{16{charge_i[15]}}, charge_i} * {{16{charge_j[15]}}, charge_j};
+  // Only the OR of the low 11 bits matters to the rounding, so they are carried as one bit.
+  assign product   = {{16{charge_i[15]}}, charge_i} * {{16{charge_j[15]}}, charge_j};
+  assign product_d = {product[31:11], |product[10:0]};
 
-  lrf_tile_bank #(.WIDTH(32)) u_rank2 (
+  lrf_tile_bank #(.WIDTH(22)) u_rank2 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[2]),
@@ -25,11 +28,12 @@ module lrf_tile_charge (
 
   // STAGE 2: ROUND AND SATURATE
   lrf_tile_round #(
-    .IN_WIDTH  (32),
-    .SHIFT     (13),
+    .IN_WIDTH  (21),
+    .SHIFT     (2),
     .OUT_WIDTH (18)
   ) u_round (
-    .value  (product_q),
+    .value  (product_q[21:1]),
+    .sticky (product_q[0]),
     .result (charge_product_d)
   );
 

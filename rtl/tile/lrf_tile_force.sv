@@ -1,25 +1,29 @@
 // Force scale and force of the pair, the f_i accumulator and the partial output.
 module lrf_tile_force (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [17:14] enable,          // by destination rank
-  input  logic [17:0] charge_product,   // rank 13
-  input  logic [17:0] kernel,           // rank 13
-  input  logic [47:0] displacement,     // rank 15, dz, dy, dx
-  input  logic        live,             // rank 17 holds an evaluated pair
-  input  logic        clear,            // rank 17 holds this tile's exchange
-  input  logic        readout,          // the exchange returns f_i
-  output logic [95:0] pp_data
+  input  logic [17:0]  charge_product,  // rank 13
+  input  logic [17:0]  kernel,          // rank 13
+  input  logic [47:0]  displacement,    // rank 15, dz, dy, dx
+  input  logic         live,            // rank 17 holds an evaluated pair
+  input  logic         clear,           // rank 17 holds this tile's exchange
+  input  logic         readout,         // the exchange returns f_i
+  output logic [95:0]  pp_data
 );
 
-  logic [53:0]  scale_partial_d;
-  logic [53:0]  scale_partial_q;
-  logic [35:0]  scale_product;
+  logic [26:0]  charge_wide;
+  logic [26:0]  scale_high;
+  logic [26:0]  scale_low;
+  logic [45:0]  scale_partial_d;
+  logic [45:0]  scale_partial_q;
+  logic [26:0]  scale_product;     // qq * g / 2^9
   logic [17:0]  scale_d;
   logic [17:0]  scale;
-  logic [155:0] force_partial_d;
-  logic [155:0] force_partial_q;
+  logic [25:0]  scale_wide;
+  logic [134:0] force_partial_d;
+  logic [134:0] force_partial_q;
   logic [53:0]  force_d;
   logic [53:0]  force_q;
   logic [95:0]  accumulator;
@@ -28,22 +32,15 @@ module lrf_tile_force (
   logic         pp_dirty;
 
   // STAGE 13: qq * g PARTIAL PRODUCTS
-  for (genvar half = 0; half < 2; half++) begin : g_scale_partial
-    logic [26:0] factor;
-    logic [26:0] part;
+  // Bits of a product below its rounding point only decide the rounding, so they travel as one bit.
+  assign charge_wide = {{9{charge_product[17]}}, charge_product};
 
-    if (half == 0) begin : g_low
-      assign factor = {18'd0, kernel[8:0]};
-    end else begin : g_high
-      assign factor = {{18{kernel[17]}}, kernel[17:9]};
-    end
+  assign scale_high = charge_wide * {{18{kernel[17]}}, kernel[17:9]};
+  assign scale_low  = charge_wide * {18'd0, kernel[8:0]};
 
-    assign part = {{9{charge_product[17]}}, charge_product} * factor;
+  assign scale_partial_d = {scale_high, scale_low[26:9], |scale_low[8:0]};
 
-    assign scale_partial_d[27*half +: 27] = part;
-  end
-
-  lrf_tile_bank #(.WIDTH(54)) u_rank14 (
+  lrf_tile_bank #(.WIDTH(46)) u_rank14 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[14]),
@@ -52,14 +49,15 @@ module lrf_tile_force (
   );
 
   // STAGE 14: k = sat(rhe(qq * g, 17), 18)
-  assign scale_product = {scale_partial_q[53:27], 9'd0} + {{9{scale_partial_q[26]}}, scale_partial_q[26:0]};
+  assign scale_product = scale_partial_q[45:19] + {{9{scale_partial_q[18]}}, scale_partial_q[18:1]};
 
   lrf_tile_round #(
-    .IN_WIDTH  (36),
-    .SHIFT     (17),
+    .IN_WIDTH  (27),
+    .SHIFT     (8),
     .OUT_WIDTH (18)
   ) u_scale_round (
     .value  (scale_product),
+    .sticky (scale_partial_q[0]),
     .result (scale_d)
   );
 
@@ -72,24 +70,19 @@ module lrf_tile_force (
   );
 
   // STAGE 15: k * d PARTIAL PRODUCTS
+  assign scale_wide = {{8{scale[17]}}, scale};
+
   for (genvar axis = 0; axis < 3; axis++) begin : g_force_partial
-    logic [25:0] scale_wide;
-    logic [25:0] high;
-    logic [25:0] low;
     logic [25:0] high_part;
     logic [25:0] low_part;
 
-    assign scale_wide = {{8{scale[17]}}, scale};
-    assign high       = {{18{displacement[16*axis+15]}}, displacement[16*axis+8 +: 8]};
-    assign low        = {18'd0, displacement[16*axis +: 8]};
+    assign high_part = scale_wide * {{18{displacement[16*axis+15]}}, displacement[16*axis+8 +: 8]};
+    assign low_part  = scale_wide * {18'd0, displacement[16*axis +: 8]};
 
-    assign high_part = scale_wide * high;
-    assign low_part  = scale_wide * low;
-
-    assign force_partial_d[52*axis +: 52] = {high_part, low_part};
+    assign force_partial_d[45*axis +: 45] = {high_part, low_part[25:8], |low_part[7:0]};
   end
 
-  lrf_tile_bank #(.WIDTH(156)) u_rank16 (
+  lrf_tile_bank #(.WIDTH(135)) u_rank16 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[16]),
@@ -100,19 +93,21 @@ module lrf_tile_force (
   // STAGE 16: f = sat(rhe(k * d, 15), 18)
   for (genvar axis = 0; axis < 3; axis++) begin : g_force
     logic [25:0] high_part;
-    logic [25:0] low_part;
-    logic [33:0] product;
+    logic [17:0] low_part;
+    logic        low_sticky;
+    logic [25:0] product;
 
-    assign {high_part, low_part} = force_partial_q[52*axis +: 52];
+    assign {high_part, low_part, low_sticky} = force_partial_q[45*axis +: 45];
 
-    assign product = {high_part, 8'd0} + {{8{low_part[25]}}, low_part};
+    assign product = high_part + {{8{low_part[17]}}, low_part};
 
     lrf_tile_round #(
-      .IN_WIDTH  (34),
-      .SHIFT     (15),
+      .IN_WIDTH  (26),
+      .SHIFT     (7),
       .OUT_WIDTH (18)
     ) u_round (
       .value  (product),
+      .sticky (low_sticky),
       .result (force_d[18*axis +: 18])
     );
   end
@@ -145,8 +140,8 @@ module lrf_tile_force (
   end
 
   // PARTIAL OUTPUT REGISTER
-  // The register is loaded once more after each non-zero partial so that it returns to zero,
-  // and pp_dirty comes out of reset set to clear whatever it held.
+  // Load once more after every non-zero partial to return to zero. pp_dirty resets to one
+  // so that the first cycle after reset clears the register.
   assign pp_load = live | readout | pp_dirty;
 
   always_ff @(posedge clk) begin

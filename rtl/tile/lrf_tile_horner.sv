@@ -9,26 +9,30 @@ module lrf_tile_horner (
   output logic [17:0] result
 );
 
-  logic [53:0] partial_d;
-  logic [53:0] partial_q;
-  logic [35:0] product;
+  logic [26:0] multiplicand_wide;
+  logic [26:0] high_part;
+  logic [26:0] low_part;
+  logic [45:0] partial_d;
+  logic [45:0] partial_q;
+  logic [26:0] high_part_q;
+  logic [17:0] low_part_q;
+  logic        low_sticky_q;
+  logic [26:0] product;            // t * s / 2^9
   logic [18:0] quotient_d;
   logic [18:0] quotient_q;
   logic [18:0] sum;
   logic [17:0] result_d;
 
   // PARTIAL PRODUCTS BY HALVES OF t
-  for (genvar half = 0; half < 2; half++) begin : g_partial
-    logic [26:0] factor;
-    logic [26:0] part;
+  assign multiplicand_wide = {{9{multiplicand[17]}}, multiplicand};
 
-    assign factor = {18'd0, offset[9*half +: 9]};
-    assign part   = {{9{multiplicand[17]}}, multiplicand} * factor;
+  assign high_part = multiplicand_wide * {18'd0, offset[17:9]};
+  assign low_part  = multiplicand_wide * {18'd0, offset[8:0]};
 
-    assign partial_d[27*half +: 27] = part;
-  end
+  // The low 9 bits of the product only decide the rounding, so they travel as one bit.
+  assign partial_d = {high_part, low_part[26:9], |low_part[8:0]};
 
-  lrf_tile_bank #(.WIDTH(54)) u_partial (
+  lrf_tile_bank #(.WIDTH(46)) u_partial (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[0]),
@@ -37,10 +41,12 @@ module lrf_tile_horner (
   );
 
   // PRODUCT AND ROUNDING BIT
-  assign product = {partial_q[53:27], 9'd0} + {{9{partial_q[26]}}, partial_q[26:0]};
+  assign {high_part_q, low_part_q, low_sticky_q} = partial_q;
+
+  assign product = high_part_q + {{9{low_part_q[17]}}, low_part_q};
 
   // The round-up bit goes in as the carry of the next addition.
-  assign quotient_d = {product[35:18], product[17] & (product[18] | (|product[16:0]))};
+  assign quotient_d = {product[26:9], product[8] & (product[9] | low_sticky_q | (|product[7:0]))};
 
   lrf_tile_bank #(.WIDTH(19)) u_quotient (
     .clk     (clk),
