@@ -77,6 +77,7 @@ module lrf_unit_tb;
   int           record_total = 0;
   int           word_start[];
   bit           word_error[];
+  int           leading_config[];
   int           record_start[];
   int           measured_cycles[];
   int           longest_issue = 0;
@@ -106,6 +107,7 @@ module lrf_unit_tb;
   bit     import_done = 1'b0;
   bit     export_seen = 1'b0;
   bit     ready_dropped = 1'b0;
+  bit     frame_started = 1'b0;
   int     last_import_cycle = 0;
   int     idle_cycles = 0;
   int     idle_limit = 0;
@@ -137,6 +139,7 @@ module lrf_unit_tb;
   reset_event_t reset_events[$];
   int           reset_targets[$];
   int           next_event = 0;
+  bit           skip_config = 1'b0;
 
   // ERRORS AND END OF RUN
   task automatic finish_run();
@@ -147,6 +150,7 @@ module lrf_unit_tb;
       fail("no frame was exported, so the compute overhead was never measured");
     end
 
+    $display("%0d cycles simulated", cycle);
     if (errors == 0) begin
       $display("FIGURE compute_overhead_cycles %0d", overhead);
       if (test_name == "workload") print_throughput();
@@ -248,10 +252,12 @@ module lrf_unit_tb;
     bit           any_error;
 
     word_error = new[word_total];
+    leading_config = new[frame_total];
     for (int f = 0; f < frame_total; f++) begin
       stored = 0;
       previous_cell = -1;
       any_error = 1'b0;
+      leading_config[f] = 0;
       for (int w = word_start[f]; w < word_start[f + 1]; w++) begin
         kind = import_words[w][129:128];
         data = import_words[w][127:0];
@@ -271,6 +277,7 @@ module lrf_unit_tb;
           end
         end
         any_error |= word_error[w];
+        if (kind == 2'd2 && !any_error && leading_config[f] == w - word_start[f]) leading_config[f]++;
       end
       if (stored != frame_atoms(f)) begin
         fail($sformatf("frame %0d: the imports store %0d atoms, frames.hex gives %0d", f, stored, frame_atoms(f)));
@@ -443,15 +450,17 @@ module lrf_unit_tb;
   function automatic bit reset_due();
     int f;
     int loaded;
+    int atom_words;
 
     if (next_event >= reset_events.size() || !rst_at_edge) return 1'b0;
     f = active_frame;
     if (f >= frame_total || f < reset_targets[next_event]) return 1'b0;
-    loaded = word_index - word_start[f];
+    loaded = word_index - word_start[f] - leading_config[f];
+    atom_words = frame_words(f) - leading_config[f];
 
     case (reset_events[next_event])
       RESET_IN_LOAD:
-        return last_imp_ready && !import_done && loaded >= (frame_words(f) + 1) / 2;
+        return last_imp_ready && !import_done && loaded >= (atom_words + 1) / 2;
       RESET_IN_COMPUTE:
         return import_done && !export_seen && cycle - last_import_cycle >= (frame_issue(f) + 1) / 2;
       RESET_IN_EXPORT:
@@ -459,7 +468,7 @@ module lrf_unit_tb;
       RESET_IN_CLEAR:
         return release_cycle >= 0 && cycle - release_cycle >= CLEAR_RESET_DELAY;
       RESET_BACK_TO_BACK:
-        return last_imp_ready && !import_done && loaded >= (frame_words(f) + 3) / 4;
+        return last_imp_ready && !import_done && loaded >= (atom_words + 3) / 4;
       default:
         return 1'b0;
     endcase
@@ -470,6 +479,7 @@ module lrf_unit_tb;
       $display("reset %s in frame %0d at cycle %0d", reset_events[next_event].name(), active_frame, cycle);
       reset_remaining = RESET_CYCLES;
       if (reset_events[next_event] == RESET_BACK_TO_BACK) second_reset_gap = 1;
+      skip_config = reset_events[next_event] inside {RESET_IN_LOAD, RESET_IN_COMPUTE, RESET_IN_EXPORT};
       release_cycle = -1;
       next_event++;
     end
@@ -530,11 +540,23 @@ module lrf_unit_tb;
   endtask
 
   // FRAME BOOKKEEPING
+  // Configuration survives a reset, so a replay may start at the first atom once the frame's leading
+  // configuration words were accepted before the reset.
   task automatic abandon_frame();
-    if (active_frame < frame_total) begin
-      word_index = word_start[active_frame];
-      record_index = record_start[active_frame];
+    int f;
+
+    f = active_frame;
+    if (f < frame_total) begin
+      if (skip_config && word_index >= word_start[f] + leading_config[f]) begin
+        word_index = word_start[f] + leading_config[f];
+      end else begin
+        word_index = word_start[f];
+      end
+      record_index = record_start[f];
+      if (out_of_reset) $display("frame %0d replayed from word %0d of %0d", f, word_index - word_start[f], frame_words(f));
     end
+    skip_config = 1'b0;
+    frame_started = 1'b0;
     import_done = 1'b0;
     export_seen = 1'b0;
     hold_offer = 1'b1;
@@ -550,6 +572,7 @@ module lrf_unit_tb;
     end
     $display("frame %0d: no records", f);
     active_frame++;
+    frame_started = 1'b0;
     import_done = 1'b0;
     export_seen = 1'b0;
   endtask
@@ -573,7 +596,8 @@ module lrf_unit_tb;
     end
 
     // the first word clears frame_error, later errors add to it
-    if (word_index == word_start[f]) flag_expected = 1'b0;
+    if (!frame_started) flag_expected = 1'b0;
+    frame_started = 1'b1;
     flag_expected |= word_error[word_index];
     flag_rule = flag_expected ? FLAG_HIGH : FLAG_LOW;
     flag_delay = 0;
@@ -647,6 +671,7 @@ module lrf_unit_tb;
       $display("frame %0d: %0d records, %0d cycles from the last import to the first export", f, frame_atoms(f),
                measured_cycles[f]);
       active_frame++;
+      frame_started = 1'b0;
       import_done = 1'b0;
       export_seen = 1'b0;
     end
@@ -696,6 +721,7 @@ module lrf_unit_tb;
       ready_wait++;
       if (imp_ready === 1'b1) begin
         waiting_ready = 1'b0;
+        $display("imp_ready rose %0d cycles after reset", ready_wait);
         if (word_index < word_total && imp_valid !== 1'b1) fail("first word after reset not offered");
       end else if (ready_wait >= READY_LIMIT) begin
         fail($sformatf("imp_ready still low %0d cycles after reset", ready_wait));
@@ -710,6 +736,12 @@ module lrf_unit_tb;
     end
 
     check_flag();
+
+    // import closed until the export ends
+    if (!in_reset && import_done && cycle > last_import_cycle && active_frame < frame_total
+        && frame_atoms(active_frame) > 0 && imp_ready !== 1'b0) begin
+      fail($sformatf("frame %0d: imp_ready=%b in the compute or export phase", active_frame, imp_ready));
+    end
 
     if (!in_reset) begin
       if (imp_valid && imp_ready === 1'b1) accept_import();
