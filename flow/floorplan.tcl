@@ -1,6 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-source $level_dir/floorplan.tcl
-
 # NETLIST
 read_libraries
 read_lef $::env(TECH_LEF)
@@ -41,10 +39,7 @@ foreach inst [$block getInsts] {
 set site [[lindex [$db getLibs] 0] findSite $::env(SITE)]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_pair [expr {2 * [$site getHeight] / double($dbu)}]
-set core_width [expr {sqrt($cell_area / $utilization / $aspect)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {$cell_area / $utilization / $core_width}]
-set core_height [expr {ceil($core_height / $row_pair) * $row_pair}]
+source $level_dir/floorplan.tcl
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -14,7 +14,7 @@ write_verilog $build/4_gplace.v
 save_stage 4_gplace
 
 # The equivalence check compares the function, which has no scan outputs and
-# no taps
+# no taps.
 foreach port [$block getBTerms] {
   if {[string match scan_out* [$port getName]]} {
     odb::dbBTerm_destroy $port

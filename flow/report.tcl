@@ -16,8 +16,8 @@ foreach {label scene delay} {setup ss max hold ff min} {
 with_output_to_variable text { report_tns -max -digits 1 }
 puts $summary [string trim $text]
 
-# STAGE TABLE
-# Worst setup slack at SS of each pipeline stage, taken from the register names
+# RANK TABLE
+# Worst setup slack at SS into the registers of each pipeline rank
 foreach pin [all_registers -data_pins] {
   if {[get_name $pin] ne "D"} {
     continue
@@ -26,19 +26,23 @@ foreach pin [all_registers -data_pins] {
   if {$slack eq "" || $slack > 1e20} {
     continue
   }
-  set name [get_full_name [$pin instance]]
-  if {![regexp $stage_pattern $name -> stage]} {
-    set stage other
+  set name [string map {\\ {}} [get_full_name [$pin instance]]]
+  set rank other
+  foreach {pattern base} $rank_rules {
+    if {[regexp $pattern $name -> index]} {
+      set rank [expr {[string is integer $base] && $index ne "" ? $base + $index : $base}]
+      break
+    }
   }
-  if {![info exists worst($stage)] || $slack < $worst($stage)} {
-    set worst($stage) $slack
-    set worst_at($stage) [get_full_name $pin]
+  if {![info exists worst($rank)] || $slack < $worst($rank)} {
+    set worst($rank) $slack
+    set worst_at($rank) $name
   }
-  incr endpoints($stage)
+  incr endpoints($rank)
 }
-puts $summary "\nstage      endpoints   worst_setup_ps   worst endpoint"
-foreach stage [lsort -dictionary [array names worst]] {
-  puts $summary [format "%-10s %9d %16.1f   %s" $stage $endpoints($stage) $worst($stage) $worst_at($stage)]
+puts $summary "\nrank       endpoints   worst_setup_ps   worst endpoint"
+foreach rank [lsort -dictionary [array names worst]] {
+  puts $summary [format "%-10s %9d %16.1f   %s" $rank $endpoints($rank) $worst($rank) $worst_at($rank)]
 }
 
 # SCAN ENABLE TREE

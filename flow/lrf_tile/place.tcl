@@ -8,5 +8,23 @@ set scan_chains 6
 set scan_chain_limit 1000
 
 # REPORTS
-# The pipeline stage of a register is read from its name.
-set stage_pattern {^(?:[^.]*\.)*(s\d+)_}
+# The rank of a register is read from its name: the rank number of a stage
+# bank, or the start rank of a delay line plus the index of its bank. Paths
+# into rank N are the logic of stage N - 1.
+set rank_rules {
+  {^(?:slot_|u_slot\.|atom_valid|u_atom\.)}              1
+  {\.u_rank(\d+)\.}                                      0
+  {^u_(?:displacement|charge_product)\.g_rank\[(\d+)\]}  4
+  {^u_kernel\.u_(?:offset|segment_c1)\.g_rank\[(\d+)\]}  8
+  {^u_kernel\.u_segment_c0\.g_rank\[(\d+)\]}             10
+  {^u_kernel\.u_first\.u_partial\.}                      8
+  {^u_kernel\.u_first\.u_quotient\.}                     9
+  {^u_kernel\.u_first\.u_result\.}                       10
+  {^u_kernel\.u_second\.u_partial\.}                     11
+  {^u_kernel\.u_second\.u_quotient\.}                    12
+  {^u_kernel\.u_second\.u_result\.}                      13
+  {^u_force\.(?:accumulator|pp_dirty|u_pp\.)}            18
+  {^u_table\.}                                           config
+  {^(?:live|clear|readout)\[}                            control
+  {^pt_out}                                              pass
+}
