@@ -67,6 +67,13 @@ def displacement(u_i, u_j):
     return max(-DISPLACEMENT_LIMIT, min(DISPLACEMENT_LIMIT, d))
 
 
+def distance_squared(atom_i, atom_j):
+    dx = displacement(atom_i.x, atom_j.x)
+    dy = displacement(atom_i.y, atom_j.y)
+    dz = displacement(atom_i.z, atom_j.z)
+    return dx * dx + dy * dy + dz * dz
+
+
 def segment_and_offset(r2):
     return (r2 >> 26) & 15, (r2 >> 8) & 0x3FFFF
 

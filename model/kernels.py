@@ -136,15 +136,15 @@ def write_table(tables, path=TABLE_PATH):
 
 # ACCURACY
 
-def kernel_errors(tables):
-    """Worst |g - real g| per set and segment over every offset t, with the largest |s1|."""
+def kernel_errors(tables, stride=16):
+    """Worst |g - real g| per set and segment over the offsets t, with the largest |s1|."""
     t = np.arange(OFFSETS, dtype=np.int64)
     report = []
     for kernel_set, rows in enumerate(tables):
         for segment in range(SEGMENTS):
             g, s1 = horner(rows[segment], t)
-            target = segment_target(kernel_set, segment, t[::16])
-            error = np.abs(g[::16] - target)
+            target = segment_target(kernel_set, segment, t[::stride])
+            error = np.abs(g[::stride] - target)
             report.append({
                 "set": kernel_set,
                 "segment": segment,
@@ -153,6 +153,55 @@ def kernel_errors(tables):
                 "s1": int(np.max(np.abs(s1))),
                 "g": int(np.max(np.abs(g))),
             })
+    return report
+
+
+def kernel_tolerance(segment, magnitude):
+    """Allowed |g - real g| in LSB: the quadratic is weakest where 1/r^3 bends most."""
+    fraction = {0: 0.0, 1: 0.02, 2: 0.006}.get(segment, 0.003)
+    return max(2.0, fraction * magnitude)
+
+
+def pair_force_errors(tables, samples=200, seed=7):
+    """Fixed-point pair force against the real-valued clamped kernel.
+
+    Pairs are drawn with r2 uniform over each segment, random directions,
+    fractional coordinates and charges near full scale. The bound per pair is
+    the kernel tolerance carried through qi qj d / 2^45, plus 0.2% for the
+    rounding of d and r2, plus 3 LSB for the roundings of qq, k and f.
+    """
+    from .arith import pair_terms
+    from .words import Atom
+
+    rng = np.random.default_rng(seed)
+    magnitude = {(entry["set"], entry["segment"]): entry["magnitude"]
+                 for entry in kernel_errors(tables, stride=256)}
+    report = []
+    for kernel_set, rows in enumerate(tables):
+        for segment in range(SEGMENTS):
+            worst_error = 0.0
+            worst_ratio = 0.0
+            tolerance = kernel_tolerance(segment, magnitude[(kernel_set, segment)])
+            for _ in range(samples):
+                r2 = rng.uniform(segment << 26, (segment + 1) << 26)
+                direction = rng.normal(size=3)
+                w = np.round(direction / np.linalg.norm(direction) * math.sqrt(r2) * 65536)
+                charges = rng.integers(28000, 32768, size=2) * rng.choice([-1, 1], size=2)
+                atom_i = Atom(0, 0, 0, int(charges[0]), 0, 0, 0)
+                atom_j = Atom(int(w[0]) & 0xFFFFFFFF, int(w[1]) & 0xFFFFFFFF,
+                              int(w[2]) & 0xFFFFFFFF, int(charges[1]), 0, 1, 0)
+                terms = pair_terms(atom_i, atom_j, rows)
+                d_true = w / 65536.0
+                r2_true = float(np.sum(d_true * d_true))
+                product = float(charges[0]) * float(charges[1])
+                real = product * real_g(kernel_set, r2_true) * d_true / 2.0 ** 45
+                allowed = (abs(product) * tolerance * np.abs(d_true) / 2.0 ** 45
+                           + 0.002 * np.abs(real) + 3.0)
+                error = np.abs(np.array(terms["f"]) - real)
+                worst_error = max(worst_error, float(np.max(error)))
+                worst_ratio = max(worst_ratio, float(np.max(error / allowed)))
+            report.append({"set": kernel_set, "segment": segment,
+                           "error": worst_error, "ratio": worst_ratio})
     return report
 
 
@@ -167,11 +216,15 @@ def main():
     else:
         from .kernel_table import TABLES as tables
 
-    print(f"{'set':<24}{'seg':>4}{'max |g|':>10}{'max err':>10}{'rel':>10}{'max |s1|':>10}")
-    for entry in kernel_errors(tables):
+    forces = pair_force_errors(tables)
+    print(f"{'kernel':<24}{'seg':>4}{'max |g|':>9}{'g err':>9}{'g rel':>10}{'bound':>8}"
+          f"{'max |s1|':>9}{'f err':>8}{'f/bound':>8}")
+    for entry, force in zip(kernel_errors(tables), forces):
         relative = entry["error"] / entry["magnitude"] if entry["magnitude"] else 0.0
-        print(f"{KERNEL_NAMES[entry['set']]:<24}{entry['segment']:>4}{entry['magnitude']:>10.0f}"
-              f"{entry['error']:>10.2f}{relative:>10.2e}{entry['s1']:>10}")
+        bound = kernel_tolerance(entry["segment"], entry["magnitude"])
+        print(f"{KERNEL_NAMES[entry['set']]:<24}{entry['segment']:>4}{entry['magnitude']:>9.0f}"
+              f"{entry['error']:>9.2f}{relative:>10.2e}{bound:>8.1f}{entry['s1']:>9}"
+              f"{force['error']:>8.1f}{force['ratio']:>8.2f}")
 
 
 if __name__ == "__main__":
