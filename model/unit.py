@@ -3,10 +3,9 @@ from collections import namedtuple
 from .arith import CELLS, CUTOFF_LIMIT, HALF_SHELL, MASK32, wrap32
 from .direct import direct_forces
 from .tile import Tile, UndefinedConfig
-from .words import (CONFIG_COEFFICIENTS, CONFIG_CUTOFF, CONFIG_SELECT, IMPORT_ATOM,
-                    IMPORT_CONFIG, IMPORT_LAST, IMPORT_RESERVED, SLOT_CONFIG,
-                    SLOT_EXCHANGE, SLOT_PAIR, config_kind, decode_atom_record,
-                    export_record, slot_data)
+from .words import (CONFIG_COEFFICIENTS, CONFIG_CUTOFF, CONFIG_SELECT, IMPORT_CONFIG,
+                    IMPORT_LAST, IMPORT_RESERVED, SLOT_CONFIG, SLOT_EXCHANGE, SLOT_PAIR,
+                    config_kind, decode_atom_record, export_record, slot_data)
 
 MAX_ATOMS = 512
 WINDOW = 64
@@ -126,11 +125,6 @@ class Unit:
         self.front_end = FrontEnd()
         self.banks = [[0, 0, 0] for _ in range(MAX_ATOMS)]
         self.cross_check = cross_check
-
-    def reset(self):
-        for tile in self.tiles:
-            tile.reset()
-        self.banks = [[0, 0, 0] for _ in range(MAX_ATOMS)]
 
     def configure(self, word):
         for tile in self.tiles:
