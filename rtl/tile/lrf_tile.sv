@@ -89,6 +89,8 @@ module lrf_tile (
   );
 
   // CONFIGURATION
+  // The table is written at the end of stage 1 and read up to stage 12, so a configuration slot
+  // must come at least 11 cycles after the last pair slot. The top sends configuration only while loading.
   lrf_tile_coeff_table u_table (
     .clk        (clk),
     .scan_en    (scan_en),
@@ -156,19 +158,19 @@ module lrf_tile (
 
   // STAGES 6 TO 12: CUTOFF AND KERNEL
   lrf_tile_kernel u_kernel (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .enable      (live_d[13:7]),
-    .distance_sq (distance_sq),
-    .cutoff      (cutoff),
-    .c2          (c2),
-    .c1          (c1),
-    .c0          (c0),
-    .segment_c2  (segment_c2),
-    .segment_c1  (segment_c1),
-    .segment_c0  (segment_c0),
-    .within_cutoff      (within_cutoff),
-    .kernel      (kernel)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .enable        (live_d[13:7]),
+    .distance_sq   (distance_sq),
+    .cutoff        (cutoff),
+    .c2            (c2),
+    .c1            (c1),
+    .c0            (c0),
+    .segment_c2    (segment_c2),
+    .segment_c1    (segment_c1),
+    .segment_c0    (segment_c0),
+    .within_cutoff (within_cutoff),
+    .kernel        (kernel)
   );
 
   // CARRIED d AND qq

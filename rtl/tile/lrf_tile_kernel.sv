@@ -2,8 +2,8 @@
 module lrf_tile_kernel (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic [13:7] enable,       // by destination rank
-  input  logic [31:0] distance_sq,  // rank 6
+  input  logic [13:7] enable,        // by destination rank
+  input  logic [31:0] distance_sq,   // rank 6
   input  logic [31:0] cutoff,
   input  logic [17:0] c2,
   input  logic [17:0] c1,
@@ -11,8 +11,8 @@ module lrf_tile_kernel (
   output logic [3:0]  segment_c2,
   output logic [3:0]  segment_c1,
   output logic [3:0]  segment_c0,
-  output logic        within_cutoff,       // stage 6
-  output logic [17:0] kernel        // rank 13
+  output logic        within_cutoff, // stage 6
+  output logic [17:0] kernel         // rank 13
 );
 
   logic [17:0] offset;
@@ -22,8 +22,8 @@ module lrf_tile_kernel (
   logic [17:0] partial_sum;
 
   // STAGE 6: CUTOFF, SEGMENT AND c2
-  assign within_cutoff     = distance_sq < cutoff;
-  assign segment_c2 = distance_sq[29:26];
+  assign within_cutoff = distance_sq < cutoff;
+  assign segment_c2    = distance_sq[29:26];
 
   lrf_tile_bank #(.WIDTH(40)) u_rank7 (
     .clk     (clk),
