@@ -226,6 +226,13 @@ def test_stall_rule_hand_made():
     assert result.evaluations == 17 * 16 + 2 * 1
     assert result.best_window == result.evaluations
 
+    # Best window against a plain scan of every 64-cycle span
+    result = Unit().run_frame(frame_words(uniform_values(rng, 120), full_config()))
+    per_cycle = [0 if cycle is None else cycle[1] for cycle in result.issue]
+    spans = [sum(per_cycle[t:t + 64]) for t in range(len(per_cycle) - 63)]
+    assert result.best_window == max(spans)
+    assert result.evaluations == sum(per_cycle)
+
 
 def test_front_end_errors():
     rng = random.Random(7)
