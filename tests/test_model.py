@@ -24,7 +24,7 @@ MASK32 = (1 << 32) - 1
 CELL_WIDTH = (1 << 32) // 3
 
 
-# HELPERS
+# FRAME BUILDERS
 
 def point_in_cell(rng, cell, spread=None):
     axes = (cell % 3, (cell // 3) % 3, cell // 9)
