@@ -16,7 +16,8 @@ set_layout_estimate -port_buffer $::env(PORT_BUFFER)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # An always-enabled clock gate would be dropped without this
-set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set gates [get_cells -hierarchical *u_icg]
+puts "clock gates kept: [llength $gates]"
 if {[llength $gates]} {
   set_dont_touch $gates
 }
