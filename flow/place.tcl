@@ -8,7 +8,7 @@ source $level_dir/place.tcl
 # again afterwards, as the constraints do.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

@@ -16,6 +16,20 @@ foreach {label scene delay} {setup ss max hold ff min} {
 with_output_to_variable text { report_tns -max -digits 1 }
 puts $summary [string trim $text]
 
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(TAP_CELL)} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $master]} {
+    incr slvt
+  }
+}
+puts $summary [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
 # RANK TABLE
 # Worst setup slack at SS into the registers of each pipeline rank
 foreach pin [all_registers -data_pins] {
