@@ -90,15 +90,16 @@ reference model and the RTL must agree bit for bit.
 
    p1 and p2 always fit in 18 bits, because t is below one.
 6. Charge: ``qq = sat(rhe(qi * qj, 13), 18)``.
-7. Force scale: ``k = sat(rhe(qq * g, 17), 18)``.
-8. Force, for each axis: ``f = sat(rhe(k * d, 15), 18)``. A masked pair has
-   ``f = 0``.
+7. Force scale: ``k = rhe(qq * g, 17)``. It always fits in 18 bits, because
+   qq lies between −131,068 and 131,071, so no saturation is needed.
+8. Force, for each axis: ``f = rhe(k * d, 15)``, at most 131,067 in
+   magnitude. A masked pair has ``f = 0``.
 9. The tile adds f to its own f\ :sub:`i` and returns −f for the j atom, both
    sign-extended to 32 bits.
 
-Because ``rhe`` and ``sat`` are odd-symmetric and the displacement of j from i
-is the negation of that of i from j, the force of a pair does not depend on
-which atom the tile holds. The real-valued force is
+Because ``rhe`` and the ±32,767 clamp are odd-symmetric, and the displacement
+of j from i is the negation of that of i from j within the cutoff, the force of
+a pair does not depend on which atom the tile holds. The real-valued force is
 ``qi qj g(r^2) d`` in the units above, with g the loaded kernel.
 
 The force on an atom is the wrapping 32-bit sum of f over every pair that
@@ -152,7 +153,9 @@ An atom is dropped, and ``frame_error`` set, when it would be the 513th atom of
 the frame or when its cell is lower than that of the previous stored atom. A
 dropped last record still ends the frame.
 
-A configuration word is applied to every tile. Its kind is in bits [127:124].
+A configuration word is applied to every tile, and takes effect for the
+compute phase of the frame in which it arrives, wherever it stands in the load
+phase. Its kind is in bits [127:124].
 
 ==== ================ ========================================================
 kind content          fields
@@ -240,7 +243,7 @@ jb_sel      1      this tile is the target of an exchange slot
 For pair and exchange slots, ``jb_data`` holds x [31:0], y [63:32], z [95:64],
 q [111:96], the address [120:112], the cell as cx [122:121], cy [124:123] and
 cz [126:125], and a load flag [127]. In an exchange slot the load flag is 1 when
-a new atom is loaded and 0 when the tile becomes empty. The top drives a
+a new atom is loaded and 0 when the tile becomes empty. Pair slots ignore it. The top drives a
 separate ``jb_sel`` to each tile, decoded from the tile number. For a
 configuration slot, ``jb_data`` is the configuration word, with the cutoff
 already clamped.
@@ -420,9 +423,9 @@ Throughput
 ----------
 
 At full occupancy every tile evaluates one pair per cycle. A group's walk
-streams one slot per cycle, except for one bubble where a walk jumps between
-addresses of different parity, and each group costs up to ``TILES`` exchange
-slots. On a uniform 512-atom frame we expect about 0.93 pairs per tile per
+streams one slot per cycle, except for one bubble where a walk skips empty
+or unmarked cells and lands on an address of the same parity as the last one,
+and each group costs up to ``TILES`` exchange slots. On a uniform 512-atom frame we expect about 0.93 pairs per tile per
 cycle over the compute phase. The goals are one pair per tile per cycle in the
 best 64-cycle window of the compute phase and at least 0.85 over the whole
 compute phase.
