@@ -28,6 +28,7 @@ module lrf_export (
   // buffer still has room for it with the record already on its way
   assign record_space = 3'(count) + 3'(record_valid) < 3'd3;
 
+  // Low from the first cycle of the registered reset, like imp_ready
   assign exp_valid = count != 2'd0 && reset_n;
   assign pop = exp_valid && exp_ready;
 

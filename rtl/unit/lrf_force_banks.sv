@@ -21,7 +21,8 @@ module lrf_force_banks (
   output logic         clear_done
 );
 
-  // Cycles after issue: 1 to the tile pins, 18 in the tile, 4 in the tree
+  // A slot's sum reaches the final tree register 23 cycles after issue (1 to the
+  // tile pins, 18 in the tile, 4 in the tree)
   localparam int TILE_LATENCY = 18;
   localparam int SUM_STAGE    = 1 + TILE_LATENCY + 4;
   localparam int READ_STAGE   = SUM_STAGE - 2;
@@ -257,8 +258,8 @@ module lrf_force_banks (
   assign compute_read = stage_valid[READ_STAGE];
   assign read_address = compute_read ? stage_address[READ_STAGE] : export_address;
 
-  // Writes of one bank never meet its reads: the stall rule keeps compute apart, and
-  // an export read and the clear of the record before it always use opposite banks
+  // A bank never sees a read and a write in one cycle. The stall rule keeps compute
+  // slots apart, and an export read and the clear before it use opposite banks.
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank_port
     logic compute_write;
     logic zero_write;

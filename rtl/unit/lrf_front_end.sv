@@ -47,6 +47,7 @@ module lrf_front_end (
   logic       word_error;
   logic       first_word;
 
+  // Low from the first cycle of the registered reset, so no word is taken while the front end resets
   assign imp_ready = ready & reset_n;
   assign accept = imp_valid & imp_ready;
 

@@ -45,7 +45,7 @@ module lrf_sequencer #(
         offset_y = ((c / 3) % 3 - (home / 3) % 3 + 3) % 3;
         offset_z = (c / 9 - home / 9 + 3) % 3;
         shells[home][c] = offset_z == 1 || (offset_z == 0 && offset_y == 1) ||
-                             (offset_z == 0 && offset_y == 0 && offset_x != 2);
+                          (offset_z == 0 && offset_y == 0 && offset_x != 2);
       end
     end
     return shells;
@@ -101,7 +101,8 @@ module lrf_sequencer #(
   assign current_run_end = current_address + 10'd1 == current_end;
   assign walk_last = current_run_end && !next_valid;
 
-  // Stall rule: a read must never meet the write of the slot issued three cycles earlier
+  // A banked slot waits a cycle when the banked slot three cycles before it used the
+  // same bank, because its read would meet that slot's write
   assign candidate_banked = walking || (exchanging && !first_group);
   assign candidate_bank = walking ? current_address[0] : old_address[0];
   assign stall = candidate_banked && history_banked[2] && history_bank[2] == candidate_bank;

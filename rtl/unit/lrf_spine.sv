@@ -56,7 +56,7 @@ module lrf_spine #(
     .gated_clk   (half_clk)
   );
 
-  // Two copies so each half of the spine has its own register near its tiles
+  // One copy per half of the spine, each placed near its own tiles
   always_ff @(posedge half_clk) begin
     half_data <= {slot_data, slot_data};
   end
