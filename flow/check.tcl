@@ -113,7 +113,7 @@ proc next_stop {net} {
 source $level_dir/place.tcl
 set problems {}
 set visited 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+foreach chain $scan_ports {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set stop {}
@@ -141,7 +141,7 @@ foreach inst [$block getInsts] {
 if {$visited != $flops} {
   lappend problems "chains hold $visited of $flops scan flops"
 }
-verdict "scan chains ($scan_chains)" $problems
+verdict "scan chains ([llength $scan_ports])" $problems
 
 close $report
 if {$failed} {

@@ -59,14 +59,16 @@ foreach inst [$block getInsts] {
     lappend flops [concat [centre $inst] $inst]
   }
 }
-set per_chain [expr {int(ceil([llength $flops] / double($scan_chains)))}]
+set chains [llength $scan_ports]
+set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
 if {$per_chain > $scan_chain_limit} {
   fail "[llength $flops] flops need chains of $per_chain, over the limit of $scan_chain_limit"
 }
 
 set flops [lsort -integer -index 0 $flops]
 set report [open $build/reports/4_scan.txt w]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port_index [lindex $scan_ports $chain]
   set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
   set per_column [expr {int(ceil([llength $strip] / double($columns)))}]
   set order {}
@@ -79,7 +81,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  set net [port_net "scan_in\[$chain\]"]
+  set net [port_net "scan_in\[$port_index\]"]
   lassign [list 0 0 0] length last_x last_y
   set first 1
   set index 0
@@ -99,15 +101,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr index
   }
 
-  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port [$block findBTerm "scan_out\[$port_index\]"]
   set old [$port getNet]
   if {$old ne "NULL"} {
     $port disconnect
     sweep $old
   }
   $port connect $net
-  puts $report [format "chain %d  flops %4d  links_um %8.1f" $chain [llength $order] \
+  puts $report [format "chain %d  flops %4d  links_um %8.1f" $port_index [llength $order] \
     [expr {$length / double([$block getDbUnitsPerMicron])}]]
 }
 close $report
-puts "scan: [llength $flops] flops in $scan_chains chains"
+puts "scan: [llength $flops] flops in $chains chains"

@@ -4,7 +4,8 @@
 set place_density 0.66
 
 # SCAN CHAINS
-set scan_chains 6
+# Chain k runs from scan_in[k] to scan_out[k], west to east
+set scan_ports {0 1 2 3 4 5}
 set scan_chain_limit 1000
 
 # REPORTS

@@ -1,0 +1,21 @@
+export TOP = lrf_unit
+export RTL_FILES ?= rtl/lib/lrf_clock_gate.sv $(sort $(wildcard rtl/lib/lrf_sram_*.sv)) $(sort $(wildcard rtl/unit/*.sv))
+export SDC_FUNC = constraints/lrf_unit_func.sdc
+export SDC_SHIFT = constraints/lrf_unit_shift.sdc
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/lrf_unit_common.sdc
+
+# MACROS
+# The tile enters as the abstract of its own placed layout, and synthesis
+# keeps it as a library cell.
+TILE_VIEWS = $(BUILD_ROOT)/lrf_tile/views
+MACRO_VIEWS = $(TILE_VIEWS)/lrf_tile.lef $(TILE_VIEWS)/lrf_tile_ss.lib $(TILE_VIEWS)/lrf_tile_ff.lib
+SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+
+# The SRAMs have a typical view only, which serves both corners
+LIBS_SS += $(SRAMS:%=$(LIB_DIR)/%.lib) $(TILE_VIEWS)/lrf_tile_ss.lib
+LIBS_FF += $(SRAMS:%=$(LIB_DIR)/%.lib) $(TILE_VIEWS)/lrf_tile_ff.lib
+CELL_LEFS += $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) $(TILE_VIEWS)/lrf_tile.lef
+
+# RTL_FILES is exported from this level, and would replace the tile's own list
+$(MACRO_VIEWS) &: FORCE
+	env -u RTL_FILES $(MAKE) LEVEL=lrf_tile views
