@@ -50,6 +50,7 @@ module lrf_tile_tb;
 
   // ERRORS AND END OF RUN
   task automatic finish_run();
+    $display("%0d cycles simulated", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -415,6 +415,8 @@ module lrf_unit_tb;
     void'($value$plusargs("seed=%d", seed));
     stall_seed ^= 64'(seed) * 64'h0000_0100_0000_01b3;
     data_seed ^= 64'(seed) * 64'h0000_0001_0000_0193;
+    if (stall_seed == 0) stall_seed = 64'd1;
+    if (data_seed == 0) data_seed = 64'd1;
 
     case (test_name)
       "workload", "reset": begin
