@@ -16,64 +16,71 @@ export LEVEL_DIR = flow/$(LEVEL)
 export STAGE_DIR = $(BUILD_ROOT)/$(LEVEL)
 export SLVT_MAX_PCT = 25
 
-B = $(STAGE_DIR)
+OUT = $(STAGE_DIR)
 
 include tools/tools.mk
 
-FLOW_COMMON = flow/common.tcl flow/asap7.mk $(LEVEL_DIR)/config.mk $(SDC_FILES)
+FLOW_COMMON = flow/common.tcl flow/asap7.mk $(LEVEL_DIR)/config.mk $(SDC_FILES) $(MACRO_VIEWS)
 
-.PHONY: synth floorplan pdn gplace place image check equiv ci clean FORCE
-synth: $(B)/1_synth.v
-floorplan: $(B)/2_floorplan.odb
-pdn: $(B)/3_pdn.odb
-gplace: $(B)/4_gplace.odb
-place: $(B)/5_place.odb
-image: $(B)/placed.png
-check: $(B)/reports/4_check_func.pass $(B)/reports/4_check_shift.pass
+.PHONY: synth floorplan pdn gplace place views image check equiv ci clean FORCE
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+pdn: $(OUT)/3_pdn.odb
+gplace: $(OUT)/4_gplace.odb
+place: $(OUT)/5_place.odb
+views: $(OUT)/views/$(TOP).lef
+image: $(OUT)/placed.png
+check: $(OUT)/reports/4_check_func.pass $(OUT)/reports/4_check_shift.pass
 ci: check equiv
 
 # STAGE INPUTS
 # A stage is redone when the hash of its inputs changes, never for a date.
-INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/asap7.mk $(LEVEL_DIR)/config.mk
-INPUTS_floorplan = $(B)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl \
+INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(MACRO_VIEWS) $(SYNTH_SCRIPT) tools/tools.mk flow/asap7.mk $(LEVEL_DIR)/config.mk
+INPUTS_floorplan = $(OUT)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl \
   $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pins.tcl
-INPUTS_pdn = $(B)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl $(LEVEL_DIR)/grid.tcl
-INPUTS_gplace = $(B)/3_pdn.odb $(FLOW_COMMON) flow/gplace.tcl flow/scan_stitch.tcl $(LEVEL_DIR)/place.tcl
-INPUTS_place = $(B)/4_gplace.odb $(FLOW_COMMON) flow/place.tcl flow/report.tcl $(LEVEL_DIR)/place.tcl
-INPUTS_check = $(B)/4_gplace.odb $(FLOW_COMMON) flow/check.tcl $(LEVEL_DIR)/place.tcl
-INPUTS_image = $(B)/5_place.def flow/image.tcl flow/asap7.mk
+INPUTS_pdn = $(OUT)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl $(LEVEL_DIR)/grid.tcl
+INPUTS_gplace = $(OUT)/3_pdn.odb $(FLOW_COMMON) flow/gplace.tcl flow/scan_stitch.tcl $(LEVEL_DIR)/place.tcl
+INPUTS_place = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/place.tcl flow/report.tcl $(LEVEL_DIR)/place.tcl
+INPUTS_check = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/check.tcl $(LEVEL_DIR)/place.tcl
+INPUTS_views = $(OUT)/5_place.odb $(FLOW_COMMON) flow/views.tcl
+INPUTS_image = $(OUT)/5_place.def flow/image.tcl flow/asap7.mk
 
-$(B)/stamps/%: $$(INPUTS_$$*) FORCE
-	@mkdir -p $(@D) $(B)/logs $(B)/reports
+$(OUT)/stamps/%: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D) $(OUT)/logs $(OUT)/reports
 	@{ sha256sum $(INPUTS_$*); echo "$(TOOL_VERSIONS) threads=$(THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # STAGES
-$(B)/1_synth.v: $(B)/stamps/synth
-	$(run_synth) 2>&1 | tee $(B)/logs/1_synth.log
+$(OUT)/1_synth.v: $(OUT)/stamps/synth
+	$(run_synth) 2>&1 | tee $(OUT)/logs/1_synth.log
 
-$(B)/2_floorplan.odb: $(B)/stamps/floorplan
-	$(call run_pnr,flow/floorplan.tcl) 2>&1 | tee $(B)/logs/2_floorplan.log
+$(OUT)/2_floorplan.odb: $(OUT)/stamps/floorplan
+	$(call run_pnr,flow/floorplan.tcl) 2>&1 | tee $(OUT)/logs/2_floorplan.log
 
-$(B)/3_pdn.odb: $(B)/stamps/pdn
-	$(call run_pnr,flow/pdn.tcl) 2>&1 | tee $(B)/logs/3_pdn.log
+$(OUT)/3_pdn.odb: $(OUT)/stamps/pdn
+	$(call run_pnr,flow/pdn.tcl) 2>&1 | tee $(OUT)/logs/3_pdn.log
 
-$(B)/4_gplace.odb: $(B)/stamps/gplace
-	$(call run_pnr,flow/gplace.tcl) 2>&1 | tee $(B)/logs/4_gplace.log
+$(OUT)/4_gplace.odb: $(OUT)/stamps/gplace
+	$(call run_pnr,flow/gplace.tcl) 2>&1 | tee $(OUT)/logs/4_gplace.log
 
-$(B)/5_place.odb: $(B)/stamps/place
-	$(call run_pnr,flow/place.tcl) 2>&1 | tee $(B)/logs/5_place.log
+$(OUT)/5_place.odb: $(OUT)/stamps/place
+	$(call run_pnr,flow/place.tcl) 2>&1 | tee $(OUT)/logs/5_place.log
 
-$(B)/4_gplace.v $(B)/4_gplace_func.v: $(B)/4_gplace.odb
+$(OUT)/4_gplace.v $(OUT)/4_gplace_func.v: $(OUT)/4_gplace.odb
 
-$(B)/5_place.def: $(B)/5_place.odb
+$(OUT)/5_place.def: $(OUT)/5_place.odb
 
-$(B)/reports/4_check_%.pass: $(B)/stamps/check
-	CHECK_MODE=$* $(call run_pnr,flow/check.tcl) 2>&1 | tee $(B)/logs/4_check_$*.log
-	cp $(B)/reports/4_check_$*.txt $@
+# Each corner's view is written in a session of its own
+$(OUT)/views/$(TOP).lef $(OUT)/views/$(TOP)_ss.lib $(OUT)/views/$(TOP)_ff.lib &: $(OUT)/stamps/views
+	VIEW_CORNER=ss $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_ss.log
+	VIEW_CORNER=ff $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_ff.log
 
-$(B)/placed.png: $(B)/stamps/image
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl 2>&1 | tee $(B)/logs/image.log
+$(OUT)/reports/4_check_%.pass: $(OUT)/stamps/check
+	CHECK_MODE=$* $(call run_pnr,flow/check.tcl) 2>&1 | tee $(OUT)/logs/4_check_$*.log
+	cp $(OUT)/reports/4_check_$*.txt $@
+
+$(OUT)/placed.png: $(OUT)/stamps/image
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl 2>&1 | tee $(OUT)/logs/image.log
 
 clean:
-	rm -rf $(B)
+	rm -rf $(OUT)
