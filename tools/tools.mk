@@ -14,19 +14,19 @@ run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1)
 # EQUIVALENCE
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one level down.
-INPUTS_equiv = $(B)/4_gplace_func.v $(B)/1_synth.v $(RTL_FILES) tools/tools.mk
+INPUTS_equiv = $(OUT)/4_gplace_func.v $(OUT)/1_synth.v $(RTL_FILES) tools/tools.mk
 EQ_WALL_S = 1200
-EQ_DIR = $(realpath $(B))/eq
+EQ_DIR = $(realpath $(OUT))/eq
 
-equiv: $(B)/reports/4_equiv.txt
+equiv: $(OUT)/reports/4_equiv.txt
 
-$(B)/reports/4_equiv.txt: $(B)/stamps/equiv
+$(OUT)/reports/4_equiv.txt: $(OUT)/stamps/equiv
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	cp $(B)/4_gplace_func.v $(EQ_DIR)/in/net.v
-	cp -r $(B)/1_synth.stages $(EQ_DIR)/in/stages
+	cp $(OUT)/4_gplace_func.v $(EQ_DIR)/in/net.v
+	cp -r $(OUT)/1_synth.stages $(EQ_DIR)/in/stages
 	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(LIBS_SS)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(B)/logs/4_equiv_ref.log
+	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(OUT)/logs/4_equiv_ref.log
 	{ echo "input_paths: [in/ref.v, in/net.v]"; \
 	  echo "verilog_design1_top: $(TOP)"; \
 	  echo "verilog_design2_top: $(TOP)"; \
@@ -41,5 +41,5 @@ $(B)/reports/4_equiv.txt: $(B)/stamps/equiv
 	  echo "budget_wall_s: $(EQ_WALL_S)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee $(abspath $(B))/logs/4_equiv.log
-	grep -v '^generated-by' $(B)/logs/4_equiv.log | tail -5 > $@
+	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee $(abspath $(OUT))/logs/4_equiv.log
+	grep -v '^generated-by' $(OUT)/logs/4_equiv.log | tail -5 > $@
