@@ -89,6 +89,23 @@ while {[llength $nets]} {
   set widest [expr {max($widest, $fanout)}]
 }
 puts $summary "\nscan_en: $loads loads behind $buffers buffers, widest fanout $widest"
+
+# SHIFT MODE HOLD
+# Hold does not depend on the period, so turning the scan enable on gives the
+# hold of the shift mode, chain links included.
+set_case_analysis 1 [get_ports scan_en]
+with_output_to_variable text {
+  report_checks -path_delay min -scenes ff -format slack_only -digits 1
+}
+if {![regexp {(-?[0-9.]+)\s*$} $text -> slack]} {
+  fail "no shift hold path at ff"
+}
+puts $summary "worst shift-mode hold slack at ff: $slack ps"
+report_to ${report_stage}_shift_hold.txt {
+  report_checks -path_delay min -scenes ff -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1
+}
+set_case_analysis 0 [get_ports scan_en]
 close $summary
 
 # PATHS
