@@ -89,8 +89,8 @@ module lrf_tile (
   );
 
   // CONFIGURATION
-  // The table is written at the end of stage 1 and read up to stage 12, so a configuration slot
-  // must come at least 11 cycles after the last pair slot. The top sends configuration only while loading.
+  // The table is written at the end of stage 1 and read up to stage 11, so a configuration slot
+  // must come at least 10 cycles after the last pair slot. The top sends configuration only while loading.
   lrf_tile_coeff_table u_table (
     .clk        (clk),
     .scan_en    (scan_en),

@@ -5,7 +5,7 @@ module lrf_tile_horner (
   input  logic [2:0]  enable,       // the three destination ranks in order
   input  logic [17:0] offset,       // t, unsigned
   input  logic [17:0] multiplicand, // signed
-  input  logic [17:0] coefficient,  // signed, read while the step is in its third stage
+  input  logic [17:0] coefficient,  // signed, read while the step is in its second stage
   output logic [17:0] result
 );
 
@@ -18,8 +18,11 @@ module lrf_tile_horner (
   logic [17:0] low_part_q;
   logic        low_sticky_q;
   logic [26:0] product;            // t * s / 2^9
-  logic [18:0] quotient_d;
-  logic [18:0] quotient_q;
+  logic [36:0] quotient_d;
+  logic [36:0] quotient_q;
+  logic [17:0] coefficient_q;
+  logic [17:0] rounded_q;
+  logic        round_up_q;
   logic [18:0] sum;
   logic [17:0] result_d;
 
@@ -40,15 +43,15 @@ module lrf_tile_horner (
     .q       (partial_q)
   );
 
-  // PRODUCT AND ROUNDING BIT
+  // PRODUCT, ROUNDING BIT AND COEFFICIENT READ
   assign {high_part_q, low_part_q, low_sticky_q} = partial_q;
 
   assign product = high_part_q + {{9{low_part_q[17]}}, low_part_q};
 
   // The round-up bit goes in as the carry of the next addition.
-  assign quotient_d = {product[26:9], product[8] & (product[9] | low_sticky_q | (|product[7:0]))};
+  assign quotient_d = {coefficient, product[26:9], product[8] & (product[9] | low_sticky_q | (|product[7:0]))};
 
-  lrf_tile_bank #(.WIDTH(19)) u_quotient (
+  lrf_tile_bank #(.WIDTH(37)) u_quotient (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[1]),
@@ -57,7 +60,9 @@ module lrf_tile_horner (
   );
 
   // ADD COEFFICIENT AND SATURATE
-  assign sum = {coefficient[17], coefficient} + {quotient_q[18], quotient_q[18:1]} + {18'd0, quotient_q[0]};
+  assign {coefficient_q, rounded_q, round_up_q} = quotient_q;
+
+  assign sum = {coefficient_q[17], coefficient_q} + {rounded_q[17], rounded_q} + {18'd0, round_up_q};
 
   assign result_d = (sum[18] == sum[17]) ? sum[17:0] : {sum[18], {17{~sum[18]}}};
 

@@ -42,10 +42,10 @@ module lrf_tile_kernel (
     .q       (offset_late)
   );
 
-  lrf_tile_delay #(.WIDTH(4), .DEPTH(2)) u_segment_c1 (
+  lrf_tile_delay #(.WIDTH(4), .DEPTH(1)) u_segment_c1 (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (enable[9:8]),
+    .enable  (enable[8]),
     .d       (segment),
     .q       (segment_c1)
   );
@@ -53,7 +53,7 @@ module lrf_tile_kernel (
   lrf_tile_delay #(.WIDTH(4), .DEPTH(3)) u_segment_c0 (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (enable[12:10]),
+    .enable  (enable[11:9]),
     .d       (segment_c1),
     .q       (segment_c0)
   );
