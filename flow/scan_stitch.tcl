@@ -82,23 +82,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   set net [port_net "scan_in\[$port_index\]"]
-  lassign [list 0 0 0] length last_x last_y
-  set first 1
-  set index 0
+  set length 0
+  set previous {}
   foreach flop $order {
     lassign $flop x y inst
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]
     set net [$output getNet]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_link_${chain}_$index"]
+      set net [odb::dbNet_create $block "scan_link_[$inst getId]"]
       $output connect $net
     }
-    if {!$first} {
+    if {[llength $previous]} {
+      lassign $previous last_x last_y
       set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
     }
-    lassign [list $x $y 0] last_x last_y first
-    incr index
+    set previous [list $x $y]
   }
 
   set port [$block findBTerm "scan_out\[$port_index\]"]
