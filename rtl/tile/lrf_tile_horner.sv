@@ -18,10 +18,10 @@ module lrf_tile_horner (
   logic [17:0] low_part_q;
   logic        low_sticky_q;
   logic [26:0] product;            // t * s / 2^9
-  logic [36:0] quotient_d;
-  logic [36:0] quotient_q;
+  logic [36:0] addend_d;
+  logic [36:0] addend_q;
   logic [17:0] coefficient_q;
-  logic [17:0] rounded_q;
+  logic [17:0] quotient_q;
   logic        round_up_q;
   logic [18:0] sum;
   logic [17:0] result_d;
@@ -49,20 +49,20 @@ module lrf_tile_horner (
   assign product = high_part_q + {{9{low_part_q[17]}}, low_part_q};
 
   // The round-up bit goes in as the carry of the next addition.
-  assign quotient_d = {coefficient, product[26:9], product[8] & (product[9] | low_sticky_q | (|product[7:0]))};
+  assign addend_d = {coefficient, product[26:9], product[8] & (product[9] | low_sticky_q | (|product[7:0]))};
 
-  lrf_tile_bank #(.WIDTH(37)) u_quotient (
+  lrf_tile_bank #(.WIDTH(37)) u_addend (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[1]),
-    .d       (quotient_d),
-    .q       (quotient_q)
+    .d       (addend_d),
+    .q       (addend_q)
   );
 
   // ADD COEFFICIENT AND SATURATE
-  assign {coefficient_q, rounded_q, round_up_q} = quotient_q;
+  assign {coefficient_q, quotient_q, round_up_q} = addend_q;
 
-  assign sum = {coefficient_q[17], coefficient_q} + {rounded_q[17], rounded_q} + {18'd0, round_up_q};
+  assign sum = {coefficient_q[17], coefficient_q} + {quotient_q[17], quotient_q} + {18'd0, round_up_q};
 
   assign result_d = (sum[18] == sum[17]) ? sum[17:0] : {sum[18], {17{~sum[18]}}};
 
