@@ -40,7 +40,9 @@ module lrf_export (
     endcase
   end
 
-  assign {exp_last, exp_data[111:0]} = head;
+  // The buffer entries have no reset, so the flag is qualified to stay known
+  assign exp_last = exp_valid && head[112];
+  assign exp_data[111:0] = head[111:0];
   assign exp_data[127:112] = '0;
   assign frame_sent = pop && exp_last;
 
