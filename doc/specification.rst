@@ -217,7 +217,9 @@ bits         field
 [127:112]    zero
 ============ ======================
 
-``exp_last`` is high with the record of address N − 1. Each force entry is
+``exp_last`` is high with the record of address N − 1. Once ``exp_valid`` is
+high, it and the record hold until ``exp_ready`` is high, as on the import
+side. ``exp_last`` is low whenever ``exp_valid`` is low. Each force entry is
 written back to zero as it is read, so the banks start the next frame clear.
 The next frame's load phase starts after the last record has been accepted.
 
@@ -314,8 +316,11 @@ either port is in reset. A transfer in the cycle in which ``rst_n`` is first
 sampled low completes on the port and is then discarded with the frame.
 
 A reset abandons the frame in progress, empties every tile, clears
-``frame_error`` and starts the clear walk of the force banks. Configuration and
-the pass-through registers are unchanged. ``imp_ready`` rises at most 300
+``frame_error`` (low from the second cycle after ``rst_n`` is first sampled
+low) and starts the clear walk of the force banks. Configuration already in the
+tiles and the pass-through registers are unchanged. A configuration word
+accepted less than two cycles before ``rst_n`` is first sampled low is still
+in the spine and is lost. ``imp_ready`` rises at most 300
 cycles after ``rst_n`` is sampled high, and the first word offered is then
 accepted.
 
