@@ -20,9 +20,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # J BUS AND RESET
-# A spine register drives jb_ across up to half the spine (about 370 um of
-# repeated wire) to 16 tiles. The spine takes 600 ps and leaves the tile about
-# 310 ps from its pins to its input registers.
+# A spine register drives jb_ across half the spine (about 370 um of repeated
+# wire in the planned outline) to 16 tiles. The spine takes 600 ps and leaves
+# the tile about 310 ps from its pins to its input registers.
 set_input_delay {*}$outside -max 600 [get_ports {jb_kind[*] jb_data[*] jb_sel}]
 set_input_delay {*}$outside -min 20 [get_ports {jb_kind[*] jb_data[*] jb_sel}]
 
