@@ -19,10 +19,10 @@ set rank_rules {
   {^u_kernel\.u_(?:offset|segment_c1)\.g_rank\[(\d+)\]}  8
   {^u_kernel\.u_segment_c0\.g_rank\[(\d+)\]}             10
   {^u_kernel\.u_first\.u_partial\.}                      8
-  {^u_kernel\.u_first\.u_quotient\.}                     9
+  {^u_kernel\.u_first\.u_addend\.}                     9
   {^u_kernel\.u_first\.u_result\.}                       10
   {^u_kernel\.u_second\.u_partial\.}                     11
-  {^u_kernel\.u_second\.u_quotient\.}                    12
+  {^u_kernel\.u_second\.u_addend\.}                    12
   {^u_kernel\.u_second\.u_result\.}                      13
   {^u_force\.(?:accumulator|pp_dirty|u_pp\.)}            18
   {^u_table\.}                                           config
