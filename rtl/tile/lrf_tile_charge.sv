@@ -11,6 +11,7 @@ module lrf_tile_charge (
   logic [31:0] product;
   logic [21:0] product_d;
   logic [21:0] product_q;
+  logic [18:0] rounded;
   logic [17:0] charge_product_d;
 
   // STAGE 1: PRODUCT
@@ -28,14 +29,16 @@ module lrf_tile_charge (
 
   // STAGE 2: ROUND AND SATURATE
   lrf_tile_round #(
-    .IN_WIDTH  (21),
     .SHIFT     (2),
-    .OUT_WIDTH (18)
+    .OUT_WIDTH (19)
   ) u_round (
     .value  (product_q[21:1]),
     .sticky (product_q[0]),
-    .result (charge_product_d)
+    .result (rounded)
   );
+
+  // Only (-32768)^2 rounds above the range, to 2^17.
+  assign charge_product_d = (rounded[18] != rounded[17]) ? 18'h1ffff : rounded[17:0];
 
   lrf_tile_bank #(.WIDTH(18)) u_rank3 (
     .clk     (clk),

@@ -13,17 +13,17 @@ module lrf_tile_force (
   output logic [95:0]  pp_data
 );
 
-  logic [26:0]  charge_wide;
-  logic [26:0]  scale_high;
+  logic [25:0]  charge_wide;
+  logic [25:0]  scale_high;
   logic [26:0]  scale_low;
-  logic [45:0]  scale_partial_d;
-  logic [45:0]  scale_partial_q;
-  logic [26:0]  scale_product;     // qq * g / 2^9
+  logic [44:0]  scale_partial_d;
+  logic [44:0]  scale_partial_q;
+  logic [25:0]  scale_product;     // qq * g / 2^9, modulo 2^26
   logic [17:0]  scale_d;
   logic [17:0]  scale;
   logic [25:0]  scale_wide;
-  logic [134:0] force_partial_d;
-  logic [134:0] force_partial_q;
+  logic [131:0] force_partial_d;
+  logic [131:0] force_partial_q;
   logic [53:0]  force_d;
   logic [53:0]  force_q;
   logic [95:0]  accumulator;
@@ -33,14 +33,15 @@ module lrf_tile_force (
 
   // STAGE 13: qq * g PARTIAL PRODUCTS
   // Bits of a product below its rounding point only decide the rounding, so they travel as one bit.
-  assign charge_wide = {{9{charge_product[17]}}, charge_product};
+  // Bits above the 18-bit result are dropped too, because k and f always fit.
+  assign charge_wide = {{8{charge_product[17]}}, charge_product};
 
-  assign scale_high = charge_wide * {{18{kernel[17]}}, kernel[17:9]};
-  assign scale_low  = charge_wide * {18'd0, kernel[8:0]};
+  assign scale_high = charge_wide * {{17{kernel[17]}}, kernel[17:9]};
+  assign scale_low  = {charge_wide[25], charge_wide} * {18'd0, kernel[8:0]};
 
   assign scale_partial_d = {scale_high, scale_low[26:9], |scale_low[8:0]};
 
-  lrf_tile_bank #(.WIDTH(46)) u_rank14 (
+  lrf_tile_bank #(.WIDTH(45)) u_rank14 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[14]),
@@ -48,11 +49,10 @@ module lrf_tile_force (
     .q       (scale_partial_q)
   );
 
-  // STAGE 14: k = sat(rhe(qq * g, 17), 18)
-  assign scale_product = scale_partial_q[45:19] + {{9{scale_partial_q[18]}}, scale_partial_q[18:1]};
+  // STAGE 14: k = rhe(qq * g, 17)
+  assign scale_product = scale_partial_q[44:19] + {{8{scale_partial_q[18]}}, scale_partial_q[18:1]};
 
   lrf_tile_round #(
-    .IN_WIDTH  (27),
     .SHIFT     (8),
     .OUT_WIDTH (18)
   ) u_scale_round (
@@ -73,16 +73,16 @@ module lrf_tile_force (
   assign scale_wide = {{8{scale[17]}}, scale};
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_force_partial
-    logic [25:0] high_part;
+    logic [24:0] high_part;
     logic [25:0] low_part;
 
-    assign high_part = scale_wide * {{18{displacement[16*axis+15]}}, displacement[16*axis+8 +: 8]};
+    assign high_part = scale_wide[24:0] * {{17{displacement[16*axis+15]}}, displacement[16*axis+8 +: 8]};
     assign low_part  = scale_wide * {18'd0, displacement[16*axis +: 8]};
 
-    assign force_partial_d[45*axis +: 45] = {high_part, low_part[25:8], |low_part[7:0]};
+    assign force_partial_d[44*axis +: 44] = {high_part, low_part[25:8], |low_part[7:0]};
   end
 
-  lrf_tile_bank #(.WIDTH(135)) u_rank16 (
+  lrf_tile_bank #(.WIDTH(132)) u_rank16 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[16]),
@@ -90,19 +90,18 @@ module lrf_tile_force (
     .q       (force_partial_q)
   );
 
-  // STAGE 16: f = sat(rhe(k * d, 15), 18)
+  // STAGE 16: f = rhe(k * d, 15)
   for (genvar axis = 0; axis < 3; axis++) begin : g_force
-    logic [25:0] high_part;
+    logic [24:0] high_part;
     logic [17:0] low_part;
     logic        low_sticky;
-    logic [25:0] product;
+    logic [24:0] product;
 
-    assign {high_part, low_part, low_sticky} = force_partial_q[45*axis +: 45];
+    assign {high_part, low_part, low_sticky} = force_partial_q[44*axis +: 44];
 
-    assign product = high_part + {{8{low_part[17]}}, low_part};
+    assign product = high_part + {{7{low_part[17]}}, low_part};
 
     lrf_tile_round #(
-      .IN_WIDTH  (26),
       .SHIFT     (7),
       .OUT_WIDTH (18)
     ) u_round (
