@@ -37,7 +37,7 @@ ci: check equiv
 # A stage is redone when the hash of its inputs changes, never for a date.
 INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(MACRO_VIEWS) $(SYNTH_SCRIPT) tools/tools.mk flow/asap7.mk $(LEVEL_DIR)/config.mk
 INPUTS_floorplan = $(OUT)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl \
-  $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pins.tcl
+  $(LEVEL_DIR)/floorplan.tcl $(wildcard $(LEVEL_DIR)/macros.tcl) $(LEVEL_DIR)/pins.tcl
 INPUTS_pdn = $(OUT)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl $(LEVEL_DIR)/grid.tcl
 INPUTS_gplace = $(OUT)/3_pdn.odb $(FLOW_COMMON) flow/gplace.tcl flow/scan_stitch.tcl $(LEVEL_DIR)/place.tcl
 INPUTS_place = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/place.tcl flow/report.tcl $(LEVEL_DIR)/place.tcl

@@ -17,6 +17,7 @@ export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export ROUTING_LAYERS = M2-M6
 
 # CELLS
 export SITE = asap7sc7p5t

@@ -56,6 +56,11 @@ puts $outline [format "die_um           %.3f x %.3f" $die_width $die_height]
 puts $outline [format "utilization_pct  %.1f" [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 close $outline
 
+# MACROS
+if {[file exists $level_dir/macros.tcl]} {
+  source $level_dir/macros.tcl
+}
+
 # PINS
 source $level_dir/pins.tcl
 
