@@ -255,7 +255,7 @@ Partial
 
 ``pp_data`` holds fx [31:0], fy [63:32] and fz [95:64]. A pair slot gives −f of
 the pair, or zero when masked. An exchange slot gives f\ :sub:`i` at the
-selected tile and zero elsewhere. Idle and configuration slots give zero.
+selected tile (zero when the tile was empty) and zero elsewhere. Idle and configuration slots give zero.
 
 Accumulator
 ~~~~~~~~~~~
@@ -270,7 +270,10 @@ Coefficient table
 ~~~~~~~~~~~~~~~~~
 
 Two sets of 16 segments x 3 coefficients of 18 bits are held in flops, with the
-cutoff and the kernel select beside them. A reset leaves them unchanged.
+cutoff and the kernel select beside them. A reset leaves them unchanged. A
+configuration slot is written early in the pipeline and read by later stages,
+so it must follow the last pair slot by at least 18 cycles. Configuration slots
+are issued only in the load phase, which guarantees this.
 
 Pass-through
 ~~~~~~~~~~~~
