@@ -19,6 +19,7 @@ export SLVT_MAX_PCT = 25
 OUT = $(STAGE_DIR)
 
 include tools/tools.mk
+include checks/checks.mk
 
 FLOW_COMMON = flow/common.tcl flow/asap7.mk $(LEVEL_DIR)/config.mk $(SDC_FILES) $(MACRO_VIEWS)
 
