@@ -28,3 +28,8 @@ check-floorplan-faults: $(CHECK_DB)
 	@if ROUTING_LAYERS=M2-M9 CHECK_DEF=$(CHECK_DB) CHECK_REPORT=$(OUT)/faults/layers.txt $(FLOORPLAN_CHECK) > $(OUT)/faults/layers.log 2>&1; then \
 	  echo "floorplan check passed a flow routing up to M9"; exit 1; fi
 	@grep -q "FAIL routing layers" $(OUT)/faults/layers.txt && echo "caught layers: $$(grep '^FAIL' $(OUT)/faults/layers.txt)"
+
+# LANDING CHECKS
+.PHONY: test
+test:
+	bash checks/ci.sh

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Every check that runs on a landing, in order, with a closing count
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+log=build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 30 "$log/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# A partial or open verdict exits 0, so the verdict in the report is read too
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" --out "build/signoff/$out" || return 1
+  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] not in ("PASS", "PARTIAL", "OPEN"))' \
+    "build/signoff/$out/report.json"
+}
+
+# MODEL
+step model_tests python3 -m pytest -q tests
+
+# FUNCTION
+# Both levels' benches and mutants run side by side with the tile's flow
+signoff_step ci_tile_function signoff/lrf_tile.toml --only lock,design,bench,mutants -j 3 > "$log/tile_function.out" 2>&1 &
+tile_function=$!
+signoff_step ci_unit_function signoff/lrf_unit.toml --only lock,design,bench,mutants -j 5 > "$log/unit_function.out" 2>&1 &
+unit_function=$!
+
+# TILE FLOW TO PLACEMENT
+step tile_flow make LEVEL=lrf_tile THREADS=4 ci place
+step tile_floorplan make LEVEL=lrf_tile THREADS=4 check-floorplan
+step tile_floorplan_faults make LEVEL=lrf_tile THREADS=4 check-floorplan-faults
+step tile_early signoff_step ci_tile_early signoff/lrf_tile.toml --early build/lrf_tile/5_place.def -j 2
+
+# UNIT SYNTHESIS
+step unit_synth make LEVEL=lrf_unit THREADS=4 synth
+step unit_early signoff_step ci_unit_early signoff/lrf_unit.toml --early build/lrf_unit/1_synth.v -j 2
+
+step tile_function wait $tile_function
+cat "$log/tile_function.out" > "$log/tile_function.log"
+step unit_function wait $unit_function
+cat "$log/unit_function.out" > "$log/unit_function.log"
+for name in tile_function unit_function; do
+  grep -E "^(PASS|FAIL|SIGNOFF|figures)|note: survivor" "$log/$name.out" | sed 's/^/    /'
+done
+
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
