@@ -24,20 +24,20 @@ ties to the even integer. It is odd-symmetric, so ``rhe(-v, k) = -rhe(v, k)``.
 ``sat(v, n)`` clamps v to the n-bit two's complement range, and ``wrap32(v)``
 is v modulo 2\ :sup:`32` read as two's complement.
 
-========================= ========================= ======================================
-quantity                  format                    note
-========================= ========================= ======================================
-coordinate x, y, z        32-bit two's complement   the box is the full 2\ :sup:`32` range
-charge q                  16-bit signed
-atom ID                   16 bits                   carried, never interpreted
-displacement d            16-bit signed             ±32,767, unit 2\ :sup:`16` coordinate units
-r\ :sup:`2`               32-bit unsigned           exact, unit 2\ :sup:`32` coordinate units squared
-cutoff r\ :sub:`c`\ :sup:`2` 32-bit unsigned       same unit, at most 32,767\ :sup:`2` = 1,073,676,289
-coefficient c0, c1, c2    18-bit signed
-segment offset t          18-bit unsigned           value t / 2\ :sup:`18`, in [0, 1)
-products                  18-bit signed             rounded by ``rhe``, then saturated
-force partial             32-bit two's complement   sums wrap
-========================= ========================= ======================================
+============================= ======================== ====================================================
+quantity                      format                   note
+============================= ======================== ====================================================
+coordinate x, y, z            32-bit two's complement  the box is the full 2\ :sup:`32` range
+charge q                      16-bit signed
+atom ID                       16 bits                  carried, never interpreted
+displacement d                16-bit signed            ±32,767, unit 2\ :sup:`16` coordinate units
+r\ :sup:`2`                   32-bit unsigned          exact, unit 2\ :sup:`32` coordinate units squared
+cutoff r\ :sub:`c`\ :sup:`2`  32-bit unsigned          same unit, at most 32,767\ :sup:`2` = 1,073,676,289
+coefficient c0, c1, c2        18-bit signed
+segment offset t              18-bit unsigned          value t / 2\ :sup:`18`, in [0, 1)
+products                      18-bit signed            rounded by ``rhe``, saturated where stated
+force partial                 32-bit two's complement  sums wrap
+============================= ======================== ====================================================
 
 Cells
 -----
@@ -115,33 +115,10 @@ ready only in the load phase.
 Load
 ~~~~
 
-Import words are accepted on ``imp_valid`` and ``imp_ready``. ``imp_type``
-gives the kind of word.
-
-=========== =========================================================
-imp_type    word
-=========== =========================================================
-0           atom record
-1           atom record, the last of the frame
-2           configuration word
-3           reserved: the word is dropped and ``frame_error`` is set
-=========== =========================================================
-
-An atom record and a position memory entry have the same layout.
-
-============ ======= ======================
-bits         field   format
-============ ======= ======================
-[31:0]       x       coordinate
-[63:32]      y       coordinate
-[95:64]      z       coordinate
-[111:96]     q       charge
-[127:112]    id      atom ID
-============ ======= ======================
-
-Atoms are stored in arrival order, so an atom's address is its arrival index
-within the frame, from 0 to at most 511. The front end computes each atom's
-cell and keeps a 27-entry cell start table. When an atom at address a has a
+The import words, their formats and the errors they raise are defined in
+*Omeyocan-LRF interface*, sections Import and Errors. Atoms are stored in
+arrival order, so an atom's address is its arrival index within the frame,
+from 0 to at most 511. The front end computes each atom's cell and keeps a 27-entry cell start table. When an atom at address a has a
 higher cell c than the previous stored atom of the frame (cell −1 before the
 first), every entry from the previous cell plus one up to c is set to a. When
 the last record of the frame is accepted, every entry after the cell of the
@@ -152,25 +129,6 @@ has zero length in every frame.
 An atom is dropped, and ``frame_error`` set, when it would be the 513th atom of
 the frame or when its cell is lower than that of the previous stored atom. A
 dropped last record still ends the frame.
-
-A configuration word is applied to every tile, and takes effect for the
-compute phase of the frame in which it arrives, wherever it stands in the load
-phase. Its kind is in bits [127:124].
-
-==== ================ ========================================================
-kind content          fields
-==== ================ ========================================================
-0    coefficients     [116] set (0 isotropic periodic sum, 1 damped shifted
-                      force), [115:112] segment, [17:0] c0, [35:18] c1,
-                      [53:36] c2
-1    cutoff           [31:0] r\ :sub:`c`\ :sup:`2`. A value above 1,073,676,289
-                      is clamped to it and sets ``frame_error``
-2    kernel select    [0] set
-==== ================ ========================================================
-
-Any other kind is dropped and sets ``frame_error``. Bits not named are ignored.
-Configuration is kept across frames and across a reset. It is undefined after
-power-up, so it must be loaded before the first frame.
 
 Compute
 ~~~~~~~
@@ -205,17 +163,8 @@ Export
 ~~~~~~
 
 Export starts once the last write of the compute phase has reached the banks.
-For each address from 0 to N − 1 in order, one record is sent.
-
-============ ======================
-bits         field
-============ ======================
-[31:0]       fx
-[63:32]      fy
-[95:64]      fz
-[111:96]     atom ID
-[127:112]    zero
-============ ======================
+For each address from 0 to N − 1 in order, one record is sent, in the format
+of *Omeyocan-LRF interface*, section Export.
 
 ``exp_last`` is high with the record of address N − 1. Once ``exp_valid`` is
 high, it and the record hold until ``exp_ready`` is high, as on the import
@@ -311,35 +260,9 @@ After a reset, a walk of 256 cycles writes zero to every force entry.
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and must be held low for at least 16
-cycles. It is registered at the top and passed to the tiles through one more
-register. From the first cycle of the registered reset, ``imp_ready`` and
-``exp_valid`` are forced low, so no handshake completes while the logic behind
-either port is in reset. A transfer in the cycle in which ``rst_n`` is first
-sampled low completes on the port and is then discarded with the frame.
-
-A reset abandons the frame in progress, empties every tile, clears
-``frame_error`` (low from the second cycle after ``rst_n`` is first sampled
-low) and starts the clear walk of the force banks. Configuration already in the
-tiles and the pass-through registers are unchanged. A configuration word
-accepted less than two cycles before ``rst_n`` is first sampled low is still
-in the spine and is lost. ``imp_ready`` rises at most 300
-cycles after ``rst_n`` is sampled high, and the first word offered is then
-accepted.
-
-Errors
-------
-
-``frame_error`` is set by any of these, in the cycle after the word is
-accepted:
-
-- a 513th atom in one frame,
-- an atom whose cell is lower than the previous stored atom's,
-- a cutoff above 1,073,676,289, which is clamped,
-- a reserved ``imp_type`` or an unknown configuration kind.
-
-It stays set until the first word of the next frame is accepted, which clears
-it unless that word is itself in error, and a reset clears it.
+``rst_n`` is synchronous and active low, and is registered at the top and
+passed to the tiles through one more register. What a reset does at the ports
+is defined in *Omeyocan-LRF interface*, section Reset.
 
 Clocks, modes and test
 ----------------------
@@ -364,53 +287,8 @@ stand in the RTL, with outputs tied low until the chains are stitched.
 Every stage register bank is loaded through a clock gate whose enable is the
 stage's valid bit. Clock gates and SRAMs sit behind wrappers.
 
-Ports
------
-
-``lrf_unit``:
-
-============= ====== ============== ========= ====================================
-port          dir    width          edge      budget outside the unit
-============= ====== ============== ========= ====================================
-clk           in     1              west
-rst_n         in     1              west
-scan_en       in     1              west
-imp_valid     in     1              west      470 ps
-imp_data      in     128            west      470 ps
-imp_type      in     2              west      470 ps
-imp_ready     out    1              west      470 ps
-exp_valid     out    1              west      380 ps
-exp_data      out    128            west      380 ps
-exp_last      out    1              west      380 ps
-exp_ready     in     1              west      380 ps
-pt_in         in     264            west      425 ps
-pt_out        out    264            east      425 ps
-frame_error   out    1              west      470 ps
-scan_in       in     6*TILES + 6    tile edges half the shift period
-scan_out      out    6*TILES + 6    tile edges half the shift period
-============= ====== ============== ========= ====================================
-
-Scan bits ``6k`` to ``6k + 5`` belong to tile k and sit on the north or south
-edge beside it. The top's own chains are the last six bits and sit on the west
-edge.
-
-``lrf_tile``:
-
-============= ====== ====== ==========================
-port          dir    width  edge
-============= ====== ====== ==========================
-clk           in     1      spine
-rst_n         in     1      spine
-scan_en       in     1      spine
-jb_kind       in     2      spine
-jb_data       in     128    spine
-jb_sel        in     1      spine
-pp_data       out    96     spine
-pt_in         in     132    west
-pt_out        out    132    east
-scan_in       in     6      outer
-scan_out      out    6      outer
-============= ====== ====== ==========================
+The ports of both levels are listed in *Omeyocan-LRF interface*, section
+Ports.
 
 Memories
 --------
