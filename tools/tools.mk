@@ -11,6 +11,12 @@ run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # PLACE AND ROUTE
 run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1)
 
+# SIMULATION
+# $(call run_sim,FOLDER,FILE_LIST,TOP), with plusargs after it. One simulation
+# thread and one build thread keep a run within two cores.
+SIM_TOOL = poppy
+run_sim = $(SIM_TOOL) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps --cache $(1)/cache -f $(2) --top $(3)
+
 # EQUIVALENCE
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one level down.
