@@ -19,7 +19,10 @@ proc verdict {name problems} {
 
 # CONSTRAINTS
 # The constraints were read strictly above, so none of them names a missing
-# object. check_setup prints nothing when every endpoint is timed.
+# object. check_setup prints nothing when every endpoint is timed. Timing is
+# brought up to date first, so that what the timer reports while it builds
+# the graph stays in the log and out of the check.
+report_worst_slack -max
 with_output_to_variable text { check_setup -verbose }
 set lines {}
 foreach line [split $text \n] {
