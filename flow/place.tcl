@@ -12,6 +12,12 @@ buffer_ports -buffer_cell $::env(PORT_BUFFER)
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# A level that sets place_setup_margin has its setup paths repaired here, on
+# the wire lengths of the placement, before legalization.
+if {[info exists place_setup_margin]} {
+  repair_timing -setup -setup_margin $place_setup_margin
+}
+
 # LEGALIZATION
 detailed_placement
 improve_placement
