@@ -29,6 +29,52 @@ check-floorplan-faults: $(CHECK_DB)
 	  echo "floorplan check passed a flow routing up to M9"; exit 1; fi
 	@grep -q "FAIL routing layers" $(OUT)/faults/layers.txt && echo "caught layers: $$(grep '^FAIL' $(OUT)/faults/layers.txt)"
 
+# SCAN SHIFT CHECK
+# Traces the chains of the level's newest stitched netlist, then shifts random
+# bits through all of them on cell models made from the Liberty.
+CHECKS_OUT = $(BUILD_ROOT)/checks/$(LEVEL)
+CELL_MODELS = $(BUILD_ROOT)/checks/cells/asap7_ss.v
+TILES ?= 16
+SCAN_CHAIN_LIMIT = 1000
+level_netlist = $(firstword $(wildcard $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/5_place.v))
+SCAN_NETLIST ?= $(call level_netlist,$(LEVEL))
+ifeq ($(LEVEL),lrf_unit)
+SCAN_CHAINS = $(shell echo $$((6 * $(TILES) + 6)))
+SCAN_BLOCKS = $(call level_netlist,lrf_tile)
+SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.v $(SRAMS:%=tb/models/%.v)
+else
+SCAN_CHAINS = 6
+SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.v
+endif
+SCAN_MODELS = --models $(CELL_MODELS) $(addprefix --models ,$(SIM_MODELS))
+scan_run = python3 checks/scan_shift.py --netlist=$(1) $(addprefix --block ,$(SCAN_BLOCKS)) $(SCAN_MODELS) \
+  --top $(TOP) --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_LIMIT) \
+  --bench tb/scan/scan_shift.sv --bench tb/scan/$(TOP)_scan_tb.sv \
+  --out $(2) --simulate "$(call run_sim,$(2),$(2)/files.f,$(TOP)_scan_tb)"
+
+.PHONY: check-scan check-scan-faults
+
+$(CELL_MODELS): $(filter $(LIB_DIR)/asap7sc7p5t_%,$(LIBS_SS))
+	@mkdir -p $(@D)
+	yosys -q -l $@.log -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+check-scan: $(CELL_MODELS)
+	$(call scan_run,$(SCAN_NETLIST),$(CHECKS_OUT)/scan)
+
+# Each damaged copy must fail with its own message
+check-scan-faults: $(CELL_MODELS)
+	@rm -rf $(CHECKS_OUT)/scan_faults && mkdir -p $(CHECKS_OUT)/scan_faults
+	python3 tests/cases/scan/faults.py --netlist=$(SCAN_NETLIST) $(addprefix --block ,$(SCAN_BLOCKS)) $(SCAN_MODELS) \
+	  --top $(TOP) --out $(CHECKS_OUT)/scan_faults
+	@for fault in $(CHECKS_OUT)/scan_faults/*.v; do \
+	  name=$$(basename $$fault .v); run=$(CHECKS_OUT)/scan_faults/$$name; \
+	  if $(call scan_run,$$fault,$$run) > $$run.log 2>&1; then \
+	    echo "scan check passed the damaged copy $$name"; exit 1; fi; \
+	  grep -qF "$$(cat $$run.expect)" $$run.log || \
+	    { echo "scan check failed $$name for another reason"; cat $$run.log; exit 1; }; \
+	  echo "caught $$name: $$(grep -m1 '^FAIL' $$run.log)"; \
+	done
+
 # LANDING CHECKS
 .PHONY: test
 test:
