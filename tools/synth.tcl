@@ -10,7 +10,7 @@ read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_layout_estimate -port_buffer $::env(PORT_BUFFER)
+set_layout_estimate -port_buffer $::env(PORT_BUFFER) {*}$::env(SYNTH_ESTIMATE)
 
 # The budgets source the sign-off helper, which lives outside the constraints folder
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)

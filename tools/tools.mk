@@ -8,6 +8,13 @@ TOOL_VERSIONS := $(shell { gatesyn --version; laypnr --version; eqcheck --versio
 SYNTH_SCRIPT = tools/synth.tcl
 run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
+# The unit's port budgets count from the mean clock arrival at its registers,
+# so the clock tree that the layout estimate puts ahead of them gives its port
+# paths no time. With the tree counted, the import checks were built for a
+# port 177 ps earlier and missed by 100 ps once placed.
+SYNTH_ESTIMATE_lrf_unit = -figures {latency 0}
+export SYNTH_ESTIMATE = $(SYNTH_ESTIMATE_$(LEVEL))
+
 # PLACE AND ROUTE
 run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1)
 
