@@ -4,6 +4,9 @@ export SDC_FUNC = constraints/lrf_unit_func.sdc
 export SDC_SHIFT = constraints/lrf_unit_shift.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/lrf_unit_common.sdc
 
+# Signals may cross the tiles on M7, above the M1 to M6 that the tiles keep
+export ROUTING_LAYERS = M2-M7
+
 # MACROS
 # The tile enters as the abstract of its own placed layout, and synthesis
 # keeps it as a library cell.

@@ -1,0 +1,39 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# The rails rise straight to M7, so M3 to M6 stay free for the spine and the
+# west block. M7 straps cross every tile and every row at a 10.8 um pitch, M8
+# and M9 form the mesh above them, and the unit's supply pins are on M9.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# The default via array between M8 and M9 fails the GDS check of the wires, so
+# its cuts get a pitch of their own.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# The M7 straps join the tiles' M6 supply pins. The cut pitch keeps the V6
+# cuts 46 nm apart, where the default array leaves 34.
+define_pdn_grid -name tiles -macro -cells lrf_tile -grid_over_boundary
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMS
+# The supply pins are M4 bars across each macro. M5 straps over the macro
+# take them to M6 straps, which meet the core's M7 straps.
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x32} -grid_over_boundary
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078

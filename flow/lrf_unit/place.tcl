@@ -1,0 +1,30 @@
+# GLOBAL PLACEMENT
+# About an eighth of the rows hold cells, so the density only bounds the
+# clusters at the SRAM pins and in the spine. Targets of 0.45 and 0.65 gave
+# the same global routes, within 3% of wire and with the same tightest gcells.
+set place_density 0.55
+
+# REPAIR
+# Setup is repaired at placement with 10 ps kept for the wires still to come
+set place_setup_margin 10
+
+# SCAN CHAINS
+# The unit's own chains are the last six scan ports, after the tiles' chains
+set scan_width [llength [get_ports {scan_in[*]}]]
+set scan_ports {}
+for {set chain [expr {$scan_width - 6}]} {$chain < $scan_width} {incr chain} {
+  lappend scan_ports $chain
+}
+set scan_chain_limit 1000
+
+# REPORTS
+# Registers are ranked by the unit they belong to
+set rank_rules {
+  {^u_front_end\.}        front_end
+  {^u_sequencer\.}        sequencer
+  {^u_position_memory\.}  position
+  {^u_spine\.}            spine
+  {^u_force_banks\.}      banks
+  {^u_export\.}           export
+  {^(?:tile_)?reset_n}    reset
+}
