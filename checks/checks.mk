@@ -37,17 +37,17 @@ CELL_MODELS = $(BUILD_ROOT)/checks/cells/asap7_ss.v
 TILES ?= 16
 SCAN_CHAIN_LIMIT = 1000
 level_netlist = $(firstword $(wildcard $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/5_place.v))
-SCAN_NETLIST ?= $(call level_netlist,$(LEVEL))
+LEVEL_NETLIST ?= $(call level_netlist,$(LEVEL))
 ifeq ($(LEVEL),lrf_unit)
 SCAN_CHAINS = $(shell echo $$((6 * $(TILES) + 6)))
-SCAN_BLOCKS = $(call level_netlist,lrf_tile)
+BLOCK_NETLISTS = $(call level_netlist,lrf_tile)
 SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.v $(SRAMS:%=tb/models/%.v)
 else
 SCAN_CHAINS = 6
 SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.v
 endif
 SCAN_MODELS = --models $(CELL_MODELS) $(addprefix --models ,$(SIM_MODELS))
-scan_run = python3 checks/scan_shift.py --netlist=$(1) $(addprefix --block ,$(SCAN_BLOCKS)) $(SCAN_MODELS) \
+scan_run = python3 checks/scan_shift.py --netlist=$(1) $(addprefix --block ,$(BLOCK_NETLISTS)) $(SCAN_MODELS) \
   --top $(TOP) --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_LIMIT) \
   --bench tb/scan/scan_shift.sv --bench tb/scan/$(TOP)_scan_tb.sv \
   --out $(2) --simulate "$(call run_sim,$(2),$(2)/files.f,$(TOP)_scan_tb)"
@@ -59,12 +59,12 @@ $(CELL_MODELS): $(filter $(LIB_DIR)/asap7sc7p5t_%,$(LIBS_SS))
 	yosys -q -l $@.log -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 check-scan: $(CELL_MODELS)
-	$(call scan_run,$(SCAN_NETLIST),$(CHECKS_OUT)/scan)
+	$(call scan_run,$(LEVEL_NETLIST),$(CHECKS_OUT)/scan)
 
 # Each damaged copy must fail with its own message
 check-scan-faults: $(CELL_MODELS)
 	@rm -rf $(CHECKS_OUT)/scan_faults && mkdir -p $(CHECKS_OUT)/scan_faults
-	python3 tests/cases/scan/faults.py --netlist=$(SCAN_NETLIST) $(addprefix --block ,$(SCAN_BLOCKS)) $(SCAN_MODELS) \
+	python3 tests/cases/scan/faults.py --netlist=$(LEVEL_NETLIST) $(addprefix --block ,$(BLOCK_NETLISTS)) $(SCAN_MODELS) \
 	  --top $(TOP) --out $(CHECKS_OUT)/scan_faults
 	@for fault in $(CHECKS_OUT)/scan_faults/*.v; do \
 	  name=$$(basename $$fault .v); run=$(CHECKS_OUT)/scan_faults/$$name; \
@@ -73,6 +73,34 @@ check-scan-faults: $(CELL_MODELS)
 	  grep -qF "$$(cat $$run.expect)" $$run.log || \
 	    { echo "scan check failed $$name for another reason"; cat $$run.log; exit 1; }; \
 	  echo "caught $$name: $$(grep -m1 '^FAIL' $$run.log)"; \
+	done
+
+# SLVT SHARE CHECK
+# The tile alone, and at the top also the top's own cells and the whole unit
+ifeq ($(LEVEL),lrf_unit)
+slvt_run = python3 checks/slvt_share.py --tile=$(BLOCK_NETLISTS) --unit=$(1) --tiles $(TILES) --limit $(2)
+else
+slvt_run = python3 checks/slvt_share.py --tile=$(1) --limit $(2)
+endif
+
+.PHONY: check-slvt check-slvt-faults
+
+check-slvt:
+	$(call slvt_run,$(LEVEL_NETLIST),$(SLVT_MAX_PCT))
+
+# A tighter limit, a netlist of SLVT cells only and a missing netlist must each fail
+check-slvt-faults:
+	@rm -rf $(CHECKS_OUT)/slvt_faults && mkdir -p $(CHECKS_OUT)/slvt_faults
+	sed -E 's/(_ASAP7_75t_)L\b/\1SL/g' $(LEVEL_NETLIST) > $(CHECKS_OUT)/slvt_faults/all_slvt.v
+	@for fault in "limit|$(LEVEL_NETLIST)|5|over the limit of 5%" \
+	    "all_slvt|$(CHECKS_OUT)/slvt_faults/all_slvt.v|$(SLVT_MAX_PCT)|over the limit of $(SLVT_MAX_PCT)%" \
+	    "missing||$(SLVT_MAX_PCT)|no placed or routed netlist"; do \
+	  IFS='|' read -r name netlist limit expect <<< "$$fault"; \
+	  log=$(CHECKS_OUT)/slvt_faults/$$name.log; \
+	  if $(call slvt_run,$$netlist,$$limit) > $$log 2>&1; then \
+	    echo "SLVT check passed the bad input $$name"; exit 1; fi; \
+	  grep -qF "$$expect" $$log || { echo "SLVT check failed $$name for another reason"; cat $$log; exit 1; }; \
+	  echo "caught $$name: $$(grep -m1 '^FAIL' $$log)"; \
 	done
 
 # LANDING CHECKS
