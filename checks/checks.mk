@@ -103,6 +103,40 @@ check-slvt-faults:
 	  echo "caught $$name: $$(grep -m1 '^FAIL' $$log)"; \
 	done
 
+# LATENCY CHECK
+# Measured on the RTL and held to the figures frozen with it, the tile latency
+# for pair and exchange slots at the tile and the pass-through latency at the top
+TILE_LATENCY = 18
+PASS_LATENCY = $(shell echo $$(($(TILES) / 2)))
+ifeq ($(LEVEL),lrf_unit)
+SIM_RTL = $(sort $(wildcard rtl/tile/*.sv)) $(RTL_FILES)
+LATENCY_BENCH = pass_latency_tb
+FROZEN_LATENCY = $(PASS_LATENCY)
+latency_figures = $(foreach name,south_in_reset north_in_reset south_running north_running,--expect $(name)=$(1))
+else
+SIM_RTL = $(RTL_FILES)
+LATENCY_BENCH = tile_latency_tb
+FROZEN_LATENCY = $(TILE_LATENCY)
+latency_figures = --expect pair=$(1) --expect exchange=$(1)
+endif
+latency_run = python3 checks/latency.py $(addprefix --files ,$(SIM_MODELS) $(SIM_RTL) checks/$(LATENCY_BENCH).sv) \
+  $(call latency_figures,$(1)) --out $(2) --simulate "$(call run_sim,$(2),$(2)/files.f,$(LATENCY_BENCH))"
+
+.PHONY: check-latency check-latency-faults
+
+check-latency:
+	$(call latency_run,$(FROZEN_LATENCY),$(CHECKS_OUT)/latency)
+
+# A frozen figure one cycle short must fail
+check-latency-faults:
+	@rm -rf $(CHECKS_OUT)/latency_faults && mkdir -p $(CHECKS_OUT)/latency_faults
+	@log=$(CHECKS_OUT)/latency_faults/short.log; \
+	if $(call latency_run,$$(($(FROZEN_LATENCY) - 1)),$(CHECKS_OUT)/latency_faults/short) > $$log 2>&1; then \
+	  echo "latency check passed a frozen figure of $$(($(FROZEN_LATENCY) - 1))"; exit 1; fi; \
+	grep -qF "cycles, frozen at $$(($(FROZEN_LATENCY) - 1))" $$log || \
+	  { echo "latency check failed the short figure for another reason"; cat $$log; exit 1; }; \
+	echo "caught short: $$(grep -m1 '^FAIL' $$log)"
+
 # LANDING CHECKS
 .PHONY: test
 test:
