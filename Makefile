@@ -71,10 +71,12 @@ $(OUT)/4_gplace.v $(OUT)/4_gplace_func.v: $(OUT)/4_gplace.odb
 
 $(OUT)/5_place.def: $(OUT)/5_place.odb
 
-# Each corner's view is written in a session of its own
-$(OUT)/views/$(TOP).lef $(OUT)/views/$(TOP)_ss.lib $(OUT)/views/$(TOP)_ff.lib &: $(OUT)/stamps/views
+# Each corner's view is written in a session of its own. Sign-off times a
+# parent at the typical corner too.
+$(OUT)/views/$(TOP).lef $(OUT)/views/$(TOP)_ss.lib $(OUT)/views/$(TOP)_ff.lib $(OUT)/views/$(TOP)_tt.lib &: $(OUT)/stamps/views
 	VIEW_CORNER=ss $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_ss.log
 	VIEW_CORNER=ff $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_ff.log
+	VIEW_CORNER=tt $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_tt.log
 
 $(OUT)/reports/4_check_%.pass: $(OUT)/stamps/check
 	CHECK_MODE=$* $(call run_pnr,flow/check.tcl) 2>&1 | tee $(OUT)/logs/4_check_$*.log

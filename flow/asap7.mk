@@ -11,6 +11,7 @@ corner_libs = $(foreach vt,$(VT_FLAVORS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
 export LIBS_SS = $(call corner_libs,SS)
 export LIBS_FF = $(call corner_libs,FF)
+export LIBS_TT = $(call corner_libs,TT)
 
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
