@@ -29,23 +29,31 @@ check-floorplan-faults: $(CHECK_DB)
 	  echo "floorplan check passed a flow routing up to M9"; exit 1; fi
 	@grep -q "FAIL routing layers" $(OUT)/faults/layers.txt && echo "caught layers: $$(grep '^FAIL' $(OUT)/faults/layers.txt)"
 
-# SCAN SHIFT CHECK
-# Traces the chains of the level's newest stitched netlist, then shifts random
-# bits through all of them on cell models made from the Liberty.
+# SETTINGS OF THE SIMULATION AND NETLIST CHECKS
+# A level's newest stitched netlist, and what a simulation of it or of its RTL needs
 CHECKS_OUT = $(BUILD_ROOT)/checks/$(LEVEL)
 CELL_MODELS = $(BUILD_ROOT)/checks/cells/asap7_ss.v
 TILES ?= 16
-SCAN_CHAIN_LIMIT = 1000
 level_netlist = $(firstword $(wildcard $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/5_place.v))
 LEVEL_NETLIST ?= $(call level_netlist,$(LEVEL))
 ifeq ($(LEVEL),lrf_unit)
-SCAN_CHAINS = $(shell echo $$((6 * $(TILES) + 6)))
 BLOCK_NETLISTS = $(call level_netlist,lrf_tile)
 SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.v $(SRAMS:%=tb/models/%.v)
+SIM_RTL = $(sort $(wildcard rtl/tile/*.sv)) $(RTL_FILES)
 else
-SCAN_CHAINS = 6
 SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.v
+SIM_RTL = $(RTL_FILES)
 endif
+
+$(CELL_MODELS): $(filter $(LIB_DIR)/asap7sc7p5t_%,$(LIBS_SS))
+	@mkdir -p $(@D)
+	yosys -q -l $@.log -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# SCAN SHIFT CHECK
+# Traces the chains of the stitched netlist, then shifts random bits through
+# all of them on cell models made from the Liberty
+SCAN_CHAIN_LIMIT = 1000
+SCAN_CHAINS = $(if $(filter lrf_unit,$(LEVEL)),$(shell echo $$((6 * $(TILES) + 6))),6)
 SCAN_MODELS = --models $(CELL_MODELS) $(addprefix --models ,$(SIM_MODELS))
 scan_run = python3 checks/scan_shift.py --netlist=$(1) $(addprefix --block ,$(BLOCK_NETLISTS)) $(SCAN_MODELS) \
   --top $(TOP) --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_LIMIT) \
@@ -53,10 +61,6 @@ scan_run = python3 checks/scan_shift.py --netlist=$(1) $(addprefix --block ,$(BL
   --out $(2) --simulate "$(call run_sim,$(2),$(2)/files.f,$(TOP)_scan_tb)"
 
 .PHONY: check-scan check-scan-faults
-
-$(CELL_MODELS): $(filter $(LIB_DIR)/asap7sc7p5t_%,$(LIBS_SS))
-	@mkdir -p $(@D)
-	yosys -q -l $@.log -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 check-scan: $(CELL_MODELS)
 	$(call scan_run,$(LEVEL_NETLIST),$(CHECKS_OUT)/scan)
@@ -109,12 +113,10 @@ check-slvt-faults:
 TILE_LATENCY = 18
 PASS_LATENCY = $(shell echo $$(($(TILES) / 2)))
 ifeq ($(LEVEL),lrf_unit)
-SIM_RTL = $(sort $(wildcard rtl/tile/*.sv)) $(RTL_FILES)
 LATENCY_BENCH = pass_latency_tb
 FROZEN_LATENCY = $(PASS_LATENCY)
 latency_figures = $(foreach name,south_in_reset north_in_reset south_running north_running,--expect $(name)=$(1))
 else
-SIM_RTL = $(RTL_FILES)
 LATENCY_BENCH = tile_latency_tb
 FROZEN_LATENCY = $(TILE_LATENCY)
 latency_figures = --expect pair=$(1) --expect exchange=$(1)
@@ -136,6 +138,33 @@ check-latency-faults:
 	grep -qF "cycles, frozen at $$(($(FROZEN_LATENCY) - 1))" $$log || \
 	  { echo "latency check failed the short figure for another reason"; cat $$log; exit 1; }; \
 	echo "caught short: $$(grep -m1 '^FAIL' $$log)"
+
+# FOUR-STATE CHECK
+# The level's committed bench runs in four states inside a monitor that holds
+# every control output known from the second cycle of reset on
+KNOWN_BENCH = $(TOP:lrf_%=%)_known_tb
+KNOWN_FILES = $(SIM_MODELS) $(SIM_RTL) tb/$(TOP)_tb.sv checks/$(KNOWN_BENCH).sv
+KNOWN_TESTS = $(if $(filter lrf_unit,$(LEVEL)),reset workload,tile_random tile_workload)
+known_run = python3 checks/known_outputs.py $(addprefix --files ,$(KNOWN_FILES)) $(addprefix --test ,$(KNOWN_TESTS)) \
+  $(1) --out $(2) --simulate "$(call run_sim,$(2),$(2)/files.f,$(KNOWN_BENCH))"
+
+.PHONY: check-known check-known-faults
+
+check-known:
+	$(call known_run,,$(CHECKS_OUT)/known)
+
+# Each RTL copy without a reset on a control register must fail on its output
+check-known-faults:
+	@rm -rf $(CHECKS_OUT)/known_faults && mkdir -p $(CHECKS_OUT)/known_faults
+	python3 tests/cases/known/faults.py --level $(LEVEL) --out $(CHECKS_OUT)/known_faults
+	@for fault in $(CHECKS_OUT)/known_faults/*.replace; do \
+	  name=$$(basename $$fault .replace); run=$(CHECKS_OUT)/known_faults/$$name; \
+	  if $(call known_run,--replace $$(cat $$fault),$$run) > $$run.log 2>&1; then \
+	    echo "four-state check passed the RTL copy $$name"; exit 1; fi; \
+	  grep -qF "$$(cat $$run.expect)" $$run.log || \
+	    { echo "four-state check failed $$name for another reason"; cat $$run.log; exit 1; }; \
+	  echo "caught $$name: $$(grep -m1 'is unknown' $$run.log | sed 's/^ *//')"; \
+	done
 
 # LANDING CHECKS
 .PHONY: test
