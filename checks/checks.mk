@@ -163,7 +163,7 @@ check-known-faults:
 	    echo "four-state check passed the RTL copy $$name"; exit 1; fi; \
 	  grep -qF "$$(cat $$run.expect)" $$run.log || \
 	    { echo "four-state check failed $$name for another reason"; cat $$run.log; exit 1; }; \
-	  echo "caught $$name: $$(grep -m1 'is unknown' $$run.log | sed 's/^ *//')"; \
+	  echo "caught $$name: $$(grep -m1 -F "$$(cat $$run.expect)" $$run.log | sed 's/^ *//')"; \
 	done
 
 # LANDING CHECKS

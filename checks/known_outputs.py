@@ -56,7 +56,7 @@ def main():
         print(f"FAIL four-state: {problem}")
     if problems:
         return 1
-    print(f"PASS four-state: {len(rows)} runs with every control output known after reset")
+    print(f"PASS four-state: {len(rows)} runs with every control output and clock gate enable known after reset")
     return 0
 
 

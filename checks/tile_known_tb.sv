@@ -34,6 +34,7 @@ module tile_known_tb;
   // The partial register clears in the cycle after reset, so pp_data is known
   // from the second cycle on
   always @(negedge bench.clk) begin
+    clock_gate_watch::armed = since_reset >= 2;
     if (since_reset >= 1) begin
       checked++;
       expect_known("pp_data", 132'(bench.pp_data));
@@ -45,10 +46,15 @@ module tile_known_tb;
   end
 
   final begin
+    if (clock_gate_watch::unknown > 0) begin
+      $display("ERROR %0d rising clock edges met a clock gate with an unknown enable", clock_gate_watch::unknown);
+      $error("KNOWN FAIL");
+      errors += clock_gate_watch::unknown;
+    end
     if (checked == 0) begin
       $display("KNOWN FAIL: no cycle after reset was checked");
     end else if (errors == 0) begin
-      $display("KNOWN PASS: %0d cycles after reset with every output known", checked);
+      $display("KNOWN PASS: %0d cycles after reset with every output and clock gate enable known", checked);
     end else begin
       $display("KNOWN FAIL: %0d unknown values in %0d cycles", errors, checked);
     end

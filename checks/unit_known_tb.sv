@@ -33,8 +33,11 @@ module unit_known_tb;
     end
   endtask
 
-  // The outputs follow the registered reset from the second cycle on
+  // The outputs follow the registered reset from the second cycle on. Clock
+  // gate enables count from the third, once the reset that reaches the tiles
+  // through two registers has acted.
   always @(negedge bench.clk) begin
+    clock_gate_watch::armed = since_reset >= 2;
     if (since_reset >= 1) begin
       checked++;
       expect_known("imp_ready", 264'(bench.imp_ready));
@@ -49,10 +52,15 @@ module unit_known_tb;
   end
 
   final begin
+    if (clock_gate_watch::unknown > 0) begin
+      $display("ERROR %0d rising clock edges met a clock gate with an unknown enable", clock_gate_watch::unknown);
+      $error("KNOWN FAIL");
+      errors += clock_gate_watch::unknown;
+    end
     if (checked == 0) begin
       $display("KNOWN FAIL: no cycle after reset was checked");
     end else if (errors == 0) begin
-      $display("KNOWN PASS: %0d cycles after reset with every control output known", checked);
+      $display("KNOWN PASS: %0d cycles after reset with every control output and clock gate enable known", checked);
     end else begin
       $display("KNOWN FAIL: %0d unknown values in %0d cycles", errors, checked);
     end

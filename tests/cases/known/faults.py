@@ -11,6 +11,7 @@ FAULTS = {
     ],
     "lrf_tile": [
         ("live", "rtl/tile/lrf_tile.sv", "      live    <= '0;", "pp_data is unknown"),
+        ("partial_dirty", "rtl/tile/lrf_tile_force.sv", "      pp_dirty <= 1'b1;", "clock gate enable is unknown"),
     ],
 }
 
