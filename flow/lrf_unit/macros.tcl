@@ -1,7 +1,6 @@
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
 set site_step [expr {round($site_width * $dbu)}]
 set row_step [expr {round($row_pair * $dbu / 2)}]
 
@@ -101,7 +100,6 @@ foreach inst [macros_of lrf_tile] {
 # flipped. The position column stands with its pins east, the force column with
 # its pins west, and each column's upper and lower halves are flush with the
 # core's edges, so the spine runs on through the gap between them.
-set core_height [expr {$core_top - $core_y}]
 foreach inst [macros_of fakeram_256x128] {
   if {[string match *_odd* [$inst getName]]} {
     place_on_grid $inst MY $position_x [expr {$core_height - $position_height}] 1 -1
@@ -111,7 +109,7 @@ foreach inst [macros_of fakeram_256x128] {
 }
 
 # The xy macros sit at the core's edges and the z macros next to the spine
-lassign [master_size fakeram7_256x32] z_width z_height
+set z_height [lindex [master_size fakeram7_256x32] 1]
 foreach inst [concat [macros_of fakeram_256x64] [macros_of fakeram7_256x32]] {
   set z [string equal [[$inst getMaster] getName] fakeram7_256x32]
   set from_edge [expr {$z ? $force_height + $macro_halo : 0}]
