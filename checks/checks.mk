@@ -95,6 +95,7 @@ check-slvt:
 # A tighter limit, a netlist of SLVT cells only and a missing netlist must each fail
 check-slvt-faults:
 	@rm -rf $(CHECKS_OUT)/slvt_faults && mkdir -p $(CHECKS_OUT)/slvt_faults
+	@test -f "$(LEVEL_NETLIST)" || { echo "FAIL SLVT share: no placed or routed netlist of $(TOP) to damage"; exit 1; }
 	sed -E 's/(_ASAP7_75t_)L\b/\1SL/g' $(LEVEL_NETLIST) > $(CHECKS_OUT)/slvt_faults/all_slvt.v
 	@for fault in "limit|$(LEVEL_NETLIST)|5|over the limit of 5%" \
 	    "all_slvt|$(CHECKS_OUT)/slvt_faults/all_slvt.v|$(SLVT_MAX_PCT)|over the limit of $(SLVT_MAX_PCT)%" \
@@ -141,7 +142,7 @@ check-latency-faults:
 
 # FOUR-STATE CHECK
 # The level's committed bench runs in four states inside a monitor that holds
-# every control output known from the second cycle of reset on
+# every control output and clock gate enable known once reset has acted
 KNOWN_BENCH = $(TOP:lrf_%=%)_known_tb
 KNOWN_FILES = $(SIM_MODELS) $(SIM_RTL) tb/$(TOP)_tb.sv checks/$(KNOWN_BENCH).sv
 KNOWN_TESTS = $(if $(filter lrf_unit,$(LEVEL)),reset workload,tile_random tile_workload)
@@ -165,6 +166,11 @@ check-known-faults:
 	    { echo "four-state check failed $$name for another reason"; cat $$run.log; exit 1; }; \
 	  echo "caught $$name: $$(grep -m1 -F "$$(cat $$run.expect)" $$run.log | sed 's/^ *//')"; \
 	done
+
+# QUICK CHECKS
+.PHONY: check-quick check-quick-faults
+check-quick: check-scan check-slvt check-known check-latency
+check-quick-faults: check-scan-faults check-slvt-faults check-known-faults check-latency-faults
 
 # LANDING CHECKS
 .PHONY: test
