@@ -40,7 +40,7 @@ source $targets
 
 # ROUTING LAYERS
 # The flow's signal layers must end on the specification's top layer, and no
-# pin may sit above it.
+# signal pin may sit above it.
 set problems {}
 set flow_top [lindex [split $::env(ROUTING_LAYERS) -] end]
 if {$flow_top ne $top_layer} {
@@ -49,6 +49,9 @@ if {$flow_top ne $top_layer} {
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
       set layer [$box getTechLayer]

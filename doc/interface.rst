@@ -30,8 +30,8 @@ exp_ready    in   1            west                380 ps
 pt_in        in   264          west                425 ps
 pt_out       out  264          east                425 ps
 frame_error  out  1            west                470 ps
-scan_in      in   6*TILES + 6  north, south, west  half the shift period
-scan_out     out  6*TILES + 6  north, south, west  half the shift period
+scan_in      in   6*TILES + 6  north, south, west  half the period in shift
+scan_out     out  6*TILES + 6  north, south, west  half the period in shift
 ============ ==== ============ =================== ========================
 
 Scan bits ``6k`` to ``6k + 5`` belong to tile k and sit on the north or south
@@ -56,8 +56,10 @@ scan_in       in     6      outer
 scan_out      out    6      outer
 ============= ====== ====== ==========================
 
-Port budgets count from the mean clock arrival at the unit's registers. The
-tile's budgets follow from the spine timing and stand in its constraints.
+Port budgets count from the mean clock arrival at the unit's registers. In
+mode ``shift`` every port has half the 10 ns period, and in mode ``func`` the
+scan ports have 470 ps like the other ports without a budget above. The tile's
+budgets follow from the spine timing and stand in its constraints.
 
 Handshakes
 ----------

@@ -19,7 +19,7 @@ sdc = ["constraints/lrf_unit_shift.sdc"]
 name = "lrf_tile"
 lef = "build/lrf_tile/views/lrf_tile.lef"
 gds = "build/lrf_tile/6_final.gds"
-lib = { slow = "build/lrf_tile/views/lrf_tile_ss.lib", fast = "build/lrf_tile/views/lrf_tile_ff.lib" }
+lib = { slow = "build/lrf_tile/views/lrf_tile_ss.lib", typical = "build/lrf_tile/views/lrf_tile_tt.lib", fast = "build/lrf_tile/views/lrf_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
