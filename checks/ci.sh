@@ -48,9 +48,11 @@ step tile_floorplan make LEVEL=lrf_tile THREADS=4 check-floorplan
 step tile_floorplan_faults make LEVEL=lrf_tile THREADS=4 check-floorplan-faults
 step tile_early signoff_step ci_tile_early signoff/lrf_tile.toml --early build/lrf_tile/5_place.def -j 2
 
-# UNIT SYNTHESIS
-step unit_synth make LEVEL=lrf_unit THREADS=4 synth
-step unit_early signoff_step ci_unit_early signoff/lrf_unit.toml --early build/lrf_unit/1_synth.v -j 2
+# UNIT FLOW TO PLACEMENT
+# The unit takes the placed tile's views
+step unit_flow make LEVEL=lrf_unit THREADS=4 place check
+step unit_floorplan make LEVEL=lrf_unit THREADS=4 check-floorplan
+step unit_early signoff_step ci_unit_early signoff/lrf_unit.toml --early build/lrf_unit/5_place.def -j 2
 
 step tile_function wait $tile_function
 cat "$log/tile_function.out" > "$log/tile_function.log"
