@@ -5,3 +5,7 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $build/5_place.def
 save_image -width 1200 $build/placed.png
+
+# The power grid hides the cells, so a second picture leaves it out
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/placed_cells.png
