@@ -175,6 +175,10 @@ in the spine and is lost. ``imp_ready`` rises at most 300
 cycles after ``rst_n`` is sampled high, and the first word offered is then
 accepted.
 
+The control outputs (``imp_ready``, ``exp_valid``, ``exp_last``,
+``frame_error``) and ``scan_out`` are known from the second cycle after
+``rst_n`` is first sampled low, whatever the state at power-up.
+
 Scan
 ----
 

@@ -287,6 +287,10 @@ stand in the RTL, with outputs tied low until the chains are stitched.
 Every stage register bank is loaded through a clock gate whose enable is the
 stage's valid bit. Clock gates and SRAMs sit behind wrappers.
 
+LVT is the base threshold. SLVT cells are at most 25% of the standard cells at
+each level and over the whole unit, with tap, fill and decap cells and macros
+left out of the count.
+
 The ports of both levels are listed in *Omeyocan-LRF interface*, section
 Ports.
 
