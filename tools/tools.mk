@@ -17,6 +17,7 @@ export SYNTH_ESTIMATE = $(SYNTH_ESTIMATE_$(LEVEL))
 
 # PLACE AND ROUTE
 run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1)
+export PNR_HOOKS = tools/hooks.tcl
 
 # SIMULATION
 # $(call run_sim,FOLDER,FILE_LIST,TOP), with plusargs after it. One simulation
