@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/layout.tcl
+load_stage 5_place
+source $level_dir/cts.tcl
+source $level_dir/repair.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
+  {*}[pnr_options clock_tree_synthesis]
+estimate_parasitics -placement
+read_budgets
+estimate_parasitics -placement
+
+# REPAIR
+repair_stage
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+source $level_dir/place.tcl
+set report_stage 6_1_cts
+source $flow_dir/report.tcl
+report_to 6_1_cts_clock.txt {
+  report_clock_latency -scenes ss
+  report_clock_latency -scenes ff
+  report_clock_skew -scenes ss
+  report_clock_skew -hold -scenes ff
+}
+puts [format "SLVT share %.1f%%" [check_slvt]]
+
+save_stage 6_1_cts

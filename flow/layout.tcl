@@ -1,0 +1,79 @@
+# Options and steps that only the place-and-route tool has
+source $::env(PNR_HOOKS)
+
+# Once the tree stands, the budgets count from the registers' mean clock
+# arrival on the parasitics at hand. A load from the constraints is timed
+# wrongly until the parasitics are read again, so callers renew them after.
+proc read_budgets {} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FUNC)
+}
+
+proc read_parasitics {stage} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::build/${stage}_$corner.spef
+  }
+}
+
+# Slew and load are repaired with scan_en released, as at placement, so that
+# its tree is kept within the limits. Setup and hold are repaired in the
+# functional mode, which times the scan links too.
+proc repair_stage {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $::hold_margin
+}
+
+proc worst_slack {delay scene} {
+  with_output_to_variable text {
+    report_checks -path_delay $delay -scenes $scene -format slack_only -digits 1
+  }
+  if {![regexp {(-?[0-9.]+)\s*$} $text -> slack]} {
+    fail "no $delay path at $scene"
+  }
+  return $slack
+}
+
+# SLVT cells leak most, so their share is held to the synthesis limit
+proc check_slvt {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {100.0 * $slvt / $cells}]
+  if {$share > $::env(SLVT_MAX_PCT)} {
+    fail [format "SLVT share %.1f%% exceeds %s%%" $share $::env(SLVT_MAX_PCT)]
+  }
+  return $share
+}
+
+# The router accepts a route with overflow and lists the crowded gcells in its
+# congestion report, so the stage sums them itself.
+proc route_globally {args} {
+  set file $::build/reports/congestion.rpt
+  file delete $file
+  global_route -congestion_report_file $file {*}$args
+  set overflow 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {congestion:(\d+)} $line -> amount]} {
+        incr overflow $amount
+      }
+    }
+    close $channel
+  }
+  if {$overflow > 0} {
+    fail "global route overflows by $overflow tracks, see $file"
+  }
+}
