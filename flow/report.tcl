@@ -19,12 +19,12 @@ puts $summary [string trim $text]
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq $::env(TAP_CELL)} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {   ;# taps and fillers
     continue
   }
   incr cells
-  if {[string match *_SL $master]} {
+  if {[string match *_SL [$master getName]]} {
     incr slvt
   }
 }
