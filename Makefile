@@ -23,12 +23,17 @@ include checks/checks.mk
 
 FLOW_COMMON = flow/common.tcl flow/asap7.mk $(LEVEL_DIR)/config.mk $(SDC_FILES) $(MACRO_VIEWS)
 
-.PHONY: synth floorplan pdn gplace place views image check equiv ci clean FORCE
+.PHONY: synth floorplan pdn gplace place cts groute route final gds views image check equiv ci clean FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 gplace: $(OUT)/4_gplace.odb
 place: $(OUT)/5_place.odb
+cts: $(OUT)/6_1_cts.odb
+groute: $(OUT)/6_2_groute.odb
+route: $(OUT)/6_3_route.odb
+final: $(OUT)/6_final.odb
+gds: $(OUT)/6_final.gds
 views: $(OUT)/views/$(TOP).lef
 image: $(OUT)/placed.png
 check: $(OUT)/reports/4_check_func.pass $(OUT)/reports/4_check_shift.pass
@@ -43,7 +48,16 @@ INPUTS_pdn = $(OUT)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl $(LEVEL_DIR)/gri
 INPUTS_gplace = $(OUT)/3_pdn.odb $(FLOW_COMMON) flow/gplace.tcl flow/scan_stitch.tcl $(LEVEL_DIR)/place.tcl
 INPUTS_place = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/place.tcl flow/report.tcl $(LEVEL_DIR)/place.tcl
 INPUTS_check = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/check.tcl $(LEVEL_DIR)/place.tcl
-INPUTS_views = $(OUT)/5_place.odb $(FLOW_COMMON) flow/views.tcl
+LAYOUT_COMMON = $(FLOW_COMMON) flow/layout.tcl $(PNR_HOOKS) $(LEVEL_DIR)/repair.tcl
+INPUTS_cts = $(OUT)/5_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/report.tcl \
+  $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/place.tcl
+INPUTS_groute = $(OUT)/6_1_cts.odb $(LAYOUT_COMMON) flow/groute.tcl flow/report.tcl \
+  $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/route.tcl $(LEVEL_DIR)/place.tcl
+INPUTS_route = $(OUT)/6_2_groute.odb $(LAYOUT_COMMON) flow/droute.tcl
+INPUTS_final = $(OUT)/6_3_route.odb $(LAYOUT_COMMON) flow/finish.tcl flow/report.tcl \
+  $(LEVEL_DIR)/route.tcl $(LEVEL_DIR)/place.tcl
+INPUTS_gds = $(OUT)/6_final.def flow/gds.py flow/asap7.mk
+INPUTS_views = $(OUT)/6_final.odb $(OUT)/6_final.v $(SPEF_FILES) $(FLOW_COMMON) flow/views.tcl
 INPUTS_image = $(OUT)/5_place.def flow/image.tcl flow/asap7.mk
 
 $(OUT)/stamps/%: $$(INPUTS_$$*) FORCE
@@ -71,12 +85,33 @@ $(OUT)/4_gplace.v $(OUT)/4_gplace_func.v: $(OUT)/4_gplace.odb
 
 $(OUT)/5_place.def: $(OUT)/5_place.odb
 
+$(OUT)/6_1_cts.odb: $(OUT)/stamps/cts
+	$(call run_pnr,flow/cts.tcl) 2>&1 | tee $(OUT)/logs/6_1_cts.log
+
+$(OUT)/6_2_groute.odb: $(OUT)/stamps/groute
+	$(call run_pnr,flow/groute.tcl) 2>&1 | tee $(OUT)/logs/6_2_groute.log
+
+$(OUT)/6_3_route.odb: $(OUT)/stamps/route
+	$(call run_pnr,flow/droute.tcl) 2>&1 | tee $(OUT)/logs/6_3_route.log
+
+SPEF_FILES = $(foreach corner,ss tt ff,$(OUT)/6_final_$(corner).spef)
+
+$(OUT)/6_final.odb: $(OUT)/stamps/final
+	$(call run_pnr,flow/finish.tcl) 2>&1 | tee $(OUT)/logs/6_final.log
+
+$(OUT)/6_final.def $(OUT)/6_final.v $(SPEF_FILES): $(OUT)/6_final.odb
+
+$(OUT)/6_final.gds: $(OUT)/stamps/gds
+	klayout -zz -rd def_file=$(OUT)/6_final.def -rd gds_file=$@ -r flow/gds.py 2>&1 | tee $(OUT)/logs/6_final_gds.log
+
 # Each corner's view is written in a session of its own. Sign-off times a
 # parent at the typical corner too.
-$(OUT)/views/$(TOP).lef $(OUT)/views/$(TOP)_ss.lib $(OUT)/views/$(TOP)_ff.lib $(OUT)/views/$(TOP)_tt.lib &: $(OUT)/stamps/views
+$(OUT)/views/$(TOP).lef $(OUT)/views/$(TOP)_ss.lib $(OUT)/views/$(TOP)_ff.lib $(OUT)/views/$(TOP)_tt.lib \
+  $(OUT)/views/$(TOP).v $(OUT)/views/$(TOP).sdc &: $(OUT)/stamps/views
 	VIEW_CORNER=ss $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_ss.log
 	VIEW_CORNER=ff $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_ff.log
 	VIEW_CORNER=tt $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_tt.log
+	cp $(OUT)/6_final.v $(OUT)/views/$(TOP).v
 
 $(OUT)/reports/4_check_%.pass: $(OUT)/stamps/check
 	CHECK_MODE=$* $(call run_pnr,flow/check.tcl) 2>&1 | tee $(OUT)/logs/4_check_$*.log

@@ -19,6 +19,12 @@ export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export ROUTING_LAYERS = M2-M6
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# STREAM
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # CELLS
 export SITE = asap7sc7p5t

@@ -10,7 +10,7 @@ define_corners $corner
 foreach file $::env(LIBS_[string toupper $corner]) {
   read_liberty -corner $corner $file
 }
-read_db $build/5_place.odb
+read_db $build/6_final.odb
 
 # CONSTRAINTS
 # The driving cells stay out, because the model would count the clock port's
@@ -18,12 +18,16 @@ read_db $build/5_place.odb
 # left free, so the view has the scan arcs for the parent's shift mode.
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 rename set_driving_cell {}
 rename set_driving_cell_skipped set_driving_cell
+if {$corner eq "ss"} {
+  write_sdc $build/views/$top.sdc
+}
 unset_case_analysis [get_ports scan_en]
 layer_settings
-estimate_parasitics -placement
+read_spef -corner $corner $build/6_final_$corner.spef
 
 # VIEWS
 write_timing_model -corner $corner -library_name ${top}_$corner $build/views/${top}_$corner.lib
