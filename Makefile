@@ -35,7 +35,7 @@ route: $(OUT)/6_3_route.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 views: $(OUT)/views/$(TOP).lef
-image: $(OUT)/placed.png
+image: $(OUT)/placed.png $(OUT)/routed.png
 check: $(OUT)/reports/4_check_func.pass $(OUT)/reports/4_check_shift.pass
 ci: check equiv
 
@@ -59,6 +59,7 @@ INPUTS_final = $(OUT)/6_3_route.odb $(LAYOUT_COMMON) flow/finish.tcl flow/report
 INPUTS_gds = $(OUT)/6_final.def flow/gds.py flow/asap7.mk
 INPUTS_views = $(OUT)/6_final.odb $(OUT)/6_final.v $(SPEF_FILES) $(FLOW_COMMON) flow/views.tcl
 INPUTS_image = $(OUT)/5_place.def flow/image.tcl flow/asap7.mk
+INPUTS_image_routed = $(OUT)/6_final.def flow/image.tcl flow/asap7.mk
 
 $(OUT)/stamps/%: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D) $(OUT)/logs $(OUT)/reports
@@ -118,7 +119,16 @@ $(OUT)/reports/4_check_%.pass: $(OUT)/stamps/check
 	cp $(OUT)/reports/4_check_$*.txt $@
 
 $(OUT)/placed.png: $(OUT)/stamps/image
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl 2>&1 | tee $(OUT)/logs/image.log
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=5_place IMAGE_NAME=placed \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl 2>&1 | tee $(OUT)/logs/image.log
+
+$(OUT)/routed.png: $(OUT)/stamps/image_routed
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_NAME=routed \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl 2>&1 | tee $(OUT)/logs/image_routed.log
+
+# The committed picture is scaled down and cut to 32 colours to stay small
+doc/images/$(TOP)_routed.png: $(OUT)/routed.png
+	convert $< -resize 600x -colors 32 $@
 
 clean:
 	rm -rf $(OUT)
