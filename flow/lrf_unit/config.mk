@@ -1,5 +1,5 @@
 export TOP = lrf_unit
-export RTL_FILES ?= rtl/lib/lrf_clock_gate.sv $(sort $(wildcard rtl/lib/lrf_sram_*.sv)) $(sort $(wildcard rtl/unit/*.sv))
+export RTL_FILES = rtl/lib/lrf_clock_gate.sv $(sort $(wildcard rtl/lib/lrf_sram_*.sv)) $(sort $(wildcard rtl/unit/*.sv))
 export SDC_FUNC = constraints/lrf_unit_func.sdc
 export SDC_SHIFT = constraints/lrf_unit_shift.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/lrf_unit_common.sdc
