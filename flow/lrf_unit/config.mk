@@ -19,6 +19,5 @@ LIBS_SS += $(SRAMS:%=$(LIB_DIR)/%.lib) $(TILE_VIEWS)/lrf_tile_ss.lib
 LIBS_FF += $(SRAMS:%=$(LIB_DIR)/%.lib) $(TILE_VIEWS)/lrf_tile_ff.lib
 CELL_LEFS += $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) $(TILE_VIEWS)/lrf_tile.lef
 
-# RTL_FILES is exported from this level, and would replace the tile's own list
 $(MACRO_VIEWS) &: FORCE
-	env -u RTL_FILES $(MAKE) LEVEL=lrf_tile views
+	$(MAKE) LEVEL=lrf_tile views
