@@ -23,7 +23,7 @@ include checks/checks.mk
 
 FLOW_COMMON = flow/common.tcl flow/asap7.mk $(LEVEL_DIR)/config.mk $(SDC_FILES) $(MACRO_VIEWS)
 
-.PHONY: synth floorplan pdn gplace place cts groute route final gds views image check equiv ci clean FORCE
+.PHONY: synth floorplan pdn gplace place cts groute route final gds views views-place image check equiv ci clean FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
@@ -35,6 +35,7 @@ route: $(OUT)/6_3_route.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 views: $(OUT)/views/$(TOP).lef
+views-place: $(OUT)/views_place/$(TOP).lef
 image: $(OUT)/placed.png $(OUT)/routed.png
 check: $(OUT)/reports/4_check_func.pass $(OUT)/reports/4_check_shift.pass
 ci: check equiv
@@ -58,6 +59,7 @@ INPUTS_final = $(OUT)/6_3_route.odb $(LAYOUT_COMMON) flow/finish.tcl flow/report
   $(LEVEL_DIR)/route.tcl $(LEVEL_DIR)/place.tcl
 INPUTS_gds = $(OUT)/6_final.def flow/gds.py flow/asap7.mk
 INPUTS_views = $(OUT)/6_final.odb $(OUT)/6_final.v $(SPEF_FILES) $(FLOW_COMMON) flow/views.tcl
+INPUTS_views_place = $(OUT)/5_place.odb $(FLOW_COMMON) flow/views.tcl
 INPUTS_image = $(OUT)/5_place.def flow/image.tcl flow/asap7.mk
 INPUTS_image_routed = $(OUT)/6_final.def flow/image.tcl flow/asap7.mk
 
@@ -109,10 +111,18 @@ $(OUT)/6_final.gds: $(OUT)/stamps/gds
 # parent at the typical corner too.
 $(OUT)/views/$(TOP).lef $(OUT)/views/$(TOP)_ss.lib $(OUT)/views/$(TOP)_ff.lib $(OUT)/views/$(TOP)_tt.lib \
   $(OUT)/views/$(TOP).v $(OUT)/views/$(TOP).sdc &: $(OUT)/stamps/views
-	VIEW_CORNER=ss $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_ss.log
-	VIEW_CORNER=ff $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_ff.log
-	VIEW_CORNER=tt $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_tt.log
+	for corner in ss ff tt; do \
+	  VIEW_SOURCE=6_final VIEW_DIR=views VIEW_CORNER=$$corner $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_$$corner.log; \
+	done
 	cp $(OUT)/6_final.v $(OUT)/views/$(TOP).v
+
+# Views of the placed level, with ideal clocks, let a parent be placed before
+# this level is routed
+$(OUT)/views_place/$(TOP).lef $(OUT)/views_place/$(TOP)_ss.lib $(OUT)/views_place/$(TOP)_ff.lib \
+  $(OUT)/views_place/$(TOP)_tt.lib &: $(OUT)/stamps/views_place
+	for corner in ss ff tt; do \
+	  VIEW_SOURCE=5_place VIEW_DIR=views_place VIEW_CORNER=$$corner $(call run_pnr,flow/views.tcl) 2>&1 | tee $(OUT)/logs/views_place_$$corner.log; \
+	done
 
 $(OUT)/reports/4_check_%.pass: $(OUT)/stamps/check
 	CHECK_MODE=$* $(call run_pnr,flow/check.tcl) 2>&1 | tee $(OUT)/logs/4_check_$*.log
