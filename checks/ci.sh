@@ -47,12 +47,17 @@ step tile_flow make LEVEL=lrf_tile THREADS=4 ci place
 step tile_floorplan make LEVEL=lrf_tile THREADS=4 check-floorplan
 step tile_floorplan_faults make LEVEL=lrf_tile THREADS=4 check-floorplan-faults
 step tile_early signoff_step ci_tile_early signoff/lrf_tile.toml --early build/lrf_tile/5_place.def -j 2
+step tile_quick make LEVEL=lrf_tile THREADS=2 check-quick
+step tile_quick_faults make LEVEL=lrf_tile THREADS=2 check-quick-faults
 
 # UNIT FLOW TO PLACEMENT
-# The unit takes the placed tile's views
-step unit_flow make LEVEL=lrf_unit THREADS=4 place check
-step unit_floorplan make LEVEL=lrf_unit THREADS=4 check-floorplan
-step unit_early signoff_step ci_unit_early signoff/lrf_unit.toml --early build/lrf_unit/5_place.def -j 2
+# The unit takes the placed tile's views, since CI does not route the tile
+step unit_flow make LEVEL=lrf_unit TILE_VIEWS=place THREADS=4 place check
+step unit_floorplan make LEVEL=lrf_unit TILE_VIEWS=place THREADS=4 check-floorplan
+step unit_early signoff_step ci_unit_early signoff/lrf_unit.toml --early build/lrf_unit/5_place.def \
+  -D tile_views=build/lrf_tile/views_place -j 2
+step unit_quick make LEVEL=lrf_unit TILE_VIEWS=place THREADS=2 check-quick
+step unit_quick_faults make LEVEL=lrf_unit TILE_VIEWS=place THREADS=2 check-quick-faults
 
 step tile_function wait $tile_function
 cat "$log/tile_function.out" > "$log/tile_function.log"

@@ -2,6 +2,9 @@ include = "signoff/lrf_unit.limits.toml"
 design = "designs/lrf_unit.json"
 patience = 3
 
+[vars]
+tile_views = "build/lrf_tile/views"
+
 [files]
 synth = "build/lrf_unit/1_synth.v"
 def = "build/lrf_unit/6_final.def"
@@ -17,9 +20,9 @@ sdc = ["constraints/lrf_unit_shift.sdc"]
 
 [[macro]]
 name = "lrf_tile"
-lef = "build/lrf_tile/views/lrf_tile.lef"
+lef = "$tile_views/lrf_tile.lef"
 gds = "build/lrf_tile/6_final.gds"
-lib = { slow = "build/lrf_tile/views/lrf_tile_ss.lib", typical = "build/lrf_tile/views/lrf_tile_tt.lib", fast = "build/lrf_tile/views/lrf_tile_ff.lib" }
+lib = { slow = "$tile_views/lrf_tile_ss.lib", typical = "$tile_views/lrf_tile_tt.lib", fast = "$tile_views/lrf_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
