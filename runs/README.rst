@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are the worst
+setup slack, total negative slack and worst hold slack at the stage reached,
+at SS and FF. Overflow is the global router's, and DRC counts the router's
+markers. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um²)
+     - record
+   * - first synthesis
+     - 9ff1e82
+     - both
+     - synthesis
+     - (estimate)
+     - (estimate)
+     - 
+     - 
+     - 
+     - 2,268 (tile)
+     - first_synthesis.rst
+   * - first placement, tile
+     - 9ff1e82
+     - ``lrf_tile``
+     - detailed placement
+     - −2.9
+     - −2.9
+     - +10.3
+     - not run
+     - not run
+     - 2,699
+     - placement.rst
+   * - first placement, unit
+     - 9ff1e82
+     - ``lrf_unit``
+     - detailed placement
+     - −11.6
+     - −21.1
+     - +1.8
+     - not run
+     - not run
+     - 2,690
+     - placement.rst
