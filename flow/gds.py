@@ -4,17 +4,23 @@ import sys
 import pya
 
 design = os.environ["TOP"]
-def_path = os.path.abspath(def_file)
+def_path = os.path.realpath(def_file)
 def_dir = os.path.dirname(def_path)
 
 # LAYOUT
-# KLayout finds the LEF files relative to the DEF's folder. A path that
-# misses there loses the signal vias with only a warning.
+# KLayout finds the LEF files relative to the DEF's real folder, behind any
+# link in the build path. A path that misses there loses the vias and cells
+# with only a warning, so each one is checked first.
 technology = pya.Technology()
 technology.load(os.environ["KLAYOUT_TECH"])
 options = technology.load_layout_options
-lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
-options.lefdef_config.lef_files = [os.path.relpath(lef, def_dir) for lef in lefs]
+lefs = [os.path.relpath(os.path.realpath(lef), def_dir)
+        for lef in [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()]
+missing = [lef for lef in lefs if not os.path.isfile(os.path.join(def_dir, lef))]
+if missing:
+    print(f"GDS-ERROR: no LEF at {' '.join(missing)} from {def_dir}")
+    sys.exit(1)
+options.lefdef_config.lef_files = lefs
 layout = pya.Layout()
 layout.read(def_path, options)
 top = layout.cell(design)
@@ -37,5 +43,8 @@ empty = sorted(cell.name for cell in stream.each_cell() if cell.is_empty())
 if empty:
     print(f"GDS-ERROR: {len(empty)} cells have no layout: {' '.join(empty[:10])}")
     sys.exit(1)
-stream.write(gds_file)
+# No time stamps, so the same layout streams to the same file
+writer = pya.SaveLayoutOptions()
+writer.gds2_write_timestamps = False
+stream.write(gds_file, writer)
 print(f"wrote {gds_file}: {stream.cells()} cells")
