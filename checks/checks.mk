@@ -176,3 +176,32 @@ check-quick-faults: check-scan-faults check-slvt-faults check-known-faults check
 .PHONY: test
 test:
 	bash checks/ci.sh
+
+# FLAT TIMING
+# The whole unit with the tiles' netlists and parasitics, each mode and
+# corner in a session of its own
+FLAT_DIR = $(BUILD_ROOT)/checks/flat
+FLAT_RUN = TILE_BUILD=$(BUILD_ROOT)/lrf_tile UNIT_BUILD=$(BUILD_ROOT)/lrf_unit TILES=16 \
+  $(call run_pnr,checks/flat_timing.tcl)
+
+.PHONY: check-flat check-flat-faults
+check-flat:
+	@mkdir -p $(FLAT_DIR)
+	@for mode in func shift; do for corner in ss ff; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.txt $(FLAT_RUN) \
+	    > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || { tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  grep "^flat timing" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	done; done
+
+# Cells made 40% slower must fail setup
+check-flat-faults:
+	@mkdir -p $(FLAT_DIR)
+	@if FLAT_MODE=func FLAT_CORNER=ss FLAT_REPORT=$(FLAT_DIR)/fault.txt FLAT_EXTRA=tests/cases/flat/late_cells.tcl \
+	  $(FLAT_RUN) > $(FLAT_DIR)/fault.log 2>&1; then echo "flat timing passed 40% slower cells"; exit 1; fi
+	@grep -q "CHECK-ERROR: mode func at ss: setup -" $(FLAT_DIR)/fault.log && echo "caught slow cells: $$(grep CHECK-ERROR $(FLAT_DIR)/fault.log)"
+
+# SIGN-OFF
+# Outside CI: both levels rebuilt to GDS, the sign-off command and every own check
+.PHONY: signoff
+signoff:
+	bash checks/signoff.sh
