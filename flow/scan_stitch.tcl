@@ -5,6 +5,15 @@
 # inverts at every flop.
 set columns 4
 
+# A level whose ports are all on its west edge sets scan_bands to horizontal.
+# The flops are then cut into bands, south to north, and each band is walked
+# east and back west, so that every chain ends next to its ports.
+set along 0
+if {[info exists scan_bands] && $scan_bands eq "horizontal"} {
+  set along 1
+}
+set across [expr {1 - $along}]
+
 proc port_net {name} {
   set port [$::block findBTerm $name]
   if {$port eq "NULL"} {
@@ -65,7 +74,7 @@ if {$per_chain > $scan_chain_limit} {
   fail "[llength $flops] flops need chains of $per_chain, over the limit of $scan_chain_limit"
 }
 
-set flops [lsort -integer -index 0 $flops]
+set flops [lsort -integer -index $along $flops]
 set report [open $build/reports/4_scan.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port_index [lindex $scan_ports $chain]
@@ -75,9 +84,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   for {set column 0} {$column < $columns} {incr column} {
     set part [lrange $strip [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
     if {$column % 2} {
-      lappend order {*}[lsort -integer -decreasing -index 1 $part]
+      lappend order {*}[lsort -integer -decreasing -index $across $part]
     } else {
-      lappend order {*}[lsort -integer -increasing -index 1 $part]
+      lappend order {*}[lsort -integer -increasing -index $across $part]
     }
   }
 
