@@ -7,9 +7,16 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # TREE
+# A level may set the clock net up before the tree and finish it after
+if {[info procs before_clock_tree] ne ""} {
+  before_clock_tree
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   {*}[pnr_options clock_tree_synthesis]
 estimate_parasitics -placement
+if {[info procs after_clock_tree] ne ""} {
+  after_clock_tree
+}
 read_budgets
 estimate_parasitics -placement
 

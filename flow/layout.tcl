@@ -19,6 +19,7 @@ proc read_parasitics {stage} {
 # its tree is kept within the limits. Setup and hold are repaired in the
 # functional mode, which times the scan links too.
 proc repair_stage {} {
+  pnr_settings
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
