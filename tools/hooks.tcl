@@ -26,3 +26,13 @@ proc pnr_settings {} {
     set_signoff_parts -noise_cures 0
   }
 }
+
+# ROUTED REPAIR
+# laypnr repairs a routed layout on its own extraction, routes and extracts
+# again in rounds, and takes back a round that loses. The level's margins
+# count on top of the timing it reads.
+proc repair_routed {markers} {
+  repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args [list -output_drc $markers]
+}
