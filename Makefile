@@ -16,6 +16,10 @@ export LEVEL_DIR = flow/$(LEVEL)
 export STAGE_DIR = $(BUILD_ROOT)/$(LEVEL)
 export SLVT_MAX_PCT = 25
 
+# A level that repairs its routed layout sets ROUTED_STAGE = 6_4_eco
+ROUTED_STAGE ?= 6_3_route
+export ROUTED_STAGE
+
 OUT = $(STAGE_DIR)
 
 include tools/tools.mk
@@ -23,7 +27,7 @@ include checks/checks.mk
 
 FLOW_COMMON = flow/common.tcl flow/asap7.mk $(LEVEL_DIR)/config.mk $(SDC_FILES) $(MACRO_VIEWS)
 
-.PHONY: synth floorplan pdn gplace place cts groute route final gds views views-place image check equiv ci clean FORCE
+.PHONY: synth floorplan pdn gplace place cts groute route eco final gds views views-place image check equiv ci clean FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
@@ -32,6 +36,7 @@ place: $(OUT)/5_place.odb
 cts: $(OUT)/6_1_cts.odb
 groute: $(OUT)/6_2_groute.odb
 route: $(OUT)/6_3_route.odb
+eco: $(OUT)/6_4_eco.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 views: $(OUT)/views/$(TOP).lef
@@ -55,9 +60,10 @@ INPUTS_cts = $(OUT)/5_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/report.tcl \
 INPUTS_groute = $(OUT)/6_1_cts.odb $(LAYOUT_COMMON) flow/groute.tcl flow/report.tcl \
   $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/route.tcl $(LEVEL_DIR)/place.tcl
 INPUTS_route = $(OUT)/6_2_groute.odb $(LAYOUT_COMMON) flow/droute.tcl
-INPUTS_final = $(OUT)/6_3_route.odb $(LAYOUT_COMMON) flow/finish.tcl flow/report.tcl \
+INPUTS_eco = $(OUT)/6_3_route.odb $(LAYOUT_COMMON) flow/eco.tcl
+INPUTS_final = $(OUT)/$(ROUTED_STAGE).odb $(LAYOUT_COMMON) flow/finish.tcl flow/report.tcl \
   $(LEVEL_DIR)/route.tcl $(LEVEL_DIR)/place.tcl
-INPUTS_gds = $(OUT)/6_final.def flow/gds.py flow/asap7.mk
+INPUTS_gds = $(OUT)/6_final.def flow/gds.py flow/asap7.mk $(LEVEL_DIR)/config.mk $(CELL_GDS)
 INPUTS_views = $(OUT)/6_final.odb $(OUT)/6_final.v $(SPEF_FILES) $(FLOW_COMMON) flow/views.tcl
 INPUTS_views_place = $(OUT)/5_place.odb $(FLOW_COMMON) flow/views.tcl
 INPUTS_image = $(OUT)/5_place.def flow/image.tcl flow/asap7.mk
@@ -96,6 +102,9 @@ $(OUT)/6_2_groute.odb: $(OUT)/stamps/groute
 
 $(OUT)/6_3_route.odb: $(OUT)/stamps/route
 	$(call run_pnr,flow/droute.tcl) 2>&1 | tee $(OUT)/logs/6_3_route.log
+
+$(OUT)/6_4_eco.odb: $(OUT)/stamps/eco
+	$(call run_pnr,flow/eco.tcl) 2>&1 | tee $(OUT)/logs/6_4_eco.log
 
 SPEF_FILES = $(foreach corner,ss tt ff,$(OUT)/6_final_$(corner).spef)
 

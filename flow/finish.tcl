@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/layout.tcl
-load_stage 6_3_route
+load_stage $::env(ROUTED_STAGE)
 source $level_dir/route.tcl
 
 # FILL
