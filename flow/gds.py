@@ -1,3 +1,4 @@
+import fnmatch
 import os
 import sys
 
@@ -31,15 +32,22 @@ top = layout.cell(design)
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+# A cell that is in several files, such as a kit cell in a block's GDS, takes
+# the layout of the last one, which is the same.
+streams = pya.LoadLayoutOptions()
+streams.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for gds in os.environ["CELL_GDS"].split():
-    layout.read(gds)
+    layout.read(gds, streams)
 
 # OUTPUT
 # Only the design's own tree is written, without the kit's unused cells
 stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(design).copy_tree(top)
-empty = sorted(cell.name for cell in stream.each_cell() if cell.is_empty())
+# The level names the macros that come without a layout, such as the SRAMs
+allowed = os.environ.get("GDS_ALLOW_EMPTY", "").split()
+empty = sorted(cell.name for cell in stream.each_cell()
+               if cell.is_empty() and not any(fnmatch.fnmatch(cell.name, name) for name in allowed))
 if empty:
     print(f"GDS-ERROR: {len(empty)} cells have no layout: {' '.join(empty[:10])}")
     sys.exit(1)
