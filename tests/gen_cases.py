@@ -3,20 +3,23 @@ import argparse
 import math
 import random
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model import Unit  # noqa: E402
-from model.arith import (CUTOFF_LIMIT, FORWARD, MASK32, cell_of,  # noqa: E402
-                         distance_squared, pair_mask)
+from model.arith import (CUTOFF_LIMIT, DISPLACEMENT_LIMIT, FORWARD, MASK32,  # noqa: E402
+                         cell_axes, cell_of, distance_squared, pair_mask, pair_terms, rhe, sat,
+                         segment_and_offset, wrap32)
 from model.kernel_table import KERNEL_CUTOFF, TABLES  # noqa: E402
 from model.tile import Tile  # noqa: E402
 from model.words import (IMPORT_ATOM, IMPORT_CONFIG, IMPORT_LAST,  # noqa: E402
                          IMPORT_RESERVED, SLOT_CONFIG, SLOT_EXCHANGE, SLOT_IDLE, SLOT_PAIR,
-                         Atom, atom_record, coefficient_word, cutoff_word, decode_slot_data,
-                         full_config_words, partial_word, select_word, slot_data)
+                         Atom, atom_record, coefficient_word, cutoff_word, decode_coefficient_word,
+                         decode_slot_data, full_config_words, partial_word, select_word,
+                         slot_data)
 
 CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 tests/gen_cases.py"
@@ -28,6 +31,7 @@ TILES = 16
 HALF = 1 << 15
 PIPELINE = 18
 CONFIG_GAP = 2
+BOUNDARIES = (0, 1431655766, 2863311531)   # smallest u of each cell index
 
 
 # ATOMS
@@ -97,6 +101,151 @@ def offset_for(displacement, rng):
     return [(d << 16) + rng.randint(-30000, 30000) for d in displacement]
 
 
+def displacement_in(rng, low, high):
+    """A displacement (a, b, c) with low <= a^2 + b^2 + c^2 <= high and a the largest part."""
+    while True:
+        a = rng.randint(math.isqrt(low * 4 // 5), math.isqrt(high))
+        rest_low, rest_high = low - a * a, high - a * a
+        if rest_high < 0:
+            continue
+        for c in range(math.isqrt(rest_high // 2) + 1):
+            b = math.isqrt(rest_high - c * c)
+            if b * b >= rest_low - c * c:
+                return a, b, c
+
+
+def three_squares(n):
+    while n and n % 4 == 0:
+        n //= 4
+    return n % 8 != 7
+
+
+def exact_pair(rng, r2, axis, parity):
+    """A displacement with the given r2 whose part on one axis has the given parity."""
+    while True:
+        d = placed(displacement_in(rng, r2, r2), rng)
+        if d[axis] % 2 == parity:
+            return d
+
+
+def placed(displacement, rng):
+    """The parts of a displacement on shuffled axes with random signs."""
+    parts = [value * rng.choice((-1, 1)) for value in displacement]
+    rng.shuffle(parts)
+    return parts
+
+
+# ROUNDING SITES
+
+ROUNDING_SHIFTS = {"dx": 16, "dy": 16, "dz": 16, "qq": 13, "p1": 18, "p2": 18, "k": 17,
+                   "fx": 15, "fy": 15, "fz": 15}
+TIE_CLASSES = [(step, label) for step in ROUNDING_SHIFTS for label in ("even tie", "odd tie")]
+ROUNDING_CLASSES = TIE_CLASSES + [(step, f"half + 2^{bit}")
+                                  for step, shift in ROUNDING_SHIFTS.items()
+                                  for bit in range(shift - 1)]
+
+
+def rounding_class(value, shift):
+    """An exact tie, or half plus one lower bit under an even quotient, else None."""
+    remainder = value & ((1 << shift) - 1)
+    half = 1 << (shift - 1)
+    odd = (value >> shift) & 1
+    if remainder == half:
+        return "odd tie" if odd else "even tie"
+    extra = remainder - half
+    if extra > 0 and extra & (extra - 1) == 0 and not odd:
+        return f"half + 2^{extra.bit_length() - 1}"
+    return None
+
+
+def class_residue(step, label):
+    """Residue modulo 2^(shift + 1) of an operand in the rounding class."""
+    shift = ROUNDING_SHIFTS[step]
+    half = 1 << (shift - 1)
+    if label == "even tie":
+        return half
+    if label == "odd tie":
+        return half | 1 << shift
+    return half + (1 << int(label.split("^")[1]))
+
+
+def solve(rng, factor, residue, modulus, low, high):
+    """A random v in [low, high] with factor * v = residue modulo modulus, for an odd factor."""
+    base = residue * pow(factor, -1, modulus) % modulus
+    first = -((base - low) // modulus)
+    last = (high - base) // modulus
+    if first > last:
+        return None
+    return base + rng.randint(first, last) * modulus
+
+
+def traced_pair(atom_i, atom_j, cutoff, rows, swap=None):
+    """Force on atom i, None when outside the cutoff, and the operand of every rounding.
+
+    The step named by swap takes the other neighbour of its exact quotient, as a fault in that
+    rounding would.
+    """
+    operands = {}
+
+    def rounded(step, value):
+        shift = ROUNDING_SHIFTS[step]
+        operands[step] = value
+        result = rhe(value, shift)
+        if step == swap:
+            low = value >> shift
+            result = low + 1 if result == low else low
+        return result
+
+    d = []
+    for step, u_i, u_j in (("dx", atom_i.x, atom_j.x), ("dy", atom_i.y, atom_j.y),
+                           ("dz", atom_i.z, atom_j.z)):
+        part = sat(rounded(step, wrap32(u_j - u_i)), 16)
+        d.append(max(-DISPLACEMENT_LIMIT, min(DISPLACEMENT_LIMIT, part)))
+    r2 = sum(value * value for value in d)
+    segment, t = segment_and_offset(r2)
+    c0, c1, c2 = rows[segment]
+    s1 = sat(c1 + rounded("p1", t * c2), 18)
+    g = sat(c0 + rounded("p2", t * s1), 18)
+    qq = sat(rounded("qq", atom_i.q * atom_j.q), 18)
+    k = sat(rounded("k", qq * g), 18)
+    force = tuple(sat(rounded(step, k * value), 18) for step, value in zip(("fx", "fy", "fz"), d))
+    return (force if r2 < cutoff else None), operands
+
+
+def visible_roundings(atom_i, atom_j, cutoff, rows):
+    """Rounding classes of a pair whose other neighbour changes the force, with that change."""
+    force, operands = traced_pair(atom_i, atom_j, cutoff, rows)
+    if force is not None:
+        assert list(force) == pair_terms(atom_i, atom_j, rows)["f"]
+    changes = {}
+    for step, value in operands.items():
+        label = rounding_class(value, ROUNDING_SHIFTS[step])
+        if label is None:
+            continue
+        other, _ = traced_pair(atom_i, atom_j, cutoff, rows, step)
+        if other != force:
+            before = force or (0, 0, 0)
+            after = other or (0, 0, 0)
+            changes[(step, label)] = tuple(new - old for new, old in zip(after, before))
+    return changes
+
+
+def rounding_coverage(pairs, cutoff, rows):
+    """Rounding classes that change the summed force of some atom, per tile."""
+    totals = defaultdict(lambda: defaultdict(lambda: [0, 0, 0]))
+    for tile, atom_i, atom_j in pairs:
+        for label, change in visible_roundings(atom_i, atom_j, cutoff, rows).items():
+            for address, sign in ((atom_i.address, 1), (atom_j.address, -1)):
+                entry = totals[(tile, label)][address]
+                for axis in range(3):
+                    entry[axis] += sign * change[axis]
+    covered = defaultdict(set)
+    for (tile, label), forces in totals.items():
+        if any(any(entry) for entry in forces.values()):
+            covered[tile].add(label)
+    return covered
+
+
 # FRAMES
 
 def config(words):
@@ -128,6 +277,39 @@ def junk_bits(rng, word, kind):
     else:
         ignored = ((1 << 124) - 1) & ~1
     return word | (rng.getrandbits(124) & ignored)
+
+
+def test_tables(rng):
+    """Two sets of distinct rows with a large kernel that never saturates."""
+    rows = set()
+    while len(rows) < 32:
+        rows.add((rng.choice((-1, 1)) * rng.randint(40000, 80000), rng.randint(-25000, 25000),
+                  rng.randint(-25000, 25000)))
+    rows = sorted(rows)
+    rng.shuffle(rows)
+    return [tuple(rows[:16]), tuple(rows[16:])]
+
+
+def stray_words(rng, cutoff, kernel_set):
+    """Cutoff and kernel select words that carry every row number in bits [116:112]."""
+    words = []
+    for row in rng.sample(range(32), 32):
+        for word, kind in ((cutoff_word(cutoff), 1), (select_word(kernel_set), 2)):
+            words.append(junk_bits(rng, word, kind) & ~(31 << 112) | row << 112)
+    return words
+
+
+def with_row(rows, segment, row):
+    changed = list(rows)
+    changed[segment] = row
+    return changed
+
+
+FLAT_ROW = (131071, 0, 0)
+
+
+def large_charge(rng):
+    return rng.choice((-1, 1)) * rng.randint(16000, 32767)
 
 
 def uniform_frame(rng, count, prefix=()):
@@ -189,7 +371,8 @@ def case_cells():
         atoms = [atom_in_cell(rng, cell) for cell, count in layout.items() for _ in range(count)]
         prefix = full_config(kernel_set=1) if first else []
         frames.append(frame(prefix, atoms_in_order(atoms)))
-    return frames
+    frames += [part for axis in range(3) for part in boundary_frames(rng, axis)]
+    return frames + fill_frames(rng)
 
 
 def case_groups():
@@ -380,8 +563,197 @@ def case_reset():
     rng = random.Random(1009)
     settings = [(KERNEL_CUTOFF, 0, 24), (500_000_000, 1, 60), (800_000_000, 0, 41),
                 (KERNEL_CUTOFF, 1, 20), (CUTOFF_LIMIT, 0, 33), (300_000_000, 1, 52)]
-    return [uniform_frame(rng, count, full_config(cutoff, kernel_set))
-            for cutoff, kernel_set, count in settings]
+    frames = [uniform_frame(rng, count, full_config(cutoff, kernel_set))
+              for cutoff, kernel_set, count in settings]
+
+    # A group of atoms in cell 0 at its face with cell 1, dropped by a reset in its walk, then small
+    # frames in cell 1 at that face, which every tile would own pairs with if it kept its atom
+    for count, cell in ((16, 0), (1, 1), (1, 1)):
+        atoms = []
+        for _ in range(count):
+            x = corner_coordinate(rng, cell, BOUNDARIES[1], 1 << 28)
+            y, z = ((BOUNDARIES[1] >> 1) + rng.randrange(1 << 28) for _ in range(2))
+            atoms.append((x, y, z, large_charge(rng), rng.getrandbits(16)))
+        frames.append(frame(full_config(), atoms_in_order(atoms)))
+    return frames
+
+
+def shared_corner(index_a, index_b):
+    """A corner coordinate that two cell indices of one axis share."""
+    return BOUNDARIES[index_b] if index_b == (index_a + 1) % 3 else BOUNDARIES[index_a]
+
+
+def corner_coordinate(rng, index, corner, spread):
+    """A coordinate in cell index within spread of one of its corners."""
+    if corner == BOUNDARIES[index]:
+        return corner + rng.randrange(spread)
+    return (corner - 1 - rng.randrange(spread)) & MASK32
+
+
+def boundary_frames(rng, axis):
+    """Frames with an atom one below or on a cell boundary and a partner in the third cell.
+
+    Each of the two sits among 15 others of its cell, so each cell is a group of its own. A
+    boundary moved by one unit then takes the pair out of both walks, or breaks the cell order.
+    """
+    reach = (1 << 32) * 2 // 5
+    frames = []
+    for u, step in ((BOUNDARIES[1] - 1, -reach), (BOUNDARIES[1], reach),
+                    (BOUNDARIES[2] - 1, reach), (BOUNDARIES[2], reach)):
+        centre = [(1 << 31) + rng.randint(-(1 << 24), 1 << 24) for _ in range(3)]
+        partner = [(value + rng.randint(-(1 << 24), 1 << 24)) & MASK32 for value in centre]
+        centre[axis] = u
+        partner[axis] = (u + step) & MASK32
+        atoms = []
+        for position in (centre, partner):
+            cell = cell_of(*position)
+            others = [atom_in_cell(rng, cell)[:3] + (large_charge(rng), rng.getrandbits(16))
+                      for _ in range(15)]
+            atom = tuple(position) + (large_charge(rng), rng.getrandbits(16))
+            atoms += others[:7] + [atom] + others[7:]
+        frames.append(frame(atoms_in_order(atoms)))
+    return frames
+
+
+def fill_frames(rng):
+    """Frames whose last cell falls by one each time.
+
+    Each frame needs the entry after its last cell set to N, where the frame before left the start
+    of that cell, so a missed fill changes the walk of the last cell.
+    """
+    frames = []
+    for last in range(25, -1, -1):
+        cells = ([last - 1] * 3 if last else []) + [last] * 2
+        near = (last - 1, last) if last else (0, 1)
+        corner = [shared_corner(a, b) for a, b in zip(cell_axes(near[0]), cell_axes(near[1]))]
+        atoms = []
+        for cell in cells:
+            position = [corner_coordinate(rng, index, value, 1 << 26)
+                        for index, value in zip(cell_axes(cell), corner)]
+            atoms.append(tuple(position) + (random_charge(rng), rng.getrandbits(16)))
+        frames.append(frame(atoms_in_order(atoms)))
+    return frames
+
+
+def case_table():
+    rng = random.Random(1015)
+    frames = []
+    for kernel_set in (0, 1):
+        words = full_config_words(test_tables(rng), CUTOFF_LIMIT, kernel_set)
+        words += stray_words(rng, CUTOFF_LIMIT, kernel_set)
+        if kernel_set == 0:
+            words = full_config_words(TABLES, KERNEL_CUTOFF, 1) + words
+        frames.append(uniform_frame(rng, 200, config(words)))
+    return frames
+
+
+def tie_coordinate(rng):
+    """A coordinate whose low 16 bits give ties and half-plus-one-bit cases between atoms."""
+    choice = rng.random()
+    if choice < 0.4:
+        low = 0
+    elif choice < 0.8:
+        low = HALF
+    else:
+        low = HALF + (1 << rng.randrange(15))
+    return rng.getrandbits(16) << 16 | low
+
+
+def tie_charge(rng):
+    choice = rng.randrange(4)
+    if choice == 0:
+        return -16384
+    if choice == 1:
+        return -32768
+    if choice == 2:
+        return 4096 * rng.choice((-7, -5, -3, -1, 1, 3, 5, 7))
+    return rng.randrange(-32767, 32768, 2)
+
+
+def case_ties():
+    rng = random.Random(1016)
+    frames = []
+
+    # Ties of f where k = 16384, and ties of d where k = 131070, in alternate segments
+    rows = [(16384, 0, 0) if segment % 2 else FLAT_ROW for segment in range(16)]
+    atoms = [(tie_coordinate(rng), tie_coordinate(rng), tie_coordinate(rng), -32768,
+              rng.getrandbits(16)) for _ in range(200)]
+    frames.append(frame(config(full_config_words([rows, rows], CUTOFF_LIMIT, 0)),
+                        atoms_in_order(atoms)))
+
+    # Ties of qq from 4096 a times odd b, and of k from qq = 65536 with g = 131071 or -131071
+    rows = [(131071 if segment % 2 else -131071, 0, 0) for segment in range(16)]
+    atoms = [uniform_atom(rng)[:3] + (tie_charge(rng), rng.getrandbits(16)) for _ in range(200)]
+    frames.append(frame(config(full_config_words([rows, rows], CUTOFF_LIMIT, 1)),
+                        atoms_in_order(atoms)))
+
+    # Ties of p1 in even segments and of p2 in odd ones, both at every odd t
+    rows = [(-65536, 131071, -131072) if segment % 2 == 0 else (65536, -131072, 0)
+            for segment in range(16)]
+    atoms = [uniform_atom(rng)[:3] + (-32768, rng.getrandbits(16)) for _ in range(200)]
+    frames.append(frame(config(full_config_words([rows, rows], CUTOFF_LIMIT, 0)),
+                        atoms_in_order(atoms)))
+
+    # Every tile holds an atom one below the cutoff from the last atom with even parts, and atoms
+    # on the cutoff with an odd part on each axis. All share one cell, so the lower address owns.
+    cutoff = 100_000_001
+    centre = [BOUNDARIES[1] + (BOUNDARIES[1] >> 1)] * 3
+    offsets = [[2 * part for part in placed(displacement_in(rng, cutoff // 4, cutoff // 4), rng)]
+               for _ in range(TILES)]
+    offsets += [exact_pair(rng, cutoff, axis, 1) for axis in range(3) for _ in range(TILES)]
+    atoms = [tuple((u - (d << 16) - rng.randint(-30000, 30000)) & MASK32
+                   for u, d in zip(centre, offset)) + (large_charge(rng), rng.getrandbits(16))
+             for offset in offsets]
+    atoms.append(tuple(centre) + (large_charge(rng), rng.getrandbits(16)))
+    assert len({cell_key(atom) for atom in atoms}) == 1
+    flat = [FLAT_ROW] * 16
+    frames.append(frame(config(full_config_words([flat, flat], cutoff, 0)), atoms_in_order(atoms)))
+    return frames
+
+
+# CASE CHECKS
+
+def frame_pairs(result, cutoff):
+    """Unmasked pairs of a frame as (tile, atom_i, atom_j)."""
+    held = [None] * TILES
+    for slot in result.slots:
+        if slot.kind == SLOT_EXCHANGE:
+            held[slot.tile] = slot.atom
+            continue
+        for tile, atom_i in enumerate(held):
+            if atom_i is not None and pair_mask(atom_i, slot.atom,
+                                                distance_squared(atom_i, slot.atom), cutoff):
+                yield tile, atom_i, slot.atom
+
+
+def check_table(results, settings):
+    """Every tile evaluates two pairs or more in every segment of the set each frame selects."""
+    fewest = None
+    for index, (result, (cutoff, _)) in enumerate(zip(results, settings)):
+        counts = defaultdict(int)
+        for tile, atom_i, atom_j in frame_pairs(result, cutoff):
+            counts[(tile, segment_and_offset(distance_squared(atom_i, atom_j))[0])] += 1
+        thin = [key for key in ((tile, segment) for tile in range(TILES) for segment in range(16))
+                if counts[key] < 2]
+        if thin:
+            raise AssertionError(f"table frame {index}: under two pairs at (tile, segment) {thin}")
+        least = min(counts.values())
+        fewest = least if fewest is None else min(fewest, least)
+    return {"fewest_pairs_per_segment": fewest}
+
+
+def check_ties(results, settings):
+    """Every tile sees an even and an odd tie at every rounding step, and each changes an export."""
+    covered = defaultdict(set)
+    for result, (cutoff, rows) in zip(results, settings):
+        for tile, labels in rounding_coverage(frame_pairs(result, cutoff), cutoff, rows).items():
+            covered[tile] |= labels
+    for tile in range(TILES):
+        missing = sorted(set(TIE_CLASSES) - covered[tile])
+        if missing:
+            raise AssertionError(f"ties: tile {tile} shows no {missing}")
+    return {"fewest_classes_per_tile": min(len(covered[tile] & set(ROUNDING_CLASSES))
+                                           for tile in range(TILES))}
 
 
 TOP_CASES = {
@@ -393,7 +765,11 @@ TOP_CASES = {
     "errors": case_errors,
     "stalls": case_stalls,
     "reset": case_reset,
+    "table": case_table,
+    "ties": case_ties,
 }
+
+TOP_CHECKS = {"table": check_table, "ties": check_ties}
 
 
 EXPECTED_ERRORS = {
@@ -409,7 +785,12 @@ def same_result(first, second):
 
 def top_files(name, frames):
     unit = Unit(TILES)
-    results = [unit.run_frame(words) for words in frames]
+    results = []
+    settings = []
+    for words in frames:
+        results.append(unit.run_frame(words))
+        reference = unit.tiles[0]
+        settings.append((reference.cutoff, tuple(reference.tables[reference.select])))
     errors = [int(result.error) for result in results]
     if errors != EXPECTED_ERRORS.get(name, [0] * len(frames)):
         raise AssertionError(f"{name}: frame_error per frame {errors}")
@@ -438,7 +819,8 @@ def top_files(name, frames):
     counts = [f"{len(frames) << 48 | len(imports) << 16 | len(exports):016x}"]
     files = {"counts.hex": counts, "imports.hex": imports, "exports.hex": exports,
              "frames.hex": summary}
-    return files, results
+    checked = TOP_CHECKS[name](results, settings) if name in TOP_CHECKS else {}
+    return files, results, checked
 
 
 # TILE CASES
@@ -452,6 +834,10 @@ class SlotStream:
         self.last_config = -CONFIG_GAP - 1
         self.pairs = 0
         self.unmasked = 0
+        self.resets = 0
+        self.reset_next = False
+        self.evaluated = []
+        self.figures = {}
 
     def add(self, kind, sel=0, data=0):
         # Keep configuration away from pairs in flight, as the unit does between frames
@@ -464,12 +850,21 @@ class SlotStream:
                 self.add(SLOT_IDLE)
             self.last_pair = len(self.slots)
             self.pairs += 1
+
+        marker = int(self.reset_next)
+        if self.reset_next:
+            self.tile.reset()
+            self.reset_next = False
+
         if kind == SLOT_PAIR and self.tile.atom is not None:
             atom_j, _ = decode_slot_data(data)
             r2 = distance_squared(self.tile.atom, atom_j)
-            self.unmasked += pair_mask(self.tile.atom, atom_j, r2, self.tile.cutoff)
+            if pair_mask(self.tile.atom, atom_j, r2, self.tile.cutoff):
+                self.unmasked += 1
+                rows = tuple(self.tile.tables[self.tile.select])
+                self.evaluated.append((self.tile.atom, atom_j, self.tile.cutoff, rows))
         partial = self.tile.step(kind, sel, data)
-        self.slots.append(f"{kind << 129 | sel << 128 | data:033x}")
+        self.slots.append(f"{marker << 131 | kind << 129 | sel << 128 | data:033x}")
         self.partials.append(f"{partial_word(partial):024x}")
 
     def configure(self, words):
@@ -484,6 +879,13 @@ class SlotStream:
 
     def pair(self, atom, flag=0):
         self.add(SLOT_PAIR, 0, slot_data(atom, flag))
+
+    def reset(self):
+        """Bit 131 of the next slot holds the tile in reset for 16 cycles before it."""
+        while len(self.slots) - self.last_config <= CONFIG_GAP:
+            self.add(SLOT_IDLE)
+        self.reset_next = True
+        self.resets += 1
 
     def files(self):
         return {"counts.hex": [f"{len(self.slots):08x}"], "slots.hex": self.slots,
@@ -597,10 +999,254 @@ def case_tile_workload():
     return stream
 
 
+# TABLE WRITES
+
+def owned_partner(rng, atom_i, offset, charge):
+    """Atom j at atom_i plus a coordinate offset, or None when atom_i would not own the pair."""
+    x, y, z, _, _ = shifted(atom_i[:4] + (0,), offset)
+    cell = cell_of(x, y, z)
+    if cell == atom_i.cell:
+        address = rng.randrange(atom_i.address + 1, 512)
+    elif FORWARD[atom_i.cell][cell]:
+        address = rng.randrange(512)
+    else:
+        return None
+    return Atom(x, y, z, charge, 0, address, cell)
+
+
+def place_pair(rng, charge_i, charge_j, offset):
+    """A held atom and an owned partner at a coordinate offset from it."""
+    while True:
+        atom_i = as_atom(uniform_atom(rng)[:3] + (charge_i, 0), rng.randrange(500))
+        atom_j = owned_partner(rng, atom_i, offset, charge_j)
+        if atom_j is not None:
+            return atom_i, atom_j
+
+
+def case_tile_table():
+    rng = random.Random(1012)
+    stream = SlotStream()
+    stream.configure(full_config_words(TABLES, KERNEL_CUTOFF, 0))
+    tables = test_tables(rng)
+    stream.configure(full_config_words(tables, CUTOFF_LIMIT, 0))
+
+    # Every row is evaluated after cutoff and select words that name it, and each row's pairs
+    # tell it from every other row, from the rows it replaced and from the stray words
+    others = {row for rows in tables + list(TABLES) for row in rows}
+    for kernel_set in (0, 1):
+        strays = stray_words(rng, CUTOFF_LIMIT, kernel_set)
+        stream.configure(strays)
+        others.update(decode_coefficient_word(word)[2] for word in strays)
+        rows = tables[kernel_set]
+        for segment in range(16):
+            low = segment << 26
+            high = min((segment + 1) << 26, CUTOFF_LIMIT) - 1
+            atom_i = as_atom(uniform_atom(rng)[:3] + (large_charge(rng), 0), rng.randrange(500))
+            stream.load(atom_i)
+            missing = sorted(others - {rows[segment]})
+            pairs = 0
+            for _ in range(2000):
+                if not missing and pairs >= 3:
+                    break
+                d = placed(displacement_in(rng, low, high), rng)
+                atom_j = owned_partner(rng, atom_i, offset_for(d, rng), large_charge(rng))
+                if atom_j is None:
+                    continue
+                force = pair_terms(atom_i, atom_j, rows)["f"]
+                left = [row for row in missing
+                        if pair_terms(atom_i, atom_j, with_row(rows, segment, row))["f"] == force]
+                if len(left) < len(missing) or not missing:
+                    stream.pair(atom_j)
+                    pairs += 1
+                    missing = left
+            if missing:
+                raise AssertionError(f"tile_table: set {kernel_set} segment {segment} cannot tell "
+                                     f"its row from {missing}")
+    stream.empty()
+    return stream
+
+
+# ROUNDING TIES
+
+
+def tie_candidate(rng, step, label, segment):
+    """Charges, coordinate offset and, for k, p1 and p2, the row of a pair in a rounding class."""
+    shift = ROUNDING_SHIFTS[step]
+    residue = class_residue(step, label)
+    modulus = 1 << (shift + 1)
+
+    if step in ("dx", "dy", "dz"):
+        offset = offset_for([rng.randint(-4000, 4000) for _ in range(3)], rng)
+        offset["xyz".index(step[1])] = solve(rng, 1, residue, modulus, -(30000 << 16), 30000 << 16)
+        return -32768, -32768, offset, None
+
+    # With qi = 8192 and the flat row, qq and k both equal qj
+    if step in ("fx", "fy", "fz"):
+        while True:
+            charge = rng.choice((-1, 1)) * rng.randrange(2001, 32768, 2)
+            part = solve(rng, charge, residue, modulus, -32000, 32000)
+            if part is not None and abs(part) >= 1000:
+                break
+        d = [rng.randint(-3000, 3000) for _ in range(3)]
+        d["xyz".index(step[1])] = part
+        return 8192, charge, offset_for(d, rng), None
+
+    if step == "qq":
+        while True:
+            charge_i = rng.choice((-1, 1)) * rng.randrange(3, 32768, 2)
+            charge_j = solve(rng, charge_i, residue, modulus, -32768, 32767)
+            if charge_j is not None:
+                break
+        d = placed([rng.randint(20000, 32000), rng.randint(0, 3000), rng.randint(0, 3000)], rng)
+        return charge_i, charge_j, offset_for(d, rng), None
+
+    low = segment << 26
+    high = min((segment + 1) << 26, CUTOFF_LIMIT) - 1
+    if step == "k":
+        charge = rng.choice((-1, 1)) * rng.randrange(1001, 32768, 2)
+        scale = solve(rng, charge, residue, 1 << 18, -131072, 131071)
+        d = placed(displacement_in(rng, low, high), rng)
+        return 8192, charge, offset_for(d, rng), (scale, 0, 0)
+
+    # p1 and p2 take t from r2, so the distance follows t
+    while True:
+        t = rng.randrange((1 << 17) + 1, 1 << 18, 2)
+        coefficient = solve(rng, t, residue, modulus, -131072, 131071)
+        if coefficient is not None and (low | t << 8) + 255 <= high:
+            break
+    d = placed(displacement_in(rng, low | t << 8, (low | t << 8) + 255), rng)
+    row = (0, 0, coefficient) if step == "p1" else (0, coefficient, 0)
+    return -32768, -32768, offset_for(d, rng), row
+
+
+def tie_pair(rng, step, label, segment, rows):
+    for _ in range(5000):
+        charge_i, charge_j, offset, row = tie_candidate(rng, step, label, segment)
+        trial = rows if row is None else with_row(rows, segment, row)
+        atom_i, atom_j = place_pair(rng, charge_i, charge_j, offset)
+        if (step, label) in visible_roundings(atom_i, atom_j, CUTOFF_LIMIT, trial):
+            return atom_i, atom_j, row
+    raise AssertionError(f"no pair shows the {label} of {step}")
+
+
+def case_tile_ties():
+    rng = random.Random(1013)
+    stream = SlotStream()
+    flat = [FLAT_ROW] * 16
+    stream.configure(full_config_words([flat, flat], CUTOFF_LIMIT, 0))
+
+    # Roundings of d, qq and f on the flat rows of set 0
+    for step, label in ROUNDING_CLASSES:
+        if step not in ("k", "p1", "p2"):
+            atom_i, atom_j, _ = tie_pair(rng, step, label, None, flat)
+            stream.load(atom_i)
+            stream.pair(atom_j)
+
+    # Roundings of k, p1 and p2 each need a row of their own, so they take set 1 eight at a time
+    targets = [(step, label) for step, label in ROUNDING_CLASSES if step in ("k", "p1", "p2")]
+    for first in range(0, len(targets), 8):
+        rows = list(flat)
+        pairs = []
+        for segment, (step, label) in zip(range(8, 16), targets[first:first + 8]):
+            atom_i, atom_j, rows[segment] = tie_pair(rng, step, label, segment, rows)
+            pairs.append((atom_i, atom_j))
+        stream.configure([coefficient_word(1, segment, *rows[segment]) for segment in range(8, 16)]
+                         + [select_word(1)])
+        for atom_i, atom_j in pairs:
+            stream.load(atom_i)
+            stream.pair(atom_j)
+
+    # One below the cutoff with an even part, and on it with an odd part, on each axis. The
+    # largest cutoff is left out, because 32767^2 - 1 = 2^16 * 16383 is no sum of three squares.
+    cutoffs = []
+    while len(cutoffs) < 4:
+        cutoff = rng.randrange(1 << 24, CUTOFF_LIMIT)
+        if cutoff % 4 and three_squares(cutoff) and three_squares(cutoff - 1):
+            cutoffs.append(cutoff)
+    stream.configure([select_word(0)])
+    for cutoff in cutoffs:
+        stream.configure([cutoff_word(cutoff)])
+        for axis in range(3):
+            for r2, parity in ((cutoff - 1, 0), (cutoff, 1)):
+                d = exact_pair(rng, r2, axis, parity)
+                atom_i, atom_j = place_pair(rng, large_charge(rng), large_charge(rng),
+                                            offset_for(d, rng))
+                stream.load(atom_i)
+                stream.pair(atom_j)
+
+    # Largest qq, k and f
+    stream.configure([cutoff_word(CUTOFF_LIMIT), coefficient_word(1, 15, -131072, 0, 0),
+                      select_word(1)])
+    for charge_i, charge_j in ((-32768, -32768), (-32768, 32767), (32767, 32767)):
+        for axis in range(3):
+            d = [0, 0, 0]
+            d[axis] = rng.choice((-1, 1)) * 32766
+            atom_i, atom_j = place_pair(rng, charge_i, charge_j, offset_for(d, rng))
+            stream.load(atom_i)
+            stream.pair(atom_j)
+    stream.empty()
+
+    covered = set()
+    for atom_i, atom_j, cutoff, rows in stream.evaluated:
+        covered.update(visible_roundings(atom_i, atom_j, cutoff, rows))
+    missing = sorted(set(ROUNDING_CLASSES) - covered)
+    if missing:
+        raise AssertionError(f"tile_ties: no visible pair for {missing}")
+    stream.figures["classes"] = len(covered & set(ROUNDING_CLASSES))
+    return stream
+
+
+# RESETS
+
+def case_tile_reset():
+    rng = random.Random(1014)
+    stream = SlotStream()
+    stream.configure(full_config_words(TABLES, KERNEL_CUTOFF, 1))
+    cutoff = KERNEL_CUTOFF
+
+    for index in range(16):
+        atom_i = random_tile_atom(rng)
+        stream.load(atom_i)
+        for _ in range(rng.randint(24, 40)):
+            stream.pair(neighbour(rng, atom_i, cutoff, rng.random() < 0.9))
+
+        # The reset meets pairs in flight, f_i on its way out, a fresh atom or a second reset
+        variant = index % 4
+        if variant == 1:
+            stream.load(random_tile_atom(rng))
+            for _ in range(rng.randint(0, 12)):
+                stream.add(SLOT_IDLE, 0, rng.getrandbits(128))
+        elif variant == 2:
+            atom_i = random_tile_atom(rng)
+            stream.load(atom_i)
+            for _ in range(rng.randint(0, 3)):
+                stream.add(SLOT_IDLE, 0, rng.getrandbits(128))
+        stream.reset()
+        if variant == 3:
+            for _ in range(rng.randint(1, 3)):
+                stream.pair(neighbour(rng, atom_i, cutoff, True))
+            stream.reset()
+
+        # The tile is empty after the reset, so pairs give zero and the exchange returns zero
+        for _ in range(rng.randint(2, 6)):
+            stream.pair(neighbour(rng, atom_i, cutoff, True))
+        stream.add(SLOT_EXCHANGE, 1, slot_data(random_tile_atom(rng), 0))
+
+        # Configuration written between resets is kept too
+        if index in (6, 11):
+            cutoff = rng.choice([600_000_000, CUTOFF_LIMIT])
+            stream.configure([cutoff_word(cutoff), select_word(index % 2)])
+    stream.empty()
+    return stream
+
+
 TILE_CASES = {
     "tile_random": case_tile_random,
     "tile_bounds": case_tile_bounds,
     "tile_workload": case_tile_workload,
+    "tile_table": case_tile_table,
+    "tile_ties": case_tile_ties,
+    "tile_reset": case_tile_reset,
 }
 
 
@@ -612,7 +1258,7 @@ def render(lines):
 
 def build(name):
     if name in TOP_CASES:
-        files, results = top_files(name, TOP_CASES[name]())
+        files, results, checked = top_files(name, TOP_CASES[name]())
         figures = {
             "frames": len(results),
             "words": sum(result.words for result in results),
@@ -621,10 +1267,12 @@ def build(name):
             "cycles": sum(result.cycles for result in results),
             "best": max(result.best_window for result in results),
             "errors": sum(int(result.error) for result in results),
+            **checked,
         }
         return files, figures
     stream = TILE_CASES[name]()
-    figures = {"slots": len(stream.slots), "pairs": stream.pairs, "unmasked": stream.unmasked}
+    figures = {"slots": len(stream.slots), "pairs": stream.pairs, "unmasked": stream.unmasked,
+               "resets": stream.resets, **stream.figures}
     return stream.files(), figures
 
 

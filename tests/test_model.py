@@ -7,6 +7,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(ROOT / "tests"))
 
 from model import (CUTOFF_LIMIT, FORWARD, FrontEnd, Tile, Unit, charge_product,  # noqa: E402
                    displacement, issue, kernel, pair_terms, rhe, sat, schedule)
@@ -19,6 +20,7 @@ from model.kernels import (fit_tables, kernel_errors, kernel_tolerance,  # noqa:
 from model.words import (IMPORT_ATOM, IMPORT_CONFIG, IMPORT_LAST, IMPORT_RESERVED,  # noqa: E402
                          SLOT_EXCHANGE, SLOT_PAIR, Atom, atom_record, coefficient_word,
                          cutoff_word, full_config_words, select_word, slot_data)
+import gen_cases  # noqa: E402
 
 MASK32 = (1 << 32) - 1
 CELL_WIDTH = (1 << 32) // 3
@@ -285,6 +287,21 @@ def test_tile_exchange():
     assert tile.step(SLOT_EXCHANGE, 1, slot_data(atoms[1], 1)) == (0, 0, 0)
 
 
+def test_tile_reset():
+    tile = Tile()
+    for word in full_config(cutoff=CUTOFF_LIMIT, kernel_set=1):
+        tile.configure(word)
+    atoms = as_atoms(atoms_from_cells(random.Random(9), [13, 13], spread=1 << 26))
+    tile.step(SLOT_EXCHANGE, 1, slot_data(atoms[0], 1))
+    assert any(tile.step(SLOT_PAIR, 0, slot_data(atoms[1], 0)))
+
+    tile.reset()
+    assert tile.atom is None and tile.force == [0, 0, 0]
+    assert (tile.cutoff, tile.select, tile.tables[1]) == (CUTOFF_LIMIT, 1, list(TABLES[1]))
+    assert tile.step(SLOT_PAIR, 0, slot_data(atoms[1], 0)) == (0, 0, 0)
+    assert tile.step(SLOT_EXCHANGE, 1, slot_data(atoms[0], 1)) == (0, 0, 0)
+
+
 # KERNELS
 
 def test_kernel_accuracy():
@@ -318,3 +335,43 @@ def test_cases_up_to_date():
     result = subprocess.run([sys.executable, str(ROOT / "tests" / "gen_cases.py"), "--check"],
                             capture_output=True, text=True, timeout=300)
     assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_rounding_classes():
+    assert gen_cases.rounding_class(0x28000, 16) == "even tie"
+    assert gen_cases.rounding_class(0x18000, 16) == "odd tie"
+    assert gen_cases.rounding_class(-0x18000, 16) == "even tie"
+    assert gen_cases.rounding_class(0x28004, 16) == "half + 2^2"
+    assert gen_cases.rounding_class(0x18004, 16) is None
+    assert gen_cases.rounding_class(0x28006, 16) is None
+    for step, label in gen_cases.ROUNDING_CLASSES:
+        value = gen_cases.class_residue(step, label) + (5 << 40)
+        assert gen_cases.rounding_class(value, gen_cases.ROUNDING_SHIFTS[step]) == label
+
+    # Without a swap the traced pair is the model's, and a swap moves one rounding by one
+    rng = random.Random(10)
+    for _ in range(500):
+        atom_i = Atom(*(rng.getrandbits(32) for _ in range(3)), rng.randrange(-32768, 32768), 0, 0, 0)
+        offset = [rng.randrange(-(1 << 30), 1 << 30) for _ in range(3)]
+        atom_j = Atom(*((u + d) & MASK32 for u, d in zip(atom_i[:3], offset)),
+                      rng.randrange(-32768, 32768), 0, 1, 0)
+        force, operands = gen_cases.traced_pair(atom_i, atom_j, CUTOFF_LIMIT, TABLES[0])
+        if force is not None:
+            assert list(force) == pair_terms(atom_i, atom_j, TABLES[0])["f"]
+        _, swapped = gen_cases.traced_pair(atom_i, atom_j, CUTOFF_LIMIT, TABLES[0], "dx")
+        assert swapped["dx"] == operands["dx"]
+
+
+def test_case_checks_fail_on_plain_frames():
+    rng = random.Random(11)
+    frames = [gen_cases.uniform_frame(rng, 60, gen_cases.full_config(CUTOFF_LIMIT))]
+    for check in gen_cases.TOP_CHECKS.values():
+        unit = Unit()
+        results = [unit.run_frame(words) for words in frames]
+        tile = unit.tiles[0]
+        settings = [(tile.cutoff, tuple(tile.tables[tile.select]))]
+        try:
+            check(results, settings)
+        except AssertionError:
+            continue
+        raise AssertionError(f"{check.__name__} passed a plain frame")
