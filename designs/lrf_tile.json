@@ -40,7 +40,10 @@
     "plusargs": [
       "+test=tile_random",
       "+test=tile_bounds",
-      "+test=tile_workload"
+      "+test=tile_workload",
+      "+test=tile_table",
+      "+test=tile_ties",
+      "+test=tile_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,6 +8,8 @@ module lrf_tile_tb;
   localparam int FIRST_SLOT = RESET_CYCLES + 1;
   localparam int DRAIN = LATENCY + 4;
   localparam int ERROR_LIMIT = 20;
+  localparam int ZERO = -1;           // partial expected in a cycle
+  localparam int UNCHECKED = -2;
 
   // DUT
   logic         clk = 1'b0;
@@ -42,6 +44,14 @@ module lrf_tile_tb;
   logic [131:0] slots[$];
   logic [131:0] partials[$];
   int           slot_total = 0;
+  int           reset_total = 0;
+  int           run_cycles = 0;
+  int           drive_cycle[];        // cycle in which each slot is driven
+  bit           in_reset[];           // rst_n low in this cycle
+  int           due[];                // slot whose partial is seen in this cycle, or ZERO or UNCHECKED
+  int           next_slot = 0;
+  logic [131:0] last_load = '0;       // latest exchange that loaded an atom
+  bit           have_load = 1'b0;
   int           errors = 0;
   int           cycle = 0;
   int           period_ps = 943;
@@ -148,27 +158,73 @@ module lrf_tile_tb;
     slots = file_words;
     read_vectors("partials.hex", 24, slot_total);
     partials = file_words;
-    foreach (slots[n]) begin
-      if (slots[n][131] != 1'b0) fail($sformatf("slots.hex line %0d: bit 131 is not zero", n));
-    end
     if (errors > 0) finish_run();
+    plan_cycles();
+  endtask
+
+  // Bit 131 of a slot holds rst_n low for RESET_CYCLES cycles before it. A partial still in the
+  // pipeline at a reset is lost, the output after the first reset edge is not judged, and pp_data
+  // is zero from the second reset edge until the first partial of a later slot.
+  task automatic plan_cycles();
+    int resets[$];
+    int c;
+    int n;
+    int next_reset;
+
+    foreach (slots[s]) reset_total += int'(slots[s][131]);
+    run_cycles = FIRST_SLOT + slot_total + RESET_CYCLES * reset_total + LATENCY + DRAIN;
+    drive_cycle = new[slot_total];
+    in_reset = new[run_cycles + 1];
+    due = new[run_cycles + 1];
+
+    for (c = 0; c < RESET_CYCLES; c++) in_reset[c] = 1'b1;
+    resets.push_back(0);
+    c = FIRST_SLOT;
+    foreach (slots[s]) begin
+      if (slots[s][131]) begin
+        resets.push_back(c);
+        repeat (RESET_CYCLES) in_reset[c++] = 1'b1;
+      end
+      drive_cycle[s] = c++;
+    end
+
+    for (c = 0; c <= run_cycles; c++) due[c] = (c < 2) ? UNCHECKED : ZERO;
+    foreach (resets[r]) due[resets[r] + 1] = UNCHECKED;
+    n = 0;
+    foreach (slots[s]) begin
+      while (n < resets.size() && resets[n] <= drive_cycle[s]) n++;
+      next_reset = (n < resets.size()) ? resets[n] : run_cycles;
+      if (drive_cycle[s] + LATENCY <= next_reset) due[drive_cycle[s] + LATENCY] = s;
+    end
   endtask
 
   // CYCLE
   task automatic drive_inputs();
-    int           slot;
     logic [131:0] junk;
 
-    rst_n = (cycle >= RESET_CYCLES);
+    rst_n = !in_reset[cycle];
 
-    // j bus, idle with random contents outside the slots
-    slot = cycle - FIRST_SLOT;
-    if (slot >= 0 && slot < slot_total) begin
-      jb_kind = slots[slot][130:129];
-      jb_sel = slots[slot][128];
-      jb_data = slots[slot][127:0];
+    // j bus: random pair and exchange slots during a reset, which the tile must ignore, ending on
+    // the latest loading exchange, and idle slots with random contents between the vectors
+    junk = random_word();
+    if (in_reset[cycle] && !in_reset[cycle + 1] && have_load) begin
+      jb_kind = last_load[130:129];
+      jb_sel = last_load[128];
+      jb_data = last_load[127:0];
+    end else if (in_reset[cycle]) begin
+      jb_kind = (junk[131:130] == 2'd3) ? 2'd0 : junk[131:130];
+      jb_sel = junk[128];
+      jb_data = junk[127:0];
+    end else if (next_slot < slot_total && drive_cycle[next_slot] == cycle) begin
+      jb_kind = slots[next_slot][130:129];
+      jb_sel = slots[next_slot][128];
+      jb_data = slots[next_slot][127:0];
+      if (jb_kind == 2'd2 && jb_sel && jb_data[127]) begin
+        last_load = slots[next_slot];
+        have_load = 1'b1;
+      end
+      next_slot++;
     end else begin
-      junk = random_word();
       jb_kind = 2'd0;
       jb_sel = junk[128];
       jb_data = junk[127:0];
@@ -187,15 +243,15 @@ module lrf_tile_tb;
     end
 
     // partial of the slot driven LATENCY cycles earlier
-    slot = cycle - FIRST_SLOT - LATENCY;
-    if (slot >= -1) begin
-      expected = (slot >= 0 && slot < slot_total) ? partials[slot] : '0;
+    slot = due[cycle];
+    if (slot != UNCHECKED) begin
+      expected = (slot >= 0) ? partials[slot] : '0;
       if (pp_data !== expected[95:0]) begin
-        if (slot >= 0 && slot < slot_total) begin
+        if (slot >= 0) begin
           fail($sformatf("slot %0d (kind %0d): expected pp_data %h, seen %h", slot, slots[slot][130:129],
                          expected[95:0], pp_data));
         end else begin
-          fail($sformatf("idle slot %0d: expected pp_data zero, seen %h", slot, pp_data));
+          fail($sformatf("expected pp_data zero, seen %h", pp_data));
         end
       end
     end
@@ -222,7 +278,7 @@ module lrf_tile_tb;
     pt_in = random_word();
 
     load_case();
-    $display("run %s: %0d slots", test_name, slot_total);
+    $display("run %s: %0d slots, %0d resets", test_name, slot_total, reset_total);
 
     fork
       forever begin
@@ -232,7 +288,7 @@ module lrf_tile_tb;
     join_none
 
     // time backstop
-    cycle_limit = FIRST_SLOT + slot_total + LATENCY + DRAIN + 100;
+    cycle_limit = run_cycles + 100;
     fork
       begin
         #(cycle_limit * period_ps * 1ps);
@@ -241,7 +297,8 @@ module lrf_tile_tb;
       end
     join_none
 
-    while (cycle < FIRST_SLOT + slot_total + LATENCY + DRAIN) step();
+    while (cycle < run_cycles) step();
+    if (next_slot != slot_total) fail($sformatf("only %0d of %0d slots were driven", next_slot, slot_total));
     finish_run();
   end
 
