@@ -56,7 +56,9 @@
       "+test=bounds",
       "+test=errors",
       "+test=stalls",
-      "+test=reset"
+      "+test=reset",
+      "+test=table",
+      "+test=ties"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,7 +26,8 @@ module lrf_unit_tb;
     RESET_IN_COMPUTE,
     RESET_IN_EXPORT,
     RESET_IN_CLEAR,
-    RESET_BACK_TO_BACK
+    RESET_BACK_TO_BACK,
+    RESET_DROP_FRAME
   } reset_event_t;
 
   // DUT
@@ -136,10 +137,16 @@ module lrf_unit_tb;
   bit     last_imp_ready = 1'b0;
   bit     last_exp_valid = 1'b0;
 
+  // export offer held over a stall
+  bit           export_held = 1'b0;
+  logic [127:0] held_data = '0;
+  logic         held_last = 1'b0;
+
   reset_event_t reset_events[$];
   int           reset_targets[$];
   int           next_event = 0;
   bit           skip_config = 1'b0;
+  bit           drop_frame = 1'b0;
 
   // ERRORS AND END OF RUN
   task automatic finish_run();
@@ -438,8 +445,9 @@ module lrf_unit_tb;
     endcase
 
     if (test_name == "reset") begin
-      reset_events = '{RESET_IN_LOAD, RESET_IN_COMPUTE, RESET_IN_EXPORT, RESET_IN_CLEAR, RESET_BACK_TO_BACK};
-      reset_targets = '{0, 1, 2, 2, 3};
+      reset_events = '{RESET_IN_LOAD, RESET_IN_COMPUTE, RESET_IN_EXPORT, RESET_IN_CLEAR, RESET_BACK_TO_BACK,
+                       RESET_DROP_FRAME};
+      reset_targets = '{0, 1, 2, 2, 3, 6};
       foreach (reset_targets[i]) begin
         if (reset_targets[i] > frame_total - 1) reset_targets[i] = frame_total - 1;
       end
@@ -463,7 +471,7 @@ module lrf_unit_tb;
     case (reset_events[next_event])
       RESET_IN_LOAD:
         return last_imp_ready && !import_done && loaded >= (atom_words + 1) / 2;
-      RESET_IN_COMPUTE:
+      RESET_IN_COMPUTE, RESET_DROP_FRAME:
         return import_done && !export_seen && cycle - last_import_cycle >= (frame_issue(f) + 1) / 2;
       RESET_IN_EXPORT:
         return last_exp_valid && exp_ready && record_index - record_start[f] >= frame_atoms(f) / 2;
@@ -482,6 +490,7 @@ module lrf_unit_tb;
       reset_remaining = RESET_CYCLES;
       if (reset_events[next_event] == RESET_BACK_TO_BACK) second_reset_gap = 1;
       skip_config = reset_events[next_event] inside {RESET_IN_LOAD, RESET_IN_COMPUTE, RESET_IN_EXPORT};
+      drop_frame = reset_events[next_event] == RESET_DROP_FRAME;
       release_cycle = -1;
       next_event++;
     end
@@ -543,12 +552,18 @@ module lrf_unit_tb;
 
   // FRAME BOOKKEEPING
   // Configuration survives a reset, so a replay may start at the first atom once the frame's leading
-  // configuration words were accepted before the reset.
+  // configuration words were accepted before the reset. A dropped frame is not replayed, so the tiles
+  // that held its atoms stay unloaded when the next frame is smaller than a group.
   task automatic abandon_frame();
     int f;
 
     f = active_frame;
-    if (f < frame_total) begin
+    if (drop_frame && f + 1 < frame_total) begin
+      $display("frame %0d dropped", f);
+      active_frame++;
+      word_index = word_start[f + 1];
+      record_index = record_start[f + 1];
+    end else if (f < frame_total) begin
       if (skip_config && word_index >= word_start[f] + leading_config[f]) begin
         word_index = word_start[f] + leading_config[f];
       end else begin
@@ -558,6 +573,7 @@ module lrf_unit_tb;
       if (out_of_reset) $display("frame %0d replayed from word %0d of %0d", f, word_index - word_start[f], frame_words(f));
     end
     skip_config = 1'b0;
+    drop_frame = 1'b0;
     frame_started = 1'b0;
     import_done = 1'b0;
     export_seen = 1'b0;
@@ -738,6 +754,16 @@ module lrf_unit_tb;
     end
 
     check_flag();
+
+    // An offered record and exp_last hold until exp_ready, and exp_last needs exp_valid
+    if (!in_reset && export_held && (exp_valid !== 1'b1 || exp_data !== held_data || exp_last !== held_last)) begin
+      fail($sformatf("export offer changed before exp_ready: held last=%b data=%h, now valid=%b last=%b data=%h",
+                     held_last, held_data, exp_valid, exp_last, exp_data));
+    end
+    if (exp_valid === 1'b0 && exp_last !== 1'b0) fail($sformatf("exp_last is %b while exp_valid is low", exp_last));
+    export_held = !in_reset && exp_valid === 1'b1 && exp_ready !== 1'b1;
+    held_data = exp_data;
+    held_last = exp_last;
 
     // import closed until the export ends
     if (!in_reset && import_done && cycle > last_import_cycle && active_frame < frame_total
