@@ -49,13 +49,14 @@ foreach tile $tiles {
 }
 
 # REPORT
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+# The timer keeps times in seconds
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 set report [open $report_file w]
 puts $report [format "mode %s corner %s tiles %d" $mode $corner [llength $tiles]]
 puts $report [format "worst setup slack %.1f ps" $setup]
 puts $report [format "worst hold slack %.1f ps" $hold]
-puts $report [format "setup tns %.1f ps" [sta::total_negative_slack_cmd max]]
+puts $report [format "setup tns %.1f ps" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 close $report
 report_checks -path_delay max -group_path_count 5 > $report_file.setup
 report_checks -path_delay min -group_path_count 5 > $report_file.hold
