@@ -1184,6 +1184,16 @@ def case_tile_ties():
             atom_i, atom_j = place_pair(rng, charge_i, charge_j, offset_for(d, rng))
             stream.load(atom_i)
             stream.pair(atom_j)
+
+    # Quotients one bit away from -32768, which the clamp leaves alone
+    stream.configure([select_word(0)])
+    for axis in range(3):
+        for bit in range(15):
+            offset = [rng.randint(-HALF + 1, HALF - 1) for _ in range(3)]
+            offset[axis] = ((-32768 + (1 << bit)) << 16) + rng.randint(0, HALF - 1)
+            atom_i, atom_j = place_pair(rng, -32768, -32768, offset)
+            stream.load(atom_i)
+            stream.pair(atom_j)
     stream.empty()
 
     covered = set()
