@@ -53,3 +53,36 @@ markers. Area is the standard-cell area.
      - not run
      - 2,690
      - placement.rst
+   * - first sign-off, tile
+     - 3e1d867
+     - ``lrf_tile``
+     - sign-off, failed lvs and drc
+     - +43.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 2,897
+     - tile_signoff.rst
+   * - grid at 5.4 um, tile
+     - 7181b90, grid in a scratch copy
+     - ``lrf_tile``
+     - power and ir
+     - +36.0 (flow)
+     - 0
+     - +7.3 (flow)
+     - 0
+     - 0
+     - 2,899
+     - tile_ir.rst
+   * - second sign-off, tile
+     - 8e6492c
+     - ``lrf_tile``
+     - sign-off, open on ir
+     - +43.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 2,897
+     - tile_signoff.rst
