@@ -145,8 +145,12 @@ $(OUT)/routed.png: $(OUT)/stamps/image_routed
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_NAME=routed \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl 2>&1 | tee $(OUT)/logs/image_routed.log
 
-# The committed picture is scaled down and cut to 32 colours to stay small
-doc/images/$(TOP)_routed.png: $(OUT)/routed.png
+$(OUT)/routed_cells.png: $(OUT)/routed.png
+
+# The committed picture is scaled down and cut to 32 colours to stay small. A
+# level whose power grid hides its cells sets DOC_PICTURE = routed_cells.
+DOC_PICTURE ?= routed
+doc/images/$(TOP)_routed.png: $(OUT)/$(DOC_PICTURE).png
 	convert $< -resize 600x -colors 32 $@
 
 clean:
