@@ -711,6 +711,60 @@ def case_ties():
     return frames
 
 
+def pair_shape(rng, step, label, segment, rows):
+    """Charges and coordinate offset of a pair whose one rounding in the class changes its force."""
+    atom_i, atom_j, row = tie_pair(rng, step, label, segment, rows)
+    offset = [wrap32(u_j - u_i) for u_i, u_j in zip(atom_i[:3], atom_j[:3])]
+    return (atom_i.q, atom_j.q, offset), row
+
+
+def rounding_frames(rng, shapes, prefix):
+    """Frames that give every tile a pair of each shape, rotating the shapes over the tiles.
+
+    The held atoms sit in cell 0 ahead of their partners, which lie in cell 0 or a forward cell, so
+    tile k holds address k and owns its pair.
+    """
+    frames = []
+    for turn in range(len(shapes)):
+        held = []
+        partners = []
+        for tile in range(TILES):
+            charge_i, charge_j, offset = shapes[(tile + turn) % len(shapes)]
+            while True:
+                position = atom_in_cell(rng, 0)[:3]
+                other = shifted(position + (0, 0), offset)[:3]
+                if cell_key(other) == 0 or FORWARD[0][cell_key(other)]:
+                    break
+            held.append(position + (charge_i, rng.getrandbits(16)))
+            partners.append(other + (charge_j, rng.getrandbits(16)))
+        frames.append(frame(config(prefix if turn == 0 else []), atoms_in_order(held + partners)))
+    return frames
+
+
+def case_rounding():
+    rng = random.Random(1017)
+    flat = [FLAT_ROW] * 16
+    plain = [(step, label) for step, label in ROUNDING_CLASSES if step not in ("k", "p1", "p2")]
+    rowed = [(step, label) for step, label in ROUNDING_CLASSES if step in ("k", "p1", "p2")]
+
+    frames = []
+    for first in range(0, len(plain), TILES):
+        shapes = [pair_shape(rng, step, label, None, flat)[0]
+                  for step, label in plain[first:first + TILES]]
+        prefix = full_config_words([flat, flat], CUTOFF_LIMIT, 0) if first == 0 else []
+        frames += rounding_frames(rng, shapes, prefix)
+
+    # k, p1 and p2 need rows of their own, eight in set 1 at a time
+    for first in range(0, len(rowed), 8):
+        rows = list(flat)
+        shapes = []
+        for segment, (step, label) in zip(range(8, 16), rowed[first:first + 8]):
+            shape, rows[segment] = pair_shape(rng, step, label, segment, rows)
+            shapes.append(shape)
+        words = [coefficient_word(1, segment, *rows[segment]) for segment in range(8, 16)]
+        frames += rounding_frames(rng, shapes, words + [select_word(1)])
+    return frames
+
 # CASE CHECKS
 
 def frame_pairs(result, cutoff):
@@ -756,6 +810,19 @@ def check_ties(results, settings):
                                            for tile in range(TILES))}
 
 
+def check_rounding(results, settings):
+    """Every tile shows every rounding class with a change in some exported force."""
+    covered = defaultdict(set)
+    for result, (cutoff, rows) in zip(results, settings):
+        for tile, labels in rounding_coverage(frame_pairs(result, cutoff), cutoff, rows).items():
+            covered[tile] |= labels
+    for tile in range(TILES):
+        missing = sorted(set(ROUNDING_CLASSES) - covered[tile])
+        if missing:
+            raise AssertionError(f"rounding: tile {tile} shows no {missing}")
+    return {"classes_per_tile": len(ROUNDING_CLASSES)}
+
+
 TOP_CASES = {
     "workload": case_workload,
     "frames": case_frames,
@@ -767,9 +834,10 @@ TOP_CASES = {
     "reset": case_reset,
     "table": case_table,
     "ties": case_ties,
+    "rounding": case_rounding,
 }
 
-TOP_CHECKS = {"table": check_table, "ties": check_ties}
+TOP_CHECKS = {"table": check_table, "ties": check_ties, "rounding": check_rounding}
 
 
 EXPECTED_ERRORS = {
