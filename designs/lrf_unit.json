@@ -58,7 +58,8 @@
       "+test=stalls",
       "+test=reset",
       "+test=table",
-      "+test=ties"
+      "+test=ties",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",
