@@ -7,13 +7,15 @@ set_voltage_domain -power VDD -ground VSS
 # CORE GRID
 # The rails rise straight to M7, so M3 to M6 stay free for the spine and the
 # west block. M7 straps cross every tile and every row at a 10.8 um pitch, M8
-# and M9 form the mesh above them, and the unit's supply pins are on M9.
+# and M9 form the mesh above them, and the unit's supply pins are on M9. The
+# M9 straps stand 25 um apart, so that each rail's bumps, 50 um apart, sit on
+# every second strap of their net.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}

@@ -17,6 +17,11 @@ for {set chain [expr {$scan_width - 6}]} {$chain < $scan_width} {incr chain} {
 }
 set scan_chain_limit 1000
 
+# The ports of these chains are all at the south end of the west edge. In
+# vertical strips the eastern chain ended 500 um away in the spine, and its
+# last link missed setup in mode func by 11.6 ps.
+set scan_bands horizontal
+
 # REPORTS
 # Registers are ranked by the unit they belong to
 set rank_rules {

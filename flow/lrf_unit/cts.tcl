@@ -1,0 +1,279 @@
+# CLOCK TREE
+# Each column of tiles hangs on a tap in the spine. The tree builder times
+# through the taps into the tiles with the insertion delay of the tile's
+# Liberty, so its trunk along the spine clocks the tiles' registers with the
+# top's.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew_limit 30     ;# ps, tree and routing reserve
+set balance_limit 10        ;# ps between the tiles' registers and the top's
+set tap_buffer BUFx8_ASAP7_75t_L
+set clock_cells_kept 1      ;# the taps stay as placed
+
+# The SRAMs are clocked ahead of the flops, which takes part of the 50 ps of
+# hold that their inputs need. Their inputs had 180 ps of setup to spare.
+set sram_buffer BUFx8_ASAP7_75t_L
+set sram_lead 25            ;# ps at FF
+
+proc clock_port_net {} {
+  [[ord::get_db_block] findBTerm clk] getNet
+}
+
+proc centre {object} {
+  set box [$object getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# The tree builder puts the SRAMs on a macro tree of their own, which clocked
+# them 150 ps before the flops beside them. They leave the clock net while the
+# tree is built.
+proc before_clock_tree {} {
+  set ::tile_clock_pins {}
+  set ::sram_clock_pins {}
+  set ::free_flops {}
+  foreach iterm [[clock_port_net] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getName] eq "lrf_tile"} {
+      lappend ::tile_clock_pins $iterm
+    } elseif {[$master isBlock]} {
+      lappend ::sram_clock_pins $iterm
+      $iterm disconnect
+    } elseif {[$master findMTerm SI] ne "NULL"} {
+      lappend ::free_flops $inst
+    }
+  }
+  if {![llength $::tile_clock_pins] || ![llength $::sram_clock_pins] || ![llength $::free_flops]} {
+    fail "the clock net lacks tiles, SRAMs or ungated flops"
+  }
+
+  # TAPS
+  # Both tiles of a column hang on one tap in the middle of the spine. The
+  # tree builder times through the tap into the tiles and balances it with
+  # the registers. Left to itself, it once split a column over two leaves.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::tap_buffer]
+  set columns {}
+  set ys {}
+  foreach iterm $::tile_clock_pins {
+    lassign [centre $iterm] x y
+    dict lappend columns [format %.3f $x] $iterm
+    lappend ys $y
+  }
+  set spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set column 0
+  foreach x [lsort -real [dict keys $columns]] {
+    set tap [odb::dbInst_create $block $master clock_tap_$column]
+    $tap setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+      [expr {round($spine_y * $dbu - [$master getHeight] / 2.0)}]
+    $tap setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_tap_$column]
+    $net setSigType CLOCK
+    [$tap findITerm Y] connect $net
+    foreach iterm [dict get $columns $x] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$tap findITerm A] connect [clock_port_net]
+    incr column
+  }
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  fail "clock net [$net getName] has no driver"
+}
+
+# TILE INSERTION DELAY
+# The tile's Liberty gives its early and late insertion delay by the slew at
+# its clock pin. Their midpoint is set against the midway arrival that the
+# port budgets count from.
+proc liberty_table {text type} {
+  set at [string first "timing_type : $type;" $text]
+  if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text -> template values]} {
+    fail "the tile's Liberty has no $type"
+  }
+  list $template [split $values ,]
+}
+
+proc tile_insertion {corner} {
+  set file [lsearch -inline $::env(LIBS_[string toupper $corner]) *lrf_tile_$corner.lib]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pin [string range $text [string first {pin("clk")} $text] end]
+  lassign [liberty_table $pin min_clock_tree_path] template early
+  lassign [liberty_table $pin max_clock_tree_path] template late
+  set at [string first "lu_table_template($template)" $text]
+  if {$at < 0 || ![regexp -start $at {index_1\("([^"]+)"\)} $text -> slews]} {
+    fail "no slew index for the tile's clock tree path"
+  }
+  list [split $slews ,] $early $late
+}
+
+proc interpolate {xs ys x} {
+  set last [expr {[llength $xs] - 2}]
+  for {set index 0} {$index < $last} {incr index} {
+    if {$x <= [lindex $xs $index+1]} {
+      break
+    }
+  }
+  lassign [lrange $xs $index $index+1] x0 x1
+  lassign [lrange $ys $index $index+1] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+proc pin_arrival {pin scene} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 3 $pin
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# The timer's pin for a pin of the database
+proc sta_pin {iterm} {
+  get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# Mean arrival at the tiles' registers
+proc tile_register_arrival {corner} {
+  lassign [tile_insertion $corner] slews early late
+  set sum 0.0
+  foreach iterm $::tile_clock_pins {
+    set pin [sta_pin $iterm]
+    set slew [get_property $pin slew_max_rise]
+    set delay [expr {([interpolate $slews $early $slew] + [interpolate $slews $late $slew]) / 2.0}]
+    set sum [expr {$sum + [pin_arrival $pin $corner] + $delay}]
+  }
+  expr {$sum / [llength $::tile_clock_pins]}
+}
+
+# The SRAM's feed buffer on the output of a driver of the tree, one row from it
+# towards the SRAM
+proc feed_from {feed parent y} {
+  set location [$parent getLocation]
+  set height [[$feed getMaster] getHeight]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $feed setLocation [lindex $location 0] [expr {[lindex $location 1] + ($y * $dbu > [lindex $location 1] ? $height : -$height)}]
+  $feed setPlacementStatus PLACED
+  [$feed findITerm A] disconnect
+  [$feed findITerm A] connect [[$parent findITerm Y] getNet]
+  estimate_parasitics -placement
+}
+
+proc after_clock_tree {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # SRAMS
+  # A buffer beside each SRAM's clock pin drives its 25 fF, and a feed buffer
+  # beside a driver of the tree above the nearest ungated flop drives the wire
+  # to it. The feed takes the driver that clocks the SRAM nearest sram_lead
+  # ahead of the registers at FF, where hold binds. Hung straight on a leaf,
+  # an SRAM was clocked 260 ps late.
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set target [expr {[mean_clock_arrival clk ff] - $::sram_lead}]
+  set master [[ord::get_db] findMaster $::sram_buffer]
+  set index 0
+  foreach iterm $::sram_clock_pins {
+    lassign [centre $iterm] x y
+    set nearest {}
+    foreach flop $::free_flops {
+      lassign [centre $flop] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $flop]
+      }
+    }
+    set drivers {}
+    set net [[[lindex $nearest 1] findITerm CLK] getNet]
+    while {$net ne [clock_port_net]} {
+      set net [[[driver $net] findITerm A] getNet]
+      if {$net ne [clock_port_net]} {
+        lappend drivers [driver $net]
+      }
+    }
+
+    set macro [[$iterm getInst] getBBox]
+    set side [expr {$x * $dbu > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
+    set buffer [odb::dbInst_create $block $master clock_sram_$index]
+    $buffer setLocation [expr {round(($x + $side * 2.5) * $dbu - [$master getWidth] / 2.0)}] \
+      [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_sram_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+
+    set feed [odb::dbInst_create $block $master clock_sram_feed_$index]
+    set wire [odb::dbNet_create $block clock_sram_feed_$index]
+    $wire setSigType CLOCK
+    [$feed findITerm Y] connect $wire
+    [$buffer findITerm A] connect $wire
+    set pin [sta_pin $iterm]
+    set best {}
+    foreach parent $drivers {
+      feed_from $feed $parent $y
+      set gap [expr {abs([pin_arrival $pin ff] - $target)}]
+      if {![llength $best] || $gap < [lindex $best 0]} {
+        set best [list $gap $parent]
+      }
+    }
+    feed_from $feed [lindex $best 1] $y
+    puts [format "clock of %s: %.1f ps at ff, %.1f ps at ss, from %s" [get_full_name $pin] \
+      [pin_arrival $pin ff] [pin_arrival $pin ss] [[lindex $best 1] getName]]
+    incr index
+  }
+  estimate_parasitics -placement
+
+  # TRUNK
+  # Both tiles of a column stay on one net behind their own tap. The tree
+  # builder may add buffers behind a tap to delay its column.
+  set taps {}
+  foreach iterm $::tile_clock_pins {
+    lassign [centre $iterm] x y
+    dict lappend taps [format %.3f $x] [$iterm getNet]
+  }
+  set found {}
+  dict for {x nets} $taps {
+    set nets [lsort -unique $nets]
+    set tap [driver [lindex $nets 0]]
+    while {![string match clock_tap_* [$tap getName]] && [$tap findITerm A] ne "NULL"} {
+      set tap [driver [[$tap findITerm A] getNet]]
+    }
+    if {[llength $nets] != 1 || ![string match clock_tap_* [$tap getName]] || [$tap getName] in $found} {
+      fail "the tiles of the column at x = $x um are not on one tap of their own"
+    }
+    lappend found [$tap getName]
+  }
+
+  # BALANCE
+  set report [open $::build/reports/6_1_cts_balance.txt w]
+  foreach corner {ss ff} {
+    set top [mean_clock_arrival clk $corner]
+    set tiles [tile_register_arrival $corner]
+    set line [format "%s: top registers %.1f ps, tile registers %.1f ps, taps %d" $corner $top $tiles [dict size $taps]]
+    puts $report $line
+    puts "clock balance at $line"
+    if {abs($top - $tiles) > $::balance_limit} {
+      close $report
+      fail [format "the tiles' registers are clocked %.1f ps from the top's at %s" [expr {$tiles - $top}] $corner]
+    }
+  }
+  foreach iterm $::sram_clock_pins {
+    set pin [sta_pin $iterm]
+    puts $report [format "%s: %.1f ps at ss" [get_full_name $pin] [pin_arrival $pin ss]]
+  }
+  close $report
+}
