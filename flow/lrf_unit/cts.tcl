@@ -70,7 +70,8 @@ proc before_clock_tree {} {
     $tap setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
       [expr {round($spine_y * $dbu - [$master getHeight] / 2.0)}]
     $tap setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_tap_$column]
+    # A net never takes its driver's name, which a netlist reader refuses
+    set net [odb::dbNet_create $block clock_tap_wire_$column]
     $net setSigType CLOCK
     [$tap findITerm Y] connect $net
     foreach iterm [dict get $columns $x] {
@@ -211,13 +212,13 @@ proc after_clock_tree {} {
     $buffer setLocation [expr {round(($x + $side * 2.5) * $dbu - [$master getWidth] / 2.0)}] \
       [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clock_sram_$index]
+    set output [odb::dbNet_create $block clock_sram_wire_$index]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $iterm connect $output
 
     set feed [odb::dbInst_create $block $master clock_sram_feed_$index]
-    set wire [odb::dbNet_create $block clock_sram_feed_$index]
+    set wire [odb::dbNet_create $block clock_sram_feed_wire_$index]
     $wire setSigType CLOCK
     [$feed findITerm Y] connect $wire
     [$buffer findITerm A] connect $wire
