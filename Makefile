@@ -141,11 +141,9 @@ $(OUT)/placed.png: $(OUT)/stamps/image
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=5_place IMAGE_NAME=placed \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl 2>&1 | tee $(OUT)/logs/image.log
 
-$(OUT)/routed.png: $(OUT)/stamps/image_routed
+$(OUT)/routed.png $(OUT)/routed_cells.png &: $(OUT)/stamps/image_routed
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_NAME=routed \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl 2>&1 | tee $(OUT)/logs/image_routed.log
-
-$(OUT)/routed_cells.png: $(OUT)/routed.png
 
 # The committed picture is scaled down and cut to 32 colours to stay small. A
 # level whose power grid hides its cells sets DOC_PICTURE = routed_cells.
