@@ -224,6 +224,17 @@ configuration slot is written early in the pipeline and read by later stages,
 so it must follow the last pair slot by at least 18 cycles. Configuration slots
 are issued only in the load phase, which guarantees this.
 
+Tile reset
+~~~~~~~~~~
+
+The tile's ``rst_n`` comes from the top's second reset register. Pair and
+exchange slots that arrive while it is low are ignored. ``pp_data`` is zero
+from the second reset edge until the partial of the first slot after the
+reset. A configuration slot must not arrive in the last 3 cycles before a
+reset, which the top guarantees, because configuration arrives only in the load
+phase and a configuration word less than two cycles before the reset is lost in
+the spine.
+
 Pass-through
 ~~~~~~~~~~~~
 
