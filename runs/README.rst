@@ -86,3 +86,14 @@ markers. Area is the standard-cell area.
      - 0
      - 2,897
      - tile_signoff.rst
+   * - third sign-off, tile
+     - 1e54cd1
+     - ``lrf_tile``
+     - sign-off, SIGNOFF PASS
+     - +43.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 2,874
+     - tile_signoff.rst

@@ -99,3 +99,20 @@ Not checked
   of 12,528 compare points of the RTL check rest on random simulation.
 - Timing is that of the tile alone. The hold margin assumes that flat
   timing at the top reads hold inside the tile at most 6 ps worse.
+
+Third run: signed off
+---------------------
+
+With the grid at 5.4 um (``runs/tile_ir.rst``) and the stale pending rows
+removed, the whole run at commit 1e54cd1 gave ``SIGNOFF PASS lrf_tile: 26
+passed``. Worst setup slack is +43.2 ps and worst hold slack +7.0 ps, the
+tile draws 11.19 mW, and the cell area is 2,874 um². The IR check passed
+within the tile's 1.0% share. The figures stand in ``runs/signoff.csv`` and
+an excerpt of the printout in ``runs/lrf_tile_signoff.txt``.
+
+::
+
+  PASS  ir           2 of 2 items passed, 969 s
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS lrf_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
