@@ -33,11 +33,28 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 # A cell that is in several files, such as a kit cell in a block's GDS, takes
-# the layout of the last one, which is the same.
+# the layout of the last one, which is the same. A block's vias are renamed
+# under the block first, because the router names vias by their cuts alone:
+# the tile's VIA45_1_2_58_58 has other M4 metal than the unit's.
 streams = pya.LoadLayoutOptions()
 streams.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for gds in os.environ["CELL_GDS"].split():
-    layout.read(gds, streams)
+    part = pya.Layout()
+    part.read(gds)
+    vias = [cell.cell_index() for cell in part.each_cell() if cell.name.startswith("VIA_")]
+    if not vias:
+        layout.read(gds, streams)
+        continue
+    tops = part.top_cells()
+    if len(tops) != 1:
+        print(f"GDS-ERROR: {gds} has vias and {len(tops)} top cells")
+        sys.exit(1)
+    for index in vias:
+        part.rename_cell(index, f"{tops[0].name}_{part.cell(index).name}")
+    renamed = f"{gds_file}.{tops[0].name}.gds"
+    part.write(renamed)
+    layout.read(renamed, streams)
+    os.remove(renamed)
 
 # OUTPUT
 # Only the design's own tree is written, without the kit's unused cells
