@@ -1,13 +1,15 @@
 import re
 import sys
 
-# Each rail has a bump every 50 um in x and y, on every second M9 strap of its
-# net, and the 16 um pad of a bump feeds its strap at five points 4 um apart.
+# Each rail has a bump every 50 um in x and y, on the M9 straps of its net,
+# and the 16 um pad of a bump feeds its strap at five points 4 um apart. Both
+# rails have their bumps in the same rows, and a VSS bump stands about 21 um
+# east of each VDD bump.
 PITCH = 50.0
 PAD = 16.0
 POINTS = 5
-FIRST_ROW = {"VDD": 25.0, "VSS": 50.0}  # um
-FIRST_STRAP = {"VDD": 1, "VSS": 2}
+FIRST_ROW = 25.0  # um
+FIRST_STRAP = {"VDD": 1, "VSS": 3}
 
 
 def read_grid(def_path):
@@ -46,7 +48,7 @@ def main():
         step = round(PITCH / (xs[1] - xs[0]))
         columns = [x for x in xs[FIRST_STRAP[net]::step] if x_min <= x - PAD / 2 and x + PAD / 2 <= x_max]
         rows = []
-        y = FIRST_ROW[net]
+        y = FIRST_ROW
         while y + PAD / 2 <= y_max:
             rows.append(y)
             y += PITCH

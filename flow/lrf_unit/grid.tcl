@@ -8,14 +8,16 @@ set_voltage_domain -power VDD -ground VSS
 # The rails rise straight to M7, so M3 to M6 stay free for the spine and the
 # west block. M7 straps cross every tile and every row at a 10.8 um pitch, M8
 # and M9 form the mesh above them, and the unit's supply pins are on M9. The
-# M9 straps stand 25 um apart, so that each rail's bumps, 50 um apart, sit on
-# every second strap of their net.
+# M8 and M9 straps are as wide as the deck allows (2 um), and the M9 straps
+# stand 12.5 um apart, so that each rail's bumps, 50 um apart, sit on every
+# fourth strap of their net. With 1.6 um straps at 21.6 and 25 um the drop
+# was 3.0% on VDD and 4.2% on VSS before the tiles' power was counted.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -32,10 +34,12 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
 # The supply pins are M4 bars across each macro. M5 straps over the macro
-# take them to M6 straps, which meet the core's M7 straps.
+# take them to M6 straps, which meet the core's M7 straps. The M6 straps are
+# wide and close, because an SRAM draws up to 6 mW through the one or two M7
+# straps that cross it.
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x32} -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid srams -layer M6 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
