@@ -36,10 +36,10 @@ signoff_step() {
 step model_tests python3 -m pytest -q tests
 
 # FUNCTION
-# Both levels' benches and mutants run side by side with the tile's flow
-signoff_step ci_tile_function signoff/lrf_tile.toml --only lock,design,bench,mutants -j 3 > "$log/tile_function.out" 2>&1 &
+# Both levels' benches, mutants and coverage run side by side with the flow
+signoff_step ci_tile_function signoff/lrf_tile.toml --only lock,design,bench,mutants,coverage -j 3 > "$log/tile_function.out" 2>&1 &
 tile_function=$!
-signoff_step ci_unit_function signoff/lrf_unit.toml --only lock,design,bench,mutants -j 5 > "$log/unit_function.out" 2>&1 &
+signoff_step ci_unit_function signoff/lrf_unit.toml --only lock,design,bench,mutants,coverage -j 5 > "$log/unit_function.out" 2>&1 &
 unit_function=$!
 
 # TILE FLOW TO PLACEMENT
