@@ -28,7 +28,8 @@ whose run has not been made yet says so.
        atom's cell and each tile masks cells outside its own i's half-shell.
        Throughput is judged over the best 64-cycle window and over the whole
        compute phase of a uniform 512-atom frame.
-     - bench runs ``workload`` (figures) and ``groups``
+     - bench runs ``workload`` (1.000 peak and 0.942 sustained pairs per
+       tile per cycle) and ``groups``, passing at 67d715c
    * - R2
      - Exchange slots only between two walks leave the last group's f\ :sub:`i`
        in the tiles. Export sends wrong forces for atoms 504 to 511, and the
@@ -36,7 +37,8 @@ whose run has not been made yet says so.
      - high
      - Exchange slots also follow the last group and load an empty i. Export
        waits for the last write-back.
-     - bench run ``frames`` (back-to-back frames of different sizes)
+     - bench run ``frames`` (back-to-back frames of different sizes),
+       passing at 67d715c
    * - R3
      - With four cells a side, a cutoff of 0.3 box misses pairs in cells 0
        and 2. A displacement of 32,767.5 units rounds to 32,768 and wraps to
@@ -45,27 +47,30 @@ whose run has not been made yet says so.
      - Three cells a side, cutoff below half the box, r\ :sub:`c`\ :sup:`2`
        clamped at 32,767\ :sup:`2` with ``frame_error``, displacements
        saturated at ±32,767, strict compare.
-     - bench run ``bounds``, tile run ``tile_bounds``
+     - bench runs ``bounds``, ``ties`` and ``rounding``, tile runs
+       ``tile_bounds`` and ``tile_ties``, passing at 67d715c
    * - R4
      - An odd tile count (15) gives the two rows 8 and 7 cycles of
        pass-through latency, so every output word mixes two input words.
      - high
      - ``TILES`` is 12, 14 or 16, and the pass-through latency is
        ``TILES/2``, frozen with it.
-     - assertion in every bench run
+     - assertion in every bench run and the latency check (8 cycles on
+       both rows), passing at 67d715c
    * - R5
      - A cell that was occupied in one frame and is empty in the next keeps
        its old start entry, which splits its neighbour and loses pairs.
      - high
      - A cell's first atom writes its address into every empty entry before
        it, and the last record writes the count into every entry after it.
-     - bench run ``cells``
+     - bench run ``cells``, passing at 67d715c
    * - R6
      - A reset zeroes the pass-through registers, and 23 words of the chip
        network are lost.
      - high
      - The pass-through registers have no reset.
-     - assertion in every bench run, bench run ``reset``
+     - assertion in every bench run, bench run ``reset`` and the latency
+       check in reset, passing at 67d715c
    * - R7
      - ``imp_ready`` is still high in the first cycle of the registered reset,
        so a record is taken by logic in reset, and ``exp_valid`` can deliver a
@@ -73,7 +78,7 @@ whose run has not been made yet says so.
      - medium
      - ``imp_ready`` and ``exp_valid`` are forced low by the registered reset
        from its first cycle.
-     - bench run ``reset``
+     - bench run ``reset`` and the four-state check, passing at 67d715c
    * - R8
      - Port budgets counted from the west ``clk`` port leave column 7's
        pass-through register 500 to 800 ps late, and ``pt_out`` misses by up
@@ -100,4 +105,5 @@ whose run has not been made yet says so.
      - medium
      - The segment is r\ :sup:`2`\ [29:26] and t is r\ :sup:`2`\ [25:8], so
        the 16 segments span the whole permitted cutoff.
-     - the reference model's kernel accuracy test
+     - the reference model's kernel accuracy test in the model tests,
+       which fails with the segment taken from r\ :sup:`2`\ [31:28]
