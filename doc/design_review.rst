@@ -105,5 +105,5 @@ whose run has not been made yet says so.
      - medium
      - The segment is r\ :sup:`2`\ [29:26] and t is r\ :sup:`2`\ [25:8], so
        the 16 segments span the whole permitted cutoff.
-     - the reference model's kernel accuracy test in the model tests,
-       which fails with the segment taken from r\ :sup:`2`\ [31:28]
+     - the reference model's kernel accuracy test in the model tests, seen
+       to fail on a copy of the model that takes r\ :sup:`2`\ [31:28]
