@@ -87,7 +87,9 @@ whose run has not been made yet says so.
      - Budgets count from the mean clock arrival at the registers. The top's
        tree is a trunk along the spine balanced through each tile's insertion
        delay, and the chip delivers ``clk`` early by that delay.
-     - not run yet: the top's sign-off timing in both modes and flat timing
+     - the unit's sign-off clocks and slack checks in both modes (port-path
+       registers within 5.6 ps of the mean arrival) and flat timing, on the
+       unit layout of 70d87d3 (``runs/flat_timing.rst``)
    * - S1
      - The top's IR-drop analysis counts the SRAMs (12.4 mW) and the top's
        own cells, but no power for the sixteen tiles, which draw their
@@ -96,7 +98,8 @@ whose run has not been made yet says so.
      - high
      - Each tile counts in the top's analysis at the power of its own
        sign-off run under the tile's workload, drawn at its M6 supply pins.
-     - not run yet: the top's ``ir`` check
+     - the unit's ``ir`` check on the layout of 70d87d3: 1.38% against
+       2.0%, with each tile at its own sign-off run's 11.19 mW
    * - S2
      - The segment index was not fixed. Taking r\ :sup:`2`\ [31:28] leaves
        every unmasked pair in segments 0 to 3, because the cutoff stays below

@@ -13,35 +13,46 @@ rows.
 ![Placed unit: SRAMs and the west block at the left, two rows of eight tiles facing the spine](doc/images/lrf_unit_placed.png)
 
 The picture is the placed unit at commit 9ff1e82, made by
-`make LEVEL=lrf_unit image`.
+`make LEVEL=lrf_unit image`. The routed tile is in
+`doc/images/lrf_tile_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size at
-943 ps, and the RTL passes its benches and mutant checks at both levels. The
-clock trees, routing, hand-off views and the whole sign-off run are in
-progress, and every miss is listed in `signoff/pending`.
+The RTL is frozen at commit abbf81f, with `TILES` = 16, a tile latency of 18
+cycles and a pass-through latency of 8 cycles. Later RTL changes need a
+reason from a report, a review row or a failing test.
+
+The tile `lrf_tile` is **signed off**: `SIGNOFF PASS lrf_tile: 26 passed` at
+commit 1e54cd1 (`runs/lrf_tile_signoff.txt`). The unit `lrf_unit` is **not
+signed off**: its whole run on the layout of commit 70d87d3 passed every check
+but `drc`, which found 23,779 markers of the via spacing rule V6.S.1-2-3 in
+the top's power grid. The flow's fix (a cut pitch on the M2 to M7 via stack)
+is being rebuilt, and the item stands in `signoff/pending` until a run
+passes. Every other miss is listed there too.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock at SS | 943 ps | tile −2.9 ps, unit −11.6 ps worst setup slack after placement (estimated wires, ideal clocks) | placement, 9ff1e82 |
-| hold at FF | ≥ 0 | tile +10.3 ps, unit +1.8 ps after placement | placement, 9ff1e82 |
+| clock at SS | 943 ps | tile +43.2 ps, unit +13.3 ps worst setup slack | sign-off, tile 1e54cd1, unit 70d87d3 |
+| hold at FF | ≥ 0 | tile +7.0 ps, unit +7.5 ps | sign-off, as above |
+| flat timing of the whole unit | ≥ 0 | +4.6 ps setup at SS, +7.3 ps hold at FF, both modes | flat timing check, tile 1e54cd1 with unit 70d87d3 |
 | tiles | 12 to 16 | 16 | bench `workload` |
-| peak throughput | ≥ 1.0 pair per tile per cycle | 1.000 | bench `workload`, 9ff1e82 |
-| sustained throughput | ≥ 0.85 pair per tile per cycle | 0.942 (15.074 over 16 tiles) | bench `workload`, 9ff1e82 |
-| tile latency | fixed, at most 20 cycles | 18 in every run | tile bench, latency check |
-| pass-through latency | `TILES/2` = 8 cycles | 8 on both rows, in and out of reset | bench assertion, latency check |
-| tile utilization | 58% | 57.6% at the floorplan, 61% placed | placement, 9ff1e82 |
+| peak throughput | ≥ 1.0 pair per tile per cycle | 1.000 | bench `workload`, 67d715c |
+| sustained throughput | ≥ 0.85 pair per tile per cycle | 0.942 (15.074 over 16 tiles) | bench `workload`, 67d715c |
+| tile latency | fixed, at most 20 cycles | 18 in every run | tile bench, latency check, 67d715c |
+| pass-through latency | `TILES/2` = 8 cycles | 8 on both rows, in and out of reset | bench assertion, latency check, 67d715c |
+| static IR drop | 1.0% tile, 2.0% top, 3% together | tile 0.37%, top 1.38%, together 1.75% | sign-off, as above |
+| tile utilization | 58% | 57.6% at the floorplan, 65.1% routed | tile sign-off, 1e54cd1 |
 | channels between tiles | ≤ 12 um | 2.32 um | floorplan check, 9ff1e82 |
 | outline | about 3:1 | 583.7 x 189.0 um (3.09:1) | floorplan check, 9ff1e82 |
-| SLVT share | ≤ 25% | tile 12.6%, top 11.5%, unit 12.5% | SLVT check, 9ff1e82 |
+| SLVT share | ≤ 25% | tile 14.9% routed, top 7.5% routed | flow reports |
 | scan chains | ≤ 1,000 flops | tile 6 chains of 680 to 684, top 6 of 572 to 574 | scan check, 9ff1e82 |
-| cells | tile about 28,000, top about 17,000 | tile 14,454, top 17,400, unit 248,664 (placed) | first synthesis, 9ff1e82 |
-| static IR drop | 1.0% tile, 2.0% top | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| DRC, LVS | clean | tile clean; unit LVS clean, DRC 23,779 V6.S.1-2-3 markers | sign-off, as above |
+| cells | tile about 28,000, top about 17,000 | tile 16,424, top 24,965, unit 287,749 (routed) | sign-off, as above |
 
 The tile came out at about half the estimated 28,000 cells, so 16 tiles is the
-count nearest 465,000 cells (see `runs/first_synthesis.rst`).
+count nearest 465,000 cells (`runs/first_synthesis.rst`). The worst setup
+slack of every stage of the tile's pipeline is positive
+(`runs/tile_stages.rst`), and no register has been cloned.
 
 ## Running
 
