@@ -99,7 +99,8 @@ whose run has not been made yet says so.
      - Each tile counts in the top's analysis at the power of its own
        sign-off run under the tile's workload, drawn at its M6 supply pins.
      - the unit's ``ir`` check on the layout of 70d87d3: 1.38% against
-       2.0%, with each tile at its own sign-off run's 11.19 mW
+       2.0%, with 209.8 mW of macro power, of which the SRAMs take 12.4 mW
+       and the sixteen tiles the rest
    * - S2
      - The segment index was not fixed. Taking r\ :sup:`2`\ [31:28] leaves
        every unmasked pair in segments 0 to 3, because the cutoff stays below
