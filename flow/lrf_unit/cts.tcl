@@ -26,8 +26,8 @@ proc centre {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# The tree builder puts the SRAMs on a macro tree of their own, which clocked
-# them 150 ps before the flops beside them. They leave the clock net while the
+# The tree builder puts the SRAMs on a macro tree of their own, apart from
+# the flops that they exchange data with. They leave the clock net while the
 # tree is built.
 proc before_clock_tree {} {
   set ::tile_clock_pins {}

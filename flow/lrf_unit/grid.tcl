@@ -19,7 +19,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The top of the default via stack has V6 cuts 34 nm apart, where the deck
+# wants 45 (V6.S.1-2-3, 23,779 markers at sign-off), so it gets a cut pitch.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 
 # The default via array between M8 and M9 fails the GDS check of the wires, so
