@@ -97,3 +97,14 @@ markers. Area is the standard-cell area.
      - 0
      - 2,874
      - tile_signoff.rst
+   * - first sign-off, unit
+     - 70d87d3
+     - ``lrf_unit``
+     - sign-off, failed drc (V6.S.1-2-3, power via stacks)
+     - +13.3
+     - 0
+     - +7.5
+     - 0
+     - 23,779
+     - 3,383
+     - lrf_unit_signoff.txt
