@@ -4,24 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 log=build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$log/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -n 30 "$log/$name.log" | sed 's/^/    /'
-  fi
-}
+source checks/steps.sh
 
 # A partial or open verdict exits 0, so the verdict in the report is read too
 signoff_step() {

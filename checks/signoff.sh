@@ -5,22 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_run
 log=build/signoff_run
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$log/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -n 20 "$log/$name.log" | sed 's/^/    /'
-  fi
-}
+source checks/steps.sh
 
 # The verdict must be PASS: an open or partial run is not signed off
 signoff_level() {
