@@ -49,6 +49,17 @@ passes. Every other miss is listed there too.
 | DRC, LVS | clean | tile clean; unit LVS clean, DRC 23,779 V6.S.1-2-3 markers | sign-off, as above |
 | cells | tile about 28,000, top about 17,000 | tile 16,424, top 24,965, unit 287,749 (routed) | sign-off, as above |
 
+Open items:
+
+- The unit's DRC: the power grid's V6 cut pitch is fixed in the flow
+  (da7dbf0), and the unit has not had a whole sign-off run on that layout yet.
+- `make signoff` (both levels from a clean checkout to GDS, the sign-off
+  command and every own check) is written but has not been run in one piece.
+  Each of its parts was run on its own, as the rows above say.
+- The benches and the model repeat some reading code between the tile and
+  the unit, and the three SRAM models of the scan and four-state checks differ
+  only in their sizes.
+
 The tile came out at about half the estimated 28,000 cells, so 16 tiles is the
 count nearest 465,000 cells (`runs/first_synthesis.rst`). The worst setup
 slack of every stage of the tile's pipeline is positive
