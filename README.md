@@ -56,7 +56,7 @@ Open items:
 - `make signoff` (both levels from a clean checkout to GDS, the sign-off
   command and every own check) is written but has not been run in one piece.
   Each of its parts was run on its own, as the rows above say.
-- The benches and the model repeat some reading code between the tile and
+- The two benches repeat their vector-reading code between the tile and
   the unit, and the three SRAM models of the scan and four-state checks differ
   only in their sizes.
 
