@@ -89,7 +89,7 @@ check, Verilator, and Python 3 with NumPy and pytest.
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | the tile, the top and the wrappers of clock gates and SRAMs |
 | `tb/` | benches of both levels, scan benches and simulation models |
 | `model/`, `tests/` | reference model, vector generator, model tests and vectors |
