@@ -97,7 +97,29 @@ markers. Area is the standard-cell area.
      - 0
      - 2,874
      - tile_signoff.rst
+   * - layout to GDS, unit
+     - da7dbf0
+     - ``lrf_unit``
+     - views and GDS
+     - +6.9 (flow)
+     - 0
+     - +5.4 (flow)
+     - 0
+     - 0
+     - 3,278
+     - unit_layout.rst
    * - first sign-off, unit
+     - 7f3ecf5
+     - ``lrf_unit``
+     - sign-off, stopped on structure, lvs and ir
+     - +4.2 (flow)
+     - 0
+     - +8.6 (flow)
+     - 0
+     - 0
+     - 
+     - unit_signoff.rst
+   * - second sign-off, unit
      - 70d87d3
      - ``lrf_unit``
      - sign-off, failed drc (V6.S.1-2-3, power via stacks)
@@ -107,4 +129,15 @@ markers. Area is the standard-cell area.
      - 0
      - 23,779
      - 3,383
-     - lrf_unit_signoff.txt
+     - unit_signoff.rst
+   * - third sign-off, unit
+     - da7dbf0
+     - ``lrf_unit``
+     - sign-off, SIGNOFF PASS
+     - +14.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3,278
+     - unit_signoff.rst

@@ -98,7 +98,12 @@ and M9 to the deck's 2 um, set them 10.8 and 12.5 um apart, and doubled the
 SRAMs' M6 straps to 0.544 um at 5.4 um. A run of ``--only power,ir`` on that
 layout, with each tile at its own 11.19 mW, read 1.20% on VDD and 1.91% on
 VSS. The bumps of both rails were then put in the same rows, so that no VSS
-strap is 48 um from its nearest bump.
+strap is 48 um from its nearest bump, and the signed-off layout read 1.20% on
+VDD and 1.42% on VSS.
+
+The M2 to M7 via stacks of the core grid first had V6 cuts 34 nm apart, where
+the deck wants 45 nm. They now take a 78 nm cut pitch, which moved cells
+enough to rebuild the tree at 472 ps instead of 446 ps.
 
 Not checked
 -----------
