@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specified tile utilization of 58%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 4600
+max = 4800

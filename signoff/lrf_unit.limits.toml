@@ -88,3 +88,9 @@ min = 1.0
 figure = "sustained_pairs_per_tile_cycle"
 value = "bench_pairs_per_cycle / bench_tiles"
 min = 0.85
+
+# Outline of sixteen tiles at 58% utilization, the spine and the west block, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 107000
+max = 111500
