@@ -172,6 +172,26 @@ check-known-faults:
 check-quick: check-scan check-slvt check-known check-latency
 check-quick-faults: check-scan-faults check-slvt-faults check-known-faults check-latency-faults
 
+# IR SHARES
+# The tile's and the top's worst static drop, read from their sign-off runs,
+# held together to the specification's 3% per rail
+IR_REPORTS = --tile $(BUILD_ROOT)/signoff/lrf_tile/report.json --unit $(BUILD_ROOT)/signoff/lrf_unit/report.json
+
+.PHONY: check-ir check-ir-faults
+check-ir:
+	python3 checks/ir_shares.py $(IR_REPORTS)
+
+# The written reports within budget must pass, and each damaged one must fail
+# with its own message
+check-ir-faults:
+	python3 checks/ir_shares.py --tile tests/cases/ir/tile_ok.json --unit tests/cases/ir/unit_ok.json
+	@while IFS=$$'\t' read -r name expect; do \
+	  if out=$$(python3 checks/ir_shares.py --tile tests/cases/ir/tile_ok.json --unit tests/cases/ir/$$name 2>&1); then \
+	    echo "IR shares check passed the damaged report $$name"; exit 1; fi; \
+	  grep -qF "$$expect" <<< "$$out" || { echo "IR shares check failed $$name for another reason: $$out"; exit 1; }; \
+	  echo "caught $$name: $$out"; \
+	done < tests/cases/ir/faults.txt
+
 # LANDING CHECKS
 .PHONY: test
 test:
@@ -202,6 +222,11 @@ check-flat-faults:
 
 # SIGN-OFF
 # Outside CI: both levels rebuilt to GDS, the sign-off command and every own check
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
 	bash checks/signoff.sh
+
+# The same, with the sign-off command's release bars, under which nothing may
+# stay open
+release:
+	SIGNOFF_FLAGS=--release bash checks/signoff.sh

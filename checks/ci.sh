@@ -18,6 +18,9 @@ signoff_step() {
 # MODEL
 step model_tests python3 -m pytest -q tests
 
+# The IR shares check on its written inputs; sign-off gives it real ones
+step ir_shares_faults make check-ir-faults
+
 # FUNCTION
 # Both levels' benches, mutants and coverage run side by side with the flow
 signoff_step ci_tile_function signoff/lrf_tile.toml --only lock,design,bench,mutants,coverage -j 3 > "$log/tile_function.out" 2>&1 &
