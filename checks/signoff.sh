@@ -1,27 +1,72 @@
 #!/usr/bin/env bash
 # Every level from its sources to GDS, the sign-off command on each, then the
-# project's own checks, with a closing count
+# project's own checks, with a closing count and a record of the run.
+# SIGNOFF_FLAGS adds flags to both sign-off runs (make release gives --release).
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_run
 log=build/signoff_run
+rm -rf "$log" && mkdir -p "$log"
 source checks/steps.sh
+flags="--record ${SIGNOFF_FLAGS:-}"
+started=$(date -u +%FT%TZ)
+start=$SECONDS
+
+# Each step's largest process, as GNU time reads it
+timed() {
+  local name=$1
+  shift
+  /usr/bin/time -f "%M" -o "$log/$name.peak_kb" "$@"
+}
 
 # The verdict must be PASS: an open or partial run is not signed off
 signoff_level() {
-  signoff run "signoff/$1.toml" -j 4 --out "build/signoff/$1"
+  timed "$1_signoff" signoff run "signoff/$1.toml" -j "$2" $flags --out "build/signoff/$1"
   local status=$?
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
     "build/signoff/$1/report.json" && [ "$status" -eq 0 ]
 }
 
+# TILE
+step lrf_tile_layout timed lrf_tile_layout make LEVEL=lrf_tile THREADS=5 gds views
+
+# The tile's sign-off runs beside the unit's layout, which needs only the
+# tile's views and GDS
+signoff_level lrf_tile 4 > "$log/lrf_tile_signoff.out" 2>&1 &
+tile_signoff=$!
+
+# UNIT
+step lrf_unit_layout timed lrf_unit_layout make LEVEL=lrf_unit THREADS=5 gds views
+step lrf_unit_signoff signoff_level lrf_unit 6
+step lrf_tile_signoff wait $tile_signoff
+cat "$log/lrf_tile_signoff.out" >> "$log/lrf_tile_signoff.log"
+
+# OWN CHECKS
 for level in lrf_tile lrf_unit; do
-  step "${level}_layout" make LEVEL=$level THREADS=5 gds views
-  step "${level}_signoff" signoff_level $level
-  step "${level}_floorplan" make LEVEL=$level THREADS=5 CHECK_DB=build/$level/6_final.def check-floorplan
-  step "${level}_checks" make LEVEL=$level THREADS=2 check-quick
+  step ${level}_floorplan timed ${level}_floorplan make LEVEL=$level THREADS=5 CHECK_DB=build/$level/6_final.def check-floorplan
+  step ${level}_checks timed ${level}_checks make LEVEL=$level THREADS=2 check-quick
 done
-step flat_timing make LEVEL=lrf_unit THREADS=5 check-flat
+step flat_timing timed flat_timing make LEVEL=lrf_unit THREADS=5 check-flat
+step ir_shares make check-ir
+
+# RECORD
+{
+  echo "commit: $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . || echo ' (with uncommitted changes)')"
+  echo "started: $started"
+  echo "duration: $(((SECONDS - start) / 60)) min"
+  echo "sign-off flags: $flags"
+  for name in lrf_tile_layout lrf_tile_signoff lrf_unit_layout lrf_unit_signoff lrf_tile_floorplan \
+    lrf_tile_checks lrf_unit_floorplan lrf_unit_checks flat_timing; do
+    peak=$(tail -n 1 "$log/$name.peak_kb" 2> /dev/null)
+    echo "peak memory, $name: $([[ $peak =~ ^[0-9]+$ ]] && echo "$((peak / 1024)) MB" || echo "not read")"
+  done
+  for level in lrf_tile lrf_unit; do
+    grep -h -E "^SIGNOFF|^figures|^  [a-z]" "$log/${level}_signoff.log" 2> /dev/null || echo "$level: no verdict"
+  done
+  grep -h -E "^(PASS|FAIL) IR shares" "$log/ir_shares.log"
+  grep -h "^flat timing" "$log/flat_timing.log"
+  echo "steps: ${passed} passed, ${failed} failed"
+} > "$log/record.txt" 2>&1
+cat "$log/record.txt"
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
