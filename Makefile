@@ -8,6 +8,11 @@ SHELL = /bin/bash
 .SECONDEXPANSION:
 .SUFFIXES:
 
+# A level that repairs its routed layout sets ROUTED_STAGE = 6_4_eco in its
+# settings. The default is set here, not taken from the environment, so the
+# unit's setting never reaches the tile's make.
+ROUTED_STAGE = 6_3_route
+
 include flow/asap7.mk
 include flow/$(LEVEL)/config.mk
 
@@ -16,8 +21,6 @@ export LEVEL_DIR = flow/$(LEVEL)
 export STAGE_DIR = $(BUILD_ROOT)/$(LEVEL)
 export SLVT_MAX_PCT = 25
 
-# A level that repairs its routed layout sets ROUTED_STAGE = 6_4_eco
-ROUTED_STAGE ?= 6_3_route
 export ROUTED_STAGE
 
 OUT = $(STAGE_DIR)
