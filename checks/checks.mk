@@ -49,12 +49,19 @@ $(CELL_MODELS): $(filter $(LIB_DIR)/asap7sc7p5t_%,$(LIBS_SS))
 	@mkdir -p $(@D)
 	yosys -q -l $@.log -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
+# Liberty gives no model of a clock gate, and layout sizes the gates up: each
+# size is written as a copy of the project's model of the smallest
+ICG_MODELS = $(BUILD_ROOT)/checks/cells/icg_sizes.v
+$(ICG_MODELS): checks/icg_models.py $(filter $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(LIBS_SS))
+	@mkdir -p $(@D)
+	python3 $^ --out $@
+
 # SCAN SHIFT CHECK
 # Traces the chains of the stitched netlist, then shifts random bits through
 # all of them on cell models made from the Liberty
 SCAN_CHAIN_LIMIT = 1000
 SCAN_CHAINS = $(if $(filter lrf_unit,$(LEVEL)),$(shell echo $$((6 * $(TILES) + 6))),6)
-SCAN_MODELS = --models $(CELL_MODELS) $(addprefix --models ,$(SIM_MODELS))
+SCAN_MODELS = --models $(CELL_MODELS) --models $(ICG_MODELS) $(addprefix --models ,$(SIM_MODELS))
 scan_run = python3 checks/scan_shift.py --netlist=$(1) $(addprefix --block ,$(BLOCK_NETLISTS)) $(SCAN_MODELS) \
   --top $(TOP) --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_LIMIT) \
   --bench tb/scan/scan_shift.sv --bench tb/scan/$(TOP)_scan_tb.sv \
@@ -62,11 +69,11 @@ scan_run = python3 checks/scan_shift.py --netlist=$(1) $(addprefix --block ,$(BL
 
 .PHONY: check-scan check-scan-faults
 
-check-scan: $(CELL_MODELS)
+check-scan: $(CELL_MODELS) $(ICG_MODELS)
 	$(call scan_run,$(LEVEL_NETLIST),$(CHECKS_OUT)/scan)
 
 # Each damaged copy must fail with its own message
-check-scan-faults: $(CELL_MODELS)
+check-scan-faults: $(CELL_MODELS) $(ICG_MODELS)
 	@rm -rf $(CHECKS_OUT)/scan_faults && mkdir -p $(CHECKS_OUT)/scan_faults
 	python3 tests/cases/scan/faults.py --netlist=$(LEVEL_NETLIST) $(addprefix --block ,$(BLOCK_NETLISTS)) $(SCAN_MODELS) \
 	  --top $(TOP) --out $(CHECKS_OUT)/scan_faults
@@ -226,7 +233,7 @@ check-flat-faults:
 signoff:
 	bash checks/signoff.sh
 
-# The same, with the sign-off command's release bars, under which nothing may
-# stay open
+# The sign-off command's release bars on the built layouts, against the
+# figures that make signoff recorded
 release:
-	SIGNOFF_FLAGS=--release bash checks/signoff.sh
+	bash checks/release.sh

@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # Every level from its sources to GDS, the sign-off command on each, then the
-# project's own checks, with a closing count and a record of the run.
-# SIGNOFF_FLAGS adds flags to both sign-off runs (make release gives --release).
+# project's own checks, with a closing count and a record of the run. Both
+# sign-off runs write their figures to runs/signoff.csv, which a release run
+# compares later (make release).
 set -u
 cd "$(dirname "$0")/.."
 log=build/signoff_run
 rm -rf "$log" && mkdir -p "$log"
 source checks/steps.sh
-flags="--record ${SIGNOFF_FLAGS:-}"
+flags="--record"
 started=$(date -u +%FT%TZ)
 start=$SECONDS
 
@@ -42,7 +43,7 @@ cat "$log/lrf_tile_signoff.out" >> "$log/lrf_tile_signoff.log"
 
 # OWN CHECKS
 for level in lrf_tile lrf_unit; do
-  step ${level}_floorplan timed ${level}_floorplan make LEVEL=$level THREADS=5 CHECK_DB=build/$level/6_final.def check-floorplan
+  step ${level}_floorplan timed ${level}_floorplan make LEVEL=$level THREADS=5 check-floorplan
   step ${level}_checks timed ${level}_checks make LEVEL=$level THREADS=2 check-quick
 done
 step flat_timing timed flat_timing make LEVEL=lrf_unit THREADS=5 check-flat
