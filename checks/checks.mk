@@ -176,8 +176,29 @@ check-known-faults:
 
 # QUICK CHECKS
 .PHONY: check-quick check-quick-faults
-check-quick: check-scan check-slvt check-known check-latency
-check-quick-faults: check-scan-faults check-slvt-faults check-known-faults check-latency-faults
+check-quick: check-scan check-slvt check-known check-latency check-registers
+check-quick-faults: check-scan-faults check-slvt-faults check-known-faults check-latency-faults check-registers-faults
+
+# REGISTER CHECK
+# Every register of the level's newest netlist, placed or finished, is one
+# that synthesis made: layout cloned none and dropped none
+registers_run = python3 checks/registers.py --synth $(OUT)/1_synth.v --final $(1) --top $(TOP)
+
+.PHONY: check-registers check-registers-faults
+check-registers:
+	$(call registers_run,$(LEVEL_NETLIST))
+
+# A copy with one register cloned and one with a register dropped must fail
+check-registers-faults:
+	@rm -rf $(CHECKS_OUT)/register_faults && mkdir -p $(CHECKS_OUT)/register_faults
+	python3 tests/cases/registers/faults.py $(LEVEL_NETLIST) $(CHECKS_OUT)/register_faults
+	@for name in copied dropped; do \
+	  run=$(CHECKS_OUT)/register_faults/$$name; \
+	  if $(call registers_run,$$run.v) > $$run.log 2>&1; then \
+	    echo "register check passed the damaged copy $$name"; exit 1; fi; \
+	  grep -qF "$$(cat $$run.expect)" $$run.log || { echo "register check failed $$name for another reason"; cat $$run.log; exit 1; }; \
+	  echo "caught $$name: $$(grep -m1 '^FAIL' $$run.log)"; \
+	done
 
 # IR SHARES
 # The tile's and the top's worst static drop, read from their sign-off runs,
