@@ -16,6 +16,20 @@ SRAMs. ``TILES`` is a parameter of the top, planned at 16 and allowed to be 12,
 14 or 16. The pass-through latency, the spine tree, the outline's length and
 the number of scan ports follow it.
 
+Planned size
+------------
+
+The requirements estimate a 28,000-cell tile under a 17,000-cell top, about
+465,000 cells in all. The first synthesis at full size (*First synthesis and
+the tile count*, in the run records) gave 13,615 cells for the tile and 12,781
+for the top's own logic, because ASAP7's compound cells make the multipliers
+and adders far smaller than estimated. ``TILES`` is therefore planned at its
+largest value, 16, and the planned size is corrected to about 13,600 cells a
+tile and 12,800 at the top after synthesis, about 230,600 in all. Layout adds
+port buffers, the clock trees, scan and hold repair, so the finished unit has
+more; the README gives those counts with the run that made them. No logic is
+added to reach the estimate, and none is removed.
+
 Number formats
 --------------
 
