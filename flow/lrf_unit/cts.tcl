@@ -3,8 +3,13 @@
 # through the taps into the tiles with the insertion delay of the tile's
 # Liberty, so its trunk along the spine clocks the tiles' registers with the
 # top's.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root BUFx12f_ASAP7_75t_L
+# Only the strongest buffers build the tree. With BUFx4 and BUFx8 among them,
+# the builder put weak cells of 22 to 31 ps on long spans of the trunk, and the
+# tree was 472 ps deep at SS. With these it is 429 ps, and the hold repair
+# adds 3,348 buffers in place of 5,316, since the derates and the skew between
+# gated branches count on less of the tree.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_skew_limit 30     ;# ps, tree and routing reserve
 set balance_limit 10        ;# ps between the tiles' registers and the top's
