@@ -154,5 +154,34 @@ DOC_PICTURE ?= routed
 doc/images/$(TOP)_routed.png: $(OUT)/$(DOC_PICTURE).png
 	convert $< -resize 600x -colors 32 $@
 
+# HAND-OFF
+# Both levels' views for integration, from the finished layouts, with a
+# manifest of the file, the stage that wrote it and the commit
+HANDOFF_DIR = $(BUILD_ROOT)/handoff/$(TOP)
+handoff_files = 6_final.gds:$(TOP).gds:gds views/$(TOP).lef:$(TOP).lef:views 6_final.v:$(TOP).v:final \
+  views/$(TOP)_ss.lib:$(TOP)_ss.lib:views views/$(TOP)_ff.lib:$(TOP)_ff.lib:views \
+  6_final_ss.spef:$(TOP)_ss.spef:final 6_final_ff.spef:$(TOP)_ff.spef:final
+
+.PHONY: handoff handoff-level
+handoff:
+	$(MAKE) LEVEL=lrf_tile handoff-level
+	$(MAKE) LEVEL=lrf_unit handoff-level
+	@cat $(BUILD_ROOT)/handoff/*/manifest.txt
+
+handoff-level: gds views
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_pnr,flow/handoff_sdc.tcl) > $(OUT)/logs/handoff_sdc.log 2>&1 || \
+	  { tail -5 $(OUT)/logs/handoff_sdc.log; exit 1; }
+	@commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo +changes); \
+	{ echo "# $(TOP) hand-off views: file, stage that wrote it, commit, sha256"; \
+	  for entry in $(handoff_files); do \
+	    IFS=: read -r file name stage <<< "$$entry"; \
+	    cp $(OUT)/$$file $(HANDOFF_DIR)/$$name; \
+	    echo "$$name $$stage $$commit $$(sha256sum < $(HANDOFF_DIR)/$$name | cut -c1-16)"; \
+	  done; \
+	  for mode in func shift; do \
+	    echo "$(TOP)_$$mode.sdc handoff $$commit $$(sha256sum < $(HANDOFF_DIR)/$(TOP)_$$mode.sdc | cut -c1-16)"; \
+	  done; } > $(HANDOFF_DIR)/manifest.txt
+
 clean:
 	rm -rf $(OUT)

@@ -49,6 +49,9 @@ done
 step flat_timing timed flat_timing make LEVEL=lrf_unit THREADS=5 check-flat
 step ir_shares make check-ir
 
+# HAND-OFF
+step handoff make THREADS=5 handoff
+
 # RECORD
 {
   echo "commit: $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . || echo ' (with uncommitted changes)')"
