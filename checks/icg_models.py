@@ -18,9 +18,12 @@ def cells(path):
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as handle:
         text = handle.read()
-    for match in re.finditer(r"cell \((\w+)\) \{(.*?)clock_gating_integrated_cell", text, re.S):
-        if "cell (" not in match.group(2):
-            yield match.group(1)
+    # Each cell's text runs from its header to the next cell's
+    headers = list(re.finditer(r"^\s*cell \((\w+)\)", text, re.M))
+    for header, following in zip(headers, headers[1:] + [None]):
+        body = text[header.end():following.start() if following else len(text)]
+        if "clock_gating_integrated_cell" in body:
+            yield header.group(1)
 
 
 def main():

@@ -17,11 +17,8 @@ release_level() {
 }
 
 step layouts make LEVEL=lrf_unit THREADS=5 gds views
-release_level lrf_tile 4 > "$log/lrf_tile_release.out" 2>&1 &
-tile=$!
-step lrf_unit_release release_level lrf_unit 6
-step lrf_tile_release wait $tile
-cat "$log/lrf_tile_release.out" >> "$log/lrf_tile_release.log"
+step lrf_tile_release release_level lrf_tile 8
+step lrf_unit_release release_level lrf_unit 8
 for level in lrf_tile lrf_unit; do
   grep -h "^SIGNOFF" "$log/${level}_release.log" || echo "$level: no verdict"
 done

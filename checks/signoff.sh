@@ -28,18 +28,14 @@ signoff_level() {
 }
 
 # TILE
+# The unit's levels check and its power read the tile's finished run, so the
+# tile is signed off before the unit's run starts
 step lrf_tile_layout timed lrf_tile_layout make LEVEL=lrf_tile THREADS=5 gds views
-
-# The tile's sign-off runs beside the unit's layout, which needs only the
-# tile's views and GDS
-signoff_level lrf_tile 4 > "$log/lrf_tile_signoff.out" 2>&1 &
-tile_signoff=$!
+step lrf_tile_signoff signoff_level lrf_tile 8
 
 # UNIT
 step lrf_unit_layout timed lrf_unit_layout make LEVEL=lrf_unit THREADS=5 gds views
-step lrf_unit_signoff signoff_level lrf_unit 6
-step lrf_tile_signoff wait $tile_signoff
-cat "$log/lrf_tile_signoff.out" >> "$log/lrf_tile_signoff.log"
+step lrf_unit_signoff signoff_level lrf_unit 8
 
 # OWN CHECKS
 for level in lrf_tile lrf_unit; do
