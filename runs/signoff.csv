@@ -15,17 +15,17 @@ lrf_unit,bench_compute_overhead_cycles,35
 lrf_unit,bench_pairs_per_cycle,15.074
 lrf_unit,bench_peak_pairs_per_cycle,16
 lrf_unit,bench_tiles,16
-lrf_unit,cell_area_um2,3278.14
+lrf_unit,cell_area_um2,3099.01
 lrf_unit,core_area_um2,108652
 lrf_unit,die_area_um2,110317
 lrf_unit,excepted_endpoints,0
 lrf_unit,exceptions,2
-lrf_unit,hold_slack_ns,0.006563
+lrf_unit,hold_slack_ns,0.006254
 lrf_unit,peak_pairs_per_tile_cycle,1
 lrf_unit,period_ns,0.943
-lrf_unit,power_mw,226.584
-lrf_unit,setup_slack_ns,0.014587
+lrf_unit,power_mw,225.614
+lrf_unit,setup_slack_ns,0.037611
 lrf_unit,sustained_pairs_per_tile_cycle,0.942125
 lrf_unit,synth_cells,12677
 lrf_unit,timed_endpoints,24550
-lrf_unit,wire_length_um,367093
+lrf_unit,wire_length_um,367200
