@@ -141,3 +141,36 @@ markers. Area is the standard-cell area.
      - 0
      - 3,278
      - unit_signoff.rst
+   * - clean-checkout sign-off, first try
+     - 730c4c6
+     - both
+     - ``make signoff``, stopped on faults of the script (tile PASS, unit failed levels)
+     - +14.6 (unit)
+     - 0
+     - +6.6 (unit)
+     - 0
+     - 0
+     - 3,278 (unit)
+     - signoff_run.rst
+   * - unit clock tree trials e1 to e9
+     - 730c4c6 with one change each
+     - ``lrf_unit``
+     - global route
+     - +14.5 to +22.2 (flow)
+     - 0
+     - +7.3 to +8.3 (flow)
+     - 0
+     - not run
+     - 
+     - clock_tree.rst
+   * - clean-checkout sign-off
+     - 89ceb0b
+     - both
+     - ``make signoff``, SIGNOFF PASS at both levels, 11 of 11 steps
+     - tile +43.2, unit +37.6
+     - 0
+     - tile +7.0, unit +6.3
+     - 0
+     - 0
+     - tile 2,874, unit 3,099
+     - signoff_run.rst

@@ -6,9 +6,12 @@ and the ``pp_`` output register, frozen at a latency of 18 cycles. The table
 gives the worst setup slack of the registers of each rank at SS with the 5%
 derates and 30 ps of uncertainty, on the routed tile with extracted
 parasitics and its built clock tree. It is the rank table of the flow's finish
-report (``build/lrf_tile/reports/6_final.txt``) for the layout that signed off
-at commit 1e54cd1. Sign-off reads the tile's worst setup slack as +43.2 ps,
-7 ps better than the flow's +36.0 ps. Every rank is positive.
+report (``build/lrf_tile/reports/6_final.txt``) for the layout that
+``make signoff`` built and signed off from a clean checkout of commit 89ceb0b
+(*Sign-off from a clean checkout*). The table is the same, figure for figure,
+as that of the layout signed off at commit 1e54cd1, since the tile's flow did
+not change between them. Sign-off reads the tile's worst setup slack as
++43.2 ps, 7 ps better than the flow's +36.0 ps. Every rank is positive.
 
 ====== ============================================== ========== ===========
 rank   work                                           endpoints  worst (ps)
@@ -39,8 +42,21 @@ The coefficient table (1,761 endpoints, +609.7 ps), the control registers
 Cloned registers
 ----------------
 
-No register has been cloned from placed timing. The segment index, t and the
-i record already travel with each slot as pipelined copies in the RTL, and the
-ranks that read them (7, 8 and 11) kept at least 38 ps after routing, so the
-flow's repair buffered their nets and no copy was needed. The record of cloned
-registers is therefore empty for this layout.
+No register has been cloned at either level, in the layouts built at 89ceb0b.
+Two things show it:
+
+- The layout tool copies registers only when told to, and the flow never
+  tells it, so the default (no copies) holds at every stage.
+- The register check (``make check-registers``, part of the quick checks)
+  lists every flip-flop, latch and clock gate of the synthesized netlist and
+  of the finished one by instance name. In the run at 89ceb0b both levels
+  had the same set: 4,183 in the tile (4,100 flops and 83 clock gates) and
+  3,523 at the top, none added and none removed. The check fails on a copy
+  of the netlist with one register cloned and on one with a register
+  dropped, which CI runs on every landing.
+
+The segment index, t and the i record already travel with each slot as
+pipelined copies in the RTL, and the ranks that read them (7, 8 and 11) kept
+at least 38 ps after routing, so the flow's repair buffered their nets and
+no copy was needed. The record of cloned registers is therefore empty, with
+no fanout or slack to give.
