@@ -3,52 +3,126 @@ Integration notes
 
 These notes are for placing ``lrf_unit`` on the die, eight times. The ports and
 their behaviour are defined in *Omeyocan-LRF interface*, and the floorplan and
-clocking in *Omeyocan-LRF specification*. Figures name the layout they come
-from.
+clocking in *Omeyocan-LRF specification*. Every figure below comes from
+``make signoff`` on a clean checkout of commit 89ceb0b (*Sign-off from a
+clean checkout*, in the run records), unless it names another run. The
+SRAMs have a typical view only, so each figure marked *estimate* rests on it.
 
 Views
 -----
 
-``make LEVEL=lrf_unit gds views`` builds the unit's hand-off views into
-``build/lrf_unit/`` from a clean checkout: the GDS with the tiles merged in
-(``6_final.gds``), the abstract LEF, Liberty at SS, TT and FF (each corner
-written in a session of its own, from constraints without a driving cell),
-the final netlist, SPEF for each corner and the SDC. The tile's views are
-built the same way under ``build/lrf_tile/``. The SRAMs have a typical view
-only, so every timing figure that crosses them is an estimate.
+``make handoff`` builds both levels and gathers their hand-off views from the
+finished layouts into ``build/handoff/lrf_tile/`` and
+``build/handoff/lrf_unit/``. The views are built, not committed.
+
+================== ======================================================
+file               content
+================== ======================================================
+NAME.gds           layout; the unit's holds the tiles' layout merged in,
+                   and the SRAMs as empty cells named by their LEF
+NAME.lef           abstract; the unit's signal pins are on M4 to M6, its
+                   supply pins on M9, and its obstructions cover M1 to
+                   M9; the tile's supply pins are on M6
+NAME.v             finished netlist as routed, with the scan chains
+NAME_ss.lib        timing view at SS, 0.63 V, 100 C
+NAME_ff.lib        timing view at FF
+NAME_ss.spef       parasitics for SS
+NAME_ff.spef       parasitics for FF (ASAP7 has one set of extraction
+                   rules, so the two files are the same)
+NAME_func.sdc      constraints of the functional mode, written out whole
+NAME_shift.sdc     constraints of the scan shift mode, written out whole
+manifest.txt       each file, the stage that wrote it, the commit and the
+                   start of its SHA-256
+================== ======================================================
+
+Each timing view is written in a session with one corner loaded, from
+constraints without the ports' driving cells, so no view takes another
+corner's delays and no arc counts a driver twice. The tile's Liberty view was
+held against flat timing: the unit is timed once with the tiles as that view
+(sign-off) and once with their routed netlists and SPEF (the flat timing
+check). Flat, the unit's worst setup at SS is +19.4 ps and its worst hold at
+FF +3.4 ps, at ``pt_in`` into a tile's pass-through register, where the view
+gives +6.3 ps or more (*Flat timing of the whole unit*). Paths inside the
+SRAMs are estimates.
+
+Outline and layers
+------------------
+
+The unit is 583.686 x 189.0 um (110,316.7 um²), with the clock and the
+streams on the west edge. Signals use M1 to M7 over the whole outline, and
+the unit's supply straps cover it on M8 and M9, so every layer over the unit
+is reserved and no chip wire may cross it. No keep-out around it is needed
+beyond the pins' own spacing: the pins stand on the outline's edge.
+
+=========================== ====== ========= ==========================
+ports                       edge   layer     count
+=========================== ====== ========= ==========================
+``clk``, ``rst_n``,         west   M4        1 each
+``scan_en``, ``frame_error``
+``imp_*``, ``exp_*``        west   M4        132 and 131
+``pt_in``                   west   M6        264
+``pt_out``                  east   M4        264, ``[263:132]`` at the
+                                             north row, ``[131:0]`` at
+                                             the south row
+``scan_in``, ``scan_out``   north  M5        48 each, tiles of the north
+                                             row
+                            south  M5        48 each, tiles of the south
+                                             row
+                            west   M4        6 each, the top's chains
+VDD, VSS                    over   M9        straps across the unit
+=========================== ====== ========= ==========================
 
 Clock
 -----
 
 Port budgets count from the mean clock arrival at the unit's registers, not
-from the ``clk`` pin. The chip must therefore deliver ``clk`` early by the
-unit's insertion delay:
+from the ``clk`` pin, so the chip must deliver ``clk`` early by the unit's
+insertion delay. Sign-off reads that mean as:
 
-====== ====================================== ==========================
-corner mean arrival at the unit's registers   the tiles' registers
-====== ====================================== ==========================
-SS     446 ps                                 440 ps
-FF     292 ps                                 284 ps
-====== ====================================== ==========================
+====== ========================================
+corner mean clock arrival at the unit's registers
+====== ========================================
+SS     397 ps
+TT     302 ps
+FF     249 ps
+====== ========================================
 
-These are the flow's clock-tree figures for the unit layout of commit
-70d87d3. The top's tree is a trunk along the spine with one tap for each tile
-column, balanced through the tiles' own insertion delay, so top and tile
-registers are clocked within 10 ps of each other. Sign-off found the
-registers on port paths within 5.6 ps of the mean arrival.
+The port registers lie within 7.8 ps of the mean at SS, against 47 ps. The
+tiles hang on one tap per column and are balanced through their own 149 ps
+(SS) of insertion delay; the flow's clock-tree stage put the tiles'
+registers within 6.2 ps of the top's at SS and 2.7 ps at FF, on estimated
+wires. The tree is described in *Unit clock tree and hold repair*.
 
-Ports
------
+Port budgets
+------------
 
-Import, export, ``frame_error``, ``clk``, ``rst_n``, ``scan_en``, ``pt_in``
-and the top's own six scan chains are on the west edge. ``pt_out`` is on the
-east edge, with ``pt_out[263:132]`` at the north row's height and
-``pt_out[131:0]`` at the south row's. Each tile's six scan ports sit on the
-north or south edge beside that tile. Signals use M1 to M7, and M8 and M9
-carry the unit's power straps.
+================= ======== =============== =============== =========================================
+ports             dir      budget, func    budget, shift   behind the port inside the unit
+================= ======== =============== =============== =========================================
+``imp_valid``,    in       470 ps          5,000 ps        logic into the front end's registers:
+``imp_type``,                                              ``word_data``, ``word_cell``,
+``imp_data``                                               ``frame_error``, ``atom_count``, and the
+                                                           word clock gate's enable
+``imp_ready``     out      470 ps          5,000 ps        ``u_front_end.ready`` and ``reset_n``,
+                                                           through an AND gate
+``exp_ready``     in       380 ps          5,000 ps        logic into ``u_export`` and the front
+                                                           end's counters
+``exp_valid``,    out      380 ps          5,000 ps        ``u_export`` entries through the read
+``exp_last``,                                              pointer's multiplexer
+``exp_data``
+``pt_in``         in       425 ps          5,000 ps        straight to the pass-through registers
+                                                           of column 0's tiles
+``pt_out``        out      425 ps          5,000 ps        an output buffer behind the pass-through
+                                                           registers of column 7's tiles
+``rst_n``         in       470 ps          5,000 ps        the register ``reset_n``
+``frame_error``   out      470 ps          5,000 ps        ``u_front_end.frame_error``
+``scan_in``,      in, out  470 ps          5,000 ps        the first and last flop of each chain
+``scan_out``
+================= ======== =============== =============== =========================================
 
-The pass-through needs nothing from the unit's reset or clocking beyond
-``clk``: ``pt_out`` follows ``pt_in`` by exactly 8 cycles, in reset too.
+A budget is the time outside the unit, from the clock's mean arrival, for
+both the earliest (0 ps) and the latest arrival. Shift runs at 10 ns, and
+every port gets half of it.
 
 Reset
 -----
@@ -58,20 +132,42 @@ Reset
 the clear walk of the force banks. Configuration is kept across a reset, but
 is undefined after power-up and must be loaded before the first frame.
 
+Latencies
+---------
+
+``pt_out`` follows ``pt_in`` by exactly 8 cycles (``TILES/2``), in reset too,
+and needs nothing from the unit beyond ``clk``. A pair entering a tile leaves
+its partial force 18 cycles later. Both are frozen with the RTL and held by
+the latency check in every ``make signoff``.
+
+Scan
+----
+
+``scan_en`` is 0 in functional mode and 1 in shift mode, and shift runs at
+100 MHz. There are 102 chains: six in each tile, of 680 (16 chains) or 684
+(80 chains) flops, and the top's six, of 572 to 574. Chain k of tile t runs
+from ``scan_in[6t + k]`` to ``scan_out[6t + k]``, tile t as the interface
+numbers them, and the top's are bits 96 to 101. The ASAP7 scan flops have an inverting output, so a chain of odd
+length inverts the data. The scan shift check shifts random bits through
+all 102 chains of the finished netlists.
+
 Power
 -----
 
-The supplies VDD and VSS are pins on the M9 straps, 2 um wide and 12.5 um
-apart. Sign-off fed them at points on the M9 straps under 16 um pads at 50 um
-per rail, which is how the die's bump array is modelled, and read a static
-drop of 1.38% in the unit's share of 2.0%, at 227 mW in the unit's workload
-(layout of 70d87d3). Each tile adds 0.37% of its own, within its share of
-1.0%. A bump pattern with fewer feed points than this needs the analysis
-again.
+The supplies VDD and VSS are pins on the unit's M9 straps, 2 um wide and
+12.5 um apart, over M8 straps 2 um wide and 10.8 um apart. Sign-off feeds
+them at points on the M9 straps under 16 um pads, 50 um apart along each
+strap, 240 points for VDD and 220 for VSS, which is how the die's bump array
+is modelled. A bump pattern with fewer feed points than this needs the
+analysis again.
 
-Test
-----
-
-``scan_en`` is 0 in functional mode and 1 in shift mode, at 100 MHz. There
-are 102 chains of at most 684 flops. The ASAP7 scan flops have an inverting
-output, so a chain of odd length inverts the data.
+=================================== =============================
+figure                              value
+=================================== =============================
+unit power, sustained workload, TT  225.6 mW (estimate)
+of which the sixteen tiles          179.0 mW (11.19 mW each)
+of which the six SRAMs              the specification's 12.4 mW
+static drop at the top, VDD / VSS   1.20% / 1.34% of its 2.0%
+static drop in a tile               0.37% of its 1.0%
+together, worst rail                1.71% of 3%
+=================================== =============================
