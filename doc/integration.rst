@@ -110,7 +110,7 @@ ports             dir      budget, func    budget, shift   behind the port insid
 ``exp_valid``,    out      380 ps          5,000 ps        ``u_export`` entries through the read
 ``exp_last``,                                              pointer's multiplexer
 ``exp_data``
-``pt_in``         in       425 ps          5,000 ps        straight to the pass-through registers
+``pt_in``         in       425 ps          5,000 ps        the pass-through registers
                                                            of column 0's tiles
 ``pt_out``        out      425 ps          5,000 ps        an output buffer behind the pass-through
                                                            registers of column 7's tiles
