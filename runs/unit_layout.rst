@@ -8,6 +8,11 @@ figures are from the flow's stage reports of the layout that was signed off,
 built at commit da7dbf0. The unit was placed again first, because its scan
 chains are now stitched in horizontal bands.
 
+The released layout differs from this one in its clock tree, which is now
+built of BUFx12f and BUFx16f only; that change and its figures are in *Unit
+clock tree and hold repair*, and the released layout's sign-off in *Sign-off
+from a clean checkout*.
+
 ============== ============ =========== ======== =======
 stage          setup at SS  hold at FF  cells    SLVT
 ============== ============ =========== ======== =======
