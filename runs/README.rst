@@ -174,3 +174,14 @@ markers. Area is the standard-cell area.
      - 0
      - tile 2,874, unit 3,099
      - signoff_run.rst
+   * - release run
+     - 463f38f, layouts of 89ceb0b
+     - both
+     - ``make release``, SIGNOFF PASS at both levels, every recorded figure matched
+     - tile +43.2, unit +37.6
+     - 0
+     - tile +7.0, unit +6.3
+     - 0
+     - 0
+     - tile 2,874, unit 3,099
+     - signoff_run.rst

@@ -102,3 +102,20 @@ of the design. Each was fixed before the run above:
 - The tile's and the unit's sign-off ran side by side, so the unit's run read
   the tile's report before it was written, failed ``levels`` and counted no
   tile power (47.6 mW). The tile's run now finishes first.
+
+Release run
+-----------
+
+``make release`` then ran the sign-off command with ``--release`` at both
+levels on the same built layouts, with the files of commit 463f38f, which
+holds the figures recorded above. Under the release bars nothing may be
+open, and each recorded figure is compared with the new run.
+
+============ ========================================== ==========
+level        verdict                                    time
+============ ========================================== ==========
+``lrf_tile`` SIGNOFF PASS, 28 passed, 14 of 14 figures  548 s
+``lrf_unit`` SIGNOFF PASS, 30 passed, 20 of 20 figures  2,256 s
+============ ========================================== ==========
+
+The printouts are ``lrf_tile_release.txt`` and ``lrf_unit_release.txt``.
