@@ -11,8 +11,7 @@ signoff_step() {
   local out=$1
   shift
   signoff run "$@" --out "build/signoff/$out" || return 1
-  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] not in ("PASS", "PARTIAL", "OPEN"))' \
-    "build/signoff/$out/report.json"
+  verdict_in "build/signoff/$out/report.json" PASS PARTIAL OPEN
 }
 
 # MODEL

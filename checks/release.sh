@@ -12,8 +12,7 @@ source checks/steps.sh
 release_level() {
   signoff run "signoff/$1.toml" -j "$2" --release --out "build/signoff/$1.release"
   local status=$?
-  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-    "build/signoff/$1.release/report.json" && [ "$status" -eq 0 ]
+  verdict_in "build/signoff/$1.release/report.json" PASS && [ "$status" -eq 0 ]
 }
 
 step layouts make LEVEL=lrf_unit THREADS=5 gds views

@@ -23,8 +23,7 @@ timed() {
 signoff_level() {
   timed "$1_signoff" signoff run "signoff/$1.toml" -j "$2" $flags --out "build/signoff/$1"
   local status=$?
-  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-    "build/signoff/$1/report.json" && [ "$status" -eq 0 ]
+  verdict_in "build/signoff/$1/report.json" PASS && [ "$status" -eq 0 ]
 }
 
 # TILE

@@ -16,3 +16,12 @@ step() {
     tail -n 30 "$log/$name.log" | sed 's/^/    /'
   fi
 }
+
+# True when the verdict in a sign-off report.json is one of those given; a
+# missing or unreadable report is false
+verdict_in() {
+  local report=$1
+  shift
+  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] not in sys.argv[2:])' \
+    "$report" "$@"
+}
