@@ -220,6 +220,33 @@ check-ir-faults:
 	  echo "caught $$name: $$out"; \
 	done < tests/cases/ir/faults.txt
 
+# HOLD BUFFERS
+# Hold buffers of the level's finished netlist, counted by the pins their
+# chains end at, with their power from the level's sign-off run
+HOLD_CASES = tests/cases/hold_buffers
+hold_run = python3 checks/hold_buffers.py --netlist $(1) --top $(2) --power $(3)
+
+.PHONY: check-hold-buffers check-hold-buffers-faults
+check-hold-buffers:
+	$(call hold_run,$(BUILD_ROOT)/$(LEVEL)/6_final.v,$(TOP),$(BUILD_ROOT)/signoff/$(TOP)/power/instances.tsv) \
+	  --report $(CHECKS_OUT)/hold_buffers.txt
+
+# The written netlists must pass with the counts in passes.txt, and each
+# damaged netlist or power table must fail with its own message
+check-hold-buffers-faults:
+	@while IFS=$$'\t' read -r netlist power expect; do \
+	  out=$$($(call hold_run,$(HOLD_CASES)/$$netlist,hold_case,$(HOLD_CASES)/$$power) 2>&1) || \
+	    { echo "hold buffer check failed $$netlist with $$power: $$out"; exit 1; }; \
+	  grep -qxF "$$expect" <<< "$$out" || { echo "hold buffer check counted $$netlist otherwise: $$out"; exit 1; }; \
+	  echo "passed $$netlist: $$expect"; \
+	done < $(HOLD_CASES)/passes.txt
+	@while IFS=$$'\t' read -r netlist power expect; do \
+	  if out=$$($(call hold_run,$(HOLD_CASES)/$$netlist,hold_case,$(HOLD_CASES)/$$power) 2>&1); then \
+	    echo "hold buffer check passed the damaged input $$netlist with $$power"; exit 1; fi; \
+	  grep -qF "$$expect" <<< "$$out" || { echo "hold buffer check failed $$netlist with $$power for another reason: $$out"; exit 1; }; \
+	  echo "caught $$netlist with $$power: $$(grep -m1 '^FAIL' <<< "$$out")"; \
+	done < $(HOLD_CASES)/faults.txt
+
 # LANDING CHECKS
 .PHONY: test
 test:

@@ -19,6 +19,7 @@ step model_tests python3 -m pytest -q tests
 
 # The IR shares check on its written inputs; sign-off gives it real ones
 step ir_shares_faults make check-ir-faults
+step hold_buffers_faults make check-hold-buffers-faults
 
 # FUNCTION
 # Both levels' benches, mutants and coverage run side by side with the flow

@@ -43,6 +43,9 @@ for level in lrf_tile lrf_unit; do
 done
 step flat_timing timed flat_timing make LEVEL=lrf_unit THREADS=5 check-flat
 step ir_shares make check-ir
+for level in lrf_tile lrf_unit; do
+  step ${level}_hold_buffers make LEVEL=$level check-hold-buffers
+done
 
 # HAND-OFF
 step handoff make THREADS=5 handoff
@@ -63,6 +66,7 @@ step handoff make THREADS=5 handoff
   done
   grep -h -E "^(PASS|FAIL) IR shares" "$log/ir_shares.log"
   grep -h "^flat timing" "$log/flat_timing.log"
+  grep -h "^PASS hold buffers\|^FAIL hold buffers" "$log"/lrf_*_hold_buffers.log
   echo "steps: ${passed} passed, ${failed} failed"
 } > "$log/record.txt" 2>&1
 cat "$log/record.txt"
