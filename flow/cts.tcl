@@ -20,6 +20,11 @@ if {[info procs after_clock_tree] ne ""} {
 read_budgets
 estimate_parasitics -placement
 
+# SCAN ORDER
+source $level_dir/place.tcl
+source $flow_dir/scan_order.tcl
+estimate_parasitics -placement
+
 # REPAIR
 repair_stage
 detailed_placement
