@@ -58,7 +58,7 @@ INPUTS_gplace = $(OUT)/3_pdn.odb $(FLOW_COMMON) flow/gplace.tcl flow/scan_stitch
 INPUTS_place = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/place.tcl flow/report.tcl $(LEVEL_DIR)/place.tcl
 INPUTS_check = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/check.tcl $(LEVEL_DIR)/place.tcl
 LAYOUT_COMMON = $(FLOW_COMMON) flow/layout.tcl $(PNR_HOOKS) $(LEVEL_DIR)/repair.tcl
-INPUTS_cts = $(OUT)/5_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/report.tcl \
+INPUTS_cts = $(OUT)/5_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_order.tcl flow/report.tcl \
   $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/place.tcl
 INPUTS_groute = $(OUT)/6_1_cts.odb $(LAYOUT_COMMON) flow/groute.tcl flow/report.tcl \
   $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/route.tcl $(LEVEL_DIR)/place.tcl
@@ -182,6 +182,11 @@ handoff-level: gds views
 	  for mode in func shift; do \
 	    echo "$(TOP)_$$mode.sdc handoff $$commit $$(sha256sum < $(HANDOFF_DIR)/$(TOP)_$$mode.sdc | cut -c1-16)"; \
 	  done; } > $(HANDOFF_DIR)/manifest.txt
+
+# A script of one's own with a level's settings (make LEVEL=NAME tcl SCRIPT=FILE)
+.PHONY: tcl
+tcl:
+	$(call run_pnr,$(SCRIPT))
 
 clean:
 	rm -rf $(OUT)
