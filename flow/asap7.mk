@@ -19,6 +19,7 @@ export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export ROUTING_LAYERS = M2-M6
+export CLOCK_LAYERS = $(ROUTING_LAYERS)
 # Cells whose GDS may be empty; a level with such macros names them
 export GDS_ALLOW_EMPTY =
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -43,7 +43,7 @@ proc read_constraints {file} {
 }
 
 proc layer_settings {} {
-  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
   source $::env(RC_TCL)
   set_dont_use $::env(DONT_USE)
 }

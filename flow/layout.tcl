@@ -24,7 +24,22 @@ proc repair_stage {} {
   repair_design
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::setup_margin
-  repair_timing -hold -hold_margin $::hold_margin
+  with_hold_cells {
+    repair_timing -hold -hold_margin $::hold_margin {*}[pnr_options repair_hold]
+  }
+}
+
+# The kit's delay cells are barred with the other weak cells, and a level may
+# free them for hold repair alone, so that no setup repair picks them.
+proc with_hold_cells {script} {
+  set cells [expr {[info exists ::hold_cells] ? [get_lib_cells $::hold_cells] : {}}]
+  if {[llength $cells]} {
+    unset_dont_use $cells
+  }
+  uplevel 1 $script
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
 }
 
 proc worst_slack {delay scene} {

@@ -4,3 +4,10 @@
 # block alone.
 set setup_margin 10
 set hold_margin 8
+
+# HOLD REPAIR
+# The repair pads only the ends that miss the margin, since by default it
+# pads ends that meet it as well. The kit's delay cells (HB*xp67) give the
+# delay of a BUFx2 chain in fewer cells.
+set hold_pad_met 0
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
