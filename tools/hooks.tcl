@@ -12,6 +12,13 @@ proc pnr_options {command} {
       }
       return $options
     }
+    repair_hold {
+      # Without -hold_missed_only the repair also pads ends that already
+      # meet the margin, to keep slack in hand.
+      if {[info exists ::hold_pad_met] && !$::hold_pad_met} {
+        return -hold_missed_only
+      }
+    }
   }
   return {}
 }
@@ -32,7 +39,10 @@ proc pnr_settings {} {
 # again in rounds, and takes back a round that loses. The level's margins
 # count on top of the timing it reads.
 proc repair_routed {markers} {
-  repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [list -output_drc $markers]
+  with_hold_cells {
+    repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
+      -hold_args [pnr_options repair_hold] \
+      -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+      -route_args [list -output_drc $markers]
+  }
 }
