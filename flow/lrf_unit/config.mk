@@ -36,3 +36,7 @@ export GDS_ALLOW_EMPTY = $(SRAMS)
 
 $(MACRO_VIEWS) &: FORCE
 	$(MAKE) LEVEL=lrf_tile $(if $(filter place,$(TILE_VIEWS)),views-place,views)
+
+# The clock is routed on M4 to M7, where its trunks along the spine cost half
+# the resistance of M2 and M3
+export CLOCK_LAYERS = M4-M7
