@@ -29,13 +29,18 @@ LIBS_FF += $(SRAMS:%=$(LIB_DIR)/%.lib) $(TILE_VIEW_DIR)/lrf_tile_ff.lib
 LIBS_TT += $(SRAMS:%=$(LIB_DIR)/%.lib) $(TILE_VIEW_DIR)/lrf_tile_tt.lib
 CELL_LEFS += $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) $(TILE_VIEW_DIR)/lrf_tile.lef
 
-# The GDS takes the tile's layout from its finished GDS. The kit ships no
+# The GDS takes the tile's layout from its finished GDS, which is brought up
+# to date first, so that a stale tile is never merged. The kit ships no
 # layout of the SRAMs, which stay empty cells.
-CELL_GDS += $(BUILD_ROOT)/lrf_tile/6_final.gds
+TILE_GDS = $(BUILD_ROOT)/lrf_tile/6_final.gds
+CELL_GDS += $(TILE_GDS)
 export GDS_ALLOW_EMPTY = $(SRAMS)
 
 $(MACRO_VIEWS) &: FORCE
 	$(MAKE) LEVEL=lrf_tile $(if $(filter place,$(TILE_VIEWS)),views-place,views)
+
+$(TILE_GDS): FORCE
+	$(MAKE) LEVEL=lrf_tile gds
 
 # The clock is routed on M4 to M7, where its trunks along the spine cost half
 # the resistance of M2 and M3
