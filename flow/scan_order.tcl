@@ -72,8 +72,55 @@ proc next_in_chain {net port} {
   return {}
 }
 
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc pin_name {pin} {
+  if {[catch {$pin getInst} inst]} {
+    return [$pin getName]
+  }
+  return "[$inst getName]/[[$pin getMTerm] getName]"
+}
+
+# The cell or port that drives a net, through any buffers
+proc source_of {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    if {![is_buffer [$driver getInst]]} {
+      return [pin_name $driver]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Every input but the scan inputs and the scan outputs' own paths must keep
+# its source, so the function stays as synthesized
+proc sources_of_inputs {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      dict set found [pin_name $iterm] [source_of [$iterm getNet]]
+    }
+  }
+  return $found
+}
+
 # CHAINS AS STITCHED
 set chains {}
+set moved_pins {}
 set total 0
 foreach port_index $scan_ports {
   set in_port "scan_in\[$port_index\]"
@@ -96,16 +143,18 @@ foreach port_index $scan_ports {
     lappend flops $object
     set net [[$object findITerm QN] getNet]
   }
-  # The tail is the pin on the last flop's output that leads to the port
+  # The tail is the pin that leads to the port alone. A buffer that also
+  # drives logic stays on the old flop, and the port's own path moves.
   set tail [[$block findBTerm $out_port] getNet]
   set tail_pin [$block findBTerm $out_port]
-  while {1} {
+  while {[load_count $tail] == 1} {
     set driver [net_driver $tail]
     if {$driver eq "" || [scan_flop [$driver getInst]]} {
       break
     }
     set tail_pin [[$driver getInst] findITerm A]
     set tail [$tail_pin getNet]
+    lappend moved_pins [pin_name $tail_pin]
   }
   dict set chains $port_index [dict create flops $flops head $head tail_pin $tail_pin]
   incr total [llength $flops]
@@ -307,6 +356,7 @@ proc sweep_buffers {net} {
   }
 }
 
+set inputs_before [sources_of_inputs]
 set report [open $build/reports/6_1_scan.txt w]
 puts $report [format "%-6s %6s %12s %12s" chain flops before_um after_um]
 set before_total 0.0
@@ -386,6 +436,18 @@ foreach name [lsort -unique $freed] {
   }
 }
 puts $report [format "%-6s %6d %12.1f %12.1f" all $total $before_total $after_total]
+
+set changed 0
+dict for {pin source} [sources_of_inputs] {
+  if {$pin ni $moved_pins && [dict exists $inputs_before $pin] && [dict get $inputs_before $pin] ne $source} {
+    puts "scan order moved $pin from [dict get $inputs_before $pin] to $source"
+    incr changed
+  }
+}
+if {$changed} {
+  close $report
+  fail "the new order changed the source of $changed inputs other than scan inputs"
+}
 close $report
 puts [format "scan order: %d flops in %d chains, links %.0f um before, %.0f um after" \
   $total $count $before_total $after_total]
