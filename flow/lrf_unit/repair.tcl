@@ -1,12 +1,12 @@
 # REPAIR MARGINS
-# Setup keeps 10 ps for the wires still to come, hold 5 ps. On the routed
-# layout, 3 ps of setup and 6 ps of hold cover the difference between the
-# repair's own extraction and the finished layout's, which reached 4.4 ps of
-# hold at the tiles' pt_in pins.
+# Setup keeps 10 ps for the wires still to come, hold 5 ps. The routed
+# repair aims at 35 ps of setup, which keeps the unit within 5 ps of the
+# setup slack of release 1.0, and 9 ps of hold, since the finished layout
+# read the tiles' pt_in pins 4 ps worse than the repair's own extraction.
 set setup_margin 10
 set hold_margin 5
-set routed_setup_margin 3
-set routed_hold_margin 6
+set routed_setup_margin 35
+set routed_hold_margin 9
 
 # Nets into and over the tiles are repaired for their limits only, not
 # buffered against crosstalk, which no limit asks for
