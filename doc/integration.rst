@@ -4,8 +4,8 @@ Integration notes
 These notes are for placing ``lrf_unit`` on the die, eight times. The ports and
 their behaviour are defined in *Omeyocan-LRF interface*, and the floorplan and
 clocking in *Omeyocan-LRF specification*. Every figure below comes from
-``make signoff`` on a clean checkout of commit 89ceb0b (*Sign-off from a
-clean checkout*, in the run records), unless it names another run. The
+``make signoff`` on a clean checkout of commit 0b6ac93, release 1.1 (*Sign-off
+from a clean checkout*, in the run records), unless it names another run. The
 SRAMs have a typical view only, so each figure marked *estimate* rests on it.
 
 Views
@@ -23,7 +23,9 @@ NAME.gds           layout; the unit's holds the tiles' layout merged in,
 NAME.lef           abstract; the unit's signal pins are on M4 to M6, its
                    supply pins on M9, and its obstructions cover M1 to
                    M9; the tile's supply pins are on M6
-NAME.v             finished netlist as routed, with the scan chains
+NAME.v             finished netlist as routed, with the scan chains; its
+                   hold cells include the kit's delay cells HB1xp67 to
+                   HB4xp67
 NAME_ss.lib        timing view at SS, 0.63 V, 100 C
 NAME_ff.lib        timing view at FF
 NAME_ss.spef       parasitics for SS
@@ -40,9 +42,9 @@ constraints without the ports' driving cells, so no view takes another
 corner's delays and no arc counts a driver twice. The tile's Liberty view was
 held against flat timing: the unit is timed once with the tiles as that view
 (sign-off) and once with their routed netlists and SPEF (the flat timing
-check). Flat, the unit's worst setup at SS is +19.4 ps and its worst hold at
-FF +3.4 ps, at ``pt_in`` into a tile's pass-through register, where the view
-gives +6.3 ps or more (*Flat timing of the whole unit*). Paths inside the
+check). Flat, the unit's worst setup at SS is +34.9 ps and its worst hold at
+FF +6.1 ps, where the view gives +3.9 ps at ``pt_in`` into a tile's
+pass-through register. Paths inside the
 SRAMs are estimates.
 
 Outline and layers
@@ -82,16 +84,17 @@ insertion delay. Sign-off reads that mean as:
 ====== ========================================
 corner mean clock arrival at the unit's registers
 ====== ========================================
-SS     397 ps
-TT     302 ps
-FF     249 ps
+SS     416 ps
+TT     323 ps
+FF     270 ps
 ====== ========================================
 
-The port registers lie within 7.8 ps of the mean at SS, against 47 ps. The
-tiles hang on one tap per column and are balanced through their own 149 ps
+The port registers lie within 7.1 ps of the mean at SS, against 47 ps. The
+tiles hang on one tap per column and are balanced through their own 151 ps
 (SS) of insertion delay; the flow's clock-tree stage put the tiles'
-registers within 6.2 ps of the top's at SS and 2.7 ps at FF, on estimated
-wires. The tree is described in *Unit clock tree and hold repair*.
+registers within 9.8 ps of the top's at SS and 9.5 ps at FF, on estimated
+wires. The tree is described in *Unit clock tree and hold repair* and
+*Hold buffer recovery*.
 
 Port budgets
 ------------
@@ -144,8 +147,10 @@ Scan
 ----
 
 ``scan_en`` is 0 in functional mode and 1 in shift mode, and shift runs at
-100 MHz. There are 102 chains: six in each tile, of 680 (16 chains) or 684
-(80 chains) flops, and the top's six, of 572 to 574. Chain k of tile t runs
+100 MHz. There are 102 chains: six in each tile, of 683 (64 chains) or 684
+(32 chains) flops, and the top's six, of 573 or 574. Each level's chains
+follow its clock tree, so a chain's flops are not in the order of their
+places. Chain k of tile t runs
 from ``scan_in[6t + k]`` to ``scan_out[6t + k]``, tile t as the interface
 numbers them, and the top's are bits 96 to 101. The ASAP7 scan flops have an inverting output, so a chain of odd
 length inverts the data. The scan shift check shifts random bits through
@@ -164,10 +169,10 @@ analysis again.
 =================================== =============================
 figure                              value
 =================================== =============================
-unit power, sustained workload, TT  225.6 mW (estimate)
-of which the sixteen tiles          179.0 mW (11.19 mW each)
+unit power, sustained workload, TT  222.4 mW (estimate)
+of which the sixteen tiles          176.8 mW (11.05 mW each)
 of which the six SRAMs              the specification's 12.4 mW
-static drop at the top, VDD / VSS   1.20% / 1.34% of its 2.0%
-static drop in a tile               0.37% of its 1.0%
-together, worst rail                1.71% of 3%
+static drop at the top, VDD / VSS   1.18% / 1.17% of its 2.0%
+static drop in a tile               0.38% of its 1.0%
+together, worst rail                1.56% of 3%
 =================================== =============================

@@ -185,3 +185,58 @@ markers. Area is the standard-cell area.
      - 0
      - tile 2,874, unit 3,099
      - signoff_run.rst
+   * - tile hold trials t1, tA, tB, tAB, tC, tL
+     - 31cab8e, one change each
+     - ``lrf_tile``
+     - global route
+     - +28.1 to +29.9 (flow)
+     - 0
+     - +8.0 to +9.7 (flow)
+     - 0
+     - not run
+     - 
+     - hold_recovery.rst
+   * - unit hold trials u0, uA, uB, uAB, uR, uNB, uL, uW
+     - 2f5a6ee, one change each, tile of tAB
+     - ``lrf_unit``
+     - global route
+     - +3.6 to +16.1 (flow)
+     - 0
+     - +5.3 to +8.4 (flow)
+     - 0
+     - not run
+     - 
+     - hold_recovery.rst
+   * - clean-checkout sign-off of 1.1, first try
+     - 6535a99
+     - both
+     - ``make signoff``, tile PASS, unit FAIL (equiv, rtl, gatesim, power, ir): the scan order moved three buffers that drove logic
+     - unit +36.0
+     - 0
+     - unit +2.5
+     - 0
+     - 0
+     - tile 2,752, unit 2,900
+     - signoff_run.rst
+   * - unit routed repair margins
+     - 28bd044, one change each
+     - ``lrf_unit``
+     - finished layout
+     - +11.0, +35.6 (35 ps routed margin), +23.7 (30 ps at tree and global route) (flow)
+     - 0
+     - +2.1 to +5.3 (flow)
+     - 0
+     - 0
+     - 
+     - hold_recovery.rst
+   * - clean-checkout sign-off of 1.1
+     - 0b6ac93
+     - both
+     - ``make signoff``, SIGNOFF PASS at both levels, 13 of 13 steps
+     - tile +41.1, unit +40.9
+     - 0
+     - tile +7.7, unit +3.9
+     - 0
+     - 0
+     - tile 2,752, unit 2,874
+     - signoff_run.rst
