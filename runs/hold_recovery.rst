@@ -2,8 +2,8 @@ Hold buffer recovery
 ====================
 
 Release 1.0 (layouts of commit 89ceb0b) held 1,723 hold buffers in the tile
-and 3,348 at the top of the unit, so that sixteen tiles made about 30,900 in
-the unit, all of them switching with functional data. This record counts
+and 3,348 at the top of the unit, 30,916 in the whole unit, all of them
+switching with functional data. This record counts
 them, says why they were needed, lists the trials that took them out and
 gives the figures before and after. The layouts of 1.0 were rebuilt for it
 from commit 065d527, whose flow is that of 89ceb0b, and gave the same cell
@@ -92,9 +92,9 @@ What was changed
 - **Routed repair margins of the unit.** The routed repair now aims at
   35 ps of setup in place of 3 and 9 ps of hold in place of 2. With 3 ps the
   finished unit read +11.0 ps of setup in the flow's report, 21.8 ps under
-  the flow's +32.8 ps at 1.0, and with 2 or 6 ps of hold it read +2.1 ps,
-  since the finished layout reads the tiles' ``pt_in`` ports 4 ps worse than
-  the repair's own extraction. From the same global route, 35 and 9 ps gave
+  the flow's +32.8 ps at 1.0. Its hold read -2.1 ps with 2 ps of margin
+  (trial uL) and +2.1 ps with 6, since the finished layout reads the tiles'
+  ``pt_in`` ports 4 ps worse than the repair's own extraction. From the same global route, 35 and 9 ps gave
   +35.6 ps of setup and +5.3 ps of hold for three more cells. A setup margin
   of 30 ps at the tree and global route instead gave +23.7 ps.
 - **Clock layers at the top.** The unit's clock is routed on M4 to M7.
