@@ -88,9 +88,9 @@ whose run has not been made yet says so.
        tree is a trunk along the spine balanced through each tile's insertion
        delay, and the chip delivers ``clk`` early by that delay.
      - the unit's sign-off clocks and slack checks in both modes (port-path
-       registers within 7.8 ps of the mean arrival at SS) and the flat timing
-       check, in ``make signoff`` from a clean checkout of 89ceb0b (*Flat
-       timing of the whole unit*)
+       registers within 7.1 ps of the mean arrival at SS) and the flat timing
+       check, in ``make signoff`` from a clean checkout of 0b6ac93, release
+       1.1
    * - S1
      - The top's IR-drop analysis counts the SRAMs (12.4 mW) and the top's
        own cells, but no power for the sixteen tiles, which draw their
@@ -100,9 +100,9 @@ whose run has not been made yet says so.
      - Each tile counts in the top's analysis at the power of its own
        sign-off run under the tile's workload, drawn at its M6 supply pins.
      - the unit's ``ir`` check in ``make signoff`` from a clean checkout of
-       89ceb0b: 1.34% against 2.0%, with 209.8 mW of macro power, of which
-       the SRAMs take 12.4 mW and the sixteen tiles the rest, and the IR
-       shares check: 1.71% over both levels against 3%
+       0b6ac93, release 1.1: 1.18% against 2.0%, with 207.6 mW of macro
+       power, of which the SRAMs take 12.4 mW and the sixteen tiles the rest,
+       and the IR shares check: 1.56% over both levels against 3%
    * - S2
      - The segment index was not fixed. Taking r\ :sup:`2`\ [31:28] leaves
        every unmasked pair in segments 0 to 3, because the cutoff stays below
