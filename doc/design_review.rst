@@ -101,7 +101,8 @@ whose run has not been made yet says so.
        sign-off run under the tile's workload, drawn at its M6 supply pins.
      - the unit's ``ir`` check in ``make signoff`` from a clean checkout of
        0b6ac93, release 1.1: 1.18% against 2.0%, with 207.6 mW of macro
-       power, of which the SRAMs take 12.4 mW and the sixteen tiles the rest,
+       power, of which the sixteen tiles take 176.8 mW and the SRAMs 30.8 mW
+       (their Liberty power and the specification's 12.4 mW),
        and the IR shares check: 1.56% over both levels against 3%
    * - S2
      - The segment index was not fixed. Taking r\ :sup:`2`\ [31:28] leaves

@@ -171,7 +171,8 @@ figure                              value
 =================================== =============================
 unit power, sustained workload, TT  222.4 mW (estimate)
 of which the sixteen tiles          176.8 mW (11.05 mW each)
-of which the six SRAMs              the specification's 12.4 mW
+of which the six SRAMs              30.8 mW, their Liberty power and
+                                    the specification's 12.4 mW
 static drop at the top, VDD / VSS   1.18% / 1.17% of its 2.0%
 static drop in a tile               0.38% of its 1.0%
 together, worst rail                1.56% of 3%
