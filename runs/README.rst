@@ -240,3 +240,14 @@ markers. Area is the standard-cell area.
      - 0
      - tile 2,752, unit 2,874
      - signoff_run.rst
+   * - release run of 1.1
+     - bed44a9, layouts of 0b6ac93
+     - both
+     - ``make release``, SIGNOFF PASS at both levels, every recorded figure matched
+     - tile +41.1, unit +40.9
+     - 0
+     - tile +7.7, unit +3.9
+     - 0
+     - 0
+     - tile 2,752, unit 2,874
+     - signoff_run.rst

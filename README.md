@@ -12,80 +12,107 @@ rows.
 
 ![Routed unit: SRAMs and the west block at the left, two rows of eight tiles facing the spine, supply straps left out](doc/images/lrf_unit_routed.png)
 
-The picture is the routed unit of the release, built at commit 89ceb0b and
+The picture is the routed unit of release 1.1, built at commit 0b6ac93 and
 drawn by `make LEVEL=lrf_unit doc/images/lrf_unit_routed.png`. The routed
 tile is in `doc/images/lrf_tile_routed.png`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit that adds this section to the README, tagged
-`v1.0`. Its layouts are those that `make signoff` built and signed off from a
-clean checkout of commit 89ceb0b; no file that the flow or the checks read
-changed after that commit, so the release rebuilds the same layouts. The
-flow repeats: the unit's hand-off files from the clean checkout have the same
-hashes as those of the trial e5 (*Unit clock tree and hold repair*), built
-apart from it with the same settings.
+A release is named by its commit. The layouts that it signs off are those that
+`make signoff` builds from a clean checkout of the layout commit; no file that
+the flow or the checks read changes between the two commits, so either one
+rebuilds the same layouts. To rebuild a release, check out its commit, link
+`build/` to an empty folder and run `make signoff`, then `make release`.
 
-- **Both levels are signed off.** `make signoff` on a clean checkout of
-  89ceb0b: `SIGNOFF PASS lrf_tile: 27 passed` and `SIGNOFF PASS lrf_unit: 29
-  passed`, and all eleven steps passed, in 46 minutes (record *Sign-off from
-  a clean checkout*, printouts in `runs/`).
-- **The release bars pass at both levels.** `make release` on the same
-  layouts, with the files of commit 463f38f (the run's record committed):
-  `SIGNOFF PASS lrf_tile: 28 passed` and `SIGNOFF PASS lrf_unit: 30 passed`,
-  each with every recorded figure matched (printouts
-  `runs/lrf_tile_release.txt` and `runs/lrf_unit_release.txt`).
-- Nothing is pending: `signoff/pending` is empty.
+| version | release commit | layout commit | `make signoff` | `make release` |
+| --- | --- | --- | --- | --- |
+| 1.0 | c3ca535 | 89ceb0b | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 20 of 20 figures (files of 463f38f) |
+| 1.1 | the commit that adds this row | 0b6ac93 | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 20 of 20 figures (files of bed44a9) |
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| clock at SS | 943 ps | tile +43.2 ps, unit +37.6 ps worst setup slack | sign-off, 89ceb0b |
-| hold at FF | ≥ 0 | tile +7.0 ps, unit +6.3 ps | sign-off, 89ceb0b |
-| flat timing of the whole unit | ≥ 0 | +19.4 ps setup at SS, +3.4 ps hold at FF, both modes | flat timing check, 89ceb0b |
-| tiles | 12 to 16 | 16 | bench `workload`, sign-off, 89ceb0b |
-| peak throughput | ≥ 1.0 pair per tile per cycle | 1.000 | bench `workload`, sign-off, 89ceb0b |
-| sustained throughput | ≥ 0.85 pair per tile per cycle | 0.942 (15.074 over 16 tiles) | bench `workload`, sign-off, 89ceb0b |
-| tile latency | fixed, at most 20 cycles | 18 | latency check, 89ceb0b |
-| pass-through latency | `TILES/2` = 8 cycles | 8 on both rows, in and out of reset | latency check, 89ceb0b |
-| static IR drop | 1.0% tile, 2.0% top, 3% together | tile 0.37%, top 1.34%, together 1.71% | sign-off and IR shares check, 89ceb0b |
-| power | no limit | unit 225.6 mW at TT in the sustained workload (estimate), tile 11.19 mW | sign-off, 89ceb0b |
-| tile utilization | 58% | 60.0% placed, 65.1% routed | floorplan check and sign-off, 89ceb0b |
-| outline | about 3:1, die goal 107,000 to 111,500 um² | 583.7 x 189.0 um (3.09:1), 110,317 um²; tile 4,751.6 um² | floorplan check and sign-off, 89ceb0b |
-| channels between tiles | ≤ 12 um | 2.32 um | floorplan check, 89ceb0b |
-| SLVT share | ≤ 25% | tile 14.9%, top 6.0%, whole unit 14.2% | SLVT check, 89ceb0b |
-| scan chains | ≤ 1,000 flops | 102 chains, tile chains 680 to 684, top 572 to 574 | scan check, 89ceb0b |
-| DRC, LVS | clean | no marker in the judged rules, no open or short, at both levels | sign-off, 89ceb0b |
-| cells | tile about 13,600 and top about 12,800 at synthesis (corrected plan) | tile 13,615 and top 12,677 synthesized; placed: tile 16,424, top 22,048, unit 284,832 | sign-off and SLVT check, 89ceb0b |
-| cloned registers | each recorded | none at either level | register check, 89ceb0b |
-| unit insertion delay | chip delivers `clk` early by it | 397 ps at SS, 249 ps at FF | sign-off, 89ceb0b |
+## Release 1.1
+
+Release 1.1 takes out the area and power that hold repair spent without any
+function. The RTL, the floorplans, the tile latency (18) and the pass-through
+latency (8) are those of 1.0, and the testbench is the released one. These
+changes made the difference (*Hold buffer recovery*):
+
+- After the clock tree, each level's scan chains are stitched again in the
+  tree's order, so neighbours share a leaf and links between leaves run from
+  later to earlier clocks.
+- Hold repair pads only the ends that miss its margin, and may use the kit's
+  delay cells HB1xp67 to HB4xp67.
+- The unit's clock is routed on M4 to M7, which gave a shallower tree.
+- The unit's routed repair aims at 35 ps of setup and 9 ps of hold, which
+  keeps both within 5 ps of 1.0.
+
+The figures of 1.0 come from `make signoff` on a clean checkout of 89ceb0b,
+those of 1.1 from `make signoff` on a clean checkout of 0b6ac93 (record
+*Sign-off from a clean checkout*, printouts in `runs/`), each from the run or
+check named in the last column.
+
+| target | specification or job | 1.0 (89ceb0b) | 1.1 (0b6ac93) | run |
+| --- | --- | --- | --- | --- |
+| hold buffers, tile | at most 300 | 1,723 | 33 | hold buffer check |
+| hold buffers, top of the unit | at most 1,700 | 3,348 | 776 | hold buffer check |
+| hold buffers, whole unit | | 30,916 | 1,304 | hold buffer check |
+| unit power at TT, sustained workload | lower than 1.0 | 225.6 mW (estimate) | 222.4 mW (estimate) | sign-off |
+| tile power | | 11.19 mW | 11.05 mW | sign-off |
+| clock at SS | 943 ps; 1.1 no more than 5 ps under 1.0 | tile +43.2 ps, unit +37.6 ps worst setup slack | tile +41.1 ps, unit +40.9 ps | sign-off |
+| hold at FF | ≥ 0; 1.1 no more than 5 ps under 1.0 | tile +7.0 ps, unit +6.3 ps | tile +7.7 ps, unit +3.9 ps | sign-off |
+| flat timing of the whole unit, both modes | ≥ 0 | +19.4 ps setup at SS, +3.4 ps hold at FF | +34.9 ps setup at SS, +6.1 ps hold at FF | flat timing check |
+| tiles | 12 to 16 | 16 | 16 | bench `workload`, sign-off |
+| peak throughput | ≥ 1.0 pair per tile per cycle | 1.000 | 1.000 | bench `workload`, sign-off |
+| sustained throughput | ≥ 0.85 pair per tile per cycle | 0.942 | 0.942 | bench `workload`, sign-off |
+| tile latency | fixed, at most 20 cycles | 18 | 18 | latency check |
+| pass-through latency | `TILES/2` = 8 cycles | 8 | 8 | latency check |
+| static IR drop | 1.0% tile, 2.0% top, 3% together | tile 0.37%, top 1.34%, together 1.71% | tile 0.38%, top 1.18%, together 1.56% | sign-off and IR shares check |
+| tile utilization | 58% | 60.0% placed, 65.1% routed | 60.0% placed, 62.3% routed | floorplan check and sign-off |
+| outline | about 3:1, die goal 107,000 to 111,500 um² | 583.7 x 189.0 um, 110,317 um²; tile 4,751.6 um² | the same | floorplan check and sign-off |
+| channels between tiles | ≤ 12 um | 2.32 um | 2.32 um | floorplan check |
+| SLVT share | ≤ 25% | tile 14.9%, top 6.0%, whole unit 14.2% | tile 15.2%, top 9.9%, whole unit 14.8% | SLVT check |
+| scan chains | ≤ 1,000 flops | 102 chains, tile chains 680 to 684, top 572 to 574 | 102 chains, tile chains 683 and 684, top 573 and 574 | scan check |
+| DRC, LVS | clean | no marker in the judged rules, no open or short | the same | sign-off |
+| cells placed | | tile 16,424, top 22,048, unit 284,832 | tile 14,818, top 19,443, unit 256,531 | sign-off |
+| cloned registers | each recorded | none | none | register check |
+| unit insertion delay | chip delivers `clk` early by it | 397 ps at SS, 249 ps at FF | 416 ps at SS, 270 ps at FF | sign-off |
+
+The unit's power fell by 3.2 mW. Sixteen tiles give 2.2 mW of it (11.185 to
+11.047 mW each), of which the scan order gave 0.015 mW a tile and the hold
+repair's settings 0.123 mW, measured on the tile after each change. The
+scan order took out 0.056 mW of the tile's hold buffers but added 0.046 mW
+of switching on its longer links. The top gives the other 1.0 mW (34.25 to
+33.28 mW over its own cells), 0.90 mW of it in its hold buffers (1.100 to
+0.202 mW). The top's share was not split further by change.
 
 The plan's 28,000-cell tile and 465,000 cells in all came from an estimate;
 the first synthesis gave less than half, so `TILES` is 16, its largest value,
-and the specification's planned size now follows that synthesis (*First
+and the specification's planned size follows that synthesis (*First
 synthesis and the tile count*). Nothing was added or removed to reach a size.
-
-The RTL has been frozen since commit abbf81f. The unit's clock tree was
-rebuilt with only the strongest buffers at 3cbbc16, which took its insertion
-delay from 441 to 397 ps at SS, its hold buffers from 5,316 to 3,348 and its
-worst setup from +14.6 to +37.6 ps (*Unit clock tree and hold repair*).
+The RTL has been frozen since commit abbf81f.
 
 ### What is open, and what is not checked
 
 - Nothing is open against a limit. `signoff/pending` is empty.
-- Flat hold at FF is +3.4 ps, at `pt_in` into column 0's pass-through
-  registers, 2.9 ps under what sign-off reads through the tile's Liberty
-  view. It is positive and judged by the flat check in every `make signoff`.
+- Flat hold at FF is +6.1 ps, at `pt_in` into column 0's pass-through
+  registers, under what sign-off reads through the tile's Liberty view. It
+  is positive and judged by the flat check in every `make signoff`.
+- The import data registers keep about three hold cells a bit, and the
+  column sums' short carry bits keep theirs. Feeding the import registers'
+  clock gate earlier in the tree, with the SRAMs fed earlier still, added
+  more hold cells than it saved (*Hold buffer recovery*, trial uW).
+- The tile's scan links are 2.6 times as long as when they were stitched by
+  location (12.7 mm against 4.9 mm, by the distance between flops).
+- The power of each change was measured for the tile only; at the top, the
+  hold cells' own power is counted, and the rest of the change is not split.
 - DRC runs on a sample of windows (36 of 48 in the tile, 225 of 1,121 in the
-  unit), and 14 rules that the kit's stock blocks break are not judged.
+  unit), and the rules that the kit's stock blocks break are not judged.
 - LVS traces metal and vias to the cells' pins; ASAP7 has no device-level
   deck.
 - The SRAMs have typical views only, so timing through them and the power
   and IR figures are estimates.
-- The tile's RTL check is not a full proof: 346 of 12,528 compare points
+- The tile's RTL check is not a full proof: 344 of 12,528 compare points
   rest on 20,000 random cycles, as the sign-off printout says.
-- The column's sum registers were not put behind the column's clock tap
-  (estimated at about 4 ps of hold), and the clock tree's buffers were not
-  resized after routing.
+- The clock tree's buffers were not resized after routing.
 - The two benches repeat their vector-reading code between the tile and the
   unit, and the three SRAM models of the scan and four-state checks differ
   only in their sizes.
@@ -97,7 +124,7 @@ worst setup from +14.6 to +37.6 ps (*Unit clock tree and hold repair*).
 FF SPEF and each mode's SDC into `build/handoff/NAME/`, with a manifest of
 file, stage and commit. `make signoff` ends with it. The views are not
 committed. What integration needs to place and time the unit is in
-*Integration notes* (`doc/integration.rst`).
+*Integration notes*.
 
 ## Running
 
