@@ -54,7 +54,7 @@ INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(MACRO_VIEWS) $(SYNTH_SCRIPT) tools/to
 INPUTS_floorplan = $(OUT)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl \
   $(LEVEL_DIR)/floorplan.tcl $(wildcard $(LEVEL_DIR)/macros.tcl) $(LEVEL_DIR)/pins.tcl
 INPUTS_pdn = $(OUT)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl $(LEVEL_DIR)/grid.tcl
-INPUTS_gplace = $(OUT)/3_pdn.odb $(FLOW_COMMON) flow/gplace.tcl flow/scan_stitch.tcl $(LEVEL_DIR)/place.tcl
+INPUTS_gplace = $(OUT)/3_pdn.odb $(FLOW_COMMON) flow/gplace.tcl flow/spares.tcl flow/scan_stitch.tcl $(LEVEL_DIR)/place.tcl
 INPUTS_place = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/place.tcl flow/report.tcl $(LEVEL_DIR)/place.tcl
 INPUTS_check = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/check.tcl $(LEVEL_DIR)/place.tcl
 LAYOUT_COMMON = $(FLOW_COMMON) flow/layout.tcl $(PNR_HOOKS) $(LEVEL_DIR)/repair.tcl

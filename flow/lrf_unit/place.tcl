@@ -33,3 +33,9 @@ set rank_rules {
   {^u_export\.}           export
   {^(?:tile_)?reset_n}    reset
 }
+
+# SPARE CELLS
+# Every cell of the top must lie within 40 um of a group of spares. Cells are
+# binned at 4 um and reached within 32 um, which leaves 4 um for legalization.
+set spare_bin 4
+set spare_radius 32
