@@ -247,6 +247,37 @@ check-hold-buffers-faults:
 	  echo "caught $$netlist with $$power: $$(grep -m1 '^FAIL' <<< "$$out")"; \
 	done < $(HOLD_CASES)/faults.txt
 
+# SPARE CELLS
+# Spare groups of the level's finished layout: every role present, inputs on
+# the group's tie, outputs unloaded, and every placed cell within reach of a
+# complete group. SPARES_LAYOUT=eco lists the spares an ECO has used.
+SPARE_REACH = $(if $(filter lrf_unit,$(LEVEL)),40,20)
+SPARES_DEF ?= $(OUT)/6_final.def
+SPARES_LAYOUT ?= base
+SPARE_CASES = tests/cases/spares
+SPARE_CASE_LEFS = $(filter $(PLATFORM_DIR)/lef/asap7sc7p5t_%,$(CELL_LEFS))
+spares_run = python3 checks/spares.py --def $(1) --reach $(2) --layout $(3) $(addprefix --lef ,$(4))
+
+.PHONY: check-spares check-spares-faults
+check-spares:
+	$(call spares_run,$(SPARES_DEF),$(SPARE_REACH),$(SPARES_LAYOUT),$(CELL_LEFS)) --report $(OUT)/reports/spares.txt
+
+# The written layouts must pass with the lines in passes.txt, and each damaged
+# one must fail with the line that faults.txt gives, at the tile's bound
+check-spares-faults:
+	@while IFS=$$'\t' read -r layout mode expect; do \
+	  out=$$($(call spares_run,$(SPARE_CASES)/$$layout,20,$$mode,$(SPARE_CASE_LEFS)) 2>&1) || \
+	    { echo "spare check failed $$layout as a $$mode layout: $$out"; exit 1; }; \
+	  grep -qxF "$$expect" <<< "$$out" || { echo "spare check read $$layout otherwise: $$out"; exit 1; }; \
+	  echo "passed $$layout ($$mode): $$expect"; \
+	done < $(SPARE_CASES)/passes.txt
+	@while IFS=$$'\t' read -r layout mode expect; do \
+	  if out=$$($(call spares_run,$(SPARE_CASES)/$$layout,20,$$mode,$(SPARE_CASE_LEFS)) 2>&1); then \
+	    echo "spare check passed the damaged layout $$layout ($$mode)"; exit 1; fi; \
+	  grep -qF "$$expect" <<< "$$out" || { echo "spare check failed $$layout ($$mode) for another reason: $$out"; exit 1; }; \
+	  echo "caught $$layout ($$mode): $$(grep -m1 -F "$$expect" <<< "$$out")"; \
+	done < $(SPARE_CASES)/faults.txt
+
 # LANDING CHECKS
 .PHONY: test
 test:

@@ -17,9 +17,11 @@ signoff_step() {
 # MODEL
 step model_tests python3 -m pytest -q tests
 
-# The IR shares check on its written inputs; sign-off gives it real ones
+# The IR shares, hold buffer and spare checks on their written inputs; sign-off
+# gives them real ones
 step ir_shares_faults make check-ir-faults
 step hold_buffers_faults make check-hold-buffers-faults
+step spares_faults make check-spares-faults
 
 # FUNCTION
 # Both levels' benches, mutants and coverage run side by side with the flow

@@ -299,3 +299,111 @@ def classify_cell(cell):
     if PHYSICAL_ONLY.match(match.group("base")):
         return "physical"
     return match.group("flavor")
+
+
+# SPARE CELLS
+# Roles of a spare group and their masters, at both levels
+SPARE_MASTERS = {
+    "inv": "INVx1_ASAP7_75t_L",
+    "nand2": "NAND2x1_ASAP7_75t_L",
+    "nor2": "NOR2x1_ASAP7_75t_L",
+    "and2": "AND2x2_ASAP7_75t_L",
+    "or2": "OR2x2_ASAP7_75t_L",
+    "xor2": "XOR2x2_ASAP7_75t_L",
+    "xnor2": "XNOR2x2_ASAP7_75t_L",
+    "ao21": "AO21x1_ASAP7_75t_L",
+    "oa21": "OA21x2_ASAP7_75t_L",
+    "flop": "SDFHx1_ASAP7_75t_L",
+    "tielo": "TIELOx1_ASAP7_75t_L",
+    "tiehi": "TIEHIx1_ASAP7_75t_L",
+    "buf0": "BUFx2_ASAP7_75t_L",
+    "buf1": "BUFx2_ASAP7_75t_L",
+    "buf2": "BUFx2_ASAP7_75t_L",
+    "hb1": "HB1xp67_ASAP7_75t_L",
+    "hb2": "HB2xp67_ASAP7_75t_L",
+    "hb3": "HB3xp67_ASAP7_75t_L",
+    "hb4": "HB4xp67_ASAP7_75t_L",
+}
+SPARE_PREFIX = "spare_g"
+SPARE_NAME = re.compile(r"^spare_g(?P<group>\d{2})_(?P<role>[a-z0-9]+)$")
+
+
+def spare_role(name):
+    """Group and role of a spare instance named by the plan, or None."""
+    match = SPARE_NAME.match(name)
+    if not match or match.group("role") not in SPARE_MASTERS:
+        return None
+    return match.group("group"), match.group("role")
+
+
+def is_spare_flop(name):
+    found = spare_role(name)
+    return found is not None and found[1] == "flop"
+
+
+def spare_tie(group):
+    return f"spare_g{group}_tie"
+
+
+# CELL LEF
+class Macro:
+    def __init__(self, name):
+        self.name = name
+        self.kind = None         # CLASS line, such as "CORE" or "CORE WELLTAP"
+        self.size = None         # (width, height) in microns
+        self.pins = {}           # name -> (direction, use)
+
+    def signal_pins(self, direction):
+        return [pin for pin, (found, use) in self.pins.items()
+                if found == direction and use not in ("POWER", "GROUND")]
+
+
+def read_lef(paths):
+    """Class, size and signal pin directions of every macro of the LEF files."""
+    macros = {}
+    for path in paths:
+        macro = pin = None
+        skipping = False
+        for number, line in enumerate(read_text(path).splitlines(), 1):
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if skipping:
+                skipping = words[:2] != ["END", "PROPERTYDEFINITIONS"]
+                continue
+            if words[0] == "PROPERTYDEFINITIONS":
+                skipping = True
+            elif macro is None:
+                if words[0] == "MACRO":
+                    if len(words) != 2:
+                        raise NetlistError(f"{path} line {number}: unreadable {line.strip()!r}")
+                    macro = Macro(words[1])
+            elif pin is not None:
+                if words[0] == "DIRECTION":
+                    pin[1] = words[1]
+                elif words[0] == "USE":
+                    pin[2] = words[1]
+                elif words == ["END", pin[0]]:
+                    macro.pins[pin[0]] = (pin[1], pin[2])
+                    pin = None
+            elif words[0] == "CLASS":
+                macro.kind = " ".join(words[1:words.index(";")])
+            elif words[0] == "SIZE":
+                try:
+                    macro.size = (float(words[1]), float(words[3]))
+                except (IndexError, ValueError):
+                    raise NetlistError(f"{path} line {number}: unreadable {line.strip()!r}")
+            elif words[0] == "PIN":
+                pin = [words[1], None, "SIGNAL"]
+            elif words == ["END", macro.name]:
+                if macro.kind is None or macro.size is None:
+                    raise NetlistError(f"{path}: macro {macro.name} has no CLASS or SIZE")
+                if any(direction is None for direction, _ in macro.pins.values()):
+                    raise NetlistError(f"{path}: a pin of {macro.name} has no DIRECTION")
+                macros.setdefault(macro.name, macro)
+                macro = None
+        if macro is not None:
+            raise NetlistError(f"{path}: macro {macro.name} is not closed")
+    if not macros:
+        raise NetlistError(f"no macro read from {' '.join(map(str, paths))}")
+    return macros

@@ -45,6 +45,7 @@ step flat_timing timed flat_timing make LEVEL=lrf_unit THREADS=5 check-flat
 step ir_shares make check-ir
 for level in lrf_tile lrf_unit; do
   step ${level}_hold_buffers make LEVEL=$level check-hold-buffers
+  step ${level}_spares make LEVEL=$level check-spares
 done
 
 # HAND-OFF
@@ -67,6 +68,7 @@ step handoff make THREADS=5 handoff
   grep -h -E "^(PASS|FAIL) IR shares" "$log/ir_shares.log"
   grep -h "^flat timing" "$log/flat_timing.log"
   grep -h "^PASS hold buffers\|^FAIL hold buffers" "$log"/lrf_*_hold_buffers.log
+  grep -h "^PASS spares\|^FAIL spares" "$log"/lrf_*_spares.log
   echo "steps: ${passed} passed, ${failed} failed"
 } > "$log/record.txt" 2>&1
 cat "$log/record.txt"

@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+from hold_buffers import is_buffer
+from netlist import SPARE_MASTERS, SPARE_PREFIX, NetlistError, read_lef, read_text, spare_role, spare_tie
+
+ROLES = tuple(SPARE_MASTERS)
+SCAN_PINS = ("SI", "SE", "CLK")     # the spare flop's pins that stay off the tie
+ROTATED = ("E", "W", "FE", "FW")
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)", re.S)
+PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(N|S|E|W|FN|FS|FE|FW)\b")
+NET = re.compile(r"-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)\s*", re.S)
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+SHOWN = 20
+
+
+class CheckError(Exception):
+    pass
+
+
+# DEF
+class Layout:
+    def __init__(self, design, scale):
+        self.design = design
+        self.scale = scale      # database units per micron
+        self.components = {}    # name -> (master, x, y, orientation), x and y None when unplaced
+        self.nets = {}          # name -> [(instance, pin)], a port as ("PIN", port)
+        self.pin_nets = {}      # (instance, pin) -> net
+
+
+def section(text, name, origin):
+    """Statements of one DEF section, each with its first line number."""
+    head = re.search(rf"^{name}\s+(\d+)\s*;", text, re.M)
+    if head is None:
+        raise CheckError(f"{origin}: no {name} section")
+    end = re.compile(rf"^END {name}\b", re.M).search(text, head.end())
+    if end is None:
+        raise CheckError(f"{origin}: {name} section is not closed")
+    line = text.count("\n", 0, head.end()) + 1
+    position = head.end()
+    found = []
+    for match in re.finditer(r"[^;]*;", text[head.end():end.start()]):
+        body = match.group()
+        start = body.strip()
+        if start:
+            found.append((line + body[:len(body) - len(body.lstrip())].count("\n"), start[:-1].strip()))
+        line += body.count("\n")
+        position = head.end() + match.end()
+    if text[position:end.start()].strip():
+        raise CheckError(f"{origin} line {line}: unparsed {name} line {text[position:end.start()].strip()[:80]!r}")
+    return int(head.group(1)), found
+
+
+def read_def(path):
+    try:
+        text = read_text(path)
+    except (OSError, UnicodeDecodeError) as error:
+        raise CheckError(f"{path}: unreadable ({error})")
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    if units is None or design is None:
+        raise CheckError(f"{path}: no UNITS DISTANCE MICRONS or DESIGN line")
+    layout = Layout(design.group(1), int(units.group(1)))
+
+    # Components
+    declared, found = section(text, "COMPONENTS", path)
+    for line, statement in found:
+        match = COMPONENT.fullmatch(statement)
+        if match is None:
+            raise CheckError(f"{path} line {line}: unparsed component {statement[:80]!r}")
+        name, master, rest = match.groups()
+        placed = PLACEMENT.search(rest)
+        if placed is None and re.search(r"\+\s*(PLACED|FIXED|COVER)\b", rest):
+            raise CheckError(f"{path} line {line}: unparsed placement of {name}")
+        if placed is None:
+            layout.components[name] = (master, None, None, None)
+        else:
+            layout.components[name] = (master, int(placed.group(1)), int(placed.group(2)), placed.group(3))
+    if declared != len(found):
+        raise CheckError(f"{path}: {len(found)} components read, {declared} declared")
+
+    # Nets, whose routing after the first property is not read
+    declared, found = section(text, "NETS", path)
+    for line, statement in found:
+        match = NET.fullmatch(re.split(r"\s\+\s", statement, maxsplit=1)[0])
+        if match is None:
+            raise CheckError(f"{path} line {line}: unparsed net {statement[:80]!r}")
+        net = match.group(1)
+        connections = CONNECTION.findall(match.group(2))
+        layout.nets[net] = connections
+        for connection in connections:
+            if connection[0] == "PIN":
+                continue
+            if connection[0] not in layout.components:
+                raise CheckError(f"{path} line {line}: net {net} connects {connection[0]}, which is no component")
+            layout.pin_nets[connection] = net
+    if declared != len(found):
+        raise CheckError(f"{path}: {len(found)} nets read, {declared} declared")
+    return layout
+
+
+def describe(connections):
+    names = [f"port {pin}" if instance == "PIN" else f"{instance}.{pin}" for instance, pin in connections]
+    more = f" and {len(names) - 3} more" if len(names) > 3 else ""
+    return ", ".join(names[:3]) + more
+
+
+# SPARE CHECK
+class Check:
+    def __init__(self, layout, macros, eco):
+        self.layout = layout
+        self.macros = macros
+        self.eco = eco
+        self.problems = []
+        self.used = {}
+
+    def box(self, name):
+        master, x, y, orientation = self.layout.components[name]
+        width, height = self.macros[master].size
+        if orientation in ROTATED:
+            width, height = height, width
+        left, bottom = x / self.layout.scale, y / self.layout.scale
+        return left, bottom, left + width, bottom + height
+
+    def centre(self, name):
+        left, bottom, right, top = self.box(name)
+        return (left + right) / 2, (bottom + top) / 2
+
+    def loads(self, name, pin):
+        net = self.layout.pin_nets.get((name, pin))
+        if net is None:
+            return []
+        return [connection for connection in self.layout.nets[net] if connection != (name, pin)]
+
+    def off_chain(self, name, pin, seen):
+        """Loads of an output that lie on no scan link: a link ends at a
+        flop's SI or a scan_out port, through buffers only."""
+        found = []
+        for instance, load in self.loads(name, pin):
+            if instance == "PIN":
+                if not re.match(r"scan_out\b", load):
+                    found.append((instance, load))
+                continue
+            master = self.layout.components[instance][0]
+            if load == "SI" and "SI" in self.macros[master].pins:
+                continue
+            if is_buffer(master) and load == "A" and instance not in seen:
+                seen.add(instance)
+                if self.loads(instance, "Y"):
+                    found.extend(self.off_chain(instance, "Y", seen))
+                    continue
+            found.append((instance, load))
+        return found
+
+    def spare(self, name, role, group):
+        """Holds one spare to the tie and load rules, or records it as used
+        in an ECO layout."""
+        macro = self.macros[self.layout.components[name][0]]
+        tie = spare_tie(group)
+        if role == "tielo":
+            return
+        outputs = macro.signal_pins("OUTPUT")
+        if role == "flop":
+            driven = [load for pin in outputs for load in self.off_chain(name, pin, set())]
+        else:
+            driven = [load for pin in outputs for load in self.loads(name, pin)]
+        if driven and self.eco:
+            self.used[name] = driven
+            return
+        if driven:
+            self.problems.append(f"{name} output {' '.join(outputs)} drives {describe(driven)}"
+                                 + (" off the scan chain" if role == "flop" else ""))
+        for pin in macro.signal_pins("INPUT"):
+            if role == "flop" and pin in SCAN_PINS:
+                continue
+            net = self.layout.pin_nets.get((name, pin))
+            if net != tie:
+                self.problems.append(f"{name} input {pin} is on {f'net {net}' if net else 'no net'}, not on {tie}")
+
+    def tie_net(self, group, members):
+        tie = spare_tie(group)
+        tielo = members.get("tielo")
+        if tie not in self.layout.nets:
+            self.problems.append(f"group {group} has no net {tie}")
+            return
+        connections = self.layout.nets[tie]
+        if tielo is None or (tielo, "L") not in connections:
+            self.problems.append(f"{tie} is not driven by spare_g{group}_tielo")
+        allowed = {(tielo, "L")}
+        for role, name in members.items():
+            if role == "tielo":
+                continue
+            for pin in self.macros[self.layout.components[name][0]].signal_pins("INPUT"):
+                if name in self.used or role != "flop" or pin not in SCAN_PINS:
+                    allowed.add((name, pin))
+        foreign = [connection for connection in connections if connection not in allowed]
+        if foreign and self.eco and tielo is not None:
+            self.used[tielo] = foreign
+        elif foreign:
+            self.problems.append(f"{tie} loads {describe(foreign)}, which is no input of a group {group} spare")
+
+
+def spare_table(args, emit):
+    macros = read_lef(args.lef)
+    layout = read_def(args.def_file)
+    check = Check(layout, macros, args.layout == "eco")
+    problems = check.problems
+    unknown = sorted({master for master, _, _, _ in layout.components.values() if master not in macros})
+    if unknown:
+        raise CheckError(f"no LEF macro for {len(unknown)} masters of {args.def_file}, such as {unknown[0]}")
+
+    # Placed standard cells
+    cells = []
+    excluded = Counter()
+    unplaced = 0
+    for name, (master, x, _, _) in layout.components.items():
+        kind = macros[master].kind.split()
+        if kind[0] != "CORE":
+            continue
+        if kind[1:] == ["WELLTAP"]:
+            excluded["taps"] += 1
+        elif kind[1:] == ["SPACER"]:
+            excluded["decaps" if master.startswith("DECAP") else "fillers"] += 1
+        elif x is None:
+            unplaced += 1
+        else:
+            cells.append(name)
+    if not cells:
+        raise CheckError(f"{layout.design} has no placed standard cell")
+
+    # Groups
+    groups = defaultdict(dict)
+    spares = 0
+    for name, (master, x, _, _) in sorted(layout.components.items()):
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        spares += 1
+        found = spare_role(name)
+        if found is None:
+            problems.append(f"{name} is named as a spare but holds no role of the plan")
+        elif master != SPARE_MASTERS[found[1]]:
+            problems.append(f"{name} is a {master}, the plan's {found[1]} is a {SPARE_MASTERS[found[1]]}")
+        elif x is None:
+            problems.append(f"{name} is not placed")
+        else:
+            groups[found[0]][found[1]] = name
+    if not groups:
+        problems.append(f"{layout.design} has no spare group")
+
+    # Ties and loads
+    for group, members in sorted(groups.items()):
+        for role, name in members.items():
+            check.spare(name, role, group)
+        check.tie_net(group, members)
+
+    # Complete groups and their centres
+    centres = {}
+    rows = []
+    for group, members in sorted(groups.items()):
+        boxes = [check.box(name) for name in members.values()]
+        x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+        y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+        missing = [role for role in ROLES if role not in members]
+        used = [role for role in ROLES if members.get(role) in check.used]
+        if missing:
+            roles = f"{len(members)} of {len(ROLES)}, without {' '.join(missing)}"
+            problems.append(f"group {group} is incomplete, without {' '.join(missing)}")
+        else:
+            roles = f"all {len(ROLES)}"
+        if used:
+            roles += f", used {' '.join(used)}"
+        if not missing:
+            centres[group] = (x, y)
+        rows.append((group, x, y, roles))
+
+    # Reach
+    reach = None
+    for name in cells if centres else []:
+        x, y = check.centre(name)
+        distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in centres.items())
+        if reach is None or distance > reach[0]:
+            reach = (distance, name, group)
+    if reach is None:
+        reach_line = "reach: no complete group"
+        if groups:
+            problems.append("no complete group, so no cell is covered")
+    else:
+        reach_line = f"reach: {reach[0]:.2f} um from {reach[1]} to group {reach[2]} (bound {args.reach:g} um)"
+        if reach[0] > args.reach:
+            problems.append(f"{reach[1]} is {reach[0]:.2f} um from group {reach[2]}, "
+                            f"over the bound of {args.reach:g} um")
+
+    # REPORT
+    kind = "ECO layout" if check.eco else "base layout"
+    emit(f"spare cells of {layout.design} in {args.def_file}, {kind}, reach bound {args.reach:g} um")
+    counts = Counter(spare_role(name)[1] for name in layout.components if spare_role(name))
+    used = Counter(spare_role(name)[1] for name in check.used)
+    emit(f"{'role':<6} {'master':<20} {'spares':>6}" + (f" {'used':>5}" if check.eco else ""))
+    for role in ROLES:
+        emit(f"{role:<6} {SPARE_MASTERS[role]:<20} {counts[role]:6d}" + (f" {used[role]:5d}" if check.eco else ""))
+    emit(f"{'group':<6} {'x um':>9} {'y um':>9}  roles")
+    for group, x, y, roles in rows:
+        emit(f"{group:<6} {x:9.2f} {y:9.2f}  {roles}")
+    for name, driven in sorted(check.used.items()):
+        emit(f"used {name} drives {describe(driven)}")
+    share = 100.0 * spares / len(cells)
+    emit(f"spares: {spares} of {len(cells)} placed standard cells ({share:.2f}%); not counted: "
+         f"{excluded['taps']} taps (CORE WELLTAP), {excluded['fillers']} fillers and "
+         f"{excluded['decaps']} decaps (CORE SPACER), {unplaced} unplaced cells")
+    emit(reach_line)
+    if problems:
+        return problems
+    emit(f"PASS spares: {layout.design} {len(centres)} complete groups, {spares} spares ({share:.2f}% of "
+         f"{len(cells)} placed cells), reach {reach[0]:.2f} um within {args.reach:g} um"
+         + (f", {len(check.used)} used" if check.eco else ""))
+    return []
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare cell groups of a finished layout: roles, ties, loads, reach.")
+    parser.add_argument("--def", dest="def_file", required=True, help="the level's finished DEF")
+    parser.add_argument("--lef", action="append", required=True, help="cell LEF files")
+    parser.add_argument("--reach", type=float, required=True, help="bound in um from any cell to a complete group")
+    parser.add_argument("--layout", choices=("base", "eco"), default="base",
+                        help="eco: spares with loaded outputs are used ones")
+    parser.add_argument("--report", help="file to write the report to as well")
+    args = parser.parse_args()
+
+    lines = []
+
+    def emit(line):
+        print(line)
+        lines.append(line)
+
+    try:
+        problems = spare_table(args, emit)
+    except (CheckError, NetlistError) as error:
+        problems = [str(error)]
+    for problem in problems[:SHOWN]:
+        emit(f"FAIL spares: {problem}")
+    if len(problems) > SHOWN:
+        emit(f"FAIL spares: {len(problems) - SHOWN} more problems like these")
+    if args.report:
+        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.report).write_text("\n".join(lines) + "\n")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -132,9 +132,9 @@ The test command is `make test`, which CI runs through `.ci/run` in about ten
 minutes. It runs the reference model's tests, the benches and mutant checks of
 both levels, the tile's and the unit's flow through placement with their
 constraint, floorplan, scan, SLVT, four-state, latency and register checks and
-the bad inputs of each, the IR shares check on its written inputs, the
-equivalence check of the placed tile, and the sign-off command's early checks
-on both placed levels.
+the bad inputs of each, the IR shares, hold buffer and spare cell checks on
+their written inputs, the equivalence check of the placed tile, and the
+sign-off command's early checks on both placed levels.
 
     make signoff     # both levels from RTL to GDS, sign-off with --record, every own check, hand-off (about 46 min)
     make release     # the sign-off command's release bars on the built layouts (about 45 min)
@@ -160,6 +160,6 @@ ImageMagick for the committed pictures, and Python 3 with NumPy and pytest.
 | `model/`, `tests/` | reference model, vector generator, model tests and vectors |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | stage scripts and level settings, and the tool layer |
-| `checks/` | the project's own checks of layout, scan, SLVT, latency, registers and IR shares |
+| `checks/` | the project's own checks of layout, scan, SLVT, latency, registers, hold buffers, spare cells and IR shares |
 | `signoff/`, `designs/` | sign-off configuration and design descriptions |
 | `runs/` | run table and records, sign-off printouts and the recorded figures |
