@@ -5,7 +5,7 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from netlist import STANDARD_CELL, NetlistError, classify_cell, read_netlist
+from netlist import SPARE_MASTERS, SPARE_PREFIX, STANDARD_CELL, NetlistError, classify_cell, read_netlist, spare_role
 
 BUFFER_BASES = ("BUF", "HB")
 FLOP_BASES = ("DFF", "SDF", "ASYNC_DFF")
@@ -170,10 +170,23 @@ def hold_table(args, emit):
     chains = Chains(module)
     holds = []
     problems = []
+    spares = Counter()
     cells = 0
     for index, (cell, name, _) in enumerate(module.instances):
         if classify_cell(cell) in ("L", "SL", "R"):
             cells += 1
+
+        # Spare buffers and delay cells are counted apart, and a buffer may
+        # carry a spare's name only as one of the plan's spares
+        if name.startswith(SPARE_PREFIX) and is_buffer(cell):
+            found = spare_role(name)
+            if found is None:
+                problems.append(f"{name} is a {cell} named as a spare, but no spare of the plan has that name")
+            elif SPARE_MASTERS[found[1]] != cell:
+                problems.append(f"{name} is a {cell}, the plan's {found[1]} is a {SPARE_MASTERS[found[1]]}")
+            else:
+                spares[cell] += 1
+            continue
         if not name.startswith("hold"):
             continue
         if not is_buffer(cell):
@@ -235,6 +248,11 @@ def hold_table(args, emit):
         emit("mixed ends: none")
     if not holds:
         emit(f"{args.top} has no hold buffers")
+    if spares:
+        emit(f"spare buffers, not counted: {sum(spares.values())} ("
+             + ", ".join(f"{cell} {number}" for cell, number in sorted(spares.items())) + ")")
+    else:
+        emit("spare buffers, not counted: none")
 
     hold_mw = 1e3 * sum(watts.values())
     level_mw = 1e3 * level_w
@@ -243,7 +261,7 @@ def hold_table(args, emit):
          f"({100.0 * hold_mw / level_mw:.1f}%)")
     emit(f"PASS hold buffers: {args.top} {len(holds)} of {cells} cells ({100.0 * len(holds) / cells:.1f}%), "
          f"{hold_mw:.3f} mW of {level_mw:.3f} mW; "
-         + ", ".join(f"{group} {buffers[group]}" for group in groups))
+         + ", ".join(f"{group} {buffers[group]}" for group in groups) + f"; spare buffers {sum(spares.values())}")
 
 
 def main():
