@@ -188,11 +188,12 @@ registers_run = python3 checks/registers.py --synth $(OUT)/1_synth.v --final $(1
 check-registers:
 	$(call registers_run,$(LEVEL_NETLIST))
 
-# A copy with one register cloned and one with a register dropped must fail
+# A copy with one register cloned, one with a register dropped and one with a
+# spare flop and a copy of it must fail
 check-registers-faults:
 	@rm -rf $(CHECKS_OUT)/register_faults && mkdir -p $(CHECKS_OUT)/register_faults
 	python3 tests/cases/registers/faults.py $(LEVEL_NETLIST) $(CHECKS_OUT)/register_faults
-	@for name in copied dropped; do \
+	@for name in copied dropped spare; do \
 	  run=$(CHECKS_OUT)/register_faults/$$name; \
 	  if $(call registers_run,$$run.v) > $$run.log 2>&1; then \
 	    echo "register check passed the damaged copy $$name"; exit 1; fi; \

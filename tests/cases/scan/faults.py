@@ -6,7 +6,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "checks"))
 
-from netlist import Module, classify_cell, read_models, read_netlist  # noqa: E402
+from netlist import Module, classify_cell, is_spare_flop, read_models, read_netlist  # noqa: E402
 from scan_shift import Tracer, index_of  # noqa: E402
 
 
@@ -75,6 +75,21 @@ def main():
 
     # A flop whose scan enable is tied low loads its data input while shifting
     write("enable", [(*connection(text, middle(3), "SE"), "1'b0")], "FAIL scan shift")
+
+    # A spare flop spliced into a chain is counted on it, and one left off the
+    # chains fails by name
+    spares = sum(is_spare_flop(name) for _, name, _ in modules[args.top].instances)
+    host = middle(4)
+    clock, enable, scan = (text[slice(*connection(text, host, pin))] for pin in ("CLK", "SE", "SI"))
+    header = re.compile(r"(?m)^module\s+" + re.escape(args.top) + r"\b.*?\);\n", re.S).search(text)
+    end = text.index("endmodule", header.end())
+    cells = "".join(f" SDFHx1_ASAP7_75t_L {name} (.CLK({clock} ),\n    .D(1'b0),\n    .QN({output}),\n"
+                    f"    .SE({enable} ),\n    .SI({source} ));\n"
+                    for name, output, source in (("spare_g98_flop", "spare_g98_link", scan),
+                                                 ("spare_g99_flop", "", "1'b0")))
+    write("spare", [(header.end(), header.end(), " wire spare_g98_link;\n"),
+                    (*connection(text, host, "SI"), "spare_g98_link"), (end, end, cells)],
+          f"FAIL scan chains: {args.top}: 1 of {spares + 2} spare flops on no chain, such as spare_g99_flop")
     return 0
 
 
