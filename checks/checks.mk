@@ -252,7 +252,10 @@ check-hold-buffers-faults:
 # Spare groups of the level's finished layout: every role present, inputs on
 # the group's tie, outputs unloaded, and every placed cell within reach of a
 # complete group. SPARES_LAYOUT=eco lists the spares an ECO has used.
+# At the unit the bound holds in the west block and the spine. The strips
+# north, south and east of the tile rows hold only port and scan pin buffers.
 SPARE_REACH = $(if $(filter lrf_unit,$(LEVEL)),40,20)
+SPARE_AREA = $(if $(filter lrf_unit,$(LEVEL)),--beyond lrf_tile)
 SPARES_DEF ?= $(OUT)/6_final.def
 SPARES_LAYOUT ?= base
 SPARE_CASES = tests/cases/spares
@@ -261,7 +264,7 @@ spares_run = python3 checks/spares.py --def $(1) --reach $(2) --layout $(3) $(ad
 
 .PHONY: check-spares check-spares-faults
 check-spares:
-	$(call spares_run,$(SPARES_DEF),$(SPARE_REACH),$(SPARES_LAYOUT),$(CELL_LEFS)) --report $(OUT)/reports/spares.txt
+	$(call spares_run,$(SPARES_DEF),$(SPARE_REACH),$(SPARES_LAYOUT),$(CELL_LEFS)) $(SPARE_AREA) --report $(OUT)/reports/spares.txt
 
 # The written layouts must pass with the lines in passes.txt, and each damaged
 # one must fail with the line that faults.txt gives, at the tile's bound

@@ -312,7 +312,6 @@ SPARE_MASTERS = {
     "xor2": "XOR2x2_ASAP7_75t_L",
     "xnor2": "XNOR2x2_ASAP7_75t_L",
     "ao21": "AO21x1_ASAP7_75t_L",
-    "oa21": "OA21x2_ASAP7_75t_L",
     "flop": "SDFHx1_ASAP7_75t_L",
     "tielo": "TIELOx1_ASAP7_75t_L",
     "tiehi": "TIEHIx1_ASAP7_75t_L",

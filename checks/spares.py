@@ -138,7 +138,8 @@ class Check:
 
     def off_chain(self, name, pin, seen):
         """Loads of an output that lie on no scan link: a link ends at a
-        flop's SI or a scan_out port, through buffers only."""
+        flop's SI or a scan_out port, through buffers and the inverter pairs
+        that setup repair puts on a link."""
         found = []
         for instance, load in self.loads(name, pin):
             if instance == "PIN":
@@ -148,7 +149,7 @@ class Check:
             master = self.layout.components[instance][0]
             if load == "SI" and "SI" in self.macros[master].pins:
                 continue
-            if is_buffer(master) and load == "A" and instance not in seen:
+            if (is_buffer(master) or master.startswith("INV")) and load == "A" and instance not in seen:
                 seen.add(instance)
                 if self.loads(instance, "Y"):
                     found.extend(self.off_chain(instance, "Y", seen))
@@ -278,10 +279,27 @@ def spare_table(args, emit):
         rows.append((group, x, y, roles))
 
     # Reach
+    # With --beyond, cells north, south or east of the span of those macros
+    # lie outside the area that the groups serve, and are reported apart
+    span = None
+    if args.beyond:
+        boxes = [check.box(name) for name, (master, x, _, _) in layout.components.items()
+                 if master == args.beyond and x is not None]
+        if not boxes:
+            raise CheckError(f"no placed {args.beyond} in {args.def_file}")
+        span = (min(box[0] for box in boxes), max(box[2] for box in boxes),
+                min(box[1] for box in boxes), max(box[3] for box in boxes))
     reach = None
+    outside = None
+    outside_count = 0
     for name in cells if centres else []:
         x, y = check.centre(name)
         distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in centres.items())
+        if span and not (x < span[0] or (x <= span[1] and span[2] <= y <= span[3])):
+            outside_count += 1
+            if outside is None or distance > outside[0]:
+                outside = (distance, name, group)
+            continue
         if reach is None or distance > reach[0]:
             reach = (distance, name, group)
     if reach is None:
@@ -312,6 +330,9 @@ def spare_table(args, emit):
          f"{excluded['taps']} taps (CORE WELLTAP), {excluded['fillers']} fillers and "
          f"{excluded['decaps']} decaps (CORE SPACER), {unplaced} unplaced cells")
     emit(reach_line)
+    if outside:
+        emit(f"beyond the span of {args.beyond}: {outside_count} cells, not bounded, farthest "
+             f"{outside[0]:.2f} um from {outside[1]} to group {outside[2]}")
     if problems:
         return problems
     emit(f"PASS spares: {layout.design} {len(centres)} complete groups, {spares} spares ({share:.2f}% of "
@@ -327,6 +348,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="bound in um from any cell to a complete group")
     parser.add_argument("--layout", choices=("base", "eco"), default="base",
                         help="eco: spares with loaded outputs are used ones")
+    parser.add_argument("--beyond", help="a macro master: cells north, south or east of these macros' span are not bounded")
     parser.add_argument("--report", help="file to write the report to as well")
     args = parser.parse_args()
 

@@ -6,24 +6,12 @@ set block [ord::get_db_block]
 global_placement -timing_driven -routability_driven -density $place_density
 
 # SPARE CELLS
-# The spares are held where they were put while the placer makes room around
-# them, and are legalized with the other cells at placement.
 source $flow_dir/spares.tcl
-foreach inst [$block getInsts] {
-  if {[string match spare_g* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
 
 # The pass after the stitch is not timing-driven, because a timing-driven pass
 # undid part of the stitch.
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -routability_driven -density $place_density
-foreach inst [$block getInsts] {
-  if {[string match spare_g* [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 write_verilog $build/4_gplace.v
 save_stage 4_gplace

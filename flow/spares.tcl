@@ -1,7 +1,8 @@
 # Spare cells are placed in groups over the standard-cell area, so that a
 # later change of function can be made in metal alone. The placed cells are
-# binned, and group centres are chosen among the bins, each time the one that
-# reaches the most bins not yet within spare_radius of a centre. A cell then
+# binned, and group centres are chosen among the bins from west to east: the
+# westmost bin not yet within spare_radius of a centre gets the centre within
+# its reach that reaches the most such bins. A cell then
 # lies within spare_radius plus one bin of its group's centre, and the level
 # keeps the drift of legalization below its bound.
 set spare_roles {
@@ -32,8 +33,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # BINS
 # A bin's place is the mean of its cells' centres, so that it lies with the
-# logic and never over a macro. A macro's clock pin counts as a cell, since
-# the clock tree puts a buffer at it later.
+# logic and never over a macro. A port and a macro's clock pin count as
+# cells, since placement and the clock tree put buffers at them later. A
+# level may bound the area that the groups serve with a proc spare_area.
 set clock_net [[$block findBTerm clk] getNet]
 set bin [expr {round($spare_bin * $dbu)}]
 set bins {}
@@ -49,6 +51,19 @@ foreach inst [$block getInsts] {
   } elseif {[$master getType] eq "CORE" && [$inst isPlaced]} {
     lappend boxes [$inst getBBox]
   }
+}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] eq "SIGNAL"} {
+    lappend boxes [$port getBBox]
+  }
+}
+if {[info procs spare_area] ne ""} {
+  set boxes [lmap box $boxes {
+    if {![spare_area [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+      continue
+    }
+    set box
+  }]
 }
 foreach box $boxes {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -87,9 +102,16 @@ for {set index 0} {$index < $count} {incr index} {
 }
 set chosen {}
 while {[dict size $open]} {
+  set first {}
+  foreach index [dict keys $open] {
+    lassign [lindex $places $index] x y
+    if {![llength $first] || $x < [lindex $first 1] || ($x == [lindex $first 1] && $y < [lindex $first 2])} {
+      set first [list $index $x $y]
+    }
+  }
   set best -1
   set best_gain 0
-  for {set index 0} {$index < $count} {incr index} {
+  foreach index $reach([lindex $first 0]) {
     set gain 0
     foreach other $reach($index) {
       if {[dict exists $open $other]} {
@@ -199,15 +221,112 @@ for {set rows 1} {$rows <= int(ceil(2.0 * $height / $radius)) + 1} {incr rows} {
   }
 }
 
+# FREE SITES
+# The cells of a group are put on free sites of the rows nearest its centre,
+# clear of the taps, macros and blockages, and stay FIRM from then on, so
+# that legalization neither spreads a group nor moves it. Each row keeps the
+# spans that are taken.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows [lsort -integer -index 1 [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list $row [$box yMin] [$box yMax] [$box xMin] [$box xMax]
+}]]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    lappend boxes [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend boxes [$blockage getBBox]
+}
+foreach box $boxes {
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    lassign [lindex $rows $index] row bottom top
+    if {[$box yMin] < $top && [$box yMax] > $bottom} {
+      lappend taken($index) [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# The free span of a row nearest to x that is at least width wide, as its
+# left end, or nothing
+proc free_span {index x width} {
+  lassign [lindex $::rows $index] row bottom top left right
+  set spans [expr {[info exists ::taken($index)] ? [lsort -integer -index 0 $::taken($index)] : {}}]
+  set best {}
+  set from $left
+  foreach span [concat $spans [list [list $right $right]]] {
+    lassign $span span_left span_right
+    set to [expr {min($span_left, $right)}]
+    # Sites start on the row's grid
+    set first [expr {$left + int(ceil(($from - $left) / double($::site_width))) * $::site_width}]
+    set last [expr {$to - $width}]
+    if {$last >= $first} {
+      set want [expr {$left + (($x - $width / 2 - $left) / $::site_width) * $::site_width}]
+      set at [expr {min(max($want, $first), $first + (($last - $first) / $::site_width) * $::site_width)}]
+      if {![llength $best] || abs($at + $width / 2 - $x) < abs($best + $width / 2 - $x)} {
+        set best $at
+      }
+    }
+    set from [expr {max($from, $span_right)}]
+  }
+  return $best
+}
+
+# The group goes in spare_rows pieces, each on the free span that lies
+# nearest the centre
+proc place_group {cells x y} {
+  set pieces {}
+  set per_row [expr {int(ceil([llength $cells] / double($::spare_rows)))}]
+  for {set first 0} {$first < [llength $cells]} {incr first $per_row} {
+    lappend pieces [lrange $cells $first [expr {$first + $per_row - 1}]]
+  }
+  foreach piece $pieces {
+    set width 0
+    foreach inst $piece {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set best {}
+    for {set index 0} {$index < [llength $::rows]} {incr index} {
+      lassign [lindex $::rows $index] row bottom top
+      set rise [expr {abs(($bottom + $top) / 2 - $y)}]
+      if {[llength $best] && $rise >= [lindex $best 0]} {
+        continue
+      }
+      set at [free_span $index $x $width]
+      if {![llength $at]} {
+        continue
+      }
+      set cost [expr {$rise + abs($at + $width / 2 - $x)}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $index $at]
+      }
+    }
+    if {![llength $best]} {
+      fail "no free sites for spares near [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] um"
+    }
+    lassign $best cost index cursor
+    set row [lindex $::rows $index 0]
+    foreach inst $piece {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cursor [lindex $::rows $index 1]
+      $inst setPlacementStatus FIRM
+      set right [expr {$cursor + [[$inst getMaster] getWidth]}]
+      lappend ::taken($index) [list $cursor $right]
+      set cursor $right
+    }
+  }
+}
+
 # GROUPS
 # Every input of a spare gate and the spare flop's D hang on the group's low
-# tie. The flop is clocked by the free-running clock and joins a scan chain,
-# so a change that puts it to use needs no new clock sink and no new stitch.
-# The others are dont_touch, so that no repair removes or resizes them. A
-# dont_touch flop would stop the clock tree builder.
+# tie. The flop is clocked by the free-running clock and is stitched into a
+# chain with the other flops, so a change that puts it to use needs no new
+# clock sink and no new stitch. The others are dont_touch, so that no repair
+# removes or resizes them. A dont_touch flop would stop the clock tree
+# builder.
 set enable_net [[$block findBTerm scan_en] getNet]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
 set group 0
 foreach point $points {
   lassign $point x y
@@ -240,26 +359,7 @@ foreach point $points {
   }
   $tie setDoNotTouch 1
 
-  # The cells start in a few rows around the centre, and legalization
-  # moves them onto free sites nearby
-  set width 0
-  foreach inst $cells {
-    incr width [[$inst getMaster] getWidth]
-  }
-  set per_row [expr {$width / $spare_rows}]
-  set left [expr {$x - $per_row / 2}]
-  set row_y [expr {$y - ($spare_rows * $row_height) / 2}]
-  set cursor $left
-  foreach inst $cells {
-    set cell_width [[$inst getMaster] getWidth]
-    if {$cursor + $cell_width > $left + $per_row + $cell_width / 2} {
-      set cursor $left
-      incr row_y $row_height
-    }
-    $inst setLocation $cursor $row_y
-    $inst setPlacementStatus PLACED
-    incr cursor $cell_width
-  }
+  place_group $cells $x $y
   incr group
 }
 puts "spares: $group groups of [expr {[llength $spare_roles] / 2}] cells"

@@ -33,6 +33,6 @@ set rank_rules {
 # SPARE CELLS
 # Every cell must lie within 20 um of a group of spares. Cells are binned at
 # 2 um and reached within 17.5 um, which leaves 2.5 um for the bins and for
-# legalization.
+# the cells that repair adds later.
 set spare_bin 2
 set spare_radius 17.5

@@ -35,7 +35,28 @@ set rank_rules {
 }
 
 # SPARE CELLS
-# Every cell of the top must lie within 40 um of a group of spares. Cells are
-# binned at 4 um and reached within 32 um, which leaves 4 um for legalization.
+# Every cell of the west block and the spine must lie within 40 um of a group
+# of spares. Cells are binned at 4 um and reached within 29 um, which leaves
+# 7 um for legalization and for buffers added later. The strips beyond the tile rows to the north, south
+# and east hold only the buffers of ports and of the tiles' scan pins, and get
+# no groups.
 set spare_bin 4
-set spare_radius 32
+set spare_radius 30
+
+proc spare_area {x y} {
+  if {![info exists ::tile_span]} {
+    set xs {}
+    set ys {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "lrf_tile"} {
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+    set ::tile_span [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+      [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+  }
+  lassign $::tile_span x_low x_high y_low y_high
+  expr {$x < $x_low || ($x <= $x_high && $y >= $y_low && $y <= $y_high)}
+}

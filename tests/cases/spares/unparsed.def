@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN spare_case ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 30240 21600 ) ;
-COMPONENTS 31 ;
+COMPONENTS 30 ;
     - DECAP_0 DECAPx1_ASAP7_75t_L + SOURCE DIST + PLACED ( 4320 9720 ) N ;
     - FILLER_0 FILLERxp5_ASAP7_75t_L + SOURCE DIST + PLACED ( 5508 5400 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_L + SOURCE DIST + PLACED ( 1080 5400 ) N ;
@@ -28,7 +28,6 @@ COMPONENTS 31 ;
     - spare_g00_inv INVx1_ASAP7_75t_L + PLACED ( 8100 9720 ) N ;
     - spare_g00_nand2 NAND2x1_ASAP7_75t_L + PLACED ( 8316 9720 ) N ;
     - spare_g00_nor2 NOR2x1_ASAP7_75t_L + PLACED ( 8694 9720 ) N ;
-    - spare_g00_oa21 OA21x2_ASAP7_75t_L + PLACED ( 8478 9990 ) FS ;
     - spare_g00_or2 OR2x2_ASAP7_75t_L + PLACED ( 9450 9720 ) N ;
     - spare_g00_tiehi TIEHIx1_ASAP7_75t_L + PLACED ( 10530 9990 ) FS ;
     - spare_g00_tielo TIELOx1_ASAP7_75t_L + PLACED ( 10314 9990 ) FS ;
@@ -58,8 +57,8 @@ NETS 11 ;
     - spare_g00_tie ( spare_g00_tielo L ) ( spare_g00_inv A ) ( spare_g00_nand2 A ) ( spare_g00_nand2 B )
       ( spare_g00_nor2 A ) ( spare_g00_nor2 B ) ( spare_g00_and2 A ) ( spare_g00_and2 B ) ( spare_g00_or2 A )
       ( spare_g00_or2 B ) ( spare_g00_xor2 A ) ( spare_g00_xor2 B ) ( spare_g00_xnor2 A ) ( spare_g00_xnor2 B )
-      ( spare_g00_ao21 A1 ) ( spare_g00_ao21 A2 ) ( spare_g00_ao21 B ) ( spare_g00_oa21 A1 ) ( spare_g00_oa21 A2 )
-      ( spare_g00_oa21 B ) ( spare_g00_flop D ) ( spare_g00_buf0 A ) ( spare_g00_buf1 A ) ( spare_g00_buf2 A )
+      ( spare_g00_ao21 A1 ) ( spare_g00_ao21 A2 ) ( spare_g00_ao21 B )
+      ( spare_g00_flop D ) ( spare_g00_buf0 A ) ( spare_g00_buf1 A ) ( spare_g00_buf2 A )
       ( spare_g00_hb1 A ) ( spare_g00_hb2 A ) ( spare_g00_hb3 A ) ( spare_g00_hb4 A ) + USE SIGNAL ;
     - spare_link ( spare_g00_flop QN ) ( link0 A ) + USE SIGNAL
       + ROUTED M2 ( 10206 10125 ) ( 12150 * )
