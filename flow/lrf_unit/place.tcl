@@ -36,10 +36,10 @@ set rank_rules {
 
 # SPARE CELLS
 # Every cell of the west block and the spine must lie within 40 um of a group
-# of spares. Cells are binned at 4 um and reached within 29 um, which leaves
-# 7 um for legalization and for buffers added later. The strips beyond the tile rows to the north, south
-# and east hold only the buffers of ports and of the tiles' scan pins, and get
-# no groups.
+# of spares. Cells are binned at 4 um and reached within 30 um, which leaves
+# 10 um for the bins and for the buffers that repair adds later. The strips
+# beyond the tile rows to the north, south and east hold only the buffers of
+# ports and of the tiles' scan pins, and get no groups.
 set spare_bin 4
 set spare_radius 30
 
