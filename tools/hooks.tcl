@@ -46,3 +46,10 @@ proc repair_routed {markers} {
       -route_args [list -output_drc $markers]
   }
 }
+
+# WIRING CHECK
+# laypnr's check_wiring traces each routed net by its metal alone and counts
+# opens, dead ends, rings and joints
+proc wiring_faults {} {
+  return [check_wiring]
+}
