@@ -183,6 +183,42 @@ handoff-level: gds views
 	    echo "$(TOP)_$$mode.sdc handoff $$commit $$(sha256sum < $(HANDOFF_DIR)/$(TOP)_$$mode.sdc | cut -c1-16)"; \
 	  done; } > $(HANDOFF_DIR)/manifest.txt
 
+# METAL-ONLY ECO
+# The nets listed in ECO_NETS are routed into ECO_DEF_IN, a finished layout
+# whose cells were rewired, and every other wire, cell and fill is held. The
+# result is ECO_DEF_OUT and its database, which must give back the same DEF.
+# Reports and logs are written beside ECO_DEF_OUT.
+ECO_BASE = $(basename $(ECO_DEF_OUT))
+export ECO_ODB = $(ECO_BASE).odb
+export ECO_DEF_EXPORT = $(ECO_BASE)_export.def
+export ECO_DEF_IN ECO_NETS ECO_DEF_OUT
+
+define eco_database
+	$(call run_pnr,flow/eco_db.tcl) 2>&1 | tee $(ECO_BASE)_db.log
+	$(call run_pnr,flow/eco_export.tcl) 2>&1 | tee $(ECO_BASE)_export.log
+	python3 flow/eco_def.py compare --source $(ECO_DEF_OUT) --out $(ECO_DEF_EXPORT) | tee $(ECO_BASE)_export.txt
+endef
+
+.PHONY: eco-route eco-db
+eco-route:
+	@test -f "$(ECO_DEF_IN)" -a -f "$(ECO_NETS)" -a -n "$(ECO_DEF_OUT)" || \
+	  { echo "eco-route needs the files ECO_DEF_IN and ECO_NETS, and ECO_DEF_OUT"; exit 1; }
+	@mkdir -p $(dir $(ECO_DEF_OUT))
+	$(call run_pnr,flow/eco_route.tcl) 2>&1 | tee $(ECO_BASE)_route.log
+	$(eco_database)
+
+# The checks and database alone, for an ECO_DEF_OUT at hand
+eco-db:
+	@test -f "$(ECO_DEF_OUT)" || { echo "eco-db needs the file ECO_DEF_OUT"; exit 1; }
+	$(eco_database)
+
+# The GDS script finds the LEFs from the DEF's own folder, so an ECO's DEF
+# streams from wherever it lies
+.PHONY: eco-gds
+eco-gds:
+	@test -f "$(ECO_DEF_OUT)" || { echo "eco-gds needs ECO_DEF_OUT"; exit 1; }
+	klayout -zz -rd def_file=$(ECO_DEF_OUT) -rd gds_file=$(ECO_BASE).gds -r flow/gds.py 2>&1 | tee $(ECO_BASE)_gds.log
+
 # A script of one's own with a level's settings (make LEVEL=NAME tcl SCRIPT=FILE)
 .PHONY: tcl
 tcl:
