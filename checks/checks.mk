@@ -247,6 +247,53 @@ check-hold-buffers-faults:
 	  echo "caught $$netlist with $$power: $$(grep -m1 '^FAIL' <<< "$$out")"; \
 	done < $(HOLD_CASES)/faults.txt
 
+# METAL-ONLY ECO
+# Edited copies of the finished level, with the touched nets' wires destroyed,
+# routed by the ECO stage: pins moved to nets 2 to 6 um away and to an
+# unloaded output (short), and one pin to an unloaded output 50 um away (long)
+ECO_LAYOUT ?= $(OUT)/6_final.odb
+ECO_CHECK = $(CHECKS_OUT)/eco
+eco_edit = ECO_EDIT=$(1) ECO_EDIT_DB=$(ECO_LAYOUT) ECO_EDIT_DEF=$(ECO_CHECK)/$(1).def \
+  ECO_EDIT_NETS=$(ECO_CHECK)/$(1).nets $(call run_pnr,tests/cases/eco_route/edit.tcl)
+eco_route = $(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) eco-route \
+  ECO_DEF_IN=$(1) ECO_NETS=$(2) ECO_DEF_OUT=$(3)
+
+.PHONY: check-eco check-eco-faults
+check-eco:
+	@test -f $(ECO_LAYOUT) || { echo "FAIL ECO: no finished layout $(ECO_LAYOUT)"; exit 1; }
+	@rm -rf $(ECO_CHECK) && mkdir -p $(ECO_CHECK)
+	@for edit in short long; do \
+	  $(call eco_edit,$$edit) > $(ECO_CHECK)/$${edit}_edit.log 2>&1 || \
+	    { tail -5 $(ECO_CHECK)/$${edit}_edit.log; exit 1; }; \
+	  grep '^move' $(ECO_CHECK)/$${edit}_edit.log; \
+	  $(call eco_route,$(ECO_CHECK)/$$edit.def,$(ECO_CHECK)/$$edit.nets,$(ECO_CHECK)/$${edit}_routed.def) \
+	    > $(ECO_CHECK)/$$edit.log 2>&1 || { tail -5 $(ECO_CHECK)/$$edit.log; exit 1; }; \
+	  cat $(ECO_CHECK)/$${edit}_routed_route.txt $(ECO_CHECK)/$${edit}_routed_db.txt; \
+	  grep '^PASS' $(ECO_CHECK)/$${edit}_routed_export.txt; \
+	done
+
+# Each damaged result must fail the comparison or the database's checks, and
+# each damaged input the route, with its own message
+check-eco-faults:
+	@test -f $(ECO_CHECK)/short_routed.def || { echo "FAIL ECO faults: no routed ECO, run make check-eco first"; exit 1; }
+	@rm -rf $(ECO_CHECK)/faults
+	python3 tests/cases/eco_route/faults.py --source $(ECO_CHECK)/short.def --result $(ECO_CHECK)/short_routed.def \
+	  --nets $(ECO_CHECK)/short.nets $(addprefix --lef ,$(CELL_LEFS)) --out $(ECO_CHECK)/faults
+	@for fault in $(ECO_CHECK)/faults/*.def; do \
+	  name=$(ECO_CHECK)/faults/$$(basename $$fault .def); \
+	  if [ "$$(cat $$name.kind)" = result ]; then \
+	    run="python3 flow/eco_def.py compare --source $(ECO_CHECK)/short.def --out $$fault --nets $(ECO_CHECK)/short.nets"; \
+	  elif [ "$$(cat $$name.kind)" = database ]; then \
+	    run="$(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) eco-db ECO_DEF_OUT=$$fault"; \
+	  else \
+	    run="$(call eco_route,$$fault,$(ECO_CHECK)/short.nets,$${name}_routed.def)"; \
+	  fi; \
+	  if $$run > $$name.log 2>&1; then echo "ECO check passed the damaged copy $$(basename $$name)"; exit 1; fi; \
+	  grep -qF "$$(cat $$name.expect)" $$name.log || \
+	    { echo "ECO check failed $$(basename $$name) for another reason"; tail -5 $$name.log; exit 1; }; \
+	  echo "caught $$(basename $$name): $$(grep -m1 'FAIL\|FLOW-ERROR' $$name.log)"; \
+	done
+
 # LANDING CHECKS
 .PHONY: test
 test:
