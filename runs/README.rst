@@ -251,3 +251,14 @@ markers. Area is the standard-cell area.
      - 0
      - tile 2,752, unit 2,874
      - signoff_run.rst
+   * - metal-only ECO trials, short and long
+     - ffb7dd8, layout of 0b6ac93
+     - ``lrf_tile``
+     - ECO route and database of edited copies, six and two nets
+     - not run
+     - 
+     - not run
+     - 0
+     - 0
+     - 2,752 (unchanged)
+     - eco_route.rst

@@ -126,6 +126,19 @@ file, stage and commit. `make signoff` ends with it. The views are not
 committed. What integration needs to place and time the unit is in
 *Integration notes*.
 
+## Metal-only ECO
+
+A functional change to a finished layout can be made by rewiring cells that
+are already placed. The edited layout goes in as DEF, with the wires of the
+touched nets removed, and a list of those nets. `make eco-route` routes only
+those nets, holds every other wire, cell, pin, via and supply shape exactly,
+checks the whole result and writes its database beside the output
+(`make LEVEL=lrf_tile eco-route ECO_DEF_IN=FILE ECO_NETS=FILE ECO_DEF_OUT=FILE`,
+then `make eco-gds` for its GDS). On the 1.1 tile six touched nets routed in
+about 4 s with all other nets unchanged (*Metal-only ECO routing*).
+`make check-eco` and `make check-eco-faults` run that trial and the stage's
+bad inputs on a built level.
+
 ## Running
 
 The test command is `make test`, which CI runs through `.ci/run` in about ten
