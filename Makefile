@@ -183,6 +183,19 @@ handoff-level: gds views
 	    echo "$(TOP)_$$mode.sdc handoff $$commit $$(sha256sum < $(HANDOFF_DIR)/$(TOP)_$$mode.sdc | cut -c1-16)"; \
 	  done; } > $(HANDOFF_DIR)/manifest.txt
 
+# FUNCTIONAL ECO
+# A netlist synthesized from changed RTL, patched onto the finished level's
+# spare cells within the plan's bound on the distance to a spare group
+# (make LEVEL=NAME eco-patch NEW=FILE)
+ECO_REACH_lrf_tile = 20
+ECO_REACH_lrf_unit = 40
+
+.PHONY: eco-patch
+eco-patch:
+	@test -n "$(NEW)" || { echo "FAIL eco patch: give the new netlist as NEW=FILE"; exit 1; }
+	python3 flow/eco_patch.py --base $(OUT)/6_final.v --def $(OUT)/6_final.def --new $(NEW) \
+	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) --out $(OUT)/eco_patch
+
 # A script of one's own with a level's settings (make LEVEL=NAME tcl SCRIPT=FILE)
 .PHONY: tcl
 tcl:

@@ -126,15 +126,36 @@ file, stage and commit. `make signoff` ends with it. The views are not
 committed. What integration needs to place and time the unit is in
 *Integration notes*.
 
+## Functional ECO
+
+A change to the RTL of a finished level is patched onto its spare cells with
+metal only. The changed RTL is synthesized again, and `flow/eco_patch.py`
+compares that netlist with the level's finished one by random simulation in
+functional mode. Registers match by name, and an endpoint (register D, clock
+gate enable, macro input, output port) whose function changed is rebuilt from
+the spare roles, over base nets of the same function where they exist. Each
+gate takes a free spare within reach, which is the plan's bound on the distance
+to a spare group. A new register takes the spare flop, with a hold mux in
+front of D when its clock is gated.
+
+    make LEVEL=lrf_tile eco-patch NEW=path/to/1_synth.v   # writes build/lrf_tile/eco_patch/
+
+`edits.txt` lists the connections that the physical ECO makes, in order, with
+instance and net names as the layout holds them. `patch.txt` reports the
+changed endpoints, the new netlist's patch gates, the spare that each mapped
+gate uses and the touched nets. The script fails unless the edited base
+netlist equals the new one at every endpoint on fresh random patterns. The
+equivalence check of sign-off proves the result.
+
 ## Running
 
 The test command is `make test`, which CI runs through `.ci/run` in about ten
 minutes. It runs the reference model's tests, the benches and mutant checks of
 both levels, the tile's and the unit's flow through placement with their
 constraint, floorplan, scan, SLVT, four-state, latency and register checks and
-the bad inputs of each, the IR shares check on its written inputs, the
-equivalence check of the placed tile, and the sign-off command's early checks
-on both placed levels.
+the bad inputs of each, the IR shares check on its written inputs, the ECO
+patch script on its written case, the equivalence check of the placed tile,
+and the sign-off command's early checks on both placed levels.
 
     make signoff     # both levels from RTL to GDS, sign-off with --record, every own check, hand-off (about 46 min)
     make release     # the sign-off command's release bars on the built layouts (about 45 min)
