@@ -285,3 +285,31 @@ signoff:
 # figures that make signoff recorded
 release:
 	bash checks/release.sh
+
+# ECO PATCH
+# The patch engine on its written case: a base with one spare group and a
+# changed netlist must give the expected edits. The same change must fail
+# with the group's gates moved out of reach, and with no spares at all.
+ECO_CASES = tests/cases/eco_patch
+ECO_OUT = $(BUILD_ROOT)/checks/eco_patch
+eco_run = python3 flow/eco_patch.py --base $(ECO_CASES)/base.v --def $(1) --new $(ECO_CASES)/new.v \
+  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach 12 --out $(2)
+
+.PHONY: check-eco-patch
+check-eco-patch:
+	@rm -rf $(ECO_OUT) && mkdir -p $(ECO_OUT)
+	$(call eco_run,$(ECO_CASES)/base.def,$(ECO_OUT)/good) > $(ECO_OUT)/good.log 2>&1 || { cat $(ECO_OUT)/good.log; exit 1; }
+	sed -n '/^Changed endpoints/,/^$$/p' $(ECO_OUT)/good/patch.txt | diff $(ECO_CASES)/expected_changes.txt -
+	diff $(ECO_CASES)/expected_edits.txt $(ECO_OUT)/good/edits.txt
+	@grep '^PASS' $(ECO_OUT)/good.log
+	sed -E '/- spare_g00_(inv|nand2|nor2|and2|or2|xor2|xnor2|ao21|oa21) /s/\( ([0-9]+) [0-9]+ \)/( \1 27000 )/' \
+	  $(ECO_CASES)/base.def > $(ECO_OUT)/far.def
+	sed '/- spare_g/d' $(ECO_CASES)/base.def > $(ECO_OUT)/nospare.def
+	@for name in far nospare; do \
+	  if $(call eco_run,$(ECO_OUT)/$$name.def,$(ECO_OUT)/$$name) > $(ECO_OUT)/$$name.log 2>&1; then \
+	    echo "eco patch passed the bad input $$name.def"; exit 1; fi; \
+	  expect=$$(cat $(ECO_CASES)/$$name.expect) && [ -n "$$expect" ] || { echo "no message to expect for $$name.def"; exit 1; }; \
+	  grep -qF "$$expect" $(ECO_OUT)/$$name.log || \
+	    { echo "eco patch failed $$name.def for another reason"; cat $(ECO_OUT)/$$name.log; exit 1; }; \
+	  echo "caught $$name: $$(grep -m1 '^FAIL' $(ECO_OUT)/$$name.log)"; \
+	done

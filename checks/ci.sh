@@ -21,6 +21,9 @@ step model_tests python3 -m pytest -q tests
 step ir_shares_faults make check-ir-faults
 step hold_buffers_faults make check-hold-buffers-faults
 
+# The ECO patch engine on its written case and bad layouts
+step eco_patch make check-eco-patch
+
 # FUNCTION
 # Both levels' benches, mutants and coverage run side by side with the flow
 signoff_step ci_tile_function signoff/lrf_tile.toml --only lock,design,bench,mutants,coverage -j 3 > "$log/tile_function.out" 2>&1 &

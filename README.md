@@ -145,7 +145,8 @@ instance and net names as the layout holds them. `patch.txt` reports the
 changed endpoints, the new netlist's patch gates, the spare that each mapped
 gate uses and the touched nets. The script fails unless the edited base
 netlist equals the new one at every endpoint on fresh random patterns. The
-equivalence check of sign-off proves the result.
+equivalence check of sign-off proves the result. `make check-eco-patch` runs
+the script on its written case in `tests/cases/eco_patch/`.
 
 ## Running
 
