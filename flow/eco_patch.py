@@ -1621,6 +1621,7 @@ class Engine:
         self.realized = {}       # signature -> signal of each endpoint function built so far
         self.sink_signal = {}
         self.resubstituted = []
+        self.rebuilt = set()
         pool = {role: list(spares) for role, spares in self.free.items()}
 
         # Each endpoint is mapped with the roles of the spares left around it, and
@@ -1662,6 +1663,7 @@ class Engine:
                 penalties[short] = penalties.get(short, 1) + 1
             if mapped is not tree:
                 self.resubstituted.append((label, cost, len(self.gates) - saved[0]))
+                self.rebuilt.add(sink)
             self.sink_signal[sink] = signal
             self.realized.setdefault(target, signal)
         self.note(f"mapped the patch onto {len(self.gates)} spare gates and {len(patch.flops)} flops")
@@ -2097,9 +2099,14 @@ class Engine:
         self.reuse_choice = []
         counter = 0
 
+        # A layout patched before may hold eco nets already
+        taken = {net for _, pins in self.base.cells.values() for net in pins.values()} | set(self.base.outputs)
+
         def new_net():
             nonlocal counter
             counter += 1
+            while f"eco_net_{counter}" in taken:
+                counter += 1
             name = f"eco_net_{counter}"
             nets_created.append(name)
             return name
@@ -2264,6 +2271,16 @@ class Engine:
             report.line(f"{label}: {after} spare gates in place of {before} from the new netlist's gates")
         if not self.resubstituted:
             report.line("none")
+        used = set()
+        work = [tree for sink, tree in self.patch.sinks.items() if sink not in self.rebuilt]
+        while work:
+            for leaf in leaf_uses(work.pop(), {}):
+                if leaf[1][0] == "patch" and leaf[1][1] not in used:
+                    used.add(leaf[1][1])
+                    work.append(self.patch.nodes[leaf[1][1]][3])
+        replaced = sorted(node[0] for net, node in self.patch.nodes.items() if net not in used)
+        if replaced:
+            report.line(f"new-netlist gates left out: {', '.join(replaced)}")
         report.heading("Mapped gates on spares")
         for item, spare in self.assigned.items():
             far, target = self.distances[item]
