@@ -185,8 +185,8 @@ handoff-level: gds views
 
 # FUNCTIONAL ECO
 # A netlist synthesized from changed RTL, patched onto the finished level's
-# spare cells within the plan's bound on the distance to a spare group
-# (make LEVEL=NAME eco-patch NEW=FILE)
+# spare cells. The reach is the bound on a cell's distance to the centre of a
+# spare group. (make LEVEL=NAME eco-patch NEW=FILE)
 ECO_REACH_lrf_tile = 20
 ECO_REACH_lrf_unit = 40
 

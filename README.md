@@ -134,9 +134,10 @@ compares that netlist with the level's finished one by random simulation in
 functional mode. Registers match by name, and an endpoint (register D, clock
 gate enable, macro input, output port) whose function changed is rebuilt from
 the spare roles, over base nets of the same function where they exist. Each
-gate takes a free spare within reach, which is the plan's bound on the distance
-to a spare group. A new register takes the spare flop, with a hold mux in
-front of D when its clock is gated.
+gate takes a free spare within reach of the pins it connects: 20 um on the
+tile and 40 um at the top, the bound on any cell's distance to a spare group.
+A new register takes the spare flop, with a hold mux in front of D when its
+clock is gated.
 
     make LEVEL=lrf_tile eco-patch NEW=path/to/1_synth.v   # writes build/lrf_tile/eco_patch/
 
