@@ -183,6 +183,37 @@ handoff-level: gds views
 	    echo "$(TOP)_$$mode.sdc handoff $$commit $$(sha256sum < $(HANDOFF_DIR)/$(TOP)_$$mode.sdc | cut -c1-16)"; \
 	  done; } > $(HANDOFF_DIR)/manifest.txt
 
+# METAL-ONLY ECO STAGE
+# From a finished base level (ECO_BASE_DIR) and a netlist synthesized from the
+# changed RTL (ECO_NEW), the patch is mapped onto the base's spares, the
+# edits are applied to the base database, the touched nets alone are routed,
+# and the ECO's database, netlist, parasitics, GDS and views are written to
+# ECO_DIR, laid out as a level's build folder.
+ECO_BASE_DIR ?= $(BUILD_ROOT)/base/$(LEVEL)
+ECO_NEW ?= $(OUT)/1_synth.v
+ECO_DIR ?= $(BUILD_ROOT)/eco/$(LEVEL)
+
+.PHONY: metal-eco
+metal-eco:
+	@for file in 6_final.odb 6_final.def 6_final.v; do \
+	  test -f $(ECO_BASE_DIR)/$$file || { echo "FAIL metal ECO: no base $(ECO_BASE_DIR)/$$file"; exit 1; }; done
+	@test -f $(ECO_NEW) || { echo "FAIL metal ECO: no new netlist $(ECO_NEW)"; exit 1; }
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	python3 flow/eco_patch.py --base $(ECO_BASE_DIR)/6_final.v --def $(ECO_BASE_DIR)/6_final.def --new $(ECO_NEW) \
+	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) --out $(ECO_DIR)/patch 2>&1 | tee $(ECO_DIR)/logs/eco_patch.log
+	ECO_BASE_DB=$(ECO_BASE_DIR)/6_final.odb ECO_EDITS=$(ECO_DIR)/patch/edits.txt ECO_DEF_IN=$(ECO_DIR)/edited.def \
+	  ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_apply.tcl) 2>&1 | tee $(ECO_DIR)/logs/eco_apply.log
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) eco-route ECO_DEF_IN=$(ECO_DIR)/edited.def \
+	  ECO_NETS=$(ECO_DIR)/touched.txt ECO_DEF_OUT=$(ECO_DIR)/6_final.def
+	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_finish.tcl) 2>&1 | tee $(ECO_DIR)/logs/6_final.log
+	klayout -zz -rd def_file=$(ECO_DIR)/6_final.def -rd gds_file=$(ECO_DIR)/6_final.gds -r flow/gds.py 2>&1 | tee $(ECO_DIR)/logs/6_final_gds.log
+	for corner in ss ff tt; do \
+	  STAGE_DIR=$(ECO_DIR) VIEW_SOURCE=6_final VIEW_DIR=views VIEW_CORNER=$$corner \
+	    $(call run_pnr,flow/views.tcl) 2>&1 | tee $(ECO_DIR)/logs/views_$$corner.log; \
+	done
+	cp $(ECO_DIR)/6_final.v $(ECO_DIR)/views/$(TOP).v
+	cat $(ECO_DIR)/reports/6_final.txt | head -5
+
 # FUNCTIONAL ECO
 # A netlist synthesized from changed RTL, patched onto the finished level's
 # spare cells. The reach is the bound on a cell's distance to the centre of a

@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] common.tcl]
+read_libraries
+read_db $::env(ECO_BASE_DB)
+set block [ord::get_db_block]
+
+# BASE CELLS
+# A metal-only change rewires cells that are already placed. Every cell of the
+# base keeps its name, master, place and orientation, which is checked after
+# the edits.
+proc cell_table {} {
+  set table {}
+  foreach inst [$::block getInsts] {
+    dict set table [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $table
+}
+set cells_before [cell_table]
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "PIN/[$bterm getName]"
+  }
+  lsort $pins
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    fail "the edits name net $name, which the base lacks"
+  }
+  return $net
+}
+
+proc find_pin {inst pin} {
+  if {$inst eq "PIN"} {
+    set port [$::block findBTerm $pin]
+    if {$port eq "NULL"} {
+      fail "the edits name port $pin, which the base lacks"
+    }
+    return $port
+  }
+  set cell [$::block findInst $inst]
+  if {$cell eq "NULL"} {
+    fail "the edits name cell $inst, which the base lacks"
+  }
+  set iterm [$cell findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "cell $inst has no pin $pin"
+  }
+  return $iterm
+}
+
+# EDITS
+# Each net whose pins change is touched, and is routed again in full. Spares
+# and their ties are dont_touch, which the database holds against any edit,
+# so it is lifted while the edits are made and set again after.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
+set touched {}
+set before {}
+set channel [open $::env(ECO_EDITS)]
+set number 0
+foreach line [split [read $channel] \n] {
+  incr number
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    net {
+      if {[$block findNet [lindex $words 1]] ne "NULL"} {
+        fail "line $number: net [lindex $words 1] is in the base already"
+      }
+      dict set before [lindex $words 1] {}
+      odb::dbNet_create $block [lindex $words 1]
+      dict set touched [lindex $words 1] 1
+    }
+    connect {
+      lassign $words verb inst pin name
+      set net [find_net $name]
+      if {![dict exists $before $name]} {
+        dict set before $name [net_pins $net]
+      }
+      [find_pin $inst $pin] connect $net
+      dict set touched $name 1
+    }
+    disconnect {
+      lassign $words verb inst pin
+      set item [find_pin $inst $pin]
+      set net [$item getNet]
+      if {$net eq "NULL"} {
+        fail "line $number: $inst/$pin is on no net"
+      }
+      if {![dict exists $before [$net getName]]} {
+        dict set before [$net getName] [net_pins $net]
+      }
+      $item disconnect
+      dict set touched [$net getName] 1
+    }
+    default {
+      fail "line $number of $::env(ECO_EDITS) is no edit: $line"
+    }
+  }
+}
+close $channel
+
+foreach object $held {
+  $object setDoNotTouch 1
+}
+
+if {[cell_table] ne $cells_before} {
+  fail "the edits would move, change or remove a cell of the base"
+}
+
+# A net that ends with the pins it had is not touched
+set report [open $::env(ECO_NETS) w]
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[dict get $before $name] eq [net_pins $net]} {
+    continue
+  }
+  if {[$net isSpecial]} {
+    fail "the edits touch special net $name"
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    fail "the edits touch clock net $name"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts $report $name
+  incr rerouted
+}
+close $report
+puts "ECO: $rerouted nets touched"
+write_def $::env(ECO_DEF_IN)
