@@ -27,6 +27,7 @@ OUT = $(STAGE_DIR)
 
 include tools/tools.mk
 include checks/checks.mk
+include flow/eco.mk
 
 FLOW_COMMON = flow/common.tcl flow/asap7.mk $(LEVEL_DIR)/config.mk $(SDC_FILES) $(MACRO_VIEWS)
 
