@@ -338,7 +338,9 @@ test:
 # The whole unit with the tiles' netlists and parasitics, each mode and
 # corner in a session of its own
 FLAT_DIR = $(BUILD_ROOT)/checks/flat
-FLAT_RUN = TILE_BUILD=$(BUILD_ROOT)/lrf_tile UNIT_BUILD=$(BUILD_ROOT)/lrf_unit TILES=16 \
+FLAT_TILE_BUILD ?= $(BUILD_ROOT)/lrf_tile
+FLAT_UNIT_BUILD ?= $(BUILD_ROOT)/lrf_unit
+FLAT_RUN = TILE_BUILD=$(FLAT_TILE_BUILD) UNIT_BUILD=$(FLAT_UNIT_BUILD) TILES=16 \
   $(call run_pnr,checks/flat_timing.tcl)
 
 .PHONY: check-flat check-flat-faults

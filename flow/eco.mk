@@ -50,3 +50,55 @@ eco-copy-faults:
 	@for name in stale_trial silent_trial; do \
 	  test ! -e $(BUILD_ROOT)/eco/$$name || { echo "eco copy left the copy of $$name behind"; exit 1; }; \
 	done
+
+# TRIAL RUN
+# make eco-trial TRIAL=NAME carries a trial out on the finished levels of this
+# build. The copy takes them as its base, synthesizes the changed RTL, runs
+# the metal-only ECO stage into build/ECO, runs the scan and spare checks on
+# the ECO's netlist and layout, and signs the ECO off with the trial's own
+# configuration. A trial of the tile is also seen from the unit: the base
+# unit, unchanged, with the ECO tile's views and GDS.
+ECO_TRIAL_LEVEL = $(if $(findstring unit,$(TRIAL)),lrf_unit,lrf_tile)
+ECO_TRIAL_NAME = $(subst _trial,-trial,$(TRIAL))
+ECO_TRIAL_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) THREADS=$(THREADS)
+
+.PHONY: eco-trial
+eco-trial:
+	@for level in lrf_tile lrf_unit; do \
+	  test -f $(BUILD_ROOT)/$$level/6_final.odb || { echo "FAIL eco trial: no finished $$level in $(BUILD_ROOT)"; exit 1; }; done
+	$(MAKE) --no-print-directory eco-copy TRIAL=$(TRIAL)
+	mkdir -p $(ECO_COPY)/build/base
+	cp -r $(BUILD_ROOT)/lrf_tile $(BUILD_ROOT)/lrf_unit $(ECO_COPY)/build/base/
+# The unit's trial synthesizes against the base tile's views, which the
+# copy takes with their stamps, so that make finds them up to date
+	test $(ECO_TRIAL_LEVEL) = lrf_tile || cp -r $(BUILD_ROOT)/lrf_tile $(ECO_COPY)/build/
+	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) synth
+	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) metal-eco ECO_BASE_DIR=build/base/$(ECO_TRIAL_LEVEL) \
+	  ECO_NEW=build/$(ECO_TRIAL_LEVEL)/1_synth.v ECO_DIR=build/ECO
+	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) check-scan LEVEL_NETLIST=build/ECO/6_final.v \
+	  BLOCK_NETLISTS=build/base/lrf_tile/6_final.v
+	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) check-spares SPARES_DEF=build/ECO/6_final.def SPARES_LAYOUT=eco \
+	  OUT=build/ECO
+	cd $(ECO_COPY) && signoff run signoff/$(TRIAL).toml --out build/signoff/$(ECO_TRIAL_NAME) \
+	  > build/signoff_$(TRIAL).log 2>&1 || true
+	tail -3 $(ECO_COPY)/build/signoff_$(TRIAL).log
+	test $(ECO_TRIAL_LEVEL) = lrf_unit || $(MAKE) --no-print-directory eco-trial-unit TRIAL=$(TRIAL)
+
+# The base unit with the ECO tile: its DEF as it was, its GDS merged again
+# with the ECO tile's GDS, and flat timing with the ECO tile's netlist and
+# parasitics
+eco-trial-unit:
+	mkdir -p $(ECO_COPY)/build/ECO/lrf_unit
+	cp $(ECO_COPY)/build/base/lrf_unit/6_final.def $(ECO_COPY)/build/ECO/lrf_unit/
+	$(ECO_TRIAL_MAKE) LEVEL=lrf_unit TILE_VIEW_DIR=build/ECO/views TILE_GDS=build/ECO/6_final.gds eco-restream \
+	  RESTREAM_DEF=build/ECO/lrf_unit/6_final.def
+	$(ECO_TRIAL_MAKE) LEVEL=lrf_unit check-flat FLAT_TILE_BUILD=build/ECO FLAT_UNIT_BUILD=build/base/lrf_unit
+	cd $(ECO_COPY) && signoff run signoff/lrf_unit_tile_trial.toml --out build/signoff/lrf_unit-tile_trial \
+	  > build/signoff_lrf_unit_tile_trial.log 2>&1 || true
+	tail -3 $(ECO_COPY)/build/signoff_lrf_unit_tile_trial.log
+
+# A level's DEF streamed again with the cells' and blocks' GDS of the settings
+.PHONY: eco-restream
+eco-restream:
+	klayout -zz -rd def_file=$(RESTREAM_DEF) -rd gds_file=$(basename $(RESTREAM_DEF)).gds -r flow/gds.py \
+	  2>&1 | tee $(basename $(RESTREAM_DEF))_gds.log
