@@ -149,6 +149,13 @@ $(OUT)/routed.png $(OUT)/routed_cells.png &: $(OUT)/stamps/image_routed
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_NAME=routed \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl 2>&1 | tee $(OUT)/logs/image_routed.log
 
+# The spare groups over the level's cells
+$(OUT)/spares.png: $(OUT)/6_final.def flow/spare_picture.py
+	klayout -zz -rd def_file=$< -rd png_file=$@ -r flow/spare_picture.py 2>&1 | tee $(OUT)/logs/spares_picture.log
+
+doc/images/$(TOP)_spares.png: $(OUT)/spares.png
+	convert $< -colors 16 $@
+
 # The committed picture is scaled down and cut to 32 colours to stay small. A
 # level whose power grid hides its cells sets DOC_PICTURE = routed_cells.
 DOC_PICTURE ?= routed

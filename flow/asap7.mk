@@ -20,6 +20,10 @@ export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export ROUTING_LAYERS = M2-M6
 export CLOCK_LAYERS = $(ROUTING_LAYERS)
+
+# A metal-only ECO wires spares that lie within 20 um (tile) or 40 um (top) of
+# the logic they serve, which M2 to M4 reach, so that M5 and above are kept
+export ECO_ROUTING_LAYERS = M2-M4
 # Cells whose GDS may be empty; a level with such macros names them
 export GDS_ALLOW_EMPTY =
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -26,7 +26,7 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(ECO_DEF_IN)
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_routing_layers -signal $::env(ECO_ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Names may come as the DEF writes them, with escaped brackets
 set names {}
@@ -73,7 +73,7 @@ foreach net [$block getNets] {
 puts "held $held nets as special wiring, routing [llength $touched]"
 
 # ROUTE
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $layer_adjustment
+set_global_routing_layer_adjustment $::env(ECO_ROUTING_LAYERS) $layer_adjustment
 set congestion ${base}_congestion.rpt
 file delete $congestion
 if {[catch {global_route -congestion_report_file $congestion} message]} {
