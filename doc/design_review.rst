@@ -3,8 +3,10 @@ Design review
 
 The plan was read against the requirements before any design work, once for
 normal operation, once for limits, errors and mode changes, and once against
-the budgets. A second reading of the plan later added rows S1 and S2. Each row
-below was shown with a concrete failing case, and the plan was fixed as stated.
+the budgets. A second reading of the plan later added rows S1 and S2, and the
+reading of the spare-cell and metal-only ECO plan of release 1.2 added rows E1
+to E5. Each row below was shown with a concrete failing case, and the plan was
+fixed as stated.
 The last column names the bench run or flow run that covers the row. A row
 whose run has not been made yet says so.
 
@@ -114,3 +116,45 @@ whose run has not been made yet says so.
        the 16 segments span the whole permitted cutoff.
      - the reference model's kernel accuracy test in the model tests, seen
        to fail on a copy of the model that takes r\ :sup:`2`\ [31:28]
+   * - E1
+     - A spare flop off the scan chains, once an ECO puts it to use, leaves
+       a working flop outside full scan. One on a chain has a loaded QN, and
+       a check that wants every spare output unloaded would fail it.
+     - medium
+     - The spare flops are stitched into the chains with D tied, and the
+       spare check exempts their scan pins and the chain link from QN.
+     - the scan shift check on each trial's ECO layout, and the spare check's
+       bad inputs (a spare flop whose QN drives logic)
+   * - E2
+     - A tile ECO shifts the tile's timing or insertion delay, while only the
+       tile is signed off and the unit holds a few ps of hold.
+     - high
+     - The tile's trial is also seen from the unit: the unit's layout
+       unchanged, with the changed tile's views and GDS.
+     - the unit's trial configuration for the tile's ECO: levels, timing,
+       flat timing, DRC and LVS
+   * - E3
+     - A trial run through the level's own configuration judges the ECO
+       layout against the unpatched RTL and the locked bench.
+     - medium
+     - Each trial is a patch of the RTL and the model, applied to a copy whose
+       vectors come from the patched model, with its own configuration and a
+       ``[frozen]`` table on the base layout.
+     - each trial's sign-off run, with its expected verdict stated first
+   * - E4
+     - A hold miss on the ECO's new register can't be mended in metal when
+       the spare groups hold no delay cell.
+     - medium
+     - Every group holds three buffers and the delay cells HB1xp67 to
+       HB4xp67.
+     - the trials' hold at FF in their sign-off runs
+   * - E5
+     - The router moves neighbouring wires and clock trunks, and a stock ECO
+       round removes fill and legalizes again, so the base layers would
+       change.
+     - high
+     - The ECO routes the touched nets alone, with every other net held as
+       fixed special wiring, and moves no cell. The frozen check holds the
+       base layers, the clock tree and the layers from M5 up.
+     - the trials' frozen check, and the record of the rerouted nets and the
+       changed layers
