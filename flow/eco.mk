@@ -31,6 +31,7 @@ eco-copy:
 	  echo "vectors changed by $(TRIAL):" $$changed
 	@ls $(ECO_TRIAL)/*.toml > /dev/null 2>&1 || { echo "FAIL eco copy: no sign-off configuration in $(ECO_TRIAL)"; exit 1; }
 	cp $(ECO_TRIAL)/*.toml $(ECO_COPY)/signoff/
+	test ! -f $(ECO_TRIAL)/pending || cat $(ECO_TRIAL)/pending >> $(ECO_COPY)/signoff/pending
 
 # A patch written against other sources, and a trial that moves no vector,
 # must each stop the copy with its own message
@@ -61,6 +62,8 @@ eco-copy-faults:
 ECO_TRIAL_LEVEL = $(if $(findstring unit,$(TRIAL)),lrf_unit,lrf_tile)
 ECO_TRIAL_NAME = $(subst _trial,-trial,$(TRIAL))
 ECO_TRIAL_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) THREADS=$(THREADS)
+# ECO_RECORD=--record writes the trials' figures into the copy's run table
+ECO_RECORD ?=
 
 .PHONY: eco-trial
 eco-trial:
@@ -79,7 +82,7 @@ eco-trial:
 	  BLOCK_NETLISTS=build/base/lrf_tile/6_final.v
 	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) check-spares SPARES_DEF=build/ECO/6_final.def SPARES_LAYOUT=eco \
 	  OUT=build/ECO
-	cd $(ECO_COPY) && signoff run signoff/$(TRIAL).toml --out build/signoff/$(ECO_TRIAL_NAME) \
+	cd $(ECO_COPY) && signoff run signoff/$(TRIAL).toml --out build/signoff/$(ECO_TRIAL_NAME) $(ECO_RECORD) \
 	  > build/signoff_$(TRIAL).log 2>&1 || true
 	tail -3 $(ECO_COPY)/build/signoff_$(TRIAL).log
 	test $(ECO_TRIAL_LEVEL) = lrf_unit || $(MAKE) --no-print-directory eco-trial-unit TRIAL=$(TRIAL)
@@ -92,8 +95,10 @@ eco-trial-unit:
 	cp $(ECO_COPY)/build/base/lrf_unit/6_final.def $(ECO_COPY)/build/ECO/lrf_unit/
 	$(ECO_TRIAL_MAKE) LEVEL=lrf_unit TILE_VIEW_DIR=build/ECO/views TILE_GDS=build/ECO/6_final.gds eco-restream \
 	  RESTREAM_DEF=build/ECO/lrf_unit/6_final.def
+	cd $(ECO_COPY) && python3 flow/eco_def.py compare --source build/base/lrf_unit/6_final.def \
+	  --out build/ECO/lrf_unit/6_final.def | tee build/ECO/lrf_unit/held.txt
 	$(ECO_TRIAL_MAKE) LEVEL=lrf_unit check-flat FLAT_TILE_BUILD=build/ECO FLAT_UNIT_BUILD=build/base/lrf_unit
-	cd $(ECO_COPY) && signoff run signoff/lrf_unit_tile_trial.toml --out build/signoff/lrf_unit-tile_trial \
+	cd $(ECO_COPY) && signoff run signoff/lrf_unit_tile_trial.toml --out build/signoff/lrf_unit-tile_trial $(ECO_RECORD) \
 	  > build/signoff_lrf_unit_tile_trial.log 2>&1 || true
 	tail -3 $(ECO_COPY)/build/signoff_lrf_unit_tile_trial.log
 

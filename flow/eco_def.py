@@ -9,6 +9,7 @@ from collections import defaultdict
 SECTIONS = {"VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "BLOCKAGES",
             "REGIONS", "GROUPS", "PROPERTYDEFINITIONS", "STYLES", "FILLS", "SCANCHAINS", "PINPROPERTIES",
             "COMPONENTMASKSHIFT", "SLOTS"}
+UNNAMED = {"BLOCKAGES", "FILLS", "SLOTS"}
 WIRING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
@@ -55,6 +56,9 @@ class Def:
             if line.rstrip().endswith(";"):
                 words = self.lines[current[0]].split()
                 key = words[1] if len(words) > 1 else ""
+                # Blockages and fills have no names, so they go by their place
+                if name in UNNAMED:
+                    key = f"{key} {len(names)}"
                 if key in statements:
                     raise DefError(f"{self.path}: {name} names {key} twice")
                 statements[key] = (current[0], current[1])
