@@ -23,8 +23,10 @@ step ir_shares_faults make check-ir-faults
 step hold_buffers_faults make check-hold-buffers-faults
 step spares_faults make check-spares-faults
 
-# The ECO patch engine on its written case and bad layouts
+# The ECO patch engine on its written case and bad layouts, and the trial
+# copies on a stale patch and a trial that changes no vector
 step eco_patch make check-eco-patch
+step eco_copy_faults make eco-copy-faults
 
 # FUNCTION
 # Both levels' benches, mutants and coverage run side by side with the flow
