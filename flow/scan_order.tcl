@@ -334,13 +334,8 @@ proc chain_length {from flops to} {
 }
 
 proc sweep_buffers {net} {
-  if {[llength [$net getBTerms]]} {
+  if {[load_count $net]} {
     return
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
   }
   set driver [net_driver $net]
   if {$driver ne "" && [is_buffer [$driver getInst]]} {
