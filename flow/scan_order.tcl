@@ -1,10 +1,11 @@
-# Once the clock tree stands, the chains are stitched again in the order of
-# the tree. Neighbours in a chain then share a leaf where they can, so that a
-# link's launch and capture clocks part only after the leaf, and hold repair
-# has little to pad. Leaves follow each other in the tree's own order, each
-# branch's children from the latest clocked to the earliest, so that a link
-# between two leaves mostly runs into a flop that is clocked no later than
-# its launch. The chains keep their count, ports and lengths.
+# Once the clock tree stands, the chains are stitched again along the tree.
+# Leaves whose paths part low in the tree form a group, and the groups follow
+# the tree's own order, each branch's children from the latest clocked to the
+# earliest, so that a link between groups mostly runs into a flop that is
+# clocked no later than its launch. Within a group the walk goes by place,
+# and each link is priced by its length and by how far its foreseen hold
+# slack falls short of the repair's margin, so that hold repair has little to
+# pad. The chains keep their count, ports and lengths.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -120,6 +121,7 @@ proc sources_of_inputs {} {
 
 # CHAINS AS STITCHED
 set chains {}
+set present_links {}
 set moved_pins {}
 set total 0
 foreach port_index $scan_ports {
@@ -139,6 +141,9 @@ foreach port_index $scan_ports {
     }
     if {$head eq ""} {
       set head [[$object findITerm SI] getNet]
+    }
+    if {[[$object findITerm SI] getNet] eq $net && [llength $flops]} {
+      dict set present_links [lindex $flops end] $object
     }
     lappend flops $object
     set net [[$object findITerm QN] getNet]
@@ -173,8 +178,8 @@ if {$total != [llength $all_flops]} {
 }
 
 # CLOCK PATHS
-# Each flop's path runs from its leaf driver up to the clock port, and its
-# clock arrives at the fast corner, where hold binds
+# Each flop's path runs from its leaf driver up to the clock port. Arrivals
+# are read at the fast corner, where hold binds, as early and late times.
 proc clock_path {inst} {
   set path {}
   set net [[$inst findITerm CLK] getNet]
@@ -185,6 +190,7 @@ proc clock_path {inst} {
     }
     set cell [$driver getInst]
     set path [linsert $path 0 [$cell getName]]
+    set ::node_pin([$cell getName]) [pin_name $driver]
     set input [$cell findITerm A]
     if {$input eq "NULL"} {
       set input [$cell findITerm CLK]
@@ -196,33 +202,74 @@ proc clock_path {inst} {
   }
 }
 
-proc clock_arrival {inst} {
-  set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+proc clock_arrival {pin} {
   with_output_to_variable text {
-    report_arrival -scene ff -digits 3 $pin
+    report_arrival -scene ff -digits 3 [get_pins [string map {\\ {}} $pin]]
   }
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    fail "no clock arrival at [$inst getName]"
+    fail "no clock arrival at $pin"
   }
-  expr {($early + $late) / 2.0}
+  list $early $late
 }
 
-# TREE ORDER
-# A node of the tree is its path from the root. Flops hang on the node of
-# their leaf driver, and children are visited latest first.
-set children {}
+proc node_arrival {node} {
+  if {![info exists ::node_arrivals($node)]} {
+    set ::node_arrivals($node) [clock_arrival $::node_pin($node)]
+  }
+  return $::node_arrivals($node)
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
 set members {}
-set arrivals {}
 foreach inst $all_flops {
   set path [clock_path $inst]
   dict lappend members $path $inst
-  set arrival [clock_arrival $inst]
-  dict set arrivals $inst $arrival
-  for {set depth 0} {$depth < [llength $path]} {incr depth} {
-    set node [lrange $path 0 $depth]
-    dict lappend sums $node $arrival
+  lassign [clock_arrival "[$inst getName]/CLK"] early($inst) late($inst)
+  set arrival($inst) [expr {($early($inst) + $late($inst)) / 2.0}]
+  set leaf($inst) $path
+  set leaf_id($inst) [lsearch -exact [dict keys $members] $path]
+  set position($inst) [location $inst]
+}
+
+# GROUPS
+# A leaf joins the highest node of its path whose clock arrives at most 40 ps
+# before the leaf's flops. Below such a node the derates part a launch's early
+# clock from a capture's late one by about 6 ps on the tile, so links may
+# cross between its leaves.
+set group_depth 40
+set groups {}
+dict for {path flops} $members {
+  set leaf_arrival [mean [lmap inst $flops {set arrival($inst)}]]
+  set depth [llength $path]
+  for {set index 0} {$index < [llength $path]} {incr index} {
+    if {[mean [node_arrival [lindex $path $index]]] >= $leaf_arrival - $group_depth} {
+      set depth [expr {$index + 1}]
+      break
+    }
+  }
+  dict lappend groups [lrange $path 0 [expr {$depth - 1}]] {*}$flops
+}
+
+# TREE ORDER
+# Groups follow the tree, each branch's children from the latest clocked to
+# the earliest. Children whose mean arrivals lie within 5 ps of the latest
+# left are taken nearest first from the last group.
+set sibling_window 5
+set children {}
+set sums {}
+set places {}
+dict for {group flops} $groups {
+  for {set depth 0} {$depth < [llength $group]} {incr depth} {
+    set node [lrange $group 0 $depth]
+    foreach inst $flops {
+      dict lappend sums $node $arrival($inst)
+      dict lappend places $node $position($inst)
+    }
     if {$depth > 0} {
-      set parent [lrange $path 0 [expr {$depth - 1}]]
+      set parent [lrange $group 0 [expr {$depth - 1}]]
       if {![dict exists $children $parent] || $node ni [dict get $children $parent]} {
         dict lappend children $parent $node
       }
@@ -230,39 +277,64 @@ foreach inst $all_flops {
   }
 }
 
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+proc centre {points} {
+  list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]
 }
 
 proc groups_under {node} {
   set parts {}
-  if {[dict exists $::members $node]} {
-    lappend parts [list [mean [lmap inst [dict get $::members $node] {dict get $::arrivals $inst}]] [list $node]]
+  if {[dict exists $::groups $node]} {
+    set flops [dict get $::groups $node]
+    lappend parts [list [mean [lmap inst $flops {set ::arrival($inst)}]] group $node \
+      [centre [lmap inst $flops {set ::position($inst)}]]]
   }
   if {[dict exists $::children $node]} {
     foreach child [dict get $::children $node] {
-      lappend parts [list [mean [dict get $::sums $child]] [groups_under $child]]
+      lappend parts [list [mean [dict get $::sums $child]] branch $child [centre [dict get $::places $child]]]
     }
   }
-  set groups {}
-  foreach part [lsort -real -decreasing -index 0 $parts] {
-    lappend groups {*}[lindex $part 1]
+  set parts [lsort -real -decreasing -index 0 $parts]
+  set found {}
+  while {[llength $parts]} {
+    set latest [lindex $parts 0 0]
+    set pick 0
+    set reach {}
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+      lassign [lindex $parts $index] mean_arrival kind child centre
+      if {$mean_arrival < $latest - $::sibling_window} {
+        break
+      }
+      set gap [distance $::cursor $centre]
+      if {![llength $reach] || $gap < $reach} {
+        set reach $gap
+        set pick $index
+      }
+    }
+    lassign [lindex $parts $pick] mean_arrival kind child centre
+    set parts [lreplace $parts $pick $pick]
+    if {$kind eq "group"} {
+      lappend found $child
+      set ::cursor $centre
+    } else {
+      lappend found {*}[groups_under $child]
+    }
   }
-  return $groups
+  return $found
 }
 
-set roots [lsort -unique [lmap path [dict keys $members] {lrange $path 0 0}]]
-set groups {}
+set cursor [port_location "scan_in\[[lindex $scan_ports 0]\]"]
+set roots [lsort -unique [lmap group [dict keys $groups] {lrange $group 0 0}]]
+set group_order {}
 foreach root $roots {
-  lappend groups {*}[groups_under $root]
+  lappend group_order {*}[groups_under $root]
 }
 
 # CUT
 # The tree's order is cut into chains of equal length, and each piece goes to
 # the port pair nearest its flops
 set sequence {}
-foreach group $groups {
-  lappend sequence {*}[lmap inst [dict get $members $group] {list $group $inst}]
+foreach group $group_order {
+  lappend sequence {*}[lmap inst [dict get $groups $group] {list $group $inst}]
 }
 set count [llength $scan_ports]
 set pieces {}
@@ -274,17 +346,6 @@ for {set piece 0} {$piece < $count} {incr piece} {
   }
   lappend pieces [lrange $sequence $start [expr {$start + $size - 1}]]
   incr start $size
-}
-
-proc piece_centre {piece} {
-  set x 0.0
-  set y 0.0
-  foreach entry $piece {
-    lassign [location [lindex $entry 1]] flop_x flop_y
-    set x [expr {$x + $flop_x}]
-    set y [expr {$y + $flop_y}]
-  }
-  list [expr {$x / [llength $piece]}] [expr {$y / [llength $piece]}]
 }
 
 proc permutations {items} {
@@ -300,7 +361,7 @@ proc permutations {items} {
   return $result
 }
 
-set centres [lmap piece $pieces {piece_centre $piece}]
+set centres [lmap piece $pieces {centre [lmap entry $piece {set position([lindex $entry 1])}]}]
 set ports {}
 foreach port_index $scan_ports {
   set in [port_location "scan_in\[$port_index\]"]
@@ -318,10 +379,185 @@ foreach order [permutations [lsearch -all [lrepeat $count x] x]] {
   }
 }
 
+# HOLD FORECAST
+# The skew of a link is the hold check's clock part: the launch's early and
+# the capture's late arrival, each counted from the node where their paths
+# part. A flop's clearance, what its clock-to-output leaves over the check, is
+# its present link's hold slack less that link's skew, and a new link's slack
+# is foreseen as the clearance plus the new skew. A flop without a direct
+# link as stitched takes the median clearance.
+proc skew {launch capture} {
+  set key "$::leaf_id($launch) $::leaf_id($capture)"
+  if {![info exists ::parting($key)]} {
+    set node ""
+    foreach launch_node $::leaf($launch) capture_node $::leaf($capture) {
+      if {$launch_node ne $capture_node} {
+        break
+      }
+      set node $launch_node
+    }
+    set ::parting($key) [expr {$node eq "" ? {0 0} : [node_arrival $node]}]
+  }
+  lassign $::parting($key) node_early node_late
+  expr {($::early($launch) - $node_early) - ($::late($capture) - $node_late)}
+}
+
+set clearances {}
+dict for {launch capture} $present_links {
+  set slack [get_property [get_pins [string map {\\ {}} [$capture getName]]/SI] slack_min]
+  if {[string is double -strict $slack]} {
+    set clearance($launch) [expr {$slack - [skew $launch $capture]}]
+    lappend clearances $clearance($launch)
+  }
+}
+if {![llength $clearances]} {
+  fail "no hold slack on any scan link as stitched"
+}
+set typical_clearance [lindex [lsort -real $clearances] [expr {[llength $clearances] / 2}]]
+foreach inst $all_flops {
+  if {![info exists clearance($inst)]} {
+    set clearance($inst) $typical_clearance
+  }
+}
+
+# A link is priced by its length in um, and one foreseen under the repair's
+# hold margin plus 1 ps adds 1 um for each ps it falls short. A delay cell
+# pads about 13 ps at FF, so a link that needs one weighs about 13 um more.
+set hold_target [expr {$hold_margin + 1}]
+set hold_weight 1.0
+proc foreseen_slack {launch capture} {
+  expr {$::clearance($launch) + [skew $launch $capture]}
+}
+
+proc link_cost {from to} {
+  set key "$from $to"
+  if {![info exists ::link_costs($key)]} {
+    set cost [expr {[distance $::position($from) $::position($to)] / double($::dbu)}]
+    if {[info exists ::clearance($from)] && [info exists ::clearance($to)]} {
+      set short [expr {$::hold_target - [foreseen_slack $from $to]}]
+      if {$short > 0} {
+        set cost [expr {$cost + $::hold_weight * $short}]
+      }
+    }
+    set ::link_costs($key) $cost
+  }
+  return $::link_costs($key)
+}
+
+# WALK
+# Within a group the walk takes the cheapest flop next. That leaves a few
+# flops behind that lie far from the rest, so stretches of the group are then
+# reversed and single flops moved wherever the walk gets cheaper, the links
+# into the next group included.
+proc walk {start entries finish} {
+  set order [list $start]
+  set blocks {}
+  while {[llength $entries]} {
+    set group [lindex $entries 0 0]
+    set left {}
+    set rest {}
+    foreach entry $entries {
+      if {[lindex $entry 0] eq $group} {
+        lappend left [lindex $entry 1]
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend blocks [llength $order] [expr {[llength $order] + [llength $left] - 1}]
+    while {[llength $left]} {
+      set previous [lindex $order end]
+      set pick 0
+      set reach {}
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        set cost [link_cost $previous [lindex $left $index]]
+        if {![llength $reach] || $cost < $reach} {
+          set reach $cost
+          set pick $index
+        }
+      }
+      lappend order [lindex $left $pick]
+      set left [lreplace $left $pick $pick]
+    }
+    set entries $rest
+  }
+  lappend order $finish
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set changed 0
+    foreach {first last} $blocks {
+      incr changed [reverse_stretches order $first $last]
+      incr changed [move_flops order $first $last]
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $order
+}
+
+proc reverse_stretches {name first last} {
+  upvar 1 $name order
+  set changed 0
+  for {set i $first} {$i < $last} {incr i} {
+    set before [lindex $order [expr {$i - 1}]]
+    set head [lindex $order $i]
+    set entry [link_cost $before $head]
+    set forward 0.0
+    set backward 0.0
+    for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+      set tail [lindex $order $j]
+      set after [lindex $order [expr {$j + 1}]]
+      set inner [lindex $order [expr {$j - 1}]]
+      set forward [expr {$forward + [link_cost $inner $tail]}]
+      set backward [expr {$backward + [link_cost $tail $inner]}]
+      set old [expr {$entry + [link_cost $tail $after] + $forward}]
+      set new [expr {[link_cost $before $tail] + [link_cost $head $after] + $backward}]
+      if {$new < $old - 1e-6} {
+        set order [lreplace $order $i $j {*}[lreverse [lrange $order $i $j]]]
+        incr changed
+        break
+      }
+    }
+  }
+  return $changed
+}
+
+proc move_flops {name first last} {
+  upvar 1 $name order
+  set changed 0
+  for {set i $first} {$i <= $last} {incr i} {
+    set flop [lindex $order $i]
+    set before [lindex $order [expr {$i - 1}]]
+    set after [lindex $order [expr {$i + 1}]]
+    set saved [expr {[link_cost $before $flop] + [link_cost $flop $after] - [link_cost $before $after]}]
+    set pick ""
+    set gain 1e-6
+    for {set j [expr {$first - 1}]} {$j <= $last} {incr j} {
+      if {$j == $i || $j == $i - 1} {
+        continue
+      }
+      set left [lindex $order $j]
+      set right [lindex $order [expr {$j + 1}]]
+      set added [expr {[link_cost $left $flop] + [link_cost $flop $right] - [link_cost $left $right]}]
+      if {$saved - $added > $gain} {
+        set gain [expr {$saved - $added}]
+        set pick $j
+      }
+    }
+    if {$pick ne ""} {
+      set order [lreplace $order $i $i]
+      if {$pick > $i} {
+        incr pick -1
+      }
+      set order [linsert $order [expr {$pick + 1}] $flop]
+      incr changed
+    }
+  }
+  return $changed
+}
+
 # STITCH
-# Within a leaf the walk takes the nearest flop next. Each scan input now
-# comes straight from the previous flop, so buffers that only drove a link
-# are removed.
+# Each scan input now comes straight from the previous flop, so buffers that
+# only drove a link are removed
 proc chain_length {from flops to} {
   set length 0
   set previous $from
@@ -356,43 +592,23 @@ set report [open $build/reports/6_1_scan.txt w]
 puts $report [format "%-6s %6s %12s %12s" chain flops before_um after_um]
 set before_total 0.0
 set after_total 0.0
+set foreseen_short 0
 set freed {}
 foreach port_index $scan_ports piece [lindex $best 1] {
   set chain [dict get $chains $port_index]
-  set in [port_location "scan_in\[$port_index\]"]
-  set out [port_location "scan_out\[$port_index\]"]
+  set in_port "scan_in\[$port_index\]"
+  set out_port "scan_out\[$port_index\]"
+  set in [port_location $in_port]
+  set out [port_location $out_port]
   set before [chain_length $in [dict get $chain flops] $out]
 
-  set order {}
-  set position $in
-  set entries [lindex $pieces $piece]
-  while {[llength $entries]} {
-    set group [lindex $entries 0 0]
-    set left {}
-    set rest {}
-    foreach entry $entries {
-      if {[lindex $entry 0] eq $group} {
-        lappend left [lindex $entry 1]
-      } else {
-        lappend rest $entry
-      }
+  set position($in_port) $in
+  set position($out_port) $out
+  set order [lrange [walk $in_port [lindex $pieces $piece] $out_port] 1 end-1]
+  foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
+    if {[foreseen_slack $launch $capture] < $hold_margin} {
+      incr foreseen_short
     }
-    while {[llength $left]} {
-      set nearest 0
-      set reach {}
-      for {set index 0} {$index < [llength $left]} {incr index} {
-        set gap [distance $position [location [lindex $left $index]]]
-        if {![llength $reach] || $gap < $reach} {
-          set reach $gap
-          set nearest $index
-        }
-      }
-      set inst [lindex $left $nearest]
-      lappend order $inst
-      set position [location $inst]
-      set left [lreplace $left $nearest $nearest]
-    }
-    set entries $rest
   }
 
   set net [dict get $chain head]
@@ -431,6 +647,7 @@ foreach name [lsort -unique $freed] {
   }
 }
 puts $report [format "%-6s %6d %12.1f %12.1f" all $total $before_total $after_total]
+puts $report "\nlinks foreseen under the hold margin: $foreseen_short"
 
 set changed 0
 dict for {pin source} [sources_of_inputs] {
@@ -444,5 +661,5 @@ if {$changed} {
   fail "the new order changed the source of $changed inputs other than scan inputs"
 }
 close $report
-puts [format "scan order: %d flops in %d chains, links %.0f um before, %.0f um after" \
-  $total $count $before_total $after_total]
+puts [format "scan order: %d flops in %d chains, links %.0f um before, %.0f um after, %d foreseen under the hold margin" \
+  $total $count $before_total $after_total $foreseen_short]
