@@ -251,3 +251,14 @@ markers. Area is the standard-cell area.
      - 0
      - tile 2,752, unit 2,874
      - signoff_run.rst
+   * - tile scan links s0, s1
+     - 5540817, efa37ed
+     - ``lrf_tile``
+     - global route
+     - +29.9, +31.8 (flow)
+     - 0
+     - +8.1, +8.0 (flow)
+     - 0
+     - not run
+     - 2,777, 2,786
+     - scan_links.rst
