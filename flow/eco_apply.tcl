@@ -127,12 +127,30 @@ if {[cell_table] ne $cells_before} {
   fail "the edits would move, change or remove a cell of the base"
 }
 
-# A net that ends with the pins it had is not touched
+# A net that ends with the pins it had is not touched. One that is left with
+# a driver and no load goes, with its wire: the old net of a port that now
+# has another driver would otherwise keep the port's name and fight it.
 set report [open $::env(ECO_NETS) w]
 set rerouted 0
+set removed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[dict get $before $name] eq [net_pins $net]} {
+    continue
+  }
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    puts "ECO: net $name has no load left and is removed"
+    incr removed
     continue
   }
   if {[$net isSpecial]} {
@@ -149,5 +167,5 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 close $report
-puts "ECO: $rerouted nets touched"
+puts "ECO: $rerouted nets touched, $removed removed"
 write_def $::env(ECO_DEF_IN)

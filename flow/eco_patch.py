@@ -28,6 +28,7 @@ ROLE_FUNCTIONS = {
     "xnor2": (2, lambda a, b, c: a == b),
     "ao21": (3, lambda a, b, c: (a and b) or c),
     "oa21": (3, lambda a, b, c: (a or b) and c),
+    "buf": (1, lambda a, b, c: a),
 }
 
 
@@ -1125,11 +1126,14 @@ def find_spares(layout, base, library):
         if not match or not place:
             continue
         group, role = match.group(1), match.group(2)
+        # The group's three buffers share one role
+        if re.fullmatch(r"buf\d", role):
+            role = "buf"
         if name not in base.cells:
             raise EcoError(f"spare {name} is in the DEF but not in the base netlist")
         pins = base.cells[name][1]
         spare = Spare(name, group, role, master, layout.place(name), pins)
-        if role in ROLES:
+        if role in ROLES or role == "buf":
             mapping = role_pins(library[master], role) if master in library else None
             if mapping is None:
                 raise EcoError(f"spare {name} ({master}) does not implement the role {role}")
@@ -1575,7 +1579,7 @@ class Engine:
         for spare in self.spares:
             tie = self.ties.get(spare.group)
             cell = self.library[spare.master]
-            if spare.role in ROLES:
+            if spare.role in ROLES or spare.role == "buf":
                 used = any(spare.pins.get(pin) for pin in cell.outputs()) or \
                     any(spare.pins.get(pin) != tie for pin in cell.inputs())
             elif spare.role == "flop":
@@ -2113,6 +2117,7 @@ class Engine:
 
         tiehi_nets = {}
         self.tiehi_used = []
+        self.port_buffers = []
 
         def net_of(signal, near, label):
             kind = signal[0]
@@ -2177,6 +2182,16 @@ class Engine:
                 owner = "PIN" if instance is None else instance
                 near = self.layout.point((instance, pin))
                 net = net_of(signal, near, describe_pin((instance, pin)))
+                # An output port is driven through a spare buffer, as every
+                # port that switches has a buffer of its own
+                if instance is None:
+                    buffer, _ = self.take_spare("buf", near, f"the buffer of port {pin}", pin)
+                    self.port_buffers.append((pin, buffer.name, distance(buffer.place, near)))
+                    (buffer_input,), buffer_output = buffer.pin_map
+                    edits.append(("disconnect", buffer.name, buffer_input))
+                    edits.append(("connect", buffer.name, buffer_input, net))
+                    net = new_net()
+                    edits.append(("connect", buffer.name, buffer_output, net))
                 edits.append(("disconnect", owner, pin))
                 edits.append(("connect", owner, pin, net))
         self.nets_created = nets_created
@@ -2310,9 +2325,12 @@ class Engine:
             totals[spare.role] += 1
         for spare in list(self.assigned.values()) + self.tiehi_used:
             counts[spare.role] += 1
-        for role in ROLES + ("flop", "tiehi"):
+        counts["buf"] += len(self.port_buffers)
+        for role in ROLES + ("buf", "flop", "tiehi"):
             if counts[role]:
                 report.line(f"{role:6s} {counts[role]} of {totals[role]}")
+        for port, buffer, far in self.port_buffers:
+            report.line(f"port {port} is driven through {buffer}, {far:.2f} um from it")
         report.heading("Touched nets")
         report.line(" ".join(sorted(self.touched)))
         report.heading("Summary")
@@ -2320,9 +2338,9 @@ class Engine:
         report.line(f"self-check passed: {self.checked} endpoints of the edited base equal the new netlist "
                     f"on {self.args.patterns} fresh patterns")
         report.line(f"PASS eco patch: {len(self.changed)} changed endpoints, {len(self.patch.flops)} new registers, "
-                    f"{len(self.assigned) + len(self.tiehi_used)} spares used")
+                    f"{len(self.assigned) + len(self.tiehi_used) + len(self.port_buffers)} spares used")
         print(f"PASS eco patch: {len(self.changed)} changed endpoints, {len(self.patch.flops)} new registers, "
-              f"{len(self.assigned) + len(self.tiehi_used)} spares, {len(self.touched)} touched nets")
+              f"{len(self.assigned) + len(self.tiehi_used) + len(self.port_buffers)} spares, {len(self.touched)} touched nets")
 
 
 def key_text(key):

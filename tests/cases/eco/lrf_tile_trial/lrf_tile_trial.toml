@@ -13,7 +13,7 @@ gds = "build/ECO/6_final.gds"
 [frozen]
 start = "build/base/lrf_tile/6_final.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "outline"]
-layers = ["V0", "V4", "M5", "V5", "M6"]
+layers = ["V0"]
 reason = "a metal-only ECO with the spare cells placed in the base layout"
 
 [[mode]]
