@@ -48,6 +48,12 @@ for level in lrf_tile lrf_unit; do
   step ${level}_spares make LEVEL=$level check-spares
 done
 
+# The metal-only ECO stage on edited copies of the finished tile, and its
+# refusals of damaged results and of bad edits
+step eco_route make LEVEL=lrf_tile THREADS=5 check-eco
+step eco_route_faults make LEVEL=lrf_tile THREADS=5 check-eco-faults
+step eco_apply_faults make LEVEL=lrf_tile THREADS=5 check-eco-apply-faults
+
 # HAND-OFF
 step handoff make THREADS=5 handoff
 

@@ -107,3 +107,21 @@ eco-trial-unit:
 eco-restream:
 	klayout -zz -rd def_file=$(RESTREAM_DEF) -rd gds_file=$(basename $(RESTREAM_DEF)).gds -r flow/gds.py \
 	  2>&1 | tee $(basename $(RESTREAM_DEF))_gds.log
+
+# Each bad list of edits must stop the ECO stage on the finished tile with
+# its own message
+ECO_APPLY_CASES = tests/cases/eco_apply
+
+.PHONY: check-eco-apply-faults
+check-eco-apply-faults:
+	@test -f $(OUT)/6_final.odb || { echo "FAIL ECO apply faults: no finished $(LEVEL)"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)/eco_apply
+	@while IFS=$$'\t' read -r edits expect; do \
+	  log=$(CHECKS_OUT)/eco_apply/$${edits%.txt}.log; \
+	  if ECO_BASE_DB=$(OUT)/6_final.odb ECO_EDITS=$(ECO_APPLY_CASES)/$$edits \
+	    ECO_DEF_IN=$(CHECKS_OUT)/eco_apply/edited.def ECO_NETS=$(CHECKS_OUT)/eco_apply/touched.txt \
+	    $(call run_pnr,flow/eco_apply.tcl) > $$log 2>&1; then \
+	    echo "the ECO stage took the bad edits $$edits"; exit 1; fi; \
+	  grep -qF "$$expect" $$log || { echo "the ECO stage stopped $$edits for another reason"; tail -3 $$log; exit 1; }; \
+	  echo "caught $$edits: $$(grep -m1 'FLOW-ERROR' $$log)"; \
+	done < $(ECO_APPLY_CASES)/faults.txt
