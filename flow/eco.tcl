@@ -9,7 +9,9 @@ read_budgets
 # are sized or added, their nets routed again and the layout extracted again.
 set markers $build/reports/6_4_eco_drc.rpt
 file delete $markers
-repair_routed $markers
+with_port_hold_times {
+  repair_routed $markers
+}
 save_stage 6_4_eco
 
 # A marker left by the router fails the stage, as after detailed routing

@@ -25,8 +25,25 @@ proc repair_stage {} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::setup_margin
   with_hold_cells {
-    repair_timing -hold -hold_margin $::hold_margin {*}[pnr_options repair_hold]
+    with_port_hold_times {
+      repair_timing -hold -hold_margin $::hold_margin {*}[pnr_options repair_hold]
+    }
   }
+}
+
+# A level may have hold repaired at some inputs for data earlier than their
+# constraints give, as port_hold_min {PORTS PS ...}. The constraints are read
+# again afterwards.
+proc with_port_hold_times {script} {
+  if {![info exists ::port_hold_min]} {
+    uplevel 1 $script
+    return
+  }
+  foreach {ports time} $::port_hold_min {
+    set_input_delay {*}$::outside -min $time [get_ports $ports]
+  }
+  uplevel 1 $script
+  read_budgets
 }
 
 # The kit's delay cells are barred with the other weak cells, and a level may

@@ -17,3 +17,9 @@ set block_noise_repair 0
 # kit's delay cells
 set hold_pad_met 0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Flat timing read the hold from the ports into the tiles' first registers,
+# pt_in into column 0's pass-through registers and scan_in into the chains'
+# first flops, up to 7 ps worse than the tiles' views do, and 1 ps short, so
+# those paths are repaired for data 10 ps earlier than the budget's 0 ps
+set port_hold_min {{pt_in[*] scan_in[*]} -10}
