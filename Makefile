@@ -150,8 +150,8 @@ $(OUT)/routed.png $(OUT)/routed_cells.png &: $(OUT)/stamps/image_routed
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl 2>&1 | tee $(OUT)/logs/image_routed.log
 
 # The spare groups over the level's cells
-$(OUT)/spares.png: $(OUT)/6_final.def flow/spare_picture.py
-	klayout -zz -rd def_file=$< -rd png_file=$@ -r flow/spare_picture.py 2>&1 | tee $(OUT)/logs/spares_picture.log
+$(OUT)/spares.png: $(OUT)/6_final.def flow/spare_map.py
+	klayout -zz -rd def_file=$< -rd png_file=$@ -r flow/spare_map.py 2>&1 | tee $(OUT)/logs/spares_picture.log
 
 doc/images/$(TOP)_spares.png: $(OUT)/spares.png
 	convert $< -colors 16 $@
