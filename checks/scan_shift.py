@@ -8,7 +8,8 @@ from netlist import Module, NetlistError, bind_pins, classify_cell, is_spare_flo
 from simulate import run, write_file_list
 
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+# Repair may put a clock inverter (CKINVDC) on a link as one of a pair
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 
 

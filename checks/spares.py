@@ -149,7 +149,7 @@ class Check:
             master = self.layout.components[instance][0]
             if load == "SI" and "SI" in self.macros[master].pins:
                 continue
-            if (is_buffer(master) or master.startswith("INV")) and load == "A" and instance not in seen:
+            if (is_buffer(master) or master.startswith(("INV", "CKINVDC"))) and load == "A" and instance not in seen:
                 seen.add(instance)
                 if self.loads(instance, "Y"):
                     found.extend(self.off_chain(instance, "Y", seen))

@@ -20,7 +20,8 @@ happen here, so the stage routes in a scratch design instead:
   listed is made special, with each of its wire and via shapes as a special
   wire, so the router sees it as an obstacle only.
 - The touched nets are routed globally and in detail, with the level's
-  routing layers (M2 to M6) and layer adjustment.
+  ECO routing layers (M2 to M4 since the trials of release 1.2; M2 to M6
+  in the trial below) and layer adjustment.
 - Only the touched nets' statements are taken from the router's DEF, into a
   copy of ``ECO_DEF_IN``. The copy is then compared with the input: every
   line outside the sections, every component, pin, special net and via, and
