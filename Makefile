@@ -201,6 +201,19 @@ ECO_BASE_DIR ?= $(BUILD_ROOT)/base/$(LEVEL)
 ECO_NEW ?= $(OUT)/1_synth.v
 ECO_DIR ?= $(BUILD_ROOT)/eco/$(LEVEL)
 
+# One round applies the edits to the base and routes and extracts the result.
+# A round whose ends miss hold gets spare delay cells added to its edits, and
+# the next round starts again from the base; the third must need none.
+define eco_round
+	ECO_BASE_DB=$(ECO_BASE_DIR)/6_final.odb ECO_EDITS=$(ECO_DIR)/edits.txt ECO_DEF_IN=$(ECO_DIR)/edited.def \
+	  ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_apply.tcl) 2>&1 | tee $(ECO_DIR)/logs/eco_apply.log
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) eco-route ECO_DEF_IN=$(ECO_DIR)/edited.def \
+	  ECO_NETS=$(ECO_DIR)/touched.txt ECO_DEF_OUT=$(ECO_DIR)/6_final.def
+	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_finish.tcl) 2>&1 | tee $(ECO_DIR)/logs/6_final.log
+	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt ECO_HOLD_EDITS=$(ECO_DIR)/hold_edits.txt \
+	  $(call run_pnr,flow/eco_hold.tcl) 2>&1 | tee $(ECO_DIR)/logs/eco_hold.log
+endef
+
 .PHONY: metal-eco
 metal-eco:
 	@for file in 6_final.odb 6_final.def 6_final.v; do \
@@ -209,11 +222,15 @@ metal-eco:
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
 	python3 flow/eco_patch.py --base $(ECO_BASE_DIR)/6_final.v --def $(ECO_BASE_DIR)/6_final.def --new $(ECO_NEW) \
 	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) --out $(ECO_DIR)/patch 2>&1 | tee $(ECO_DIR)/logs/eco_patch.log
-	ECO_BASE_DB=$(ECO_BASE_DIR)/6_final.odb ECO_EDITS=$(ECO_DIR)/patch/edits.txt ECO_DEF_IN=$(ECO_DIR)/edited.def \
-	  ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_apply.tcl) 2>&1 | tee $(ECO_DIR)/logs/eco_apply.log
-	$(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) eco-route ECO_DEF_IN=$(ECO_DIR)/edited.def \
-	  ECO_NETS=$(ECO_DIR)/touched.txt ECO_DEF_OUT=$(ECO_DIR)/6_final.def
-	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_finish.tcl) 2>&1 | tee $(ECO_DIR)/logs/6_final.log
+	cp $(ECO_DIR)/patch/edits.txt $(ECO_DIR)/edits.txt
+	$(eco_round)
+	for round in 2 3; do \
+	  test -s $(ECO_DIR)/hold_edits.txt || break; \
+	  test $$round -lt 3 || { echo "FAIL metal ECO: hold still missed after two rounds of delay cells"; exit 1; }; \
+	  cat $(ECO_DIR)/hold_edits.txt >> $(ECO_DIR)/edits.txt; \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) metal-eco-round \
+	    ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_DIR=$(ECO_DIR) || exit 1; \
+	done
 	klayout -zz -rd def_file=$(ECO_DIR)/6_final.def -rd gds_file=$(ECO_DIR)/6_final.gds -r flow/gds.py 2>&1 | tee $(ECO_DIR)/logs/6_final_gds.log
 	for corner in ss ff tt; do \
 	  STAGE_DIR=$(ECO_DIR) VIEW_SOURCE=6_final VIEW_DIR=views VIEW_CORNER=$$corner \
@@ -221,6 +238,10 @@ metal-eco:
 	done
 	cp $(ECO_DIR)/6_final.v $(ECO_DIR)/views/$(TOP).v
 	cat $(ECO_DIR)/reports/6_final.txt | head -5
+
+.PHONY: metal-eco-round
+metal-eco-round:
+	$(eco_round)
 
 # FUNCTIONAL ECO
 # A netlist synthesized from changed RTL, patched onto the finished level's

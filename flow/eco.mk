@@ -78,6 +78,9 @@ eco-trial:
 	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) synth
 	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) metal-eco ECO_BASE_DIR=build/base/$(ECO_TRIAL_LEVEL) \
 	  ECO_NEW=build/$(ECO_TRIAL_LEVEL)/1_synth.v ECO_DIR=build/ECO
+# The frozen check holds the layers that the ECO left alone
+	sed -i "s/^layers = .*/layers = $$(cat $(ECO_COPY)/build/ECO/held_layers.txt)/" $(ECO_COPY)/signoff/$(TRIAL).toml
+	grep '^layers' $(ECO_COPY)/signoff/$(TRIAL).toml
 	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) check-scan LEVEL_NETLIST=build/ECO/6_final.v \
 	  BLOCK_NETLISTS=build/base/lrf_tile/6_final.v
 	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) check-spares SPARES_DEF=build/ECO/6_final.def SPARES_LAYOUT=eco \

@@ -127,6 +127,53 @@ if {[cell_table] ne $cells_before} {
   fail "the edits would move, change or remove a cell of the base"
 }
 
+# LAYERS
+# A touched net is routed again whole, so the layers of its old wiring change,
+# and so do the ECO's own routing layers and their vias down to the pins. The
+# others are held, and their list is written for the ECO's frozen check.
+set tech [[ord::get_db] getTech]
+lassign [split $::env(ECO_ROUTING_LAYERS) -] low high
+set top_level [[$tech findLayer $high] getRoutingLevel]
+set changed {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+    lappend changed [$layer getName]
+  }
+  if {[$layer getType] eq "CUT" && [$layer getLowerLayer] ne "NULL" &&
+      [[$layer getLowerLayer] getRoutingLevel] < $top_level} {
+    lappend changed [$layer getName]
+  }
+}
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict get $before $name] eq [net_pins $net]} {
+    continue
+  }
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      foreach box [$via getBoxes] {
+        lappend changed [[$box getTechLayer] getName]
+      }
+    } else {
+      lappend changed [[$shape getTechLayer] getName]
+    }
+  }
+}
+set held {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $changed} {
+    lappend held "\"[$layer getName]\""
+  }
+}
+set channel [open [file dirname $::env(ECO_NETS)]/held_layers.txt w]
+puts $channel "\[[join $held {, }]\]"
+close $channel
+puts "ECO: layers held [join $held { }]"
+
 # A net that ends with the pins it had is not touched. One that is left with
 # a driver and no load goes, with its wire: the old net of a port that now
 # has another driver would otherwise keep the port's name and fight it.
