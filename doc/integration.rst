@@ -156,6 +156,37 @@ numbers them, and the top's are bits 96 to 101. The ASAP7 scan flops have an inv
 length inverts the data. The scan shift check shifts random bits through
 all 102 chains of the finished netlists.
 
+Spare cells and metal-only ECO
+------------------------------
+
+Both levels hold groups of spare cells in their base layers, so that a late
+change of function can be made in metal alone. A group holds an INVx1,
+NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2, XNOR2x2 and AO21x1, a scan flop
+(SDFHx1), a TIELO and a TIEHI, three BUFx2 and the delay cells HB1xp67 to
+HB4xp67, all LVT and named ``spare_gNN_ROLE``. Their inputs are tied low and
+their outputs are unloaded; the spare flops are stitched into the scan chains
+on the free-running clock. Each tile holds SPARES_TILE, and the top of the unit
+SPARES_TOP in the west block and the spine. The strips beyond the tile rows
+to the north, south and east hold only the buffers of the ports and of the
+tiles' scan pins, and have no groups.
+
+.. image:: images/lrf_tile_spares.png
+   :width: 40%
+
+.. image:: images/lrf_unit_spares.png
+   :width: 100%
+
+A change is made with ``make metal-eco``, from the finished level and a
+netlist synthesized from the changed RTL. It maps the changed logic onto the
+nearest free spares, rewires them, adds spare delay cells where a changed end
+misses hold, routes the touched nets alone on M2 to M4 with every other wire
+held, and writes the ECO's database, GDS, netlist, parasitics and views. No
+cell moves, and the clock tree, the pins and the supply grid are kept. Each
+ECO is signed off through a configuration of its own with a ``[frozen]``
+table on the base layout. A tile ECO is also signed off from the unit, whose
+layout is then unchanged. *Spare cells and the metal-only ECO* in the run
+records gives the trials.
+
 Power
 -----
 

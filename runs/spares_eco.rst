@@ -1,0 +1,156 @@
+Spare cells and the metal-only ECO
+==================================
+
+Release 1.1 held no spare cells, so any change of function after the base
+layers were made would have needed a full mask set. Release 1.2 puts groups
+of spare cells into both levels' base layers, adds a stage that carries a
+change of function out in metal with them, and proves that stage on one
+trial change at each level. The RTL is still abbf81f's, and the tile
+latency (18) and pass-through latency (8) are unchanged.
+
+Spare mix
+---------
+
+Each group holds one spare of every role below. The gates are those that
+synthesis uses most for small control logic at both levels, at their
+smallest drive and in LVT, so that they add nothing to the SLVT share. AO21
+is the AND-OR cell that synthesis uses most at both levels. The flop is the
+scan flop that both levels use; the RTL's synchronous resets are logic in
+front of D, which the group's AND2 can build. A change that adds a register
+therefore needs spares alone. Three buffers and the kit's four delay cells
+are there because a metal-only change can't add or resize a cell to mend its
+own hold, and a port that changes gets its buffer from them.
+
+====== ===================== ============ ============
+role   cell                  tile synth   unit synth
+====== ===================== ============ ============
+inv    INVx1_ASAP7_75t_L     2,944        3,014
+nand2  NAND2x1_ASAP7_75t_L   247          100
+nor2   NOR2x1_ASAP7_75t_L    143          75
+and2   AND2x2_ASAP7_75t_L    312          561
+or2    OR2x2_ASAP7_75t_L     334          291
+xor2   XOR2x2_ASAP7_75t_L    235          385
+xnor2  XNOR2x2_ASAP7_75t_L   139          172
+ao21   AO21x1_ASAP7_75t_L    293          160
+flop   SDFHx1_ASAP7_75t_L    4,071        3,439
+tielo  TIELOx1_ASAP7_75t_L
+tiehi  TIEHIx1_ASAP7_75t_L
+buf    BUFx2_ASAP7_75t_L, 3
+hb     HB1xp67 to HB4xp67
+====== ===================== ============ ============
+
+The synthesis columns count the cell and its SLVT twin in each level's
+``1_synth.v`` (the flop column counts DFFHQNx1, which becomes SDFHx1 when
+scan goes in). OA21 (201 and 128) was left out, since AO21 with an inverter
+covers it and the groups are already 18 cells.
+
+Every input of a spare gate, buffer and delay cell, and the flop's D, hangs
+on the group's TIELO. The TIEHI is free, as a constant one. Outputs are
+unloaded. The gates, buffers, delay cells, ties and the tie net are
+dont_touch, so no repair removes or resizes them. The flop is not, because a
+dont_touch flop stops the clock tree builder.
+
+The spare flops hang on the free-running clock and are stitched into the scan
+chains like any other flop. A flop on a chain must be clocked to shift, and a
+later ECO that puts one to use then needs no new clock-tree sink or buffer,
+which the frozen check's ``clock_tree`` would refuse, and no new stitch.
+
+Where the groups sit
+--------------------
+
+``flow/spares.tcl`` runs after the first global placement, before the scan
+stitch. It bins the placed cells (2 um in the tile, 4 um at the top), with
+the ports and the macros' clock pins counted as cells, since buffers are
+put there later. Group centres are then chosen among the bins from west to
+east: the westmost bin not yet within ``spare_radius`` of a centre (17.5 um
+in the tile, 30 um at the top) gets the centre within its reach that reaches
+the most such bins, and centres that no bin needs are dropped. Where a grid of
+staggered rows reaches every bin with fewer centres, as in the tile, the grid
+is taken. Each group's cells go on free sites of the three rows nearest its
+centre, clear of taps, macros and blockages, and are FIRM from then on, so
+legalization neither moves nor spreads a group.
+
+At the unit the groups serve the west block and the spine. The strips north,
+south and east of the tile rows hold only the buffers of the ports and of
+the tiles' scan pins, and get no groups; the spare check reports their cells
+apart.
+
+Attempts on the way, each built to the finished layout:
+
+- Centres on a lattice 15 um apart gave 20 tile groups (2.7% of the cells),
+  with every cell within 16.0 um; a cover that took the centre reaching the
+  most bins each time gave 19 (2.5%), within 17.2 um.
+- Groups inserted at placement, after the port buffers, with their cells set
+  near the centre and left to legalization, spread over up to 30 um of the
+  crowded spine.
+- Covering the top's strips too took 43 groups, and the spare flops at the
+  die's north and south edges moved the unit's tree so that the tiles'
+  registers were clocked 13.1 ps from the top's at SS, against the flow's
+  10 ps bound.
+
+Own checks
+----------
+
+``make check-spares`` (``checks/spares.py``) runs in ``make signoff`` at both
+levels on the finished DEF. It reports the spares by role and group, their
+share of the placed cells, and the largest Manhattan distance from a placed
+standard cell's centre to the centre of the nearest complete group. It fails
+on an incomplete group, a spare input off its tie, a spare output with a load
+(the flop's QN may drive the next flop's SI through buffers and inverter
+pairs), a foreign load on a tie net, or a cell beyond the bound (20 um tile,
+40 um top). Its ten written layouts run in CI, each caught for its own
+reason. The register check lists spare flops apart from cloned registers,
+the hold buffer check counts spare buffers apart from hold buffers, and the
+scan check counts each chain's spare flops and fails on one that is on no
+chain, each with a bad input in CI.
+
+The ECO stage
+-------------
+
+``make metal-eco`` starts from a finished level (``ECO_BASE_DIR``) and a
+netlist synthesized from the changed RTL (``ECO_NEW``):
+
+1. ``flow/eco_patch.py`` simulates both netlists in functional mode with
+   2,048 random patterns, registers matched by name, and finds the register
+   inputs, clock gate enables, macro inputs and outputs whose function
+   changed, and the new registers. Each changed endpoint is rebuilt from the
+   spare roles over base nets of the same function, each gate on the nearest
+   free spare within reach (20 um tile, 40 um top), and a new register on a
+   spare flop. An output port is driven through a spare buffer. It fails when
+   no spare within reach provides a role, and checks its edits by simulating
+   the edited base against the new netlist.
+2. ``flow/eco_apply.tcl`` applies the edits to the base database. It fails
+   if a cell would move, change or go, on a name that the base lacks, and on
+   an edit to a clock net. A net left with no load goes; every other net
+   whose pins changed is touched.
+3. ``make eco-route`` routes the touched nets alone on M2 to M4, every other
+   net held as special wiring, and fails on any change outside them
+   (*Metal-only ECO routing*).
+4. ``flow/eco_finish.tcl`` writes the netlist, parasitics and reports, then
+   the GDS and a view for each corner in a session of its own.
+
+``make eco-trial TRIAL=NAME`` applies a trial's patch to a copy of the
+project, takes this build's finished levels as the base, synthesizes, runs
+the stage, the scan check and the spare check on the ECO layout, and signs
+it off with the trial's configuration. A tile trial is then seen from the
+unit. The copy has no locked folder beside it, so ``lock`` is N/A there.
+
+Trials
+------
+
+Both trials are in ``tests/cases/eco/``. The tile's adds ``config_hold``,
+which a configuration slot sets and the next exchange slot for the tile
+clears, and masks pairs while it is set. The unit's adds ``first_pending``
+and marks the first export record of a frame in ``exp_data[127]``. Before
+the runs we expected SIGNOFF PASS for both trials' own configurations, and
+SIGNOFF OPEN for the tile trial seen from the unit, with the frozen check as
+its one open row: that check refuses a start equal to the final layout, and
+the unit's layout is the base's, byte for byte, so a DEF comparison stands
+in for it.
+
+TRIAL_RESULTS
+
+What was not checked
+--------------------
+
+NOT_CHECKED
