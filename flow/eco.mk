@@ -75,6 +75,9 @@ eco-trial:
 # The unit's trial synthesizes against the base tile's views, which the
 # copy takes with their stamps, so that make finds them up to date
 	test $(ECO_TRIAL_LEVEL) = lrf_tile || cp -r $(BUILD_ROOT)/lrf_tile $(ECO_COPY)/build/
+# The unit's levels check wants the tile's own passing run on the same GDS
+	test $(ECO_TRIAL_LEVEL) = lrf_tile || { mkdir -p $(ECO_COPY)/build/signoff && \
+	  cp -r $(BUILD_ROOT)/signoff/lrf_tile $(ECO_COPY)/build/signoff/; }
 	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) synth
 	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) metal-eco ECO_BASE_DIR=build/base/$(ECO_TRIAL_LEVEL) \
 	  ECO_NEW=build/$(ECO_TRIAL_LEVEL)/1_synth.v ECO_DIR=build/ECO
