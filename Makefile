@@ -206,12 +206,12 @@ ECO_DIR ?= $(BUILD_ROOT)/eco/$(LEVEL)
 # the next round starts again from the base; the third must need none.
 define eco_round
 	ECO_BASE_DB=$(ECO_BASE_DIR)/6_final.odb ECO_EDITS=$(ECO_DIR)/edits.txt ECO_DEF_IN=$(ECO_DIR)/edited.def \
-	  ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_apply.tcl) 2>&1 | tee $(ECO_DIR)/logs/eco_apply.log
+	  ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_apply.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/eco_apply.log
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) eco-route ECO_DEF_IN=$(ECO_DIR)/edited.def \
 	  ECO_NETS=$(ECO_DIR)/touched.txt ECO_DEF_OUT=$(ECO_DIR)/6_final.def
-	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_finish.tcl) 2>&1 | tee $(ECO_DIR)/logs/6_final.log
+	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_finish.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/6_final.log
 	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt ECO_HOLD_EDITS=$(ECO_DIR)/hold_edits.txt \
-	  $(call run_pnr,flow/eco_hold.tcl) 2>&1 | tee $(ECO_DIR)/logs/eco_hold.log
+	  $(call run_pnr,flow/eco_hold.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/eco_hold.log
 endef
 
 .PHONY: metal-eco
