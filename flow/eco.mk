@@ -61,7 +61,8 @@ eco-copy-faults:
 # unit, unchanged, with the ECO tile's views and GDS.
 ECO_TRIAL_LEVEL = $(if $(findstring unit,$(TRIAL)),lrf_unit,lrf_tile)
 ECO_TRIAL_NAME = $(subst _trial,-trial,$(TRIAL))
-ECO_TRIAL_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) THREADS=$(THREADS)
+# The copy builds in its own build folder, whatever BUILD_ROOT this build has
+ECO_TRIAL_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) THREADS=$(THREADS) BUILD_ROOT=build
 # ECO_RECORD=--record writes the trials' figures into the copy's run table
 ECO_RECORD ?=
 
