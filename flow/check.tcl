@@ -58,6 +58,11 @@ foreach inst [$block getInsts] {
 verdict "macros ([expr {[llength $boxes] / 2}])" $problems
 
 # SUPPLIES
+# The spares come in at global placement and join the supply nets at the
+# finish stage with the cells that later stages add, so the level's
+# connection rules are applied here first. A cell that no rule reaches still
+# fails, as the spares did before this step.
+global_connect
 set problems {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
