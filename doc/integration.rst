@@ -4,7 +4,7 @@ Integration notes
 These notes are for placing ``lrf_unit`` on the die, eight times. The ports and
 their behaviour are defined in *Omeyocan-LRF interface*, and the floorplan and
 clocking in *Omeyocan-LRF specification*. Every figure below comes from
-``make signoff`` on a clean checkout of commit 0b6ac93, release 1.1 (*Sign-off
+``make signoff`` on a clean checkout of commit 72dc551, release 1.2 (*Sign-off
 from a clean checkout*, in the run records), unless it names another run. The
 SRAMs have a typical view only, so each figure marked *estimate* rests on it.
 
@@ -42,10 +42,11 @@ constraints without the ports' driving cells, so no view takes another
 corner's delays and no arc counts a driver twice. The tile's Liberty view was
 held against flat timing: the unit is timed once with the tiles as that view
 (sign-off) and once with their routed netlists and SPEF (the flat timing
-check). Flat, the unit's worst setup at SS is +34.9 ps and its worst hold at
-FF +6.1 ps, where the view gives +3.9 ps at ``pt_in`` into a tile's
-pass-through register. Paths inside the
-SRAMs are estimates.
+check). Flat, the unit's worst setup at SS is +33.0 ps and its worst hold at
+FF +5.0 ps, at ``pt_in`` into a tile's pass-through register. Flat timing
+read those paths up to 7 ps worse than the view, so the unit repairs hold at
+``pt_in`` and ``scan_in`` for data 10 ps earlier than their budget. Paths
+inside the SRAMs are estimates.
 
 Outline and layers
 ------------------
@@ -59,8 +60,9 @@ beyond the pins' own spacing: the pins stand on the outline's edge.
 =========================== ====== ========= ==========================
 ports                       edge   layer     count
 =========================== ====== ========= ==========================
-``clk``, ``rst_n``,         west   M4        1 each
-``scan_en``, ``frame_error``
+``clk``, ``rst_n``          west   M4        1 each
+``scan_en``                 west   M4        1
+``frame_error``             west   M4        1
 ``imp_*``, ``exp_*``        west   M4        132 and 131
 ``pt_in``                   west   M6        264
 ``pt_out``                  east   M4        264, ``[263:132]`` at the
@@ -84,15 +86,15 @@ insertion delay. Sign-off reads that mean as:
 ====== ========================================
 corner mean clock arrival at the unit's registers
 ====== ========================================
-SS     416 ps
-TT     323 ps
-FF     270 ps
+SS     404 ps
+TT     315 ps
+FF     266 ps
 ====== ========================================
 
-The port registers lie within 7.1 ps of the mean at SS, against 47 ps. The
-tiles hang on one tap per column and are balanced through their own 151 ps
+The port registers lie within 10.0 ps of the mean at SS, against 47 ps. The
+tiles hang on one tap per column and are balanced through their own 146 ps
 (SS) of insertion delay; the flow's clock-tree stage put the tiles'
-registers within 9.8 ps of the top's at SS and 9.5 ps at FF, on estimated
+registers within 1.1 ps of the top's at SS and 2.4 ps at FF, on estimated
 wires. The tree is described in *Unit clock tree and hold repair* and
 *Hold buffer recovery*.
 
@@ -147,8 +149,9 @@ Scan
 ----
 
 ``scan_en`` is 0 in functional mode and 1 in shift mode, and shift runs at
-100 MHz. There are 102 chains: six in each tile, of 683 (64 chains) or 684
-(32 chains) flops, and the top's six, of 573 or 574. Each level's chains
+100 MHz. There are 102 chains: six in each tile, of 685 (16 chains) or 686
+(80 chains) flops, and the top's six, of 578 or 579, with the spare flops
+among them. Each level's chains
 follow its clock tree, so a chain's flops are not in the order of their
 places. Chain k of tile t runs
 from ``scan_in[6t + k]`` to ``scan_out[6t + k]``, tile t as the interface
@@ -165,8 +168,9 @@ NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2, XNOR2x2 and AO21x1, a scan flop
 (SDFHx1), a TIELO and a TIEHI, three BUFx2 and the delay cells HB1xp67 to
 HB4xp67, all LVT and named ``spare_gNN_ROLE``. Their inputs are tied low and
 their outputs are unloaded; the spare flops are stitched into the scan chains
-on the free-running clock. Each tile holds SPARES_TILE, and the top of the unit
-SPARES_TOP in the west block and the spine. The strips beyond the tile rows
+on the free-running clock. Each tile holds 15 groups (270 spares, every cell
+within 18.6 um of a group), and the top of the unit 31 groups (558 spares,
+within 33.2 um) in the west block and the spine. The strips beyond the tile rows
 to the north, south and east hold only the buffers of the ports and of the
 tiles' scan pins, and have no groups.
 
@@ -200,11 +204,11 @@ analysis again.
 =================================== =============================
 figure                              value
 =================================== =============================
-unit power, sustained workload, TT  222.4 mW (estimate)
-of which the sixteen tiles          176.8 mW (11.05 mW each)
+unit power, sustained workload, TT  221.9 mW (estimate)
+of which the sixteen tiles          176.1 mW (11.01 mW each)
 of which the six SRAMs              30.8 mW, their Liberty power and
                                     the specification's 12.4 mW
-static drop at the top, VDD / VSS   1.18% / 1.17% of its 2.0%
-static drop in a tile               0.38% of its 1.0%
-together, worst rail                1.56% of 3%
+static drop at the top, VDD / VSS   1.18% / 1.15% of its 2.0%
+static drop in a tile               0.37% of its 1.0%
+together, worst rail                1.55% of 3%
 =================================== =============================

@@ -273,3 +273,58 @@ markers. Area is the standard-cell area.
      - not run
      - 2,777, 2,786
      - scan_links.rst
+   * - spare groups, first placements
+     - bd64dd7 to bb0558a
+     - both
+     - GDS, flow's timing
+     - tile +29.4 to +39.6, unit +20.9 to +45.3 (flow)
+     - 0
+     - tile +5.2 to +8.7, unit +2.9 to +9.4 (flow)
+     - 0
+     - not run
+     - tile 2,806 to 2,833
+     - spares_eco.rst
+   * - spares with the new scan order, unit sign-off
+     - acd6b33, layout before the port hold times
+     - both
+     - sign-off, without the record; flat timing
+     - tile +39.2; flat hold −1.0 at ``pt_in``
+     - 0
+     - tile +7.0
+     - 0
+     - 0
+     - tile 2,781
+     - spares_eco.rst
+   * - unit setup attempts (routed margin 45, margins 20, 1.1's scan walk)
+     - 08f0695's flow with one setting changed, not committed
+     - ``lrf_unit``
+     - GDS, flow's timing
+     - +24.7, +18.3, +21.4 against +24.7 kept (flow)
+     - 0
+     - +8.9, +8.9, +9.0 (flow)
+     - 0
+     - not run
+     - 
+     - README (open items)
+   * - ``make signoff``, release 1.2
+     - 72dc551, clean checkout
+     - both
+     - sign-off, SIGNOFF PASS at both levels, 18 of 18 steps
+     - tile +39.2, unit +29.7
+     - 0
+     - tile +7.0, unit +7.5
+     - 0
+     - 0
+     - tile 2,781, unit 2,979
+     - signoff_run.rst
+   * - ECO trials on the release 1.2 layouts
+     - 72dc551's layouts, trial files of 72dc551
+     - tile, unit, tile seen from the unit
+     - sign-off of each trial: PASS, PASS, OPEN (frozen, a fault of the check)
+     - +39.2, +28.5, +29.7
+     - 0
+     - +6.9, +7.5, +7.5
+     - 0
+     - 0
+     - 
+     - spares_eco.rst

@@ -59,3 +59,21 @@ lrf_unit-trial,sustained_pairs_per_tile_cycle,0.942125
 lrf_unit-trial,synth_cells,12641
 lrf_unit-trial,timed_endpoints,24616
 lrf_unit-trial,wire_length_um,359012
+lrf_unit-tile_trial,bench_compute_overhead_cycles,35
+lrf_unit-tile_trial,bench_pairs_per_cycle,15.074
+lrf_unit-tile_trial,bench_peak_pairs_per_cycle,16
+lrf_unit-tile_trial,bench_tiles,16
+lrf_unit-tile_trial,cell_area_um2,2978.94
+lrf_unit-tile_trial,core_area_um2,108652
+lrf_unit-tile_trial,die_area_um2,110317
+lrf_unit-tile_trial,excepted_endpoints,0
+lrf_unit-tile_trial,exceptions,2
+lrf_unit-tile_trial,hold_slack_ns,0.00749
+lrf_unit-tile_trial,peak_pairs_per_tile_cycle,1
+lrf_unit-tile_trial,period_ns,0.943
+lrf_unit-tile_trial,power_mw,221.898
+lrf_unit-tile_trial,setup_slack_ns,0.029712
+lrf_unit-tile_trial,sustained_pairs_per_tile_cycle,0.942125
+lrf_unit-tile_trial,synth_cells,12543
+lrf_unit-tile_trial,timed_endpoints,24612
+lrf_unit-tile_trial,wire_length_um,358807

@@ -148,9 +148,84 @@ its one open row: that check refuses a start equal to the final layout, and
 the unit's layout is the base's, byte for byte, so a DEF comparison stands
 in for it.
 
-TRIAL_RESULTS
+The runs are ``make eco-trial`` with ``ECO_RECORD=--record`` on the layouts
+of the clean ``make signoff`` run (*Sign-off from a clean checkout*), whose
+figures are the base column below. The ECO stage took about 30 s on the tile
+and 2 minutes on the unit, where a second round added a delay cell.
+
+=============================== ======================= =======================
+figure                          tile trial              unit trial
+=============================== ======================= =======================
+changed ends                    ``live[2]`` D, the two  ``exp_data[127]``, the
+                                rank-2 clock gates'     new register
+                                enables, the new
+                                register
+spares used                     6: flop, inv, ao21,     8: flop, nand2, nor2,
+                                and2, and2, ao21 as     or2, inv, and2, buf1 for
+                                and2                    the port, hb2 for hold
+farthest spare from its place   19.4 um                 27.0 um
+touched nets, routed again      13                      15, and one removed
+new wire                        230 um, M2 to M4        364 um, M2 to M4
+layers changed                  M1 to M6 and V1 to V5   M1 to M6 and V1 to V5
+frozen check                    0 cells added, removed, the same, 16 nets
+                                resized or moved, 13    rerouted
+                                nets rerouted
+worst setup at SS, base / ECO   +39.2 / +39.2 ps        +29.7 / +28.5 ps
+worst hold at FF, base / ECO    +7.0 / +6.9 ps          +7.5 / +7.5 ps
+ECO's own ends, flow timing     setup +123.5 ps, hold   setup +112.0 ps, hold
+                                +21.2 ps                +17.8 ps (-5.2 ps before
+                                                        the delay cell)
+power at TT, base / ECO         11.006 / 11.007 mW      221.88 / 221.88 mW
+verdict                         SIGNOFF PASS, 27 passed SIGNOFF PASS, 29 passed
+=============================== ======================= =======================
+
+A touched net is routed again whole. Two of the tile's touched nets and one
+of the unit's had wiring up to M6, so every layer up to M6 changed and the
+frozen check holds V6 and above, which at the tile hold nothing. The stage
+writes the layers that no touched net used, and the trial's ``[frozen]``
+table takes them.
+
+In the unit trial the new register's D came from ``exp_ready`` through three
+spare gates and missed hold at FF by 5.2 ps on the flow's timing. An earlier
+run of the unit trial, before the stage added delay cells, failed sign-off
+with 9.6 ps of hold missed at that D, and also failed ``structure``,
+``equiv``, ``rtl`` and ``gatesim`` because ``exp_data[127]`` kept its old
+tie as a second driver; the stage now drives a changed port through a spare
+buffer and removes a net that is left with no load.
+
+The tile trial seen from the unit gave SIGNOFF OPEN, 28 passed and frozen
+open, as expected. Its frozen check
+stopped with "frozen.start is the final layout itself", since the unit's
+layout is the base's, byte for byte; the trial's pending row names it as a
+fault of the check for this case, and the DEF comparison that stands in
+found every cell, pin, supply shape and net unchanged. Flat timing with the
+ECO tile in every position gave +33.0 ps setup at SS and +5.0 ps hold at FF
+in both modes, the same as with the base tile, and the unit timed through
+the ECO tile's views kept +29.7 ps and +7.5 ps.
 
 What was not checked
 --------------------
 
-NOT_CHECKED
+- The spare check bounds the top's cells in the west block and the spine
+  only. The strips beyond the tile rows hold 831 cells, port and scan-pin
+  buffers, which lie up to 127.6 um from a group, so a change there would
+  need long wires or cells from the spine.
+- The spares are 1.77% of the tile's placed cells and 2.71% of the top's,
+  above the 1 to 2% aimed at: the top's cells lie along a spine 20.5 um high
+  and 500 um long, which a 40 um bound covers only with a group every 50 to
+  60 um.
+- A touched net is routed again whole, so an ECO that taps a long net
+  changes the upper layers that it used; no partial reroute that keeps a
+  net's old wiring was tried.
+- The held nets are obstacles to the ECO's router with the LEF's spacing,
+  not the clock tree's wider rule; the rule check does not enforce that rule
+  either (*Metal-only ECO routing*).
+- The patch is found by random simulation and is proved only by the sign-off
+  command's equivalence check of each ECO. Changes that move registers to
+  another clock gate, add clock gates, ports or macros, or need a
+  negative-edge register are refused, not patched.
+- The delay cell for a hold miss is chosen by the size of the miss and
+  proven by the next round's timing, not sized from its own delay.
+- The ECO stage ran on the two trials only, and no change of ``eco/`` ships.
+- The trials' sign-off ran in copies with no locked folder beside them, so
+  ``lock`` was N/A there.

@@ -12,22 +12,111 @@ rows.
 
 ![Routed unit: SRAMs and the west block at the left, two rows of eight tiles facing the spine, supply straps left out](doc/images/lrf_unit_routed.png)
 
-The picture is the routed unit of release 1.1, built at commit 0b6ac93 and
+The picture is the routed unit of release 1.2, built at commit 72dc551 and
 drawn by `make LEVEL=lrf_unit doc/images/lrf_unit_routed.png`. The routed
-tile is in `doc/images/lrf_tile_routed.png`.
+tile is in `doc/images/lrf_tile_routed.png`, and the spare groups of both
+levels in `doc/images/lrf_tile_spares.png` and `lrf_unit_spares.png`.
 
 ## Releases
 
 A release is named by its commit. The layouts that it signs off are those that
 `make signoff` builds from a clean checkout of the layout commit; no file that
-the flow or the checks read changes between the two commits, so either one
-rebuilds the same layouts. To rebuild a release, check out its commit, link
+`make signoff` reads changes between the two commits, so either one rebuilds
+the same layouts. To rebuild a release, check out its commit, link
 `build/` to an empty folder and run `make signoff`, then `make release`.
 
 | version | release commit | layout commit | `make signoff` | `make release` |
 | --- | --- | --- | --- | --- |
 | 1.0 | c3ca535 | 89ceb0b | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 20 of 20 figures (files of 463f38f) |
 | 1.1 | 05782c9 | 0b6ac93 | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 20 of 20 figures (files of bed44a9) |
+| 1.2 | RELEASE_COMMIT | 72dc551 | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed | RELEASE_ROW |
+
+## Release 1.2
+
+Release 1.2 puts spare cells into both levels' base layers and adds the
+stage that carries a change of function out in metal alone with them
+(*Spare cells and the metal-only ECO*). The RTL, the floorplans, the tile
+latency (18) and the pass-through latency (8) are those of 1.1, and the
+testbench is the released one.
+
+- Each tile holds 15 groups of 18 spares and the top of the unit 31, in the
+  west block and the spine. A group holds eight gates, a scan flop on the
+  chains, two ties, three buffers and the four delay cells.
+- The ECO stage maps a resynthesized netlist onto the spares, rewires them
+  with no cell moved, adds delay cells where hold misses, routes the touched
+  nets alone and writes the ECO's layout and views. One trial at each level
+  was signed off through its own configuration.
+- The tile's scan chains are stitched along the clock tree in groups walked
+  by place, which halves their links (*Scan links of the tile*).
+- The unit repairs hold at ``pt_in`` and ``scan_in`` for data 10 ps earlier
+  than the budget, as flat timing read those paths into the tiles' first
+  registers up to 7 ps worse than the tiles' views.
+
+The figures of 1.1 come from `make signoff` on a clean checkout of 0b6ac93,
+those of 1.2 from `make signoff` on a clean checkout of 72dc551 (*Sign-off
+from a clean checkout*) and the trials from `make eco-trial` on that run's
+layouts, each from the run or check named in the last column.
+
+| target | 1.2 target | 1.1 (0b6ac93) | 1.2 (72dc551) | run |
+| --- | --- | --- | --- | --- |
+| spare coverage, tile | every cell within 20 um of a complete group | none | 15 groups, every cell within 18.55 um | spare check |
+| spare coverage, top of the unit | every cell within 40 um of a complete group | none | 31 groups, every cell of the west block and the spine within 33.21 um; 831 cells of the port strips not covered | spare check |
+| spares | about 1 to 2% of placed cells | none | tile 270 (1.77%), top 558 (2.71%) | spare check |
+| trial ECO, tile | SIGNOFF PASS of its own configuration | none | PASS, 27 passed; 6 spares, 13 nets rerouted, no cell added or moved | `make eco-trial`, sign-off |
+| trial ECO, tile seen from the unit | SIGNOFF PASS | none | OPEN, 28 passed; frozen open as a fault of the check (the unit is unchanged), flat timing +33.0 / +5.0 ps | `make eco-trial`, sign-off |
+| trial ECO, top | SIGNOFF PASS of its own configuration | none | PASS, 29 passed; 8 spares with a delay cell, 16 nets rerouted | `make eco-trial`, sign-off |
+| worst setup at SS, sign-off | positive, at most 5 ps under 1.1 | tile +41.1 ps, unit +40.9 ps | tile +39.2 ps, unit +29.7 ps (11.2 ps under, open) | sign-off |
+| worst hold at FF, sign-off | positive, at most 5 ps under 1.1 | tile +7.7 ps, unit +3.9 ps | tile +7.0 ps, unit +7.5 ps | sign-off |
+| flat timing, both modes | positive | +34.9 ps setup, +6.1 ps hold | +33.0 ps setup, +5.0 ps hold | flat timing check |
+| hold buffers | tile ≤ 300, top ≤ 1,700, any rise explained | tile 33, top 776 | tile 179, top 1,341 | hold buffer check |
+| unit power at TT, sustained workload | at most 1% over 1.1 | 222.4 mW (estimate) | 221.9 mW (estimate), of which spares 0.36 mW | sign-off |
+| tile scan links | shorter, aiming at 7,300 um | 12,742 um | 6,553 um | flow's scan order report |
+| tile latency, pass-through latency | unchanged | 18, 8 | 18, 8 | latency check |
+| static IR drop | 1.0% tile, 2.0% top, 3% together | 0.38%, 1.18%, 1.56% | 0.37%, 1.18%, 1.55% | sign-off, IR shares check |
+| SLVT share | ≤ 25% | tile 15.2%, top 9.9%, unit 14.8% | tile 15.7%, top 10.0%, unit 15.3% | SLVT check |
+| scan chains | ≤ 1,000 flops, balanced, same ports | tile 683 and 684, top 573 and 574 | tile 685 and 686, top 578 and 579, with the spare flops | scan check |
+| die area | goals | tile 4,751.6 um², unit 110,316.7 um² | the same | sign-off |
+| unit insertion delay | chip delivers `clk` early by it | 416 / 323 / 270 ps | 404 / 315 / 266 ps (SS / TT / FF) | sign-off |
+
+The spares draw 0.020 mW in each tile and 0.042 mW at the top, 0.36 mW of
+the unit's 221.9 mW; the unit's power fell by 0.56 mW in all, mostly from
+the tile's shorter scan links. The tile's hold buffers rose from 33 to 179:
+the new scan order crosses between clock leaves to shorten the links, and
+148 buffers (0.004 mW) pad those links, far less than the links' switching
+saved. The top's rose from 776 to 1,341 (0.282 mW, 0.08 mW more): by their
+ends, 598 pad data, 320 macro inputs, 181 ports, 158 scan links and 84 the
+rest. The unit now repairs `pt_in` and `scan_in` for data 10 ps early, and
+its tree follows every change of the tile's views and of the top; the rise
+was not split by cause.
+
+### What is open, and what is not checked
+
+- The unit's worst setup at SS is +29.7 ps, 11.2 ps under 1.1's, where 1.2
+  allows 5. The path is `imp_data` into `u_front_end.frame_error`, whose
+  gated clock arrives 56 ps ahead of the mean that the port budget counts
+  from. A routed repair aiming at 45 ps, repair margins of 20 ps at the
+  tree and global route, and 1.1's scan walk at the unit gave no better.
+  It stands in `signoff/pending`.
+- The top's spares cover the west block and the spine. The 831 cells of the
+  strips north, south and east of the tile rows, all port and scan-pin
+  buffers, lie up to 127.6 um from a group. The top's spares are 2.71% of
+  its cells, over the 1 to 2% aimed at.
+- An ECO routes each touched net again whole, so it changes every layer
+  that those nets used: both trials changed M1 to M6, and only V6 and above
+  were held.
+- The tile trial seen from the unit is open on one row: the frozen check
+  refuses a start equal to the final layout, and the unit's layout is the
+  base's, byte for byte. A DEF comparison stands in (*Spare cells and the
+  metal-only ECO*).
+- As at 1.1: the import data registers keep about three hold cells a bit;
+  DRC runs on a sample of windows (36 of 48 in the tile, 225 of 1,121 in the
+  unit) and the rules that stock blocks break are not judged; LVS traces
+  metal to the cells' pins; the SRAMs have typical views only, so timing
+  through them and the power and IR figures are estimates; the tile's RTL
+  check rests some compare points on random cycles; the clock tree's buffers
+  were not resized after routing.
+- Release 1.1 stays buildable: check out 05782c9, link `build/` to an empty
+  folder and run `make signoff`; it needs no file that 1.2 added.
 
 ## Release 1.1
 
@@ -126,41 +215,24 @@ file, stage and commit. `make signoff` ends with it. The views are not
 committed. What integration needs to place and time the unit is in
 *Integration notes*.
 
-## Functional ECO
-
-A change to the RTL of a finished level is patched onto its spare cells with
-metal only. The changed RTL is synthesized again, and `flow/eco_patch.py`
-compares that netlist with the level's finished one by random simulation in
-functional mode. Registers match by name, and an endpoint (register D, clock
-gate enable, macro input, output port) whose function changed is rebuilt from
-the spare roles, over base nets of the same function where they exist. Each
-gate takes a free spare within reach of the pins it connects: 20 um on the
-tile and 40 um at the top, the bound on any cell's distance to a spare group.
-A new register takes the spare flop, with a hold mux in front of D when its
-clock is gated.
-
-    make LEVEL=lrf_tile eco-patch NEW=path/to/1_synth.v   # writes build/lrf_tile/eco_patch/
-
-`edits.txt` lists the connections that the physical ECO makes, in order, with
-instance and net names as the layout holds them. `patch.txt` reports the
-changed endpoints, the new netlist's patch gates, the spare that each mapped
-gate uses and the touched nets. The script fails unless the edited base
-netlist equals the new one at every endpoint on fresh random patterns. The
-equivalence check of sign-off proves the result. `make check-eco-patch` runs
-the script on its written case in `tests/cases/eco_patch/`.
-
 ## Metal-only ECO
 
-A functional change to a finished layout can be made by rewiring cells that
-are already placed. The edited layout goes in as DEF, with the wires of the
-touched nets removed, and a list of those nets. `make eco-route` routes only
-those nets, holds every other wire, cell, pin, via and supply shape exactly,
-checks the whole result and writes its database beside the output
-(`make LEVEL=lrf_tile eco-route ECO_DEF_IN=FILE ECO_NETS=FILE ECO_DEF_OUT=FILE`,
-then `make eco-gds` for its GDS). On the 1.1 tile six touched nets routed in
-about 4 s with all other nets unchanged (*Metal-only ECO routing*).
-`make check-eco` and `make check-eco-faults` run that trial and the stage's
-bad inputs on a built level.
+Both levels hold groups of spare cells, and `make metal-eco` carries a change
+of function out with them in metal alone, from a finished level and a
+netlist synthesized from the changed RTL:
+
+    make LEVEL=lrf_tile metal-eco ECO_BASE_DIR=build/lrf_tile ECO_NEW=FILE ECO_DIR=build/eco/lrf_tile
+
+It finds the changed logic by simulating both netlists
+(`flow/eco_patch.py`), maps it onto the nearest free spares, rewires them
+with no cell moved (`flow/eco_apply.tcl`), routes the touched nets alone on
+M2 to M4 with every other wire held (`make eco-route`), adds spare delay
+cells where a changed end misses hold, and writes the ECO's database, GDS,
+netlist, parasitics and views. An ECO is signed off through a configuration
+of its own, with a `[frozen]` table on the base layout. Changes that ship
+go in `eco/` as patches; there are none yet. `make eco-trial TRIAL=NAME`
+runs one of the trials in `tests/cases/eco/` on this build's layouts, in a
+copy of the project (*Spare cells and the metal-only ECO*).
 
 ## Running
 
@@ -173,8 +245,9 @@ their written inputs, the ECO patch script on its written case, the
 equivalence check of the placed tile, and the sign-off command's early
 checks on both placed levels.
 
-    make signoff     # both levels from RTL to GDS, sign-off with --record, every own check, hand-off (about 46 min)
-    make release     # the sign-off command's release bars on the built layouts (about 45 min)
+    make signoff     # both levels from RTL to GDS, sign-off with --record, every own check, hand-off
+    make release     # the sign-off command's release bars on the built layouts
+    make eco-trial TRIAL=lrf_tile_trial   # an ECO trial on this build's layouts, in a copy
     make handoff     # the hand-off views
     make LEVEL=lrf_tile synth floorplan pdn gplace place cts groute route final gds views
     make LEVEL=lrf_unit place          # builds the tile's views first
