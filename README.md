@@ -47,8 +47,8 @@ testbench is the released one.
   nets alone and writes the ECO's layout and views. One trial at each level
   was signed off through its own configuration.
 - The tile's scan chains are stitched along the clock tree in groups walked
-  by place, which halves their links (*Scan links of the tile*).
-- The unit repairs hold at ``pt_in`` and ``scan_in`` for data 10 ps earlier
+  by place, which halves their links (*Shorter scan links in the tile*).
+- The unit repairs hold at `pt_in` and `scan_in` for data 10 ps earlier
   than the budget, as flat timing read those paths into the tiles' first
   registers up to 7 ps worse than the tiles' views.
 
@@ -79,11 +79,12 @@ layouts, each from the run or check named in the last column.
 | unit insertion delay | chip delivers `clk` early by it | 416 / 323 / 270 ps | 404 / 315 / 266 ps (SS / TT / FF) | sign-off |
 
 The spares draw 0.020 mW in each tile and 0.042 mW at the top, 0.36 mW of
-the unit's 221.9 mW; the unit's power fell by 0.56 mW in all, mostly from
-the tile's shorter scan links. The tile's hold buffers rose from 33 to 179:
-the new scan order crosses between clock leaves to shorten the links, and
-148 buffers (0.004 mW) pad those links, far less than the links' switching
-saved. The top's rose from 776 to 1,341 (0.282 mW, 0.08 mW more): by their
+the unit's 221.9 mW. The unit's power fell by 0.56 mW in all: each tile went
+from 11.047 to 11.006 mW, and the top's own cells from 33.28 to 33.39 mW;
+the tile's change was not split between the spares, the scan links and the
+hold buffers. The tile's hold buffers rose from 33 to 179: the new scan order
+crosses between clock leaves to shorten the links, and the 155 buffers on
+scan links draw 0.004 mW. The top's rose from 776 to 1,341 (0.282 mW, 0.08 mW more): by their
 ends, 598 pad data, 320 macro inputs, 181 ports, 158 scan links and 84 the
 rest. The unit now repairs `pt_in` and `scan_in` for data 10 ps early, and
 its tree follows every change of the tile's views and of the top; the rise
