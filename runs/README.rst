@@ -328,3 +328,14 @@ markers. Area is the standard-cell area.
      - 0
      - 
      - spares_eco.rst
+   * - ``make release``, release 1.2
+     - 72dc551's layouts, files of 92411f1
+     - both
+     - ``make release``, SIGNOFF PASS at both levels, every recorded figure matched
+     - tile +39.2, unit +29.7
+     - 0
+     - tile +7.0, unit +7.5
+     - 0
+     - 0
+     - tile 2,781, unit 2,979
+     - signoff_run.rst

@@ -99,4 +99,27 @@ What was not checked
 Release run
 -----------
 
-RELEASE_RUN
+``make release`` then ran the sign-off command with ``--release`` at both
+levels on the same built layouts, with the files of commit 92411f1, which
+holds the figures recorded above. Under the release bars nothing may be
+open, and each recorded figure is compared with the new run. The project's
+own row in ``signoff/pending`` (the unit's setup against 1.1) names no check
+of the command.
+
+============ ========================================== ==========
+level        verdict                                    time
+============ ========================================== ==========
+``lrf_tile`` SIGNOFF PASS, 28 passed, 14 of 14 figures  473 s
+``lrf_unit`` SIGNOFF PASS, 30 passed, 20 of 20 figures  1,413 s
+============ ========================================== ==========
+
+The printouts are ``lrf_tile_release.txt`` and ``lrf_unit_release.txt``.
+
+Earlier attempts
+----------------
+
+- **4897dba.** We stopped this run during the unit's sign-off, because an
+  ECO trial started beside it with ``BUILD_ROOT`` set to the run's build
+  folder overwrote both levels' ``1_synth.v`` there: make passed the setting
+  on to the trial copy's own builds. The trial now forces the copy's build
+  folder (72dc551), and the run was started again from a new clone.
