@@ -301,6 +301,11 @@ def classify_cell(cell):
     return match.group("flavor")
 
 
+# Cells that a scan link may pass through. Repair may put a clock inverter
+# (CKINVDC) on a link as one of a pair.
+LINK_INVERTER = re.compile(r"^(INV|CKINVDC)")
+
+
 # SPARE CELLS
 # Roles of a spare group and their masters, at both levels
 SPARE_MASTERS = {

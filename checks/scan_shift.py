@@ -4,12 +4,11 @@ import re
 import sys
 from pathlib import Path
 
-from netlist import Module, NetlistError, bind_pins, classify_cell, is_spare_flop, read_models, read_netlist
+from netlist import (LINK_INVERTER, Module, NetlistError, bind_pins, classify_cell, is_spare_flop, read_models,
+                     read_netlist)
 from simulate import run, write_file_list
 
 BUFFER = re.compile(r"^(BUF|HB)")
-# Repair may put a clock inverter (CKINVDC) on a link as one of a pair
-INVERTER = re.compile(r"^(INV|CKINVDC)")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 
 
@@ -103,7 +102,7 @@ class Tracer:
             elif BUFFER.match(cell):
                 chain.buffers += 1
                 net = bound.get("A")
-            elif INVERTER.match(cell):
+            elif LINK_INVERTER.match(cell):
                 chain.inverters += 1
                 net = bound.get("A")
             elif cell in self.modules:

@@ -6,7 +6,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 from hold_buffers import is_buffer
-from netlist import SPARE_MASTERS, SPARE_PREFIX, NetlistError, read_lef, read_text, spare_role, spare_tie
+from netlist import LINK_INVERTER, SPARE_MASTERS, SPARE_PREFIX, NetlistError, read_lef, read_text, spare_role, spare_tie
 
 ROLES = tuple(SPARE_MASTERS)
 SCAN_PINS = ("SI", "SE", "CLK")     # the spare flop's pins that stay off the tie
@@ -149,7 +149,7 @@ class Check:
             master = self.layout.components[instance][0]
             if load == "SI" and "SI" in self.macros[master].pins:
                 continue
-            if (is_buffer(master) or master.startswith(("INV", "CKINVDC"))) and load == "A" and instance not in seen:
+            if (is_buffer(master) or LINK_INVERTER.match(master)) and load == "A" and instance not in seen:
                 seen.add(instance)
                 if self.loads(instance, "Y"):
                     found.extend(self.off_chain(instance, "Y", seen))
