@@ -127,6 +127,15 @@ if {[cell_table] ne $cells_before} {
   fail "the edits would move, change or remove a cell of the base"
 }
 
+# A net that ends with the pins it had is not touched
+set changed_nets {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [dict get $before $name] ne [net_pins $net]} {
+    lappend changed_nets $name
+  }
+}
+
 # LAYERS
 # A touched net is routed again whole, so the layers of its old wiring change,
 # and so do the ECO's own routing layers and their vias down to the pins. The
@@ -146,9 +155,9 @@ foreach layer [$tech getLayers] {
 }
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
-foreach name [dict keys $touched] {
+foreach name $changed_nets {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict get $before $name] eq [net_pins $net]} {
+  if {[$net getWire] eq "NULL"} {
     continue
   }
   $iterator begin [$net getWire]
@@ -174,17 +183,14 @@ puts $channel "\[[join $held {, }]\]"
 close $channel
 puts "ECO: layers held [join $held { }]"
 
-# A net that ends with the pins it had is not touched. One that is left with
-# a driver and no load goes, with its wire: the old net of a port that now
-# has another driver would otherwise keep the port's name and fight it.
+# A touched net that is left with a driver and no load goes, with its wire:
+# the old net of a port that now has another driver would otherwise keep the
+# port's name and fight it.
 set report [open $::env(ECO_NETS) w]
 set rerouted 0
 set removed 0
-foreach name [dict keys $touched] {
+foreach name $changed_nets {
   set net [$block findNet $name]
-  if {[dict get $before $name] eq [net_pins $net]} {
-    continue
-  }
   set loads [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {

@@ -12,6 +12,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
 from netlist import NetlistError, read_netlist, read_text  # noqa: E402
 
 ROLES = ("inv", "nand2", "nor2", "and2", "or2", "xor2", "xnor2", "ao21", "oa21")
+# Roles whose spares are wired by their pin map: the gates, and the buffer
+# that drives a changed port
+WIRED_ROLES = ROLES + ("buf",)
 SPARE = re.compile(r"^spare_g(\d+)_([a-z]+\d*)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SCAN_PINS = {"SE": 0, "SI": 0}
@@ -1133,7 +1136,7 @@ def find_spares(layout, base, library):
             raise EcoError(f"spare {name} is in the DEF but not in the base netlist")
         pins = base.cells[name][1]
         spare = Spare(name, group, role, master, layout.place(name), pins)
-        if role in ROLES or role == "buf":
+        if role in WIRED_ROLES:
             mapping = role_pins(library[master], role) if master in library else None
             if mapping is None:
                 raise EcoError(f"spare {name} ({master}) does not implement the role {role}")
@@ -1579,7 +1582,7 @@ class Engine:
         for spare in self.spares:
             tie = self.ties.get(spare.group)
             cell = self.library[spare.master]
-            if spare.role in ROLES or spare.role == "buf":
+            if spare.role in WIRED_ROLES:
                 used = any(spare.pins.get(pin) for pin in cell.outputs()) or \
                     any(spare.pins.get(pin) != tie for pin in cell.inputs())
             elif spare.role == "flop":
@@ -2335,12 +2338,13 @@ class Engine:
         report.line(" ".join(sorted(self.touched)))
         report.heading("Summary")
         report.line(f"{len(self.edits)} edits, {len(self.nets_created)} new nets, {len(self.touched)} touched nets")
+        used = len(self.assigned) + len(self.tiehi_used) + len(self.port_buffers)
         report.line(f"self-check passed: {self.checked} endpoints of the edited base equal the new netlist "
                     f"on {self.args.patterns} fresh patterns")
         report.line(f"PASS eco patch: {len(self.changed)} changed endpoints, {len(self.patch.flops)} new registers, "
-                    f"{len(self.assigned) + len(self.tiehi_used) + len(self.port_buffers)} spares used")
+                    f"{used} spares used")
         print(f"PASS eco patch: {len(self.changed)} changed endpoints, {len(self.patch.flops)} new registers, "
-              f"{len(self.assigned) + len(self.tiehi_used) + len(self.port_buffers)} spares, {len(self.touched)} touched nets")
+              f"{used} spares, {len(self.touched)} touched nets")
 
 
 def key_text(key):
