@@ -128,7 +128,8 @@ bits         field
 [63:32]      fy
 [95:64]      fz
 [111:96]     atom ID
-[127:112]    zero
+[123:112]    zero
+[127:124]    error causes of the frame (release 1.3; zero in 1.2 and earlier)
 ============ ======================
 
 ``exp_last`` is high with the record of address N − 1. Each force entry is
@@ -148,6 +149,38 @@ accepted:
 
 It stays set until the first word of the next frame is accepted, which clears
 it unless that word is itself in error, and a reset clears it.
+
+Error causes
+~~~~~~~~~~~~
+
+From release 1.3, bits [127:124] of every export record tell which of these
+causes were seen while the frame was loaded, one bit each. Releases 1.2 and
+earlier drive the four bits zero.
+
+===== ==================================================================
+bit   cause
+===== ==================================================================
+124   an atom beyond the 512th of the frame, which is dropped
+125   an atom whose cell is lower than the previous stored atom's, which is
+      dropped
+126   a cutoff above 1,073,676,289, which is clamped
+127   a reserved ``imp_type``, or a configuration word of unknown kind
+===== ==================================================================
+
+- A cause bit is set one cycle after ``frame_error`` would be set by the same
+  word, so two cycles after the word is accepted. An atom beyond the 512th
+  sets bit 124 alone, whatever its cell.
+- The bits clear one cycle after ``frame_error`` clears: the first word of the
+  next frame leaves exactly its own causes (none if it is in order), and later
+  words of the frame add theirs. A reset clears all four, one cycle after it
+  clears ``frame_error``.
+- In mode ``func``, from the third cycle after ``rst_n`` is first sampled low
+  until the next scan shift, the OR of the four bits equals ``frame_error`` of
+  the cycle before. After power-up or a scan shift, and until that cycle of
+  the next reset, the bits are unknown like any other register.
+- No word is accepted from the last atom of a frame until the frame's last
+  record has been taken, so the bits are the same in every record of a frame
+  and hold over an ``exp_ready`` stall like the rest of the record.
 
 Pass-through
 ------------
@@ -177,7 +210,8 @@ accepted.
 
 The control outputs (``imp_ready``, ``exp_valid``, ``exp_last``,
 ``frame_error``) and ``scan_out`` are known from the second cycle after
-``rst_n`` is first sampled low, whatever the state at power-up.
+``rst_n`` is first sampled low, whatever the state at power-up. From release
+1.3, the error causes in ``exp_data[127:124]`` are zero from the third cycle.
 
 Scan
 ----
