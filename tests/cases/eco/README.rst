@@ -100,9 +100,9 @@ file                            name                    judges
                                                         ``build/base/lrf_tile/6_final.def``
 ``lrf_unit_tile_trial.toml``    ``lrf_unit-tile_trial`` the base unit with the changed tile's views
                                                         (``build/ECO/views``) and GDS, its layout
-                                                        streamed again to ``build/ECO/lrf_unit``;
-                                                        netlist, base layers, clock tree and pins frozen
-                                                        against ``build/base/lrf_unit/6_final.def``; the
+                                                        streamed again to ``build/ECO/lrf_unit``; no
+                                                        frozen table, since the unit's DEF is the
+                                                        base's (shown by the DEF comparison); the
                                                         tile's whole run is ``lrf_tile-trial``
 ``lrf_unit_trial.toml``         ``lrf_unit-trial``      the unit after its ECO against the resynthesised
                                                         netlist, frozen as the tile is; bit 127 of
