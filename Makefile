@@ -170,13 +170,18 @@ handoff_files = 6_final.gds:$(TOP).gds:gds views/$(TOP).lef:$(TOP).lef:views 6_f
   views/$(TOP)_ss.lib:$(TOP)_ss.lib:views views/$(TOP)_ff.lib:$(TOP)_ff.lib:views \
   6_final_ss.spef:$(TOP)_ss.spef:final 6_final_ff.spef:$(TOP)_ff.spef:final
 
-.PHONY: handoff handoff-level
+.PHONY: handoff handoff-level handoff-files
+# Release 1.3 takes the base tile and the unit after its metal-only ECO
 handoff:
 	$(MAKE) LEVEL=lrf_tile handoff-level
-	$(MAKE) LEVEL=lrf_unit handoff-level
+	$(MAKE) LEVEL=lrf_unit handoff-eco
 	@cat $(BUILD_ROOT)/handoff/*/manifest.txt
 
 handoff-level: gds views
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) handoff-files
+
+HANDOFF_STAGE ?=
+handoff-files:
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_pnr,flow/handoff_sdc.tcl) > $(OUT)/logs/handoff_sdc.log 2>&1 || \
 	  { tail -5 $(OUT)/logs/handoff_sdc.log; exit 1; }
@@ -185,7 +190,7 @@ handoff-level: gds views
 	  for entry in $(handoff_files); do \
 	    IFS=: read -r file name stage <<< "$$entry"; \
 	    cp $(OUT)/$$file $(HANDOFF_DIR)/$$name; \
-	    echo "$$name $$stage $$commit $$(sha256sum < $(HANDOFF_DIR)/$$name | cut -c1-16)"; \
+	    echo "$$name $(if $(HANDOFF_STAGE),$(HANDOFF_STAGE),$$stage) $$commit $$(sha256sum < $(HANDOFF_DIR)/$$name | cut -c1-16)"; \
 	  done; \
 	  for mode in func shift; do \
 	    echo "$(TOP)_$$mode.sdc handoff $$commit $$(sha256sum < $(HANDOFF_DIR)/$(TOP)_$$mode.sdc | cut -c1-16)"; \

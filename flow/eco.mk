@@ -3,35 +3,39 @@
 # configurations, in tests/cases/eco/TRIAL. make eco-copy TRIAL=NAME tries it
 # in a copy of the tracked files under build/eco/NAME, which has a build
 # folder of its own, so the working tree and its build are never touched.
+# A released change (eco/NAME) is copied the same way, with ECO_SOURCE set.
 TRIAL ?=
-ECO_TRIAL = tests/cases/eco/$(TRIAL)
+ECO_SOURCE ?= tests/cases/eco/$(TRIAL)
 ECO_COPY = $(BUILD_ROOT)/eco/$(TRIAL)
+ECO_PATCHES = $(sort $(wildcard $(ECO_SOURCE)/*.patch))
 
 .PHONY: eco-copy eco-copy-faults
 
 eco-copy:
 	@test -n "$(TRIAL)" || { echo "FAIL eco copy: no TRIAL given"; exit 1; }
-	@test -f $(ECO_TRIAL)/trial.patch || { echo "FAIL eco copy: no $(ECO_TRIAL)/trial.patch"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "FAIL eco copy: no patch in $(ECO_SOURCE)"; exit 1; }
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)/build
 	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_COPY)
 
 # A patch that needs fuzz was written against other sources, so it is refused.
 # A refused copy is removed, so that nobody takes it for the trial.
-	@patch -d $(ECO_COPY) -p1 --batch --fuzz=0 --dry-run < $(ECO_TRIAL)/trial.patch > $(ECO_COPY).patch.log 2>&1 || \
-	  { cat $(ECO_COPY).patch.log; rm -rf $(ECO_COPY); echo "FAIL eco copy: $(ECO_TRIAL)/trial.patch does not apply"; exit 1; }
-	patch -d $(ECO_COPY) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_TRIAL)/trial.patch
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_COPY) -p1 --batch --fuzz=0 --dry-run < $$patch > $(ECO_COPY).patch.log 2>&1 || \
+	    { cat $(ECO_COPY).patch.log; rm -rf $(ECO_COPY); echo "FAIL eco copy: $$patch does not apply"; exit 1; }; \
+	  patch -d $(ECO_COPY) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch; \
+	done
 
 # The vectors come from the patched model. A trial that changes none of them
 # is refused, because no bench could tell its RTL from the base.
 	cd $(ECO_COPY) && python3 tests/gen_cases.py
 	@diff -rq tests/cases $(ECO_COPY)/tests/cases > $(ECO_COPY).vectors.txt || test $$? -eq 1
-	@changed=$$(sed -n 's|^Files tests/cases/\([^ ]*\) and .*|\1|p' $(ECO_COPY).vectors.txt); \
+	@changed=$$(sed -n 's|^Files tests/cases/\([^ ]*\) and .*|\1|p; s|^Only in $(ECO_COPY)/tests/cases/*\([^:]*\): \(.*\)|\1/\2|p' $(ECO_COPY).vectors.txt); \
 	  test -n "$$changed" || { rm -rf $(ECO_COPY); echo "FAIL eco copy: the trial changes no vector"; exit 1; }; \
 	  echo "vectors changed by $(TRIAL):" $$changed
-	@ls $(ECO_TRIAL)/*.toml > /dev/null 2>&1 || { echo "FAIL eco copy: no sign-off configuration in $(ECO_TRIAL)"; exit 1; }
-	cp $(ECO_TRIAL)/*.toml $(ECO_COPY)/signoff/
-	test ! -f $(ECO_TRIAL)/pending || cat $(ECO_TRIAL)/pending >> $(ECO_COPY)/signoff/pending
+	@ls $(ECO_SOURCE)/*.toml > /dev/null 2>&1 || { echo "FAIL eco copy: no sign-off configuration in $(ECO_SOURCE)"; exit 1; }
+	cp $(ECO_SOURCE)/*.toml $(ECO_COPY)/signoff/
+	test ! -f $(ECO_SOURCE)/pending || cat $(ECO_SOURCE)/pending >> $(ECO_COPY)/signoff/pending
 
 # A patch written against other sources, and a trial that moves no vector,
 # must each stop the copy with its own message
@@ -132,3 +136,85 @@ check-eco-apply-faults:
 	  grep -qF "$$expect" $$log || { echo "the ECO stage stopped $$edits for another reason"; tail -3 $$log; exit 1; }; \
 	  echo "caught $$edits: $$(grep -m1 'FLOW-ERROR' $$log)"; \
 	done < $(ECO_APPLY_CASES)/faults.txt
+
+# RELEASED CHANGE
+# Release 1.3's error causes, made in metal on the finished unit of this
+# build. The change's copy is build/eco/error_causes, with the ECO's layout in
+# its build/ECO. The tile and the unit of this build are its base and stay
+# as they are.
+ECO_CHANGE = error_causes
+ECO_CHANGE_COPY = $(BUILD_ROOT)/eco/$(ECO_CHANGE)
+ECO_CHANGE_NAME = lrf_unit-$(ECO_CHANGE)
+ECO_CHANGE_MAKE = $(MAKE) --no-print-directory -C $(ECO_CHANGE_COPY) THREADS=$(THREADS) BUILD_ROOT=build LEVEL=lrf_unit
+ECO_CHANGE_JOBS ?= 6
+ECO_CHANGE_LOG = $(ECO_CHANGE_COPY)/build/logs
+
+.PHONY: eco-change eco-change-layout eco-change-checks eco-change-signoff eco-change-after eco-change-release
+eco-change: eco-change-layout eco-change-checks eco-change-signoff eco-change-after
+
+eco-change-layout:
+	@for file in lrf_tile/6_final.odb lrf_unit/6_final.odb signoff/lrf_tile/report.json; do \
+	  test -f $(BUILD_ROOT)/$$file || { echo "FAIL eco change: no $(BUILD_ROOT)/$$file"; exit 1; }; done
+	$(MAKE) --no-print-directory eco-copy TRIAL=$(ECO_CHANGE) ECO_SOURCE=eco/$(ECO_CHANGE)
+	mkdir -p $(ECO_CHANGE_COPY)/build/base $(ECO_CHANGE_COPY)/build/signoff $(ECO_CHANGE_LOG)
+	cp -r $(BUILD_ROOT)/lrf_tile $(BUILD_ROOT)/lrf_unit $(ECO_CHANGE_COPY)/build/base/
+	cp -r $(BUILD_ROOT)/lrf_tile $(ECO_CHANGE_COPY)/build/
+	cp -r $(BUILD_ROOT)/signoff/lrf_tile $(ECO_CHANGE_COPY)/build/signoff/
+	$(ECO_CHANGE_MAKE) synth
+	$(ECO_CHANGE_MAKE) metal-eco ECO_BASE_DIR=build/base/lrf_unit ECO_NEW=build/lrf_unit/1_synth.v ECO_DIR=build/ECO
+# Every layer that the configuration freezes must be one that the ECO held
+	python3 -c 'import re, sys; held = set(re.findall(r"\w+", open(sys.argv[1]).read())); \
+	  frozen = set(re.findall(r"\w+", re.search(r"^layers = (.*)$$", open(sys.argv[2]).read(), re.M).group(1))); \
+	  print("held by the ECO:", " ".join(sorted(held))); \
+	  sys.exit("FAIL eco change: the ECO changed " + " ".join(sorted(frozen - held)) if frozen - held else 0)' \
+	  $(ECO_CHANGE_COPY)/build/ECO/held_layers.txt eco/$(ECO_CHANGE)/$(ECO_CHANGE).toml
+
+# The project's own checks of the ECO's netlist and layout, and of the
+# changed RTL's latencies and known outputs
+eco-change-checks:
+	$(ECO_CHANGE_MAKE) check-scan LEVEL_NETLIST=build/ECO/6_final.v BLOCK_NETLISTS=build/base/lrf_tile/6_final.v
+	$(ECO_CHANGE_MAKE) check-spares SPARES_DEF=build/ECO/6_final.def SPARES_LAYOUT=eco OUT=build/ECO
+	$(ECO_CHANGE_MAKE) check-slvt LEVEL_NETLIST=build/ECO/6_final.v BLOCK_NETLISTS=build/base/lrf_tile/6_final.v
+	$(ECO_CHANGE_MAKE) check-latency
+	$(ECO_CHANGE_MAKE) check-known
+
+# The verdict must be PASS
+eco-change-signoff:
+	cd $(ECO_CHANGE_COPY) && signoff run signoff/$(ECO_CHANGE).toml -j $(ECO_CHANGE_JOBS) \
+	  --out build/signoff/$(ECO_CHANGE_NAME) $(ECO_RECORD) > build/logs/signoff.log 2>&1 || true
+	tail -3 $(ECO_CHANGE_LOG)/signoff.log
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+	  $(ECO_CHANGE_COPY)/build/signoff/$(ECO_CHANGE_NAME)/report.json
+
+# Checks that read the ECO's sign-off run, and its figures brought into this
+# project's run table when they were recorded
+eco-change-after:
+	cd $(ECO_CHANGE_COPY) && python3 checks/hold_buffers.py --netlist build/ECO/6_final.v --top lrf_unit \
+	  --power build/signoff/$(ECO_CHANGE_NAME)/power/instances.tsv --report build/ECO/reports/hold_buffers.txt
+	python3 checks/ir_shares.py --tile $(BUILD_ROOT)/signoff/lrf_tile/report.json \
+	  --unit $(ECO_CHANGE_COPY)/build/signoff/$(ECO_CHANGE_NAME)/report.json
+	$(ECO_CHANGE_MAKE) check-flat FLAT_TILE_BUILD=build/lrf_tile FLAT_UNIT_BUILD=build/ECO
+	test -z "$(ECO_RECORD)" || python3 -c 'import csv, sys; \
+	  take = lambda path: list(csv.reader(open(path))); name = sys.argv[3]; \
+	  ours = [row for row in take(sys.argv[1]) if row[0] != name]; \
+	  theirs = [row for row in take(sys.argv[2]) if row[0] == name]; \
+	  sys.exit("FAIL eco change: no recorded figures of " + name) if not theirs else None; \
+	  csv.writer(open(sys.argv[1], "w", newline=""), lineterminator="\n").writerows(ours + theirs); \
+	  print(len(theirs), "figures of", name, "recorded")' \
+	  runs/signoff.csv $(ECO_CHANGE_COPY)/runs/signoff.csv $(ECO_CHANGE_NAME)
+
+# The release bars on the ECO made by make signoff, against the figures that
+# this project's run table holds
+eco-change-release:
+	@test -f $(ECO_CHANGE_COPY)/build/ECO/6_final.def || { echo "FAIL eco change: no ECO layout in $(ECO_CHANGE_COPY)"; exit 1; }
+	cp runs/signoff.csv $(ECO_CHANGE_COPY)/runs/signoff.csv
+	cd $(ECO_CHANGE_COPY) && signoff run signoff/$(ECO_CHANGE).toml -j $(ECO_CHANGE_JOBS) --release \
+	  --out build/signoff/$(ECO_CHANGE_NAME).release > build/logs/release.log 2>&1 || true
+	tail -3 $(ECO_CHANGE_LOG)/release.log
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+	  $(ECO_CHANGE_COPY)/build/signoff/$(ECO_CHANGE_NAME).release/report.json
+
+.PHONY: handoff-eco
+handoff-eco:
+	test -f $(ECO_CHANGE_COPY)/build/ECO/6_final.odb || $(MAKE) --no-print-directory eco-change-layout
+	$(MAKE) --no-print-directory LEVEL=lrf_unit handoff-files STAGE_DIR=$(ECO_CHANGE_COPY)/build/ECO HANDOFF_STAGE=eco
