@@ -149,7 +149,8 @@ ECO_CHANGE_MAKE = $(MAKE) --no-print-directory -C $(ECO_CHANGE_COPY) THREADS=$(T
 ECO_CHANGE_JOBS ?= 6
 ECO_CHANGE_LOG = $(ECO_CHANGE_COPY)/build/logs
 
-.PHONY: eco-change eco-change-layout eco-change-checks eco-change-signoff eco-change-after eco-change-release
+.PHONY: eco-change eco-change-layout eco-change-checks eco-change-signoff eco-change-after eco-change-record \
+  eco-change-release
 eco-change: eco-change-layout eco-change-checks eco-change-signoff eco-change-after
 
 eco-change-layout:
@@ -172,6 +173,10 @@ eco-change-layout:
 # The project's own checks of the ECO's netlist and layout, and of the
 # changed RTL's latencies and known outputs
 eco-change-checks:
+	@for file in 6_final.gds 6_final.v views/lrf_tile.lef views/lrf_tile_ss.lib views/lrf_tile_tt.lib views/lrf_tile_ff.lib; do \
+	  cmp -s $(BUILD_ROOT)/lrf_tile/$$file $(ECO_CHANGE_COPY)/build/lrf_tile/$$file || \
+	    { echo "FAIL eco change: the tile's $$file differs from the base"; exit 1; }; \
+	  echo "tile $$file as the base: $$(sha256sum < $(BUILD_ROOT)/lrf_tile/$$file | cut -c1-16)"; done
 	$(ECO_CHANGE_MAKE) check-scan LEVEL_NETLIST=build/ECO/6_final.v BLOCK_NETLISTS=build/base/lrf_tile/6_final.v
 	$(ECO_CHANGE_MAKE) check-spares SPARES_DEF=build/ECO/6_final.def SPARES_LAYOUT=eco OUT=build/ECO
 	$(ECO_CHANGE_MAKE) check-slvt LEVEL_NETLIST=build/ECO/6_final.v BLOCK_NETLISTS=build/base/lrf_tile/6_final.v
@@ -186,15 +191,17 @@ eco-change-signoff:
 	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
 	  $(ECO_CHANGE_COPY)/build/signoff/$(ECO_CHANGE_NAME)/report.json
 
-# Checks that read the ECO's sign-off run, and its figures brought into this
-# project's run table when they were recorded
+# Checks that read the ECO's sign-off run
 eco-change-after:
 	cd $(ECO_CHANGE_COPY) && python3 checks/hold_buffers.py --netlist build/ECO/6_final.v --top lrf_unit \
 	  --power build/signoff/$(ECO_CHANGE_NAME)/power/instances.tsv --report build/ECO/reports/hold_buffers.txt
 	python3 checks/ir_shares.py --tile $(BUILD_ROOT)/signoff/lrf_tile/report.json \
 	  --unit $(ECO_CHANGE_COPY)/build/signoff/$(ECO_CHANGE_NAME)/report.json
 	$(ECO_CHANGE_MAKE) check-flat FLAT_TILE_BUILD=build/lrf_tile FLAT_UNIT_BUILD=build/ECO
-	test -z "$(ECO_RECORD)" || python3 -c 'import csv, sys; \
+
+# Run once the levels' own recorded runs have ended, which write the same table
+eco-change-record:
+	python3 -c 'import csv, sys; \
 	  take = lambda path: list(csv.reader(open(path))); name = sys.argv[3]; \
 	  ours = [row for row in take(sys.argv[1]) if row[0] != name]; \
 	  theirs = [row for row in take(sys.argv[2]) if row[0] == name]; \
