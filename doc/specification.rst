@@ -144,6 +144,14 @@ An atom is dropped, and ``frame_error`` set, when it would be the 513th atom of
 the frame or when its cell is lower than that of the previous stored atom. A
 dropped last record still ends the frame.
 
+From release 1.3 the front end also keeps the frame's error causes, one
+register each, which every export record of the frame carries in bits
+[127:124] (*Omeyocan-LRF interface*, section Error causes). They are set one
+cycle after ``frame_error`` from registers of the accepted word and a few
+strobes registered with it, so the compare paths from ``imp_data`` keep their
+loads. The first word of a frame replaces the causes, later words add theirs,
+and a reset clears them.
+
 Compute
 ~~~~~~~
 
