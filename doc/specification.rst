@@ -27,8 +27,8 @@ and adders far smaller than estimated. ``TILES`` is therefore planned at its
 largest value, 16, and the planned size is corrected to about 13,600 cells a
 tile and 12,800 at the top after synthesis, about 230,600 in all. Layout adds
 port buffers, the clock trees, scan and hold repair, so the finished unit has
-more; the README gives those counts with the run that made them. No logic is
-added to reach the estimate, and none is removed.
+more, and *Release notes* give those counts with the runs that made them. No
+logic is added to reach the estimate, and none is removed.
 
 Number formats
 --------------

@@ -1,0 +1,531 @@
+Release notes
+=============
+
+A release is named by its release commit and signs off the layouts that
+``make signoff`` builds from a clean checkout of its layout commit. The
+figures of each release come from that run, and from the run or check named
+in the last column of its table. Records cited in parentheses are run
+records, and the sign-off printouts are in ``runs/``.
+
+Release 1.2
+-----------
+
+Release 1.2 (release commit d1afe0f, layouts of 72dc551) puts spare cells
+into both levels' base layers and adds the stage that carries a change of
+function out in metal alone with them (*Spare cells and the metal-only
+ECO*). The RTL, the floorplans, the tile latency (18) and the pass-through
+latency (8) are those of 1.1, and the testbench is the released one.
+
+- Each tile holds 15 groups of 18 spares and the top of the unit 31, in the
+  west block and the spine. A group holds eight gates, a scan flop on the
+  chains, two ties, three buffers and the four delay cells.
+- The ECO stage maps a resynthesized netlist onto the spares, rewires them
+  with no cell moved, adds delay cells where hold misses, routes the touched
+  nets alone and writes the ECO's layout and views. One trial at each level
+  was signed off through its own configuration.
+- The tile's scan chains are stitched along the clock tree in groups walked
+  by place, which halves their links (*Shorter scan links in the tile*).
+- The unit repairs hold at ``pt_in`` and ``scan_in`` for data 10 ps earlier
+  than the budget, because flat timing read those paths into the tiles'
+  first registers up to 7 ps worse than the tiles' views.
+
+The figures of 1.1 come from ``make signoff`` on a clean checkout of 0b6ac93
+and those of 1.2 from ``make signoff`` on a clean checkout of 72dc551
+(*Sign-off from a clean checkout*). The trials come from ``make eco-trial``
+on that run's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 24 18
+
+   * - target
+     - 1.2 target
+     - 1.1 (0b6ac93)
+     - 1.2 (72dc551)
+     - run
+   * - spare coverage, tile
+     - every cell within 20 um of a complete group
+     - none
+     - 15 groups, every cell within 18.55 um
+     - spare check
+   * - spare coverage, top of the unit
+     - every cell within 40 um of a complete group
+     - none
+     - 31 groups, every cell of the west block and the spine within
+       33.21 um, 831 cells of the port strips not covered
+     - spare check
+   * - spares
+     - about 1 to 2% of placed cells
+     - none
+     - tile 270 (1.77%), top 558 (2.71%)
+     - spare check
+   * - trial ECO, tile
+     - SIGNOFF PASS of its own configuration
+     - none
+     - PASS, 27 passed, 6 spares, 13 nets rerouted, no cell added or moved
+     - ``make eco-trial``, sign-off
+   * - trial ECO, tile seen from the unit
+     - SIGNOFF PASS
+     - none
+     - OPEN, 28 passed, frozen open as a fault of the check (the unit is
+       unchanged), flat timing +33.0 / +5.0 ps
+     - ``make eco-trial``, sign-off
+   * - trial ECO, top
+     - SIGNOFF PASS of its own configuration
+     - none
+     - PASS, 29 passed, 8 spares with a delay cell, 16 nets rerouted
+     - ``make eco-trial``, sign-off
+   * - worst setup at SS, sign-off
+     - positive, at most 5 ps under 1.1
+     - tile +41.1 ps, unit +40.9 ps
+     - tile +39.2 ps, unit +29.7 ps (11.2 ps under, open)
+     - sign-off
+   * - worst hold at FF, sign-off
+     - positive, at most 5 ps under 1.1
+     - tile +7.7 ps, unit +3.9 ps
+     - tile +7.0 ps, unit +7.5 ps
+     - sign-off
+   * - flat timing, both modes
+     - positive
+     - +34.9 ps setup, +6.1 ps hold
+     - +33.0 ps setup, +5.0 ps hold
+     - flat timing check
+   * - hold buffers
+     - tile ≤ 300, top ≤ 1,700, any rise explained
+     - tile 33, top 776
+     - tile 179, top 1,341
+     - hold buffer check
+   * - unit power at TT, sustained workload
+     - at most 1% over 1.1
+     - 222.4 mW (estimate)
+     - 221.9 mW (estimate), of which spares 0.36 mW
+     - sign-off
+   * - tile scan links
+     - shorter, aiming at 7,300 um
+     - 12,742 um
+     - 6,553 um
+     - flow's scan order report
+   * - tile latency, pass-through latency
+     - unchanged
+     - 18, 8
+     - 18, 8
+     - latency check
+   * - static IR drop
+     - 1.0% tile, 2.0% top, 3% together
+     - 0.38%, 1.18%, 1.56%
+     - 0.37%, 1.18%, 1.55%
+     - sign-off, IR shares check
+   * - SLVT share
+     - ≤ 25%
+     - tile 15.2%, top 9.9%, unit 14.8%
+     - tile 15.7%, top 10.0%, unit 15.3%
+     - SLVT check
+   * - scan chains
+     - ≤ 1,000 flops, balanced, same ports
+     - tile 683 and 684, top 573 and 574
+     - tile 685 and 686, top 578 and 579, with the spare flops
+     - scan check
+   * - die area
+     - goals
+     - tile 4,751.6 um², unit 110,316.7 um²
+     - the same
+     - sign-off
+   * - unit insertion delay
+     - chip delivers ``clk`` early by it
+     - 416 / 323 / 270 ps
+     - 404 / 315 / 266 ps (SS / TT / FF)
+     - sign-off
+
+The spares draw 0.020 mW in each tile and 0.042 mW at the top, 0.36 mW of
+the unit's 221.9 mW. The unit's power fell by 0.56 mW in all. Each tile went
+from 11.047 to 11.006 mW, and the top's own cells from 33.28 to 33.39 mW. We
+did not split the tile's change between the spares, the scan links and the
+hold buffers.
+
+The tile's hold buffers rose from 33 to 179, because the new scan order
+crosses between clock leaves to shorten the links. The 155 buffers on scan
+links draw 0.004 mW. The top's rose from 776 to 1,341 (0.282 mW, 0.08 mW
+more). Sorted by the ends they pad, 598 are on data, 320 on macro inputs,
+181 on ports, 158 on scan links and 84 on the rest. The unit now repairs
+``pt_in`` and ``scan_in`` for data 10 ps early, and its tree follows every
+change of the tile's views and of the top. We did not split the rise by
+cause.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Both levels hold groups of spare cells, and ``make metal-eco`` carries a
+change of function out with them in metal alone, from a finished level and a
+netlist synthesized from the changed RTL::
+
+    make LEVEL=lrf_tile metal-eco ECO_BASE_DIR=build/lrf_tile ECO_NEW=FILE ECO_DIR=build/eco/lrf_tile
+
+The stage finds the changed logic by simulating both netlists
+(``flow/eco_patch.py``) and maps it onto the nearest free spares. It rewires
+them with no cell moved (``flow/eco_apply.tcl``), routes the touched nets
+alone on M2 to M4 with every other wire held (``make eco-route``), adds spare
+delay cells where a changed end misses hold, and writes the ECO's database,
+GDS, netlist, parasitics and views.
+
+An ECO is signed off through a configuration of its own, with a
+``[frozen]`` table on the base layout. Changes that ship go in ``eco/`` as
+patches, and at release 1.2 there were none. ``make eco-trial TRIAL=NAME``
+runs one of the trials in ``tests/cases/eco/`` on this build's layouts, in a
+copy of the project (*Spare cells and the metal-only ECO*).
+
+What is open at 1.2, and what is not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The unit's worst setup at SS is +29.7 ps, 11.2 ps under 1.1's, where 1.2
+  allows 5. The path is ``imp_data`` into ``u_front_end.frame_error``, whose
+  gated clock arrives 56 ps ahead of the mean that the port budget counts
+  from. A routed repair aiming at 45 ps, repair margins of 20 ps at the tree
+  and global route, and 1.1's scan walk at the unit gave no better. It
+  stands in ``signoff/pending``.
+- The top's spares cover the west block and the spine. The 831 cells of the
+  strips north, south and east of the tile rows, all port and scan-pin
+  buffers, lie up to 127.6 um from a group. The top's spares are 2.71% of
+  its cells, over the 1 to 2% aimed at.
+- An ECO routes each touched net again whole, so it changes every layer that
+  those nets used. Both trials changed M1 to M6, and only V6 and above were
+  held.
+- The tile trial seen from the unit is open on one row. The frozen check
+  refuses a start equal to the final layout, and the unit's layout is the
+  base's, byte for byte. A DEF comparison stands in (*Spare cells and the
+  metal-only ECO*).
+- As at 1.1, the import data registers keep about three hold cells a bit.
+  DRC runs on a sample of windows (36 of 48 in the tile, 225 of 1,121 in the
+  unit) and the rules that stock blocks break are not judged. LVS traces
+  metal to the cells' pins. The SRAMs have typical views only, so timing
+  through them and the power and IR figures are estimates. The tile's RTL
+  check rests some compare points on random cycles, and the clock tree's
+  buffers were not resized after routing.
+- Release 1.1 stays buildable: check out 05782c9, link ``build/`` to an
+  empty folder and run ``make signoff``. It needs no file that 1.2 added.
+
+Release 1.1
+-----------
+
+Release 1.1 (release commit 05782c9, layouts of 0b6ac93) takes out the area
+and power that hold repair spent without any function. The RTL, the
+floorplans, the tile latency (18) and the pass-through latency (8) are those
+of 1.0, and the testbench is the released one. These changes made the
+difference (*Hold buffer recovery*):
+
+- After the clock tree, each level's scan chains are stitched again in the
+  tree's order, so neighbours share a leaf and links between leaves run from
+  later to earlier clocks.
+- Hold repair pads only the ends that miss its margin, and may use the kit's
+  delay cells HB1xp67 to HB4xp67.
+- The unit's clock is routed on M4 to M7, which gave a shallower tree.
+- The unit's routed repair aims at 35 ps of setup and 9 ps of hold, which
+  keeps both within 5 ps of 1.0.
+
+The figures of 1.0 come from ``make signoff`` on a clean checkout of
+89ceb0b and those of 1.1 from ``make signoff`` on a clean checkout of
+0b6ac93 (*Sign-off from a clean checkout*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 24 18
+
+   * - target
+     - specification or job
+     - 1.0 (89ceb0b)
+     - 1.1 (0b6ac93)
+     - run
+   * - hold buffers, tile
+     - at most 300
+     - 1,723
+     - 33
+     - hold buffer check
+   * - hold buffers, top of the unit
+     - at most 1,700
+     - 3,348
+     - 776
+     - hold buffer check
+   * - hold buffers, whole unit
+     -
+     - 30,916
+     - 1,304
+     - hold buffer check
+   * - unit power at TT, sustained workload
+     - lower than 1.0
+     - 225.6 mW (estimate)
+     - 222.4 mW (estimate)
+     - sign-off
+   * - tile power
+     -
+     - 11.19 mW
+     - 11.05 mW
+     - sign-off
+   * - clock at SS
+     - 943 ps, 1.1 no more than 5 ps under 1.0
+     - tile +43.2 ps, unit +37.6 ps worst setup slack
+     - tile +41.1 ps, unit +40.9 ps
+     - sign-off
+   * - hold at FF
+     - ≥ 0, 1.1 no more than 5 ps under 1.0
+     - tile +7.0 ps, unit +6.3 ps
+     - tile +7.7 ps, unit +3.9 ps
+     - sign-off
+   * - flat timing of the whole unit, both modes
+     - ≥ 0
+     - +19.4 ps setup at SS, +3.4 ps hold at FF
+     - +34.9 ps setup at SS, +6.1 ps hold at FF
+     - flat timing check
+   * - tiles
+     - 12 to 16
+     - 16
+     - 16
+     - bench ``workload``, sign-off
+   * - peak throughput
+     - ≥ 1.0 pair per tile per cycle
+     - 1.000
+     - 1.000
+     - bench ``workload``, sign-off
+   * - sustained throughput
+     - ≥ 0.85 pair per tile per cycle
+     - 0.942
+     - 0.942
+     - bench ``workload``, sign-off
+   * - tile latency
+     - fixed, at most 20 cycles
+     - 18
+     - 18
+     - latency check
+   * - pass-through latency
+     - ``TILES/2`` = 8 cycles
+     - 8
+     - 8
+     - latency check
+   * - static IR drop
+     - 1.0% tile, 2.0% top, 3% together
+     - tile 0.37%, top 1.34%, together 1.71%
+     - tile 0.38%, top 1.18%, together 1.56%
+     - sign-off and IR shares check
+   * - tile utilization
+     - 58%
+     - 60.0% placed, 65.1% routed
+     - 60.0% placed, 62.3% routed
+     - floorplan check and sign-off
+   * - outline
+     - about 3:1, die goal 107,000 to 111,500 um²
+     - 583.7 x 189.0 um, 110,317 um², tile 4,751.6 um²
+     - the same
+     - floorplan check and sign-off
+   * - channels between tiles
+     - ≤ 12 um
+     - 2.32 um
+     - 2.32 um
+     - floorplan check
+   * - SLVT share
+     - ≤ 25%
+     - tile 14.9%, top 6.0%, whole unit 14.2%
+     - tile 15.2%, top 9.9%, whole unit 14.8%
+     - SLVT check
+   * - scan chains
+     - ≤ 1,000 flops
+     - 102 chains, tile chains 680 to 684, top 572 to 574
+     - 102 chains, tile chains 683 and 684, top 573 and 574
+     - scan check
+   * - DRC, LVS
+     - clean
+     - no marker in the judged rules, no open or short
+     - the same
+     - sign-off
+   * - cells placed
+     -
+     - tile 16,424, top 22,048, unit 284,832
+     - tile 14,818, top 19,443, unit 256,531
+     - sign-off
+   * - cloned registers
+     - each recorded
+     - none
+     - none
+     - register check
+   * - unit insertion delay
+     - chip delivers ``clk`` early by it
+     - 397 ps at SS, 249 ps at FF
+     - 416 ps at SS, 270 ps at FF
+     - sign-off
+
+The unit's power fell by 3.2 mW. Sixteen tiles give 2.2 mW of it (11.185 to
+11.047 mW each), of which the scan order gave 0.015 mW a tile and the hold
+repair's settings 0.123 mW, measured on the tile after each change. The scan
+order took out 0.056 mW of the tile's hold buffers but added 0.046 mW of
+switching on its longer links. The top gives the other 1.0 mW (34.25 to
+33.28 mW over its own cells), 0.90 mW of it in its hold buffers (1.100 to
+0.202 mW). We did not split the top's share further by change.
+
+The requirements' 28,000-cell tile and 465,000 cells in all came from an
+estimate. The first synthesis gave less than half, so ``TILES`` is 16, its
+largest value, and the specification's planned size follows that synthesis
+(*First synthesis and the tile count*). Nothing was added or removed to reach
+a size. The RTL has been frozen since commit abbf81f.
+
+What is open at 1.1, and what is not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing is open against a limit, and ``signoff/pending`` is empty.
+- Flat hold at FF is +6.1 ps, at ``pt_in`` into column 0's pass-through
+  registers, under what sign-off reads through the tile's Liberty view. It
+  is positive and judged by the flat check in every ``make signoff``.
+- The import data registers keep about three hold cells a bit, and the
+  column sums' short carry bits keep theirs. Feeding the import registers'
+  clock gate earlier in the tree, with the SRAMs fed earlier still, added
+  more hold cells than it saved (*Hold buffer recovery*, trial uW).
+- The tile's scan links are 2.6 times as long as when they were stitched by
+  location (12.7 mm against 4.9 mm, by the distance between flops).
+- The power of each change was measured for the tile only. At the top, the
+  hold cells' own power is counted, and the rest of the change is not split.
+- DRC runs on a sample of windows (36 of 48 in the tile, 225 of 1,121 in the
+  unit), and the rules that the kit's stock blocks break are not judged.
+- LVS traces metal and vias to the cells' pins, because ASAP7 has no
+  device-level deck.
+- The SRAMs have typical views only, so timing through them and the power
+  and IR figures are estimates.
+- The tile's RTL check is not a full proof. 344 of 12,528 compare points
+  rest on 20,000 random cycles, as the sign-off printout says.
+- The clock tree's buffers were not resized after routing.
+- The two benches repeat their vector-reading code between the tile and the
+  unit, and the three SRAM models of the scan and four-state checks differ
+  only in their sizes.
+
+Release 1.0
+-----------
+
+Release 1.0 (release commit c3ca535) signs off the layouts that
+``make signoff`` built from a clean checkout of 89ceb0b. No file that the
+flow or the checks read changed after that commit, so the release rebuilds
+the same layouts. The flow repeats: the unit's hand-off files from the clean
+checkout have the same hashes as those of trial e5 (*Unit clock tree and
+hold repair*), built apart from it with the same settings.
+
+- Both levels are signed off. ``make signoff`` on a clean checkout of
+  89ceb0b gave ``SIGNOFF PASS lrf_tile: 27 passed`` and ``SIGNOFF PASS
+  lrf_unit: 29 passed``, and all eleven steps passed, in 46 minutes
+  (*Sign-off from a clean checkout*).
+- The release bars pass at both levels. ``make release`` on the same
+  layouts, with the files of commit 463f38f, gave ``SIGNOFF PASS lrf_tile:
+  28 passed`` and ``SIGNOFF PASS lrf_unit: 30 passed``, each with every
+  recorded figure matched.
+- Nothing is pending, and ``signoff/pending`` is empty.
+
+Every figure below comes from the runs at 89ceb0b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 36 18
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - clock at SS
+     - 943 ps
+     - tile +43.2 ps, unit +37.6 ps worst setup slack
+     - sign-off
+   * - hold at FF
+     - ≥ 0
+     - tile +7.0 ps, unit +6.3 ps
+     - sign-off
+   * - flat timing of the whole unit
+     - ≥ 0
+     - +19.4 ps setup at SS, +3.4 ps hold at FF, both modes
+     - flat timing check
+   * - tiles
+     - 12 to 16
+     - 16
+     - bench ``workload``, sign-off
+   * - peak throughput
+     - ≥ 1.0 pair per tile per cycle
+     - 1.000
+     - bench ``workload``, sign-off
+   * - sustained throughput
+     - ≥ 0.85 pair per tile per cycle
+     - 0.942 (15.074 over 16 tiles)
+     - bench ``workload``, sign-off
+   * - tile latency
+     - fixed, at most 20 cycles
+     - 18
+     - latency check
+   * - pass-through latency
+     - ``TILES/2`` = 8 cycles
+     - 8 on both rows, in and out of reset
+     - latency check
+   * - static IR drop
+     - 1.0% tile, 2.0% top, 3% together
+     - tile 0.37%, top 1.34%, together 1.71%
+     - sign-off and IR shares check
+   * - power
+     - no limit
+     - unit 225.6 mW at TT in the sustained workload (estimate), tile
+       11.19 mW
+     - sign-off
+   * - tile utilization
+     - 58%
+     - 60.0% placed, 65.1% routed
+     - floorplan check and sign-off
+   * - outline
+     - about 3:1, die goal 107,000 to 111,500 um²
+     - 583.7 x 189.0 um (3.09:1), 110,317 um², tile 4,751.6 um²
+     - floorplan check and sign-off
+   * - channels between tiles
+     - ≤ 12 um
+     - 2.32 um
+     - floorplan check
+   * - SLVT share
+     - ≤ 25%
+     - tile 14.9%, top 6.0%, whole unit 14.2%
+     - SLVT check
+   * - scan chains
+     - ≤ 1,000 flops
+     - 102 chains, tile chains 680 to 684, top 572 to 574
+     - scan check
+   * - DRC, LVS
+     - clean
+     - no marker in the judged rules, no open or short, at both levels
+     - sign-off
+   * - cells
+     - tile about 13,600 and top about 12,800 at synthesis (corrected
+       planned size)
+     - tile 13,615 and top 12,677 synthesized, placed tile 16,424, top
+       22,048, unit 284,832
+     - sign-off and SLVT check
+   * - cloned registers
+     - each recorded
+     - none at either level
+     - register check
+   * - unit insertion delay
+     - chip delivers ``clk`` early by it
+     - 397 ps at SS, 249 ps at FF
+     - sign-off
+
+The unit's clock tree was rebuilt with only the strongest buffers at
+3cbbc16, which took its insertion delay from 441 to 397 ps at SS, its hold
+buffers from 5,316 to 3,348 and its worst setup from +14.6 to +37.6 ps
+(*Unit clock tree and hold repair*).
+
+What is open at 1.0, and what is not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing is open against a limit, and ``signoff/pending`` is empty.
+- Flat hold at FF is +3.4 ps, at ``pt_in`` into column 0's pass-through
+  registers, 2.9 ps under what sign-off reads through the tile's Liberty
+  view. It is positive and judged by the flat check in every
+  ``make signoff``.
+- DRC runs on a sample of windows (36 of 48 in the tile, 225 of 1,121 in the
+  unit), and 14 rules that the kit's stock blocks break are not judged.
+- LVS traces metal and vias to the cells' pins, because ASAP7 has no
+  device-level deck.
+- The SRAMs have typical views only, so timing through them and the power
+  and IR figures are estimates.
+- The tile's RTL check is not a full proof. 346 of 12,528 compare points
+  rest on 20,000 random cycles, as the sign-off printout says.
+- The column's sum registers were not put behind the column's clock tap
+  (estimated at about 4 ps of hold), and the clock tree's buffers were not
+  resized after routing.
+- The two benches repeat their vector-reading code between the tile and the
+  unit, and the three SRAM models of the scan and four-state checks differ
+  only in their sizes.
