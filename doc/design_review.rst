@@ -5,8 +5,9 @@ The plan was read against the requirements before any design work, once for
 normal operation, once for limits, errors and mode changes, and once against
 the budgets. A second reading of the plan later added rows S1 and S2, and the
 reading of the spare-cell and metal-only ECO plan of release 1.2 added rows E1
-to E5. Each row below was shown with a concrete failing case, and the plan was
-fixed as stated.
+to E5. Rows E6 to E9 come from a reading of release 1.3's metal-only ECO, the
+error causes of the export record, before it was built. Each row below was
+shown with a concrete failing case, and the plan was fixed as stated.
 The last column names the bench run or flow run that covers the row. A row
 whose run has not been made yet says so.
 
@@ -158,3 +159,39 @@ whose run has not been made yet says so.
        base layers, the clock tree and the layers from M5 up.
      - the trials' frozen check, and the record of the rerouted nets and the
        changed layers
+   * - E6
+     - The cell-order cause, set in the same cycle as ``frame_error``, puts
+       LVT spare gates after the cell compare on the unit's worst path
+       (``imp_data`` into ``u_front_end.frame_error``, +29.7 ps at SS). They
+       cost about 15 ps there at SS.
+     - medium
+     - All four cause bits are set a cycle later, from the front end's
+       registers of the accepted word, so no path from ``imp_data``
+       changes.
+     - the ECO's sign-off timing at SS, with the worst path's slack before
+       and after the ECO, not run yet
+   * - E7
+     - The patch finder's 2,048 random patterns reach ``atom_count`` at 512
+       about once in 16,000 patterns. Bit 124's logic then reads as constant
+       0, and the stage passes without it.
+     - high
+     - Rare states are forced while the patterns run, and the edited netlist
+       is proved equal to the netlist of the changed RTL before routing.
+     - the stage run with forcing off, which must fail at the proof, and a
+       bench case whose 513th atom is also out of order, not run yet
+   * - E8
+     - ``exp_data[127:124]`` are driven from new registers, and with a
+       minimum output delay of 0 they miss hold by 4 to 12 ps at FF. The
+       hold step pads only register inputs.
+     - high
+     - The hold step also pads changed output ports and clock-gate enables.
+     - the ECO's hold at FF on ``exp_data[127:124]``, not run yet
+   * - E9
+     - After power-up or a scan shift, ``frame_error`` and the cause
+       registers hold unrelated values, so an assertion that the OR of the
+       four bits always equals ``frame_error`` fails.
+     - medium
+     - The OR rule holds in mode ``func`` from the third cycle after
+       ``rst_n`` is first sampled low until the next scan shift, against
+       ``frame_error`` of the cycle before.
+     - the bench assertion, run with a reset in each phase, not run yet
