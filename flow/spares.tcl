@@ -1,10 +1,3 @@
-# Spare cells are placed in groups over the standard-cell area, so that a
-# later change of function can be made in metal alone. The placed cells are
-# binned, and group centres are chosen among the bins from west to east: the
-# westmost bin not yet within spare_radius of a centre gets the centre within
-# its reach that reaches the most such bins. A cell then
-# lies within spare_radius plus one bin of its group's centre, and the level
-# keeps the drift of legalization below its bound.
 set spare_roles {
   inv    INVx1_ASAP7_75t_L
   nand2  NAND2x1_ASAP7_75t_L
@@ -83,6 +76,10 @@ dict for {key sums} $bins {
 }
 
 # COVER
+# Centres are taken from west to east. The westmost bin not yet within
+# spare_radius of a centre gets the centre within its reach that reaches the
+# most such bins, so a cell lies within spare_radius plus one bin of its
+# group's centre.
 set radius [expr {round($spare_radius * $dbu)}]
 set count [llength $places]
 for {set index 0} {$index < $count} {incr index} {
