@@ -177,11 +177,12 @@ What is open at 1.2, and what is not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The unit's worst setup at SS is +29.7 ps, 11.2 ps under 1.1's, where 1.2
-  allows 5. The path is ``imp_data`` into ``u_front_end.frame_error``, whose
-  gated clock arrives 56 ps ahead of the mean that the port budget counts
-  from. A routed repair aiming at 45 ps, repair margins of 20 ps at the tree
-  and global route, and 1.1's scan walk at the unit gave no better. It
-  stands in ``signoff/pending``.
+  allows 5. The path is ``imp_data`` into ``u_front_end.frame_error``, a
+  register on the free-running clock. The notes at 1.2 said that its clock
+  was gated and arrived 56 ps ahead of the mean; that was wrong (see the open
+  items of 1.3 in the README). A routed repair aiming at 45 ps, repair
+  margins of 20 ps at the tree and global route, and 1.1's scan walk at the
+  unit gave no better. It stands in ``signoff/pending``.
 - The top's spares cover the west block and the spine. The 831 cells of the
   strips north, south and east of the tile rows, all port and scan-pin
   buffers, lie up to 127.6 um from a group. The top's spares are 2.71% of

@@ -105,11 +105,21 @@ with NumPy and pytest.
 These items were open at release 1.2, and none of them has been closed since.
 
 - The unit's worst setup at SS is +29.7 ps, 11.2 ps under 1.1's, where 1.2
-  allows 5. The path is `imp_data` into `u_front_end.frame_error`, whose
-  gated clock arrives 56 ps ahead of the mean that the port budget counts
-  from. A routed repair aiming at 45 ps, repair margins of 20 ps at the
-  tree and global route, and 1.1's scan walk at the unit gave no better.
-  It stands in `signoff/pending`.
+  allows 5. The path is `imp_data` into `u_front_end.frame_error`, a
+  register on the free-running clock at leaf `clkbuf_leaf_38_clk`, with
+  `reset_n` and `previous_order`. The leaf is balanced: its late arrival at
+  SS, 419.6 ps, is the mean of the top's registers (418.8 ps). A path from a
+  port, however, is captured at the leaf's early arrival, 363.4 ps, since
+  the early derate of 0.95 applies along the ten buffers of the tree and a
+  port shares no clock path with the register to credit back. A routed
+  repair aiming at 45 ps, repair margins of 20 ps at the tree and global
+  route, and 1.1's scan walk at the unit gave no better. A later base
+  release would delay that leaf by about 15 ps, which the paths out of its
+  registers can give (over 590 ps to spare at SS), at the cost of hold
+  padding on the import ports, or would shorten the tree's branch to the
+  west block. Release 1.3 keeps 1.2's base layers, so the row stays in
+  `signoff/pending`. (The notes at 1.2 said that the register's clock was
+  gated; it is not, and synthesis infers no clock gates.)
 - The top's spares cover the west block and the spine. The 831 cells of the
   strips north, south and east of the tile rows, all port and scan-pin
   buffers, lie up to 127.6 um from a group. The top's spares are 2.71% of
