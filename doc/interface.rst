@@ -172,8 +172,10 @@ bit   cause
   sets bit 124 alone, whatever its cell.
 - The bits clear one cycle after ``frame_error`` clears: the first word of the
   next frame leaves exactly its own causes (none if it is in order), and later
-  words of the frame add theirs. A reset clears all four, one cycle after it
-  clears ``frame_error``.
+  words of the frame add theirs. A reset clears all four in the cycle in
+  which it clears ``frame_error``, the second after ``rst_n`` is first
+  sampled low, so a word accepted in the cycle in which ``rst_n`` is first
+  sampled low leaves no cause.
 - In mode ``func``, from the third cycle after ``rst_n`` is first sampled low
   until the next scan shift, the OR of the four bits equals ``frame_error`` of
   the cycle before. After power-up or a scan shift, and until that cycle of
@@ -211,7 +213,7 @@ accepted.
 The control outputs (``imp_ready``, ``exp_valid``, ``exp_last``,
 ``frame_error``) and ``scan_out`` are known from the second cycle after
 ``rst_n`` is first sampled low, whatever the state at power-up. From release
-1.3, the error causes in ``exp_data[127:124]`` are zero from the third cycle.
+1.3, the error causes in ``exp_data[127:124]`` are zero from the second cycle.
 
 Scan
 ----
