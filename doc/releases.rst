@@ -67,8 +67,9 @@ on that run's layouts.
    * - trial ECO, tile seen from the unit
      - SIGNOFF PASS
      - none
-     - OPEN, 28 passed, frozen open as a fault of the check (the unit is
-       unchanged), flat timing +33.0 / +5.0 ps
+     - OPEN, 28 passed, frozen open (the unit is unchanged, so the check
+       had nothing to judge), flat timing +33.0 / +5.0 ps; PASS, 28 passed,
+       when run again without the frozen table during release 1.3
      - ``make eco-trial``, sign-off
    * - trial ECO, top
      - SIGNOFF PASS of its own configuration

@@ -320,7 +320,9 @@ markers. Area is the standard-cell area.
    * - ECO trials on the release 1.2 layouts
      - 72dc551's layouts, trial files of 72dc551
      - tile, unit, tile seen from the unit
-     - sign-off of each trial: PASS, PASS, OPEN (frozen, a fault of the check)
+     - sign-off of each trial: PASS, PASS, OPEN (frozen, with nothing to
+       judge); the last PASS, 28 passed, without the frozen table, run on
+       the rebuilt layouts during release 1.3
      - +39.2, +28.5, +29.7
      - 0
      - +6.9, +7.5, +7.5

@@ -145,8 +145,8 @@ and marks the first export record of a frame in ``exp_data[127]``. Before
 the runs we expected SIGNOFF PASS for both trials' own configurations, and
 SIGNOFF OPEN for the tile trial seen from the unit, with the frozen check as
 its one open row: that check refuses a start equal to the final layout, and
-the unit's layout is the base's, byte for byte, so a DEF comparison stands
-in for it.
+the unit's layout is the base's, byte for byte, so a DEF comparison stood
+in for it (see below for the run without that table).
 
 The runs are ``make eco-trial`` with ``ECO_RECORD=--record`` on the layouts
 of the clean ``make signoff`` run (*Sign-off from a clean checkout*), whose
@@ -196,9 +196,16 @@ buffer and removes a net that is left with no load.
 The tile trial seen from the unit gave SIGNOFF OPEN, 28 passed and frozen
 open, as expected. Its frozen check
 stopped with "frozen.start is the final layout itself", since the unit's
-layout is the base's, byte for byte; the trial's pending row names it as a
-fault of the check for this case, and the DEF comparison that stands in
-found every cell, pin, supply shape and net unchanged. Flat timing with the
+layout is the base's, byte for byte, and the DEF comparison found every
+cell, pin, supply shape and net unchanged. The check was not at fault: a
+frozen check compares a layout with its start, and in a tile-only ECO the
+unit's own layout is unchanged by design, so there is nothing for it to
+judge. The view's configuration now has no frozen table, with that reason
+written in it, the tile's own configuration freezes what its ECO changes,
+and the DEF comparison stays. Run again that way on the rebuilt 1.2 layouts
+(``make eco-trial TRIAL=lrf_tile_trial ECO_RECORD=--record``), with SIGNOFF
+PASS expected, the view gave SIGNOFF PASS, 28 passed, with figures equal to
+the earlier run's, and the tile trial again SIGNOFF PASS, 27 passed. Flat timing with the
 ECO tile in every position gave +33.0 ps setup at SS and +5.0 ps hold at FF
 in both modes, the same as with the base tile, and the unit timed through
 the ECO tile's views kept +29.7 ps and +7.5 ps.

@@ -127,10 +127,6 @@ These items were open at release 1.2, and none of them has been closed since.
 - An ECO routes each touched net again whole, so it changes every layer
   that those nets used: both trials changed M1 to M6, and only V6 and above
   were held.
-- The tile trial seen from the unit is open on one row: the frozen check
-  refuses a start equal to the final layout, and the unit's layout is the
-  base's, byte for byte. A DEF comparison stands in (*Spare cells and the
-  metal-only ECO*, in the run records).
 - As at 1.1, the import data registers keep about three hold cells a bit.
   DRC runs on a sample of windows (36 of 48 in the tile, 225 of 1,121 in the
   unit) and the rules that stock blocks break are not judged. LVS traces
