@@ -204,6 +204,8 @@ ECO_DIR ?= $(BUILD_ROOT)/eco/$(LEVEL)
 # One round applies the edits to the base and routes and extracts the result.
 # A round whose ends miss hold gets spare delay cells added to its edits, and
 # the next round starts again from the base; the third must need none.
+ECO_ROUND ?= 1
+ECO_LAST_ROUND = 3
 define eco_round
 	ECO_BASE_DB=$(ECO_BASE_DIR)/6_final.odb ECO_EDITS=$(ECO_DIR)/edits.txt ECO_DEF_IN=$(ECO_DIR)/edited.def \
 	  ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_apply.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/eco_apply.log
@@ -211,6 +213,7 @@ define eco_round
 	  ECO_NETS=$(ECO_DIR)/touched.txt ECO_DEF_OUT=$(ECO_DIR)/6_final.def
 	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_finish.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/6_final.log
 	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt ECO_HOLD_EDITS=$(ECO_DIR)/hold_edits.txt \
+	  ECO_ROUND=$(ECO_ROUND) ECO_LAST_ROUND=$(ECO_LAST_ROUND) \
 	  $(call run_pnr,flow/eco_hold.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/eco_hold.log
 endef
 
@@ -224,12 +227,11 @@ metal-eco:
 	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) --out $(ECO_DIR)/patch 2>&1 | tee $(ECO_DIR)/logs/eco_patch.log
 	cp $(ECO_DIR)/patch/edits.txt $(ECO_DIR)/edits.txt
 	$(eco_round)
-	for round in 2 3; do \
+	for round in $$(seq 2 $(ECO_LAST_ROUND)); do \
 	  test -s $(ECO_DIR)/hold_edits.txt || break; \
-	  test $$round -lt 3 || { echo "FAIL metal ECO: hold still missed after two rounds of delay cells"; exit 1; }; \
 	  cat $(ECO_DIR)/hold_edits.txt >> $(ECO_DIR)/edits.txt; \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) metal-eco-round \
-	    ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_DIR=$(ECO_DIR) || exit 1; \
+	    ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_DIR=$(ECO_DIR) ECO_ROUND=$$round || exit 1; \
 	done
 	klayout -zz -rd def_file=$(ECO_DIR)/6_final.def -rd gds_file=$(ECO_DIR)/6_final.gds -r flow/gds.py 2>&1 | tee $(ECO_DIR)/logs/6_final_gds.log
 	for corner in ss ff tt; do \

@@ -49,10 +49,12 @@ for level in lrf_tile lrf_unit; do
 done
 
 # The metal-only ECO stage on edited copies of the finished tile, and its
-# refusals of damaged results and of bad edits
+# refusals of damaged results, of bad edits and of hold that the last round
+# still misses
 step eco_route make LEVEL=lrf_tile THREADS=5 check-eco
 step eco_route_faults make LEVEL=lrf_tile THREADS=5 check-eco-faults
 step eco_apply_faults make LEVEL=lrf_tile THREADS=5 check-eco-apply-faults
+step eco_hold_faults make LEVEL=lrf_tile THREADS=5 check-eco-hold-faults
 
 # HAND-OFF
 step handoff make THREADS=5 handoff

@@ -132,3 +132,32 @@ check-eco-apply-faults:
 	  grep -qF "$$expect" $$log || { echo "the ECO stage stopped $$edits for another reason"; tail -3 $$log; exit 1; }; \
 	  echo "caught $$edits: $$(grep -m1 'FLOW-ERROR' $$log)"; \
 	done < $(ECO_APPLY_CASES)/faults.txt
+
+# On the finished tile with a hold uncertainty of 120 ps, the first round
+# must pad the port, the clock gate enables and the register D that the
+# listed nets reach, and its edits must apply to the base. The last round
+# must refuse the same misses.
+ECO_HOLD_CASES = tests/cases/eco_hold
+eco_hold_run = STAGE_DIR=$(OUT) ECO_NETS=$(ECO_HOLD_CASES)/touched.txt ECO_HOLD_EDITS=$(CHECKS_OUT)/eco_hold/edits_$(1).txt \
+  ECO_ROUND=$(1) ECO_LAST_ROUND=$(ECO_LAST_ROUND) ECO_HOLD_EXTRA=$(ECO_HOLD_CASES)/hold_uncertainty.tcl \
+  $(call run_pnr,flow/eco_hold.tcl) > $(CHECKS_OUT)/eco_hold/round_$(1).log 2>&1
+
+.PHONY: check-eco-hold-faults
+check-eco-hold-faults:
+	@test -f $(OUT)/6_final.odb || { echo "FAIL ECO hold faults: no finished $(LEVEL)"; exit 1; }
+	@rm -rf $(CHECKS_OUT)/eco_hold && mkdir -p $(CHECKS_OUT)/eco_hold
+	@$(call eco_hold_run,1) || { tail -3 $(CHECKS_OUT)/eco_hold/round_1.log; exit 1; }
+	@for kind in port enable register; do \
+	  grep -q "^ECO hold: .* ($$kind) at " $(CHECKS_OUT)/eco_hold/round_1.log || \
+	    { echo "the first round padded no $$kind"; exit 1; }; \
+	done
+	@grep '^ECO hold' $(CHECKS_OUT)/eco_hold/round_1.log
+	@ECO_BASE_DB=$(OUT)/6_final.odb ECO_EDITS=$(CHECKS_OUT)/eco_hold/edits_1.txt \
+	  ECO_DEF_IN=$(CHECKS_OUT)/eco_hold/edited.def ECO_NETS=$(CHECKS_OUT)/eco_hold/touched.txt \
+	  $(call run_pnr,flow/eco_apply.tcl) > $(CHECKS_OUT)/eco_hold/apply.log 2>&1 || \
+	  { echo "the first round's delay cells do not apply"; tail -3 $(CHECKS_OUT)/eco_hold/apply.log; exit 1; }
+	@grep '^ECO: .* touched' $(CHECKS_OUT)/eco_hold/apply.log
+	@if $(call eco_hold_run,$(ECO_LAST_ROUND)); then echo "the last round took the misses"; exit 1; fi
+	@grep -q "FLOW-ERROR: hold still missed after round $(ECO_LAST_ROUND)" $(CHECKS_OUT)/eco_hold/round_$(ECO_LAST_ROUND).log || \
+	  { echo "the last round failed for another reason"; tail -3 $(CHECKS_OUT)/eco_hold/round_$(ECO_LAST_ROUND).log; exit 1; }
+	@echo "caught the last round's misses: $$(grep -m1 FLOW-ERROR $(CHECKS_OUT)/eco_hold/round_$(ECO_LAST_ROUND).log | cut -c1-160)"
