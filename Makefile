@@ -206,11 +206,22 @@ ECO_DIR ?= $(BUILD_ROOT)/eco/$(LEVEL)
 # the next round starts again from the base; the third must need none.
 ECO_ROUND ?= 1
 ECO_LAST_ROUND = 3
+
+# A touched net keeps its wiring, trimmed of the branches to pins that left
+# it, and its new pins are joined to it (ECO_KEEP_WIRING = 1), or it is
+# routed again whole (0)
+ECO_KEEP_WIRING ?= 1
+
 define eco_round
 	ECO_BASE_DB=$(ECO_BASE_DIR)/6_final.odb ECO_EDITS=$(ECO_DIR)/edits.txt ECO_DEF_IN=$(ECO_DIR)/edited.def \
-	  ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_apply.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/eco_apply.log
+	  ECO_NETS=$(ECO_DIR)/touched.txt ECO_KEEP_WIRING=$(ECO_KEEP_WIRING) \
+	  $(call run_pnr,flow/eco_apply.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/eco_apply.log
+	test ! -s $(ECO_DIR)/touched_trims.txt || python3 flow/eco_def.py trim --source $(ECO_DIR)/edited.def \
+	  --trims $(ECO_DIR)/touched_trims.txt --joins $(ECO_DIR)/touched_joins.txt 2>&1 | tee -a $(ECO_DIR)/logs/eco_apply.log
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) eco-route ECO_DEF_IN=$(ECO_DIR)/edited.def \
-	  ECO_NETS=$(ECO_DIR)/touched.txt ECO_DEF_OUT=$(ECO_DIR)/6_final.def
+	  ECO_NETS=$(ECO_DIR)/touched.txt ECO_JOINS=$(ECO_DIR)/touched_joins.txt ECO_DEF_OUT=$(ECO_DIR)/6_final.def
+	python3 flow/eco_def.py layers --source $(ECO_BASE_DIR)/6_final.def --out $(ECO_DIR)/6_final.def \
+	  --lef $(TECH_LEF) --held $(ECO_DIR)/held_layers.txt 2>&1 | tee -a $(ECO_DIR)/logs/eco_apply.log
 	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_finish.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/6_final.log
 	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt ECO_HOLD_EDITS=$(ECO_DIR)/hold_edits.txt \
 	  ECO_ROUND=$(ECO_ROUND) ECO_LAST_ROUND=$(ECO_LAST_ROUND) \
@@ -260,13 +271,14 @@ eco-patch:
 
 # METAL-ONLY ECO
 # The nets listed in ECO_NETS are routed into ECO_DEF_IN, a finished layout
-# whose cells were rewired, and every other wire, cell and fill is held. The
-# result is ECO_DEF_OUT and its database, which must give back the same DEF.
-# Reports and logs are written beside ECO_DEF_OUT.
+# whose cells were rewired, and every other wire, cell and fill is held. A
+# net named in ECO_JOINS keeps its wiring, and only the pins listed with it
+# are joined to that. The result is ECO_DEF_OUT and its database, which must
+# give back the same DEF. Reports and logs are written beside ECO_DEF_OUT.
 ECO_BASE = $(basename $(ECO_DEF_OUT))
 export ECO_ODB = $(ECO_BASE).odb
 export ECO_DEF_EXPORT = $(ECO_BASE)_export.def
-export ECO_DEF_IN ECO_NETS ECO_DEF_OUT
+export ECO_DEF_IN ECO_NETS ECO_JOINS ECO_DEF_OUT
 
 define eco_database
 	$(call run_pnr,flow/eco_db.tcl) 2>&1 | tee $(ECO_BASE)_db.log

@@ -285,39 +285,48 @@ check-spares-faults:
 # METAL-ONLY ECO
 # Edited copies of the finished level, with the touched nets' wires destroyed,
 # routed by the ECO stage: pins moved to nets 2 to 6 um away and to an
-# unloaded output (short), and one pin to an unloaded output 50 um away (long)
+# unloaded output (short), the same moves with the wires kept of the nets
+# that only gain a pin (join), and one pin to an unloaded output 50 um away
+# (long)
 ECO_LAYOUT ?= $(OUT)/6_final.odb
 ECO_CHECK = $(CHECKS_OUT)/eco
 eco_edit = ECO_EDIT=$(1) ECO_EDIT_DB=$(ECO_LAYOUT) ECO_EDIT_DEF=$(ECO_CHECK)/$(1).def \
   ECO_EDIT_NETS=$(ECO_CHECK)/$(1).nets $(call run_pnr,tests/cases/eco_route/edit.tcl)
 eco_route = $(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) eco-route \
-  ECO_DEF_IN=$(1) ECO_NETS=$(2) ECO_DEF_OUT=$(3)
+  ECO_DEF_IN=$(1) ECO_NETS=$(2) ECO_DEF_OUT=$(3) ECO_JOINS=$(4)
 
 .PHONY: check-eco check-eco-faults
 check-eco:
 	@test -f $(ECO_LAYOUT) || { echo "FAIL ECO: no finished layout $(ECO_LAYOUT)"; exit 1; }
 	@rm -rf $(ECO_CHECK) && mkdir -p $(ECO_CHECK)
-	@for edit in short long; do \
+	@for edit in short join long; do \
 	  $(call eco_edit,$$edit) > $(ECO_CHECK)/$${edit}_edit.log 2>&1 || \
 	    { tail -5 $(ECO_CHECK)/$${edit}_edit.log; exit 1; }; \
 	  grep '^move' $(ECO_CHECK)/$${edit}_edit.log; \
-	  $(call eco_route,$(ECO_CHECK)/$$edit.def,$(ECO_CHECK)/$$edit.nets,$(ECO_CHECK)/$${edit}_routed.def) \
+	  $(call eco_route,$(ECO_CHECK)/$$edit.def,$(ECO_CHECK)/$$edit.nets,$(ECO_CHECK)/$${edit}_routed.def,$(ECO_CHECK)/$${edit}_joins.txt) \
 	    > $(ECO_CHECK)/$$edit.log 2>&1 || { tail -5 $(ECO_CHECK)/$$edit.log; exit 1; }; \
 	  cat $(ECO_CHECK)/$${edit}_routed_route.txt $(ECO_CHECK)/$${edit}_routed_db.txt; \
 	  grep '^PASS' $(ECO_CHECK)/$${edit}_routed_export.txt; \
 	done
 
 # Each damaged result must fail the comparison or the database's checks, and
-# each damaged input the route, with its own message
+# each damaged input the route, with its own message; a join result whose
+# kept wire moved must fail the comparison too
 check-eco-faults:
 	@test -f $(ECO_CHECK)/short_routed.def || { echo "FAIL ECO faults: no routed ECO, run make check-eco first"; exit 1; }
 	@rm -rf $(ECO_CHECK)/faults
 	python3 tests/cases/eco_route/faults.py --source $(ECO_CHECK)/short.def --result $(ECO_CHECK)/short_routed.def \
-	  --nets $(ECO_CHECK)/short.nets $(addprefix --lef ,$(CELL_LEFS)) --out $(ECO_CHECK)/faults
+	  --nets $(ECO_CHECK)/short.nets $(addprefix --lef ,$(CELL_LEFS)) --out $(ECO_CHECK)/faults \
+	  --join-source $(ECO_CHECK)/join.def --join-result $(ECO_CHECK)/join_routed.def --joins $(ECO_CHECK)/join_joins.txt
 	@for fault in $(ECO_CHECK)/faults/*.def; do \
 	  name=$(ECO_CHECK)/faults/$$(basename $$fault .def); \
 	  if [ "$$(cat $$name.kind)" = result ]; then \
 	    run="python3 flow/eco_def.py compare --source $(ECO_CHECK)/short.def --out $$fault --nets $(ECO_CHECK)/short.nets"; \
+	  elif [ "$$(cat $$name.kind)" = join_result ]; then \
+	    run="python3 flow/eco_def.py compare --source $(ECO_CHECK)/join.def --out $$fault --nets $(ECO_CHECK)/join.nets \
+	      --joins $(ECO_CHECK)/join_routed_joins.txt"; \
+	  elif [ "$$(cat $$name.kind)" = join_input ]; then \
+	    run="$(call eco_route,$$fault,$(ECO_CHECK)/join.nets,$${name}_routed.def,$(ECO_CHECK)/join_joins.txt)"; \
 	  elif [ "$$(cat $$name.kind)" = database ]; then \
 	    run="$(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) eco-db ECO_DEF_OUT=$$fault"; \
 	  else \

@@ -55,9 +55,9 @@ proc find_pin {inst pin} {
 }
 
 # EDITS
-# Each net whose pins change is touched, and is routed again in full. Spares
-# and their ties are dont_touch, which the database holds against any edit,
-# so it is lifted while the edits are made and set again after.
+# Each net whose pins change is touched. Spares and their ties are
+# dont_touch, which the database holds against any edit, so it is lifted
+# while the edits are made and set again after.
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -136,68 +136,100 @@ foreach name [dict keys $touched] {
   }
 }
 
-# LAYERS
-# A touched net is routed again whole, so the layers of its old wiring change,
-# and so do the ECO's own routing layers and their vias down to the pins. The
-# others are held, and their list is written for the ECO's frozen check.
+# KEPT WIRING
+# With ECO_KEEP_WIRING set, a routed net keeps its wire and only its new pins
+# are joined to that wire on the ECO's routing layers, so its upper layers
+# stay as they are. A net that loses pins is trimmed first: the branches
+# that led only to those pins go (eco_def.py trim), and a net that can't be
+# trimmed so is routed again whole.
 set tech [[ord::get_db] getTech]
 lassign [split $::env(ECO_ROUTING_LAYERS) -] low high
+set low_level [[$tech findLayer $low] getRoutingLevel]
 set top_level [[$tech findLayer $high] getRoutingLevel]
-set changed {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
-    lappend changed [$layer getName]
-  }
-  if {[$layer getType] eq "CUT" && [$layer getLowerLayer] ne "NULL" &&
-      [[$layer getLowerLayer] getRoutingLevel] < $top_level} {
-    lappend changed [$layer getName]
-  }
-}
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
+
+proc joinable {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  $::iterator begin $wire
+  while {[$::iterator next $::shape]} {
+    if {![$::shape isVia]} {
+      set level [[$::shape getTechLayer] getRoutingLevel]
+      if {$level >= $::low_level && $level <= $::top_level} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each pin as its layer and box, for the trim
+proc pin_shape {pin} {
+  set split [string last / $pin]
+  set owner [string range $pin 0 [expr {$split - 1}]]
+  set name [string range $pin [expr {$split + 1}] end]
+  if {$owner eq "PIN"} {
+    set term [$::block findBTerm $name]
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  } else {
+    set term [[$::block findInst $owner] findITerm $name]
+    set box [lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0]
+  }
+  set area [$term getBBox]
+  list [[$box getTechLayer] getName] [$area xMin] [$area yMin] [$area xMax] [$area yMax]
+}
+
+set kept {}
+set trims {}
+set keep [expr {[info exists ::env(ECO_KEEP_WIRING)] && $::env(ECO_KEEP_WIRING)}]
 foreach name $changed_nets {
   set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} {
+  set pins [net_pins $net]
+  set old [dict get $before $name]
+  set lost [lmap pin $old {expr {$pin in $pins ? [continue] : $pin}}]
+  set gained [lmap pin $pins {expr {$pin in $old ? [continue] : $pin}}]
+  if {!$keep || [$net isSpecial] || ![joinable $net] || ![loads $net]} {
     continue
   }
-  $iterator begin [$net getWire]
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-      foreach box [$via getBoxes] {
-        lappend changed [[$box getTechLayer] getName]
-      }
-    } else {
-      lappend changed [[$shape getTechLayer] getName]
+  dict set kept $name $gained
+  if {[llength $lost]} {
+    foreach pin $old {
+      dict lappend trims $name [concat [expr {$pin in $lost ? "lost" : "kept"}] [pin_shape $pin]]
     }
   }
 }
-set held {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $changed} {
-    lappend held "\"[$layer getName]\""
-  }
-}
-set channel [open [file dirname $::env(ECO_NETS)]/held_layers.txt w]
-puts $channel "\[[join $held {, }]\]"
-close $channel
-puts "ECO: layers held [join $held { }]"
 
 # A touched net that is left with a driver and no load goes, with its wire:
 # the old net of a port that now has another driver would otherwise keep the
 # port's name and fight it.
 set report [open $::env(ECO_NETS) w]
+set joins [open [file rootname $::env(ECO_NETS)]_joins.txt w]
+set channel [open [file rootname $::env(ECO_NETS)]_trims.txt w]
+dict for {name pins} $trims {
+  foreach pin $pins {
+    puts $channel "$name $pin"
+  }
+}
+close $channel
 set rerouted 0
+set joined 0
 set removed 0
 foreach name $changed_nets {
   set net [$block findNet $name]
-  set loads [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr loads
-    }
-  }
-  if {!$loads} {
+  if {![loads $net]} {
     foreach iterm [$net getITerms] {
       $iterm disconnect
     }
@@ -212,13 +244,26 @@ foreach name $changed_nets {
   if {[$net getSigType] eq "CLOCK"} {
     fail "the edits touch clock net $name"
   }
+  puts $report $name
+  if {[dict exists $kept $name]} {
+    if {![llength [dict get $kept $name]]} {
+      puts $joins $name
+    }
+    foreach pin [dict get $kept $name] {
+      set split [string last / $pin]
+      puts $joins "$name [string range $pin 0 [expr {$split - 1}]] [string range $pin [expr {$split + 1}] end]"
+    }
+    incr joined
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  puts $report $name
   incr rerouted
 }
 close $report
-puts "ECO: $rerouted nets touched, $removed removed"
+close $joins
+puts "ECO: [expr {$rerouted + $joined}] nets touched, $rerouted routed again whole, $joined keep their wiring\
+  ([dict size $trims] to be trimmed), $removed removed"
 write_def $::env(ECO_DEF_IN)

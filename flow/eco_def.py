@@ -4,7 +4,7 @@ import argparse
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 SECTIONS = {"VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "BLOCKAGES",
             "REGIONS", "GROUPS", "PROPERTYDEFINITIONS", "STYLES", "FILLS", "SCANCHAINS", "PINPROPERTIES",
@@ -207,8 +207,9 @@ def resolve(layout, names):
 
 
 # COMPARISON
-def compare(before, after, touched):
-    """Differences between two DEFs outside the touched nets' wiring."""
+def compare(before, after, touched, kept=frozenset()):
+    """Differences between two DEFs outside the touched nets' wiring, and in
+    the old wiring of the touched nets that keep it."""
     faults = []
     if before.outside != after.outside:
         changed = [line for line in after.outside if line not in before.outside]
@@ -242,6 +243,8 @@ def compare(before, after, touched):
         if key in touched:
             if connections(split_net(old)[0]) != connections(split_net(new)[0]):
                 faults.append(f"NETS: the touched net {key} has other pins")
+            if key in kept and Counter(wiring(old)[1]) - Counter(wiring(new)[1]):
+                faults.append(f"NETS: the kept wiring of {key} changed")
         elif old != new and wiring(old) != wiring(new):
             changed.append(key)
     if changed:
@@ -270,11 +273,70 @@ def routing_lines(text, key):
     raise DefError(f"the router's DEF has no wiring for {key}")
 
 
-def splice(source, routed, touched):
+def pin_rect(layout, name):
+    """The layer and box of a block pin placed without rotation."""
+    text = " ".join(layout.text("PINS", name).split())
+    match = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*"
+                      r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) N ", text + " ")
+    if not match:
+        raise DefError(f"{layout.path}: no box of pin {name} to read")
+    layer, x1, y1, x2, y2, x, y = match.groups()
+    x, y = int(x), int(y)
+    return layer, (x + int(x1), y + int(y1), x + int(x2), y + int(y2))
+
+
+def echoes(path, layer, box):
+    """Whether a path is metal of the pin's own layer inside the pin, which
+    the router writes as wire of the pin's net."""
+    if path[0] != layer or any(token not in ("(", ")", "RECT") and not token.lstrip("-").isdigit()
+                               for token in path[1:]):
+        return False
+    numbers = [int(token) for token in path[1:] if token.lstrip("-").isdigit()]
+    if "RECT" in path:
+        x, y, dx1, dy1, dx2, dy2 = numbers
+        corners = [(x + dx1, y + dy1), (x + dx2, y + dy2)]
+    else:
+        corners = list(zip(numbers[0::2], numbers[1::2]))
+    return all(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in corners)
+
+
+def joined_paths(routed, part):
+    """The paths of a scratch net's route, less those that only repeat its pin."""
+    layer, box = pin_rect(routed, part)
+    found = []
+    for block in split_net(routed.text("NETS", part))[1]:
+        found.extend(path for path in paths(block) if not echoes(path, layer, box))
+    return found
+
+
+def joined_lines(source, routed, key, parts):
+    """A kept net's statement with the wiring of its scratch nets added."""
+    old = source.text("NETS", key)
+    head, blocks = split_net(old)
+    if not blocks:
+        raise DefError(f"the net {key} that keeps its wiring has none in {source.path}")
+    body = old.split("\n")
+    body[-1] = re.sub(r"\s*;\s*$", "", body[-1])
+    pins = connections(head)
+    for part in parts:
+        if part not in routed.sections["NETS"][1]:
+            raise DefError(f"the router's DEF has no net {part}")
+        joined = connections(split_net(routed.text("NETS", part))[0]) - {("PIN", part)}
+        if not joined or not joined <= pins:
+            raise DefError(f"the router's {part} joins {sorted(joined)}, not pins of {key}")
+        body.extend("      NEW " + " ".join(path) for path in joined_paths(routed, part))
+    body[-1] += " ;"
+    return body
+
+
+def splice(source, routed, touched, joins):
     """The text of source with the touched nets' wiring taken from routed."""
     lines = list(source.lines)
     replace = {}
     for key in touched:
+        if key in joins:
+            replace[source.sections["NETS"][1][key]] = joined_lines(source, routed, key, joins[key])
+            continue
         old = source.text("NETS", key)
         head, blocks = split_net(old)
         if blocks:
@@ -290,7 +352,7 @@ def splice(source, routed, touched):
         body[-1] = re.sub(r"\s*;\s*$", "", body[-1])
         replace[source.sections["NETS"][1][key]] = body + routing_lines(new, key)
     used = set()
-    for key in touched:
+    for key in list(touched) + [part for parts in joins.values() for part in parts]:
         if key in routed.sections["NETS"][1]:
             for shape in wiring(routed.text("NETS", key))[1]:
                 used.update(token for token in shape if token in routed.sections.get("VIAS", ([], {}))[1])
@@ -318,33 +380,351 @@ def splice(source, routed, touched):
     return "\n".join(out), added
 
 
-def figures(result, touched):
+# TRIM
+# A net that loses pins keeps its wiring less the branches that led only to
+# those pins. Each path of the wiring must be one segment, via or patch, as
+# the router writes them, and is a piece; pieces meet at their points on a
+# layer, a via's point on both of its layers, and a point that lies within
+# another piece's segment. From each lost pin the pieces are taken away one
+# at a time while the point reached is a dead end, so the walk stops at a
+# junction or at a pin that stays.
+def via_layers(layout, name):
+    match = re.fullmatch(r"VIA(\d)(\d)", name)
+    if match:
+        return f"M{match.group(1)}", f"M{match.group(2)}"
+    if name in layout.sections.get("VIAS", ([], {}))[1]:
+        layers = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", layout.text("VIAS", name))
+        if layers:
+            return layers.group(1), layers.group(2)
+    raise DefError(f"via {name} has no layers to read")
+
+
+def cut_layer(bottom):
+    return "V" + bottom[1:]
+
+
+class Piece:
+    """One path of a net's wiring: its points on each layer and its segments."""
+
+    def __init__(self, layout, line, path):
+        self.line = line
+        self.points = set()
+        self.segments = []
+        self.layers = set()
+        self.patch = "RECT" in path
+        layer = path[0]
+        self.layers.add(layer)
+        numbers = []
+        index = 1
+        while index < len(path):
+            token = path[index]
+            if token == "(":
+                end = path.index(")", index)
+                x, y = int(path[index + 1]), int(path[index + 2])
+                if numbers:
+                    self.segments.append((layer, numbers[-1], (x, y)))
+                numbers.append((x, y))
+                self.points.add((layer, x, y))
+                index = end + 1
+            elif token == "RECT":
+                index += 7
+            elif token.startswith("VIA") or token.lower().startswith("via"):
+                bottom, top = via_layers(layout, token)
+                x, y = numbers[-1]
+                layer = top if layer == bottom else bottom
+                self.points.update({(bottom, x, y), (top, x, y)})
+                self.layers.update({bottom, top, cut_layer(bottom)})
+                index += 2 if index + 1 < len(path) and path[index + 1] in ORIENTATIONS else 1
+            else:
+                raise DefError(f"a path that can't be trimmed: {' '.join(path)}")
+        if len(self.segments) + (len(self.layers) > 1) > 1:
+            raise DefError(f"a path of more than one segment or via: {' '.join(path)}")
+
+    def arms(self, point):
+        """How many ways this piece leads on from a point: two from within a
+        segment, one from its end or a via."""
+        if self.patch or not self.touches(point):
+            return 0
+        if point in self.points:
+            return 1
+        return 2
+
+    def crosses(self, layer, box):
+        """Whether a point or segment of this piece lies on a box of a layer."""
+        if any(point[0] == layer and box[0] <= point[1] <= box[2] and box[1] <= point[2] <= box[3]
+               for point in self.points):
+            return True
+        return any(segment_layer == layer and min(x1, x2) <= box[2] and max(x1, x2) >= box[0]
+                   and min(y1, y2) <= box[3] and max(y1, y2) >= box[1]
+                   for segment_layer, (x1, y1), (x2, y2) in self.segments)
+
+    def touches(self, point):
+        if point in self.points:
+            return True
+        layer, x, y = point
+        for segment_layer, (x1, y1), (x2, y2) in self.segments:
+            if segment_layer == layer and min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2) \
+                    and (x1 == x2 or y1 == y2):
+                return True
+        return False
+
+
+def trim_net(layout, key, pins):
+    """The lines of the net's wiring that stay, and the layers of those that go.
+    pins holds (kept, layer, box) for each pin that the net had."""
+    text = layout.text("NETS", key)
+    lines = text.split("\n")
+    pieces = []
+    for number, line in enumerate(lines):
+        words = line.split()
+        if not words or words[0] not in ("+", "NEW") or (words[0] == "+" and words[1] not in WIRING):
+            continue
+        body = words[2:] if words[0] == "+" else words[1:]
+        body = [word for word in body if word != ";"]
+        resolved = paths(["ROUTED"] + body)
+        if len(resolved) != 1:
+            raise DefError(f"{key}: line {number} holds {len(resolved)} paths")
+        pieces.append(Piece(layout, number, resolved[0]))
+
+    def inside(point, layer, box):
+        return point[0] == layer and box[0] <= point[1] <= box[2] and box[1] <= point[2] <= box[3]
+
+    points = {point for piece in pieces for point in piece.points}
+    stays = {point for point in points for kept, layer, box in pins if kept and inside(point, layer, box)}
+    lost = [point for point in points for kept, layer, box in pins if not kept and inside(point, layer, box)]
+    alive = set(range(len(pieces)))
+    frontier = list(lost)
+    while frontier:
+        point = frontier.pop()
+        if point in stays:
+            continue
+        touching = [index for index in alive if pieces[index].arms(point)]
+        if sum(pieces[index].arms(point) for index in touching) != 1:
+            continue
+        alive.discard(touching[0])
+        frontier.extend(pieces[touching[0]].points - {point})
+    for index in list(alive):
+        piece = pieces[index]
+        if piece.patch and not any(pieces[other].touches(point) for point in piece.points
+                                   for other in alive if other != index and not pieces[other].patch):
+            alive.discard(index)
+
+    # What stays must leave the lost pins and reach every pin that stays as one
+    if any(not kept and pieces[index].crosses(layer, box) for index in alive for kept, layer, box in pins):
+        raise DefError(f"{key}: the wire still reaches a pin that left it")
+    if any(kept and not any(pieces[index].crosses(layer, box) for index in alive) for kept, layer, box in pins):
+        raise DefError(f"{key}: a pin that stays has no wire on it")
+    groups = {index: {index} for index in alive}
+    for index in alive:
+        for other in alive:
+            if index < other and (any(pieces[other].touches(point) for point in pieces[index].points)
+                                  or any(pieces[index].touches(point) for point in pieces[other].points)):
+                merged = groups[index] | groups[other]
+                for member in merged:
+                    groups[member] = merged
+    if len({frozenset(group) for group in groups.values()}) > 1:
+        raise DefError(f"{key}: the wire left after the trim is in pieces")
+    if not alive:
+        raise DefError(f"{key}: no wire is left after the trim")
+    gone = [pieces[index] for index in range(len(pieces)) if index not in alive]
+    layers = set().union(*(piece.layers for piece in gone)) if gone else set()
+    drop = {piece.line for piece in gone}
+    kept_lines = [line for number, line in enumerate(lines) if number not in drop]
+    # The first path that stays opens the wiring
+    for number, line in enumerate(kept_lines):
+        words = line.split()
+        if words and words[0] == "NEW":
+            kept_lines[number] = line.replace("NEW", "+ ROUTED", 1)
+            break
+        if words[:1] == ["+"] and words[1:2] and words[1] in WIRING:
+            break
+    return kept_lines, layers, len(gone)
+
+
+def trim(layout, table):
+    """The DEF text with each listed net trimmed, the layers that changed and a
+    line of report for each net. A net that can't be trimmed loses all its
+    wiring, to be routed again whole."""
+    lines = list(layout.lines)
+    replace = {}
+    changed = set()
+    whole = []
+    report = []
+    for key, pins in table.items():
+        try:
+            body, layers, count = trim_net(layout, key, pins)
+            report.append(f"trimmed {key}: {count} paths taken away on {' '.join(sorted(layers)) or 'no layer'}")
+        except DefError as error:
+            head, blocks = split_net(layout.text("NETS", key))
+            body = layout.text("NETS", key).split("\n")
+            first = next(index for index, line in enumerate(body) if line.split()[:2] in (["+", "ROUTED"],
+                                                                                        ["+", "FIXED"]))
+            body = body[:first]
+            body[-1] = body[-1].rstrip() + " ;"
+            layers = set()
+            for block in blocks:
+                for path in paths(block):
+                    layers.add(path[0])
+                    for token in path:
+                        if token.startswith("VIA"):
+                            bottom, top = via_layers(layout, token)
+                            layers.update({bottom, top, cut_layer(bottom)})
+            whole.append(key)
+            report.append(f"routed again whole {key}: {error}")
+        # The last line of a trimmed statement may have lost its ';'
+        if not body[-1].rstrip().endswith(";"):
+            body[-1] = body[-1].rstrip() + " ;"
+        replace[layout.sections["NETS"][1][key]] = body
+        changed |= layers
+    out = []
+    index = 0
+    while index < len(lines):
+        span = next((span for span in replace if span[0] == index), None)
+        if span is not None:
+            out.extend(replace.pop(span))
+            index = span[1] + 1
+            continue
+        out.append(lines[index])
+        index += 1
+    return "\n".join(out), changed, whole, report
+
+
+def figures(source, result, touched, kept):
+    """The new wire's length by layer and its vias; a kept net counts only
+    the paths that it gained."""
     lengths = defaultdict(int)
     vias = defaultdict(int)
     routed = 0
     for key in touched:
         if split_net(result.text("NETS", key))[1]:
             routed += 1
-        for shape in wiring(result.text("NETS", key))[1]:
+        shapes = Counter(wiring(result.text("NETS", key))[1])
+        if key in kept:
+            shapes -= Counter(wiring(source.text("NETS", key))[1])
+        for shape in shapes.elements():
             measure(shape, lengths, vias)
     return routed, lengths, vias
 
 
+# LAYERS
+# The layers that the ECO left alone, found by comparing each net's wiring
+# in the result with the base: a path that either lacks counts on its layer,
+# and a via's on its cut and both metals.
+def tech_layers(lef):
+    return re.findall(r"^LAYER (\S+)\s*\n\s*TYPE (?:ROUTING|CUT) ;", open(lef).read(), re.M)
+
+
+def path_layers(layouts, path):
+    layers = {path[0]}
+    for token in path:
+        if token.startswith("VIA") or token.lower().startswith("via"):
+            for layout in layouts:
+                try:
+                    bottom, top = via_layers(layout, token)
+                    break
+                except DefError:
+                    continue
+            else:
+                raise DefError(f"via {token} has no layers to read")
+            layers.update({bottom, top, cut_layer(bottom)})
+    return layers
+
+
+def changed_layers(base, result):
+    changed = set()
+    names = set(base.names("NETS")) | set(result.names("NETS"))
+    for key in sorted(names):
+        old = Counter(wiring(base.text("NETS", key))[1]) if key in base.sections["NETS"][1] else Counter()
+        new = Counter(wiring(result.text("NETS", key))[1]) if key in result.sections["NETS"][1] else Counter()
+        for shape in ((old - new) + (new - old)).elements():
+            changed |= path_layers((base, result), shape[1:])
+    return changed
+
+
+def layers_main(args):
+    try:
+        order = tech_layers(args.lef)
+        base = Def(args.source)
+        result = Def(args.out)
+        changed = changed_layers(base, result)
+    except (DefError, OSError, ValueError, IndexError, KeyError) as error:
+        print(f"FAIL ECO layers: {error}")
+        return 1
+    unknown = changed - set(order)
+    if not order or unknown:
+        print(f"FAIL ECO layers: {args.lef} lacks {' '.join(sorted(unknown)) or 'every layer'}")
+        return 1
+    held = [layer for layer in order if layer not in changed]
+    with open(args.held, "w") as channel:
+        channel.write("[" + ", ".join(f'"{layer}"' for layer in held) + "]\n")
+    print(f"layers changed {' '.join(layer for layer in order if layer in changed)}")
+    print(f"layers held {' '.join(held)}")
+    return 0
+
+
+def trim_main(args):
+    """Trims the listed nets of the edited DEF in place, and brings the list
+    of nets to join up to date."""
+    table = defaultdict(list)
+    for line in open(args.trims):
+        words = line.split()
+        if words:
+            table[words[0]].append((words[1] == "kept", words[2], tuple(int(word) for word in words[3:7])))
+    joins = [line.split() for line in open(args.joins) if line.strip()]
+    try:
+        layout = Def(args.source)
+        keys = resolve(layout, list(table))
+        text, changed, whole, report = trim(layout, {key: table[name] for key, name in zip(keys, table)})
+    except (DefError, OSError, ValueError, IndexError, KeyError) as error:
+        print(f"FAIL ECO trim: {error}")
+        return 1
+    with open(args.source + ".part", "w") as channel:
+        channel.write(text)
+    os.replace(args.source + ".part", args.source)
+    plain = {key.replace("\\", ""): key for key in keys}
+    joins = [words for words in joins if plain.get(words[0].replace("\\", ""), words[0]) not in whole]
+    listed = {words[0].replace("\\", "") for words in joins}
+    joins += [[name] for name, key in zip(table, keys) if key not in whole and name.replace("\\", "") not in listed]
+    with open(args.joins, "w") as channel:
+        channel.write("".join(" ".join(words) + "\n" for words in joins))
+    for line in report:
+        print(line)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("command", choices=["splice", "compare"])
-    parser.add_argument("--source", required=True, help="the edited layout's DEF")
+    parser.add_argument("command", choices=["splice", "compare", "trim", "layers"])
+    parser.add_argument("--source", required=True, help="the edited layout's DEF; trim changes it in place")
     parser.add_argument("--routed", help="the router's DEF, for splice")
     parser.add_argument("--nets", help="file of the touched nets, one a line")
     parser.add_argument("--out", help="the spliced DEF; for compare, the DEF to hold against the source")
+    parser.add_argument("--joins", help="file of the touched nets that keep their wiring, one a line, each "
+                        "with the router's scratch nets that join new pins to it; for trim, each with a "
+                        "new pin to join, which trim brings up to date")
+    parser.add_argument("--trims", help="for trim, the pins that each net to trim had, one a line: net, "
+                        "kept or lost, layer and box")
+    parser.add_argument("--held", help="for layers, the file of the layers that the result holds as the source "
+                        "has them")
+    parser.add_argument("--lef", help="for layers, the technology LEF, which gives the layers in order")
     args = parser.parse_args()
+    if args.command == "trim":
+        return trim_main(args)
+    if args.command == "layers":
+        return layers_main(args)
 
     touched = []
     if args.nets:
         touched = [line.strip() for line in open(args.nets) if line.strip()]
+    lines = []
+    if args.joins:
+        lines = [line.split() for line in open(args.joins) if line.strip()]
     try:
         source = Def(args.source)
         touched = resolve(source, touched)
+        joins = {key: words[1:] for key, words in zip(resolve(source, [words[0] for words in lines]), lines)}
+        if set(joins) - set(touched):
+            raise DefError(f"nets to join that are not touched: {' '.join(sorted(set(joins) - set(touched)))}")
         result_path = args.out
         if args.command == "splice":
             if os.path.realpath(args.out) == os.path.realpath(args.source):
@@ -354,23 +734,31 @@ def main():
                 os.remove(args.out)
             result_path = args.out + ".part"
             routed = Def(args.routed)
-            text, added = splice(source, routed, touched)
+            text, added = splice(source, routed, touched, joins)
             with open(result_path, "w") as channel:
                 channel.write(text)
             for name in added:
                 print(f"via added {name}")
         result = Def(result_path)
-        faults = compare(source, result, set(touched))
+        faults = compare(source, result, set(touched), set(joins))
         for key in touched:
             if len(connections(split_net(result.text("NETS", key))[0])) >= 2 \
                     and not split_net(result.text("NETS", key))[1]:
                 faults.append(f"NETS: the touched net {key} has no wiring")
         if args.command == "splice":
             for key in touched:
-                if key in routed.sections["NETS"][1] and \
+                if key in joins:
+                    text = source.text("NETS", key)
+                    kind = split_net(text)[1][-1][0]
+                    expected = Counter(wiring(text)[1])
+                    for part in joins[key]:
+                        expected.update((kind,) + path for path in joined_paths(routed, part))
+                    if Counter(wiring(result.text("NETS", key))[1]) != expected:
+                        faults.append(f"NETS: the wiring of {key} is not its own and the router's joins")
+                elif key in routed.sections["NETS"][1] and \
                         wiring(result.text("NETS", key))[1] != wiring(routed.text("NETS", key))[1]:
                     faults.append(f"NETS: the wiring of {key} differs from the router's")
-        routed_count, lengths, vias = figures(result, touched)
+        routed_count, lengths, vias = figures(source, result, touched, set(joins))
         units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(source.outside)).group(1))
     except (DefError, OSError, ValueError, IndexError, KeyError, AttributeError) as error:
         print(f"FAIL ECO DEF: {error}")
@@ -379,6 +767,7 @@ def main():
         print(f"FAIL held layout: {fault}")
     print(f"nets touched {len(touched)}")
     print(f"nets routed {routed_count}")
+    print(f"nets that keep their wiring {len(joins)}, joins routed {sum(len(parts) for parts in joins.values())}")
     print(f"wire length {sum(lengths.values()) / units:.2f} um")
     for layer in sorted(lengths):
         print(f"wire length on {layer} {lengths[layer] / units:.2f} um")

@@ -74,6 +74,8 @@ proc move {iterm target} {
   puts "move [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$old getName] to [$new getName],\
     driver [[$target getInst] getName] at [format %.1f [distance $iterm $target]] um"
   lappend ::touched [$old getName] [$new getName]
+  dict lappend ::gained [$new getName] "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  lappend ::lost [$old getName]
   lappend ::edited [[$iterm getInst] getName]
   $iterm disconnect
   $iterm connect $new
@@ -131,9 +133,13 @@ proc move_near {sources low high count} {
 }
 
 # ECO_EDIT short moves two pins to nets driven 2 to 6 um away and one onto an
-# unloaded output, long moves one pin onto an unloaded output 45 to 55 um away
+# unloaded output, long moves one pin onto an unloaded output 45 to 55 um
+# away, and join makes the moves of short but keeps the wires of the nets
+# that only gain a pin
+set gained {}
+set lost {}
 switch $::env(ECO_EDIT) {
-  short {
+  short - join {
     move_near $drivers 2 6 2
     move_near $unloaded 2 6 1
   }
@@ -143,13 +149,20 @@ switch $::env(ECO_EDIT) {
 }
 
 # OUTPUT
-# Every net whose pins changed loses its wires, as the ECO stage expects
+# Every net whose pins changed loses its wires, as the ECO stage expects,
+# unless it is to keep them and have its new pins joined
+set joins [open [file rootname $::env(ECO_EDIT_NETS)]_joins.txt w]
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
+  if {$::env(ECO_EDIT) eq "join" && $name ni $lost && $wire ne "NULL"} {
+    foreach pin [dict get $gained $name] {
+      puts $joins "$name $pin"
+    }
+  } elseif {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+close $joins
 
 write_def $::env(ECO_EDIT_DEF)
 set channel [open $::env(ECO_EDIT_NETS) w]

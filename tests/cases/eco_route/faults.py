@@ -118,6 +118,23 @@ def input_faults(source, touched, text, lef_text):
     return faults, f"{instance}/{pin}"
 
 
+# JOINS
+# A join that moves the kept wire of its net, and a net that is to keep a
+# wire that it lacks
+def join_faults(source, result, joins, source_text, result_text):
+    key = sorted(joins)[0]
+    net = result.text("NETS", key)
+    wired = [line for line in net.split("\n")[1:] if re.search(r"\) \( ", line)]
+    assert wired, f"no wire segment in {key}"
+    faults = {"kept_wire": (replace(result_text, wired[0], shift_first_point(wired[0], 36)),
+                            f"the kept wiring of {key} changed", "join_result")}
+    net = source.text("NETS", key)
+    head = net.split("\n")[0].rstrip()
+    faults["join_unwired"] = (replace(source_text, net, head + " ;"),
+                              f"touched net {key} is to keep its wiring and has none", "join_input")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", required=True, help="the edited layout's DEF")
@@ -125,6 +142,9 @@ def main():
     parser.add_argument("--nets", required=True)
     parser.add_argument("--lef", required=True, action="append", help="cell LEF")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--join-source", required=True, help="the edited layout's DEF with kept wires")
+    parser.add_argument("--join-result", required=True, help="its spliced DEF")
+    parser.add_argument("--joins", required=True, help="the nets that keep their wires, each with a new pin")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -147,6 +167,14 @@ def main():
         (out / f"{name}.def").write_text(text)
         (out / f"{name}.expect").write_text(expect + "\n")
         (out / f"{name}.kind").write_text("input\n")
+    joins = {line.split()[0] for line in open(args.joins) if line.strip()}
+    assert joins, f"no net keeps its wire in {args.joins}"
+    for name, (text, expect, kind) in join_faults(Def(args.join_source), Def(args.join_result), joins,
+                                                   open(args.join_source).read(),
+                                                   open(args.join_result).read()).items():
+        (out / f"{name}.def").write_text(text)
+        (out / f"{name}.expect").write_text(expect + "\n")
+        (out / f"{name}.kind").write_text(kind + "\n")
     print(f"wrote {len(faults)} damaged inputs at {where} and the damaged results in {out}")
 
 

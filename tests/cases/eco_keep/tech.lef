@@ -1,0 +1,35 @@
+VERSION 5.8 ;
+
+LAYER V0
+  TYPE CUT ;
+END V0
+
+LAYER M1
+  TYPE ROUTING ;
+END M1
+
+LAYER V1
+  TYPE CUT ;
+END V1
+
+LAYER M2
+  TYPE ROUTING ;
+END M2
+
+LAYER V2
+  TYPE CUT ;
+END V2
+
+LAYER M3
+  TYPE ROUTING ;
+END M3
+
+LAYER V3
+  TYPE CUT ;
+END V3
+
+LAYER M4
+  TYPE ROUTING ;
+END M4
+
+END LIBRARY
