@@ -176,20 +176,30 @@ proc loads {net} {
   return $count
 }
 
-# Each pin as its layer and box, for the trim
-proc pin_shape {pin} {
+# Each shape of a pin as its layer and box, for the trim
+proc pin_shapes {pin} {
   set split [string last / $pin]
   set owner [string range $pin 0 [expr {$split - 1}]]
   set name [string range $pin [expr {$split + 1}] end]
+  set shapes {}
   if {$owner eq "PIN"} {
-    set term [$::block findBTerm $name]
-    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
-  } else {
-    set term [[$::block findInst $owner] findITerm $name]
-    set box [lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0]
+    foreach bpin [[$::block findBTerm $name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    return $shapes
   }
-  set area [$term getBBox]
-  list [[$box getTechLayer] getName] [$area xMin] [$area yMin] [$area xMax] [$area yMax]
+  set inst [$::block findInst $owner]
+  set transform [$inst getTransform]
+  foreach mpin [[[$inst findITerm $name] getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $transform apply $rect
+      lappend shapes [list [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $shapes
 }
 
 set kept {}
@@ -207,7 +217,9 @@ foreach name $changed_nets {
   dict set kept $name $gained
   if {[llength $lost]} {
     foreach pin $old {
-      dict lappend trims $name [concat [expr {$pin in $lost ? "lost" : "kept"}] [pin_shape $pin]]
+      foreach pin_shape [pin_shapes $pin] {
+        dict lappend trims $name [concat [expr {$pin in $lost ? "lost" : "kept"}] [list $pin] $pin_shape]
+      }
     }
   }
 }

@@ -471,7 +471,8 @@ class Piece:
 
 def trim_net(layout, key, pins):
     """The lines of the net's wiring that stay, and the layers of those that go.
-    pins holds (kept, layer, box) for each pin that the net had."""
+    pins holds (kept, pin, layer, box) for each shape of each pin that the
+    net had."""
     text = layout.text("NETS", key)
     lines = text.split("\n")
     pieces = []
@@ -490,8 +491,8 @@ def trim_net(layout, key, pins):
         return point[0] == layer and box[0] <= point[1] <= box[2] and box[1] <= point[2] <= box[3]
 
     points = {point for piece in pieces for point in piece.points}
-    stays = {point for point in points for kept, layer, box in pins if kept and inside(point, layer, box)}
-    lost = [point for point in points for kept, layer, box in pins if not kept and inside(point, layer, box)]
+    stays = {point for point in points for kept, _, layer, box in pins if kept and inside(point, layer, box)}
+    lost = [point for point in points for kept, _, layer, box in pins if not kept and inside(point, layer, box)]
     alive = set(range(len(pieces)))
     frontier = list(lost)
     while frontier:
@@ -510,10 +511,12 @@ def trim_net(layout, key, pins):
             alive.discard(index)
 
     # What stays must leave the lost pins and reach every pin that stays as one
-    if any(not kept and pieces[index].crosses(layer, box) for index in alive for kept, layer, box in pins):
+    if any(not kept and pieces[index].crosses(layer, box) for index in alive for kept, _, layer, box in pins):
         raise DefError(f"{key}: the wire still reaches a pin that left it")
-    if any(kept and not any(pieces[index].crosses(layer, box) for index in alive) for kept, layer, box in pins):
-        raise DefError(f"{key}: a pin that stays has no wire on it")
+    for pin in {pin for kept, pin, _, _ in pins if kept}:
+        if not any(pieces[index].crosses(layer, box) for index in alive
+                   for kept, other, layer, box in pins if other == pin):
+            raise DefError(f"{key}: the pin {pin}, which stays, has no wire on it")
     groups = {index: {index} for index in alive}
     for index in alive:
         for other in alive:
@@ -669,7 +672,7 @@ def trim_main(args):
     for line in open(args.trims):
         words = line.split()
         if words:
-            table[words[0]].append((words[1] == "kept", words[2], tuple(int(word) for word in words[3:7])))
+            table[words[0]].append((words[1] == "kept", words[2], words[3], tuple(int(word) for word in words[4:8])))
     joins = [line.split() for line in open(args.joins) if line.strip()]
     try:
         layout = Def(args.source)
@@ -702,8 +705,8 @@ def main():
     parser.add_argument("--joins", help="file of the touched nets that keep their wiring, one a line, each "
                         "with the router's scratch nets that join new pins to it; for trim, each with a "
                         "new pin to join, which trim brings up to date")
-    parser.add_argument("--trims", help="for trim, the pins that each net to trim had, one a line: net, "
-                        "kept or lost, layer and box")
+    parser.add_argument("--trims", help="for trim, the shapes of the pins that each net to trim had, one a "
+                        "line: net, kept or lost, pin, layer and box")
     parser.add_argument("--held", help="for layers, the file of the layers that the result holds as the source "
                         "has them")
     parser.add_argument("--lef", help="for layers, the technology LEF, which gives the layers in order")
