@@ -339,3 +339,14 @@ markers. Area is the standard-cell area.
      - 0
      - tile 2,781, unit 2,979
      - signoff_run.rst
+   * - metal-only ECO of the error causes (release 1.3), kept wiring
+     - a85352c, 1.2 layouts
+     - ``lrf_unit``
+     - ECO stage; sign-off frozen and slack only, both PASS
+     - +27.5 (sign-off), +24.3 (flow)
+     - 0
+     - +6.9 (sign-off), +8.8 (flow)
+     - 0
+     - 0
+     - unchanged
+     - eco_hold.rst

@@ -119,3 +119,40 @@ Limits and what was not checked
 - Nets are only rerouted whole. A touched net loses all of its wire, so a
   long net that gains one pin is routed again over its whole length.
 - Timing and power reports, views and sign-off were not run on the result.
+
+Kept wiring
+-----------
+
+Since release 1.3 a touched net keeps its old wiring where it can, so an
+ECO that taps a long net leaves the upper layers of that net alone. The
+apply step sorts the touched nets with ``ECO_KEEP_WIRING = 1`` (the
+default):
+
+- A new net, or one whose pins can't be traced on its wire, is routed whole
+  as before.
+- A net that loses pins is trimmed (``eco_def.py trim``). Each path of its
+  wire is a piece, and from each lost pin the pieces are taken away while
+  the point reached is a dead end, so the walk stops at a junction or at a
+  pin that stays. A net whose wire still crosses a lost pin, falls apart, or
+  leaves a staying pin without metal is routed whole instead.
+- The new pins of a kept net are joined to it. In the scratch design each
+  one goes on a net of its own with a block pin in place of the nearest
+  segment of the old wire on M2 to M4 (0.3 um or longer), the rest of the
+  old wire is held, and the layers above M4 are blocked 1 um round each join
+  because the router otherwise climbs to M5 and M6 to reach a block pin. The
+  splice adds the join's paths to the net, less the metal that only repeats
+  the block pin.
+
+The router's markers between held wires and the blocked layers, or between a
+join and its own net or the held wires round its block pin, are counted but
+not held against the route, since only the scratch design cuts the segment
+out of its net. The database's rule check and metal trace then judge the
+whole layout as before. The comparison refuses a kept net whose old paths
+are not all in the result, and the held layers are no longer foretold: each
+round compares its DEF with the base and lists the layers on which no path
+changed (``eco_def.py layers``).
+
+``make check-eco`` routes a third copy of the short edit, with the wires of
+the two nets that only gain a pin kept, and ``make check-eco-faults`` shows
+the two new refusals. The run on release 1.3's causes change is in
+*Hold padding and kept wiring on the error causes ECO*.
