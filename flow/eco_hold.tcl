@@ -4,10 +4,11 @@ load_stage 6_final
 source $level_dir/repair.tcl
 
 # The budgets count from the routed clock arrival, so the parasitics come
-# first. Reading them again after the budgets changed no slack on the causes
-# ECO of release 1.3, to a millionth of a picosecond.
+# first. Reading them again after the budgets changed no slack.
 read_parasitics 6_final
 read_budgets
+
+# A written case's own timing
 if {[info exists ::env(ECO_HOLD_EXTRA)]} {
   source $::env(ECO_HOLD_EXTRA)
 }
