@@ -373,7 +373,9 @@ release:
 # ECO PATCH
 # The patch engine on its written case: a base with one spare group and a
 # changed netlist must give the expected edits. The same change must fail
-# with the group's gates moved out of reach, and with no spares at all.
+# with the group's gates moved out of reach, and with no spares at all. With
+# r1 forced its self-check must still pass, and a forced register that the
+# new netlist lacks must stop it.
 ECO_CASES = tests/cases/eco_patch
 ECO_OUT = $(BUILD_ROOT)/checks/eco_patch
 eco_run = python3 flow/eco_patch.py --base $(ECO_CASES)/base.v --def $(1) --new $(ECO_CASES)/new.v \
@@ -397,3 +399,11 @@ check-eco-patch:
 	    { echo "eco patch failed $$name.def for another reason"; cat $(ECO_OUT)/$$name.log; exit 1; }; \
 	  echo "caught $$name: $$(grep -m1 '^FAIL' $(ECO_OUT)/$$name.log)"; \
 	done
+	$(call eco_run,$(ECO_CASES)/base.def,$(ECO_OUT)/forced) --force r1=1 > $(ECO_OUT)/forced.log 2>&1 || \
+	  { cat $(ECO_OUT)/forced.log; exit 1; }
+	@grep '^PASS' $(ECO_OUT)/forced.log
+	@if $(call eco_run,$(ECO_CASES)/base.def,$(ECO_OUT)/unforced) --force r9=1 > $(ECO_OUT)/unforced.log 2>&1; then \
+	  echo "eco patch forced r9, which the new netlist lacks"; exit 1; fi
+	@grep -qF "$$(cat $(ECO_CASES)/force.expect)" $(ECO_OUT)/unforced.log || \
+	  { echo "eco patch failed --force r9=1 for another reason"; cat $(ECO_OUT)/unforced.log; exit 1; }
+	@echo "caught r9: $$(grep -m1 '^FAIL' $(ECO_OUT)/unforced.log)"

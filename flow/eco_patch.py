@@ -898,12 +898,27 @@ def read_design(path, library, label):
 # Bit k of a net's value is pattern k
 
 class Stimulus:
-    def __init__(self, seed, width, held, aliases=None):
+    def __init__(self, seed, width, held, aliases=None, forces=None, share=0.0):
         self.seed = seed
         self.width = width
         self.mask = (1 << width) - 1
         self.held = held
         self.aliases = aliases or {}
+        self.forced = 0
+        self.levels = {}          # forced bus -> the vector of each bit
+        if forces:
+            draw = random.Random(f"{seed}|forced")
+            chosen = [pattern for pattern in range(width) if draw.random() < share]
+            self.forced = sum(1 << pattern for pattern in chosen)
+            for bus, (value, bits) in sorted(forces.items()):
+                levels = [self.forced if value >> bit & 1 else 0 for bit in range(bits)]
+                # Three forced patterns in four are the value with one bit
+                # flipped. A compare with the value that drops a bit is then
+                # seen as well as the compare itself.
+                for pattern in chosen:
+                    if draw.random() < 0.75:
+                        levels[draw.randrange(bits)] ^= 1 << pattern
+                self.levels[bus] = levels
 
     def vector(self, *key):
         return random.Random("|".join((str(self.seed),) + key)).getrandbits(self.width)
@@ -913,8 +928,22 @@ class Stimulus:
             return self.mask if self.held[name] else 0
         return self.vector("port", name)
 
+    # A forced register takes its bit of the forced value on the forced
+    # patterns in either netlist, since both read it by the new netlist's name
     def register(self, name):
-        return self.vector("reg", self.aliases.get(name, name))
+        name = self.aliases.get(name, name)
+        value = self.vector("reg", name)
+        bus, bit = register_bit(name)
+        if bit < len(self.levels.get(bus, ())):
+            value = value & ~self.forced | self.levels[bus][bit]
+        return value
+
+
+def register_bit(name):
+    """The bus of a register and its bit, from the register's RTL name."""
+    stem = name.split("$")[0]
+    match = re.fullmatch(r"(.+)\[(\d+)\]", stem)
+    return (match.group(1), int(match.group(2))) if match else (stem, 0)
 
 
 def simulate(design, stimulus):
@@ -1168,11 +1197,20 @@ def main():
     parser.add_argument("--patterns", type=int, default=2048)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--hold", action="append", default=["scan_en=0"], help="input held in functional mode")
+    parser.add_argument("--force", action="append", default=[],
+                        help="register or bus held at a value on a share of the patterns (NAME=VALUE)")
+    parser.add_argument("--force-share", type=float, default=0.25, help="share of the patterns that are forced")
     parser.add_argument("--scan", action="append", default=["scan_in*", "scan_out*"],
                         help="port or macro pin of the scan chains")
     args = parser.parse_args()
     if args.patterns < 64:
         parser.error("--patterns must be 64 or more")
+    if not 0 < args.force_share < 1:
+        parser.error("--force-share must lie between 0 and 1")
+    for item in args.force:
+        name, _, value = item.partition("=")
+        if not name or not re.fullmatch(r"0x[0-9a-fA-F]+|0b[01]+|0|[1-9]\d*", value):
+            parser.error(f"--force {item}: give NAME=VALUE with a value of 0 or more")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     report = Report(out / "patch.txt")
@@ -1214,7 +1252,15 @@ class Engine:
         for item in args.hold:
             name, _, value = item.partition("=")
             self.held[name] = int(value or 0)
+        self.forces = {}
+        for item in args.force:
+            name, _, value = item.partition("=")
+            self.forces[name] = int(value, 0)
         self.scan = args.scan
+
+    def stimulus(self, seed, aliases=None):
+        forces = {bus: (value, self.forced_bits[bus][2]) for bus, value in self.forces.items()}
+        return Stimulus(seed, self.args.patterns, self.held, aliases, forces, self.args.force_share)
 
     def note(self, text):
         print(f"{time.monotonic() - self.start:6.1f} s  {text}")
@@ -1231,6 +1277,7 @@ class Engine:
         self.note(f"read base ({len(self.base.cells)} cells) and new ({len(self.new.cells)} cells) netlists")
         self.layout = Layout(args.def_path, [path for item in args.lef for path in item.split()], self.library)
         self.note(f"read {len(self.layout.components)} components from {args.def_path}")
+        self.check_forces()
         self.find_changes()
         self.find_patch()
         self.write_changes()
@@ -1283,9 +1330,8 @@ class Engine:
         unmatched = [name for name in base.registers
                      if name not in self.base_register and name not in self.spare_names]
         aliases = {base_name: name for name, base_name in self.matched.items()}
-        stimulus = Stimulus(self.args.seed, self.args.patterns, self.held, aliases)
-        base_values = simulate(base, stimulus)
-        self.new_values = simulate(new, Stimulus(self.args.seed, self.args.patterns, self.held))
+        base_values = simulate(base, self.stimulus(self.args.seed, aliases))
+        self.new_values = simulate(new, self.stimulus(self.args.seed))
         self.note(f"simulated both netlists on {self.args.patterns} patterns")
 
         # Clones by D net or D function
@@ -1314,7 +1360,7 @@ class Engine:
             else:
                 self.removed.append(name)
         if self.clones:
-            base_values = simulate(base, Stimulus(self.args.seed, self.args.patterns, self.held, aliases))
+            base_values = simulate(base, self.stimulus(self.args.seed, aliases))
         self.aliases = aliases
         self.base_values = base_values
 
@@ -1373,6 +1419,26 @@ class Engine:
             if before != after:
                 self.clock_changes.append(f"{name}: clock {clock_text(before)} in the base, {clock_text(after)} in the new netlist")
         self.note(f"{len(self.changed)} changed endpoints, {len(self.new_registers)} new registers")
+
+    def check_forces(self):
+        """A forced bus must name registers of the new netlist, with bits
+        enough for its value."""
+        self.forced_bits = {}
+        for bus, value in self.forces.items():
+            bits = [register_bit(name)[1] for name in self.new.registers if register_bit(name)[0] == bus]
+            base_count = sum(register_bit(name)[0] == bus for name in self.base.registers)
+            if not bits:
+                raise EcoError(f"forced {bus} is no register of the new netlist")
+            width = max(bits) + 1
+            if value >> width:
+                raise EcoError(f"forced value {value} does not fit the {width} bits of {bus}")
+            self.forced_bits[bus] = (len(bits), base_count, width)
+        if self.forces:
+            self.forced_patterns = bin(self.stimulus(self.args.seed).forced).count("1")
+            for bus, value in self.forces.items():
+                new_count, base_count, _ = self.forced_bits[bus]
+                self.note(f"forced {bus} = {value} or a bit from it on {self.forced_patterns} patterns "
+                          f"({new_count} registers in the new netlist, {base_count} in the base)")
 
     def gate_name(self, gate):
         for original, copies in self.gate_clones.items():
@@ -1517,6 +1583,10 @@ class Engine:
         report.line(f"Base {self.args.base}, DEF {self.args.def_path}, new {self.args.new}")
         report.line(f"{self.args.patterns} random patterns, seed {self.args.seed}, held "
                     + ", ".join(f"{name} = {value}" for name, value in self.held.items()))
+        for bus, value in self.forces.items():
+            new_count, base_count, _ = self.forced_bits[bus]
+            report.line(f"forced {bus} = {value} or a bit from it on {self.forced_patterns} of them "
+                        f"({new_count} registers in the new netlist, {base_count} in the base)")
         report.line(f"{len(self.base.cells)} base cells, {len(self.new.cells)} new cells, "
                     f"{len(self.matched)} registers matched by name, {self.unchanged} endpoints unchanged")
         report.heading("Changed endpoints")
@@ -1730,7 +1800,7 @@ class Engine:
             if source[0] == "base":
                 return source[1]
             if source[0] == "flopq":
-                return self.mask ^ Stimulus(self.args.seed, self.args.patterns, self.held).register(source[1])
+                return self.mask ^ self.stimulus(self.args.seed).register(source[1])
             if source[0] == "signal":
                 return source[2]
             return self.new_values[source[1]]
@@ -2253,8 +2323,8 @@ class Engine:
         for name in self.patch.flops:
             aliases[self.assigned[("flop", name)].name] = name
         seed = self.args.seed + 1
-        edited_values = simulate(edited, Stimulus(seed, self.args.patterns, self.held, aliases))
-        stimulus = Stimulus(seed, self.args.patterns, self.held)
+        edited_values = simulate(edited, self.stimulus(seed, aliases))
+        stimulus = self.stimulus(seed)
         new_values = simulate(self.new, stimulus)
         points = edited.endpoints(self.scan, set(self.held))
         failures = []
