@@ -57,3 +57,45 @@ $(OUT)/reports/4_equiv.txt: $(OUT)/stamps/equiv
 	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee $(abspath $(OUT))/logs/4_equiv.log
 	grep -v '^generated-by' $(OUT)/logs/4_equiv.log | tail -5 > $@
+
+# ECO PROOF
+# $(call prove_eco,FOLDER,NETLIST,NEW,REPORT) proves the netlist of an edited
+# layout equal to NEW, the netlist synthesized from the changed RTL, and adds
+# the verdict to REPORT. The reference is NEW without its scan outputs, and
+# NEW's synthesis stages guide the search where they lie beside it. The run
+# starts from three ticks of reset: without it the checker found no relation
+# between the spare flops and the new registers that they stand for, whose
+# names differ, and gave no answer (exit 2).
+define prove_eco
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/net.v
+	test ! -d $(basename $(3)).stages || cp -r $(basename $(3)).stages $(1)/in/stages
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(LIBS_SS)) --remove-port scan_out \
+	  --findings $(1)/in/ref.found -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { tail -5 $(1)/ref.log; exit 1; }
+	@{ echo "input_paths: [in/ref.v, in/net.v]"; \
+	  echo "verilog_design1_top: $(TOP)"; \
+	  echo "verilog_design2_top: $(TOP)"; \
+	  echo "liberty_files: [$$(realpath $(LIBS_SS) | paste -sd , | sed 's/,/, /g')]"; \
+	  echo "coarse_cells: true"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "clock: [clk]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 3"; \
+	  test ! -d $(1)/in/stages || echo "hints: [in/stages]"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: proof.log"; } > $(1)/job.yaml
+	@start=$$SECONDS; status=0; cd -P $(1) && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; }; \
+	  why=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("why") or "")' report.json 2> /dev/null || true); \
+	  case $$status in \
+	    0) verdict="PASS metal ECO proof: the edited netlist equals the new netlist";; \
+	    1) verdict="FAIL metal ECO proof: the edited netlist differs from the new netlist ($$why)";; \
+	    2) verdict="FAIL metal ECO proof: undecided ($$why)";; \
+	    *) verdict="FAIL metal ECO proof: the check did not run (exit $$status), see $(1)/run.log";; \
+	  esac; \
+	  { grep -h 'Verdict' run.log | tail -1 || true; echo "$$verdict, $$((SECONDS - start)) s"; } | tee -a $(abspath $(4)); \
+	  test $$status -eq 0
+endef
