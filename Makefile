@@ -194,19 +194,25 @@ handoff-level: gds views
 # METAL-ONLY ECO STAGE
 # From a finished base level (ECO_BASE_DIR) and a netlist synthesized from the
 # changed RTL (ECO_NEW), the patch is mapped onto the base's spares, the
-# edits are applied to the base database, the touched nets alone are routed,
-# and the ECO's database, netlist, parasitics, GDS and views are written to
-# ECO_DIR, laid out as a level's build folder.
+# edits are applied to the base database and proven equal to ECO_NEW, the
+# touched nets alone are routed, and the ECO's database, netlist, parasitics,
+# GDS and views are written to ECO_DIR, laid out as a level's build folder.
 ECO_BASE_DIR ?= $(BUILD_ROOT)/base/$(LEVEL)
 ECO_NEW ?= $(OUT)/1_synth.v
 ECO_DIR ?= $(BUILD_ROOT)/eco/$(LEVEL)
 
-# One round applies the edits to the base and routes and extracts the result.
-# A round whose ends miss hold gets spare delay cells added to its edits, and
-# the next round starts again from the base; the third must need none.
+# One round applies the edits to the base, proves the edited netlist equal to
+# ECO_NEW, and routes and extracts the result. A round whose ends miss hold
+# gets spare delay cells added to its edits, and the next round starts again
+# from the base; the third must need none. Every round is proven, not the
+# first alone, because a delay cell wired in the wrong place changes the
+# function as surely as a wrong patch does.
 define eco_round
 	ECO_BASE_DB=$(ECO_BASE_DIR)/6_final.odb ECO_EDITS=$(ECO_DIR)/edits.txt ECO_DEF_IN=$(ECO_DIR)/edited.def \
 	  ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_apply.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/eco_apply.log
+	ECO_DEF_IN=$(ECO_DIR)/edited.def ECO_NETLIST=$(ECO_DIR)/edited.v $(call run_pnr,flow/eco_netlist.tcl) \
+	  2>&1 | tee -a $(ECO_DIR)/logs/eco_netlist.log
+	$(call prove_eco,$(ECO_DIR)/proof,$(ECO_DIR)/edited.v,$(ECO_NEW),$(ECO_DIR)/reports/eco_proof.txt)
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) eco-route ECO_DEF_IN=$(ECO_DIR)/edited.def \
 	  ECO_NETS=$(ECO_DIR)/touched.txt ECO_DEF_OUT=$(ECO_DIR)/6_final.def
 	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_finish.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/6_final.log
@@ -221,7 +227,8 @@ metal-eco:
 	@test -f $(ECO_NEW) || { echo "FAIL metal ECO: no new netlist $(ECO_NEW)"; exit 1; }
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
 	python3 flow/eco_patch.py --base $(ECO_BASE_DIR)/6_final.v --def $(ECO_BASE_DIR)/6_final.def --new $(ECO_NEW) \
-	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) --out $(ECO_DIR)/patch 2>&1 | tee $(ECO_DIR)/logs/eco_patch.log
+	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) $(ECO_FORCE_ARGS) --out $(ECO_DIR)/patch \
+	  2>&1 | tee $(ECO_DIR)/logs/eco_patch.log
 	cp $(ECO_DIR)/patch/edits.txt $(ECO_DIR)/edits.txt
 	$(eco_round)
 	for round in 2 3; do \
@@ -229,7 +236,7 @@ metal-eco:
 	  test $$round -lt 3 || { echo "FAIL metal ECO: hold still missed after two rounds of delay cells"; exit 1; }; \
 	  cat $(ECO_DIR)/hold_edits.txt >> $(ECO_DIR)/edits.txt; \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) THREADS=$(THREADS) metal-eco-round \
-	    ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_DIR=$(ECO_DIR) || exit 1; \
+	    ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_NEW=$(ECO_NEW) ECO_DIR=$(ECO_DIR) || exit 1; \
 	done
 	klayout -zz -rd def_file=$(ECO_DIR)/6_final.def -rd gds_file=$(ECO_DIR)/6_final.gds -r flow/gds.py 2>&1 | tee $(ECO_DIR)/logs/6_final_gds.log
 	for corner in ss ff tt; do \
@@ -250,11 +257,20 @@ metal-eco-round:
 ECO_REACH_lrf_tile = 20
 ECO_REACH_lrf_unit = 40
 
+# Registers held at a rare value, or one bit from it, on a share of the
+# patch's patterns, as NAME=VALUE words. Random patterns almost never give a
+# full frame or an empty walk, so logic that tells them apart would be read
+# as a constant, and a base net that differs from another only there would be
+# taken for it. Empty turns the forcing off.
+ECO_FORCE_lrf_tile =
+ECO_FORCE_lrf_unit = u_front_end.atom_count=512 u_sequencer.remaining=0
+ECO_FORCE_ARGS = $(addprefix --force ,$(ECO_FORCE_$(LEVEL)))
+
 .PHONY: eco-patch
 eco-patch:
 	@test -n "$(NEW)" || { echo "FAIL eco patch: give the new netlist as NEW=FILE"; exit 1; }
 	python3 flow/eco_patch.py --base $(OUT)/6_final.v --def $(OUT)/6_final.def --new $(NEW) \
-	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) --out $(OUT)/eco_patch
+	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) $(ECO_FORCE_ARGS) --out $(OUT)/eco_patch
 
 # METAL-ONLY ECO
 # The nets listed in ECO_NETS are routed into ECO_DEF_IN, a finished layout
