@@ -54,6 +54,10 @@ step eco_route make LEVEL=lrf_tile THREADS=5 check-eco
 step eco_route_faults make LEVEL=lrf_tile THREADS=5 check-eco-faults
 step eco_apply_faults make LEVEL=lrf_tile THREADS=5 check-eco-apply-faults
 
+# The stage on release 1.3's error causes with the patch's forcing off, which
+# must stop at the proof
+step eco_force_off make THREADS=5 check-eco-force-off
+
 # HAND-OFF
 step handoff make THREADS=5 handoff
 
@@ -75,6 +79,7 @@ step handoff make THREADS=5 handoff
   grep -h "^flat timing" "$log/flat_timing.log"
   grep -h "^PASS hold buffers\|^FAIL hold buffers" "$log"/lrf_*_hold_buffers.log
   grep -h "^PASS spares\|^FAIL spares" "$log"/lrf_*_spares.log
+  grep -h "^caught the error causes\|^FAIL ECO forcing" "$log/eco_force_off.log"
   echo "steps: ${passed} passed, ${failed} failed"
 } > "$log/record.txt" 2>&1
 cat "$log/record.txt"

@@ -132,3 +132,42 @@ check-eco-apply-faults:
 	  grep -qF "$$expect" $$log || { echo "the ECO stage stopped $$edits for another reason"; tail -3 $$log; exit 1; }; \
 	  echo "caught $$edits: $$(grep -m1 'FLOW-ERROR' $$log)"; \
 	done < $(ECO_APPLY_CASES)/faults.txt
+
+# FORCING OFF
+# Release 1.3's error causes on the finished unit, with the patch found on
+# random patterns alone, must stop the stage at the proof with the proof's
+# own message, after a patch that passed its self-check and before anything
+# is routed. The changed RTL is synthesized in a copy of the tracked files,
+# beside a copy of this build's tile.
+ECO_FORCE_CASE = tests/cases/eco_force
+ECO_FORCE_COPY = $(BUILD_ROOT)/eco/causes
+ECO_FORCE_DIR = $(BUILD_ROOT)/checks/eco_force/off
+ECO_FORCE_BASE ?= $(BUILD_ROOT)/lrf_unit
+# The change adds eight registers at the front end, and only four spare flops
+# lie within 40 um of it; the farthest taken is 73 um away
+ECO_FORCE_REACH = 80
+# The forcing of the checked run. The unit's own setting there must fail the
+# check, since the stage then passes the proof.
+ECO_FORCE_CHECKED =
+
+.PHONY: check-eco-force-off
+check-eco-force-off:
+	@test -f $(ECO_FORCE_BASE)/6_final.odb || { echo "FAIL ECO forcing: no finished unit in $(ECO_FORCE_BASE)"; exit 1; }
+	@test -f $(BUILD_ROOT)/lrf_tile/6_final.odb || { echo "FAIL ECO forcing: no finished tile in $(BUILD_ROOT)"; exit 1; }
+	rm -rf $(ECO_FORCE_COPY) $(ECO_FORCE_DIR) && mkdir -p $(ECO_FORCE_COPY)/build $(dir $(ECO_FORCE_DIR))
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_FORCE_COPY)
+	patch -d $(ECO_FORCE_COPY) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_FORCE_CASE)/causes.patch
+	cp -r $(BUILD_ROOT)/lrf_tile $(ECO_FORCE_COPY)/build/
+	$(MAKE) --no-print-directory -C $(ECO_FORCE_COPY) THREADS=$(THREADS) BUILD_ROOT=build LEVEL=lrf_unit synth \
+	  > $(ECO_FORCE_COPY).synth.log 2>&1 || { tail -5 $(ECO_FORCE_COPY).synth.log; exit 1; }
+	@start=$$SECONDS; log=$(ECO_FORCE_DIR).log; \
+	if $(MAKE) --no-print-directory LEVEL=lrf_unit THREADS=$(THREADS) metal-eco ECO_FORCE_lrf_unit="$(ECO_FORCE_CHECKED)" \
+	  ECO_REACH_lrf_unit=$(ECO_FORCE_REACH) ECO_BASE_DIR=$(ECO_FORCE_BASE) \
+	  ECO_NEW=$(ECO_FORCE_COPY)/build/lrf_unit/1_synth.v ECO_DIR=$(ECO_FORCE_DIR) > $$log 2>&1; then \
+	  echo "FAIL ECO forcing: the stage passed the error causes"; exit 1; fi; \
+	grep -q '^PASS eco patch' $$log || { echo "FAIL ECO forcing: the stage stopped before the proof"; tail -5 $$log; exit 1; }; \
+	grep -qF 'FAIL metal ECO proof: the edited netlist differs from the new netlist' $$log || \
+	  { echo "FAIL ECO forcing: the stage stopped for another reason"; tail -5 $$log; exit 1; }; \
+	test ! -e $(ECO_FORCE_DIR)/6_final.def || { echo "FAIL ECO forcing: the stage routed before it stopped"; exit 1; }; \
+	grep -m1 '^PASS eco patch' $$log; \
+	echo "caught the error causes $(if $(ECO_FORCE_CHECKED),forced $(ECO_FORCE_CHECKED),without forcing): $$(grep -m1 '^FAIL metal ECO proof' $$log), stage $$((SECONDS - start)) s"
