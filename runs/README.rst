@@ -339,3 +339,16 @@ markers. Area is the standard-cell area.
      - 0
      - tile 2,781, unit 2,979
      - signoff_run.rst
+   * - metal-only ECO of release 1.3's error causes, reach 80 um, unit's
+       forcing; the same without forcing
+     - release 1.2's layouts, files of beeda1d
+     - ``lrf_unit``
+     - ECO finished, both rounds proven equal, 38 spares; without forcing
+       stopped at the proof
+     - +24.2 (flow)
+     - 0
+     - +8.9 (flow)
+     - 0
+     - 0
+     - 
+     - eco_equivalence.rst

@@ -225,11 +225,16 @@ netlist synthesized from the changed RTL:
     make LEVEL=lrf_tile metal-eco ECO_BASE_DIR=build/lrf_tile ECO_NEW=FILE ECO_DIR=build/eco/lrf_tile
 
 It finds the changed logic by simulating both netlists
-(`flow/eco_patch.py`), maps it onto the nearest free spares, rewires them
-with no cell moved (`flow/eco_apply.tcl`), routes the touched nets alone on
-M2 to M4 with every other wire held (`make eco-route`), adds spare delay
-cells where a changed end misses hold, and writes the ECO's database, GDS,
-netlist, parasitics and views. An ECO is signed off through a configuration
+(`flow/eco_patch.py`), with the level's rare states forced on a share of the
+patterns (`ECO_FORCE_lrf_unit`), maps it onto the nearest free spares,
+rewires them with no cell moved (`flow/eco_apply.tcl`), proves the edited
+netlist equal to the new one before anything is routed, routes the touched
+nets alone on M2 to M4 with every other wire held (`make eco-route`), adds
+spare delay cells where a changed end misses hold, and writes the ECO's
+database, GDS, netlist, parasitics and views. `make check-eco-force-off`,
+which `make signoff` runs, shows the proof stopping release 1.3's error
+causes when the forcing is off (*Forcing and proof in the metal-only ECO
+stage*). An ECO is signed off through a configuration
 of its own, with a `[frozen]` table on the base layout. Changes that ship
 go in `eco/` as patches; there are none yet. `make eco-trial TRIAL=NAME`
 runs one of the trials in `tests/cases/eco/` on this build's layouts, in a
