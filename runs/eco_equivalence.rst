@@ -134,8 +134,10 @@ stage took 68 s (149 s and 79 s in a first run)::
 
     PASS eco patch: 4 changed endpoints, 8 new registers, 32 spares, 57 touched nets
     caught the error causes without forcing: FAIL metal ECO proof: the edited
-    netlist differs from the new netlist (the designs differ at exp_data[126]
-    in frame 744; ...), 54 s, stage 68 s
+    netlist differs from the new netlist (...), 54 s, stage 68 s
+
+The reason in parentheses is the checker's, which names ``exp_data[126]``
+and the 744th frame of its trace.
 
 With the unit's own forcing in the checked run (``ECO_FORCE_CHECKED``), the
 stage passed the proof and the check failed, as it must ("FAIL ECO
