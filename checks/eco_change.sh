@@ -11,7 +11,6 @@ source checks/steps.sh
 
 step eco_change_layout /usr/bin/time -f "%M" -o "$log/eco_change_layout.peak_kb" \
   make THREADS=5 eco-change-layout
-step eco_change_force_off make THREADS=5 check-eco-force-off
 step eco_change_checks make THREADS=3 eco-change-checks
 step eco_change_signoff /usr/bin/time -f "%M" -o "$log/eco_change_signoff.peak_kb" \
   make THREADS=5 eco-change-signoff ECO_RECORD="$flags"

@@ -147,6 +147,10 @@ ECO_CHANGE_COPY = $(BUILD_ROOT)/eco/$(ECO_CHANGE)
 ECO_CHANGE_NAME = lrf_unit-$(ECO_CHANGE)
 ECO_CHANGE_MAKE = $(MAKE) --no-print-directory -C $(ECO_CHANGE_COPY) THREADS=$(THREADS) BUILD_ROOT=build LEVEL=lrf_unit
 ECO_CHANGE_JOBS ?= 6
+# The change adds eight registers at the front end, at the west edge, where
+# only four spare flops lie within the unit's 40 um; the farthest taken is
+# 73 um away
+ECO_CHANGE_REACH = 80
 ECO_CHANGE_LOG = $(ECO_CHANGE_COPY)/build/logs
 
 .PHONY: eco-change eco-change-layout eco-change-checks eco-change-signoff eco-change-after eco-change-record \
@@ -162,7 +166,8 @@ eco-change-layout:
 	cp -r $(BUILD_ROOT)/lrf_tile $(ECO_CHANGE_COPY)/build/
 	cp -r $(BUILD_ROOT)/signoff/lrf_tile $(ECO_CHANGE_COPY)/build/signoff/
 	$(ECO_CHANGE_MAKE) synth
-	$(ECO_CHANGE_MAKE) metal-eco ECO_BASE_DIR=build/base/lrf_unit ECO_NEW=build/lrf_unit/1_synth.v ECO_DIR=build/ECO
+	$(ECO_CHANGE_MAKE) metal-eco ECO_BASE_DIR=build/base/lrf_unit ECO_NEW=build/lrf_unit/1_synth.v ECO_DIR=build/ECO \
+	  ECO_REACH_lrf_unit=$(ECO_CHANGE_REACH)
 # Every layer that the configuration freezes must be one that the ECO held
 	python3 -c 'import re, sys; held = set(re.findall(r"\w+", open(sys.argv[1]).read())); \
 	  frozen = set(re.findall(r"\w+", re.search(r"^layers = (.*)$$", open(sys.argv[2]).read(), re.M).group(1))); \
@@ -254,3 +259,39 @@ check-eco-hold-faults:
 	@grep -q "FLOW-ERROR: hold still missed after round $(ECO_LAST_ROUND)" $(CHECKS_OUT)/eco_hold/round_$(ECO_LAST_ROUND).log || \
 	  { echo "the last round failed for another reason"; tail -3 $(CHECKS_OUT)/eco_hold/round_$(ECO_LAST_ROUND).log; exit 1; }
 	@echo "caught the last round's misses: $$(grep -m1 FLOW-ERROR $(CHECKS_OUT)/eco_hold/round_$(ECO_LAST_ROUND).log | cut -c1-160)"
+
+# FORCING OFF
+# Release 1.3's error causes on the finished unit, with the patch found on
+# random patterns alone, must stop the stage at the proof with the proof's
+# own message, after a patch that passed its self-check and before anything
+# is routed. The changed RTL is synthesized in a copy of the tracked files,
+# beside a copy of this build's tile.
+ECO_FORCE_COPY = $(BUILD_ROOT)/eco/causes
+ECO_FORCE_DIR = $(BUILD_ROOT)/checks/eco_force/off
+ECO_FORCE_BASE ?= $(BUILD_ROOT)/lrf_unit
+ECO_FORCE_REACH = $(ECO_CHANGE_REACH)
+# The forcing of the checked run. The unit's own setting there must fail the
+# check, since the stage then passes the proof.
+ECO_FORCE_CHECKED =
+
+.PHONY: check-eco-force-off
+check-eco-force-off:
+	@test -f $(ECO_FORCE_BASE)/6_final.odb || { echo "FAIL ECO forcing: no finished unit in $(ECO_FORCE_BASE)"; exit 1; }
+	@test -f $(BUILD_ROOT)/lrf_tile/6_final.odb || { echo "FAIL ECO forcing: no finished tile in $(BUILD_ROOT)"; exit 1; }
+	rm -rf $(ECO_FORCE_COPY) $(ECO_FORCE_DIR) && mkdir -p $(ECO_FORCE_COPY)/build $(dir $(ECO_FORCE_DIR))
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_FORCE_COPY)
+	patch -d $(ECO_FORCE_COPY) -p1 --batch --fuzz=0 --no-backup-if-mismatch < eco/$(ECO_CHANGE)/rtl.patch
+	cp -r $(BUILD_ROOT)/lrf_tile $(ECO_FORCE_COPY)/build/
+	$(MAKE) --no-print-directory -C $(ECO_FORCE_COPY) THREADS=$(THREADS) BUILD_ROOT=build LEVEL=lrf_unit synth \
+	  > $(ECO_FORCE_COPY).synth.log 2>&1 || { tail -5 $(ECO_FORCE_COPY).synth.log; exit 1; }
+	@start=$$SECONDS; log=$(ECO_FORCE_DIR).log; \
+	if $(MAKE) --no-print-directory LEVEL=lrf_unit THREADS=$(THREADS) metal-eco ECO_FORCE_lrf_unit="$(ECO_FORCE_CHECKED)" \
+	  ECO_REACH_lrf_unit=$(ECO_FORCE_REACH) ECO_BASE_DIR=$(ECO_FORCE_BASE) \
+	  ECO_NEW=$(ECO_FORCE_COPY)/build/lrf_unit/1_synth.v ECO_DIR=$(ECO_FORCE_DIR) > $$log 2>&1; then \
+	  echo "FAIL ECO forcing: the stage passed the error causes"; exit 1; fi; \
+	grep -q '^PASS eco patch' $$log || { echo "FAIL ECO forcing: the stage stopped before the proof"; tail -5 $$log; exit 1; }; \
+	grep -qF 'FAIL metal ECO proof: the edited netlist differs from the new netlist' $$log || \
+	  { echo "FAIL ECO forcing: the stage stopped for another reason"; tail -5 $$log; exit 1; }; \
+	test ! -e $(ECO_FORCE_DIR)/6_final.def || { echo "FAIL ECO forcing: the stage routed before it stopped"; exit 1; }; \
+	grep -m1 '^PASS eco patch' $$log; \
+	echo "caught the error causes $(if $(ECO_FORCE_CHECKED),forced $(ECO_FORCE_CHECKED),without forcing): $$(grep -m1 '^FAIL metal ECO proof' $$log), stage $$((SECONDS - start)) s"
