@@ -18,7 +18,14 @@ and bench of 1.2 in the repository stay as they are.
     patch -p1 --fuzz=0 < eco/error_causes/tests.patch
     python3 tests/gen_cases.py
     python3 -m pytest tests/test_model.py
-    signoff run signoff/lrf_unit.toml --only bench --out build/so_bench -j 3
+    signoff run signoff/lrf_unit.toml --only design,bench --out build/so_bench -j 3
+    signoff run signoff/lrf_unit_causes.toml --only mutants,coverage -j 3 --out build/so_mut
+
+``signoff/lrf_unit_causes.toml`` is a copy of the unit's configuration made in
+the copy, not in the repository. It keeps the include of the unit's limits as
+it is, adds ``name = "lrf_unit-error_causes"``, and allows only
+``exp_data[123:112]`` as constant outputs, as the change's own configuration
+does.
 
 Reference model
 ---------------
@@ -94,11 +101,14 @@ bench's reset events:
   0110,
 - in the load of frame 11, at the midpoint of its words, with the bits at
   0100 from the clamp. Every word after the midpoint is an atom out of order,
-  and with seed 1 one of them is accepted in the cycle in which ``rst_n`` is
-  first sampled low, so bit 125 must appear in the second cycle of the reset.
+  and the one accepted in the cycle in which ``rst_n`` is first sampled low
+  (word 826) brings bit 125, which must never show. The bits are 0100 in the
+  first cycle of the reset and 0000 from the second.
 
-The run fails if either reset finds the bits at zero. Both frames are then
-loaded again in full, bad words included, and their records are compared.
+The run fails if either reset finds the bits at zero, and if no word with a
+cause is accepted in the cycle in which ``rst_n`` is first sampled low. Seeds 1
+to 40 all accept word 826 there. Both frames are then loaded again in full, bad
+words included, and their records are compared.
 
 Bench checks
 ------------
@@ -112,21 +122,39 @@ vectors        the causes the bench reads from the        before the first cycle
                imports equal ``frames.hex``, and every
                record in ``exports.hex`` carries them
                with bits [123:112] zero
-causes         ``exp_data[127:124]`` bit by bit: each     third cycle after
+causes         ``exp_data[127:124]`` bit by bit: each     second cycle after
                word's causes two cycles after it is       ``rst_n`` is first
                accepted, the first word of a frame        sampled low
                leaves its own, a reset clears them in
-               its third cycle
-OR rule        OR of ``exp_data[127:124]`` equals         third cycle after
-               ``frame_error`` of the cycle before, in    ``rst_n`` is first
-               mode ``func``                              sampled low
+               its second cycle together with
+               ``frame_error``
+OR rule        OR of ``exp_data[127:124]`` equals         third cycle of every
+               ``frame_error`` of the cycle before, in    reset
+               mode ``func``
+reset word     in the causes case, a word with a cause    end of the run
+               is accepted in the cycle in which
+               ``rst_n`` is first sampled low
 ============== ========================================== ======================
 
 The OR rule is a concurrent assertion sampled at each rising edge. A counter
-advanced in the bench's output check arms it in the third cycle and would
-disarm it on a scan shift, which the bench never makes. Its failures are
-counted with the bench's other errors. The causes check and the OR rule run in
-every case, so the eleven cases of 1.2 also check that the bits stay zero.
+advanced in the bench's output check arms it in the third cycle of every reset
+and would disarm it on a scan shift, which the bench never makes. Its failures
+are counted with the bench's other errors. The causes check and the OR rule run
+in every case, so the eleven cases of 1.2 also check that the bits stay zero.
+
+The rule rests in the first two cycles of every reset, not only the first one,
+because a reset clears the bits in its second cycle while ``frame_error`` of
+its first cycle can still be high. Both resets of the causes case meet that.
+Read literally, the interface keeps the rule from the first reset until the
+next scan shift, and so through a later reset as well. We take it as starting
+again at the third cycle of each reset, which is the only reading the clearing
+rule allows.
+
+The reset word check fails when the import gaps leave no word offered in that
+cycle. We saw it fail once, on a copy whose causes run has gaps in 95% of the
+cycles::
+
+    ERROR cycle 83780: no word with a cause was accepted as rst_n was first sampled low
 
 Results
 -------
@@ -134,8 +162,8 @@ Results
 ========================= ======== ===================================================
 RTL                       vectors  result
 ========================= ======== ===================================================
-1.2 with ``rtl.patch``    1.3      11 of 12 runs pass. causes fails with 4 errors, at
-                                   the two resets (see Findings)
+1.2 with ``rtl.patch``    1.3      12 of 12 runs pass, and the design check passes
+                                   (14 of 14 items)
 1.2                       1.3      errors, bounds and causes fail, 20 errors each from
                                    the first cause on, and the other 9 pass. Without
                                    the causes check and the OR rule, the record compare
@@ -144,6 +172,19 @@ RTL                       vectors  result
 implementation
 ========================= ======== ===================================================
 
+On 1.2 with ``rtl.patch`` the change's function checks give:
+
+============ ============================================== =======
+check        result                                         time
+============ ============================================== =======
+coverage     lines 370 of 370, branches 144 of 144 (100%)   66 s
+mutants      30 of 30 caught over all modules, 20 of 20 in  452 s
+             control logic, none proved equivalent
+============ ============================================== =======
+
+The draw of the mutants check does not aim at the cause logic, so the mutants
+below are the ones that test it.
+
 The model tests pass (18 of 18) on the patched copy. The bench of 1.3 also
 fails the vector check on the vectors of 1.2 (errors: the imports give causes
 0001 where ``frames.hex`` gives 0000), and on an ``exports.hex`` with one
@@ -151,54 +192,71 @@ cause bit flipped.
 
 Our scratch implementation follows the text and is not delivered. In the front
 end, strobe registers mark each accepted word's causes, and a cause register
-takes them one cycle later, with a reset register one cycle behind
-``reset_n``. We made mutants of it and of the patched RTL. For the patched
+takes them one cycle later. Both are reset by ``reset_n``, like
+``frame_error``. We made mutants of it and of the patched RTL. For the patched
 RTL, a wrapper changes the bits at the port, so its source was not read.
-Causes fails on the patched RTL in any case, so there the other runs tell.
 
 ======================== ================= ================================ ==========================
 mutant                   RTL               runs that fail                   OR rule fires in
 ======================== ================= ================================ ==========================
-reset with ``reset_n``   scratch           causes                           causes
+reset a cycle late       scratch           causes                           none
+reset a cycle late       patched, wrapper  causes                           none
+not cleared by a reset,  scratch           causes                           causes
+only by the next frame's
+first word
+not cleared by a reset   patched, wrapper  causes                           causes
+word accepted as the     scratch           causes                           none
+reset is sampled sets
+its cause
 causes a cycle late      scratch           errors, bounds, causes           errors, bounds, causes
+bits a cycle late        patched, wrapper  errors, bounds, causes           errors, bounds, causes
 bit 126 stuck at 1       scratch           all 12                           all 12
+bit 126 stuck at 1       patched, wrapper  all 12                           all 12
 bit 125 stuck at 0       scratch           errors, causes                   errors, causes
+bit 124 stuck at 0       patched, wrapper  errors, causes                   errors
 first word in error      scratch           errors, causes                   none
 keeps old causes
 513th atom out of order  scratch           causes                           none
 also sets bit 125
 causes never cleared     scratch           errors, bounds, causes           errors, bounds, causes
-bits a cycle late        patched, wrapper  errors, bounds, causes           errors, bounds, causes
-bit 126 stuck at 1       patched, wrapper  all 12                           all 12
-bit 124 stuck at 0       patched, wrapper  errors, causes                   errors
 ======================== ================= ================================ ==========================
 
-The OR rule cannot see a wrong bit while another bit is set, nor a stale bit
-while ``frame_error`` stays high, so the causes check caught the two mutants it
-missed (frames 9 and 13 of the causes case, and frame 9 of errors).
-
-Findings
---------
-
-The patched RTL clears the four bits in the second cycle after ``rst_n`` is
-first sampled low, together with ``frame_error``. The interface clears them
-one cycle after ``frame_error``, and the OR rule then needs the OR of the bits
-in the second cycle to equal ``frame_error`` of the first, which is still
-high. In frame 8 the bits are 0000 in that cycle where 0110 is expected, and
-in frame 11 they are 0000 where 0110 is expected::
+Without any change, the patched RTL passes 12 of 12 runs through the same
+script. The mutant that is not cleared by a reset fails first at cycle 14388,
+in the reset of frame 8, and so does a variant of it whose cause register
+starts at zero. The reset mutants fail in the second cycle of a reset, where
+only the causes check looks::
 
     reset RESET_IN_EXPORT in frame 8 at cycle 14386, causes 0110
-    ERROR cycle 14388: exp_data[127:124] is 0000, expected causes 0110 (frame 8)
-    ERROR cycle 14388: OR of exp_data[127:124] 0000 is not frame_error of the cycle before, 1
+    ERROR cycle 14388: exp_data[127:124] is 0110, expected causes 0000 (frame 8)
     reset RESET_IN_LOAD in frame 11 at cycle 15444, causes 0100
-    ERROR cycle 15446: exp_data[127:124] is 0000, expected causes 0110 (frame 11)
-    ERROR cycle 15446: OR of exp_data[127:124] 0000 is not frame_error of the cycle before, 1
+    word 826 accepted as rst_n is first sampled low, causes 0010
+    ERROR cycle 15446: exp_data[127:124] is 0110, expected causes 0000 (frame 11)
 
-Our scratch implementation
-shows the text can be met, and the mutant that resets its cause register with
-``reset_n`` fails the same two checks in the same cycles. Either the RTL takes
-the reset one cycle later or the interface must exempt that cycle. The bench
-follows the interface.
+The first two lines are from the reset a cycle late. The last three are from
+the word that sets its cause, which passes at frame 8 because no word is
+accepted there as the reset is sampled. The OR rule cannot see a wrong bit
+while another bit is set, nor a stale bit while ``frame_error`` stays high, so
+the causes check caught the mutants it missed.
+
+Reset timing
+------------
+
+The interface first cleared the bits one cycle after ``frame_error`` at a
+reset, and the patched RTL clears them together with it. The text now clears
+them in the same cycle, the second after ``rst_n`` is first sampled low, and
+the bench follows it.
+
+============================== ========================= =========================
+second cycle of a reset        before                    now
+============================== ========================= =========================
+expected in frame 8            0110                      0000
+expected in frame 11           0110, with word 826       0000
+OR rule                        checked                   rests
+1.2 with ``rtl.patch``         11 of 12 runs pass        12 of 12 runs pass
+scratch, reset with            fails causes              passes
+``reset_n``
+============================== ========================= =========================
 
 Changed vectors
 ---------------
@@ -215,8 +273,8 @@ Not covered
 -----------
 
 - A scan shift followed by a reset, because the bench never shifts.
-- The word accepted as ``rst_n`` is first sampled low depends on the import
-  gaps drawn. Seed 1 has it, and another seed may not.
+- The bits at power-up. The bench checks them from the second cycle, but in
+  the RTL runs the mutant without a reset started at zero, so it was seen only
+  through the resets of the causes case. The random starts of the netlist runs
+  are where power-up is exercised.
 - Runs on the netlist after the ECO.
-- ``signoff/lrf_unit.toml`` still allows ``exp_data[124]`` to
-  ``exp_data[127]`` as constant outputs, which 1.3 no longer makes them.

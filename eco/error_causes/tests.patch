@@ -13,7 +13,7 @@ index 9208815..bf327d8 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/lrf_unit_tb.sv b/tb/lrf_unit_tb.sv
-index 74e147c..7231f56 100644
+index 74e147c..12b880c 100644
 --- a/tb/lrf_unit_tb.sv
 +++ b/tb/lrf_unit_tb.sv
 @@ -14,6 +14,10 @@ module lrf_unit_tb;
@@ -49,7 +49,25 @@ index 74e147c..7231f56 100644
    // reset control
    bit     rst_at_edge = 1'b0;
    bit     was_in_reset = 1'b0;
-@@ -238,6 +250,10 @@ module lrf_unit_tb;
+@@ -147,12 +159,17 @@ module lrf_unit_tb;
+   int           next_event = 0;
+   bit           skip_config = 1'b0;
+   bit           drop_frame = 1'b0;
++  bit           reset_edge = 1'b0;
++  int           words_with_reset = 0;
+ 
+   // ERRORS AND END OF RUN
+   task automatic finish_run();
+     if (errors == 0 && next_event < reset_events.size()) begin
+       fail($sformatf("reset event %s never applied", reset_events[next_event].name()));
+     end
++    if (errors == 0 && test_name == "causes" && words_with_reset == 0) begin
++      fail("no word with a cause was accepted as rst_n was first sampled low");
++    end
+     if (errors == 0 && !overhead_known) begin
+       fail("no frame was exported, so the compute overhead was never measured");
+     end
+@@ -238,6 +255,10 @@ module lrf_unit_tb;
      return frame_lines[f][0];
    endfunction
  
@@ -60,7 +78,7 @@ index 74e147c..7231f56 100644
    // IMPORT RULES
    function automatic int axis_cell(input logic [31:0] coordinate);
      logic [33:0] scaled;
-@@ -249,7 +265,7 @@ module lrf_unit_tb;
+@@ -249,7 +270,7 @@ module lrf_unit_tb;
      return axis_cell(record[31:0]) + 3 * axis_cell(record[63:32]) + 9 * axis_cell(record[95:64]);
    endfunction
  
@@ -69,7 +87,7 @@ index 74e147c..7231f56 100644
    task automatic classify_imports();
      logic [1:0]   kind;
      logic [127:0] data;
-@@ -257,33 +273,40 @@ module lrf_unit_tb;
+@@ -257,33 +278,40 @@ module lrf_unit_tb;
      int           previous_cell;
      int           home_cell;
      bit           any_error;
@@ -116,7 +134,7 @@ index 74e147c..7231f56 100644
          if (kind == 2'd2 && !any_error && leading_config[f] == w - word_start[f]) leading_config[f]++;
        end
        if (stored != frame_atoms(f)) begin
-@@ -292,6 +315,15 @@ module lrf_unit_tb;
+@@ -292,6 +320,15 @@ module lrf_unit_tb;
        if (any_error != frame_flag(f)) begin
          fail($sformatf("frame %0d: the imports give frame_error %b, frames.hex gives %b", f, any_error, frame_flag(f)));
        end
@@ -132,7 +150,7 @@ index 74e147c..7231f56 100644
      end
    endtask
  
-@@ -383,7 +415,7 @@ module lrf_unit_tb;
+@@ -383,7 +420,7 @@ module lrf_unit_tb;
        record_start[f + 1] = record_start[f] + frame_atoms(f);
        measured_cycles[f] = -1;
        if (frame_issue(f) > longest_issue) longest_issue = frame_issue(f);
@@ -141,7 +159,7 @@ index 74e147c..7231f56 100644
        if (frame_words(f) == 0) fail($sformatf("frames.hex frame %0d: no import words", f));
      end
      if (word_start[frame_total] != word_total) begin
-@@ -436,6 +468,12 @@ module lrf_unit_tb;
+@@ -436,6 +473,12 @@ module lrf_unit_tb;
          pause_percent = 35;
          pause_burst = 24;
        end
@@ -154,7 +172,7 @@ index 74e147c..7231f56 100644
        default: begin
          gap_percent = 10;
          gap_burst = 4;
-@@ -448,9 +486,17 @@ module lrf_unit_tb;
+@@ -448,9 +491,17 @@ module lrf_unit_tb;
        reset_events = '{RESET_IN_LOAD, RESET_IN_COMPUTE, RESET_IN_EXPORT, RESET_IN_CLEAR, RESET_BACK_TO_BACK,
                         RESET_DROP_FRAME};
        reset_targets = '{0, 1, 2, 2, 3, 6};
@@ -164,8 +182,8 @@ index 74e147c..7231f56 100644
 +    end
 +
 +    // Frames 8 and 11 have causes set when the reset comes, in the export and in the load. Every word
-+    // of frame 11 after the midpoint adds a cause, so one accepted as rst_n is first sampled low is
-+    // seen in the second cycle of the reset.
++    // of frame 11 after the midpoint has a cause, so the word accepted as rst_n is first sampled low
++    // would show it in the second cycle of the reset, where the reset must already have cleared all four.
 +    if (test_name == "causes") begin
 +      reset_events = '{RESET_IN_EXPORT, RESET_IN_LOAD};
 +      reset_targets = '{8, 11};
@@ -175,7 +193,7 @@ index 74e147c..7231f56 100644
      end
  
      idle_limit = longest_issue + 4 * READY_LIMIT + 2000;
-@@ -486,7 +532,9 @@ module lrf_unit_tb;
+@@ -486,7 +537,9 @@ module lrf_unit_tb;
  
    task automatic drive_reset();
      if (reset_remaining == 0 && second_reset_gap == 0 && reset_due()) begin
@@ -186,7 +204,15 @@ index 74e147c..7231f56 100644
        reset_remaining = RESET_CYCLES;
        if (reset_events[next_event] == RESET_BACK_TO_BACK) second_reset_gap = 1;
        skip_config = reset_events[next_event] inside {RESET_IN_LOAD, RESET_IN_COMPUTE, RESET_IN_EXPORT};
-@@ -613,10 +661,14 @@ module lrf_unit_tb;
+@@ -513,6 +566,7 @@ module lrf_unit_tb;
+ 
+     rst_at_edge = rst_n;
+     drive_reset();
++    reset_edge = rst_at_edge && !rst_n;
+ 
+     // import stream
+     if (!offer_open && word_index < word_total) begin
+@@ -613,10 +667,18 @@ module lrf_unit_tb;
        f = active_frame;
      end
  
@@ -198,17 +224,22 @@ index 74e147c..7231f56 100644
 +      causes_expected = '0;
 +    end
      frame_started = 1'b1;
++    if (reset_edge && word_error[word_index]) begin
++      $display("word %0d accepted as rst_n is first sampled low, causes %b", word_index, word_causes[word_index]);
++      words_with_reset++;
++    end
      flag_expected |= word_error[word_index];
 +    causes_expected |= word_causes[word_index];
      flag_rule = flag_expected ? FLAG_HIGH : FLAG_LOW;
      flag_delay = 0;
      flag_frame = f;
-@@ -707,10 +759,32 @@ module lrf_unit_tb;
+@@ -707,10 +769,36 @@ module lrf_unit_tb;
      end
    endtask
  
-+  // The causes follow the front end's flag one cycle later, bit by bit, and a reset clears them
-+  // one cycle after the flag. A scan shift leaves them unknown until the next reset.
++  // The causes follow the front end's flag one cycle later, bit by bit. A reset clears them together
++  // with the flag, in its second cycle, so the causes of a word accepted as rst_n is first sampled low
++  // never show. A scan shift leaves them unknown until the next reset.
 +  task automatic check_causes(input bit in_reset);
 +    if (causes_due_known && exp_data[127:124] !== causes_due) begin
 +      fail($sformatf("exp_data[127:124] is %b, expected causes %b (frame %0d)", exp_data[127:124], causes_due,
@@ -219,8 +250,11 @@ index 74e147c..7231f56 100644
 +    if (in_reset) begin
 +      causes_expected = '0;
 +      causes_known = 1'b1;
++      causes_due = '0;
++      causes_due_known = 1'b1;
 +    end
-+    if (rule_age == 0 ? in_reset : rule_age < 3) rule_age++;
++    if (in_reset && !was_in_reset) rule_age = 1;
++    else if (rule_age > 0 && rule_age < 3) rule_age++;
 +    if (scan_en !== 1'b0) begin
 +      causes_known = 1'b0;
 +      causes_due_known = 1'b0;
@@ -236,13 +270,15 @@ index 74e147c..7231f56 100644
  
      // handshakes blocked in reset
      if (in_reset) begin
-@@ -788,6 +862,13 @@ module lrf_unit_tb;
+@@ -788,6 +876,15 @@ module lrf_unit_tb;
      last_exp_valid = (exp_valid === 1'b1);
    endtask
  
 +  // OR RULE
 +  // In mode func, from the third cycle after rst_n is first sampled low until a scan shift, the OR of
 +  // exp_data[127:124] is frame_error of the cycle before. rule_age counts those cycles in check_causes.
++  // Every reset starts the count again, because it clears the causes in its second cycle while
++  // frame_error of its first cycle may still be high.
 +  assert property (@(posedge clk) rule_age == 3 && scan_en === 1'b0 |-> (|exp_data[127:124]) === $past(frame_error))
 +  else fail($sformatf("OR of exp_data[127:124] %b is not frame_error of the cycle before, %b",
 +                      $sampled(exp_data[127:124]), $past(frame_error)));
@@ -251,7 +287,7 @@ index 74e147c..7231f56 100644
    task automatic step();
      @(negedge clk);
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index c8da4a7..8e0982b 100644
+index c8da4a7..ca357df 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -551,6 +551,54 @@ def case_errors():
@@ -293,7 +329,7 @@ index c8da4a7..8e0982b 100644
 +    frames.append(frame(config([select_word(0) | 12 << 124]), atoms[:11], below(0), atoms[11:]))
 +
 +    # A clamp first, ten atoms up to cell 26 and ten below it, so a reset at the midpoint of the
-+    # load meets a cause already set and the next word adds another
++    # load meets a cause already set, and the next word brings another that the reset must drop
 +    cells = sorted(rng.sample(range(13, 26), 9)) + [26]
 +    high = [(IMPORT_ATOM, atom_record(*atom_in_cell(rng, cell))) for cell in cells]
 +    low = [word for _ in range(10) for word in below(rng.randrange(13))]
