@@ -178,7 +178,7 @@ bit   cause
   sampled low leaves no cause.
 - In mode ``func``, from the third cycle after ``rst_n`` is first sampled low
   until the next scan shift, the OR of the four bits equals ``frame_error`` of
-  the cycle before. After power-up or a scan shift, and until that cycle of
+  the cycle before, except in the first two cycles of each later reset. After power-up or a scan shift, and until that cycle of
   the next reset, the bits are unknown like any other register.
 - No word is accepted from the last atom of a frame until the frame's last
   record has been taken, so the bits are the same in every record of a frame
