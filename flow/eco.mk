@@ -295,3 +295,16 @@ check-eco-force-off:
 	test ! -e $(ECO_FORCE_DIR)/6_final.def || { echo "FAIL ECO forcing: the stage routed before it stopped"; exit 1; }; \
 	grep -m1 '^PASS eco patch' $$log; \
 	echo "caught the error causes $(if $(ECO_FORCE_CHECKED),forced $(ECO_FORCE_CHECKED),without forcing): $$(grep -m1 '^FAIL metal ECO proof' $$log), stage $$((SECONDS - start)) s"
+
+# The change's model tests and bench in a copy of its own, for CI
+ECO_FUNCTION_COPY = $(BUILD_ROOT)/eco/$(ECO_CHANGE)_function
+
+.PHONY: eco-change-function
+eco-change-function:
+	$(MAKE) --no-print-directory eco-copy TRIAL=$(ECO_CHANGE)_function ECO_SOURCE=eco/$(ECO_CHANGE)
+	cd $(ECO_FUNCTION_COPY) && python3 -m pytest -q tests
+	cd $(ECO_FUNCTION_COPY) && signoff run signoff/$(ECO_CHANGE).toml --only design,bench -j $(ECO_CHANGE_JOBS) \
+	  --out build/signoff/function > build/function.log 2>&1 || true
+	tail -4 $(ECO_FUNCTION_COPY)/build/function.log
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PARTIAL")' \
+	  $(ECO_FUNCTION_COPY)/build/signoff/function/report.json
