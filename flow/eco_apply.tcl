@@ -149,6 +149,11 @@ set top_level [[$tech findLayer $high] getRoutingLevel]
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 
+# A new pin is joined to a segment of the old wire on the ECO's routing
+# layers, and the router passes over those under 0.3 um, so a net with none
+# longer is routed again whole
+set shortest [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+
 proc joinable {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -158,7 +163,8 @@ proc joinable {net} {
   while {[$::iterator next $::shape]} {
     if {![$::shape isVia]} {
       set level [[$::shape getTechLayer] getRoutingLevel]
-      if {$level >= $::low_level && $level <= $::top_level} {
+      if {$level >= $::low_level && $level <= $::top_level
+          && max([$::shape getDX], [$::shape getDY]) >= $::shortest} {
         return 1
       }
     }
