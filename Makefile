@@ -220,6 +220,12 @@ ECO_LAST_ROUND = 3
 # routed again whole (0)
 ECO_KEEP_WIRING ?= 1
 
+# The hold margin of the ECO's own ends, where it is not the routed repair's.
+# On release 1.3's change, imp_valid into a new register read +9 ps here,
+# +4.7 ps at sign-off and -1.1 ps in flat timing, so the unit's ends are
+# padded to 16 ps.
+ECO_HOLD_MARGIN_lrf_unit = 16
+
 define eco_round
 	ECO_BASE_DB=$(ECO_BASE_DIR)/6_final.odb ECO_EDITS=$(ECO_DIR)/edits.txt ECO_DEF_IN=$(ECO_DIR)/edited.def \
 	  ECO_NETS=$(ECO_DIR)/touched.txt ECO_KEEP_WIRING=$(ECO_KEEP_WIRING) \
@@ -235,7 +241,7 @@ define eco_round
 	  --lef $(TECH_LEF) --held $(ECO_DIR)/held_layers.txt 2>&1 | tee -a $(ECO_DIR)/logs/eco_apply.log
 	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt $(call run_pnr,flow/eco_finish.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/6_final.log
 	STAGE_DIR=$(ECO_DIR) ECO_NETS=$(ECO_DIR)/touched.txt ECO_HOLD_EDITS=$(ECO_DIR)/hold_edits.txt \
-	  ECO_ROUND=$(ECO_ROUND) ECO_LAST_ROUND=$(ECO_LAST_ROUND) \
+	  ECO_ROUND=$(ECO_ROUND) ECO_LAST_ROUND=$(ECO_LAST_ROUND) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(LEVEL)) \
 	  $(call run_pnr,flow/eco_hold.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/eco_hold.log
 endef
 

@@ -21,6 +21,9 @@ set block [ord::get_db_block]
 # larger the miss, the longer the cell, and the next round routes it and
 # times it again. The last round takes no more cells and refuses a miss.
 set margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set margin $::env(ECO_HOLD_MARGIN)
+}
 set last_round [expr {$::env(ECO_ROUND) >= $::env(ECO_LAST_ROUND)}]
 set channel [open $::env(ECO_NETS)]
 set touched [regexp -all -inline {\S+} [read $channel]]
