@@ -3,9 +3,11 @@ Integration notes
 
 These notes are for placing ``lrf_unit`` on the die, eight times. The ports and
 their behaviour are defined in *Omeyocan-LRF interface*, and the floorplan and
-clocking in *Omeyocan-LRF specification*. Every figure below comes from
-``make signoff`` on a clean checkout of commit 72dc551, release 1.2 (*Sign-off
-from a clean checkout*, in the run records), unless it names another run. The
+clocking in *Omeyocan-LRF specification*. Release 1.3 is release 1.2's unit
+with one change made in metal (*Release 1.3 views* below), so every figure
+below comes from ``make signoff`` on a clean checkout of commit 72dc551,
+release 1.2 (*Sign-off from a clean checkout*, in the run records), unless it
+names another run. The
 SRAMs have a typical view only, so each figure marked *estimate* rests on it.
 
 Views
@@ -47,6 +49,23 @@ FF +5.0 ps, at ``pt_in`` into a tile's pass-through register. Flat timing
 read those paths up to 7 ps worse than the view, so the unit repairs hold at
 ``pt_in`` and ``scan_in`` for data 10 ps earlier than their budget. Paths
 inside the SRAMs are estimates.
+
+Release 1.3 views
+-----------------
+
+Release 1.3 adds the error causes to the export record (*Omeyocan-LRF
+interface*, section Error causes) by a metal-only ECO on release 1.2's unit.
+Take the unit's GDS, LEF, netlist, Liberty, SPEF and SDC from
+``build/handoff/lrf_unit/``, which ``make handoff`` fills from the ECO's
+layout (stage ``eco`` in its manifest), and the tile's from
+``build/handoff/lrf_tile/``. The tile is release 1.2's, byte for byte, in all
+sixteen places. The unit's outline, pins, pin order, cells, placement, clock
+tree and supply grid are 1.2's, and its base layers and M5 to M9 with V4 to
+V9 are unchanged, so a die built for 1.2 takes 1.3 with new masks for M1 to
+M4 and V1 to V3 only. The four bits that were tied low now come from
+registers, and their timing is in the 1.3 views.
+
+RESULTS_1_3
 
 Outline and layers
 ------------------

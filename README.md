@@ -64,18 +64,19 @@ those of 1.3 are not measured yet.
 
 The test command is `make test`, which CI runs through `.ci/run` in about ten
 minutes. It runs the reference model's tests, the benches and mutant checks of
-both levels, the tile's and the unit's flow through placement with their
-constraint, floorplan, scan, SLVT, four-state, latency and register checks and
-the bad inputs of each, the IR shares, hold buffer and spare cell checks on
-their written inputs, the ECO patch script on its written case, the
-equivalence check of the placed tile, and the sign-off command's early
-checks on both placed levels.
+both levels, release 1.3's model tests and bench in a copy with its patches,
+the tile's and the unit's flow through placement with their constraint,
+floorplan, scan, SLVT, four-state, latency and register checks and the bad
+inputs of each, the IR shares, hold buffer and spare cell checks on their
+written inputs, the ECO patch script and the ECO routing splice on their
+written cases, the equivalence check of the placed tile, and the sign-off
+command's early checks on both placed levels.
 
-    make signoff     # both levels from RTL to GDS, sign-off with --record, every own check, hand-off
-    make release     # the sign-off command's release bars on the built layouts
-    make LEVEL=lrf_tile metal-eco ECO_BASE_DIR=build/lrf_tile ECO_NEW=FILE ECO_DIR=build/eco/lrf_tile   # a change of function in metal alone
+    make signoff     # both levels from RTL to GDS, sign-off with --record, release 1.3's ECO, every own check, hand-off
+    make release     # the sign-off command's release bars on the built layouts and on the ECO
+    make eco-change  # release 1.3's change in metal on this build's unit, in build/eco/error_causes
+    make handoff     # release 1.3's hand-off views: the base tile and the unit after its ECO
     make eco-trial TRIAL=lrf_tile_trial   # an ECO trial on this build's layouts, in a copy
-    make handoff     # the hand-off views
     make LEVEL=lrf_tile synth floorplan pdn gplace place cts groute route final gds views
     make LEVEL=lrf_unit place          # builds the tile's views first
 
@@ -87,12 +88,13 @@ The sign-off command `signoff` is a tool that the project needs, and it is
 the project's sign-off. A level is signed off only when it prints SIGNOFF
 PASS. An OPEN or a FAIL is not signed off, and neither is a run that stopped.
 
-`make handoff` builds both levels if needed and gathers, for `lrf_tile` and
-`lrf_unit`, the GDS, LEF, routed netlist with scan, SS and FF Liberty, SS and
-FF SPEF and each mode's SDC into `build/handoff/NAME/`, with a manifest of
-file, stage and commit. `make signoff` ends with it. The views are not
-committed. What integration needs to place and time the unit is in
-*Integration notes*.
+`make handoff` builds both levels and the ECO if needed and gathers the
+GDS, LEF, routed netlist with scan, SS and FF Liberty, SS and FF SPEF and
+each mode's SDC into `build/handoff/lrf_tile/` (the base tile) and
+`build/handoff/lrf_unit/` (the unit after its ECO), with a manifest of file,
+stage and commit. `make signoff` ends with it. The views are not committed.
+What integration needs to place and time the unit is in *Integration
+notes*.
 
 The tools that run each step, and their versions, are listed in
 `tools/README.rst`. Besides those and `signoff`, the project needs OpenROAD
