@@ -45,3 +45,24 @@ Before the release run (``make signoff`` on a clean clone of ae645e1, with
 ``build/`` linked to an empty folder) we expected SIGNOFF PASS for
 ``lrf_tile``, ``lrf_unit`` and ``lrf_unit-error_causes``, every own check
 passing, and the forcing check catching the change without forcing.
+
+That run ended with 24 steps passed and one failed. Both levels and the ECO
+signed off (``lrf_tile`` PASS, 26 passed; ``lrf_unit`` PASS, 28 passed;
+``lrf_unit-error_causes`` PASS, 29 passed; the lock check was not applicable
+there, since the clone had no locked folder beside it), but flat timing of
+the ECO unit missed hold at FF in mode ``func``::
+
+    CHECK-ERROR: mode func at ff: setup 212.4 ps, hold -1.1 ps
+
+The path is ``imp_valid`` through a spare AND2 into ``spare_g23_flop``, the
+new ``cause_atom`` register. The stage's own timing had it at or above its
+routed hold margin of 9 ps, sign-off read +4.7 ps (the ECO's worst hold), and
+flat timing -1.1 ps. The stage now pads the unit's ECO ends to 16 ps
+(``ECO_HOLD_MARGIN_lrf_unit``). Run again on the same base, the first round
+gave that register an HB1 and ``cause_other``'s an HB3, the second a further
+HB1, and flat timing of the ECO unit read +5.0 ps, the base's own figure at
+``pt_in``.
+
+For the second release run (``make signoff`` on a clean clone of 1d3efde,
+beside the locked folder) we expected SIGNOFF PASS for all three and every
+own check passing.
