@@ -54,13 +54,13 @@ the ECO unit missed hold at FF in mode ``func``::
 
     CHECK-ERROR: mode func at ff: setup 212.4 ps, hold -1.1 ps
 
-The path is ``imp_valid`` through a spare AND2 into ``spare_g23_flop``, the
-new ``cause_atom`` register. The stage's own timing had it at or above its
+The path is ``imp_valid`` through a spare AND2 into ``spare_g23_flop``, one
+of the new strobe registers. The stage's own timing had it at or above its
 routed hold margin of 9 ps, sign-off read +4.7 ps (the ECO's worst hold), and
 flat timing -1.1 ps. The stage now pads the unit's ECO ends to 16 ps
 (``ECO_HOLD_MARGIN_lrf_unit``). Run again on the same base, the first round
-gave that register an HB1 and ``cause_other``'s an HB3, the second a further
-HB1, and flat timing of the ECO unit read +5.0 ps, the base's own figure at
+padded three new registers (an HB1 at ``spare_g23_flop``, an HB3 and an
+HB4), the second added an HB1 behind the HB4, and flat timing of the ECO unit read +5.0 ps, the base's own figure at
 ``pt_in``.
 
 For the second release run (``make signoff`` on a clean clone of 1d3efde,
