@@ -12,8 +12,8 @@ rows.
 
 ![Routed unit: SRAMs and the west block at the left, two rows of eight tiles facing the spine, supply straps left out](doc/images/lrf_unit_routed.png)
 
-The picture is the routed unit of release 1.2, built at commit 72dc551 and
-drawn by `make LEVEL=lrf_unit doc/images/lrf_unit_routed.png`. The routed
+The picture is the routed unit of release 1.2, built at commit 72dc551, whose
+layout 1.3 keeps below M5; it is drawn by `make LEVEL=lrf_unit doc/images/lrf_unit_routed.png`. The routed
 tile is in `doc/images/lrf_tile_routed.png`, and the spare groups of both
 levels in `doc/images/lrf_tile_spares.png` and `lrf_unit_spares.png`.
 
@@ -37,28 +37,41 @@ before are in *Release notes*.
 
 Release 1.3 is a metal-only ECO on the layouts of 1.2. Bits [127:124] of
 every export record, zero until 1.2, carry the causes of the frame's errors
-(*Omeyocan-LRF interface*, *Error causes*). No port is added, and the
-stream's timing and both latencies stay as they are. The ECO is signed off
-through its own configuration, with a frozen table on 1.2's layouts, and
-`make signoff` rebuilds those layouts and signs off both levels again. The
-1.2 figures come from `make signoff` on a clean checkout of 72dc551, and
-those of 1.3 are not measured yet.
+(*Omeyocan-LRF interface*, section Error causes). No port is added, and the
+stream's timing and both latencies stay as they are. 1.2's RTL, bench, flow
+and configurations stay in the tree, and the change lives in
+`eco/error_causes/` as patches of the RTL, the model and the tests, with its
+own sign-off configuration `lrf_unit-error_causes`. `make signoff` rebuilds
+1.2's layouts, signs off both levels again, carries the change out on the
+finished unit with its spares, and signs the ECO off with the project's own
+checks (*Release 1.3: error causes in metal*, in the run records).
 
-| figure | 1.2 (72dc551) | 1.3 target | 1.3 | run |
+The ECO stage was mended on the way: it forces rare states while it looks
+for the changed logic, proves the edited netlist equal to the changed RTL's
+netlist before routing, pads changed ports and clock gate enables as well as
+register inputs for hold, and keeps a touched net's wiring where it can,
+joining only its new pins on M2 to M4.
+
+The 1.2 figures come from `make signoff` on a clean checkout of 72dc551,
+and those of 1.3 from `make signoff` on a clean checkout of 1d3efde, beside
+the locked limits, which passed every step (25 of 25) in 48 minutes.
+
+| figure | 1.2 (72dc551) | 1.3 target | 1.3 (1d3efde) | run |
 | --- | --- | --- | --- | --- |
-| ECO configuration | none | SIGNOFF PASS, frozen: no cell added, removed, resized or moved | to be measured | ECO sign-off |
-| `lrf_tile`, `lrf_unit` | PASS, PASS | PASS, PASS (1.2's layouts rebuilt) | to be measured | `make signoff` |
-| worst setup at SS, ECO unit | +29.7 ps | at least +24.7 ps | to be measured | ECO sign-off |
-| worst hold at FF, ECO unit | +7.5 ps | at least +2.5 ps | to be measured | ECO sign-off |
-| flat timing of the ECO unit, both modes | +33.0 / +5.0 ps | positive | to be measured | flat timing check |
-| unit power at TT, sustained workload | 221.9 mW (estimate) | at most 0.5% over 1.2 | to be measured | ECO sign-off |
-| bench figures | 16 tiles, 1.000 peak, 0.942 sustained | unchanged | to be measured | bench `workload`, sign-off |
-| tile latency, pass-through latency | 18, 8 | unchanged | to be measured | latency check |
-| spares used, nets rerouted, layers changed | none | recorded, with M5 and up and V4 and up held as the aim | to be measured | `make metal-eco` |
-| static IR drop, tile, top, together | 0.37%, 1.18%, 1.55% | within the locked limits, as at 1.2 | to be measured | sign-off, IR shares check |
-| SLVT share | tile 15.7%, top 10.0%, unit 15.3% | within the locked limits, as at 1.2 | to be measured | SLVT check |
-| scan chains | tile 685 and 686, top 578 and 579 | within the locked limits, as at 1.2 | to be measured | scan check |
-| die area | tile 4,751.6 um², unit 110,316.7 um² | as at 1.2 | to be measured | sign-off |
+| ECO configuration | none | SIGNOFF PASS, no cell added, removed, resized or moved | PASS, 29 passed; frozen 16 of 16 (ports, pins, pin order, outline, placement, base layers, clock tree) | ECO sign-off |
+| `lrf_tile`, `lrf_unit` | PASS, PASS | PASS, PASS (1.2's layouts rebuilt) | PASS, 27 passed; PASS, 29 passed; both DEFs equal to 1.2's | `make signoff` |
+| worst setup at SS, ECO unit | +29.7 ps | at least +24.7 ps | +27.9 ps, on the same path (`imp_data` into `frame_error`) | ECO sign-off |
+| worst hold at FF, ECO unit | +7.5 ps | at least +2.5 ps | +7.9 ps | ECO sign-off |
+| flat timing of the ECO unit, both modes | +33.0 / +5.0 ps | positive | +32.6 ps setup, +5.0 ps hold | flat timing check |
+| unit power at TT, sustained workload | 221.88 mW (estimate) | at most 0.5% over 1.2 | 221.89 mW (estimate), +0.003% | ECO sign-off |
+| bench figures | 16 tiles, 1.000 peak, 0.942 sustained | unchanged | unchanged | ECO sign-off |
+| tile latency, pass-through latency | 18, 8 | unchanged | 18, 8 | latency check on the changed RTL |
+| spares used, nets rerouted, layers changed | none | recorded, M5 and up and V4 and up held as the aim | 40 spares (8 flops, 28 gates and buffers, 4 delay cells), 66 nets (35 routed whole, 31 keeping their wiring), 2,235 um of new wire; M1 to M4 and V1 to V3 changed, V4 and M5 and up held | ECO stage, frozen check |
+| static IR drop, tile, top, together | 0.37%, 1.18%, 1.55% | within the locked limits, as at 1.2 | 0.37%, 1.18%, 1.55% | ECO sign-off, IR shares check |
+| SLVT share | tile 15.7%, top 10.0%, unit 15.3% | within the locked limits | tile 15.7%, top 10.0%, unit 15.3% | SLVT check |
+| scan chains | tile 685 and 686, top 578 and 579 | within the locked limits | unchanged (102 chains, longest 686 flops), every chain shifting in simulation | scan check |
+| hold buffers | tile 179, top 1,341 | as at 1.2 | 179, 1,341 | hold buffer check |
+| die area | tile 4,751.6 um², unit 110,316.7 um² | as at 1.2 | the same | sign-off |
 
 ## Building, testing and sign-off
 
@@ -104,7 +117,31 @@ with NumPy and pytest.
 
 ## What is open, and what is not checked
 
-These items were open at release 1.2, and none of them has been closed since.
+The first items are those of release 1.3, and the rest were open at 1.2.
+
+- The change's eight registers lie up to 72.6 um from the logic they stand
+  for, where the unit's spare check bounds a cell's distance to a group at
+  40 um. The front end sits at the west edge, and each group holds one
+  flop, so only four spare flops lie within 40 um of it. The ECO runs with a
+  reach of 80 um (`ECO_CHANGE_REACH`); its timing met sign-off, but a later
+  base release would give the west block's groups more flops.
+- The ECO's patch is found by simulation with two rare states forced
+  (`atom_count` at 512 and an empty walk), and only the proof before
+  routing shows it complete. Without forcing the proof finds a wrong reset
+  net and stops the stage, but with the walk forced and the atom count not,
+  the proof of the missing bit-124 logic gave no answer within its budget.
+  The stage stops on that too, as undecided, but the forcing check expects
+  a difference.
+- The bench never shifts the scan chains and then resets, and power-up is
+  seen only by the sign-off's gate-level runs from random starts.
+- The trials of 1.2 were not run again after the ECO stage changed (kept
+  wiring, the unit's 16 ps hold margin for the ECO's own ends, forcing and
+  the proof); the stage's own checks in `make signoff` and the change's
+  ECO ran with them. The tile trial seen from the unit was run again before
+  those changes and passed without its frozen table.
+- The trim of kept wiring expects each wiring path of a net to be a single
+  segment, via or patch, as the router writes them, and routes any other
+  net again whole.
 
 - The unit's worst setup at SS is +29.7 ps, 11.2 ps under 1.1's, where 1.2
   allows 5. The path is `imp_data` into `u_front_end.frame_error`, a
@@ -126,9 +163,6 @@ These items were open at release 1.2, and none of them has been closed since.
   strips north, south and east of the tile rows, all port and scan-pin
   buffers, lie up to 127.6 um from a group. The top's spares are 2.71% of
   its cells, over the 1 to 2% aimed at.
-- An ECO routes each touched net again whole, so it changes every layer
-  that those nets used: both trials changed M1 to M6, and only V6 and above
-  were held.
 - As at 1.1, the import data registers keep about three hold cells a bit.
   DRC runs on a sample of windows (36 of 48 in the tile, 225 of 1,121 in the
   unit) and the rules that stock blocks break are not judged. LVS traces
@@ -136,5 +170,6 @@ These items were open at release 1.2, and none of them has been closed since.
   through them and the power and IR figures are estimates. The tile's RTL
   check rests some compare points on random cycles, and the clock tree's
   buffers were not resized after routing.
-- Release 1.1 stays buildable: check out 05782c9, link `build/` to an empty
-  folder and run `make signoff`. It needs no file that 1.2 added.
+- Releases 1.1 and 1.2 stay buildable: check out 05782c9 or d1afe0f, link
+  `build/` to an empty folder and run `make signoff`. Release 1.2's layouts
+  are also those that 1.3's `make signoff` rebuilds, byte for byte.
