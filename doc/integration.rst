@@ -65,7 +65,25 @@ V9 are unchanged, so a die built for 1.2 takes 1.3 with new masks for M1 to
 M4 and V1 to V3 only. The four bits that were tied low now come from
 registers, and their timing is in the 1.3 views.
 
-RESULTS_1_3
+The figures of the unit after the ECO, from ``make signoff`` on a clean
+checkout of 1d3efde (*Release 1.3: error causes in metal*, in the run
+records):
+
+=================================== ===============================
+figure                              release 1.3
+=================================== ===============================
+worst setup at SS, sign-off         +27.9 ps (1.2: +29.7 ps)
+worst hold at FF, sign-off          +7.9 ps (1.2: +7.5 ps)
+flat timing, setup at SS            +32.6 ps
+flat timing, hold at FF             +5.0 ps
+unit power, sustained workload, TT  221.89 mW (estimate)
+static drop, tile and top together  1.55% of 3%
+insertion delay, die area, pins     as at 1.2
+=================================== ===============================
+
+``exp_data[127:124]`` now come from registers through a spare inverter and
+buffer each, so the port budget of ``exp_data`` (380 ps outside the unit)
+holds for them as for the other bits.
 
 Outline and layers
 ------------------
@@ -209,6 +227,11 @@ ECO is signed off through a configuration of its own with a ``[frozen]``
 table on the base layout. A tile ECO is also signed off from the unit, whose
 layout is then unchanged. *Spare cells and the metal-only ECO* in the run
 records gives the trials.
+
+Release 1.3's change used 40 of the top's 558 spares: eight flops, 28 gates
+and buffers, and four delay cells, all in the west block. 518 are left at
+the top and all 270 in each tile. The spare flops left near the front end
+are few, since each group has one.
 
 Power
 -----
