@@ -168,8 +168,9 @@ whose run has not been made yet says so.
      - All four cause bits are set a cycle later, from the front end's
        registers of the accepted word, so no path from ``imp_data``
        changes.
-     - the ECO's sign-off timing at SS, with the worst path's slack before
-       and after the ECO, not run yet
+     - the ECO's sign-off timing at SS in the clean run of 1d3efde: the
+       worst path is still ``imp_data`` into ``frame_error``, +29.7 ps
+       before the ECO and +27.9 ps after
    * - E7
      - The patch finder's 2,048 random patterns reach ``atom_count`` at 512
        about once in 16,000 patterns. Bit 124's logic then reads as constant
@@ -177,15 +178,18 @@ whose run has not been made yet says so.
      - high
      - Rare states are forced while the patterns run, and the edited netlist
        is proved equal to the netlist of the changed RTL before routing.
-     - the stage run with forcing off, which must fail at the proof, and a
-       bench case whose 513th atom is also out of order, not run yet
+     - the stage run with forcing off, stopped at the proof in ``make
+       signoff`` (``check-eco-force-off``), and frame 1 of the bench's
+       ``causes`` case, whose 513th atom is also out of order
    * - E8
      - ``exp_data[127:124]`` are driven from new registers, and with a
        minimum output delay of 0 they miss hold by 4 to 12 ps at FF. The
        hold step pads only register inputs.
      - high
      - The hold step also pads changed output ports and clock-gate enables.
-     - the ECO's hold at FF on ``exp_data[127:124]``, not run yet
+     - the ECO's hold at FF: the ports needed no delay cell at the stage's
+       16 ps margin, the ECO's sign-off hold is +7.9 ps, and the hold
+       step's written case pads a port, an enable and a register
    * - E9
      - After power-up or a scan shift, ``frame_error`` and the cause
        registers hold unrelated values, so an assertion that the OR of the
@@ -194,4 +198,7 @@ whose run has not been made yet says so.
      - The OR rule holds in mode ``func`` from the third cycle after
        ``rst_n`` is first sampled low until the next scan shift, against
        ``frame_error`` of the cycle before.
-     - the bench assertion, run with a reset in each phase, not run yet
+     - the bench's OR-rule assertion and per-cycle check in the ``causes``
+       case, with a reset during load and one during export, and mutants
+       of the reset that it caught (*Error causes: directed cases and
+       bench checks*)

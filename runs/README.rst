@@ -365,3 +365,27 @@ markers. Area is the standard-cell area.
      - 0
      - 
      - eco_equivalence.rst
+   * - ``make signoff``, first run of release 1.3
+     - ae645e1
+     - both, and the ECO
+     - all three SIGNOFF PASS; flat timing of the ECO unit failed hold
+       (−1.1 ps at a new register), 24 of 25 steps
+     - tile +39.2, unit +29.7, ECO +27.8
+     - 0
+     - tile +7.0, unit +7.5, ECO +4.7
+     - 0
+     - 0
+     - tile 2,781, unit 2,979
+     - error_causes.rst
+   * - ``make signoff``, release 1.3
+     - 1d3efde
+     - both, and the ECO
+     - SIGNOFF PASS for ``lrf_tile``, ``lrf_unit`` and
+       ``lrf_unit-error_causes``, 25 of 25 steps
+     - tile +39.2, unit +29.7, ECO +27.9
+     - 0
+     - tile +7.0, unit +7.5, ECO +7.9
+     - 0
+     - 0
+     - tile 2,781, unit 2,979
+     - signoff_run.rst, error_causes.rst

@@ -2,86 +2,104 @@ Sign-off from a clean checkout
 ==============================
 
 ``make signoff`` rebuilds both levels from RTL to GDS and views, runs the
-sign-off command on each with ``--record``, and then the project's own
-checks. We ran it on a fresh clone with ``build/`` linked to an empty folder
-under /var/cache. The script's own record is ``signoff_run.txt``, and the
-printouts of the two sign-off runs are ``lrf_tile_signoff.txt`` and
-``lrf_unit_signoff.txt``. This record is that of release 1.2; release 1.1's
-run (commit 0b6ac93) is described in the same record at commit 05782c9, and
-release 1.0's at c3ca535.
+sign-off command on each with ``--record``, carries release 1.3's change out
+in metal on the finished unit and signs it off, and then runs the project's
+own checks. We ran it on a fresh clone with ``build/`` linked to an empty
+folder under /var/cache and the locked limits beside the clone. The script's
+own record is ``signoff_run.txt``, and the printouts of the three sign-off
+runs are ``lrf_tile_signoff.txt``, ``lrf_unit_signoff.txt`` and
+``error_causes_signoff.txt`` (from which the line of the lock check, not
+applicable in the change's copy, is left out). This record is that of
+release 1.3; release 1.2's run (commit 72dc551) is described in the same
+record at commit d1afe0f, 1.1's at 05782c9 and 1.0's at c3ca535.
 
 The run
 -------
 
-============================ ==============================================
-commit                       72dc551
-started                      2026-12-24 03:29 UTC
-duration                     64 minutes, on 15 cores shared with the ECO
-                             trials
-verdict, ``lrf_tile``        SIGNOFF PASS, 27 checks passed
-verdict, ``lrf_unit``        SIGNOFF PASS, 29 checks passed
-own checks                   18 steps of 18 passed
-largest process              8.0 GB (the unit's sign-off, ``-j 8``)
-============================ ==============================================
+================================== ==========================================
+commit                             1d3efde
+started                            2026-12-24 09:35 UTC
+duration                           48 minutes
+verdict, ``lrf_tile``              SIGNOFF PASS, 27 checks passed
+verdict, ``lrf_unit``              SIGNOFF PASS, 29 checks passed
+verdict, ``lrf_unit-error_causes`` SIGNOFF PASS, 29 checks passed
+own checks                         25 steps of 25 passed
+largest process                    8.9 GB (the ECO's sign-off, ``-j 6``)
+================================== ==========================================
 
 ============================= ================ ===================
 step                          time             largest process
 ============================= ================ ===================
-tile, RTL to GDS and views    54 s             0.8 GB
-tile sign-off                 427 s            3.1 GB
-unit, RTL to GDS and views    112 s            1.3 GB
-unit sign-off                 3,151 s          8.0 GB
+tile, RTL to GDS and views    67 s             0.8 GB
+tile sign-off                 448 s            3.1 GB
+unit, RTL to GDS and views    123 s            1.3 GB
+unit sign-off                 1,420 s          8.3 GB
 floorplan checks, both        4 s              0.1 GB
-quick checks, both            20 s             0.6 GB
-flat timing, 4 sessions       38 s             1.3 GB
-IR shares, hold buffers,      10 s             not read
+quick checks, both            16 s             0.6 GB
+flat timing, 4 sessions       30 s             1.3 GB
+IR shares, hold buffers,      9 s              not read
 spares
-ECO stage checks on the tile  39 s             not read
-hand-off                      7 s              not read
+ECO stage checks on the tile  45 s             not read
+change: copy, synthesis, ECO  376 s            1.2 GB
+change: own checks            25 s             not read
+change: sign-off              1,773 s          8.9 GB
+change: hold buffers, IR,     29 s             not read
+flat timing
+change without forcing        62 s             not read
+hand-off                      5 s              not read
 ============================= ================ ===================
 
-The unit's sign-off ran beside the two ECO trials' runs, which is why it took
-longer than at 1.1. The only uncommitted change that the record names is
-``runs/signoff.csv``, which the two sign-off runs wrote.
+The change's steps ran beside the unit's sign-off. The only uncommitted
+change that the record names is ``runs/signoff.csv``, which the sign-off
+runs wrote.
 
 Figures
 -------
 
-============================ ===================== =====================
-figure                       ``lrf_tile``          ``lrf_unit``
-============================ ===================== =====================
-worst setup, SS              +39.2 ps              +29.7 ps
-worst hold, FF               +7.0 ps               +7.5 ps
-insertion delay, SS / TT /   146 / 109 / 87 ps     404 / 315 / 266 ps
-FF
-static drop, VDD / VSS       0.37%                 1.18 / 1.15%
-power at TT, workload        11.006 mW             221.9 mW
-hold buffers                 179                   1,341 at the top
-spare groups, spares         15, 270               31, 558 at the top
-cells placed                 15,221                20,567
-cells over both levels                             264,103
-die                          4,751.6 um²           110,316.7 um²
-utilization, routed          63.0%                 77.4%
-============================ ===================== =====================
+The tile's and the unit's DEFs are those of release 1.2, byte for byte
+(md5 0d42927a... and dd227ac7...), and so are their figures.
+
+============================ =============== =============== ===============
+figure                       ``lrf_tile``    ``lrf_unit``    after the ECO
+============================ =============== =============== ===============
+worst setup, SS              +39.2 ps        +29.7 ps        +27.9 ps
+worst hold, FF               +7.0 ps         +7.5 ps         +7.9 ps
+insertion delay, SS / TT /   146 / 109 /     404 / 315 /     as the unit
+FF                           87 ps           266 ps
+static drop, VDD / VSS       0.37%           1.18 / 1.15%    1.18%
+power at TT, workload        11.006 mW       221.88 mW       221.89 mW
+hold buffers                 179             1,341 at the    1,341 at the
+                                             top             top
+spare groups, spares         15, 270         31, 558 at the  40 used
+                                             top
+cells placed                 15,221          20,567          20,567
+die                          4,751.6 um²     110,316.7 um²   the same
+============================ =============== =============== ===============
 
 The unit's power counts each tile at the power of the tile's own run and
 the SRAMs at the specification's figures. The own checks gave:
 
 - scan shift through all 6 chains of the tile and all 102 of the unit, with
-  the tiles' netlists inside, 271 spare flops among them,
-- four-state outputs, SLVT share (tile 15.7%, top 10.0%, whole unit 15.3%),
-  tile latency 18 and pass-through latency 8,
+  the tiles' netlists inside, 271 spare flops among them, on the base unit
+  and on the ECO unit,
+- four-state outputs, SLVT share (tile 15.7%, top 10.0%, whole unit 15.3%,
+  the same after the ECO), tile latency 18 and pass-through latency 8, also
+  on the changed RTL,
 - no register added or removed between synthesis and the finished netlist
   beyond the spare flops, which are listed apart,
 - utilization, outline, pin sides and channels at placement,
 - flat timing of the whole unit, both modes: +33.0 ps setup at SS, +5.0 ps
-  hold at FF,
-- IR shares: 0.37% in the tile and 1.18% at the top, 1.55% of 3%,
+  hold at FF; after the ECO +32.6 ps and +5.0 ps,
+- IR shares: 0.37% in the tile and 1.18% at the top, 1.55% of 3%, also
+  after the ECO,
 - hold buffers: 179 in the tile (0.010 mW) and 1,341 at the top (0.282 mW),
+  unchanged by the ECO, whose delay cells are spares,
 - spares: every tile cell within 18.55 um of a complete group, every cell
-  of the top's west block and spine within 33.21 um,
-- the ECO stage's routing trial on edited copies of the finished tile, and
-  its refusals of 14 damaged results and 5 bad edit lists.
+  of the top's west block and spine within 33.21 um; 40 used by the ECO,
+- the ECO stage's routing trial on edited copies of the finished tile, with
+  kept wiring, its refusals of damaged results and bad edit lists, and its
+  hold step's padding and refusal on a written case,
+- the change's ECO with forcing off, stopped by the proof.
 
 What was not checked
 --------------------
