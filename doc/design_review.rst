@@ -179,7 +179,7 @@ whose run has not been made yet says so.
      - Rare states are forced while the patterns run, and the edited netlist
        is proved equal to the netlist of the changed RTL before routing.
      - the stage run with forcing off, stopped at the proof in ``make
-       signoff`` (``check-eco-force-off``), and frame 1 of the bench's
+       signoff`` (``check-eco-force-off``), and frame 13 of the bench's
        ``causes`` case, whose 513th atom is also out of order
    * - E8
      - ``exp_data[127:124]`` are driven from new registers, and with a
