@@ -24,8 +24,8 @@ A release is named by its commit. The layouts that it signs off are those that
 `make signoff` reads changes between the two commits, so either one rebuilds
 the same layouts. To rebuild a release, check out its commit, link
 `build/` to an empty folder and run `make signoff`, then `make release`.
-The notes of each release, its targets and its figures against the one
-before are in *Release notes*.
+The notes of the earlier releases, their targets and their figures against
+the one before are in *Release notes*.
 
 | version | release commit | layout commit | `make signoff` | `make release` |
 | --- | --- | --- | --- | --- |
