@@ -233,6 +233,13 @@ and buffers, and four delay cells, all in the west block. 518 are left at
 the top and all 270 in each tile. The spare flops left near the front end
 are few, since each group has one.
 
+.. image:: images/lrf_unit_eco.png
+   :width: 60%
+
+The picture shows the west 160 um of the unit after the change (``make
+doc/images/lrf_unit_eco.png``), with the spares it used in green and those
+left in red, over the cells in grey, the SRAMs and the first tile column.
+
 Power
 -----
 

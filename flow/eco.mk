@@ -308,3 +308,10 @@ eco-change-function:
 	tail -4 $(ECO_FUNCTION_COPY)/build/function.log
 	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PARTIAL")' \
 	  $(ECO_FUNCTION_COPY)/build/signoff/function/report.json
+
+# The west block of the unit after the change, with the spares it used in
+# green and those left in red
+doc/images/lrf_unit_eco.png: $(ECO_CHANGE_COPY)/build/ECO/6_final.def flow/spare_map.py
+	klayout -zz -rd def_file=$< -rd png_file=$(ECO_CHANGE_COPY)/build/ECO/eco.png \
+	  -rd used_file=$(ECO_CHANGE_COPY)/build/ECO/edits.txt -rd east=160 -r flow/spare_map.py
+	convert $(ECO_CHANGE_COPY)/build/ECO/eco.png -colors 16 $@

@@ -8,6 +8,12 @@ import pya
 def_path = def_file  # noqa: F821, given by -rd
 png_path = png_file  # noqa: F821, given by -rd
 
+# An ECO's picture marks the spares it used and shows the part of the die up
+# to a given x, in um (-rd used_file=... -rd east=...)
+used = set()
+if "used_file" in globals():
+    used = set(re.findall(r"spare_g\d+_[a-z]+\d*", open(used_file).read()))  # noqa: F821
+
 # CELL SIZES
 sizes = {}
 classes = {}
@@ -38,6 +44,9 @@ outline = layout.layer(1, 0)
 logic = layout.layer(2, 0)
 blocks = layout.layer(3, 0)
 spares = layout.layer(4, 0)
+taken = layout.layer(5, 0)
+if "east" in globals():
+    die[2] = min(die[2], round(float(east) * units))  # noqa: F821
 top.shapes(outline).insert(pya.Box(*die))
 for match in placement.finditer(components):
     name, master, x, y, orient = match.groups()
@@ -47,7 +56,11 @@ for match in placement.finditer(components):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     box = pya.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
-    if name.startswith("spare_g"):
+    if box.left >= die[2]:
+        continue
+    if name in used:
+        top.shapes(taken).insert(box.enlarged(round(0.6 * units)))
+    elif name.startswith("spare_g"):
         # A spare is drawn larger than it is, so that its group shows at this scale
         top.shapes(spares).insert(box.enlarged(round(0.6 * units)))
     elif classes.get(master, "").startswith("BLOCK"):
@@ -61,7 +74,7 @@ layout.write(drawing)
 view = pya.LayoutView()
 view.load_layout(drawing)
 os.remove(drawing)
-colours = {1: (0x000000, 1), 2: (0xb0b0b0, 0), 3: (0x8080c0, 2), 4: (0xd00000, 0)}
+colours = {1: (0x000000, 1), 2: (0xb0b0b0, 0), 3: (0x8080c0, 2), 4: (0xd00000, 0), 5: (0x00a000, 0)}
 view.clear_layers()
 for number, (colour, dither) in colours.items():
     properties = pya.LayerPropertiesNode()

@@ -15,7 +15,9 @@ rows.
 The picture is the routed unit of release 1.2, built at commit 72dc551, whose
 layout 1.3 keeps below M5; it is drawn by `make LEVEL=lrf_unit doc/images/lrf_unit_routed.png`. The routed
 tile is in `doc/images/lrf_tile_routed.png`, and the spare groups of both
-levels in `doc/images/lrf_tile_spares.png` and `lrf_unit_spares.png`.
+levels in `doc/images/lrf_tile_spares.png` and `lrf_unit_spares.png`. The
+spares that release 1.3's change used are in `doc/images/lrf_unit_eco.png`,
+drawn from the ECO of the clean run of 1d3efde.
 
 ## Releases
 
