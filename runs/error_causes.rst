@@ -171,3 +171,13 @@ What failed or was not checked
 - The 1.2 trials were not run again after the stage changed.
 - As for 1.2: DRC is sampled, LVS traces to the cells' pins, and the SRAMs'
   figures are estimates.
+
+Release bars
+------------
+
+``make release`` on the layouts of that run, with the files of 146195c,
+which hold the recorded figures, gave SIGNOFF PASS for ``lrf_tile`` (28
+passed, 14 of 14 figures), ``lrf_unit`` (30 passed, 20 of 20) and
+``lrf_unit-error_causes`` (30 passed, 20 of 20), the last two side by side
+in about 32 minutes. Printouts: ``lrf_tile_release.txt``,
+``lrf_unit_release.txt`` and ``error_causes_release.txt``.

@@ -117,24 +117,36 @@ What was not checked
 Release run
 -----------
 
-``make release`` then ran the sign-off command with ``--release`` at both
-levels on the same built layouts, with the files of commit 92411f1, which
-holds the figures recorded above. Under the release bars nothing may be
-open, and each recorded figure is compared with the new run. The project's
-own row in ``signoff/pending`` (the unit's setup against 1.1) names no check
-of the command.
+``make release`` then ran the sign-off command with ``--release`` on the same
+built layouts at both levels and on the ECO, with the files of commit
+146195c, which holds the figures recorded above. Under the release bars
+nothing may be open, and each recorded figure is compared with the new run.
+The unit and the ECO were judged side by side. The project's own row in
+``signoff/pending`` (the unit's setup against 1.1) names no check of the
+command.
 
-============ ========================================== ==========
-level        verdict                                    time
-============ ========================================== ==========
-``lrf_tile`` SIGNOFF PASS, 28 passed, 14 of 14 figures  473 s
-``lrf_unit`` SIGNOFF PASS, 30 passed, 20 of 20 figures  1,413 s
-============ ========================================== ==========
+========================== ========================================== ==========
+run                        verdict                                    time
+========================== ========================================== ==========
+``lrf_tile``               SIGNOFF PASS, 28 passed, 14 of 14 figures  328 s
+``lrf_unit``               SIGNOFF PASS, 30 passed, 20 of 20 figures  1,901 s
+``lrf_unit-error_causes``  SIGNOFF PASS, 30 passed, 20 of 20 figures  about 1,900 s
+========================== ========================================== ==========
 
-The printouts are ``lrf_tile_release.txt`` and ``lrf_unit_release.txt``.
+The printouts are ``lrf_tile_release.txt``, ``lrf_unit_release.txt`` and
+``error_causes_release.txt`` (without its line for the lock check, not
+applicable in the change's copy).
 
 Earlier attempts
 ----------------
+
+- **ae645e1.** Release 1.3's first run passed 24 steps of 25, with SIGNOFF
+  PASS for all three, but flat timing of the ECO unit missed hold at FF by
+  1.1 ps at a new register (*Release 1.3: error causes in metal*). The ECO
+  stage now pads the unit's ECO ends to 16 ps (1d3efde).
+
+The attempts below are those of release 1.2.
+
 
 - **4897dba.** We stopped this run during the unit's sign-off, because an
   ECO trial started beside it with ``BUILD_ROOT`` set to the run's build
