@@ -34,7 +34,7 @@ the one before are in *Release notes*.
 | 1.0 | c3ca535 | 89ceb0b | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 20 of 20 figures (files of 463f38f) |
 | 1.1 | 05782c9 | 0b6ac93 | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 20 of 20 figures (files of bed44a9) |
 | 1.2 | d1afe0f | 72dc551 | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 20 of 20 figures (files of 92411f1) |
-| 1.3 | the commit that adds this row | 1d3efde | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; `lrf_unit-error_causes` PASS, 29 passed | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 20 of 20 figures; `lrf_unit-error_causes` PASS, 30 passed, 20 of 20 figures (files of 146195c) |
+| 1.3 | 59ff4d6 | 1d3efde | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; `lrf_unit-error_causes` PASS, 29 passed | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 20 of 20 figures; `lrf_unit-error_causes` PASS, 30 passed, 20 of 20 figures (files of 146195c) |
 
 ## Release 1.3
 
