@@ -360,24 +360,32 @@ def splice(source, routed, touched, joins):
     added = sorted(name for name in used if name not in known)
     if added and "VIAS" not in source.sections:
         raise DefError(f"{source.path} has no VIAS section for {' '.join(added)}")
+    def via_lines(line):
+        if added and line == "END VIAS":
+            return [routed.text("VIAS", name) for name in added] + [line]
+        match = re.match(r"^VIAS (\d+) ;$", line)
+        if added and match:
+            return [f"VIAS {int(match.group(1)) + len(added)} ;"]
+        return [line]
+
+    return "\n".join(replace_spans(lines, replace, via_lines)), added
+
+
+def replace_spans(lines, spans, edit=lambda line: [line]):
+    """The lines with each span (first, last index) replaced by its lines,
+    and every other line passed through edit."""
+    spans = dict(spans)
     out = []
     index = 0
-    spans = dict(replace)
     while index < len(lines):
         span = next((span for span in spans if span[0] == index), None)
         if span is not None:
             out.extend(spans.pop(span))
             index = span[1] + 1
             continue
-        line = lines[index]
-        if added and line == "END VIAS":
-            out.extend(routed.text("VIAS", name) for name in added)
-        match = re.match(r"^VIAS (\d+) ;$", line)
-        if added and match:
-            line = f"VIAS {int(match.group(1)) + len(added)} ;"
-        out.append(line)
+        out.extend(edit(lines[index]))
         index += 1
-    return "\n".join(out), added
+    return out
 
 
 # TRIM
@@ -579,17 +587,7 @@ def trim(layout, table):
             body[-1] = body[-1].rstrip() + " ;"
         replace[layout.sections["NETS"][1][key]] = body
         changed |= layers
-    out = []
-    index = 0
-    while index < len(lines):
-        span = next((span for span in replace if span[0] == index), None)
-        if span is not None:
-            out.extend(replace.pop(span))
-            index = span[1] + 1
-            continue
-        out.append(lines[index])
-        index += 1
-    return "\n".join(out), changed, whole, report
+    return "\n".join(replace_spans(lines, replace)), changed, whole, report
 
 
 def figures(source, result, touched, kept):
