@@ -66,7 +66,7 @@ the locked limits, which passed every step (25 of 25) in 48 minutes.
 | worst setup at SS, ECO unit | +29.7 ps | at least +24.7 ps | +27.9 ps, on the same path (`imp_data` into `frame_error`) | ECO sign-off |
 | worst hold at FF, ECO unit | +7.5 ps | at least +2.5 ps | +7.9 ps | ECO sign-off |
 | flat timing of the ECO unit, both modes | +33.0 / +5.0 ps | positive | +32.6 ps setup, +5.0 ps hold | flat timing check |
-| unit power at TT, sustained workload | 221.88 mW (estimate) | at most 0.5% over 1.2 | 221.89 mW (estimate), +0.003% | ECO sign-off |
+| unit power at TT, sustained workload | 221.88 mW (estimate) | at most 0.5% over 1.2 | 221.887 mW (estimate), +0.001% against 221.884 mW | ECO sign-off |
 | bench figures | 16 tiles, 1.000 peak, 0.942 sustained | unchanged | unchanged | ECO sign-off |
 | tile latency, pass-through latency | 18, 8 | unchanged | 18, 8 | latency check on the changed RTL |
 | spares used, nets rerouted, layers changed | none | recorded, M5 and up and V4 and up held as the aim | 40 spares (8 flops, 28 gates and buffers, 4 delay cells), 66 nets (35 routed whole, 31 keeping their wiring), 2,235 um of new wire; M1 to M4 and V1 to V3 changed, V4 and M5 and up held | ECO stage, frozen check |
