@@ -4,7 +4,7 @@ module pass_latency_tb;
 
   localparam int TILES = 16;
   localparam int SCAN_WIDTH = 6 * TILES + 6;
-  localparam int PERIOD_PS = 943;
+  localparam int PERIOD_PS = 893;
   localparam int RESET_CYCLES = 40;
   localparam int WAIT_LIMIT = 4 * TILES;
 

@@ -2,7 +2,7 @@
 
 module tile_latency_tb;
 
-  localparam int PERIOD_PS = 943;
+  localparam int PERIOD_PS = 893;
   localparam int RESET_CYCLES = 16;
   localparam int WAIT_LIMIT = 40;
 

@@ -1,4 +1,4 @@
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period 893 [get_ports clk]
 
 # Functional mode holds the scan enable low, which cuts the scan inputs of every flop
 set_case_analysis 0 [get_ports scan_en]

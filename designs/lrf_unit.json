@@ -59,7 +59,8 @@
       "+test=reset",
       "+test=table",
       "+test=ties",
-      "+test=rounding"
+      "+test=rounding",
+      "+test=causes"
     ]
   },
   "spec": "doc/specification.rst",

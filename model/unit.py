@@ -3,9 +3,10 @@ from collections import namedtuple
 from .arith import CELLS, CUTOFF_LIMIT, HALF_SHELL, MASK32, wrap32
 from .direct import direct_forces
 from .tile import Tile, UndefinedConfig
-from .words import (CONFIG_COEFFICIENTS, CONFIG_CUTOFF, CONFIG_SELECT, IMPORT_CONFIG,
-                    IMPORT_LAST, IMPORT_RESERVED, SLOT_CONFIG, SLOT_EXCHANGE, SLOT_PAIR,
-                    config_kind, decode_atom_record, export_record, slot_data)
+from .words import (CAUSE_BEYOND, CAUSE_CLAMP, CAUSE_ORDER, CAUSE_UNKNOWN, CONFIG_COEFFICIENTS,
+                    CONFIG_CUTOFF, CONFIG_SELECT, IMPORT_CONFIG, IMPORT_LAST, IMPORT_RESERVED,
+                    SLOT_CONFIG, SLOT_EXCHANGE, SLOT_PAIR, config_kind, decode_atom_record,
+                    export_record, slot_data)
 
 MAX_ATOMS = 512
 WINDOW = 64
@@ -14,7 +15,7 @@ BANK_DISTANCE = 3
 Slot = namedtuple("Slot", "kind tile atom bank_address evaluations")
 FrameResult = namedtuple(
     "FrameResult",
-    "words atoms start exports error evaluations cycles best_window slots issue")
+    "words atoms start exports error causes evaluations cycles best_window slots issue")
 
 
 # LOAD PHASE
@@ -26,7 +27,7 @@ class FrontEnd:
     def load(self, words, configure):
         atoms = []
         previous_cell = -1
-        error = False
+        causes = 0
 
         for position, (imp_type, data) in enumerate(words):
             last = position == len(words) - 1
@@ -34,23 +35,27 @@ class FrontEnd:
                 raise ValueError("a frame ends with its only imp_type 1 word")
 
             if imp_type == IMPORT_RESERVED:
-                error = True
+                causes |= CAUSE_UNKNOWN
                 continue
 
             if imp_type == IMPORT_CONFIG:
                 kind = config_kind(data)
                 if kind == CONFIG_CUTOFF and data & MASK32 > CUTOFF_LIMIT:
                     data = (data & ~MASK32) | CUTOFF_LIMIT
-                    error = True
+                    causes |= CAUSE_CLAMP
                 elif kind not in (CONFIG_COEFFICIENTS, CONFIG_CUTOFF, CONFIG_SELECT):
-                    error = True
+                    causes |= CAUSE_UNKNOWN
                     continue
                 configure(data)
                 continue
 
+            # An atom beyond the 512th is counted as such alone, whatever its cell
             atom = decode_atom_record(data, len(atoms))
-            if len(atoms) == MAX_ATOMS or atom.cell < previous_cell:
-                error = True
+            if len(atoms) == MAX_ATOMS:
+                causes |= CAUSE_BEYOND
+                continue
+            if atom.cell < previous_cell:
+                causes |= CAUSE_ORDER
                 continue
             for cell in range(previous_cell + 1, atom.cell + 1):
                 self.start[cell] = atom.address
@@ -59,7 +64,7 @@ class FrontEnd:
 
         for cell in range(previous_cell + 1, CELLS + 1):
             self.start[cell] = len(atoms)
-        return atoms, error
+        return atoms, causes
 
 
 # COMPUTE PHASE
@@ -131,7 +136,7 @@ class Unit:
             tile.step(SLOT_CONFIG, 0, word)
 
     def run_frame(self, words):
-        atoms, error = self.front_end.load(words, self.configure)
+        atoms, causes = self.front_end.load(words, self.configure)
         start = list(self.front_end.start)
 
         slots = schedule(atoms, start, self.tile_count)
@@ -145,11 +150,12 @@ class Unit:
         exports = []
         for atom in atoms:
             force = self.banks[atom.address]
-            exports.append((int(atom.address == len(atoms) - 1), export_record(force, atom.ident)))
+            last = int(atom.address == len(atoms) - 1)
+            exports.append((last, export_record(force, atom.ident, causes)))
             self.banks[atom.address] = [0, 0, 0]
 
         evaluations = sum(cycle[1] for cycle in cycles if cycle is not None)
-        return FrameResult(len(words), atoms, start, exports, error, evaluations,
+        return FrameResult(len(words), atoms, start, exports, causes != 0, causes, evaluations,
                            len(cycles), best_window(cycles), slots, cycles)
 
     def execute(self, slot):

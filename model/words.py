@@ -18,6 +18,11 @@ SLOT_PAIR = 1
 SLOT_EXCHANGE = 2
 SLOT_CONFIG = 3
 
+CAUSE_BEYOND = 1    # atom beyond the 512th
+CAUSE_ORDER = 2     # atom below the previous stored atom's cell
+CAUSE_CLAMP = 4     # cutoff above the limit
+CAUSE_UNKNOWN = 8   # reserved imp_type or unknown configuration kind
+
 MASK18 = (1 << 18) - 1
 
 
@@ -36,9 +41,10 @@ def decode_atom_record(data, address=None):
                 address, cell_of(x, y, z))
 
 
-def export_record(force, ident):
+def export_record(force, ident, causes=0):
     fx, fy, fz = force
-    return (fx & MASK32) | (fy & MASK32) << 32 | (fz & MASK32) << 64 | (ident & 0xFFFF) << 96
+    return ((fx & MASK32) | (fy & MASK32) << 32 | (fz & MASK32) << 64 | (ident & 0xFFFF) << 96
+            | (causes & 15) << 124)
 
 
 # CONFIGURATION WORDS

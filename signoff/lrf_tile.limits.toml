@@ -13,7 +13,7 @@ top_supply_layer = "M6"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.943
+period_ns = 0.893
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

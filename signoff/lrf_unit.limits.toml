@@ -13,7 +13,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.943
+period_ns = 0.893
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -88,6 +88,13 @@ min = 1.0
 figure = "sustained_pairs_per_tile_cycle"
 value = "bench_pairs_per_cycle / bench_tiles"
 min = 0.85
+
+# Energy of one pair interaction in pJ at TT on the sustained workload, at most
+# 3% over the 943 ps grade's 13.88 pJ
+[[goal]]
+figure = "energy_per_pair_pj"
+value = "power_mw * period_ns / bench_pairs_per_cycle"
+max = 14.30
 
 # Outline of sixteen tiles at 58% utilization, the spine and the west block, fixed at RTL freeze
 [[goal]]

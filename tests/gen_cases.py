@@ -551,6 +551,54 @@ def case_errors():
     return frames
 
 
+def case_causes():
+    rng = random.Random(1018)
+    frames = [uniform_frame(rng, 24, full_config())]
+
+    def below(cell):
+        return [(IMPORT_ATOM, atom_record(*atom_in_cell(rng, cell)))]
+
+    # A 513th atom in order and an unknown kind among the atoms, then a clean frame
+    atoms = atoms_in_order([uniform_atom(rng) for _ in range(513)])
+    frames.append(frame(atoms[:300], config([select_word(1) | 5 << 124]), atoms[300:]))
+    frames.append(uniform_frame(rng, 20))
+
+    # Each other cause alone: cell order, clamp, reserved imp_type and unknown kinds. The reserved
+    # word carries a valid select word, and the cutoff at the limit is kept as it is.
+    atoms = atoms_in_order([uniform_atom(rng) for _ in range(30)])
+    frames.append(frame(atoms[:15], below(0), atoms[15:]))
+    frames.append(uniform_frame(rng, 25, config([cutoff_word(CUTOFF_LIMIT),
+                                                 cutoff_word(CUTOFF_LIMIT + 1)])))
+    atoms = atoms_in_order([uniform_atom(rng) for _ in range(25)])
+    frames.append(frame(atoms[:10], [(IMPORT_RESERVED, select_word(1))], atoms[10:]))
+    unknown = [coefficient_word(1, 4, 1, 2, 3) | 3 << 124, cutoff_word(5) | 15 << 124]
+    atoms = atoms_in_order([uniform_atom(rng) for _ in range(26)])
+    frames.append(frame(atoms[:8], config(unknown[:1]), atoms[8:17], config(unknown[1:]),
+                        atoms[17:]))
+    frames.append(uniform_frame(rng, 22, config([cutoff_word(KERNEL_CUTOFF), select_word(0)])))
+
+    # Two causes, then causes on the first word: one the frame before lacks, one it has
+    atoms = atoms_in_order([uniform_atom(rng) for _ in range(40)])
+    frames.append(frame(config([cutoff_word(MASK32)]), atoms[:25], below(0), atoms[25:]))
+    atoms = atoms_in_order([uniform_atom(rng) for _ in range(20)])
+    frames.append(frame([(IMPORT_RESERVED, 0)], atoms))
+    atoms = atoms_in_order([uniform_atom(rng) for _ in range(22)])
+    frames.append(frame(config([select_word(0) | 12 << 124]), atoms[:11], below(0), atoms[11:]))
+
+    # A clamp first, ten atoms up to cell 26 and ten below it, so a reset at the midpoint of the
+    # load meets a cause already set, and the next word brings another that the reset must drop
+    cells = sorted(rng.sample(range(13, 26), 9)) + [26]
+    high = [(IMPORT_ATOM, atom_record(*atom_in_cell(rng, cell))) for cell in cells]
+    low = [word for _ in range(10) for word in below(rng.randrange(13))]
+    frames.append(frame(config([cutoff_word(CUTOFF_LIMIT + 1)]), high, low))
+    frames.append(uniform_frame(rng, 20))
+
+    # A 513th atom below the cell of the 512th counts as beyond the 512th alone
+    frames.append(frame(atoms_in_order([uniform_atom(rng) for _ in range(512)]), below(0)))
+    frames.append(uniform_frame(rng, 30))
+    return frames
+
+
 def case_stalls():
     rng = random.Random(1008)
     return [uniform_frame(rng, 160, full_config()),
@@ -835,6 +883,7 @@ TOP_CASES = {
     "table": case_table,
     "ties": case_ties,
     "rounding": case_rounding,
+    "causes": case_causes,
 }
 
 TOP_CHECKS = {"table": check_table, "ties": check_ties, "rounding": check_rounding}
@@ -843,6 +892,15 @@ TOP_CHECKS = {"table": check_table, "ties": check_ties, "rounding": check_roundi
 EXPECTED_ERRORS = {
     "bounds": [0] * 23 + [1, 1, 1, 0],
     "errors": [1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0],
+    "causes": [0, 1, 0, 1, 1, 1, 1, 0, 1, 1, 1, 1, 0, 1, 0],
+}
+
+# Causes as in bits [127:124] of a record: 1 beyond the 512th atom, 2 cell order, 4 clamp, 8 reserved
+# imp_type or unknown kind
+EXPECTED_CAUSES = {
+    "bounds": [0] * 23 + [4, 4, 4, 0],
+    "errors": [1, 0, 2, 0, 8, 0, 8, 0, 2, 8, 0],
+    "causes": [0, 9, 0, 2, 4, 8, 8, 0, 6, 8, 10, 6, 0, 1, 0],
 }
 
 
@@ -862,6 +920,9 @@ def top_files(name, frames):
     errors = [int(result.error) for result in results]
     if errors != EXPECTED_ERRORS.get(name, [0] * len(frames)):
         raise AssertionError(f"{name}: frame_error per frame {errors}")
+    causes = [result.causes for result in results]
+    if causes != EXPECTED_CAUSES.get(name, [0] * len(frames)):
+        raise AssertionError(f"{name}: error causes per frame {causes}")
 
     # Every reset frame must give the same results after any other configuration
     if name == "errors" and len(results[0].atoms) != 512:
@@ -881,7 +942,8 @@ def top_files(name, frames):
     summary = []
     for result in results:
         value = (result.words << 112 | len(result.atoms) << 96 | result.evaluations << 64
-                 | result.cycles << 32 | result.best_window << 16 | int(result.error))
+                 | result.cycles << 32 | result.best_window << 16 | result.causes << 1
+                 | int(result.error))
         summary.append(f"{value:032x}")
     assert len(frames) < 1 << 16 and len(imports) < 1 << 16 and len(exports) < 1 << 16
     counts = [f"{len(frames) << 48 | len(imports) << 16 | len(exports):016x}"]

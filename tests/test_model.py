@@ -17,9 +17,10 @@ from model.kernel_table import KERNEL_CUTOFF, TABLES  # noqa: E402
 from model.unit import Slot  # noqa: E402
 from model.kernels import (fit_tables, kernel_errors, kernel_tolerance,  # noqa: E402
                            pair_force_errors)
-from model.words import (IMPORT_ATOM, IMPORT_CONFIG, IMPORT_LAST, IMPORT_RESERVED,  # noqa: E402
-                         SLOT_EXCHANGE, SLOT_PAIR, Atom, atom_record, coefficient_word,
-                         cutoff_word, full_config_words, select_word, slot_data)
+from model.words import (CAUSE_BEYOND, CAUSE_CLAMP, CAUSE_ORDER, CAUSE_UNKNOWN,  # noqa: E402
+                         IMPORT_ATOM, IMPORT_CONFIG, IMPORT_LAST, IMPORT_RESERVED, SLOT_EXCHANGE,
+                         SLOT_PAIR, Atom, atom_record, coefficient_word, cutoff_word,
+                         full_config_words, select_word, slot_data)
 import gen_cases  # noqa: E402
 
 MASK32 = (1 << 32) - 1
@@ -267,6 +268,74 @@ def test_front_end_errors():
     noisy = select_word(1) | rng.getrandbits(123) << 1
     result = unit.run_frame(frame_words(uniform_values(rng, 10), [noisy]))
     assert not result.error and unit.tiles[0].select == 1
+
+
+def test_front_end_causes():
+    rng = random.Random(12)
+    front_end = FrontEnd()
+    ignore = lambda word: None  # noqa: E731
+
+    def causes(words):
+        return front_end.load(words, ignore)[1]
+
+    # Each cause alone, and the limit itself is no cause
+    values = uniform_values(rng, 40)
+    assert causes(frame_words(values)) == 0
+    assert causes(frame_words(uniform_values(rng, 513))) == CAUSE_BEYOND
+    stray = atoms_from_cells(rng, [0])[0]
+    assert cell_of(*values[29][:3]) > 0
+    assert causes(frame_words(values[:30] + [stray] + values[30:])) == CAUSE_ORDER
+    for cutoff, expected in ((CUTOFF_LIMIT, 0), (CUTOFF_LIMIT + 1, CAUSE_CLAMP),
+                             (MASK32, CAUSE_CLAMP)):
+        assert causes(frame_words(values, [cutoff_word(cutoff)])) == expected
+    assert causes([(IMPORT_RESERVED, cutoff_word(MASK32))] + frame_words(values)) == CAUSE_UNKNOWN
+    for kind in range(3, 16):
+        assert causes(frame_words(values, [select_word(0) | kind << 124])) == CAUSE_UNKNOWN
+
+    # A 513th atom below the previous cell counts as beyond the 512th only
+    values = uniform_values(rng, 512)
+    assert cell_of(*values[-1][:3]) > 0
+    assert causes(frame_words(values + [stray])) == CAUSE_BEYOND
+    assert causes(frame_words(values + [stray, values[-1], stray])) == CAUSE_BEYOND
+
+    # Causes add up within a frame, and each frame starts clear
+    words = frame_words(values[:100] + [stray] + values[100:] + [stray],
+                        [cutoff_word(MASK32), 9 << 124])
+    words.insert(50, (IMPORT_RESERVED, 0))
+    assert causes(words) == CAUSE_BEYOND | CAUSE_ORDER | CAUSE_CLAMP | CAUSE_UNKNOWN
+    assert causes(frame_words(values[:20], [cutoff_word(MASK32)])) == CAUSE_CLAMP
+    assert causes(frame_words(values[:20])) == 0
+
+
+def test_export_causes():
+    rng = random.Random(13)
+    unit = Unit()
+
+    def records(words):
+        result = unit.run_frame(words)
+        assert result.error == (result.causes != 0)
+        assert all((data >> 112) & 0xFFF == 0 for _, data in result.exports)
+        assert {data >> 124 for _, data in result.exports} == {result.causes}
+        return result
+
+    values = uniform_values(rng, 40)
+    stray = atoms_from_cells(rng, [0])[0]
+    assert cell_of(*values[19][:3]) > 0
+    result = records(frame_words(values[:20] + [stray] + values[20:], full_config()))
+    assert result.causes == CAUSE_ORDER and len(result.exports) == 40
+
+    words = frame_words(values, [cutoff_word(CUTOFF_LIMIT + 1)])
+    result = records([(IMPORT_RESERVED, 0)] + words)
+    assert result.causes == CAUSE_CLAMP | CAUSE_UNKNOWN
+
+    # The forces and IDs are those of a clean frame, and the next frame exports no causes
+    clean = Unit()
+    for word in full_config(cutoff=CUTOFF_LIMIT):
+        clean.configure(word)
+    mask = (1 << 124) - 1
+    assert [(last, data & mask) for last, data in result.exports] == clean.run_frame(
+        frame_words(values)).exports
+    assert records(frame_words(values)).causes == 0
 
 
 def test_tile_exchange():

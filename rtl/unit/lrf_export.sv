@@ -8,6 +8,7 @@ module lrf_export (
   input  logic [95:0]  record_force,
   input  logic [15:0]  record_id,
   input  logic         record_last,
+  input  logic [3:0]   record_causes,
   output logic         record_space,
 
   output logic         exp_valid,
@@ -43,7 +44,8 @@ module lrf_export (
   // The buffer entries have no reset, so the flag is qualified to stay known
   assign exp_last = exp_valid && head[112];
   assign exp_data[111:0] = head[111:0];
-  assign exp_data[127:112] = '0;
+  assign exp_data[123:112] = '0;
+  assign exp_data[127:124] = record_causes;
   assign frame_sent = pop && exp_last;
 
   always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module lrf_front_end (
   input  logic [1:0]           imp_type,
   output logic                 imp_ready,
   output logic                 frame_error,
+  output logic [3:0]           error_causes,
   input  logic                 load_start,
 
   output logic                 position_write,
@@ -140,6 +141,36 @@ module lrf_front_end (
   assign config_word = {word_data[127:32], word_clamp ? CUTOFF_LIMIT : word_data[31:0]};
 
   assign frame_loaded = word_last;
+
+  // ERROR CAUSES
+
+  // The causes follow frame_error a cycle later and come from registers of
+  // the accepted word, so the compare paths from imp_data keep their loads
+  logic       cause_first;    // the accepted word opened a frame
+  logic       cause_atom;
+  logic       cause_full;     // an atom beyond the 512th
+  logic       cause_other;    // a configuration or reserved word
+  logic [3:0] word_causes;
+
+  always_ff @(posedge clk) begin
+    cause_first <= accept & first_word;
+    cause_atom <= accept & is_atom;
+    cause_full <= accept & is_atom & atom_count == ATOM_LIMIT;
+    cause_other <= accept & imp_type[1];
+  end
+
+  assign word_causes[0] = cause_full;
+  assign word_causes[1] = cause_atom & !cause_full & !word_store;
+  assign word_causes[2] = word_config & word_clamp;
+  assign word_causes[3] = cause_other & !word_config;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      error_causes <= '0;
+    end else begin
+      error_causes <= word_causes | (error_causes & {4{!cause_first}});
+    end
+  end
 
   // CELL START TABLE
 

@@ -54,6 +54,7 @@ module lrf_unit #(
   logic [9:0]        atom_count;
   logic [26:0][9:0]  cell_start;
   logic [26:0]       cell_occupied;
+  logic [3:0]        error_causes;
 
   assign load_start = clear_done || frame_sent;
 
@@ -66,6 +67,7 @@ module lrf_unit #(
     .imp_type               (imp_type),
     .imp_ready              (imp_ready),
     .frame_error            (frame_error),
+    .error_causes           (error_causes),
     .load_start             (load_start),
     .position_write         (position_write),
     .position_write_address (position_write_address),
@@ -193,6 +195,7 @@ module lrf_unit #(
     .record_force (record_force),
     .record_id    (position_data[127:112]),
     .record_last  (record_last),
+    .record_causes (error_causes),
     .record_space (export_space),
     .exp_valid    (exp_valid),
     .exp_data     (exp_data),
