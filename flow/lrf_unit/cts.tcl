@@ -12,7 +12,11 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_skew_limit 30     ;# ps, tree and routing reserve
-set balance_limit 10        ;# ps between the tiles' registers and the top's
+# At 893 ps the tree builder keeps the top's registers up to 13 ps after the
+# tiles'. That gives time to the column sums from pp_data, the spine's
+# tightest paths, and takes it from the j bus, which keeps over 100 ps in the
+# tile's first rank, so the balance is held to 15 ps.
+set balance_limit 15        ;# ps between the tiles' registers and the top's
 set tap_buffer BUFx8_ASAP7_75t_L
 set clock_cells_kept 1      ;# the taps stay as placed
 
@@ -20,6 +24,12 @@ set clock_cells_kept 1      ;# the taps stay as placed
 # hold that their inputs need. Their inputs had 180 ps of setup to spare.
 set sram_buffer BUFx8_ASAP7_75t_L
 set sram_lead 25            ;# ps at FF
+
+# A path from an import port is launched at the mean arrival and captured at
+# the register's early arrival, with no common clock path to credit, so the
+# front end's frame registers are clocked one buffer after their leaf. Their
+# own paths onwards have over 170 ps to spare at SS.
+set import_skew_buffer BUFx4_ASAP7_75t_L
 
 proc clock_port_net {} {
   [[ord::get_db_block] findBTerm clk] getNet
@@ -95,6 +105,18 @@ proc driver {net} {
     }
   }
   fail "clock net [$net getName] has no driver"
+}
+
+# A net that only buffers lead to from the clock port, with no clock gate
+proc free_running {net} {
+  while {$net ne [clock_port_net]} {
+    set cell [driver $net]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 1
 }
 
 # TILE INSERTION DELAY
@@ -263,6 +285,33 @@ proc after_clock_tree {} {
     }
     lappend found [$tap getName]
   }
+
+  # IMPORT REGISTERS
+  set ports [get_ports {imp_valid imp_type[*] imp_data[*]}]
+  set leaves {}
+  foreach pin [get_fanout -from $ports -endpoints_only] {
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {![string match u_front_end.* $name] || ![get_property [get_lib_cells -of_objects $inst] is_sequential]} {
+      continue
+    }
+    set clock [[$block findInst [string map {\\ {}} $name]] findITerm CLK]
+    if {[free_running [$clock getNet]]} {
+      dict lappend leaves [[$clock getNet] getName] [get_pins [get_full_name $inst]/CLK]
+    }
+  }
+  set index 0
+  dict for {leaf pins} $leaves {
+    set pins [lsort -unique $pins]
+    insert_buffer -buffer_cell $::import_skew_buffer -load_pins $pins \
+      -buffer_name clock_import_$index -net_name clock_import_wire_$index
+    puts "import registers: [llength $pins] on $leaf behind clock_import_$index"
+    incr index
+  }
+  if {!$index} {
+    fail "no register of the front end captures from the import ports"
+  }
+  estimate_parasitics -placement
 
   # BALANCE
   set report [open $::build/reports/6_1_cts_balance.txt w]
