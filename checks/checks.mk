@@ -86,6 +86,23 @@ check-scan-faults: $(CELL_MODELS) $(ICG_MODELS)
 	  echo "caught $$name: $$(grep -m1 '^FAIL' $$run.log)"; \
 	done
 
+# SCAN RESET CHECK
+# Every chain is shifted with two complementary patterns and a random one, and
+# after each the unit is reset for the shortest reset the interface allows and
+# must run the first frames of a case exactly as its vectors give
+SCAN_RESET_CASE = tests/cases/frames
+SCAN_RESET_FRAMES = 5
+scan_reset_run = python3 checks/scan_reset.py --netlist=$(1) $(addprefix --block ,$(3)) $(SCAN_MODELS) \
+  --top $(TOP) --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_LIMIT) --bench checks/scan_reset_tb.sv \
+  --case $(4) --frames $(SCAN_RESET_FRAMES) \
+  --out $(2) --simulate "$(call run_sim,$(2),$(2)/files.f,scan_reset_tb)"
+
+.PHONY: check-scan-reset
+
+check-scan-reset: $(CELL_MODELS) $(ICG_MODELS)
+	@test "$(LEVEL)" = lrf_unit || { echo "FAIL scan reset: the check runs on lrf_unit, which holds the tiles"; exit 1; }
+	$(call scan_reset_run,$(LEVEL_NETLIST),$(CHECKS_OUT)/scan_reset,$(BLOCK_NETLISTS),$(SCAN_RESET_CASE))
+
 # SLVT SHARE CHECK
 # The tile alone, and at the top also the top's own cells and the whole unit
 ifeq ($(LEVEL),lrf_unit)
