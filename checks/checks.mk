@@ -97,11 +97,31 @@ scan_reset_run = python3 checks/scan_reset.py --netlist=$(1) $(addprefix --block
   --case $(4) --frames $(SCAN_RESET_FRAMES) \
   --out $(2) --simulate "$(call run_sim,$(2),$(2)/files.f,scan_reset_tb)"
 
-.PHONY: check-scan-reset
+.PHONY: check-scan-reset check-scan-reset-faults
 
 check-scan-reset: $(CELL_MODELS) $(ICG_MODELS)
 	@test "$(LEVEL)" = lrf_unit || { echo "FAIL scan reset: the check runs on lrf_unit, which holds the tiles"; exit 1; }
 	$(call scan_reset_run,$(LEVEL_NETLIST),$(CHECKS_OUT)/scan_reset,$(BLOCK_NETLISTS),$(SCAN_RESET_CASE))
+
+# Each copy that keeps one register of the front end, the export or the tile
+# through the reset must fail with its own message, and so must a missing case
+check-scan-reset-faults: $(CELL_MODELS) $(ICG_MODELS)
+	@test "$(LEVEL)" = lrf_unit || { echo "FAIL scan reset: the check runs on lrf_unit, which holds the tiles"; exit 1; }
+	@rm -rf $(CHECKS_OUT)/scan_reset_faults && mkdir -p $(CHECKS_OUT)/scan_reset_faults
+	python3 tests/cases/scan_reset/faults.py --unit "$(LEVEL_NETLIST)" --tile "$(BLOCK_NETLISTS)" --out $(CHECKS_OUT)/scan_reset_faults
+	@for run in $(CHECKS_OUT)/scan_reset_faults/*/; do \
+	  run=$${run%/}; name=$$(basename $$run); unit=$$(cat $$run/unit); tile=$$(cat $$run/tile); \
+	  if $(call scan_reset_run,$$unit,$$run/run,$$tile,$(SCAN_RESET_CASE)) > $$run.log 2>&1; then \
+	    echo "scan reset check passed the damaged copy $$name"; exit 1; fi; \
+	  grep -qF "$$(cat $$run/expect)" $$run.log || \
+	    { echo "scan reset check failed $$name for another reason"; cat $$run.log; exit 1; }; \
+	  echo "caught $$name: $$(grep -m1 -F "$$(cat $$run/expect)" $$run.log | sed 's/^ *//')"; \
+	done
+	@run=$(CHECKS_OUT)/scan_reset_faults/missing; \
+	if $(call scan_reset_run,$(LEVEL_NETLIST),$$run,$(BLOCK_NETLISTS),$(SCAN_RESET_CASE)/none) > $$run.log 2>&1; then \
+	  echo "scan reset check passed a missing case"; exit 1; fi; \
+	grep -qF "FAIL scan reset: missing" $$run.log || { echo "scan reset check failed the missing case for another reason"; cat $$run.log; exit 1; }; \
+	echo "caught missing: $$(grep -m1 '^FAIL' $$run.log)"
 
 # SLVT SHARE CHECK
 # The tile alone, and at the top also the top's own cells and the whole unit
