@@ -21,5 +21,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # Flat timing read the hold from the ports into the tiles' first registers,
 # pt_in into column 0's pass-through registers and scan_in into the chains'
 # first flops, up to 7 ps worse than the tiles' views do, and 1 ps short, so
-# those paths are repaired for data 10 ps earlier than the budget's 0 ps
-set port_hold_min {{pt_in[*] scan_in[*]} -10}
+# those paths are repaired for data 10 ps earlier than the budget's 0 ps.
+# Flat timing also counts the budgets of the top's own input registers from
+# the mean of every register, the tiles' included, which sit up to 13 ps
+# before the top's at 893 ps. Hold from imp_data, rst_n and exp_ready read up
+# to 6.6 ps short there, so those ports are repaired for data 15 ps early.
+set port_hold_min {{pt_in[*] scan_in[*]} -10 {imp_valid imp_type[*] imp_data[*] rst_n exp_ready} -15}
