@@ -6,7 +6,9 @@ normal operation, once for limits, errors and mode changes, and once against
 the budgets. A second reading of the plan later added rows S1 and S2, and the
 reading of the spare-cell and metal-only ECO plan of release 1.2 added rows E1
 to E5. Rows E6 to E9 come from a reading of release 1.3's metal-only ECO, the
-error causes of the export record, before it was built. Each row below was
+error causes of the export record, before it was built. Rows G1 to G5 come
+from a reading of release 2.0's plan, the 893 ps grade with the error causes
+in the RTL, against its budgets. Each row below was
 shown with a concrete failing case, and the plan was fixed as stated.
 The last column names the bench run or flow run that covers the row. A row
 whose run has not been made yet says so.
@@ -202,3 +204,52 @@ whose run has not been made yet says so.
        case, with a reset during load and one during export, and mutants
        of the reset that it caught (*Error causes: directed cases and
        bench checks*)
+   * - G1
+     - Rerun on 2.0's unit, a configuration that keeps release 1.3's goals
+       (power at most 223.0 mW, setup at least +24.7 ps), its frozen start
+       from 1.2 and a patch that no longer applies can never pass, since the
+       clock alone puts the unit near 234 mW.
+     - high
+     - The change's folder and configuration leave the tree with the fold.
+       No configuration keeps a target relative to 1.2 or 1.3, and every one
+       that includes the specification's limits, the trials too, is timed
+       at 893 ps.
+     - the trials on 2.0's layouts in the release run
+   * - G2
+     - The import share of 393 ps counts from the mean clock arrival, but an
+       import register captures at its early arrival, about 55 ps sooner at
+       the west block's leaves, with no common clock path to credit. The
+       ``imp_data`` to ``frame_error`` path of 1.2 took about 358 ps, which
+       fits 393 ps and misses by 20 ps at 893 ps.
+     - medium
+     - The shares are stated net of the early capture (import about 338 ps,
+       ``exp_ready`` about 428 ps), every import endpoint is ranked against
+       that, and the west block's clock branch and leaves count as a fix.
+     - the unit's sign-off setup at SS on the import and export endpoints,
+       and the ranking of the import endpoints in *Closure at 893 ps*
+   * - G3
+     - Rank 2 (wrapping subtract and qi·qj, +44.9 ps at 943 ps) is −5.1 ps
+       at 893 ps and is not a multiplier rank. Ranks 6 and 13 would keep 1 to
+       2 ps, and the force banks under 1 ps in the flow, where sign-off
+       derates the SRAMs' typical-only arcs by 10%.
+     - medium
+     - Rank 2 is on the list, and every rank or group under 5 ps in the flow
+       at 893 ps is worked on too.
+     - the tile's per-stage table and the unit's groups at 893 ps
+   * - G4
+     - With the locked period still 943 ps, a unit closed at 905 ps meets
+       every locked bar, and only a goal of the project's own, or a pending
+       row, stands between it and a pass.
+     - medium
+     - The specification's limits of both levels give 893 ps as the longest
+       period in mode ``func``, and the unit's carry the energy goal of at
+       most 14.30 pJ per pair interaction.
+     - the lock check in CI and ``signoff validate`` on both limits files
+   * - G5
+     - The plan asked for 1 to 2% of cells as spares at both levels, but
+       1.2's top holds 558 spares in 20,504 cells (2.72%), and the two gaps
+       that release 1.3 showed need more.
+     - medium
+     - The tile stays at 1 to 2%, and the top may hold up to 3%, with the
+       spare check's bounds set from those figures.
+     - the spare check at both levels

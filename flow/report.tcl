@@ -59,6 +59,27 @@ foreach rank [lsort -dictionary [array names worst]] {
   puts $summary [format "%-10s %9d %16.1f   %s" $rank $endpoints($rank) $worst($rank) $worst_at($rank)]
 }
 
+# PORT PATHS
+# The share is the time from the port to the endpoint's required time, so
+# the budget outside, the uncertainty, the setup and the capture clock's
+# early arrival are already taken from it
+if {[info exists port_groups]} {
+  set channel [open $build/reports/${report_stage}_ports.txt w]
+  puts $channel [format "%-8s %-48s %9s %9s %9s" group endpoint share_ps logic_ps slack_ps]
+  foreach {group names} $port_groups {
+    set paths [find_timing_paths -from [get_ports $names] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack]
+    foreach path $paths {
+      set start [get_property [lindex [get_property $path points] 0] arrival]
+      puts $channel [format "%-8s %-48s %9.1f %9.1f %9.1f" $group \
+        [string map {\\ {}} [get_full_name [get_property $path endpoint]]] \
+        [expr {[get_property $path required] - $start}] [expr {[get_property $path arrival] - $start}] \
+        [get_property $path slack]]
+    }
+  }
+  close $channel
+}
+
 # SCAN ENABLE TREE
 set loads 0
 set buffers 0

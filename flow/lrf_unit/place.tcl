@@ -34,6 +34,14 @@ set rank_rules {
   {^(?:tile_)?reset_n}    reset
 }
 
+# Every endpoint behind these input ports is listed with its share of the
+# period, net of its early capture
+set port_groups {
+  import {imp_valid imp_type[*] imp_data[*]}
+  export exp_ready
+  reset  rst_n
+}
+
 # SPARE CELLS
 # Every cell of the west block and the spine must lie within 40 um of a group
 # of spares. Cells are binned at 4 um and reached within 30 um, which leaves
