@@ -249,37 +249,40 @@ check-hold-buffers-faults:
 	done < $(HOLD_CASES)/faults.txt
 
 # SPARE CELLS
-# Spare groups of the level's finished layout: every role present, inputs on
-# the group's tie, outputs unloaded, and every placed cell within reach of a
-# complete group. SPARES_LAYOUT=eco lists the spares an ECO has used.
-# At the unit the bound holds in the west block and the spine. The strips
-# north, south and east of the tile rows hold only port and scan pin buffers.
-SPARE_REACH = $(if $(filter lrf_unit,$(LEVEL)),40,20)
-SPARE_AREA = $(if $(filter lrf_unit,$(LEVEL)),--beyond lrf_tile)
+# Spare groups of the level's finished layout: every role of the group's kind
+# present, inputs on the group's tie, outputs unloaded, every placed cell
+# within reach of a complete group, and the spares' share of the placed cells
+# within bounds. SPARES_LAYOUT=eco lists the spares an ECO has used.
+# At the unit, strip groups may serve the strips north, south and east of the
+# tile rows, which hold only port and scan pin buffers, and eight spare flops
+# must lie within reach of the centre of the front end's cells.
+SPARE_BOUNDS_lrf_tile = --reach 20 --share 1 2
+SPARE_BOUNDS_lrf_unit = --reach 40 --share 1 3 --strips lrf_tile --flops u_front_end. 8
 SPARES_DEF ?= $(OUT)/6_final.def
 SPARES_LAYOUT ?= base
 SPARE_CASES = tests/cases/spares
-SPARE_CASE_LEFS = $(filter $(PLATFORM_DIR)/lef/asap7sc7p5t_%,$(CELL_LEFS))
-spares_run = python3 checks/spares.py --def $(1) --reach $(2) --layout $(3) $(addprefix --lef ,$(4))
+SPARE_CASE_LEFS = $(filter $(PLATFORM_DIR)/lef/asap7sc7p5t_%,$(CELL_LEFS)) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+spares_run = python3 checks/spares.py --def $(1) $(2) $(addprefix --lef ,$(3))
 
 .PHONY: check-spares check-spares-faults
 check-spares:
-	$(call spares_run,$(SPARES_DEF),$(SPARE_REACH),$(SPARES_LAYOUT),$(CELL_LEFS)) $(SPARE_AREA) --report $(OUT)/reports/spares.txt
+	$(call spares_run,$(SPARES_DEF),$(SPARE_BOUNDS_$(LEVEL)) --layout $(SPARES_LAYOUT),$(CELL_LEFS)) --report $(OUT)/reports/spares.txt
 
 # The written layouts must pass with the lines in passes.txt, and each damaged
-# one must fail with the line that faults.txt gives, at the tile's bound
+# one must fail with the line that faults.txt gives, each with the options
+# that its line gives
 check-spares-faults:
-	@while IFS=$$'\t' read -r layout mode expect; do \
-	  out=$$($(call spares_run,$(SPARE_CASES)/$$layout,20,$$mode,$(SPARE_CASE_LEFS)) 2>&1) || \
-	    { echo "spare check failed $$layout as a $$mode layout: $$out"; exit 1; }; \
+	@while IFS=$$'\t' read -r layout options expect; do \
+	  out=$$($(call spares_run,$(SPARE_CASES)/$$layout,$$options,$(SPARE_CASE_LEFS)) 2>&1) || \
+	    { echo "spare check failed $$layout with $$options: $$out"; exit 1; }; \
 	  grep -qxF "$$expect" <<< "$$out" || { echo "spare check read $$layout otherwise: $$out"; exit 1; }; \
-	  echo "passed $$layout ($$mode): $$expect"; \
+	  echo "passed $$layout ($$options): $$expect"; \
 	done < $(SPARE_CASES)/passes.txt
-	@while IFS=$$'\t' read -r layout mode expect; do \
-	  if out=$$($(call spares_run,$(SPARE_CASES)/$$layout,20,$$mode,$(SPARE_CASE_LEFS)) 2>&1); then \
-	    echo "spare check passed the damaged layout $$layout ($$mode)"; exit 1; fi; \
-	  grep -qF "$$expect" <<< "$$out" || { echo "spare check failed $$layout ($$mode) for another reason: $$out"; exit 1; }; \
-	  echo "caught $$layout ($$mode): $$(grep -m1 -F "$$expect" <<< "$$out")"; \
+	@while IFS=$$'\t' read -r layout options expect; do \
+	  if out=$$($(call spares_run,$(SPARE_CASES)/$$layout,$$options,$(SPARE_CASE_LEFS)) 2>&1); then \
+	    echo "spare check passed the damaged layout $$layout ($$options)"; exit 1; fi; \
+	  grep -qF "$$expect" <<< "$$out" || { echo "spare check failed $$layout ($$options) for another reason: $$out"; exit 1; }; \
+	  echo "caught $$layout ($$options): $$(grep -m1 -F "$$expect" <<< "$$out")"; \
 	done < $(SPARE_CASES)/faults.txt
 
 # METAL-ONLY ECO

@@ -9,6 +9,10 @@ from hold_buffers import is_buffer
 from netlist import LINK_INVERTER, SPARE_MASTERS, SPARE_PREFIX, NetlistError, read_lef, read_text, spare_role, spare_tie
 
 ROLES = tuple(SPARE_MASTERS)
+# Kinds of group by their roles, smallest first: an extra flop with its tie,
+# a strip group among the port and scan pin buffers beyond the served area,
+# and a complete group
+KINDS = (("flop", ("flop", "tielo")), ("strip", ("inv", "buf0", "tielo", "tiehi")), ("complete", ROLES))
 SCAN_PINS = ("SI", "SE", "CLK")     # the spare flop's pins that stay off the tie
 ROTATED = ("E", "W", "FE", "FW")
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)", re.S)
@@ -258,48 +262,56 @@ def spare_table(args, emit):
             check.spare(name, role, group)
         check.tie_net(group, members)
 
-    # Complete groups and their centres
+    # Groups by kind and their centres
+    # A group is of the smallest kind that holds all its roles
     centres = {}
+    strip_centres = {}      # complete and strip groups, which serve the strips
+    kinds = Counter()
     rows = []
     for group, members in sorted(groups.items()):
         boxes = [check.box(name) for name in members.values()]
         x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
         y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
-        missing = [role for role in ROLES if role not in members]
-        used = [role for role in ROLES if members.get(role) in check.used]
+        kind, roles = next((kind, roles) for kind, roles in KINDS if set(members) <= set(roles))
+        missing = [role for role in roles if role not in members]
+        used = [role for role in roles if members.get(role) in check.used]
         if missing:
-            roles = f"{len(members)} of {len(ROLES)}, without {' '.join(missing)}"
+            text = f"{len(members)} of {len(roles)} {kind}, without {' '.join(missing)}"
             problems.append(f"group {group} is incomplete, without {' '.join(missing)}")
         else:
-            roles = f"all {len(ROLES)}"
+            text = f"{kind}, all {len(roles)}"
+            kinds[kind] += 1
+            if kind == "complete":
+                centres[group] = (x, y)
+            if kind in ("complete", "strip"):
+                strip_centres[group] = (x, y)
         if used:
-            roles += f", used {' '.join(used)}"
-        if not missing:
-            centres[group] = (x, y)
-        rows.append((group, x, y, roles))
+            text += f", used {' '.join(used)}"
+        rows.append((group, x, y, text))
 
     # Reach
-    # With --beyond, cells north, south or east of the span of those macros
-    # lie outside the area that the groups serve, and are reported apart
+    # With --strips, cells north, south or east of the span of those macros
+    # may be served by strip groups
     span = None
-    if args.beyond:
+    if args.strips:
         boxes = [check.box(name) for name, (master, x, _, _) in layout.components.items()
-                 if master == args.beyond and x is not None]
+                 if master == args.strips and x is not None]
         if not boxes:
-            raise CheckError(f"no placed {args.beyond} in {args.def_file}")
+            raise CheckError(f"no placed {args.strips} in {args.def_file}")
         span = (min(box[0] for box in boxes), max(box[2] for box in boxes),
                 min(box[1] for box in boxes), max(box[3] for box in boxes))
     reach = None
-    outside = None
-    outside_count = 0
+    strip_reach = None
+    strip_count = 0
     for name in cells if centres else []:
         x, y = check.centre(name)
-        distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in centres.items())
         if span and not (x < span[0] or (x <= span[1] and span[2] <= y <= span[3])):
-            outside_count += 1
-            if outside is None or distance > outside[0]:
-                outside = (distance, name, group)
+            strip_count += 1
+            distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in strip_centres.items())
+            if strip_reach is None or distance > strip_reach[0]:
+                strip_reach = (distance, name, group)
             continue
+        distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in centres.items())
         if reach is None or distance > reach[0]:
             reach = (distance, name, group)
     if reach is None:
@@ -308,9 +320,29 @@ def spare_table(args, emit):
             problems.append("no complete group, so no cell is covered")
     else:
         reach_line = f"reach: {reach[0]:.2f} um from {reach[1]} to group {reach[2]} (bound {args.reach:g} um)"
-        if reach[0] > args.reach:
-            problems.append(f"{reach[1]} is {reach[0]:.2f} um from group {reach[2]}, "
-                            f"over the bound of {args.reach:g} um")
+    for found in (reach, strip_reach):
+        if found and found[0] > args.reach:
+            problems.append(f"{found[1]} is {found[0]:.2f} um from group {found[2]}, over the bound of {args.reach:g} um")
+
+    # Share of the placed cells
+    share = 100.0 * spares / len(cells)
+    if args.share and not args.share[0] <= share <= args.share[1]:
+        problems.append(f"the spares are {share:.2f}% of the placed cells, outside {args.share[0]:g} to {args.share[1]:g}%")
+
+    # Spare flops near a block
+    flops = [check.centre(members["flop"]) for members in groups.values() if "flop" in members]
+    near_blocks = []
+    for prefix, wanted in args.flops or []:
+        members = [check.centre(name) for name in cells if name.startswith(prefix)]
+        if not members:
+            raise CheckError(f"no placed cell named {prefix}* in {args.def_file}")
+        x = sum(point[0] for point in members) / len(members)
+        y = sum(point[1] for point in members) / len(members)
+        found = sum(abs(fx - x) + abs(fy - y) <= args.reach for fx, fy in flops)
+        near_blocks.append((prefix, found, wanted, len(members), x, y))
+        if found < wanted:
+            problems.append(f"{found} spare flops lie within {args.reach:g} um of the centre of the {prefix}* cells, "
+                            f"fewer than {wanted}")
 
     # REPORT
     kind = "ECO layout" if check.eco else "base layout"
@@ -325,18 +357,24 @@ def spare_table(args, emit):
         emit(f"{group:<6} {x:9.2f} {y:9.2f}  {roles}")
     for name, driven in sorted(check.used.items()):
         emit(f"used {name} drives {describe(driven)}")
-    share = 100.0 * spares / len(cells)
-    emit(f"spares: {spares} of {len(cells)} placed standard cells ({share:.2f}%); not counted: "
+    emit(f"spares: {spares} of {len(cells)} placed standard cells ({share:.2f}%"
+         + (f", bounds {args.share[0]:g} to {args.share[1]:g}%" if args.share else "") + "); not counted: "
          f"{excluded['taps']} taps (CORE WELLTAP), {excluded['fillers']} fillers and "
          f"{excluded['decaps']} decaps (CORE SPACER), {unplaced} unplaced cells")
     emit(reach_line)
-    if outside:
-        emit(f"beyond the span of {args.beyond}: {outside_count} cells, not bounded, farthest "
-             f"{outside[0]:.2f} um from {outside[1]} to group {outside[2]}")
+    if strip_reach:
+        emit(f"reach in the strips beyond {args.strips}: {strip_count} cells, farthest {strip_reach[0]:.2f} um "
+             f"from {strip_reach[1]} to group {strip_reach[2]} (bound {args.reach:g} um)")
+    for prefix, found, wanted, count, x, y in near_blocks:
+        emit(f"flops near {prefix}*: {found} within {args.reach:g} um of the centre of its {count} cells, "
+             f"{x:.2f} um, {y:.2f} um (bound {wanted})")
     if problems:
         return problems
-    emit(f"PASS spares: {layout.design} {len(centres)} complete groups, {spares} spares ({share:.2f}% of "
+    others = "".join(f", {kinds[kind]} {kind} groups" for kind in ("strip", "flop") if kinds[kind])
+    emit(f"PASS spares: {layout.design} {len(centres)} complete groups{others}, {spares} spares ({share:.2f}% of "
          f"{len(cells)} placed cells), reach {reach[0]:.2f} um within {args.reach:g} um"
+         + (f", {strip_reach[0]:.2f} um in the strips" if strip_reach else "")
+         + "".join(f", {found} spare flops near {prefix}*" for prefix, found, *_ in near_blocks)
          + (f", {len(check.used)} used" if check.eco else ""))
     return []
 
@@ -348,9 +386,18 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="bound in um from any cell to a complete group")
     parser.add_argument("--layout", choices=("base", "eco"), default="base",
                         help="eco: spares with loaded outputs are used ones")
-    parser.add_argument("--beyond", help="a macro master: cells north, south or east of these macros' span are not bounded")
+    parser.add_argument("--strips", help="a macro master: cells north, south or east of these macros' span may be "
+                        "served by strip groups")
+    parser.add_argument("--share", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        help="bounds in percent on the spares' share of the placed cells")
+    parser.add_argument("--flops", nargs=2, action="append", metavar=("PREFIX", "COUNT"),
+                        help="COUNT spare flops must lie within the reach of the centre of the cells named PREFIX*")
     parser.add_argument("--report", help="file to write the report to as well")
     args = parser.parse_args()
+    if args.flops:
+        if not all(count.isdigit() for _, count in args.flops):
+            parser.error("--flops takes a name prefix and a whole number")
+        args.flops = [(prefix, int(count)) for prefix, count in args.flops]
 
     lines = []
 
