@@ -20,201 +20,412 @@ set spare_roles {
 }
 set spare_rows 3
 
+# Groups beyond the area that a level's complete groups serve stand among the
+# buffers of ports and scan pins, so they hold an inverter, a buffer and the
+# ties. They hold no flop, since spare flops at the unit's north and south
+# edges once moved its clock tree 13.1 ps off the tiles'.
+set strip_roles {inv buf0 tielo tiehi}
+set flop_roles {flop tielo}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # BINS
 # A bin's place is the mean of its cells' centres, so that it lies with the
-# logic and never over a macro. A port and a macro's clock pin count as
-# cells, since placement and the clock tree put buffers at them later. A
-# level may bound the area that the groups serve with a proc spare_area.
+# logic and never over a macro. Ports and macro pins count as cells, since
+# placement, repair and the clock tree put buffers at them later. A level may
+# bound the area that its complete groups serve with a proc spare_area, and
+# the bins beyond it get strip groups.
 set clock_net [[$block findBTerm clk] getNet]
 set bin [expr {round($spare_bin * $dbu)}]
-set bins {}
-set boxes {}
+set radius [expr {round($spare_radius * $dbu)}]
+
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Places of the bins over points, each as x, y and the number of points
+proc bin_places {points} {
+  set bins {}
+  foreach point $points {
+    lassign $point x y
+    set key [list [expr {$x / $::bin}] [expr {$y / $::bin}]]
+    if {[dict exists $bins $key]} {
+      lassign [dict get $bins $key] sum_x sum_y count
+      dict set bins $key [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+    } else {
+      dict set bins $key [list $x $y 1]
+    }
+  }
+  set places {}
+  dict for {key sums} $bins {
+    lassign $sums sum_x sum_y count
+    lappend places [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+  }
+  return $places
+}
+
+proc distance {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+# The edge of a box nearest to a point inside it, as the gap and the step
+# that leads out of the box
+proc nearest_edge {x y box} {
+  set edge {}
+  foreach {gap step_x step_y} [list [expr {$x - [$box xMin]}] -1 0 [expr {[$box xMax] - $x}] 1 0 \
+      [expr {$y - [$box yMin]}] 0 -1 [expr {[$box yMax] - $y}] 0 1] {
+    if {![llength $edge] || $gap < [lindex $edge 0]} {
+      set edge [list $gap $step_x $step_y]
+    }
+  }
+  return $edge
+}
+
+# A macro's pin counts just outside the macro's nearest edge, and only where
+# its net reaches a standard cell or a port, since pins that join two tiles
+# get no buffer. Pins beyond the served area are left out, because the
+# buffers there stand by the ports.
+proc with_cells {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set points {}
+set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
+    set outline [$inst getBBox]
+    lappend macros $outline
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq $clock_net} {
-        lappend boxes [$iterm getBBox]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || ![with_cells $net]} {
+        continue
+      }
+      lassign [box_centre [$iterm getBBox]] x y
+      lassign [nearest_edge $x $y $outline] gap step_x step_y
+      set point [list [expr {$x + $step_x * ($gap + $bin / 2)}] [expr {$y + $step_y * ($gap + $bin / 2)}]]
+      if {[info procs spare_area] eq "" || [spare_area {*}$point]} {
+        lappend points $point
       }
     }
   } elseif {[$master getType] eq "CORE" && [$inst isPlaced]} {
-    lappend boxes [$inst getBBox]
+    lappend points [box_centre [$inst getBBox]]
   }
 }
+
+# Placement put the buffers of the unit's west ports up to 13 um inside the
+# die's edge, beyond the margin that spare_radius leaves, so a port also
+# counts three bins inside its edge where no macro stands
+set die [$block getDieArea]
+set depth [expr {3 * $bin}]
 foreach port [$block getBTerms] {
-  if {[$port getSigType] eq "SIGNAL"} {
-    lappend boxes [$port getBBox]
+  if {[$port getSigType] ne "SIGNAL"} {
+    continue
   }
-}
-if {[info procs spare_area] ne ""} {
-  set boxes [lmap box $boxes {
-    if {![spare_area [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
-      continue
-    }
-    set box
-  }]
-}
-foreach box $boxes {
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
-  if {[dict exists $bins $key]} {
-    lassign [dict get $bins $key] sum_x sum_y count
-    dict set bins $key [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
-  } else {
-    dict set bins $key [list $x $y 1]
-  }
-}
-set places {}
-dict for {key sums} $bins {
-  lassign $sums sum_x sum_y count
-  lappend places [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-# COVER
-# Centres are taken from west to east. The westmost bin not yet within
-# spare_radius of a centre gets the centre within its reach that reaches the
-# most such bins, so a cell lies within spare_radius plus one bin of its
-# group's centre.
-set radius [expr {round($spare_radius * $dbu)}]
-set count [llength $places]
-for {set index 0} {$index < $count} {incr index} {
-  lassign [lindex $places $index] x y
-  set reached {}
-  for {set other 0} {$other < $count} {incr other} {
-    lassign [lindex $places $other] other_x other_y
-    if {abs($other_x - $x) + abs($other_y - $y) <= $radius} {
-      lappend reached $other
-    }
-  }
-  set reach($index) $reached
-}
-set open [dict create]
-for {set index 0} {$index < $count} {incr index} {
-  dict set open $index 1
-}
-set chosen {}
-while {[dict size $open]} {
-  set first {}
-  foreach index [dict keys $open] {
-    lassign [lindex $places $index] x y
-    if {![llength $first] || $x < [lindex $first 1] || ($x == [lindex $first 1] && $y < [lindex $first 2])} {
-      set first [list $index $x $y]
-    }
-  }
-  set best -1
-  set best_gain 0
-  foreach index $reach([lindex $first 0]) {
-    set gain 0
-    foreach other $reach($index) {
-      if {[dict exists $open $other]} {
-        incr gain
-      }
-    }
-    if {$gain > $best_gain} {
-      set best $index
-      set best_gain $gain
-    }
-  }
-  lappend chosen $best
-  foreach other $reach($best) {
-    dict unset open $other
-  }
-}
-
-# A centre whose bins all lie within reach of other centres is dropped
-foreach index $chosen {
-  foreach other $reach($index) {
-    incr reached_by($other)
-  }
-}
-set points {}
-foreach index [lreverse $chosen] {
-  set needed 0
-  foreach other $reach($index) {
-    if {$reached_by($other) == 1} {
-      set needed 1
+  lassign [box_centre [$port getBBox]] x y
+  lappend points [list $x $y]
+  lassign [nearest_edge $x $y $die] gap step_x step_y
+  set inner_x [expr {$x - $step_x * $depth}]
+  set inner_y [expr {$y - $step_y * $depth}]
+  set hidden 0
+  foreach box $macros {
+    if {$inner_x >= [$box xMin] && $inner_x <= [$box xMax] && $inner_y >= [$box yMin] && $inner_y <= [$box yMax]} {
+      set hidden 1
       break
     }
   }
-  if {$needed} {
-    lappend points [lindex $places $index]
+  if {!$hidden} {
+    lappend points [list $inner_x $inner_y]
+  }
+}
+
+set served {}
+set beyond {}
+foreach point $points {
+  if {[info procs spare_area] eq "" || [spare_area {*}$point]} {
+    lappend served $point
   } else {
-    foreach other $reach($index) {
-      incr reached_by($other) -1
-    }
+    lappend beyond $point
   }
 }
+set served_places [bin_places $served]
+set strip_places [bin_places $beyond]
 
-# A grid of rows, every other one shifted by half a column, can reach the
-# same bins with fewer centres where the cells fill a rectangle, as in a tile.
-# Each grid point moves onto the nearest bin, and the grid with the fewest
-# centres that still reaches every bin replaces the chosen set.
-proc nearest_place {x y} {
-  set found {}
-  set gap {}
-  foreach place $::places {
-    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-    if {![llength $gap] || $distance < $gap} {
-      set gap $distance
-      set found $place
+# COVER
+# A sweep takes the bins in order along a direction. The first bin that no
+# centre reaches yet gets the centre within spare_radius of it that reaches
+# the most such bins, so a cell lies within spare_radius plus one bin of its
+# group's centre. Eight directions are swept, then the same with the order
+# shuffled by up to seven bins, and the sweep with the fewest centres is
+# kept. Centres are not steered to sparse bins, which at the unit drew groups
+# to the die's edges and left a cell 40.3 um from its group.
+proc cover {places} {
+  set count [llength $places]
+  set reaches {}
+  foreach place $places {
+    set reached {}
+    set index 0
+    foreach other $places {
+      if {[distance $place $other] <= $::radius} {
+        lappend reached $index
+      }
+      incr index
+    }
+    lappend reaches $reached
+  }
+
+  # The shuffles repeat from run to run
+  expr {srand(1)}
+  set directions {{1 0} {1 1} {0 1} {-1 1} {-1 0} {-1 -1} {0 -1} {1 -1}}
+  set best {}
+  for {set sweep 0} {$sweep < 64} {incr sweep} {
+    lassign [lindex $directions [expr {$sweep % 8}]] along_x along_y
+    set shuffle [expr {$sweep / 8 * $::bin}]
+    set keys {}
+    set index 0
+    foreach place $places {
+      lappend keys [list $index [expr {$along_x * [lindex $place 0] + $along_y * [lindex $place 1] + $shuffle * rand()}]]
+      incr index
+    }
+    set gains [lmap reached $reaches {llength $reached}]
+    set open [lrepeat $count 1]
+    set chosen {}
+    foreach key [lsort -real -index 1 $keys] {
+      set first [lindex $key 0]
+      if {![lindex $open $first]} {
+        continue
+      }
+      set pick -1
+      foreach index [lindex $reaches $first] {
+        set gain [lindex $gains $index]
+        if {$pick < 0 || $gain > $pick_gain} {
+          set pick $index
+          set pick_gain $gain
+        }
+      }
+      lappend chosen $pick
+      foreach index [lindex $reaches $pick] {
+        if {[lindex $open $index]} {
+          lset open $index 0
+          foreach other [lindex $reaches $index] {
+            lset gains $other [expr {[lindex $gains $other] - 1}]
+          }
+        }
+      }
+    }
+    set chosen [trim $chosen $places $reaches]
+    if {![llength $best] || [llength $chosen] < [llength $best]} {
+      set best $chosen
     }
   }
-  return $found
+  lmap index [settle $best $places $reaches] {lindex $places $index}
 }
 
-proc reaches_all {centres} {
-  foreach place $::places {
-    lassign $place x y
-    set reached 0
-    foreach centre $centres {
-      if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $::radius} {
-        set reached 1
+# How many centres reach each bin
+proc coverage {chosen reaches} {
+  set covered [lrepeat [llength $reaches] 0]
+  foreach centre $chosen {
+    foreach index [lindex $reaches $centre] {
+      lset covered $index [expr {[lindex $covered $index] + 1}]
+    }
+  }
+  return $covered
+}
+
+# A centre whose bins all lie within reach of other centres is dropped, the
+# latest first. Then two centres are replaced by one wherever a single bin
+# reaches every bin that only those two reach.
+proc trim {chosen places reaches} {
+  set covered [coverage $chosen $reaches]
+  foreach centre [lreverse $chosen] {
+    set needed 0
+    foreach index [lindex $reaches $centre] {
+      if {[lindex $covered $index] == 1} {
+        set needed 1
         break
       }
     }
-    if {!$reached} {
-      return 0
+    if {!$needed} {
+      set chosen [lsearch -all -inline -not -exact $chosen $centre]
+      foreach index [lindex $reaches $centre] {
+        lset covered $index [expr {[lindex $covered $index] - 1}]
+      }
     }
   }
-  return 1
-}
 
-set xs [lmap place $places {lindex $place 0}]
-set ys [lmap place $places {lindex $place 1}]
-set x_low [tcl::mathfunc::min {*}$xs]
-set x_high [tcl::mathfunc::max {*}$xs]
-set y_low [tcl::mathfunc::min {*}$ys]
-set y_high [tcl::mathfunc::max {*}$ys]
-set width [expr {$x_high - $x_low}]
-set height [expr {$y_high - $y_low}]
-for {set rows 1} {$rows <= int(ceil(2.0 * $height / $radius)) + 1} {incr rows} {
-  for {set columns 1} {$columns <= int(ceil(2.0 * $width / $radius)) + 1} {incr columns} {
-    foreach shifted {0 1} {
-      set size [expr {$rows * $columns + ($shifted ? $rows / 2 : 0)}]
-      if {$size >= [llength $points]} {
-        continue
-      }
-      set pitch_x [expr {$width / double($columns)}]
-      set pitch_y [expr {$height / double($rows)}]
-      set grid {}
-      for {set row 0} {$row < $rows} {incr row} {
-        set odd [expr {$shifted && $row % 2}]
-        for {set column 0} {$column < $columns + $odd} {incr column} {
-          set x [expr {$x_low + $pitch_x * ($column + 0.5) - ($odd ? $pitch_x / 2 : 0)}]
-          set x [expr {min(max($x, $x_low), $x_high)}]
-          set y [expr {$y_low + $pitch_y * ($row + 0.5)}]
-          lappend grid [nearest_place $x $y]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    foreach first $chosen {
+      foreach second $chosen {
+        if {$second <= $first || [distance [lindex $places $first] [lindex $places $second]] > 4 * $::radius} {
+          continue
         }
+        set marks [dict create]
+        foreach index [concat [lindex $reaches $first] [lindex $reaches $second]] {
+          dict incr marks $index
+        }
+        set needed {}
+        dict for {index mark} $marks {
+          if {[lindex $covered $index] == $mark} {
+            lappend needed $index
+          }
+        }
+        set pick [expr {[llength $needed] ? -1 : $first}]
+        foreach candidate [expr {[llength $needed] ? [lindex $reaches [lindex $needed 0]] : {}}] {
+          set place [lindex $places $candidate]
+          set fits 1
+          foreach index $needed {
+            if {[distance $place [lindex $places $index]] > $::radius} {
+              set fits 0
+              break
+            }
+          }
+          if {$fits} {
+            set pick $candidate
+            break
+          }
+        }
+        if {$pick < 0} {
+          continue
+        }
+        set chosen [concat [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $chosen $first] $second] $pick]
+        set covered [coverage $chosen $reaches]
+        set merged 1
+        break
       }
-      if {[reaches_all $grid]} {
-        set points [lsort -unique $grid]
+      if {$merged} {
+        break
       }
     }
+  }
+  return $chosen
+}
+
+# Each centre moves to the bin that still reaches the bins that only it
+# reaches and lies nearest, at worst, to the bins nearer to it than to any
+# other centre, so a group stands amid its bins and not at their edge
+proc settle {chosen places reaches} {
+  foreach centre $chosen {
+    set covered [coverage $chosen $reaches]
+    set own {}
+    foreach index [lindex $reaches $centre] {
+      if {[lindex $covered $index] == 1} {
+        lappend own $index
+      }
+    }
+    set served {}
+    set index 0
+    foreach place $places {
+      set nearest {}
+      foreach other $chosen {
+        set gap [distance $place [lindex $places $other]]
+        if {![llength $nearest] || $gap < [lindex $nearest 0]} {
+          set nearest [list $gap $other]
+        }
+      }
+      if {[lindex $nearest 1] == $centre} {
+        lappend served $index
+      }
+      incr index
+    }
+    set pick $centre
+    set pick_worst {}
+    foreach candidate [expr {[llength $own] ? [lindex $reaches [lindex $own 0]] : [list $centre]}] {
+      if {$candidate != $centre && $candidate in $chosen} {
+        continue
+      }
+      set place [lindex $places $candidate]
+      set fits 1
+      foreach index $own {
+        if {[distance $place [lindex $places $index]] > $::radius} {
+          set fits 0
+          break
+        }
+      }
+      if {!$fits} {
+        continue
+      }
+      set worst 0
+      foreach index $served {
+        set worst [expr {max($worst, [distance $place [lindex $places $index]])}]
+      }
+      if {![llength $pick_worst] || $worst < $pick_worst} {
+        set pick $candidate
+        set pick_worst $worst
+      }
+    }
+    set chosen [lreplace $chosen [lsearch -exact $chosen $centre] [lsearch -exact $chosen $centre] $pick]
+  }
+  return $chosen
+}
+
+set full_points [cover $served_places]
+set strip_points [expr {[llength $strip_places] ? [cover $strip_places] : {}}]
+
+# FLOP GROUPS
+# Changes at the unit's front end have added several registers at once, so
+# eight spare flops must lie within spare_radius of the centre of its
+# registers. A group holds one spare of each role, so each extra flop is a
+# group of its own with the tie of its D. They go one to a bin on the bins
+# within a third of spare_radius of the centre, so that most of the block
+# lies within reach of them, those with the fewest cells within two bins
+# first.
+set flop_blocks {lrf_unit {u_front_end. 8}}
+set flop_points {}
+if {[dict exists $flop_blocks [$block getName]]} {
+  lassign [dict get $flop_blocks [$block getName]] prefix wanted
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] findMTerm SI] ne "NULL"} {
+      lassign [box_centre [$inst getBBox]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr registers
+    }
+  }
+  if {!$registers} {
+    fail "no registers named $prefix* to give spare flops"
+  }
+  set middle [list [expr {$sum_x / $registers}] [expr {$sum_y / $registers}]]
+  set found 0
+  foreach point $full_points {
+    if {[distance $point $middle] <= $radius} {
+      incr found
+    }
+  }
+  set candidates {}
+  foreach place $served_places {
+    if {[distance $place $middle] <= $radius / 3} {
+      set crowd 0
+      foreach other $served_places {
+        if {[distance $place $other] <= 2 * $bin} {
+          incr crowd [lindex $other 2]
+        }
+      }
+      lappend candidates [lreplace $place 2 2 $crowd]
+    }
+  }
+  set candidates [lsort -integer -index 2 $candidates]
+  while {$found < $wanted} {
+    if {![llength $candidates]} {
+      fail "no room for [expr {$wanted - $found}] more spare flops near $prefix*"
+    }
+    set candidates [lassign $candidates place]
+    lappend flop_points $place
+    incr found
   }
 }
 
@@ -325,38 +536,46 @@ proc place_group {cells x y} {
 # builder.
 set enable_net [[$block findBTerm scan_en] getNet]
 set group 0
-foreach point $points {
-  lassign $point x y
-  set prefix [format "spare_g%02d" $group]
-  set tie [odb::dbNet_create $block ${prefix}_tie]
-  set cells {}
-  foreach {role name} $spare_roles {
-    set master [$db findMaster $name]
-    if {$master eq "NULL"} {
-      fail "no master $name for spare role $role"
+foreach {roles points} [list [dict keys $spare_roles] $full_points $strip_roles $strip_points $flop_roles $flop_points] {
+  foreach point $points {
+    lassign $point x y
+    # The checks read the group number as two digits
+    if {$group > 99} {
+      fail "over 100 spare groups"
     }
-    set inst [odb::dbInst_create $block $master ${prefix}_$role]
-    lappend cells $inst
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal]} {
-        switch -- $pin {
-          CLK { $iterm connect $clock_net }
-          SE { $iterm connect $enable_net }
-          SI {}
-          default { $iterm connect $tie }
+    set prefix [format "spare_g%02d" $group]
+    set tie [odb::dbNet_create $block ${prefix}_tie]
+    set cells {}
+    foreach role $roles {
+      set name [dict get $spare_roles $role]
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} {
+        fail "no master $name for spare role $role"
+      }
+      set inst [odb::dbInst_create $block $master ${prefix}_$role]
+      lappend cells $inst
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+          switch -- $pin {
+            CLK { $iterm connect $clock_net }
+            SE { $iterm connect $enable_net }
+            SI {}
+            default { $iterm connect $tie }
+          }
+        } elseif {$role eq "tielo" && [$iterm isOutputSignal]} {
+          $iterm connect $tie
         }
-      } elseif {$role eq "tielo" && [$iterm isOutputSignal]} {
-        $iterm connect $tie
+      }
+      if {$role ne "flop"} {
+        $inst setDoNotTouch 1
       }
     }
-    if {$role ne "flop"} {
-      $inst setDoNotTouch 1
-    }
-  }
-  $tie setDoNotTouch 1
+    $tie setDoNotTouch 1
 
-  place_group $cells $x $y
-  incr group
+    place_group $cells $x $y
+    incr group
+  }
 }
-puts "spares: $group groups of [expr {[llength $spare_roles] / 2}] cells"
+puts "spares: [llength $full_points] complete groups, [llength $strip_points] strip groups and\
+  [llength $flop_points] flop groups"
