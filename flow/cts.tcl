@@ -27,6 +27,9 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_stage
+if {[info exists clock_buffer_padding]} {
+  set_placement_padding -masters [get_lib_cells $clock_buffers] -left $clock_buffer_padding -right $clock_buffer_padding
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

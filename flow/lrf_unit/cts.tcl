@@ -19,6 +19,7 @@ set clock_skew_limit 30     ;# ps, tree and routing reserve
 set balance_limit 15        ;# ps between the tiles' registers and the top's
 set tap_buffer BUFx8_ASAP7_75t_L
 set clock_cells_kept 1      ;# the taps stay as placed
+set clock_buffer_padding 1  ;# sites
 
 # The SRAMs are clocked ahead of the flops, which takes part of the 50 ps of
 # hold that their inputs need. Their inputs had 180 ps of setup to spare.
