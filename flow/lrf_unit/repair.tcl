@@ -1,8 +1,8 @@
 # REPAIR MARGINS
 # Setup keeps 10 ps for the wires still to come, hold 5 ps. The routed
-# repair aims at 35 ps of setup, which keeps the unit within 5 ps of the
-# setup slack of release 1.0, and 9 ps of hold, since the finished layout
-# read the tiles' pt_in pins 4 ps worse than the repair's own extraction.
+# repair aims at 35 ps of setup, more than the unit reaches, so that it works
+# every path it can, and 9 ps of hold, since the finished layout read the
+# tiles' pt_in pins 4 ps worse than the repair's own extraction.
 set setup_margin 10
 set hold_margin 5
 set routed_setup_margin 35
