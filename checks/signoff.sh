@@ -74,8 +74,8 @@ if [[ $flags == *--record* ]]; then
   step eco_change_record make eco-change-record
 fi
 
-# The stage on release 1.3's error causes with the patch's forcing off, which
-# must stop at the proof
+# The stage on a written change of the unit with the patch's forcing off,
+# which must stop at the proof
 step eco_force_off make THREADS=5 check-eco-force-off
 
 # HAND-OFF
@@ -104,7 +104,7 @@ step handoff make THREADS=5 handoff
   echo "lrf_unit-error_causes:"
   grep -h -E "^(PASS|FAIL) IR shares|^flat timing|^(PASS|FAIL) hold buffers" "$log/eco_change_after.log" 2> /dev/null
   grep -h -E "^(PASS|FAIL) spares" "$log/eco_change_checks.log" 2> /dev/null
-  grep -h "^caught the error causes\|^FAIL ECO forcing" "$log/eco_force_off.log"
+  grep -h "^caught the walk flag\|^FAIL ECO forcing" "$log/eco_force_off.log"
   echo "steps: ${passed} passed, ${failed} failed"
 } > "$log/record.txt" 2>&1
 cat "$log/record.txt"

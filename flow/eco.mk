@@ -261,15 +261,15 @@ check-eco-hold-faults:
 	@echo "caught the last round's misses: $$(grep -m1 FLOW-ERROR $(CHECKS_OUT)/eco_hold/round_$(ECO_LAST_ROUND).log | cut -c1-160)"
 
 # FORCING OFF
-# Release 1.3's error causes on the finished unit, with the patch found on
-# random patterns alone, must stop the stage at the proof with the proof's
-# own message, after a patch that passed its self-check and before anything
-# is routed. The changed RTL is synthesized in a copy of the tracked files,
-# beside a copy of this build's tile.
-ECO_FORCE_COPY = $(BUILD_ROOT)/eco/causes
+# The written change of the unit in tests/cases/eco_force reads a state that
+# random patterns never give. With the patch's forcing off, it must stop the
+# stage at the proof with a difference, after a patch that passed its
+# self-check and before anything is routed. The changed RTL is synthesized in
+# a copy of the tracked files, beside a copy of this build's tile.
+ECO_FORCE_PATCH = tests/cases/eco_force/walk_empty.patch
+ECO_FORCE_COPY = $(BUILD_ROOT)/eco/walk_empty
 ECO_FORCE_DIR = $(BUILD_ROOT)/checks/eco_force/off
 ECO_FORCE_BASE ?= $(BUILD_ROOT)/lrf_unit
-ECO_FORCE_REACH = $(ECO_CHANGE_REACH)
 # The forcing of the checked run. The unit's own setting there must fail the
 # check, since the stage then passes the proof.
 ECO_FORCE_CHECKED =
@@ -280,21 +280,21 @@ check-eco-force-off:
 	@test -f $(BUILD_ROOT)/lrf_tile/6_final.odb || { echo "FAIL ECO forcing: no finished tile in $(BUILD_ROOT)"; exit 1; }
 	rm -rf $(ECO_FORCE_COPY) $(ECO_FORCE_DIR) && mkdir -p $(ECO_FORCE_COPY)/build $(dir $(ECO_FORCE_DIR))
 	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_FORCE_COPY)
-	patch -d $(ECO_FORCE_COPY) -p1 --batch --fuzz=0 --no-backup-if-mismatch < eco/$(ECO_CHANGE)/rtl.patch
+	patch -d $(ECO_FORCE_COPY) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_FORCE_PATCH)
 	cp -r $(BUILD_ROOT)/lrf_tile $(ECO_FORCE_COPY)/build/
 	$(MAKE) --no-print-directory -C $(ECO_FORCE_COPY) THREADS=$(THREADS) BUILD_ROOT=build LEVEL=lrf_unit synth \
 	  > $(ECO_FORCE_COPY).synth.log 2>&1 || { tail -5 $(ECO_FORCE_COPY).synth.log; exit 1; }
 	@start=$$SECONDS; log=$(ECO_FORCE_DIR).log; \
 	if $(MAKE) --no-print-directory LEVEL=lrf_unit THREADS=$(THREADS) metal-eco ECO_FORCE_lrf_unit="$(ECO_FORCE_CHECKED)" \
-	  ECO_REACH_lrf_unit=$(ECO_FORCE_REACH) ECO_BASE_DIR=$(ECO_FORCE_BASE) \
-	  ECO_NEW=$(ECO_FORCE_COPY)/build/lrf_unit/1_synth.v ECO_DIR=$(ECO_FORCE_DIR) > $$log 2>&1; then \
-	  echo "FAIL ECO forcing: the stage passed the error causes"; exit 1; fi; \
+	  ECO_BASE_DIR=$(ECO_FORCE_BASE) ECO_NEW=$(ECO_FORCE_COPY)/build/lrf_unit/1_synth.v ECO_DIR=$(ECO_FORCE_DIR) \
+	  > $$log 2>&1; then \
+	  echo "FAIL ECO forcing: the stage passed the walk flag"; exit 1; fi; \
 	grep -q '^PASS eco patch' $$log || { echo "FAIL ECO forcing: the stage stopped before the proof"; tail -5 $$log; exit 1; }; \
 	grep -qF 'FAIL metal ECO proof: the edited netlist differs from the new netlist' $$log || \
 	  { echo "FAIL ECO forcing: the stage stopped for another reason"; tail -5 $$log; exit 1; }; \
 	test ! -e $(ECO_FORCE_DIR)/6_final.def || { echo "FAIL ECO forcing: the stage routed before it stopped"; exit 1; }; \
 	grep -m1 '^PASS eco patch' $$log; \
-	echo "caught the error causes $(if $(ECO_FORCE_CHECKED),forced $(ECO_FORCE_CHECKED),without forcing): $$(grep -m1 '^FAIL metal ECO proof' $$log), stage $$((SECONDS - start)) s"
+	echo "caught the walk flag $(if $(ECO_FORCE_CHECKED),forced $(ECO_FORCE_CHECKED),without forcing): $$(grep -m1 '^FAIL metal ECO proof' $$log), stage $$((SECONDS - start)) s"
 
 # The change's model tests and bench in a copy of its own, for CI
 ECO_FUNCTION_COPY = $(BUILD_ROOT)/eco/$(ECO_CHANGE)_function
