@@ -171,16 +171,14 @@ handoff_files = 6_final.gds:$(TOP).gds:gds views/$(TOP).lef:$(TOP).lef:views 6_f
   6_final_ss.spef:$(TOP)_ss.spef:final 6_final_ff.spef:$(TOP)_ff.spef:final
 
 .PHONY: handoff handoff-level handoff-files
-# Release 1.3 takes the base tile and the unit after its metal-only ECO
 handoff:
 	$(MAKE) LEVEL=lrf_tile handoff-level
-	$(MAKE) LEVEL=lrf_unit handoff-eco
+	$(MAKE) LEVEL=lrf_unit handoff-level
 	@cat $(BUILD_ROOT)/handoff/*/manifest.txt
 
 handoff-level: gds views
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) handoff-files
 
-HANDOFF_STAGE ?=
 handoff-files:
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_pnr,flow/handoff_sdc.tcl) > $(OUT)/logs/handoff_sdc.log 2>&1 || \
@@ -190,7 +188,7 @@ handoff-files:
 	  for entry in $(handoff_files); do \
 	    IFS=: read -r file name stage <<< "$$entry"; \
 	    cp $(OUT)/$$file $(HANDOFF_DIR)/$$name; \
-	    echo "$$name $(if $(HANDOFF_STAGE),$(HANDOFF_STAGE),$$stage) $$commit $$(sha256sum < $(HANDOFF_DIR)/$$name | cut -c1-16)"; \
+	    echo "$$name $$stage $$commit $$(sha256sum < $(HANDOFF_DIR)/$$name | cut -c1-16)"; \
 	  done; \
 	  for mode in func shift; do \
 	    echo "$(TOP)_$$mode.sdc handoff $$commit $$(sha256sum < $(HANDOFF_DIR)/$(TOP)_$$mode.sdc | cut -c1-16)"; \
@@ -221,9 +219,9 @@ ECO_LAST_ROUND = 3
 ECO_KEEP_WIRING ?= 1
 
 # The hold margin of the ECO's own ends, where it is not the routed repair's.
-# On release 1.3's change, imp_valid into a new register read +9 ps here,
-# +4.7 ps at sign-off and -1.1 ps in flat timing, so the unit's ends are
-# padded to 16 ps.
+# The unit's ends are padded to 16 ps at FF because flat timing with the
+# tiles has read an import path into a new register about 10 ps below the
+# stage's own figure.
 ECO_HOLD_MARGIN_lrf_unit = 16
 
 define eco_round

@@ -28,9 +28,6 @@ step spares_faults make check-spares-faults
 step eco_patch make check-eco-patch
 step eco_copy_faults make eco-copy-faults
 
-# Release 1.3's change: its model tests and bench in a copy with its patches
-step change_function make eco-change-function ECO_CHANGE_JOBS=3
-
 # FUNCTION
 # Both levels' benches, mutants and coverage run side by side with the flow
 signoff_step ci_tile_function signoff/lrf_tile.toml --only lock,design,bench,mutants,coverage -j 3 > "$log/tile_function.out" 2>&1 &

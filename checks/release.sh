@@ -17,16 +17,10 @@ release_level() {
 
 step layouts make LEVEL=lrf_unit THREADS=5 gds views
 step lrf_tile_release release_level lrf_tile 8
-# The unit and its ECO are judged side by side
-make eco-change-release ECO_CHANGE_JOBS=7 > "$log/eco_change_release.log" 2>&1 &
-eco_change=$!
-step lrf_unit_release release_level lrf_unit 7
-step eco_change_release wait $eco_change
-cat "$log/eco_change_release.log" | tail -5
+step lrf_unit_release release_level lrf_unit 8
 for level in lrf_tile lrf_unit; do
   grep -h "^SIGNOFF" "$log/${level}_release.log" || echo "$level: no verdict"
 done
-grep -h "^SIGNOFF" build/eco/error_causes/build/logs/release.log || echo "lrf_unit-error_causes: no verdict"
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -34,13 +34,6 @@ step lrf_tile_signoff signoff_level lrf_tile 8
 
 # UNIT
 step lrf_unit_layout timed lrf_unit_layout make LEVEL=lrf_unit THREADS=5 gds views
-
-# RELEASE 1.3 CHANGE
-# The metal-only ECO starts from the finished unit and runs beside the unit's
-# own sign-off and checks
-bash checks/eco_change.sh "$log" "$flags" > "$log/eco_change.log" 2>&1 &
-eco_change=$!
-
 step lrf_unit_signoff signoff_level lrf_unit 8
 
 # OWN CHECKS
@@ -63,17 +56,6 @@ step eco_route_faults make LEVEL=lrf_tile THREADS=5 check-eco-faults
 step eco_apply_faults make LEVEL=lrf_tile THREADS=5 check-eco-apply-faults
 step eco_hold_faults make LEVEL=lrf_tile THREADS=5 check-eco-hold-faults
 
-# The change's steps count with the rest, and its figures join the run table
-# once the levels' recorded runs have ended
-wait $eco_change
-cat "$log/eco_change.log"
-read -r eco_passed eco_failed < "$log/eco_change.counts" || { eco_passed=0; eco_failed=1; }
-passed=$((passed + eco_passed))
-failed=$((failed + eco_failed))
-if [[ $flags == *--record* ]]; then
-  step eco_change_record make eco-change-record
-fi
-
 # The stage on a written change of the unit with the patch's forcing off,
 # which must stop at the proof
 step eco_force_off make THREADS=5 check-eco-force-off
@@ -88,22 +70,17 @@ step handoff make THREADS=5 handoff
   echo "duration: $(((SECONDS - start) / 60)) min"
   echo "sign-off flags: $flags"
   for name in lrf_tile_layout lrf_tile_signoff lrf_unit_layout lrf_unit_signoff lrf_tile_floorplan \
-    lrf_tile_checks lrf_unit_floorplan lrf_unit_checks flat_timing eco_change_layout eco_change_signoff; do
+    lrf_tile_checks lrf_unit_floorplan lrf_unit_checks flat_timing; do
     peak=$(tail -n 1 "$log/$name.peak_kb" 2> /dev/null)
     echo "peak memory, $name: $([[ $peak =~ ^[0-9]+$ ]] && echo "$((peak / 1024)) MB" || echo "not read")"
   done
   for level in lrf_tile lrf_unit; do
     grep -h -E "^SIGNOFF|^figures|^  [a-z]" "$log/${level}_signoff.log" 2> /dev/null || echo "$level: no verdict"
   done
-  grep -h -E "^SIGNOFF|^figures|^  [a-z]" build/eco/error_causes/build/logs/signoff.log 2> /dev/null || \
-    echo "lrf_unit-error_causes: no verdict"
   grep -h -E "^(PASS|FAIL) IR shares" "$log/ir_shares.log"
   grep -h "^flat timing" "$log/flat_timing.log"
   grep -h "^PASS hold buffers\|^FAIL hold buffers" "$log"/lrf_*_hold_buffers.log
   grep -h "^PASS spares\|^FAIL spares" "$log"/lrf_*_spares.log
-  echo "lrf_unit-error_causes:"
-  grep -h -E "^(PASS|FAIL) IR shares|^flat timing|^(PASS|FAIL) hold buffers" "$log/eco_change_after.log" 2> /dev/null
-  grep -h -E "^(PASS|FAIL) spares" "$log/eco_change_checks.log" 2> /dev/null
   grep -h "^caught the walk flag\|^FAIL ECO forcing" "$log/eco_force_off.log"
   echo "steps: ${passed} passed, ${failed} failed"
 } > "$log/record.txt" 2>&1

@@ -3,7 +3,6 @@
 # configurations, in tests/cases/eco/TRIAL. make eco-copy TRIAL=NAME tries it
 # in a copy of the tracked files under build/eco/NAME, which has a build
 # folder of its own, so the working tree and its build are never touched.
-# A released change (eco/NAME) is copied the same way, with ECO_SOURCE set.
 TRIAL ?=
 ECO_SOURCE ?= tests/cases/eco/$(TRIAL)
 ECO_COPY = $(BUILD_ROOT)/eco/$(TRIAL)
@@ -137,100 +136,6 @@ check-eco-apply-faults:
 	  echo "caught $$edits: $$(grep -m1 'FLOW-ERROR' $$log)"; \
 	done < $(ECO_APPLY_CASES)/faults.txt
 
-# RELEASED CHANGE
-# Release 1.3's error causes, made in metal on the finished unit of this
-# build. The change's copy is build/eco/error_causes, with the ECO's layout in
-# its build/ECO. The tile and the unit of this build are its base and stay
-# as they are.
-ECO_CHANGE = error_causes
-ECO_CHANGE_COPY = $(BUILD_ROOT)/eco/$(ECO_CHANGE)
-ECO_CHANGE_NAME = lrf_unit-$(ECO_CHANGE)
-ECO_CHANGE_MAKE = $(MAKE) --no-print-directory -C $(ECO_CHANGE_COPY) THREADS=$(THREADS) BUILD_ROOT=build LEVEL=lrf_unit
-ECO_CHANGE_JOBS ?= 6
-# The change adds eight registers at the front end, at the west edge, where
-# only four spare flops lie within the unit's 40 um; the farthest taken is
-# 73 um away
-ECO_CHANGE_REACH = 80
-ECO_CHANGE_LOG = $(ECO_CHANGE_COPY)/build/logs
-
-.PHONY: eco-change eco-change-layout eco-change-checks eco-change-signoff eco-change-after eco-change-record \
-  eco-change-release
-eco-change: eco-change-layout eco-change-checks eco-change-signoff eco-change-after
-
-eco-change-layout:
-	@for file in lrf_tile/6_final.odb lrf_unit/6_final.odb signoff/lrf_tile/report.json; do \
-	  test -f $(BUILD_ROOT)/$$file || { echo "FAIL eco change: no $(BUILD_ROOT)/$$file"; exit 1; }; done
-	$(MAKE) --no-print-directory eco-copy TRIAL=$(ECO_CHANGE) ECO_SOURCE=eco/$(ECO_CHANGE)
-	mkdir -p $(ECO_CHANGE_COPY)/build/base $(ECO_CHANGE_COPY)/build/signoff $(ECO_CHANGE_LOG)
-	cp -r $(BUILD_ROOT)/lrf_tile $(BUILD_ROOT)/lrf_unit $(ECO_CHANGE_COPY)/build/base/
-	cp -r $(BUILD_ROOT)/lrf_tile $(ECO_CHANGE_COPY)/build/
-	cp -r $(BUILD_ROOT)/signoff/lrf_tile $(ECO_CHANGE_COPY)/build/signoff/
-	$(ECO_CHANGE_MAKE) synth
-	$(ECO_CHANGE_MAKE) metal-eco ECO_BASE_DIR=build/base/lrf_unit ECO_NEW=build/lrf_unit/1_synth.v ECO_DIR=build/ECO \
-	  ECO_REACH_lrf_unit=$(ECO_CHANGE_REACH)
-# Every layer that the configuration freezes must be one that the ECO held
-	python3 -c 'import re, sys; held = set(re.findall(r"\w+", open(sys.argv[1]).read())); \
-	  frozen = set(re.findall(r"\w+", re.search(r"^layers = (.*)$$", open(sys.argv[2]).read(), re.M).group(1))); \
-	  print("held by the ECO:", " ".join(sorted(held))); \
-	  sys.exit("FAIL eco change: the ECO changed " + " ".join(sorted(frozen - held)) if frozen - held else 0)' \
-	  $(ECO_CHANGE_COPY)/build/ECO/held_layers.txt eco/$(ECO_CHANGE)/$(ECO_CHANGE).toml
-
-# The project's own checks of the ECO's netlist and layout, and of the
-# changed RTL's latencies and known outputs
-eco-change-checks:
-	@for file in 6_final.gds 6_final.v views/lrf_tile.lef views/lrf_tile_ss.lib views/lrf_tile_tt.lib views/lrf_tile_ff.lib; do \
-	  cmp -s $(BUILD_ROOT)/lrf_tile/$$file $(ECO_CHANGE_COPY)/build/lrf_tile/$$file || \
-	    { echo "FAIL eco change: the tile's $$file differs from the base"; exit 1; }; \
-	  echo "tile $$file as the base: $$(sha256sum < $(BUILD_ROOT)/lrf_tile/$$file | cut -c1-16)"; done
-	$(ECO_CHANGE_MAKE) check-scan LEVEL_NETLIST=build/ECO/6_final.v BLOCK_NETLISTS=build/base/lrf_tile/6_final.v
-	$(ECO_CHANGE_MAKE) check-spares SPARES_DEF=build/ECO/6_final.def SPARES_LAYOUT=eco OUT=build/ECO
-	$(ECO_CHANGE_MAKE) check-slvt LEVEL_NETLIST=build/ECO/6_final.v BLOCK_NETLISTS=build/base/lrf_tile/6_final.v
-	$(ECO_CHANGE_MAKE) check-latency
-	$(ECO_CHANGE_MAKE) check-known
-
-# The verdict must be PASS
-eco-change-signoff:
-	cd $(ECO_CHANGE_COPY) && signoff run signoff/$(ECO_CHANGE).toml -j $(ECO_CHANGE_JOBS) \
-	  --out build/signoff/$(ECO_CHANGE_NAME) $(ECO_RECORD) > build/logs/signoff.log 2>&1 || true
-	tail -3 $(ECO_CHANGE_LOG)/signoff.log
-	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-	  $(ECO_CHANGE_COPY)/build/signoff/$(ECO_CHANGE_NAME)/report.json
-
-# Checks that read the ECO's sign-off run
-eco-change-after:
-	cd $(ECO_CHANGE_COPY) && python3 checks/hold_buffers.py --netlist build/ECO/6_final.v --top lrf_unit \
-	  --power build/signoff/$(ECO_CHANGE_NAME)/power/instances.tsv --report build/ECO/reports/hold_buffers.txt
-	python3 checks/ir_shares.py --tile $(BUILD_ROOT)/signoff/lrf_tile/report.json \
-	  --unit $(ECO_CHANGE_COPY)/build/signoff/$(ECO_CHANGE_NAME)/report.json
-	$(ECO_CHANGE_MAKE) check-flat FLAT_TILE_BUILD=build/lrf_tile FLAT_UNIT_BUILD=build/ECO
-
-# Run once the levels' own recorded runs have ended, which write the same table
-eco-change-record:
-	python3 -c 'import csv, sys; \
-	  take = lambda path: list(csv.reader(open(path))); name = sys.argv[3]; \
-	  ours = [row for row in take(sys.argv[1]) if row[0] != name]; \
-	  theirs = [row for row in take(sys.argv[2]) if row[0] == name]; \
-	  sys.exit("FAIL eco change: no recorded figures of " + name) if not theirs else None; \
-	  csv.writer(open(sys.argv[1], "w", newline=""), lineterminator="\n").writerows(ours + theirs); \
-	  print(len(theirs), "figures of", name, "recorded")' \
-	  runs/signoff.csv $(ECO_CHANGE_COPY)/runs/signoff.csv $(ECO_CHANGE_NAME)
-
-# The release bars on the ECO made by make signoff, against the figures that
-# this project's run table holds
-eco-change-release:
-	@test -f $(ECO_CHANGE_COPY)/build/ECO/6_final.def || { echo "FAIL eco change: no ECO layout in $(ECO_CHANGE_COPY)"; exit 1; }
-	cp runs/signoff.csv $(ECO_CHANGE_COPY)/runs/signoff.csv
-	cd $(ECO_CHANGE_COPY) && signoff run signoff/$(ECO_CHANGE).toml -j $(ECO_CHANGE_JOBS) --release \
-	  --out build/signoff/$(ECO_CHANGE_NAME).release > build/logs/release.log 2>&1 || true
-	tail -3 $(ECO_CHANGE_LOG)/release.log
-	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-	  $(ECO_CHANGE_COPY)/build/signoff/$(ECO_CHANGE_NAME).release/report.json
-
-.PHONY: handoff-eco
-handoff-eco:
-	test -f $(ECO_CHANGE_COPY)/build/ECO/6_final.odb || $(MAKE) --no-print-directory eco-change-layout
-	$(MAKE) --no-print-directory LEVEL=lrf_unit handoff-files STAGE_DIR=$(ECO_CHANGE_COPY)/build/ECO HANDOFF_STAGE=eco
-
 # On the finished tile with a hold uncertainty of 120 ps, the first round
 # must pad the port, the clock gate enables and the register D that the
 # listed nets reach, and its edits must apply to the base. The last round
@@ -295,23 +200,3 @@ check-eco-force-off:
 	test ! -e $(ECO_FORCE_DIR)/6_final.def || { echo "FAIL ECO forcing: the stage routed before it stopped"; exit 1; }; \
 	grep -m1 '^PASS eco patch' $$log; \
 	echo "caught the walk flag $(if $(ECO_FORCE_CHECKED),forced $(ECO_FORCE_CHECKED),without forcing): $$(grep -m1 '^FAIL metal ECO proof' $$log), stage $$((SECONDS - start)) s"
-
-# The change's model tests and bench in a copy of its own, for CI
-ECO_FUNCTION_COPY = $(BUILD_ROOT)/eco/$(ECO_CHANGE)_function
-
-.PHONY: eco-change-function
-eco-change-function:
-	$(MAKE) --no-print-directory eco-copy TRIAL=$(ECO_CHANGE)_function ECO_SOURCE=eco/$(ECO_CHANGE)
-	cd $(ECO_FUNCTION_COPY) && python3 -m pytest -q tests
-	cd $(ECO_FUNCTION_COPY) && signoff run signoff/$(ECO_CHANGE).toml --only design,bench -j $(ECO_CHANGE_JOBS) \
-	  --out build/signoff/function > build/function.log 2>&1 || true
-	tail -4 $(ECO_FUNCTION_COPY)/build/function.log
-	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PARTIAL")' \
-	  $(ECO_FUNCTION_COPY)/build/signoff/function/report.json
-
-# The west block of the unit after the change, with the spares it used in
-# green and those left in red
-doc/images/lrf_unit_eco.png: $(ECO_CHANGE_COPY)/build/ECO/6_final.def flow/spare_map.py
-	klayout -zz -rd def_file=$< -rd png_file=$(ECO_CHANGE_COPY)/build/ECO/eco.png \
-	  -rd used_file=$(ECO_CHANGE_COPY)/build/ECO/edits.txt -rd east=160 -r flow/spare_map.py
-	convert $(ECO_CHANGE_COPY)/build/ECO/eco.png -colors 16 $@
