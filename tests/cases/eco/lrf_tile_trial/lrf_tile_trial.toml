@@ -70,8 +70,8 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.020, 0.4715]
-output_ns = [0.0, 0.4715]
+input_ns = [0.020, 0.4465]
+output_ns = [0.0, 0.4465]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
