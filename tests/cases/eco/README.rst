@@ -9,14 +9,15 @@ and a trial lives only in a copy of the project.
 
 Each trial folder holds a patch of the RTL and the reference model for
 ``patch -p1`` (``trial.patch``) and the sign-off configurations that judge the
-ECO's layout. The vectors are not patched. They are written again in the copy
-by ``tests/gen_cases.py`` from the patched model.
+ECO's layout. The top's patch also changes the bench's and the model tests'
+checks of the export bits. The vectors are not patched. They are written
+again in the copy by ``tests/gen_cases.py`` from the patched model.
 
 ========================= ========== ====================== ==================================
 trial                     level      change                 vectors that change
 ========================= ========== ====================== ==================================
 ``lrf_tile_trial``        tile       configuration hold     ``tile_random/partials.hex``
-``lrf_unit_trial``        top        start-of-frame mark    ``exports.hex`` of all 11 unit
+``lrf_unit_trial``        top        start-of-frame mark    ``exports.hex`` of all 12 unit
                                                             cases
 ========================= ========== ====================== ==================================
 
@@ -46,18 +47,21 @@ In the model, ``Tile`` keeps a ``hold`` flag with the same rule.
 Top: start-of-frame mark
 ------------------------
 
-Bit 127 of an export record, zero in the interface, marks the first record of
+Bit 123 of an export record, zero in the interface, marks the first record of
 each frame. A new register ``first_pending`` in ``lrf_export`` is set by reset
-and takes ``exp_last`` whenever a record is popped, and bit 127 is
+and takes ``exp_last`` whenever a record is popped, and bit 123 is
 ``exp_valid`` and ``first_pending``. Like ``exp_last`` it is low while
 ``exp_valid`` is low and holds over an ``exp_ready`` stall. A receiver could
 use the mark to find the start of a frame after it lost a record or joined the
 stream in the middle of a frame, since ``exp_last`` only tells where a frame
-ends. Bits 126 to 112 stay zero, and the timing of the stream is unchanged.
+ends. Bits 122 to 112 stay zero, bits 127 to 124 carry the error causes as
+before, and the timing of the stream is unchanged.
 
 A reset starts the mark again, so a frame replayed after a reset is marked
-like any other. In the model, ``export_record`` sets bit 127 for address 0,
-and every frame of every unit case changes one record.
+like any other. In the model, ``export_record`` sets bit 123 for address 0,
+and every frame of every unit case changes one record. The bench's check of
+``exports.hex`` and the model test of the export bits expect the mark on the
+first record.
 
 Copies
 ------
@@ -105,7 +109,7 @@ file                            name                    judges
                                                         base's (shown by the DEF comparison); the
                                                         tile's whole run is ``lrf_tile-trial``
 ``lrf_unit_trial.toml``         ``lrf_unit-trial``      the unit after its ECO against the resynthesised
-                                                        netlist, frozen as the tile is; bit 127 of
+                                                        netlist, frozen as the tile is; bit 123 of
                                                         ``exp_data`` is no longer a constant output
 =============================== ======================= ================================================
 
@@ -116,6 +120,9 @@ the tile's and the unit's build folders.
 
 Results on the RTL
 ------------------
+
+The results below were taken on release 1.2's RTL at 943 ps, when the top's
+mark was bit 127, and have not been taken again on the folded RTL.
 
 We made both copies from commit c7ae54c, synthesised them with ``THREADS=3``
 (the unit with ``TILE_VIEWS=place``, which places the unchanged tile in the
