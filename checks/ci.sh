@@ -51,6 +51,8 @@ step unit_early signoff_step ci_unit_early signoff/lrf_unit.toml --early build/l
   -D tile_views=build/lrf_tile/views_place -j 2
 step unit_quick make LEVEL=lrf_unit TILE_VIEWS=place THREADS=2 check-quick
 step unit_quick_faults make LEVEL=lrf_unit TILE_VIEWS=place THREADS=2 check-quick-faults
+step unit_scan_reset make LEVEL=lrf_unit TILE_VIEWS=place THREADS=2 check-scan-reset
+step unit_scan_reset_faults make LEVEL=lrf_unit TILE_VIEWS=place THREADS=2 check-scan-reset-faults
 
 step tile_function wait $tile_function
 cat "$log/tile_function.out" > "$log/tile_function.log"

@@ -48,6 +48,11 @@ for level in lrf_tile lrf_unit; do
   step ${level}_spares make LEVEL=$level check-spares
 done
 
+# Every chain shifted, then the shortest reset and the first frames, on the
+# finished netlists, and the damaged copies that it must catch
+step lrf_unit_scan_reset make LEVEL=lrf_unit THREADS=2 check-scan-reset
+step lrf_unit_scan_reset_faults make LEVEL=lrf_unit THREADS=2 check-scan-reset-faults
+
 # The metal-only ECO stage on edited copies of the finished tile, and its
 # refusals of damaged results, of bad edits and of hold that the last round
 # still misses
@@ -81,6 +86,7 @@ step handoff make THREADS=5 handoff
   grep -h "^flat timing" "$log/flat_timing.log"
   grep -h "^PASS hold buffers\|^FAIL hold buffers" "$log"/lrf_*_hold_buffers.log
   grep -h "^PASS spares\|^FAIL spares" "$log"/lrf_*_spares.log
+  grep -h "^PASS scan reset\|^FAIL scan reset" "$log/lrf_unit_scan_reset.log"
   grep -h "^caught the walk flag\|^FAIL ECO forcing" "$log/eco_force_off.log"
   echo "steps: ${passed} passed, ${failed} failed"
 } > "$log/record.txt" 2>&1
