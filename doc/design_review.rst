@@ -180,9 +180,10 @@ whose run has not been made yet says so.
      - high
      - Rare states are forced while the patterns run, and the edited netlist
        is proved equal to the netlist of the changed RTL before routing.
-     - the stage run with forcing off, stopped at the proof in ``make
-       signoff`` (``check-eco-force-off``), and frame 13 of the bench's
-       ``causes`` case, whose 513th atom is also out of order
+     - frame 13 of the bench's ``causes`` case, whose 513th atom is also
+       out of order, and from release 2.0 the stage run with forcing off on
+       a written change whose flag needs an empty walk, stopped at the proof
+       in ``make signoff`` (``check-eco-force-off``)
    * - E8
      - ``exp_data[127:124]`` are driven from new registers, and with a
        minimum output delay of 0 they miss hold by 4 to 12 ps at FF. The

@@ -6,8 +6,9 @@ Atoms arrive sorted by cell on a 128-bit import stream, every pair closer than
 the cutoff is evaluated exactly once by an array of pair tiles, and the force on
 every atom leaves on a 128-bit export stream. The kernel is either the
 isotropic periodic sum or the damped shifted force, each given as a 16-segment
-quadratic in r\ :sup:`2`. The unit is built on ASAP7 and closed at 943 ps
-(1.06 GHz) at SS, 0.63 V, 100 C. The die carries eight units.
+quadratic in r\ :sup:`2`. The unit is built on ASAP7 and closed at 893 ps
+(1.12 GHz) at SS, 0.63 V, 100 C, from release 2.0. Release 1.3 is the 943 ps
+grade of the same design. The die carries eight units.
 
 The design has two levels. The pair tile ``lrf_tile`` is hardened once and
 placed ``TILES`` times. The top ``lrf_unit`` holds the import front end, the
@@ -144,7 +145,8 @@ An atom is dropped, and ``frame_error`` set, when it would be the 513th atom of
 the frame or when its cell is lower than that of the previous stored atom. A
 dropped last record still ends the frame.
 
-From release 1.3 the front end also keeps the frame's error causes, one
+From release 1.3 (in metal) and 2.0 (in the RTL) the front end also keeps
+the frame's error causes, one
 register each, which every export record of the frame carries in bits
 [127:124] (*Omeyocan-LRF interface*, section Error causes). They are set one
 cycle after ``frame_error`` from registers of the accepted word and a few
@@ -300,7 +302,7 @@ is defined in *Omeyocan-LRF interface*, section Reset.
 Clocks, modes and test
 ----------------------
 
-There is one clock, ``clk``: 943 ps in mode ``func`` and 10 ns in mode
+There is one clock, ``clk``: 893 ps in mode ``func`` and 10 ns in mode
 ``shift``. Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV on
 cells and nets, at SS and at FF. There is no other clock, no asynchronous input
 and no crossing.
@@ -308,8 +310,53 @@ and no crossing.
 Port budgets count from the mean clock arrival at the unit's registers. The
 top's clock tree is a trunk along the spine, balanced through each tile's
 insertion delay taken from its Liberty, so that top and tile registers are
-clocked together. The chip must deliver ``clk`` early by the unit's insertion
-delay.
+clocked together, the tiles' within 15 ps of the top's. The chip must deliver
+``clk`` early by the unit's insertion delay.
+
+The unit's budgets are fixed in time, so every share inside the unit is 50 ps
+shorter at 893 ps than at 943 ps. A register captures at its early arrival,
+and a port path shares no clock path with the register that its budget counts
+from, so each share is also net of that early offset, about 55 ps at the west
+block's leaves at SS:
+
+============= ========== ============================ =====================
+ports         budget     share, 893 − 30 − budget     net of the early offset
+============= ========== ============================ =====================
+``imp_*``     470 ps     393 ps                       about 338 ps
+``exp_ready`` 380 ps     483 ps                       about 428 ps
+``pt_*``      425 ps     438 ps                       about 383 ps
+============= ========== ============================ =====================
+
+The front end's frame registers that capture from ``imp_*`` are clocked one
+buffer after their leaf, about 20 ps later, and their outputs keep over
+170 ps to spare.
+
+The tile's budgets are set against the spine and the neighbouring tile and
+keep their 943 ps values in time. At 893 ps the tile keeps the rest of the
+period less 30 ps of uncertainty, and less the early offset of its own tree,
+about 15 ps at SS:
+
+============== ============ ============= ================================
+tile ports     budget       tile's share  the other side
+============== ============ ============= ================================
+``jb_*`` in    600 ps       263 ps        a spine register across half the
+                                          spine to 16 tiles
+``rst_n`` in   500 ps       363 ps        the top's ``tile_reset_n``
+``pp_*`` out   500 ps       363 ps        wire into the spine and its
+                                          32-bit column sum
+``pt_in`` in   550 ps       313 ps        the west tile's ``pt_out``
+                                          register, or ``pt_in`` of the
+                                          unit across the west block
+``pt_out`` out 475 ps       388 ps        the east tile's ``pt_in``
+                                          register, or ``pt_out`` of the
+                                          unit
+scan ports     446.5 ps     416.5 ps      half the period
+============== ============ ============= ================================
+
+Two tiles that meet their own ``pt_*`` budgets meet the path between them,
+since 550 + 475 ps exceeds 863 ps and a 12 um channel. The spine's shares
+are the budgets themselves: 600 ps from its j bus register to the tiles'
+pins, and 500 ps from a tile's ``pp_data`` pin into the column sum.
 
 Full scan has chains of at most 1,000 flops. ``scan_en`` holds the mode (0 in
 ``func``, 1 in ``shift``) and drives every clock gate's test enable. The tile
