@@ -7,6 +7,79 @@ figures of each release come from that run, and from the run or check named
 in the last column of its table. Records cited in parentheses are run
 records, and the sign-off printouts are in ``runs/``.
 
+Release 1.3
+-----------
+
+Release 1.3 (release commit 59ff4d6, layouts of 1d3efde) is a metal-only ECO
+on the layouts of 1.2, and the 943 ps grade of the unit. Bits [127:124] of
+every export record, zero until 1.2, carry the causes of the frame's errors
+(*Omeyocan-LRF interface*, section Error causes). No port is added, and the
+stream's timing and both latencies stay as they are. At its commit, 1.2's
+RTL, bench, flow and configurations stay in the tree, and the change lives
+in ``eco/error_causes/`` as patches of the RTL, the model and the tests, with
+its own sign-off configuration ``lrf_unit-error_causes``. ``make signoff``
+there rebuilds 1.2's layouts, signs off both levels again, carries the change
+out on the finished unit with its spares, and signs the ECO off with the
+project's own checks (*Release 1.3: error causes in metal*). Release 2.0
+takes the change into the RTL, so the folder is no longer in the tree.
+
+The ECO stage was mended on the way: it forces rare states while it looks
+for the changed logic, proves the edited netlist equal to the changed RTL's
+netlist before routing, pads changed ports and clock gate enables as well as
+register inputs for hold, and keeps a touched net's wiring where it can,
+joining only its new pins on M2 to M4.
+
+The 1.2 figures come from ``make signoff`` on a clean checkout of 72dc551,
+and those of 1.3 from ``make signoff`` on a clean checkout of 1d3efde, which
+passed every step (25 of 25) in 48 minutes.
+
+=================================== ====================== ==================================== ===============================
+figure                              1.2 (72dc551)          1.3 target                           1.3 (1d3efde)
+=================================== ====================== ==================================== ===============================
+ECO configuration                   none                   SIGNOFF PASS, no cell added,         PASS, 29 passed; frozen 16 of 16
+                                                           removed, resized or moved
+``lrf_tile``, ``lrf_unit``          PASS, PASS             PASS, PASS (1.2's layouts rebuilt)   PASS, 27 passed; PASS, 29
+                                                                                                passed; both DEFs equal to 1.2's
+worst setup at SS, ECO unit         +29.7 ps               at least +24.7 ps                    +27.9 ps (``imp_data`` into
+                                                                                                ``frame_error``)
+worst hold at FF, ECO unit          +7.5 ps                at least +2.5 ps                     +7.9 ps
+flat timing of the ECO unit         +33.0 / +5.0 ps        positive                             +32.6 / +5.0 ps
+unit power at TT, sustained         221.88 mW (estimate)   at most 0.5% over 1.2                221.887 mW (estimate)
+bench figures                       16 tiles, 1.000 peak,  unchanged                            unchanged
+                                    0.942 sustained
+tile and pass-through latency       18, 8                  unchanged                            18, 8
+spares used, nets rerouted          none                   recorded, M5 and up held             40 spares, 66 nets, 2,235 um of
+                                                                                                new wire on M2 to M4
+static IR drop, tile, top           0.37%, 1.18%           within the limits                    0.37%, 1.18%
+SLVT share, tile, top, unit         15.7%, 10.0%, 15.3%    within the limits                    the same
+scan chains                         685 to 686, 578 to 579 within the limits                    unchanged, every chain shifting
+hold buffers, tile, top             179, 1,341             as at 1.2                            179, 1,341
+=================================== ====================== ==================================== ===============================
+
+Open at 1.3:
+
+- The change's eight registers lay up to 72.6 um from the logic they stand
+  for, where the unit's spare check bounds a cell's distance to a group at
+  40 um, so the ECO ran with a reach of 80 um. Release 2.0's west block
+  holds spare flops for such a change within 40 um.
+- The ECO's patch was found with two rare states forced (``atom_count`` at
+  512 and an empty walk), and only the proof before routing showed it
+  complete. With the walk forced and the atom count not, the proof of the
+  missing bit-124 logic gave no answer within its budget.
+- The bench never shifted the scan chains and then reset. Release 2.0 adds a
+  check of its own for that.
+- The unit's worst setup at SS was +29.7 ps, 11.2 ps under 1.1's, on
+  ``imp_data`` into ``u_front_end.frame_error``, captured at its leaf's
+  early arrival with no common clock path to credit.
+- The 831 cells of the strips north, south and east of the tile rows lay up
+  to 127.6 um from a spare group, and the top's spares were 2.71% of its
+  cells.
+- DRC ran on a sample of windows, LVS traced metal to the cells' pins, and
+  the SRAMs had typical views only.
+
+To rebuild release 1.3, check out 59ff4d6, link ``build/`` to an empty
+folder and run ``make signoff``, then ``make release``.
+
 Release 1.2
 -----------
 
