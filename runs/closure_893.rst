@@ -73,16 +73,16 @@ clock path with the register that the port delay counts from. The finish
 report now lists every endpoint behind ``imp_*``, ``exp_ready`` and
 ``rst_n`` with its share net of that early capture (``6_final_ports.txt``):
 
-=============================== ============== ============ ==============
-endpoint                        share          logic        slack
-=============================== ============== ============ ==============
-1.3 at 893 ps: ``frame_error``  314.9 ps       340.2 ps     −25.3 ps
-1.3 at 893 ps: ``previous_order`` 310.6 ps     332.7 ps     −22.1 ps
-1.3 at 893 ps: ``atom_count``   306.9 ps       327.7 ps     −20.8 ps
-2.0: ``word_cell[0]``           329.2 ps       314.4 ps     +14.8 ps
-2.0: ``previous_order[4]``      332.8 ps       317.1 ps     +15.6 ps
-2.0: ``frame_error``            330.4 ps       312.8 ps     +17.6 ps
-=============================== ============== ============ ==============
+====== ==================== ======== ======== ========
+layout endpoint             share    logic    slack
+====== ==================== ======== ======== ========
+1.3    ``frame_error``      314.9 ps 340.2 ps −25.3 ps
+1.3    ``previous_order``   310.6 ps 332.7 ps −22.1 ps
+1.3    ``atom_count``       306.9 ps 327.7 ps −20.8 ps
+2.0    ``word_cell[0]``     329.2 ps 314.4 ps +14.8 ps
+2.0    ``previous_order``   332.8 ps 317.1 ps +15.6 ps
+2.0    ``frame_error``      330.4 ps 312.8 ps +17.6 ps
+====== ==================== ======== ======== ========
 
 Two fixes add up here. The unit's repairs at 893 ps take the logic from
 about 330 ps to about 315 ps, as in the tile. That alone left the front end
