@@ -87,8 +87,8 @@ check-scan-faults: $(CELL_MODELS) $(ICG_MODELS)
 	done
 
 # SCAN RESET CHECK
-# Every chain is shifted with two complementary patterns and a random one, and
-# after each the unit is reset for the shortest reset the interface allows and
+# Every chain is shifted with two complementary patterns and three random ones,
+# and after each the unit is reset for the shortest reset the interface allows and
 # must run the first frames of a case exactly as its vectors give
 SCAN_RESET_CASE = tests/cases/frames
 SCAN_RESET_FRAMES = 5

@@ -8,7 +8,7 @@ from netlist import NetlistError
 from scan_shift import trace_level
 from simulate import run, write_file_list
 
-PATTERNS = 3
+PATTERNS = 5
 VECTORS = ("imports.hex", "exports.hex", "frames.hex")
 
 

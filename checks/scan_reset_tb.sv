@@ -18,6 +18,12 @@ module scan_reset_tb;
     RANDOM
   } pattern_t;
 
+  // A stale i record in a tile shows only where it falls within the cutoff of
+  // a real atom, so several random patterns are drawn. One alone missed a
+  // tile's atom_valid held through reset on one routed netlist.
+  localparam int RANDOM_PATTERNS = 3;
+  localparam int PATTERNS = 2 + RANDOM_PATTERNS;
+
   // DUT
   logic                  clk = 1'b0;
   logic                  rst_n = 1'b1;
@@ -67,6 +73,7 @@ module scan_reset_tb;
 
   // RUN STATE
   pattern_t     pattern = ALTERNATING;
+  string        label = "alternating";
   int           shift_cycles = 0;
   int           cycle = 0;
   int           errors = 0;
@@ -84,10 +91,10 @@ module scan_reset_tb;
   // ERRORS AND END OF RUN
   task automatic finish_run();
     if (errors == 0) begin
-      $display("SCAN RESET PASS: 3 patterns of %0d shifts, each followed by a reset of %0d cycles and %0d frames, %0d records compared",
-               shift_cycles, RESET_CYCLES, frames, records_compared);
+      $display("SCAN RESET PASS: %0d patterns of %0d shifts, each followed by a reset of %0d cycles and %0d frames, %0d records compared",
+               PATTERNS, shift_cycles, RESET_CYCLES, frames, records_compared);
     end else begin
-      $display("SCAN RESET FAIL: %0d checks failed after the %s pattern", errors, pattern.name().tolower());
+      $display("SCAN RESET FAIL: %0d checks failed after the %s pattern", errors, label);
       $error("SCAN RESET FAIL");
     end
     $finish;
@@ -95,7 +102,7 @@ module scan_reset_tb;
 
   task automatic fail(input string message);
     errors++;
-    $display("ERROR %s pattern, cycle %0d: %s", pattern.name().tolower(), cycle, message);
+    $display("ERROR %s pattern, cycle %0d: %s", label, cycle, message);
     if (errors >= ERROR_LIMIT) finish_run();
   endtask
 
@@ -310,6 +317,21 @@ module scan_reset_tb;
     imp_valid = 1'b0;
   endtask
 
+  // MEMORIES
+  // The SRAMs power up holding some value, as sign-off's gate-level runs fill
+  // them. Left unknown, a read of a word never written reaches a spine
+  // register at the end of a chain during reset.
+  task automatic fill_memories();
+    for (int word = 0; word < 256; word++) begin
+      dut.\u_position_memory.u_position_even.u_macro .memory[word] = {$urandom, $urandom, $urandom, $urandom};
+      dut.\u_position_memory.u_position_odd.u_macro .memory[word] = {$urandom, $urandom, $urandom, $urandom};
+      dut.\u_force_banks.u_force_xy_even.u_macro .memory[word] = {$urandom, $urandom};
+      dut.\u_force_banks.u_force_xy_odd.u_macro .memory[word] = {$urandom, $urandom};
+      dut.\u_force_banks.u_force_z_even.u_macro .memory[word] = $urandom;
+      dut.\u_force_banks.u_force_z_odd.u_macro .memory[word] = $urandom;
+    end
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -321,6 +343,7 @@ module scan_reset_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     load_case();
+    fill_memories();
 
     fork
       forever begin
@@ -330,14 +353,15 @@ module scan_reset_tb;
     join_none
 
     @(negedge clk);
-    for (int p = 0; p < 3; p++) begin
-      pattern = pattern_t'(p);
+    for (int p = 0; p < PATTERNS; p++) begin
+      pattern = p < 2 ? pattern_t'(p) : RANDOM;
+      label = p < 2 ? pattern.name().tolower() : $sformatf("random %0d", p - 1);
       start = cycle;
       shift_chains();
       reset_unit();
       run_frames();
       $display("pattern %s: %0d shifts, %0d reset cycles, imp_ready %0d cycles after reset, %0d frames and %0d records in %0d cycles",
-               pattern.name().tolower(), shift_cycles, RESET_CYCLES, ready_wait, frames, record_start[frames], cycle - start);
+               label, shift_cycles, RESET_CYCLES, ready_wait, frames, record_start[frames], cycle - start);
     end
     finish_run();
   end
