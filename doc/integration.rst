@@ -3,11 +3,9 @@ Integration notes
 
 These notes are for placing ``lrf_unit`` on the die, eight times. The ports and
 their behaviour are defined in *Omeyocan-LRF interface*, and the floorplan and
-clocking in *Omeyocan-LRF specification*. Release 1.3 is release 1.2's unit
-with one change made in metal (*Release 1.3 views* below), so every figure
-below comes from ``make signoff`` on a clean checkout of commit 72dc551,
-release 1.2 (*Sign-off from a clean checkout*, in the run records), unless it
-names another run. The
+clocking in *Omeyocan-LRF specification*. Every figure below is release
+2.0's, from ``make signoff`` on a clean checkout of commit 8e9bd58 (*Sign-off
+from a clean checkout*, in the run records), unless it names another run. The
 SRAMs have a typical view only, so each figure marked *estimate* rests on it.
 
 Views
@@ -44,46 +42,41 @@ constraints without the ports' driving cells, so no view takes another
 corner's delays and no arc counts a driver twice. The tile's Liberty view was
 held against flat timing: the unit is timed once with the tiles as that view
 (sign-off) and once with their routed netlists and SPEF (the flat timing
-check). Flat, the unit's worst setup at SS is +33.0 ps and its worst hold at
-FF +5.0 ps, at ``pt_in`` into a tile's pass-through register. Flat timing
-read those paths up to 7 ps worse than the view, so the unit repairs hold at
-``pt_in`` and ``scan_in`` for data 10 ps earlier than their budget. Paths
-inside the SRAMs are estimates.
+check). Flat, the unit's worst setup at SS is +5.3 ps, inside a tile, and
+its worst hold at FF +5.8 ps. Flat timing read port paths up to 7 ps worse
+than the view, and it counts the budgets from the mean of every register,
+the tiles' included, so the unit repairs hold at ``pt_in`` and ``scan_in``
+for data 10 ps earlier than their budget, and at ``imp_*``, ``rst_n`` and
+``exp_ready`` 15 ps earlier. Paths inside the SRAMs are estimates.
 
-Release 1.3 views
------------------
+Release 2.0 against 1.3
+-----------------------
 
-Release 1.3 adds the error causes to the export record (*Omeyocan-LRF
-interface*, section Error causes) by a metal-only ECO on release 1.2's unit.
-Take the unit's GDS, LEF, netlist, Liberty, SPEF and SDC from
-``build/handoff/lrf_unit/``, which ``make handoff`` fills from the ECO's
-layout (stage ``eco`` in its manifest), and the tile's from
-``build/handoff/lrf_tile/``. The tile is release 1.2's, byte for byte, in all
-sixteen places. The unit's outline, pins, pin order, cells, placement, clock
-tree and supply grid are 1.2's, and its base layers and M5 to M9 with V4 to
-V9 are unchanged, so a die built for 1.2 takes 1.3 with new masks for M1 to
-M4 and V1 to V3 only. The four bits that were tied low now come from
-registers, and their timing is in the 1.3 views.
+Release 2.0 is built anew at 893 ps. For the integrator, the period and
+the timing views change, and nothing else at the unit's edge:
 
-The figures of the unit after the ECO, from ``make signoff`` on a clean
-checkout of 1d3efde (*Release 1.3: error causes in metal*, in the run
-records):
+- ``clk`` is 893 ps in mode ``func``. Take the 2.0 Liberty, SPEF, netlist
+  and SDC of both levels from ``build/handoff/``.
+- The outline, pins, pin order, layers, supply straps and port budgets are
+  those of 1.3, so a die built for 1.3 takes the 2.0 layout in the same
+  place. Every mask changes, since the layouts were built again.
+- Bits [127:124] of the export record carry the error causes as in 1.3, now
+  from the RTL, and bits [123:112] stay zero.
+- The unit draws more power at the higher clock (235.5 mW against 221.9 mW
+  at TT, estimate), and each pair interaction costs 13.95 pJ against
+  13.88 pJ.
 
-=================================== ===============================
-figure                              release 1.3
-=================================== ===============================
-worst setup at SS, sign-off         +27.9 ps (1.2: +29.7 ps)
-worst hold at FF, sign-off          +7.9 ps (1.2: +7.5 ps)
-flat timing, setup at SS            +32.6 ps
-flat timing, hold at FF             +5.0 ps
-unit power, sustained workload, TT  221.89 mW (estimate)
-static drop, tile and top together  1.55% of 3%
-insertion delay, die area, pins     as at 1.2
-=================================== ===============================
-
-``exp_data[127:124]`` now come from registers through a spare inverter and
-buffer each, so the port budget of ``exp_data`` (380 ps outside the unit)
-holds for them as for the other bits.
+=================================== =============== ===============
+figure                              1.3 (943 ps)    2.0 (893 ps)
+=================================== =============== ===============
+worst setup at SS, sign-off         +29.7 ps        +17.4 ps
+worst hold at FF, sign-off          +7.5 ps         +7.8 ps
+flat timing, setup at SS            +33.0 ps        +5.3 ps
+flat timing, hold at FF             +5.0 ps         +5.8 ps
+unit power, sustained workload, TT  221.9 mW        235.5 mW
+                                    (estimate)      (estimate)
+static drop, tile and top together  1.55% of 3%     1.87% of 3%
+=================================== =============== ===============
 
 Outline and layers
 ------------------
@@ -123,16 +116,16 @@ insertion delay. Sign-off reads that mean as:
 ====== ========================================
 corner mean clock arrival at the unit's registers
 ====== ========================================
-SS     404 ps
-TT     315 ps
-FF     266 ps
+SS     420 ps
+TT     323 ps
+FF     268 ps
 ====== ========================================
 
-The port registers lie within 10.0 ps of the mean at SS, against 47 ps. The
-tiles hang on one tap per column and are balanced through their own 146 ps
-(SS) of insertion delay; the flow's clock-tree stage put the tiles'
-registers within 1.1 ps of the top's at SS and 2.4 ps at FF, on estimated
-wires. The tree is described in *Unit clock tree and hold repair* and
+The port registers lie within 28.8 ps of the mean, against 44.7 ps. The
+front end's frame registers that capture from ``imp_*`` are clocked one
+buffer after their leaf, about 20 ps later. The tiles hang on one tap per
+column and are balanced through their own insertion delay, within 15 ps of
+the top's registers at the flow's clock-tree stage, on estimated wires. The tree is described in *Unit clock tree and hold repair* and
 *Hold buffer recovery*.
 
 Port budgets
@@ -186,15 +179,16 @@ Scan
 ----
 
 ``scan_en`` is 0 in functional mode and 1 in shift mode, and shift runs at
-100 MHz. There are 102 chains: six in each tile, of 685 (16 chains) or 686
-(80 chains) flops, and the top's six, of 578 or 579, with the spare flops
+100 MHz. There are 102 chains: six in each tile, of 685 (32 chains) or 686
+(64 chains) flops, and the top's six, of 580 or 581, with the spare flops
 among them. Each level's chains
 follow its clock tree, so a chain's flops are not in the order of their
 places. Chain k of tile t runs
 from ``scan_in[6t + k]`` to ``scan_out[6t + k]``, tile t as the interface
 numbers them, and the top's are bits 96 to 101. The ASAP7 scan flops have an inverting output, so a chain of odd
 length inverts the data. The scan shift check shifts random bits through
-all 102 chains of the finished netlists.
+all 102 chains of the finished netlists, and the scan reset check shifts
+every chain, resets the unit for 16 cycles and runs five frames.
 
 Spare cells and metal-only ECO
 ------------------------------
@@ -205,11 +199,15 @@ NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2, XNOR2x2 and AO21x1, a scan flop
 (SDFHx1), a TIELO and a TIEHI, three BUFx2 and the delay cells HB1xp67 to
 HB4xp67, all LVT and named ``spare_gNN_ROLE``. Their inputs are tied low and
 their outputs are unloaded; the spare flops are stitched into the scan chains
-on the free-running clock. Each tile holds 15 groups (270 spares, every cell
-within 18.6 um of a group), and the top of the unit 31 groups (558 spares,
-within 33.2 um) in the west block and the spine. The strips beyond the tile rows
-to the north, south and east hold only the buffers of the ports and of the
-tiles' scan pins, and have no groups.
+on the free-running clock. Each tile holds 14 groups (252 spares, 1.65% of
+its cells, every cell within 18.1 um of a group). The top holds 26 such
+groups in the west block and the spine, 18 strip groups of an inverter, a
+buffer and the ties in the strips beyond the tile rows, and 7 groups of a
+flop and its tie near the front end: 554 spares, 2.81% of its cells, every
+cell of the west block and the spine within 37.5 um of a complete group and
+every strip cell within 32.2 um of a strip group. Ten spare flops lie within
+40 um of the front end's centre, enough for a change of eight registers
+there.
 
 .. image:: images/lrf_tile_spares.png
    :width: 40%
@@ -228,18 +226,6 @@ table on the base layout. A tile ECO is also signed off from the unit, whose
 layout is then unchanged. *Spare cells and the metal-only ECO* in the run
 records gives the trials.
 
-Release 1.3's change used 40 of the top's 558 spares: eight flops, 28 gates
-and buffers, and four delay cells, all in the west block. 518 are left at
-the top and all 270 in each tile. The spare flops left near the front end
-are few, since each group has one.
-
-.. image:: images/lrf_unit_eco.png
-   :width: 60%
-
-The picture shows the west 160 um of the unit after the change (``make
-doc/images/lrf_unit_eco.png``), with the spares it used in green and those
-left in red, over the cells in grey, the SRAMs and the first tile column.
-
 Power
 -----
 
@@ -253,11 +239,11 @@ analysis again.
 =================================== =============================
 figure                              value
 =================================== =============================
-unit power, sustained workload, TT  221.9 mW (estimate)
-of which the sixteen tiles          176.1 mW (11.01 mW each)
-of which the six SRAMs              30.8 mW, their Liberty power and
+unit power, sustained workload, TT  235.5 mW (estimate)
+of which the sixteen tiles          187.2 mW (11.70 mW each)
+of which the six SRAMs              31.8 mW, their Liberty power and
                                     the specification's 12.4 mW
-static drop at the top, VDD / VSS   1.18% / 1.15% of its 2.0%
-static drop in a tile               0.37% of its 1.0%
-together, worst rail                1.55% of 3%
+static drop at the top, worst rail  1.42% of its 2.0%
+static drop in a tile               0.45% of its 1.0%
+together, worst rail                1.87% of 3%
 =================================== =============================
