@@ -389,3 +389,62 @@ markers. Area is the standard-cell area.
      - 0
      - tile 2,781, unit 2,979
      - signoff_run.rst, error_causes.rst
+   * - release 1.3's layouts timed at 893 ps
+     - 1d3efde's layouts, constraints of 741c9cd
+     - both
+     - timing only (``flow/retime.tcl``)
+     - tile −15.6, unit −25.3 (flow)
+     - tile −197.0, unit −462.5
+     - tile +7.1, unit +8.9 (flow)
+     - 
+     - 
+     - tile 2,781, unit 2,979 (1.3's)
+     - closure_893.rst
+   * - first flow at 893 ps
+     - 33cc350
+     - both
+     - tile GDS; unit stopped at the tree (tiles 11.5 ps ahead of the
+       top), then GDS with the balance at 15 ps
+     - tile +35.3, unit +8.7 (flow)
+     - 0
+     - tile +6.7, unit +9.0 (flow)
+     - 0
+     - 0
+     - 
+     - closure_893.rst
+   * - tile and unit sign-off at 893 ps, import registers clocked late
+     - 741c9cd
+     - both
+     - sign-off: tile all but record, unit all but levels and record
+       (runs without ``--record``); flat hold −6.6 ps at the ports
+     - tile +39.1, unit +19.4
+     - 0
+     - tile +6.8, unit +7.1
+     - 0
+     - 0
+     - tile 2,791, unit 2,981
+     - closure_893.rst
+   * - port hold for flat timing, new spares, clock buffer padding
+     - 38e173c
+     - unit
+     - GDS; with the new spares global route kept 1 track of overflow
+       until the clock buffers were padded
+     - +14.8 (flow)
+     - 0
+     - +9.0 (flow); flat +5.8
+     - 1, then 0
+     - 0
+     - 
+     - closure_893.rst
+   * - ``make signoff``, first run of release 2.0
+     - ea88a23, clean checkout
+     - both
+     - SIGNOFF PASS at both levels; 20 of 22 steps, the scan reset check
+       passed a tile fault and the ECO hold case lost its register end
+     - tile +41.0, unit +17.4
+     - 0
+     - tile +5.8, unit +7.8
+     - 0
+     - 0
+     - tile 2,782, unit 2,964
+     - signoff_run.rst
