@@ -2075,8 +2075,12 @@ class Engine:
         fixed_points = [point for users in consumers.values() for kind, point in users if kind == "pin" and point]
         fallback = centroid(fixed_points) or (0.0, 0.0)
 
+        # A port that switches keeps its own buffer as its only load, so the
+        # buffer's net is taken wherever it carries the same value
         def base_point(value, near):
-            points = [(self.driver_point(net), net) for net in self.index[value]]
+            nets = self.index[value]
+            nets = [net for net in nets if self.base.driver.get(net, (None, None))[0] is not None] or nets
+            points = [(self.driver_point(net), net) for net in nets]
             points = [item for item in points if item[0]]
             if not points:
                 return None, self.index[value][0]
