@@ -448,3 +448,15 @@ markers. Area is the standard-cell area.
      - 0
      - tile 2,782, unit 2,964
      - signoff_run.rst
+   * - ``make signoff``, release 2.0
+     - 9d4cccd, clean checkout
+     - both
+     - sign-off, SIGNOFF PASS at both levels, 22 of 22 steps; DEFs equal
+       to those of ea88a23
+     - tile +41.0, unit +17.4
+     - 0
+     - tile +5.8, unit +7.8
+     - 0
+     - 0
+     - tile 2,782, unit 2,964
+     - signoff_run.rst

@@ -1,16 +1,16 @@
 name,figure,value
-lrf_tile,cell_area_um2,2781.24
+lrf_tile,cell_area_um2,2782.42
 lrf_tile,core_area_um2,4455.18
 lrf_tile,die_area_um2,4751.56
 lrf_tile,excepted_endpoints,0
 lrf_tile,exceptions,2
-lrf_tile,hold_slack_ns,0.007046
-lrf_tile,period_ns,0.943
-lrf_tile,power_mw,11.0061
-lrf_tile,setup_slack_ns,0.039209
-lrf_tile,synth_cells,13615
-lrf_tile,timed_endpoints,17064
-lrf_tile,wire_length_um,70447.2
+lrf_tile,hold_slack_ns,0.0058
+lrf_tile,period_ns,0.893
+lrf_tile,power_mw,11.6998
+lrf_tile,setup_slack_ns,0.041044
+lrf_tile,synth_cells,13709
+lrf_tile,timed_endpoints,17062
+lrf_tile,wire_length_um,72816.4
 lrf_tile-trial,cell_area_um2,2781.24
 lrf_tile-trial,core_area_um2,4455.18
 lrf_tile-trial,die_area_um2,4751.56
@@ -27,20 +27,21 @@ lrf_unit,bench_compute_overhead_cycles,35
 lrf_unit,bench_pairs_per_cycle,15.074
 lrf_unit,bench_peak_pairs_per_cycle,16
 lrf_unit,bench_tiles,16
-lrf_unit,cell_area_um2,2978.94
+lrf_unit,cell_area_um2,2963.75
 lrf_unit,core_area_um2,108652
 lrf_unit,die_area_um2,110317
+lrf_unit,energy_per_pair_pj,13.9513
 lrf_unit,excepted_endpoints,0
 lrf_unit,exceptions,2
-lrf_unit,hold_slack_ns,0.00749
+lrf_unit,hold_slack_ns,0.007839
 lrf_unit,peak_pairs_per_tile_cycle,1
-lrf_unit,period_ns,0.943
-lrf_unit,power_mw,221.884
-lrf_unit,setup_slack_ns,0.029712
+lrf_unit,period_ns,0.893
+lrf_unit,power_mw,235.5
+lrf_unit,setup_slack_ns,0.017405
 lrf_unit,sustained_pairs_per_tile_cycle,0.942125
-lrf_unit,synth_cells,12543
-lrf_unit,timed_endpoints,24612
-lrf_unit,wire_length_um,358807
+lrf_unit,synth_cells,12850
+lrf_unit,timed_endpoints,24656
+lrf_unit,wire_length_um,357202
 lrf_unit-tile_trial,bench_compute_overhead_cycles,35
 lrf_unit-tile_trial,bench_pairs_per_cycle,15.074
 lrf_unit-tile_trial,bench_peak_pairs_per_cycle,16
@@ -77,21 +78,3 @@ lrf_unit-trial,sustained_pairs_per_tile_cycle,0.942125
 lrf_unit-trial,synth_cells,12641
 lrf_unit-trial,timed_endpoints,24616
 lrf_unit-trial,wire_length_um,359012
-lrf_unit-error_causes,bench_compute_overhead_cycles,35
-lrf_unit-error_causes,bench_pairs_per_cycle,15.074
-lrf_unit-error_causes,bench_peak_pairs_per_cycle,16
-lrf_unit-error_causes,bench_tiles,16
-lrf_unit-error_causes,cell_area_um2,2978.94
-lrf_unit-error_causes,core_area_um2,108652
-lrf_unit-error_causes,die_area_um2,110317
-lrf_unit-error_causes,excepted_endpoints,0
-lrf_unit-error_causes,exceptions,2
-lrf_unit-error_causes,hold_slack_ns,0.007868
-lrf_unit-error_causes,peak_pairs_per_tile_cycle,1
-lrf_unit-error_causes,period_ns,0.943
-lrf_unit-error_causes,power_mw,221.887
-lrf_unit-error_causes,setup_slack_ns,0.027852
-lrf_unit-error_causes,sustained_pairs_per_tile_cycle,0.942125
-lrf_unit-error_causes,synth_cells,12681
-lrf_unit-error_causes,timed_endpoints,24636
-lrf_unit-error_causes,wire_length_um,361031
