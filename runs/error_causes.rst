@@ -179,5 +179,6 @@ Release bars
 which hold the recorded figures, gave SIGNOFF PASS for ``lrf_tile`` (28
 passed, 14 of 14 figures), ``lrf_unit`` (30 passed, 20 of 20) and
 ``lrf_unit-error_causes`` (30 passed, 20 of 20), the last two side by side
-in about 32 minutes. Printouts: ``lrf_tile_release.txt``,
-``lrf_unit_release.txt`` and ``error_causes_release.txt``.
+in about 32 minutes. The printouts are in ``runs/`` at commit 59ff4d6;
+release 2.0 took the change into the RTL, and its own printouts replaced
+them.
