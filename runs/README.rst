@@ -460,3 +460,15 @@ markers. Area is the standard-cell area.
      - 0
      - tile 2,782, unit 2,964
      - signoff_run.rst
+   * - ECO trials on the release 2.0 layouts
+     - 9d4cccd's layouts, trial files of f45cc50
+     - tile, tile seen from the unit, unit
+     - tile with kept wiring stopped on one router marker; routed whole,
+       SIGNOFF PASS 27 and 28; unit with kept wiring SIGNOFF PASS 29
+     - +41.0, +17.4, +17.4
+     - 0
+     - +5.8, +7.8, +7.8
+     - 0
+     - 1 (kept wiring), then 0
+     - 
+     - spares_eco.rst

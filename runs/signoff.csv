@@ -11,18 +11,6 @@ lrf_tile,setup_slack_ns,0.041044
 lrf_tile,synth_cells,13709
 lrf_tile,timed_endpoints,17062
 lrf_tile,wire_length_um,72816.4
-lrf_tile-trial,cell_area_um2,2781.24
-lrf_tile-trial,core_area_um2,4455.18
-lrf_tile-trial,die_area_um2,4751.56
-lrf_tile-trial,excepted_endpoints,0
-lrf_tile-trial,exceptions,2
-lrf_tile-trial,hold_slack_ns,0.006933
-lrf_tile-trial,period_ns,0.943
-lrf_tile-trial,power_mw,11.007
-lrf_tile-trial,setup_slack_ns,0.039209
-lrf_tile-trial,synth_cells,13615
-lrf_tile-trial,timed_endpoints,17066
-lrf_tile-trial,wire_length_um,70559.5
 lrf_unit,bench_compute_overhead_cycles,35
 lrf_unit,bench_pairs_per_cycle,15.074
 lrf_unit,bench_peak_pairs_per_cycle,16
@@ -42,39 +30,53 @@ lrf_unit,sustained_pairs_per_tile_cycle,0.942125
 lrf_unit,synth_cells,12850
 lrf_unit,timed_endpoints,24656
 lrf_unit,wire_length_um,357202
+lrf_tile-trial,cell_area_um2,2782.42
+lrf_tile-trial,core_area_um2,4455.18
+lrf_tile-trial,die_area_um2,4751.56
+lrf_tile-trial,excepted_endpoints,0
+lrf_tile-trial,exceptions,2
+lrf_tile-trial,hold_slack_ns,0.0058
+lrf_tile-trial,period_ns,0.893
+lrf_tile-trial,power_mw,11.7006
+lrf_tile-trial,setup_slack_ns,0.041044
+lrf_tile-trial,synth_cells,13738
+lrf_tile-trial,timed_endpoints,17064
+lrf_tile-trial,wire_length_um,72921.1
 lrf_unit-tile_trial,bench_compute_overhead_cycles,35
 lrf_unit-tile_trial,bench_pairs_per_cycle,15.074
 lrf_unit-tile_trial,bench_peak_pairs_per_cycle,16
 lrf_unit-tile_trial,bench_tiles,16
-lrf_unit-tile_trial,cell_area_um2,2978.94
+lrf_unit-tile_trial,cell_area_um2,2963.75
 lrf_unit-tile_trial,core_area_um2,108652
 lrf_unit-tile_trial,die_area_um2,110317
+lrf_unit-tile_trial,energy_per_pair_pj,13.9521
 lrf_unit-tile_trial,excepted_endpoints,0
 lrf_unit-tile_trial,exceptions,2
-lrf_unit-tile_trial,hold_slack_ns,0.00749
+lrf_unit-tile_trial,hold_slack_ns,0.007839
 lrf_unit-tile_trial,peak_pairs_per_tile_cycle,1
-lrf_unit-tile_trial,period_ns,0.943
-lrf_unit-tile_trial,power_mw,221.898
-lrf_unit-tile_trial,setup_slack_ns,0.029712
+lrf_unit-tile_trial,period_ns,0.893
+lrf_unit-tile_trial,power_mw,235.513
+lrf_unit-tile_trial,setup_slack_ns,0.017405
 lrf_unit-tile_trial,sustained_pairs_per_tile_cycle,0.942125
-lrf_unit-tile_trial,synth_cells,12543
-lrf_unit-tile_trial,timed_endpoints,24612
-lrf_unit-tile_trial,wire_length_um,358807
+lrf_unit-tile_trial,synth_cells,12850
+lrf_unit-tile_trial,timed_endpoints,24656
+lrf_unit-tile_trial,wire_length_um,357202
 lrf_unit-trial,bench_compute_overhead_cycles,35
 lrf_unit-trial,bench_pairs_per_cycle,15.074
 lrf_unit-trial,bench_peak_pairs_per_cycle,16
 lrf_unit-trial,bench_tiles,16
-lrf_unit-trial,cell_area_um2,2978.94
+lrf_unit-trial,cell_area_um2,2963.75
 lrf_unit-trial,core_area_um2,108652
 lrf_unit-trial,die_area_um2,110317
+lrf_unit-trial,energy_per_pair_pj,13.9513
 lrf_unit-trial,excepted_endpoints,0
 lrf_unit-trial,exceptions,2
-lrf_unit-trial,hold_slack_ns,0.00749
+lrf_unit-trial,hold_slack_ns,0.007839
 lrf_unit-trial,peak_pairs_per_tile_cycle,1
-lrf_unit-trial,period_ns,0.943
-lrf_unit-trial,power_mw,221.884
-lrf_unit-trial,setup_slack_ns,0.028498
+lrf_unit-trial,period_ns,0.893
+lrf_unit-trial,power_mw,235.5
+lrf_unit-trial,setup_slack_ns,0.017421
 lrf_unit-trial,sustained_pairs_per_tile_cycle,0.942125
-lrf_unit-trial,synth_cells,12641
-lrf_unit-trial,timed_endpoints,24616
-lrf_unit-trial,wire_length_um,359012
+lrf_unit-trial,synth_cells,12931
+lrf_unit-trial,timed_endpoints,24660
+lrf_unit-trial,wire_length_um,357523

@@ -236,3 +236,56 @@ What was not checked
 - The ECO stage ran on the two trials only, and no change of ``eco/`` ships.
 - The trials' sign-off ran in copies with no locked folder beside them, so
   ``lock`` was N/A there.
+
+Release 2.0
+-----------
+
+Release 2.0 builds both levels again at 893 ps, so its spares were placed
+anew, and two gaps that release 1.3's change showed were closed at the top:
+
+- Each tile holds 14 complete groups, 252 spares, 1.65% of its cells, every
+  cell within 18.09 um of a group, against a bound of 20 um and a share of
+  1 to 2%.
+- The top holds 26 complete groups in the west block and the spine, 18 strip
+  groups (an inverter, a buffer and both ties) in the strips beyond the tile
+  rows, and 7 groups of a flop and its tie near the front end: 554 spares,
+  2.81% of its cells against at most 3%. Every cell of the west block and
+  the spine lies within 37.48 um of a complete group, every strip cell
+  within 32.18 um of a strip group, and ten spare flops lie within 40 um of
+  the front end's centre, where 1.3's change of eight registers found four.
+- The spare check holds these bounds, with a bad input for each new rule.
+
+The figures are those of the clean ``make signoff`` run of 9d4cccd. The
+strip groups have no flop, because spare flops at the die's edges had moved
+the clock tree 13 ps off the tiles' at release 1.2, and a complete group in
+each of the 18 strip places would not fit under 3%.
+
+The trials were run again on those layouts, with ``ECO_RECORD=--record``.
+With the tile trial, the ECO patch first wired ``rst_n`` straight into a
+spare AND2 (layouts of ea88a23), which sign-off's port buffer check failed in
+an earlier run; the patch now takes a port's buffered net wherever one
+carries the same value (9d4cccd). With kept wiring, the tile trial's route
+left one marker (a V4 cut short of an obstruction, on a kept net at
+x = 19.4 um), and the stage stopped as it must. With every touched net routed
+again whole (``ECO_KEEP_WIRING=0``) it finished:
+
+=============================== ======================= =======================
+figure                          tile trial              unit trial
+=============================== ======================= =======================
+patch                           3 changed ends, 1 new   1 changed end, 1 new
+                                register, 6 spares, 13  register, 9 spares, 16
+                                touched nets            touched nets, 8 keeping
+                                                        their wiring
+layers held                     V0, V6 and up           V0, V4 and up
+hold cells added                0                       0
+worst setup / hold, ECO         +41.0 / +5.8 ps         +17.4 / +7.8 ps
+verdict                         SIGNOFF PASS, 27 passed SIGNOFF PASS, 29 passed
+tile seen from the unit         SIGNOFF PASS, 28
+                                passed; flat timing
+                                +5.3 / +5.8 ps
+=============================== ======================= =======================
+
+The unit trial ran with kept wiring, and its frozen check holds V4 and every
+layer above. The failure of the tile trial with kept wiring is open: the
+stage's join of new pins to a kept net was not mended, and a change made
+with whole-net routing changes every layer up to M6.

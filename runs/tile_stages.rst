@@ -8,7 +8,7 @@ derates and 30 ps of uncertainty at 893 ps, on the routed tile with extracted
 parasitics and its built clock tree. It is the rank table of the flow's
 finish report (``build/lrf_tile/reports/6_final.txt``) for the layout that
 ``make signoff`` built and signed off from a clean checkout of ea88a23, and
-again of 8e9bd58, byte for byte (*Sign-off from a clean checkout*). Sign-off
+again of 9d4cccd, byte for byte (*Sign-off from a clean checkout*). Sign-off
 reads the tile's worst setup slack as +41.0 ps, 6.6 ps better than the
 flow's +34.4 ps. Every rank is positive. The same table for release 1.3's
 layout timed at 893 ps is in *Closure at 893 ps*.

@@ -130,7 +130,8 @@ with NumPy and pytest.
   in the run records): with kept wiring the tile trial's route left one
   marker and the stage stopped, so the join of new pins to a kept net is
   open. Routed again whole, the tile trial signed off (SIGNOFF PASS, 27
-  passed).
+  passed, and 28 seen from the unit), and the unit trial signed off with
+  kept wiring (SIGNOFF PASS, 29 passed, V4 and up held).
 - DRC runs on a sample of windows and the rules that stock blocks break are
   not judged. LVS traces metal to the cells' pins. The SRAMs have typical
   views only, so timing through them, the power and IR figures and the
