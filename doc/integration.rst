@@ -4,7 +4,7 @@ Integration notes
 These notes are for placing ``lrf_unit`` on the die, eight times. The ports and
 their behaviour are defined in *Omeyocan-LRF interface*, and the floorplan and
 clocking in *Omeyocan-LRF specification*. Every figure below is release
-2.0's, from ``make signoff`` on a clean checkout of commit 8e9bd58 (*Sign-off
+2.0's, from ``make signoff`` on a clean checkout of commit 9d4cccd (*Sign-off
 from a clean checkout*, in the run records), unless it names another run. The
 SRAMs have a typical view only, so each figure marked *estimate* rests on it.
 
