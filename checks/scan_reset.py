@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 from netlist import NetlistError
-from scan_shift import trace_level
+from scan_shift import add_trace_arguments, trace_level
 from simulate import run, write_file_list
 
 PATTERNS = 5
@@ -14,12 +14,7 @@ VECTORS = ("imports.hex", "exports.hex", "frames.hex")
 
 def main():
     parser = argparse.ArgumentParser(description="Shifts every scan chain, resets the unit and runs its first frames.")
-    parser.add_argument("--netlist", default="", help="the unit's netlist")
-    parser.add_argument("--block", action="append", default=[], help="netlists of the blocks it holds")
-    parser.add_argument("--models", action="append", default=[], help="cell and macro models")
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--chains", type=int, required=True, help="number of chains the level must have")
-    parser.add_argument("--limit", type=int, required=True, help="most flops a chain may hold")
+    add_trace_arguments(parser)
     parser.add_argument("--bench", action="append", default=[], help="bench files")
     parser.add_argument("--case", type=Path, required=True, help="vector folder")
     parser.add_argument("--frames", type=int, required=True, help="frames run after each reset")

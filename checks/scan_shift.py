@@ -211,14 +211,19 @@ def trace_level(args):
     return problems, table
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Traces every scan chain of a netlist and shifts random bits through them.")
+def add_trace_arguments(parser):
+    """The options that trace_level reads."""
     parser.add_argument("--netlist", default="", help="the level's netlist")
     parser.add_argument("--block", action="append", default=[], help="netlists of the blocks it holds")
     parser.add_argument("--models", action="append", default=[], help="cell and macro models")
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True, help="number of chains the level must have")
     parser.add_argument("--limit", type=int, required=True, help="most flops a chain may hold")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Traces every scan chain of a netlist and shifts random bits through them.")
+    add_trace_arguments(parser)
     parser.add_argument("--bench", action="append", default=[], help="bench files")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--simulate", required=True, help="simulator command line, reading OUT/files.f")

@@ -2083,7 +2083,7 @@ class Engine:
             points = [(self.driver_point(net), net) for net in nets]
             points = [item for item in points if item[0]]
             if not points:
-                return None, self.index[value][0]
+                return None, nets[0]
             if near is None:
                 return points[0]
             return min(points, key=lambda item: distance(item[0], near))

@@ -70,6 +70,16 @@ proc distance {first second} {
   expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
 }
 
+# A place within the group radius of every bin listed
+proc reaches_all {place indices places} {
+  foreach index $indices {
+    if {[distance $place [lindex $places $index]] > $::radius} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The edge of a box nearest to a point inside it, as the gap and the step
 # that leads out of the box
 proc nearest_edge {x y box} {
@@ -283,15 +293,7 @@ proc trim {chosen places reaches} {
         }
         set pick [expr {[llength $needed] ? -1 : $first}]
         foreach candidate [expr {[llength $needed] ? [lindex $reaches [lindex $needed 0]] : {}}] {
-          set place [lindex $places $candidate]
-          set fits 1
-          foreach index $needed {
-            if {[distance $place [lindex $places $index]] > $::radius} {
-              set fits 0
-              break
-            }
-          }
-          if {$fits} {
+          if {[reaches_all [lindex $places $candidate] $needed $places]} {
             set pick $candidate
             break
           }
@@ -346,14 +348,7 @@ proc settle {chosen places reaches} {
         continue
       }
       set place [lindex $places $candidate]
-      set fits 1
-      foreach index $own {
-        if {[distance $place [lindex $places $index]] > $::radius} {
-          set fits 0
-          break
-        }
-      }
-      if {!$fits} {
+      if {![reaches_all $place $own $places]} {
         continue
       }
       set worst 0
