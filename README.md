@@ -56,7 +56,10 @@ runs frames.
 
 The 1.3 figures come from `make signoff` on a clean checkout of 1d3efde, and
 those of 2.0 from `make signoff` on a clean checkout of 9d4cccd (*Sign-off
-from a clean checkout*), beside the specification's limits.
+from a clean checkout*), beside the specification's limits. Later commits
+changed only documents, records and, at a686fb8, the spare script and two
+checks without a change of behaviour: both levels rebuilt from it give the
+DEFs of 9d4cccd byte for byte.
 
 | figure | 1.3 (943 ps) | 2.0 target | 2.0 (9d4cccd) |
 | --- | --- | --- | --- |
@@ -129,7 +132,8 @@ with NumPy and pytest.
 - The ECO trials on 2.0's layouts (*Spare cells and the metal-only ECO*,
   in the run records): with kept wiring the tile trial's route left one
   marker and the stage stopped, so the join of new pins to a kept net is
-  open. Routed again whole, the tile trial signed off (SIGNOFF PASS, 27
+  open (`signoff/pending`, `eco_trial_kept_wiring`). Routed again whole,
+  the tile trial signed off (SIGNOFF PASS, 27
   passed, and 28 seen from the unit), and the unit trial signed off with
   kept wiring (SIGNOFF PASS, 29 passed, V4 and up held).
 - DRC runs on a sample of windows and the rules that stock blocks break are
