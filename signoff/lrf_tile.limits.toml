@@ -6,6 +6,12 @@ cells = 56000
 ir_drop_pct = 1.0
 derate_percent = 5
 
+# Power of the whole workload run, in the functional mode at the typical corner
+[power]
+workload = "test=tile_workload"
+mode = "func"
+corner = "TT"
+
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
@@ -27,3 +33,8 @@ uncertainty_ns = [0.008, 0.030]
 figure = "die_area_um2"
 min = 4600
 max = 4800
+
+# The power window is the whole workload run, about 2,602 ns
+[[goal]]
+figure = "workload_ns"
+min = 2590

@@ -69,7 +69,12 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Power of the whole sustained workload run, in the functional mode at the
+# typical corner
 [power]
+workload = "test=workload"
+mode = "func"
+corner = "TT"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_256x32 = 1.2
@@ -90,11 +95,16 @@ value = "bench_pairs_per_cycle / bench_tiles"
 min = 0.85
 
 # Energy of one pair interaction in pJ at TT on the sustained workload, at most
-# 3% over the 943 ps grade's 13.88 pJ
+# 13.25 pJ, 5% under the 13.95 pJ of the 893 ps grade's first release
 [[goal]]
 figure = "energy_per_pair_pj"
 value = "power_mw * period_ns / bench_pairs_per_cycle"
-max = 14.30
+max = 13.25
+
+# The power window is the whole workload run, about 10,231 ns
+[[goal]]
+figure = "workload_ns"
+min = 10180
 
 # Outline of sixteen tiles at 58% utilization, the spine and the west block, fixed at RTL freeze
 [[goal]]

@@ -126,6 +126,11 @@ with NumPy and pytest.
   late. The flat timing margins are thin: +5.3 ps of setup in column 0's
   south tile, on the f_i accumulate that the tile's own timing reads at
   +38.1 ps, for reasons not found, and +5.8 ps of hold.
+- The specification's energy goal is now at most 13.25 pJ a pair
+  interaction, with the power run fixed to the whole workload in the
+  functional mode at the typical corner. 2.0's layouts read 13.95 pJ
+  (235.5 mW), so the goal stands in `signoff/pending` until the power
+  recovery of release 2.1 meets it.
 - The top's spares are 2.81% of its cells against a 3% ceiling, and its
   reach is 37.48 um against 40 um. The strips hold groups of an inverter, a
   buffer and the ties only, without a flop.
