@@ -29,8 +29,9 @@ def read_text(path):
     return path.read_text()
 
 
-def tokens(text, origin):
-    found = []
+def token_spans(text, origin):
+    """Each token with its span in the text. An escaped name that needs no
+    escape is given plain, so both spellings of a name are one name."""
     for match in TOKEN.finditer(text):
         kind = match.lastgroup
         if kind == "space":
@@ -43,8 +44,11 @@ def tokens(text, origin):
             plain = value[1:]
             value = plain if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", plain) else value
             kind = "name"
-        found.append((kind, value))
-    return found
+        yield kind, value, match.start(), match.end()
+
+
+def tokens(text, origin):
+    return [(kind, value) for kind, value, _, _ in token_spans(text, origin)]
 
 
 def constant_bits(text):
