@@ -40,6 +40,7 @@ step lrf_unit_signoff signoff_level lrf_unit 8
 for level in lrf_tile lrf_unit; do
   step ${level}_floorplan timed ${level}_floorplan make LEVEL=$level THREADS=5 check-floorplan
   step ${level}_checks timed ${level}_checks make LEVEL=$level THREADS=2 check-quick
+  step ${level}_scan_faults make LEVEL=$level THREADS=2 check-scan-faults
 done
 step flat_timing timed flat_timing make LEVEL=lrf_unit THREADS=5 check-flat
 step ir_shares make check-ir
