@@ -285,6 +285,39 @@ check-hold-buffers-faults:
 	  echo "caught $$netlist with $$power: $$(grep -m1 '^FAIL' <<< "$$out")"; \
 	done < $(HOLD_CASES)/faults.txt
 
+# POWER BREAKDOWN
+# A signed-off level's power by group and by cell class, from its sign-off
+# run and finished netlist. The unit counts each tile at the tile run's
+# figure and each SRAM with the adder of its type from the limits.
+POWER_SIGNOFF ?= $(BUILD_ROOT)/signoff/$(TOP)
+POWER_NETLIST ?= $(BUILD_ROOT)/$(LEVEL)/6_final.v
+POWER_OUT ?= $(CHECKS_OUT)/power_breakdown.txt
+POWER_SOURCE ?=
+POWER_TILE_lrf_unit = --tile-report $(BUILD_ROOT)/signoff/lrf_tile/report.json --limits signoff/lrf_unit.limits.toml
+POWER_CASES = tests/cases/power
+power_case = python3 checks/power_breakdown.py --signoff $(POWER_CASES)/$$case --netlist $(POWER_CASES)/$$netlist \
+  $$([ "$$tile" = - ] || echo --tile-report $(POWER_CASES)/$$tile) $$([ "$$limits" = - ] || echo --limits $$limits)
+
+.PHONY: check-power check-power-breakdown-faults
+check-power:
+	python3 checks/power_breakdown.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) $(POWER_TILE_$(LEVEL)) \
+	  $(if $(POWER_SOURCE),--source "$(POWER_SOURCE)") --out $(POWER_OUT)
+
+# The cut-down cases must pass with the lines in passes.txt, and each damaged
+# or missing input must fail with the line that faults.txt gives
+check-power-breakdown-faults:
+	@while IFS=$$'\t' read -r case netlist tile limits expect; do \
+	  out=$$($(power_case) 2>&1) || { echo "power breakdown failed $$case: $$out"; exit 1; }; \
+	  grep -qxF "$$expect" <<< "$$out" || { echo "power breakdown read $$case otherwise: $$out"; exit 1; }; \
+	  echo "passed $$case: $$expect"; \
+	done < $(POWER_CASES)/passes.txt
+	@while IFS=$$'\t' read -r case netlist tile limits expect; do \
+	  if out=$$($(power_case) 2>&1); then \
+	    echo "power breakdown passed the bad input $$case with $$netlist, $$tile, $$limits"; exit 1; fi; \
+	  grep -qF "$$expect" <<< "$$out" || { echo "power breakdown failed $$case for another reason: $$out"; exit 1; }; \
+	  echo "caught $$case with $$netlist, $$tile, $$limits: $$(grep -m1 -F "$$expect" <<< "$$out")"; \
+	done < $(POWER_CASES)/faults.txt
+
 # SPARE CELLS
 # Spare groups of the level's finished layout: every role of the group's kind
 # present, inputs on the group's tie, outputs unloaded, every placed cell
