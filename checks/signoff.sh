@@ -31,10 +31,12 @@ signoff_level() {
 # tile is signed off before the unit's run starts
 step lrf_tile_layout timed lrf_tile_layout make LEVEL=lrf_tile THREADS=5 gds views
 step lrf_tile_signoff signoff_level lrf_tile 8
+step lrf_tile_power make LEVEL=lrf_tile check-power POWER_OUT="$log/lrf_tile_power.txt"
 
 # UNIT
 step lrf_unit_layout timed lrf_unit_layout make LEVEL=lrf_unit THREADS=5 gds views
 step lrf_unit_signoff signoff_level lrf_unit 8
+step lrf_unit_power make LEVEL=lrf_unit check-power POWER_OUT="$log/lrf_unit_power.txt"
 
 # OWN CHECKS
 for level in lrf_tile lrf_unit; do
@@ -83,6 +85,7 @@ step handoff make THREADS=5 handoff
   for level in lrf_tile lrf_unit; do
     grep -h -E "^SIGNOFF|^figures|^  [a-z]" "$log/${level}_signoff.log" 2> /dev/null || echo "$level: no verdict"
   done
+  grep -h -E "^(PASS|FAIL) power breakdown" "$log"/lrf_*_power.log
   grep -h -E "^(PASS|FAIL) IR shares" "$log/ir_shares.log"
   grep -h "^flat timing" "$log/flat_timing.log"
   grep -h "^PASS hold buffers\|^FAIL hold buffers" "$log"/lrf_*_hold_buffers.log
