@@ -86,14 +86,15 @@ fifteen minutes. It runs the reference model's tests, the benches, coverage
 and mutant checks of both levels, the tile's and the unit's flow through
 placement with their constraint, floorplan, scan, SLVT, four-state, latency
 and register checks and the bad inputs of each, the scan reset check on the
-placed unit, the IR shares, hold buffer and spare cell checks on their
-written inputs, the ECO patch script and the trial copies on their written
-cases, the equivalence check of the placed tile, and the sign-off command's
-early checks on both placed levels.
+placed unit, the IR shares, hold buffer, spare cell and power breakdown
+checks on their written inputs, the ECO patch script and the trial copies on
+their written cases, the equivalence check of the placed tile, and the
+sign-off command's early checks on both placed levels.
 
     make signoff     # both levels from RTL to GDS, sign-off with --record, every own check, hand-off
     make release     # the sign-off command's release bars on the built layouts
     make handoff     # both levels' hand-off views
+    make LEVEL=lrf_unit check-power   # a signed-off level's power by group and by cell class
     make eco-trial TRIAL=lrf_tile_trial   # an ECO trial on this build's layouts, in a copy
     make LEVEL=lrf_tile synth floorplan pdn gplace place cts groute route final gds views
     make LEVEL=lrf_unit place          # builds the tile's views first
@@ -130,7 +131,11 @@ with NumPy and pytest.
   interaction, with the power run fixed to the whole workload in the
   functional mode at the typical corner. 2.0's layouts read 13.95 pJ
   (235.5 mW), so the goal stands in `signoff/pending` until the power
-  recovery of release 2.1 meets it.
+  recovery of release 2.1 meets it. Of the 235.5 mW, the sixteen tiles take
+  187.2 mW (11.70 mW each), the SRAMs 31.8 mW and the top's own cells
+  16.5 mW. In the tile, the registers take 5.23 mW, the clock gates and
+  clock buffers 2.13 mW and the logic 4.35 mW, with their leakage. The
+  breakdown by rank and block is kept with the run records.
 - The top's spares are 2.81% of its cells against a 3% ceiling, and its
   reach is 37.48 um against 40 um. The strips hold groups of an inverter, a
   buffer and the ties only, without a flop.
