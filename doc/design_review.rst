@@ -8,7 +8,9 @@ reading of the spare-cell and metal-only ECO plan of release 1.2 added rows E1
 to E5. Rows E6 to E9 come from a reading of release 1.3's metal-only ECO, the
 error causes of the export record, before it was built. Rows G1 to G5 come
 from a reading of release 2.0's plan, the 893 ps grade with the error causes
-in the RTL, against its budgets. Each row below was
+in the RTL, against its budgets, and rows P1 to P5 from a reading of release
+2.1's plan to take 5% off the energy of a pair interaction in the same
+outline. Each row below was
 shown with a concrete failing case, and the plan was fixed as stated.
 The last column names the bench run or flow run that covers the row. A row
 whose run has not been made yet says so.
@@ -254,3 +256,70 @@ whose run has not been made yet says so.
      - The tile stays at 1 to 2%, and the top may hold up to 3%, with the
        spare check's bounds set from those figures.
      - the spare check at both levels
+   * - P1
+     - With only the workload run named, the project's configuration could
+       still set the power window, mode or corner, or give ``lrf_tile`` a
+       ``macro_mw`` figure in place of its own run's 11.70 mW, which counts
+       sixteen times (187.2 of 235.5 mW). A tile figure of 10.5 mW, or a
+       window over part of ``tile_workload``, meets the energy goal with
+       nothing saved.
+     - high
+     - The specification's limits of both levels set the workload run, mode
+       ``func`` and the typical corner, with a goal that ``workload_ns``
+       covers the whole run (tile at least 2,590 ns, unit at least 10,180
+       ns). The unit's configuration gives no power figure for ``lrf_tile``.
+     - ``signoff validate`` on both limits files, the lock check in CI, and
+       the power and goals checks of the release run
+   * - P2
+     - The tile's outline holds about 2,584 um² of synthesized cells at 58%.
+       Removing 600 registers, the first estimate's 1.2 mW a tile, takes
+       about 219 um² and leaves the tile near 53% at the floorplan in the
+       fixed 4,751.6 um², or shrinks it below the outline goal's 4,600 um²
+       at 58%.
+     - high
+     - Release 2.1 keeps the outline, pins and the floorplan check's
+       utilization, and the outline is frozen in the tile's floorplan
+       script. The 5% comes from levers that remove no register. What
+       register cuts and a smaller outline would save is measured for a
+       later release.
+     - the floorplan check and the outline goals at both levels, and the
+       area study in the run records
+   * - P3
+     - ``frame_error`` and the error causes are reset synchronously on a
+       free-running clock. Gated outside the load phase, a reset during
+       export leaves ``exp_data[127:124]`` set until the next load phase,
+       256 or more cycles later, and the bench's ``causes`` run fails. The
+       same gating would undo the one-buffer delay of the 28 import
+       registers that took the front end from +8.7 to +14.8 ps.
+     - high
+     - Every new clock gate's enable is true in each cycle of a reset, and
+       takes ``scan_en`` as its test enable. The import registers stay one
+       buffer after their free-running leaf. A group under +15 ps keeps at
+       least its 2.0 figure.
+     - the bench's ``causes`` and ``reset`` runs on RTL and netlists, and
+       the unit's import endpoint report
+   * - P4
+     - An SRAM is charged about 1.35 pJ per clock edge. In the workload the
+       four force macros work in about 95% of cycles and the position
+       macros in about half, so gating saves about 3.8 mW, not 4 to 8.
+       Holding the j bus saves mostly inside the tiles, which count at their
+       own workload, and threshold swaps save leakage of 0.04 mW a tile.
+     - medium
+     - The split counts the SRAMs at 3.8 mW at most, takes no credit for
+       those two levers, and names the top's savings lever by lever.
+     - the power breakdown by class at both levels, before and after each
+       fix
+   * - P5
+     - The tiles' registers sit up to 13 ps ahead of the top's, and the
+       unit's hold repair takes ``imp_*``, ``rst_n`` and ``exp_ready`` 15 ps
+       early to cover it, which leaves flat hold at +5.8 ps. The unit's own
+       sign-off counts skew over its own registers only, so a tree balanced
+       less tightly to save buffers could open the spread to 25 ps and take
+       flat hold to about −6 ps with nothing in the unit's own checks to
+       stop it.
+     - medium
+     - The tiles' registers stay within 15 ps of the top's (the unit's
+       clock tree stage fails otherwise), and flat hold, like flat setup,
+       must stay positive.
+     - the clock balance report of the unit's tree stage and the flat
+       timing check of the release run
