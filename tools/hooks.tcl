@@ -53,3 +53,13 @@ proc repair_routed {markers} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# TABLE DELAYS
+# laypnr adds a delay at a gate whose inputs it takes to switch together
+# (set_joint_inputs, on by default), and it picks those gates differently for
+# the tile alone and for the tile as an instance under the unit. The sign-off
+# timer has no such term. Reports and the flat check therefore read the Liberty
+# tables alone, while the repairs keep the term as margin.
+proc table_delays {on} {
+  set_joint_inputs [expr {$on ? 0 : 1}]
+}
