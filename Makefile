@@ -56,7 +56,7 @@ INPUTS_floorplan = $(OUT)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_
   $(LEVEL_DIR)/floorplan.tcl $(wildcard $(LEVEL_DIR)/macros.tcl) $(LEVEL_DIR)/pins.tcl
 INPUTS_pdn = $(OUT)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl $(LEVEL_DIR)/grid.tcl
 INPUTS_gplace = $(OUT)/3_pdn.odb $(FLOW_COMMON) flow/gplace.tcl flow/spares.tcl flow/scan_stitch.tcl $(LEVEL_DIR)/place.tcl
-INPUTS_place = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/place.tcl flow/report.tcl $(LEVEL_DIR)/place.tcl
+INPUTS_place = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/place.tcl flow/report.tcl $(PNR_HOOKS) $(LEVEL_DIR)/place.tcl
 INPUTS_check = $(OUT)/4_gplace.odb $(FLOW_COMMON) flow/check.tcl $(LEVEL_DIR)/place.tcl
 LAYOUT_COMMON = $(FLOW_COMMON) flow/layout.tcl $(PNR_HOOKS) $(LEVEL_DIR)/repair.tcl
 INPUTS_cts = $(OUT)/5_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_order.tcl flow/report.tcl \

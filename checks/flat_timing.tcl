@@ -32,6 +32,12 @@ read_verilog $tile_build/6_final.v
 read_verilog $unit_build/6_final.v
 link_design lrf_unit
 
+# The tiles are timed by the Liberty tables alone, as at sign-off, because the
+# extra delay for inputs that switch together falls on other gates when a tile
+# is an instance than when it is timed alone.
+source $::env(PNR_HOOKS)
+table_delays 1
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_[string toupper $mode])
 set_propagated_clock [all_clocks]

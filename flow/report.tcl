@@ -1,5 +1,9 @@
 set block [ord::get_db_block]
 
+# Placement reads no layout steps, so the hooks come in here as well
+source $::env(PNR_HOOKS)
+table_delays 1
+
 # SUMMARY
 set summary [open $build/reports/${report_stage}.txt w]
 with_output_to_variable area { report_design_area }
@@ -141,3 +145,4 @@ report_to ${report_stage}_hold.txt {
 report_to ${report_stage}_limits.txt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+table_delays 0
