@@ -441,6 +441,39 @@ check-flat-faults:
 	  $(FLAT_RUN) > $(FLAT_DIR)/fault.log 2>&1; then echo "flat timing passed 40% slower cells"; exit 1; fi
 	@grep -q "CHECK-ERROR: mode func at ss: setup -" $(FLAT_DIR)/fault.log && echo "caught slow cells: $$(grep CHECK-ERROR $(FLAT_DIR)/fault.log)"
 
+# TIMING CORRELATION
+# The f_i accumulate of column 0's south tile as the tile's own report, the
+# flat check and sign-off's timer read it, and the tile's register ends timed
+# alone and as an instance. Sign-off's session is read from SIGNOFF_TIMING.
+CORRELATION = runs/timing_correlation
+CORRELATION_OUT = $(BUILD_ROOT)/checks/correlation
+SIGNOFF_TIMING ?= $(BUILD_ROOT)/signoff/lrf_tile/timing/func/SS
+correlation_run = CORRELATION_OUT=$(CORRELATION_OUT) $(call run_pnr,$(CORRELATION)/$(1).tcl) \
+  > $(CORRELATION_OUT)/$(1)$(2).log 2>&1 || { tail -5 $(CORRELATION_OUT)/$(1)$(2).log; exit 1; }
+
+.PHONY: timing-correlation
+timing-correlation:
+	@rm -rf $(CORRELATION_OUT) && mkdir -p $(CORRELATION_OUT)
+	$(MAKE) -s LEVEL=lrf_tile correlation-tile
+	$(MAKE) -s LEVEL=lrf_unit correlation-flat
+	CORRELATION_OUT=$(CORRELATION_OUT) SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $(CORRELATION)/signoff.tcl \
+	  > $(CORRELATION_OUT)/signoff.log 2>&1 || { tail -5 $(CORRELATION_OUT)/signoff.log; exit 1; }
+	@grep -H "slack (" $(CORRELATION_OUT)/*.txt
+	@cat $(CORRELATION_OUT)/flat_tiles.txt
+	python3 $(CORRELATION)/compare_ends.py $(CORRELATION_OUT)
+
+.PHONY: correlation-tile correlation-flat
+correlation-tile:
+	$(call correlation_run,tile)
+	for top in lrf_tile wrap; do \
+	  CORRELATION_TOP=$$top TILE_BUILD=$(OUT) $(call correlation_run,ends,_$$top); \
+	done
+
+correlation-flat:
+	FLAT_MODE=func FLAT_CORNER=ss FLAT_REPORT=$(CORRELATION_OUT)/flat_func_ss.txt TILE_BUILD=$(FLAT_TILE_BUILD) \
+	  UNIT_BUILD=$(FLAT_UNIT_BUILD) TILES=16 $(call correlation_run,flat)
+
 # SIGN-OFF
 # Outside CI: both levels rebuilt to GDS, the sign-off command and every own check
 .PHONY: signoff release
