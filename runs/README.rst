@@ -472,3 +472,16 @@ markers. Area is the standard-cell area.
      - 1 (kept wiring), then 0
      - 
      - spares_eco.rst
+   * - timing correlation of the f_i accumulate
+     - 9d4cccd's layouts, 7eb79a1
+     - tile, unit flat
+     - tile report and flat check by the Liberty tables, the path at
+       +84.6 ps in both and +88.1 ps at sign-off, the tile rebuilt from
+       global placement to the same DEF
+     - tile +34.7, flat +11.6
+     - 0
+     - tile +5.8, flat +5.8
+     - 
+     - 
+     - 
+     - timing_correlation.rst

@@ -124,9 +124,13 @@ with NumPy and pytest.
 
 - The unit's worst setup at SS is +17.4 ps, on the gated `word_cell`
   registers of the front end, which are not among the registers clocked
-  late. The flat timing margins are thin: +5.3 ps of setup in column 0's
-  south tile, on the f_i accumulate that the tile's own timing reads at
-  +38.1 ps, for reasons not found, and +5.8 ps of hold.
+  late. The release's flat check read +5.3 ps of setup in column 0's south
+  tile, on the f_i accumulate that sign-off's timer reads at +88.1 ps. The
+  router's timer had added a delay for inputs that switch together, which it
+  places by the tile instance's name. The flat check and the stage reports
+  now time by the Liberty tables alone, and on 2.0's layouts the flat check
+  reads +11.6 ps of setup and +5.8 ps of hold (*Timing correlation of the
+  f_i accumulate*).
 - The specification's energy goal is now at most 13.25 pJ a pair
   interaction, with the power run fixed to the whole workload in the
   functional mode at the typical corner. 2.0's layouts read 13.95 pJ
