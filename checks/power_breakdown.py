@@ -39,11 +39,15 @@ class CheckError(Exception):
 # Rank n holds the registers loaded at the end of stage n - 1, with the
 # logic that feeds them. The i record sits in rank 1 beside the slot, because
 # stage 1 reads both. The accumulator is loaded with the partial output
-# register, so both are rank 18.
+# register, so both are rank 18. A delay ring's entries are loaded where its
+# first rank was, and its last bank keeps the last rank's number.
 TILE_RANKS = tuple((re.compile(pattern), offset) for pattern, offset in (
     (r"u_(slot|atom)\.", 1),
     (r"u_(distance|charge|kernel|force)\.u_rank(?P<index>\d+)\.", 0),
     (r"u_(displacement|charge_product)\.g_rank\[(?P<index>\d+)\]\.", 4),
+    (r"u_(displacement|charge_product)\.g_entry\[\d+\]\.", 4),
+    (r"u_displacement\.u_last\.", 15),
+    (r"u_charge_product\.u_last\.", 13),
     (r"u_kernel\.u_(offset|segment_c1)\.g_rank\[(?P<index>\d+)\]\.", 8),
     (r"u_kernel\.u_segment_c0\.g_rank\[(?P<index>\d+)\]\.", 9),
     (r"u_kernel\.u_first\.u_partial\.", 8),
@@ -55,7 +59,7 @@ TILE_RANKS = tuple((re.compile(pattern), offset) for pattern, offset in (
     (r"u_force\.(u_pp\.|accumulator\[)", 18),
 ))
 TILE_CONTROL = re.compile(r"slot_pair|slot_load|slot_config|atom_valid|live\[\d+\]|clear\[\d+\]|readout\[\d+\]"
-                          r"|u_force\.pp_dirty")
+                          r"|u_force\.pp_dirty|u_(displacement|charge_product)\.slot\[\d+\]")
 TILE_RANK_COUNT = 18
 TILE_GROUPS = tuple(f"rank {rank}" for rank in range(1, TILE_RANK_COUNT + 1)) + (
     "coefficient table", "pass-through", "control", "clock tree", "spare cells", "fill and taps")
