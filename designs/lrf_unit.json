@@ -3,6 +3,7 @@
   "files": [
     "rtl/lib/lrf_clock_gate.sv",
     "rtl/tile/lrf_tile_delay.sv",
+    "rtl/tile/lrf_tile_delay_ring.sv",
     "rtl/tile/lrf_tile_bank.sv",
     "rtl/tile/lrf_tile_round.sv",
     "rtl/tile/lrf_tile_half_shell.sv",

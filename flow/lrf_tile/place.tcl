@@ -10,12 +10,16 @@ set scan_chain_limit 1000
 
 # REPORTS
 # The rank of a register is read from its name: the rank number of a stage
-# bank, or the start rank of a delay line plus the index of its bank. Paths
-# into rank N are the logic of stage N - 1.
+# bank, the start rank of a delay line plus the index of its bank, or for a
+# delay ring the start rank of its entries and the rank of its last bank.
+# Paths into rank N are the logic of stage N - 1.
 set rank_rules {
   {^(?:slot_|u_slot\.|atom_valid|u_atom\.)}              1
   {\.u_rank(\d+)\.}                                      0
-  {^u_(?:displacement|charge_product)\.g_rank\[(\d+)\]}  4
+  {^u_(?:displacement|charge_product)\.g_entry\[}       4
+  {^u_displacement\.u_last\.}                           15
+  {^u_charge_product\.u_last\.}                         13
+  {^u_(?:displacement|charge_product)\.slot\[}          control
   {^u_kernel\.u_(?:offset|segment_c1)\.g_rank\[(\d+)\]}  8
   {^u_kernel\.u_segment_c0\.g_rank\[(\d+)\]}             10
   {^u_kernel\.u_first\.u_partial\.}                      8

@@ -174,18 +174,22 @@ module lrf_tile (
   );
 
   // CARRIED d AND qq
-  lrf_tile_delay #(.WIDTH(48), .DEPTH(12)) u_displacement (
+  lrf_tile_delay_ring #(.WIDTH(48), .DEPTH(12)) u_displacement (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (live_d[15:4]),
+    .write   (live_d[4]),
+    .read    (live_d[15]),
     .d       (displacement),
     .q       (displacement_late)
   );
 
-  lrf_tile_delay #(.WIDTH(18), .DEPTH(10)) u_charge_product (
+  lrf_tile_delay_ring #(.WIDTH(18), .DEPTH(10)) u_charge_product (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (live_d[13:4]),
+    .write   (live_d[4]),
+    .read    (live_d[13]),
     .d       (charge_product),
     .q       (charge_product_late)
   );
