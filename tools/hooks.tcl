@@ -7,6 +7,10 @@ proc pnr_options {command} {
       # also copies the buffers that a level placed in the clock net, unless
       # -no_gate_clones forbids it.
       set options [list -max_skew $::clock_skew_limit]
+      # The tree builder aims at the libraries' slew unless -max_slew eases it
+      if {[info exists ::clock_slew_aim]} {
+        lappend options -max_slew $::clock_slew_aim
+      }
       if {[info exists ::clock_cells_kept] && $::clock_cells_kept} {
         lappend options -no_gate_clones
       }
