@@ -11,7 +11,11 @@ estimate_parasitics -placement
 if {[info procs before_clock_tree] ne ""} {
   before_clock_tree
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
+set cluster_options {}
+if {[info exists clock_cluster_size]} {
+  set cluster_options [list -sink_clustering_size $clock_cluster_size]
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root {*}$cluster_options \
   {*}[pnr_options clock_tree_synthesis]
 estimate_parasitics -placement
 if {[info procs after_clock_tree] ne ""} {
