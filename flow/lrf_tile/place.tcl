@@ -21,7 +21,7 @@ set rank_rules {
   {^u_charge_product\.u_last\.}                         13
   {^u_(?:displacement|charge_product)\.slot\[}          control
   {^u_kernel\.u_(?:offset|segment_c1)\.g_rank\[(\d+)\]}  8
-  {^u_kernel\.u_segment_c0\.g_rank\[(\d+)\]}             10
+  {^u_kernel\.u_segment_c0\.g_rank\[(\d+)\]}             9
   {^u_kernel\.u_first\.u_partial\.}                      8
   {^u_kernel\.u_first\.u_addend\.}                     9
   {^u_kernel\.u_first\.u_result\.}                       10
