@@ -473,7 +473,7 @@ markers. Area is the standard-cell area.
      - 
      - spares_eco.rst
    * - timing correlation of the f_i accumulate
-     - 9d4cccd's layouts, 7eb79a1
+     - 9d4cccd's layouts, 0cfbdd9
      - tile, unit flat
      - tile report and flat check by the Liberty tables, the path at
        +84.6 ps in both and +88.1 ps at sign-off, the tile rebuilt from
@@ -485,3 +485,15 @@ markers. Area is the standard-cell area.
      - 
      - 
      - timing_correlation.rst
+   * - area study of register cuts in the tile
+     - 4a0b865, variants as patches in ``area_study``
+     - ``lrf_tile``
+     - synthesis and the tile's benches, each variant alone and combined;
+       251 registers fewer and 88 um² less combined, timing only estimated
+     - (estimate)
+     - (estimate)
+     - 
+     - 
+     - 
+     - 2,296 before, 2,208 combined
+     - area_study.rst
