@@ -26,9 +26,17 @@ proc repair_stage {} {
   repair_timing -setup -setup_margin $::setup_margin
   with_hold_cells {
     with_port_hold_times {
-      repair_timing -hold -hold_margin $::hold_margin {*}[pnr_options repair_hold]
+      repair_timing -hold -hold_margin $::hold_margin {*}[hold_setup_floor] {*}[pnr_options repair_hold]
     }
   }
+}
+
+# A level may keep a floor of setup slack that hold repair must not take
+proc hold_setup_floor {} {
+  if {[info exists ::hold_setup_margin]} {
+    return [list -setup_margin $::hold_setup_margin]
+  }
+  return {}
 }
 
 # A level may have hold repaired at some inputs for data earlier than their

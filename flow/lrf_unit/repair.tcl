@@ -1,10 +1,13 @@
 # REPAIR MARGINS
-# Setup keeps 10 ps for the wires still to come, hold 5 ps. The routed
+# Setup keeps 10 ps for the wires still to come, hold 5 ps. Hold repair may
+# not take a path under 20 ps of setup: with no floor it put a delay cell on
+# logic that the import ports share, and left atom_count at +14.6 ps. The routed
 # repair aims at 35 ps of setup, more than the unit reaches, so that it works
 # every path it can, and 9 ps of hold, since the finished layout read the
 # tiles' pt_in pins 4 ps worse than the repair's own extraction.
 set setup_margin 10
 set hold_margin 5
+set hold_setup_margin 20
 set routed_setup_margin 35
 set routed_hold_margin 9
 
