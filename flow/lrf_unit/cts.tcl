@@ -25,8 +25,6 @@ set clock_buffer_padding 1  ;# sites
 # hold that their inputs need. Their inputs had 180 ps of setup to spare.
 set sram_buffer BUFx8_ASAP7_75t_L
 set sram_lead 25            ;# ps at FF
-set sram_buffer_offset 2.5  ;# um from the SRAM's clock pin
-set sram_gate_offset 4.5    ;# um
 
 # A path from an import port is launched at the mean arrival and captured at
 # the register's early arrival, with no common clock path to credit, so the
@@ -44,30 +42,12 @@ proc centre {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# The SRAM clock pin behind a clock gate, or an empty string
-proc gated_sram_pin {inst} {
-  set output [$inst findITerm GCLK]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    return ""
-  }
-  foreach iterm [[$output getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # The tree builder puts the SRAMs on a macro tree of their own, apart from
-# the flops that they exchange data with. Each SRAM is clocked through its
-# own clock gate, which leaves the clock net while the tree is built and is
-# placed beside the SRAM's clock pin.
+# the flops that they exchange data with. They leave the clock net while the
+# tree is built.
 proc before_clock_tree {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set ::tile_clock_pins {}
   set ::sram_clock_pins {}
-  set ::sram_gates {}
   set ::free_flops {}
   foreach iterm [[clock_port_net] getITerms] {
     set inst [$iterm getInst]
@@ -75,28 +55,14 @@ proc before_clock_tree {} {
     if {[$master getName] eq "lrf_tile"} {
       lappend ::tile_clock_pins $iterm
     } elseif {[$master isBlock]} {
-      fail "[$inst getName] is clocked without its clock gate"
-    } elseif {[set sram_pin [gated_sram_pin $inst]] ne ""} {
-      lappend ::sram_clock_pins $sram_pin
-      lappend ::sram_gates $inst
+      lappend ::sram_clock_pins $iterm
       $iterm disconnect
     } elseif {[$master findMTerm SI] ne "NULL"} {
       lappend ::free_flops $inst
     }
   }
   if {![llength $::tile_clock_pins] || ![llength $::sram_clock_pins] || ![llength $::free_flops]} {
-    fail "the clock net lacks tiles, gated SRAMs or ungated flops"
-  }
-
-  # SRAM GATES
-  foreach iterm $::sram_clock_pins gate $::sram_gates {
-    lassign [centre $iterm] x y
-    set macro [[$iterm getInst] getBBox]
-    set side [expr {$x * $dbu > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
-    set master [$gate getMaster]
-    $gate setLocation [expr {round(($x + $side * $::sram_gate_offset) * $dbu - [$master getWidth] / 2.0)}] \
-      [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
-    $gate setPlacementStatus PLACED
+    fail "the clock net lacks tiles, SRAMs or ungated flops"
   }
 
   # TAPS
@@ -239,18 +205,17 @@ proc after_clock_tree {} {
   set dbu [$block getDbUnitsPerMicron]
 
   # SRAMS
-  # Each SRAM's clock gate is fed from a driver of the tree, through a feed
-  # buffer beside that driver above the nearest ungated flop. The feed takes
-  # the driver that clocks the SRAM nearest sram_lead ahead of the registers
-  # at FF, where hold binds. Hung straight on a leaf, an SRAM was clocked
-  # 260 ps late. A buffer after the gate drives the pin's 25 fF, which would
-  # leave the x1 gate with a slow edge.
+  # A buffer beside each SRAM's clock pin drives its 25 fF, and a feed buffer
+  # beside a driver of the tree above the nearest ungated flop drives the wire
+  # to it. The feed takes the driver that clocks the SRAM nearest sram_lead
+  # ahead of the registers at FF, where hold binds. Hung straight on a leaf,
+  # an SRAM was clocked 260 ps late.
   set ::clock_tree_built 1
   estimate_parasitics -placement
   set target [expr {[mean_clock_arrival clk ff] - $::sram_lead}]
   set master [[ord::get_db] findMaster $::sram_buffer]
   set index 0
-  foreach iterm $::sram_clock_pins gate $::sram_gates {
+  foreach iterm $::sram_clock_pins {
     lassign [centre $iterm] x y
     set nearest {}
     foreach flop $::free_flops {
@@ -272,13 +237,9 @@ proc after_clock_tree {} {
     set macro [[$iterm getInst] getBBox]
     set side [expr {$x * $dbu > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
     set buffer [odb::dbInst_create $block $master clock_sram_$index]
-    $buffer setLocation [expr {round(($x + $side * $::sram_buffer_offset) * $dbu - [$master getWidth] / 2.0)}] \
+    $buffer setLocation [expr {round(($x + $side * 2.5) * $dbu - [$master getWidth] / 2.0)}] \
       [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
     $buffer setPlacementStatus PLACED
-    set gated [[$gate findITerm GCLK] getNet]
-    $gated setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $gated
     set output [odb::dbNet_create $block clock_sram_wire_$index]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
@@ -288,7 +249,7 @@ proc after_clock_tree {} {
     set wire [odb::dbNet_create $block clock_sram_feed_wire_$index]
     $wire setSigType CLOCK
     [$feed findITerm Y] connect $wire
-    [$gate findITerm CLK] connect $wire
+    [$buffer findITerm A] connect $wire
     set pin [sta_pin $iterm]
     set best {}
     foreach parent $drivers {

@@ -304,8 +304,6 @@ module lrf_force_banks (
 
   lrf_sram_256x64 u_force_xy_even (
     .clk          (clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
     .enable       (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
@@ -315,8 +313,6 @@ module lrf_force_banks (
 
   lrf_sram_256x32 u_force_z_even (
     .clk          (clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
     .enable       (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
@@ -326,8 +322,6 @@ module lrf_force_banks (
 
   lrf_sram_256x64 u_force_xy_odd (
     .clk          (clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
     .enable       (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),
@@ -337,8 +331,6 @@ module lrf_force_banks (
 
   lrf_sram_256x32 u_force_z_odd (
     .clk          (clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
     .enable       (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),
