@@ -229,7 +229,8 @@ define eco_round
 	  ECO_NETS=$(ECO_DIR)/touched.txt ECO_KEEP_WIRING=$(ECO_KEEP_WIRING) \
 	  $(call run_pnr,flow/eco_apply.tcl) 2>&1 | tee -a $(ECO_DIR)/logs/eco_apply.log
 	test ! -s $(ECO_DIR)/touched_trims.txt || python3 flow/eco_def.py trim --source $(ECO_DIR)/edited.def \
-	  --trims $(ECO_DIR)/touched_trims.txt --joins $(ECO_DIR)/touched_joins.txt 2>&1 | tee -a $(ECO_DIR)/logs/eco_apply.log
+	  --trims $(ECO_DIR)/touched_trims.txt --joins $(ECO_DIR)/touched_joins.txt --lef $(TECH_LEF) \
+	  2>&1 | tee -a $(ECO_DIR)/logs/eco_apply.log
 	ECO_DEF_IN=$(ECO_DIR)/edited.def ECO_NETLIST=$(ECO_DIR)/edited.v $(call run_pnr,flow/eco_netlist.tcl) \
 	  2>&1 | tee -a $(ECO_DIR)/logs/eco_netlist.log
 	$(call prove_eco,$(ECO_DIR)/proof,$(ECO_DIR)/edited.v,$(ECO_NEW),$(ECO_DIR)/reports/eco_proof.txt)

@@ -411,6 +411,19 @@ def cut_layer(bottom):
     return "V" + bottom[1:]
 
 
+def metal_rules(lef, units):
+    """The width and minimum area of each routing layer, in DEF units."""
+    rules = {}
+    for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", open(lef).read(), re.M | re.S):
+        if not re.search(r"^\s*TYPE ROUTING ;", body, re.M):
+            continue
+        width = re.search(r"^\s*WIDTH ([\d.]+) ;", body, re.M)
+        area = re.search(r"^\s*AREA ([\d.]+) ;", body, re.M)
+        if width and area:
+            rules[name] = (round(float(width.group(1)) * units), float(area.group(1)) * units * units)
+    return rules
+
+
 class Piece:
     """One path of a net's wiring: its points on each layer and its segments."""
 
@@ -477,10 +490,43 @@ class Piece:
         return False
 
 
-def trim_net(layout, key, pins):
-    """The lines of the net's wiring that stay, and the layers of those that go.
-    pins holds (kept, pin, layer, box) for each shape of each pin that the
-    net had."""
+def area_patches(pieces, alive, rules):
+    """Patches where a branch was taken away at a junction and the metal left
+    there on its layer is under the minimum area. Each lies on the old
+    branch, from the junction, so it adds no metal that the base lacked."""
+    patches = []
+    patched = set()
+    for index, piece in enumerate(pieces):
+        if index in alive or piece.patch or len(piece.segments) != 1:
+            continue
+        layer, start, end = piece.segments[0]
+        if layer not in rules:
+            continue
+        width, area = rules[layer]
+        for near, far in ((start, end), (end, start)):
+            point = (layer, *near)
+            if point in patched:
+                continue
+            if not any(pieces[other].touches(point) for other in alive if not pieces[other].patch):
+                continue
+            left = [max(abs(x2 - x1), abs(y2 - y1)) for other in alive for segment_layer, (x1, y1), (x2, y2)
+                    in pieces[other].segments if segment_layer == layer and pieces[other].touches(point)]
+            if (max(left, default=0) + width) * width >= area:
+                continue
+            half = width // 2
+            length = min(-(-round(area) // width), max(abs(far[0] - near[0]), abs(far[1] - near[1])) + half)
+            step = (far[0] > near[0]) - (far[0] < near[0]) or (far[1] > near[1]) - (far[1] < near[1])
+            low, high = sorted((-step * half, step * (length - half)))
+            box = [low, -half, high, half] if far[0] != near[0] else [-half, low, half, high]
+            patched.add(point)
+            patches.append(f"      NEW {layer} ( {near[0]} {near[1]} ) RECT ( {' '.join(map(str, box))} )")
+    return patches
+
+
+def trim_net(layout, key, pins, rules=None):
+    """The lines of the net's wiring that stay, the layers of those that go
+    and the patches added. pins holds (kept, pin, layer, box) for each shape
+    of each pin that the net had."""
     text = layout.text("NETS", key)
     lines = text.split("\n")
     pieces = []
@@ -541,6 +587,10 @@ def trim_net(layout, key, pins):
     layers = set().union(*(piece.layers for piece in gone)) if gone else set()
     drop = {piece.line for piece in gone}
     kept_lines = [line for number, line in enumerate(lines) if number not in drop]
+    patches = area_patches(pieces, alive, rules or {})
+    if patches:
+        kept_lines[-1] = re.sub(r"\s*;\s*$", "", kept_lines[-1])
+        kept_lines += patches
     # The first path that stays opens the wiring
     for number, line in enumerate(kept_lines):
         words = line.split()
@@ -549,10 +599,10 @@ def trim_net(layout, key, pins):
             break
         if words[:1] == ["+"] and words[1:2] and words[1] in WIRING:
             break
-    return kept_lines, layers, len(gone)
+    return kept_lines, layers, len(gone), len(patches)
 
 
-def trim(layout, table):
+def trim(layout, table, rules=None):
     """The DEF text with each listed net trimmed, the layers that changed and a
     line of report for each net. A net that can't be trimmed loses all its
     wiring, to be routed again whole."""
@@ -563,8 +613,9 @@ def trim(layout, table):
     report = []
     for key, pins in table.items():
         try:
-            body, layers, count = trim_net(layout, key, pins)
-            report.append(f"trimmed {key}: {count} paths taken away on {' '.join(sorted(layers)) or 'no layer'}")
+            body, layers, count, patched = trim_net(layout, key, pins, rules)
+            report.append(f"trimmed {key}: {count} paths taken away on {' '.join(sorted(layers)) or 'no layer'}"
+                          + (f", {patched} patched to the minimum area" if patched else ""))
         except DefError as error:
             head, blocks = split_net(layout.text("NETS", key))
             body = layout.text("NETS", key).split("\n")
@@ -675,8 +726,12 @@ def trim_main(args):
     try:
         layout = Def(args.source)
         keys = resolve(layout, list(table))
-        text, changed, whole, report = trim(layout, {key: table[name] for key, name in zip(keys, table)})
-    except (DefError, OSError, ValueError, IndexError, KeyError) as error:
+        rules = {}
+        if args.lef:
+            units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(layout.outside)).group(1))
+            rules = metal_rules(args.lef, units)
+        text, changed, whole, report = trim(layout, {key: table[name] for key, name in zip(keys, table)}, rules)
+    except (DefError, OSError, ValueError, IndexError, KeyError, AttributeError) as error:
         print(f"FAIL ECO trim: {error}")
         return 1
     with open(args.source + ".part", "w") as channel:
@@ -707,7 +762,8 @@ def main():
                         "line: net, kept or lost, pin, layer and box")
     parser.add_argument("--held", help="for layers, the file of the layers that the result holds as the source "
                         "has them")
-    parser.add_argument("--lef", help="for layers, the technology LEF, which gives the layers in order")
+    parser.add_argument("--lef", help="the technology LEF, which gives the layers in order for layers and the "
+                        "widths and minimum areas for trim")
     args = parser.parse_args()
     if args.command == "trim":
         return trim_main(args)

@@ -141,6 +141,51 @@ dict for {name pins} $joins {
   }
 }
 
+# The kept net's own vias stay held at the segment's ends, and on the
+# scratch design they belong to another net than the block pin. Each pin is
+# therefore drawn short of those vias by the layer's spacing. A pin that
+# overlaps them makes the router redraw it in pieces with patches between,
+# and a pin that abuts them lets it set a cut beside the held one.
+proc clear_of_vias {net segment} {
+  lassign $segment layer x1 y1 x2 y2
+  set gap [$layer getSpacing]
+  $::iterator begin [$net getWire]
+  while {[$::iterator next $::shape]} {
+    if {![$::shape isVia]} {
+      continue
+    }
+    lassign [$::shape getViaXY] x y
+    set via [expr {[$::shape getTechVia] ne "NULL" ? [$::shape getTechVia] : [$::shape getVia]}]
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] ne $layer} {
+        continue
+      }
+      set low_x [expr {$x + [$box xMin]}]
+      set high_x [expr {$x + [$box xMax]}]
+      set low_y [expr {$y + [$box yMin]}]
+      set high_y [expr {$y + [$box yMax]}]
+      if {$high_x < $x1 || $low_x > $x2 || $high_y < $y1 || $low_y > $y2} {
+        continue
+      }
+      if {$x2 - $x1 >= $y2 - $y1} {
+        if {2 * $x < $x1 + $x2} {
+          set x1 [expr {max($x1, $high_x + $gap)}]
+        } else {
+          set x2 [expr {min($x2, $low_x - $gap)}]
+        }
+      } elseif {2 * $y < $y1 + $y2} {
+        set y1 [expr {max($y1, $high_y + $gap)}]
+      } else {
+        set y2 [expr {min($y2, $low_y - $gap)}]
+      }
+    }
+  }
+  if {$x2 - $x1 < [$layer getWidth] || $y2 - $y1 < [$layer getWidth]} {
+    fail "the segment of [$net getName] on [$layer getName] at ($x1 $y1) has no room for a pin between its vias"
+  }
+  return [list $layer $x1 $y1 $x2 $y2]
+}
+
 set parts {}
 set anchors {}
 set pin_boxes {}
@@ -158,13 +203,14 @@ dict for {key terms} $groups {
     $term disconnect
     $term connect $part
   }
-  lassign $segment layer x1 y1 x2 y2
+  set pin [clear_of_vias [$block findNet $name] $segment]
   set anchor [odb::dbBTerm_create $part $part_name]
   $anchor setIoType INPUT
   set bpin [odb::dbBPin_create $anchor]
-  odb::dbBox_create $bpin {*}$segment
+  odb::dbBox_create $bpin {*}$pin
   $bpin setPlacementStatus PLACED
   dict set parts $part_name $name
+  lassign $segment layer x1 y1 x2 y2
   dict set pin_boxes $part_name [list $x1 $y1 $x2 $y2]
   dict lappend anchors $name [list [$layer getName] $x1 $y1 $x2 $y2]
 }

@@ -497,3 +497,15 @@ markers. Area is the standard-cell area.
      - 
      - 2,296 before, 2,208 combined
      - area_study.rst
+   * - ECO tile trial with kept wiring, join pins and trim mended
+     - 9d4cccd's layouts with 0e86b83's files; a build of 5b8e770's files
+     - tile, tile seen from the unit
+     - 2.0's layouts SIGNOFF PASS 28 and 29; newer tile all groups but
+       ``record`` (figures recorded for 2.0)
+     - +41.0 (2.0), +41.2 (newer)
+     - 0
+     - +5.8 (2.0), +4.1 (newer)
+     - 0
+     - 0 (1 on 2.0 before the mend)
+     - 
+     - spares_eco.rst

@@ -289,3 +289,107 @@ The unit trial ran with kept wiring, and its frozen check holds V4 and every
 layer above. The failure of the tile trial with kept wiring is open: the
 stage's join of new pins to a kept net was not mended, and a change made
 with whole-net routing changes every layer up to M6.
+
+Release 2.1
+-----------
+
+Release 2.0 left the tile trial with kept wiring open: the ECO route
+stopped on one router marker. We ran the trial again on 2.0's layouts with
+2.0's files (0e86b83) and found that the record had named the wrong marker.
+The router's report opens with 1,261 markers that the stage leaves to the
+rule check of the whole layout, the first of them a V4 cut of the held net
+``net123`` at x = 19.4 um against the V4 blockage that the stage puts over
+each join. The one marker that counted was the last, a joint of the scratch
+net ``eco_join_1`` on M4:
+
+.. code-block:: text
+
+   violation type: Tie
+   	srcs: net:eco_join_1
+   	bbox = ( 21.5510, 63.6480 ) - ( 21.5510, 63.6480 ) on Layer M4
+
+``eco_join_1`` joins ``spare_g04_and2/A`` to the kept scan net
+``scan_link_15191``, whose M4 segment from x = 21.324 to 21.645 um at
+y = 63.660 um is the block pin of the join in the scratch design. The
+segment's own vias, VIA45 at its west end and VIA34 at its east end, stay
+held, and there they belong to another net than the pin, so both ends of
+the pin overlap held metal. The router redrew the pin's metal in three
+pieces around its own via at x = 21.501 um, and the patch it put between
+two of them only abuts the next piece. The wiring check reads that as a
+joint, and it passes the router's result with either the patch or the piece
+that it abuts taken out. The splice drops all three pieces, because they lie inside the pin,
+so the fault was one of the scratch design's geometry, made by the join
+step of ``flow/eco_route.tcl``.
+
+With that marker gone, the whole layout's rule check found a second fault,
+a fault in the layout itself. The trim of ``_04355_`` (``flow/eco_def.py``)
+took away the branch to the two clock gate enables that left the net, and at
+(23.049, 69.036) um it left 3 nm of M3 between a VIA34 and a VIA23. That
+metal covers 612 nm² against M3's minimum area of 666 nm²
+(``Min Area``, ``net:_04355_``, M3).
+
+We mended both steps:
+
+- Each block pin of a join is drawn short of the kept net's held vias on its
+  layer, by the layer's spacing. With the pin only abutting the vias, the
+  router set a VIA34 beside the held one at x = 23.049 um, and the whole
+  layout's check failed it on V3 cut spacing, so the gap is needed.
+- Where the trim takes a branch away at a junction and leaves metal under
+  the minimum area on that layer, it adds a patch of the layer's width and
+  that area along the old branch. The patch lies inside the base's own
+  metal. The trim reads the widths and areas from the technology LEF, and
+  ``tests/test_eco_def.py`` holds a written case of it.
+
+The tile trial on 2.0's layouts, with kept wiring:
+
+=================================== ===================== =====================
+figure                              2.0 (0e86b83)         mended
+=================================== ===================== =====================
+router markers that count           1 (joint)             0
+markers left to the layout's check  1,261                 1,143
+wiring faults, scratch design       1                     0
+rule check of the spliced layout    1 (M3 minimum area)   0
+detailed route                      8.6 s                 1.8 s
+new wire                            159.48 um             159.15 um
+layers held                         (stage stopped)       V0, V6 and up
+worst setup / hold, ECO             (stage stopped)       +41.0 / +5.8 ps
+verdict                             stage stopped         SIGNOFF PASS, 28
+                                                          passed
+tile seen from the unit                                   SIGNOFF PASS, 29
+                                                          passed; flat timing
+                                                          +5.3 / +5.8 ps
+=================================== ===================== =====================
+
+The 2.0 column's rule check is that of the result that the stage had
+rejected. Kept wiring holds no more layers than whole-net routing in this
+trial, because the trim of ``_04355_`` takes its old wire away on M5 and
+M6.
+
+We ran the mended stage on the newer tile too, a build of 5b8e770's files
+with the changed delay ring and clock tree. The patch touched 14 nets, of
+which 6 kept their wiring and 2 were trimmed. The route left no counted
+marker (459 left to the layout's check), the spliced layout had no rule
+violation and no wiring fault, no hold cell was needed, and V0 and V6 and
+up were held. Sign-off passed every group but ``record`` (27 passed, setup
++41.2 ps, hold +4.1 ps), which compares the figures with those recorded for
+2.0's trial, 11.70 mW and 72,921 um of wire, against 9.81 mW and 76,320 um
+on the newer tile. Flat timing with the unit of the same build read +7.3 ps
+setup and +7.1 ps hold. That unit was older than its tile, so we stopped the
+unit's own sign-off of the ECO tile there.
+
+The unit trial, run again on 2.0's layouts with the mended stage, kept the
+wiring of 8 nets and routed 5 joins with no counted marker, held V0 and V4
+and up as before, and passed every sign-off group that had finished when
+this record was written (26, ``mutants`` the last). Its trim added one
+patch, on M2 of ``spare_g03_tie``. The trim does not count the vias' own
+metal, so it can add a patch where that metal alone meets the area. The 2.0
+run of this trial passed without the patch, which suggests that this one
+was such a case.
+
+What was not checked:
+
+- The unit trial ran on 2.0's layouts only, and its ``drc``, ``levels``,
+  ``goals`` and ``record`` groups had not finished. The newer tile was not
+  seen from a unit built on it.
+- The newer tile's trial was not run with the stage as 2.0 had it, so we
+  do not know whether its joins would have failed there.

@@ -31,6 +31,18 @@ def test_trim_takes_the_branch_to_lost_pins(tmp_path):
     assert held.read_text() == '["V0", "V3", "M4"]\n'
 
 
+def test_trim_patches_a_junction_left_under_the_minimum_area(tmp_path):
+    layout = tmp_path / "stub.def"
+    joins = tmp_path / "joins.txt"
+    shutil.copy(CASES / "stub.def", layout)
+    joins.write_text("stub\n")
+    run = eco_def("trim", "--source", layout, "--trims", CASES / "stub_trims.txt", "--joins", joins,
+                  "--lef", CASES / "tech.lef")
+    assert run.returncode == 0, run.stdout
+    assert "trimmed stub: 4 paths taken away on M1 M2 M3 V1 V2, 1 patched to the minimum area" in run.stdout
+    assert layout.read_text() == (CASES / "stub_trimmed.def").read_text()
+
+
 def test_layers_refuse_an_unknown_via(tmp_path):
     layout = tmp_path / "layout.def"
     layout.write_text((CASES / "trimmed.def").read_text().replace("( 300 100 ) VIA12", "( 300 100 ) VIA1X"))

@@ -145,10 +145,12 @@ with NumPy and pytest.
   buffer and the ties only, without a flop.
 - The ECO trials on 2.0's layouts (*Spare cells and the metal-only ECO*,
   in the run records): with kept wiring the tile trial's route left one
-  marker and the stage stopped, so the join of new pins to a kept net is
-  open (`signoff/pending`, `eco_trial_kept_wiring`). Routed again whole,
-  the tile trial signed off (SIGNOFF PASS, 27
-  passed, and 28 seen from the unit), and the unit trial signed off with
+  marker and the stage stopped. Release 2.1 mends the two steps at fault,
+  the join's block pin over the kept net's own vias and a trim that left
+  M3 under its minimum area, and the tile trial then signs off with kept
+  wiring (SIGNOFF PASS, 28 passed, and 29 seen from the unit). On 2.0's
+  files, routed again whole, the tile trial had signed off (SIGNOFF PASS,
+  27 passed, and 28 seen from the unit), and the unit trial signed off with
   kept wiring (SIGNOFF PASS, 29 passed, V4 and up held).
 - DRC runs on a sample of windows and the rules that stock blocks break are
   not judged. LVS traces metal to the cells' pins. The SRAMs have typical
