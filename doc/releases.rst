@@ -7,6 +7,104 @@ figures of each release come from that run, and from the run or check named
 in the last column of its table. Records cited in parentheses are run
 records, and the sign-off printouts are in ``runs/``.
 
+Release 2.0
+-----------
+
+Release 2.0 (release commit c300af0, layouts of 9d4cccd) is a new base at
+893 ps in the same outline, with the same tile
+count, latencies and cycle-level behaviour, so the pair rate rises by
+943/893. Release 1.3's error causes, made there in metal, are now in the RTL,
+the reference model, the bench and the vectors. The period is the
+specification's, in both levels' limits, with a limit on the energy of a pair
+interaction.
+
+Both levels closed by their flow at the new period, with two changes at the
+unit's clock tree (the front end's import registers clocked one buffer after
+their leaf, and the tiles balanced within 15 ps), port hold repaired for the
+budget that flat timing reads, and a site kept free beside each clock buffer
+(*Closure at 893 ps*, in the run records). No RTL change was needed. The top
+now holds spare flops near the front end and spare groups in the strips
+around the tile rows, and a new check shifts every scan chain, resets and
+runs frames.
+
+The 1.3 figures come from ``make signoff`` on a clean checkout of 1d3efde, and
+those of 2.0 from ``make signoff`` on a clean checkout of 9d4cccd (*Sign-off
+from a clean checkout*), beside the specification's limits. Later commits
+changed only documents, records and, at a686fb8, the spare script and two
+checks without a change of behaviour: both levels rebuilt from it give the
+DEFs of 9d4cccd byte for byte. The flat setup of +5.3 ps was traced later to
+a delay that the router's timer adds at gates whose inputs it takes to
+switch together, and by the Liberty tables alone 2.0's layouts read +11.6 ps
+(*Timing correlation of the f_i accumulate*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3 (943 ps)
+     - 2.0 target
+     - 2.0 (9d4cccd)
+   * - sign-off
+     - PASS, PASS
+     - SIGNOFF PASS both levels at 893 ps
+     - PASS, 27 passed; PASS, 29 passed
+   * - setup at SS / hold at FF, tile
+     - +39.2 / +7.0 ps
+     - positive
+     - +41.0 / +5.8 ps
+   * - setup at SS / hold at FF, unit
+     - +29.7 / +7.5 ps
+     - positive
+     - +17.4 / +7.8 ps (``imp_data`` into ``word_cell[2]``)
+   * - flat timing, both modes, setup / hold
+     - +33.0 / +5.0 ps
+     - positive
+     - +5.3 / +5.8 ps
+   * - energy per pair interaction, TT, sustained
+     - 13.88 pJ
+     - at most 14.30 pJ
+     - 13.95 pJ (estimate), unit power 235.5 mW
+   * - bench in cycles
+     - 16 tiles, 1.000 peak, 0.942 sustained
+     - unchanged
+     - unchanged; 16.88 G pairs/s sustained
+   * - tile latency, pass-through latency
+     - 18, 8
+     - unchanged
+     - 18, 8
+   * - SLVT share, tile, top, unit
+     - 15.7, 10.0, 15.3%
+     - at most 25%
+     - 15.1, 14.1, 15.0%
+   * - static IR drop, tile, top
+     - 0.37%, 1.18%
+     - within 1.0% and 2.0%
+     - 0.45%, 1.42% (1.87% together)
+   * - outline, tile utilization, channels
+     - 4,751.6 / 110,316.7 um², 58%, 2.32 um
+     - unchanged
+     - unchanged
+   * - scan chains
+     - at most 686
+     - at most 1,000, every chain shifting
+     - 102 chains, at most 686, all shifting; shift, reset and frames pass
+   * - hold buffers, tile, top
+     - 179, 1,341
+     - within the check's bounds
+     - 88, 1,009
+   * - spares, tile
+     - 1.77%, 18.55 um
+     - 1 to 2%
+     - 1.65%, 18.09 um
+   * - spares, top
+     - 2.71%, strips 127.6 um, 4 flops near the front end
+     - at most 3%, strips covered, 8 flops within 40 um
+     - 2.81%, 37.48 um; strips 32.18 um; 10 flops
+   * - the two asks
+     - per-stage table, clone record
+     - again at 893 ps
+     - every rank +34.4 ps or more; no register cloned
+
 Release 1.3
 -----------
 
