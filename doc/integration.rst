@@ -4,8 +4,9 @@ Integration notes
 These notes are for placing ``lrf_unit`` on the die, eight times. The ports and
 their behaviour are defined in *Omeyocan-LRF interface*, and the floorplan and
 clocking in *Omeyocan-LRF specification*. Every figure below is release
-2.0's, from ``make signoff`` on a clean checkout of commit 9d4cccd (*Sign-off
-from a clean checkout*, in the run records), unless it names another run. The
+2.1's, from ``make signoff`` on a clean checkout of commit e10203d
+(*Sign-off from a clean checkout*, in the run records), unless it names
+another run. The
 SRAMs have a typical view only, so each figure marked *estimate* rests on it.
 
 Views
@@ -42,41 +43,47 @@ constraints without the ports' driving cells, so no view takes another
 corner's delays and no arc counts a driver twice. The tile's Liberty view was
 held against flat timing: the unit is timed once with the tiles as that view
 (sign-off) and once with their routed netlists and SPEF (the flat timing
-check). Flat, the unit's worst setup at SS is +5.3 ps, inside a tile, and
-its worst hold at FF +5.8 ps. Flat timing read port paths up to 7 ps worse
+check). Flat, the unit's worst setup at SS is +17.4 ps, from ``imp_data``
+into the front end, and its worst hold at FF +7.1 ps. Flat timing read port paths up to 7 ps worse
 than the view, and it counts the budgets from the mean of every register,
 the tiles' included, so the unit repairs hold at ``pt_in`` and ``scan_in``
 for data 10 ps earlier than their budget, and at ``imp_*``, ``rst_n`` and
 ``exp_ready`` 15 ps earlier. Paths inside the SRAMs are estimates.
 
-Release 2.0 against 1.3
+Release 2.1 against 2.0
 -----------------------
 
-Release 2.0 is built anew at 893 ps. For the integrator, the period and
-the timing views change, and nothing else at the unit's edge:
+Release 2.1 is built anew at the same period for less power. For the
+integrator, the power and the timing views change, and nothing else at the
+unit's edge:
 
-- ``clk`` is 893 ps in mode ``func``. Take the 2.0 Liberty, SPEF, netlist
-  and SDC of both levels from ``build/handoff/``.
-- The outline, pins, pin order, layers, supply straps and port budgets are
-  those of 1.3, so a die built for 1.3 takes the 2.0 layout in the same
-  place. Every mask changes, since the layouts were built again.
-- Bits [127:124] of the export record carry the error causes as in 1.3, now
-  from the RTL, and bits [123:112] stay zero.
-- The unit draws more power at the higher clock (235.5 mW against 221.9 mW
-  at TT, estimate), and each pair interaction costs 13.95 pJ against
-  13.88 pJ.
+- The outline, pins, pin order, layers, supply straps, port budgets and
+  latencies are those of 2.0, so a die built for 2.0 takes the 2.1 layout
+  in the same place. Every mask changes, since the layouts were built again.
+- The unit draws 204.7 mW at TT on the sustained workload against 235.5 mW
+  (estimate), 12.13 pJ a pair interaction against 13.95 pJ. The tile's
+  carried fields clock one register bank a cycle, and its clock tree has
+  smaller buffers (*Power recovery at 893 ps*).
+- Take the 2.1 Liberty, SPEF, netlist and SDC of both levels from
+  ``build/handoff/``. The tile's insertion delay changed, and the unit's
+  tree was balanced to it again.
 
 =================================== =============== ===============
-figure                              1.3 (943 ps)    2.0 (893 ps)
+figure                              2.0             2.1
 =================================== =============== ===============
-worst setup at SS, sign-off         +29.7 ps        +17.4 ps
-worst hold at FF, sign-off          +7.5 ps         +7.8 ps
-flat timing, setup at SS            +33.0 ps        +5.3 ps
-flat timing, hold at FF             +5.0 ps         +5.8 ps
-unit power, sustained workload, TT  221.9 mW        235.5 mW
+worst setup at SS, sign-off         +17.4 ps        +27.0 ps
+worst hold at FF, sign-off          +7.8 ps         +8.1 ps
+flat timing, setup at SS            +5.3 ps         +17.4 ps
+flat timing, hold at FF             +5.8 ps         +7.1 ps
+unit power, sustained workload, TT  235.5 mW        204.7 mW
                                     (estimate)      (estimate)
-static drop, tile and top together  1.55% of 3%     1.87% of 3%
+static drop, tile and top together  1.87% of 3%     1.84% of 3%
 =================================== =============== ===============
+
+2.0's flat setup was read with a delay that the router's timer adds at
+gates whose inputs it takes to switch together. By the Liberty tables, as
+2.1 is read, 2.0's layouts give +11.6 ps (*Timing correlation of the f_i
+accumulate*).
 
 Outline and layers
 ------------------
@@ -116,12 +123,12 @@ insertion delay. Sign-off reads that mean as:
 ====== ========================================
 corner mean clock arrival at the unit's registers
 ====== ========================================
-SS     420 ps
-TT     323 ps
-FF     268 ps
+SS     418 ps
+TT     324 ps
+FF     271 ps
 ====== ========================================
 
-The port registers lie within 28.8 ps of the mean, against 44.7 ps. The
+The port registers lie within 29.5 ps of the mean, against 44.7 ps. The
 front end's frame registers that capture from ``imp_*`` are clocked one
 buffer after their leaf, about 20 ps later. The tiles hang on one tap per
 column and are balanced through their own insertion delay, within 15 ps of
@@ -179,8 +186,8 @@ Scan
 ----
 
 ``scan_en`` is 0 in functional mode and 1 in shift mode, and shift runs at
-100 MHz. There are 102 chains: six in each tile, of 685 (32 chains) or 686
-(64 chains) flops, and the top's six, of 580 or 581, with the spare flops
+100 MHz. There are 102 chains: six in each tile, of 688 (16 chains) or 689
+(80 chains) flops, and the top's six, of 580 or 581, with the spare flops
 among them. Each level's chains
 follow its clock tree, so a chain's flops are not in the order of their
 places. Chain k of tile t runs
@@ -199,15 +206,15 @@ NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2, XNOR2x2 and AO21x1, a scan flop
 (SDFHx1), a TIELO and a TIEHI, three BUFx2 and the delay cells HB1xp67 to
 HB4xp67, all LVT and named ``spare_gNN_ROLE``. Their inputs are tied low and
 their outputs are unloaded; the spare flops are stitched into the scan chains
-on the free-running clock. Each tile holds 14 groups (252 spares, 1.65% of
-its cells, every cell within 18.1 um of a group). The top holds 26 such
+on the free-running clock. Each tile holds 13 groups (234 spares, 1.55% of
+its cells, every cell within 18.0 um of a group). The top holds 26 such
 groups in the west block and the spine, 18 strip groups of an inverter, a
 buffer and the ties in the strips beyond the tile rows, and 7 groups of a
-flop and its tie near the front end: 554 spares, 2.81% of its cells, every
-cell of the west block and the spine within 37.5 um of a complete group and
-every strip cell within 32.2 um of a strip group. Ten spare flops lie within
-40 um of the front end's centre, enough for a change of eight registers
-there.
+flop and its tie near the front end: 554 spares, 2.82% of its cells, every
+cell of the west block and the spine within 33.7 um of a complete group and
+every strip cell within 32.5 um of a strip group. Eight spare flops lie
+within 40 um of the front end's centre, enough for a change of eight
+registers there.
 
 .. image:: images/lrf_tile_spares.png
    :width: 40%
@@ -239,11 +246,11 @@ analysis again.
 =================================== =============================
 figure                              value
 =================================== =============================
-unit power, sustained workload, TT  235.5 mW (estimate)
-of which the sixteen tiles          187.2 mW (11.70 mW each)
+unit power, sustained workload, TT  204.7 mW (estimate)
+of which the sixteen tiles          156.9 mW (9.81 mW each)
 of which the six SRAMs              31.8 mW, their Liberty power and
                                     the specification's 12.4 mW
-static drop at the top, worst rail  1.42% of its 2.0%
-static drop in a tile               0.45% of its 1.0%
-together, worst rail                1.87% of 3%
+static drop at the top, worst rail  1.51% of its 2.0%
+static drop in a tile               0.32% of its 1.0%
+together, worst rail                1.84% of 3%
 =================================== =============================

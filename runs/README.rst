@@ -509,3 +509,61 @@ markers. Area is the standard-cell area.
      - 0 (1 on 2.0 before the mend)
      - 
      - spares_eco.rst
+   * - tile with delay rings, power run
+     - 3efb070
+     - ``lrf_tile``
+     - finished layout, sign-off power at TT: 10.49 mW against 11.70 mW
+     - +30.3 (flow)
+     - 0
+     - +6.6 (flow)
+     - 0
+     - 0
+     - 
+     - power_recovery.rst
+   * - tile with rings and the smaller clock tree
+     - 4a0b865
+     - ``lrf_tile``
+     - sign-off, every check passed but the record of 2.0's figures;
+       9.81 mW
+     - +41.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 2,764
+     - power_recovery.rst
+   * - unit on the ring tile
+     - 4a0b865
+     - ``lrf_unit``
+     - sign-off, every check passed but the record and the tile's run;
+       204.61 mW, 12.121 pJ; import endpoints +14.6 ps in the flow
+     - +13.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,918
+     - power_recovery.rst
+   * - unit with a setup floor on hold repair
+     - ead5082
+     - ``lrf_unit``
+     - finished layout; import endpoints +26.7 ps, flat +17.4 / +7.1 ps
+     - +26.7 (flow)
+     - 0
+     - +9.0 (flow)
+     - 0
+     - 0
+     - 
+     - power_recovery.rst
+   * - unit with SRAM clock gates, ring tile
+     - 1db4a73
+     - ``lrf_unit``
+     - global route, stopped under the slack floor (atom_count); a 40 ps
+       floor read −37.3 ps and import hold for data 10 ps early −27.0 ps
+     - −39.1
+     - −628.5
+     - +5.3
+     - 0
+     - 
+     - 
+     - power_recovery.rst
