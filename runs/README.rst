@@ -567,3 +567,15 @@ markers. Area is the standard-cell area.
      - 
      - 
      - power_recovery.rst
+   * - sign-off from a clean checkout, release 2.1
+     - e10203d
+     - both
+     - ``make signoff``: SIGNOFF PASS 27 and 29, own checks 26 of 26;
+       ``make release`` PASS 28 and 30 on the same layouts
+     - tile +41.2, unit +27.0
+     - 0
+     - tile +3.8, unit +8.1
+     - 0
+     - 0
+     - 2,764 (tile), 2,906 (top)
+     - signoff_run.rst

@@ -1,35 +1,16 @@
 name,figure,value
-lrf_tile,cell_area_um2,2782.42
+lrf_tile,cell_area_um2,2764.46
 lrf_tile,core_area_um2,4455.18
 lrf_tile,die_area_um2,4751.56
 lrf_tile,excepted_endpoints,0
 lrf_tile,exceptions,2
-lrf_tile,hold_slack_ns,0.0058
+lrf_tile,hold_slack_ns,0.003823
 lrf_tile,period_ns,0.893
-lrf_tile,power_mw,11.6998
-lrf_tile,setup_slack_ns,0.041044
-lrf_tile,synth_cells,13709
-lrf_tile,timed_endpoints,17062
-lrf_tile,wire_length_um,72816.4
-lrf_unit,bench_compute_overhead_cycles,35
-lrf_unit,bench_pairs_per_cycle,15.074
-lrf_unit,bench_peak_pairs_per_cycle,16
-lrf_unit,bench_tiles,16
-lrf_unit,cell_area_um2,2963.75
-lrf_unit,core_area_um2,108652
-lrf_unit,die_area_um2,110317
-lrf_unit,energy_per_pair_pj,13.9513
-lrf_unit,excepted_endpoints,0
-lrf_unit,exceptions,2
-lrf_unit,hold_slack_ns,0.007839
-lrf_unit,peak_pairs_per_tile_cycle,1
-lrf_unit,period_ns,0.893
-lrf_unit,power_mw,235.5
-lrf_unit,setup_slack_ns,0.017405
-lrf_unit,sustained_pairs_per_tile_cycle,0.942125
-lrf_unit,synth_cells,12850
-lrf_unit,timed_endpoints,24656
-lrf_unit,wire_length_um,357202
+lrf_tile,power_mw,9.80783
+lrf_tile,setup_slack_ns,0.041195
+lrf_tile,synth_cells,13467
+lrf_tile,timed_endpoints,17140
+lrf_tile,wire_length_um,76228.4
 lrf_tile-trial,cell_area_um2,2782.42
 lrf_tile-trial,core_area_um2,4455.18
 lrf_tile-trial,die_area_um2,4751.56
@@ -42,6 +23,25 @@ lrf_tile-trial,setup_slack_ns,0.041044
 lrf_tile-trial,synth_cells,13738
 lrf_tile-trial,timed_endpoints,17064
 lrf_tile-trial,wire_length_um,72921.1
+lrf_unit,bench_compute_overhead_cycles,35
+lrf_unit,bench_pairs_per_cycle,15.074
+lrf_unit,bench_peak_pairs_per_cycle,16
+lrf_unit,bench_tiles,16
+lrf_unit,cell_area_um2,2905.87
+lrf_unit,core_area_um2,108652
+lrf_unit,die_area_um2,110317
+lrf_unit,energy_per_pair_pj,12.1272
+lrf_unit,excepted_endpoints,0
+lrf_unit,exceptions,2
+lrf_unit,hold_slack_ns,0.008119
+lrf_unit,peak_pairs_per_tile_cycle,1
+lrf_unit,period_ns,0.893
+lrf_unit,power_mw,204.71
+lrf_unit,setup_slack_ns,0.026953
+lrf_unit,sustained_pairs_per_tile_cycle,0.942125
+lrf_unit,synth_cells,13047
+lrf_unit,timed_endpoints,24656
+lrf_unit,wire_length_um,358185
 lrf_unit-tile_trial,bench_compute_overhead_cycles,35
 lrf_unit-tile_trial,bench_pairs_per_cycle,15.074
 lrf_unit-tile_trial,bench_peak_pairs_per_cycle,16

@@ -7,45 +7,48 @@ checks and the hand-off. We ran it on a fresh clone with ``build/`` linked
 to an empty folder under /var/cache and the specification's limits beside
 the clone. The script's own record is ``signoff_run.txt``, and the printouts
 of the two sign-off runs are ``lrf_tile_signoff.txt`` and
-``lrf_unit_signoff.txt``. This record is that of release 2.0. Release 1.3's
-run (commit 1d3efde) is described in the same record at commit 59ff4d6,
-1.2's at d1afe0f, 1.1's at 05782c9 and 1.0's at c3ca535.
+``lrf_unit_signoff.txt``. This record is that of release 2.1. Release 2.0's
+run (commit 9d4cccd) is described in the same record at commit c300af0,
+1.3's at 59ff4d6, 1.2's at d1afe0f, 1.1's at 05782c9 and 1.0's at c3ca535.
 
 The run
 -------
 
 ================================== ==========================================
-commit                             9d4cccd
-started                            2026-12-24 19:16 UTC
-duration                           36 minutes
+commit                             e10203d
+started                            2026-12-25 02:41 UTC
+duration                           59 minutes, beside a release run and an
+                                   ECO trial on the machine
 verdict, ``lrf_tile``              SIGNOFF PASS, 27 checks passed
 verdict, ``lrf_unit``              SIGNOFF PASS, 29 checks passed
-own checks                         22 steps of 22 passed
-largest process                    8.3 GB (the unit's sign-off, ``-j 8``)
+own checks                         26 steps of 26 passed
+largest process                    7.8 GB (the unit's sign-off, ``-j 8``)
 ================================== ==========================================
 
 ============================= ================ ===================
 step                          time             largest process
 ============================= ================ ===================
-tile, RTL to GDS and views    76 s             0.8 GB
-tile sign-off                 383 s            3.1 GB
-unit, RTL to GDS and views    139 s            1.2 GB
-unit sign-off                 1,400 s          8.3 GB
-floorplan checks, both        3 s              0.1 GB
-quick checks, both            19 s             0.6 GB
-flat timing, 4 sessions       28 s             1.3 GB
-IR shares, hold buffers,      10 s             not read
+tile, RTL to GDS and views    67 s             0.7 GB
+tile sign-off                 774 s            3.1 GB
+unit, RTL to GDS and views    198 s            1.2 GB
+unit sign-off                 2,252 s          7.8 GB
+power breakdowns, both        9 s              not read
+floorplan checks, both        2 s              0.1 GB
+quick checks, both            16 s             0.6 GB
+scan faults, both             28 s             not read
+flat timing, 4 sessions       24 s             1.3 GB
+IR shares, hold buffers,      9 s              not read
 spares
-scan reset and its faults     56 s             not read
-ECO stage checks on the tile  46 s             not read
-ECO stage without forcing     29 s             not read
-hand-off                      6 s              not read
+scan reset and its faults     61 s             not read
+ECO stage checks on the tile  49 s             not read
+ECO stage without forcing     54 s             not read
+hand-off                      7 s              not read
 ============================= ================ ===================
 
 The only uncommitted change that the record names is ``runs/signoff.csv``,
-which the sign-off runs wrote. Both levels' DEFs are those of the first run
-at ea88a23, byte for byte (md5 11b820a0... and 7b833211...), since no layout
-script changed between the two commits.
+which the sign-off runs wrote. Both levels' DEFs are those of the earlier
+clean runs of 7f742bd and 1d04471, byte for byte (md5 66369fec... and
+fef80892...), since no layout script changed between those commits.
 
 Figures
 -------
@@ -53,41 +56,45 @@ Figures
 ============================ =============== ===============
 figure                       ``lrf_tile``    ``lrf_unit``
 ============================ =============== ===============
-worst setup, SS              +41.0 ps        +17.4 ps
-worst hold, FF               +5.8 ps         +7.8 ps
-mean clock arrival, SS /     as its Liberty  420 / 323 /
-TT / FF                                      268 ps
-static drop, worst rail      0.45%           1.42%
-power at TT, workload        11.70 mW        235.5 mW
-energy per pair interaction                  13.95 pJ
-hold buffers                 88              1,009 at the
+worst setup, SS              +41.2 ps        +27.0 ps
+worst hold, FF               +3.8 ps         +8.1 ps
+mean clock arrival, SS /     as its Liberty  418 / 324 /
+TT / FF                                      271 ps
+static drop, worst rail      0.32%           1.51%
+power at TT, workload        9.81 mW         204.7 mW
+energy per pair interaction                  12.13 pJ
+hold buffers                 65              895 at the top
+spare groups, spares         13, 234         51, 554 at the
                                              top
-spare groups, spares         14, 252         51, 554 at the
-                                             top
-cells placed                 15,254          19,716
+cells placed                 15,080          19,676
 die                          4,751.6 um²     110,316.7 um²
 ============================ =============== ===============
 
 The unit's power counts each tile at the power of the tile's own run and
-the SRAMs at the specification's figures. The own checks gave:
+the SRAMs at the specification's figures. The power breakdowns of the run
+are ``power_breakdown_2.1_tile.txt`` and ``power_breakdown_2.1_unit.txt``.
+The own checks gave:
 
+- the power breakdown of both levels, its totals equal to the sign-off
+  figures,
 - scan shift through all 6 chains of the tile and all 102 of the unit, with
-  the tiles' netlists inside, and the scan reset check: every chain shifted
+  the tiles' netlists inside, the scan checks' damaged copies of both
+  finished netlists caught, and the scan reset check: every chain shifted
   with five patterns, each followed by a reset of 16 cycles and five frames
   with every record as expected, and its three damaged netlists caught,
-- four-state outputs, SLVT share (tile 15.1%, top 14.1%, whole unit
-  15.0%), tile latency 18 and pass-through latency 8,
+- four-state outputs, SLVT share (tile 16.2%, top 15.6%, whole unit
+  16.2%), tile latency 18 and pass-through latency 8,
 - no register added or removed between synthesis and the finished netlist
   beyond the spare flops, which are listed apart,
 - utilization, outline, pin sides and channels at placement,
-- flat timing of the whole unit, both modes: +5.3 ps setup at SS, +5.8 ps
+- flat timing of the whole unit, both modes: +17.4 ps setup at SS, +7.1 ps
   hold at FF,
-- IR shares: 0.45% in the tile and 1.42% at the top, 1.87% of 3%,
-- hold buffers: 88 in the tile (0.004 mW) and 1,009 at the top (0.203 mW),
-- spares: every tile cell within 18.09 um of a complete group (1.65% of the
-  cells), every cell of the top's west block and spine within 37.48 um,
-  every strip cell within 32.18 um of a strip group, ten spare flops within
-  40 um of the front end, 2.81% of the top's cells,
+- IR shares: 0.32% in the tile and 1.51% at the top, 1.84% of 3%,
+- hold buffers: 65 in the tile (0.006 mW) and 895 at the top (0.172 mW),
+- spares: every tile cell within 18.01 um of a complete group (1.55% of the
+  cells), every cell of the top's west block and spine within 33.70 um,
+  every strip cell within 32.45 um of a strip group, eight spare flops near
+  the front end, 2.82% of the top's cells,
 - the ECO stage's routing trial on edited copies of the finished tile, its
   refusals of damaged results and bad edit lists, and its hold step's
   padding and refusal on a written case,
@@ -110,24 +117,36 @@ What was not checked
 Release run
 -----------
 
-``make release`` then ran the sign-off command with ``--release`` on the same
-built layouts at both levels, with the files of commit c300af0, which holds
-the figures recorded above. Under the release bars nothing may be open, and
-each recorded figure is compared with the new run. ``signoff/pending`` is
-empty.
+``make release`` ran the sign-off command with ``--release`` at both levels
+on the layouts of the clean run of 1d04471, with that run's recorded
+figures. Its DEFs and its ``runs/signoff.csv`` are byte for byte those of
+the run of e10203d above, and no file that ``make signoff`` reads changed
+between the two commits (only the pictures did). Under the release bars
+nothing may be open, and each recorded figure is compared with the new run.
+``signoff/pending`` is empty.
 
 ========================== ========================================== ==========
 run                        verdict                                    time
 ========================== ========================================== ==========
-``lrf_tile``               SIGNOFF PASS, 28 passed, 14 of 14 figures  357 s
-``lrf_unit``               SIGNOFF PASS, 30 passed, 21 of 21 figures  1,595 s
+``lrf_tile``               SIGNOFF PASS, 28 passed, 14 of 14 figures  712 s
+``lrf_unit``               SIGNOFF PASS, 30 passed, 21 of 21 figures  2,394 s
 ========================== ========================================== ==========
 
 The printouts are ``lrf_tile_release.txt`` and ``lrf_unit_release.txt``.
+The run of 7f742bd's layouts gave the same two verdicts.
 
 Earlier attempts
 ----------------
 
+- **7f742bd.** Release 2.1's first clean run gave SIGNOFF PASS at both
+  levels and passed 23 steps of 26. The ECO stage's routing trial with kept
+  wiring left a router marker on the new tile, as the tile trial had on
+  2.0's, and the hold case named nets that synthesis had numbered anew. Both
+  were mended (0137c3f, 8e771d2).
+- **1d04471.** The second run passed both sign-offs and 19 steps, and the
+  rest failed when the machine's disk filled during the scan reset faults.
+  Its layouts were kept for the release run, and the run was made again
+  whole at e10203d.
 - **ea88a23.** Release 2.0's first run gave SIGNOFF PASS at both levels and
   passed 20 steps of 22. The scan reset check passed a tile whose
   ``atom_valid`` survived reset, because its one random pattern left the

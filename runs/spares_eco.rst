@@ -393,3 +393,29 @@ What was not checked:
   seen from a unit built on it.
 - The newer tile's trial was not run with the stage as 2.0 had it, so we
   do not know whether its joins would have failed there.
+
+Trials on 2.1's layouts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both trials were run with the mended stage and kept wiring on the layouts of
+release 2.1 (the clean run of 7f742bd, whose DEFs the runs of 1d04471 and
+e10203d built again byte for byte), with ``make eco-trial TRIAL=NAME
+THREADS=5 ECO_RECORD=--record``:
+
+=============================== ======================= =======================
+figure                          tile trial              unit trial
+=============================== ======================= =======================
+patch                           14 touched nets, 6      14 touched nets, 6
+                                keeping their wiring    keeping their wiring
+                                (2 trimmed)             (3 trimmed), 1 removed
+router markers that count       0                       0
+layers held                     V0, V6 and up           V0, V4 and up
+hold cells added                0                       0
+worst setup / hold, ECO         +41.2 / +4.1 ps         +25.8 / +8.1 ps
+verdict                         SIGNOFF PASS, 27 passed SIGNOFF PASS, 29 passed
+tile seen from the unit         SIGNOFF PASS, 28
+                                passed; flat timing
+                                +17.4 / +7.1 ps
+=============================== ======================= =======================
+
+The row ``eco_trial_kept_wiring`` has left ``signoff/pending``.
