@@ -12,11 +12,11 @@ holds the front end, sequencer, spine, force banks, export and six SRAMs. A
 
 ![Routed unit: SRAMs and the west block at the left, two rows of eight tiles facing the spine, supply straps left out](doc/images/lrf_unit_routed.png)
 
-The picture is the routed unit of release 2.0, drawn by
+The picture is the routed unit of release 2.1, drawn by
 `make LEVEL=lrf_unit doc/images/lrf_unit_routed.png` from the clean run of
-ea88a23, whose layouts the clean run of 9d4cccd rebuilt byte for byte. The
-routed tile is in `doc/images/lrf_tile_routed.png`, and the spare groups of
-both levels in `doc/images/lrf_tile_spares.png` and `lrf_unit_spares.png`.
+e10203d. The routed tile is in `doc/images/lrf_tile_routed.png`, and the
+spare groups of both levels in `doc/images/lrf_tile_spares.png` and
+`lrf_unit_spares.png`.
 
 ## Releases
 
@@ -24,9 +24,10 @@ A release is named by its commit. The layouts that it signs off are those that
 `make signoff` builds from a clean checkout of the layout commit, and no file
 that `make signoff` reads changes between the two commits. To rebuild a
 release, check out its commit, link `build/` to an empty folder and run
-`make signoff`, then `make release`. Release 2.0 is the 1.12 GHz grade and
-release 1.3 the 1.06 GHz grade, rebuilt from 59ff4d6. The notes of the
-earlier releases are in *Release notes*.
+`make signoff`, then `make release`. Release 2.1 is the 1.12 GHz grade at
+5% less energy than 2.0. Release 2.0 is rebuilt from c300af0, and release
+1.3, the 1.06 GHz grade, from 59ff4d6. The notes of the earlier releases
+are in *Release notes*.
 
 | version | period | release commit | layout commit | `make signoff` | `make release` |
 | --- | --- | --- | --- | --- | --- |
@@ -35,49 +36,52 @@ earlier releases are in *Release notes*.
 | 1.2 | 943 ps | d1afe0f | 72dc551 | PASS, PASS | PASS, PASS |
 | 1.3 | 943 ps | 59ff4d6 | 1d3efde | PASS, PASS, and the ECO PASS | PASS, PASS, PASS |
 | 2.0 | 893 ps | c300af0 | 9d4cccd | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 22 of 22 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
+| 2.1 | 893 ps | edee629 | e10203d | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 26 of 26 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is a new base at 893 ps in the same outline, with the same tile
-count, latencies and cycle-level behaviour, so the pair rate rises by
-943/893. Release 1.3's error causes, made there in metal, are now in the RTL,
-the reference model, the bench and the vectors. The period is the
-specification's, in both levels' limits, with a limit on the energy of a pair
-interaction.
+Release 2.1 takes 13% off the energy of a pair interaction at 893 ps, in the
+same outline and pins, with the same tile count, latencies, cycle-level
+behaviour and port budgets. The specification's goal is now at most
+13.25 pJ, measured over the whole workload in the functional mode at TT.
 
-Both levels closed by their flow at the new period, with two changes at the
-unit's clock tree (the front end's import registers clocked one buffer after
-their leaf, and the tiles balanced within 15 ps), port hold repaired for the
-budget that flat timing reads, and a site kept free beside each clock buffer
-(*Closure at 893 ps*, in the run records). No RTL change was needed. The top
-now holds spare flops near the front end and spare groups in the strips
-around the tile rows, and a new check shifts every scan chain, resets and
-runs frames.
+The tile's two delay lines, which carried the displacement and the charge
+product down twelve and ten register banks that all clocked every cycle,
+are rings in which one bank is written a cycle, and the tile's clock tree
+takes smaller buffers in larger clusters. Together they take the tile from
+11.70 to 9.81 mW. At the unit, hold repair keeps a floor of setup slack,
+which closes the import paths with more margin than 2.0. The SRAM clock
+gates and two changes of the top were built and measured but are not in the
+release (*Power recovery at 893 ps*). The flat check and the stage reports
+now time by the Liberty tables, as sign-off does (*Timing correlation of
+the f_i accumulate*), and the metal-only ECO's join of new pins to a kept
+net is mended.
 
-The 1.3 figures come from `make signoff` on a clean checkout of 1d3efde, and
-those of 2.0 from `make signoff` on a clean checkout of 9d4cccd (*Sign-off
-from a clean checkout*), beside the specification's limits. Later commits
-changed only documents, records and, at a686fb8, the spare script and two
-checks without a change of behaviour: both levels rebuilt from it give the
-DEFs of 9d4cccd byte for byte.
+The 2.0 figures come from `make signoff` on a clean checkout of 9d4cccd,
+and those of 2.1 from `make signoff` on a clean checkout of e10203d
+(*Sign-off from a clean checkout*), beside the specification's limits,
+and `make release` passed on the same layouts. Later commits change only
+documents and records. Setup and hold of 2.1 are read by the Liberty
+tables, 2.0's as recorded.
 
-| figure | 1.3 (943 ps) | 2.0 target | 2.0 (9d4cccd) |
+| figure | 2.0 (893 ps) | 2.1 target | 2.1 (e10203d) |
 | --- | --- | --- | --- |
-| sign-off | PASS, PASS | SIGNOFF PASS both levels at 893 ps | PASS, 27 passed; PASS, 29 passed |
-| setup at SS / hold at FF, tile | +39.2 / +7.0 ps | positive | +41.0 / +5.8 ps |
-| setup at SS / hold at FF, unit | +29.7 / +7.5 ps | positive | +17.4 / +7.8 ps (`imp_data` into `word_cell[2]`) |
-| flat timing, both modes, setup / hold | +33.0 / +5.0 ps | positive | +5.3 / +5.8 ps |
-| energy per pair interaction, TT, sustained | 13.88 pJ | at most 14.30 pJ | 13.95 pJ (estimate), unit power 235.5 mW |
-| bench in cycles | 16 tiles, 1.000 peak, 0.942 sustained | unchanged | unchanged; 16.88 G pairs/s sustained |
-| tile latency, pass-through latency | 18, 8 | unchanged | 18, 8 |
-| SLVT share, tile, top, unit | 15.7, 10.0, 15.3% | at most 25% | 15.1, 14.1, 15.0% |
-| static IR drop, tile, top | 0.37%, 1.18% | within 1.0% and 2.0% | 0.45%, 1.42% (1.87% together) |
-| outline, tile utilization, channels | 4,751.6 / 110,316.7 um², 58%, 2.32 um | unchanged | unchanged |
-| scan chains | at most 686 | at most 1,000, every chain shifting | 102 chains, at most 686, all shifting; shift, reset and frames pass |
-| hold buffers, tile, top | 179, 1,341 | within the check's bounds | 88, 1,009 |
-| spares, tile | 1.77%, 18.55 um | 1 to 2% | 1.65%, 18.09 um |
-| spares, top | 2.71%, strips 127.6 um, 4 flops near the front end | at most 3%, strips covered, 8 flops within 40 um | 2.81%, 37.48 um; strips 32.18 um; 10 flops |
-| the two asks | per-stage table, clone record | again at 893 ps | every rank +34.4 ps or more; no register cloned |
+| sign-off | PASS 27, PASS 29 | SIGNOFF PASS both levels | PASS, 27 passed; PASS, 29 passed |
+| energy per pair interaction, TT, sustained | 13.95 pJ, 235.5 mW | at most 13.25 pJ | 12.127 pJ, 204.7 mW (estimate) |
+| tile power, TT, tile workload | 11.70 mW | by class | 9.81 mW: registers 4.16, clock 1.16, logic 4.48 |
+| setup at SS / hold at FF, tile | +41.0 / +5.8 ps | positive | +41.2 / +3.8 ps |
+| setup at SS / hold at FF, unit | +17.4 / +7.8 ps | positive | +27.0 / +8.1 ps |
+| flat timing, both modes, setup / hold | +5.3 / +5.8 ps | positive, correlation explained | +17.4 / +7.1 ps |
+| tile ranks, unit groups (flow) | every rank +34.4 ps or more; import +14.8 ps | +15 ps or more; import at least 2.0's | every rank +37.0 ps or more; import +26.7 ps, spine +37.3 ps |
+| tiles' registers against the top's | within 13 ps | within 15 ps | 12.2 ps at SS, 11.2 ps at FF |
+| bench in cycles, latencies | 16, 1.000, 0.942; 18, 8 | unchanged | unchanged; 18, 8 |
+| SLVT share, tile, top, unit | 15.1, 14.1, 15.0% | at most 25% | 16.2, 15.6, 16.2% |
+| static IR drop, tile, top | 0.45%, 1.42% | within 1.0% and 2.0% | 0.32%, 1.51% (1.84% together) |
+| outline, tile utilization at floorplan, channels | 4,751.6 / 110,316.7 um², 57.6%, 2.32 um | unchanged, floorplan check passes | unchanged; 58.3% (frozen outline), check passes |
+| scan | 102 chains, at most 686 | at most 1,000, all shifting, scan reset passes | 102 chains, at most 689, all shifting; scan reset passes |
+| hold buffers, spares | 88 / 1,009; tile 1.65%, top 2.81% | within their checks' bounds | 65 / 895; tile 1.55% (18.01 um), top 2.82% (33.70 um) |
+| ECO trials | tile trial with kept wiring stopped on one marker | every trial signs off | both sign off with kept wiring: tile trial PASS 27 (28 seen from the unit), unit trial PASS 29 |
+| area study | none | register cuts and a 58% outline measured | 251 registers, 88 um², 0.56 mW a tile (*Tile register cuts and an outline at 58%*) |
 
 ## Building, testing and sign-off
 
@@ -122,41 +126,25 @@ with NumPy and pytest.
 
 ## What is open, and what is not checked
 
-- The unit's worst setup at SS is +17.4 ps, on the gated `word_cell`
-  registers of the front end, which are not among the registers clocked
-  late. The release's flat check read +5.3 ps of setup in column 0's south
-  tile, on the f_i accumulate that sign-off's timer reads at +88.1 ps. The
-  router's timer had added a delay for inputs that switch together, which it
-  places by the tile instance's name. The flat check and the stage reports
-  now time by the Liberty tables alone, and on 2.0's layouts the flat check
-  reads +11.6 ps of setup and +5.8 ps of hold (*Timing correlation of the
-  f_i accumulate*).
-- The specification's energy goal is now at most 13.25 pJ a pair
-  interaction, with the power run fixed to the whole workload in the
-  functional mode at the typical corner. 2.0's layouts read 13.95 pJ
-  (235.5 mW), so the goal stands in `signoff/pending` until the power
-  recovery of release 2.1 meets it. Of the 235.5 mW, the sixteen tiles take
-  187.2 mW (11.70 mW each), the SRAMs 31.8 mW and the top's own cells
-  16.5 mW. In the tile, the registers take 5.23 mW, the clock gates and
-  clock buffers 2.13 mW and the logic 4.35 mW, with their leakage. The
-  breakdown by rank and block is kept with the run records.
-- The top's spares are 2.81% of its cells against a 3% ceiling, and its
-  reach is 37.48 um against 40 um. The strips hold groups of an inverter, a
-  buffer and the ties only, without a flop.
-- The ECO trials on 2.0's layouts (*Spare cells and the metal-only ECO*,
-  in the run records): with kept wiring the tile trial's route left one
-  marker and the stage stopped. Release 2.1 mends the two steps at fault,
-  the join's block pin over the kept net's own vias and a trim that left
-  M3 under its minimum area, and the tile trial then signs off with kept
-  wiring (SIGNOFF PASS, 28 passed, and 29 seen from the unit). On 2.0's
-  files, routed again whole, the tile trial had signed off (SIGNOFF PASS,
-  27 passed, and 28 seen from the unit), and the unit trial signed off with
-  kept wiring (SIGNOFF PASS, 29 passed, V4 and up held).
+- The SRAM clock gates (3.88 mW on 2.0's tile) are not in the release: with
+  the ring tile the unit's import paths then missed at global route, since
+  `atom_count`, clocked a buffer after its leaf, took hold padding at its
+  own D pin. The two changes of the top (about 0.2 mW each, at the layout
+  noise) are not in the release either. All three are kept as patches in
+  the run records.
+- The tile's logic was not downsized: the router's power recovery saved
+  nothing on 2.0's tile, and the clock tree's buffers are still not resized
+  after routing.
+- The tile's hold at sign-off is +3.8 ps (2.0: +5.8 ps), and the unit's
+  import paths, though at +26.7 ps in this layout, moved from +7 to +27 ps
+  between layouts during the work.
+- The tile's timing views are written with the router's own delay for
+  inputs that switch together, which makes them a little pessimistic
+  against the flat check.
 - DRC runs on a sample of windows and the rules that stock blocks break are
   not judged. LVS traces metal to the cells' pins. The SRAMs have typical
   views only, so timing through them, the power and IR figures and the
-  energy per pair are estimates.
-- The tile's RTL check rests some compare points on random cycles, and the
-  clock tree's buffers were not resized after routing.
-- Release 1.3 stays buildable: check out 59ff4d6, link `build/` to an empty
-  folder and run `make signoff`.
+  energy per pair are estimates. Glitch power is left out of the power run.
+- The tile's RTL check rests some compare points on random cycles.
+- Release 2.0 stays buildable: check out c300af0, link `build/` to an
+  empty folder and run `make signoff`. So does release 1.3, from 59ff4d6.
