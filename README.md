@@ -25,7 +25,7 @@ A release is named by its commit. The layouts that it signs off are those that
 that `make signoff` reads changes between the two commits. To rebuild a
 release, check out its commit, link `build/` to an empty folder and run
 `make signoff`, then `make release`. Release 2.1 is the 1.12 GHz grade at
-5% less energy than 2.0. Release 2.0 is rebuilt from c300af0, and release
+13% less energy than 2.0. Release 2.0 is rebuilt from c300af0, and release
 1.3, the 1.06 GHz grade, from 59ff4d6. The notes of the earlier releases
 are in *Release notes*.
 
