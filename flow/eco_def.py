@@ -38,6 +38,13 @@ class Def:
             self.outside.append(line)
             index += 1
 
+    def units(self):
+        """DEF database units per micron."""
+        match = re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(self.outside))
+        if match is None:
+            raise DefError(f"{self.path}: no UNITS DISTANCE MICRONS")
+        return int(match.group(1))
+
     def _read_section(self, name, count, index):
         statements = {}
         names = []
@@ -728,8 +735,7 @@ def trim_main(args):
         keys = resolve(layout, list(table))
         rules = {}
         if args.lef:
-            units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(layout.outside)).group(1))
-            rules = metal_rules(args.lef, units)
+            rules = metal_rules(args.lef, layout.units())
         text, changed, whole, report = trim(layout, {key: table[name] for key, name in zip(keys, table)}, rules)
     except (DefError, OSError, ValueError, IndexError, KeyError, AttributeError) as error:
         print(f"FAIL ECO trim: {error}")
@@ -816,7 +822,7 @@ def main():
                         wiring(result.text("NETS", key))[1] != wiring(routed.text("NETS", key))[1]:
                     faults.append(f"NETS: the wiring of {key} differs from the router's")
         routed_count, lengths, vias = figures(source, result, touched, set(joins))
-        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(source.outside)).group(1))
+        units = source.units()
     except (DefError, OSError, ValueError, IndexError, KeyError, AttributeError) as error:
         print(f"FAIL ECO DEF: {error}")
         return 1

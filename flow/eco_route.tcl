@@ -141,6 +141,12 @@ dict for {name pins} $joins {
   }
 }
 
+# A wire's via shape is a technology via or a via of the block
+proc shape_via {shape} {
+  set via [$shape getTechVia]
+  expr {$via ne "NULL" ? $via : [$shape getVia]}
+}
+
 # The kept net's own vias stay held at the segment's ends, and on the
 # scratch design they belong to another net than the block pin. Each pin is
 # therefore drawn short of those vias by the layer's spacing. A pin that
@@ -155,7 +161,7 @@ proc clear_of_vias {net segment} {
       continue
     }
     lassign [$::shape getViaXY] x y
-    set via [expr {[$::shape getTechVia] ne "NULL" ? [$::shape getTechVia] : [$::shape getVia]}]
+    set via [shape_via $::shape]
     foreach box [$via getBoxes] {
       if {[$box getTechLayer] ne $layer} {
         continue
@@ -234,7 +240,7 @@ foreach net [$block getNets] {
     while {[$iterator next $shape]} {
       if {[$shape isVia]} {
         lassign [$shape getViaXY] x y
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set via [shape_via $shape]
         odb::dbSBox_create $special $via $x $y NONE
       } elseif {![dict exists $anchors [$net getName]] || [list [[$shape getTechLayer] getName] [$shape xMin] \
           [$shape yMin] [$shape xMax] [$shape yMax]] ni [dict get $anchors [$net getName]]} {
