@@ -61,7 +61,8 @@ The 2.0 figures come from `make signoff` on a clean checkout of 9d4cccd,
 and those of 2.1 from `make signoff` on a clean checkout of e10203d
 (*Sign-off from a clean checkout*), beside the specification's limits,
 and `make release` passed on the same layouts. Later commits change only
-documents and records. Setup and hold of 2.1 are read by the Liberty
+documents and records, and two ECO scripts without a change of behaviour
+(the ECO checks pass on the release's tile). Setup and hold of 2.1 are read by the Liberty
 tables, 2.0's as recorded.
 
 | figure | 2.0 (893 ps) | 2.1 target | 2.1 (e10203d) |
