@@ -28,11 +28,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Outline at the specified tile utilization of 58%, fixed at RTL freeze
+# Outline at the specified tile utilization of 58%, sized again from the
+# netlist without the registers that the area study found unneeded
 [[goal]]
 figure = "die_area_um2"
-min = 4600
-max = 4800
+min = 4500
+max = 4630
 
 # The power window is the whole workload run, about 2,602 ns
 [[goal]]

@@ -95,19 +95,21 @@ value = "bench_pairs_per_cycle / bench_tiles"
 min = 0.85
 
 # Energy of one pair interaction in pJ at TT on the sustained workload, at most
-# 13.25 pJ, 5% under the 13.95 pJ of the 893 ps grade's first release
+# 12.20 pJ, so that the smaller outline gives back none of the 12.13 pJ reached
+# at the same period in the larger one
 [[goal]]
 figure = "energy_per_pair_pj"
 value = "power_mw * period_ns / bench_pairs_per_cycle"
-max = 13.25
+max = 12.20
 
 # The power window is the whole workload run, about 10,231 ns
 [[goal]]
 figure = "workload_ns"
 min = 10180
 
-# Outline of sixteen tiles at 58% utilization, the spine and the west block, fixed at RTL freeze
+# Outline of sixteen tiles at 58% utilization, the spine and the west block,
+# derived again from the smaller tile
 [[goal]]
 figure = "die_area_um2"
-min = 107000
-max = 111500
+min = 105000
+max = 108500

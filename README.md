@@ -38,6 +38,14 @@ are in *Release notes*.
 | 2.0 | 893 ps | c300af0 | 9d4cccd | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 22 of 22 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
 | 2.1 | 893 ps | edee629 | e10203d | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 26 of 26 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
 
+## Release 3.0, in progress
+
+Release 3.0 is release 2.1 in a smaller outline at the same period: the
+specification now asks for a tile of 4,500 to 4,630 um², a unit of 105,000
+to 108,500 um² and at most 12.20 pJ a pair interaction. Until the smaller
+tile and unit are built, the two outline goals stand in `signoff/pending`
+with 2.1's figures, and main's layouts are 2.1's.
+
 ## Release 2.1
 
 Release 2.1 takes 13% off the energy of a pair interaction at 893 ps, in the
