@@ -32,7 +32,8 @@ module lrf_tile (
   logic [17:2]  live;           // evaluated pair per rank
   logic [17:2]  live_d;
   logic [17:2]  clear;          // this tile's exchange per rank
-  logic [17:2]  readout;
+  logic         filled;         // accumulator cleared since reset
+  logic         readout;
 
   logic [47:0]  displacement;
   logic [47:0]  displacement_late;
@@ -124,16 +125,20 @@ module lrf_tile (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      live    <= '0;
-      clear   <= '0;
-      readout <= '0;
+      live   <= '0;
+      clear  <= '0;
+      filled <= 1'b0;
     end else begin
-      live    <= live_d;
-      clear   <= {clear[16:2], slot_load};
-      // An empty tile returns zero, since the accumulator has no reset.
-      readout <= {readout[16:2], slot_load & atom_valid};
+      live   <= live_d;
+      clear  <= {clear[16:2], slot_load};
+      filled <= filled | clear[17];
     end
   end
+
+  // The accumulator has no reset, so an exchange reads it out only once an
+  // earlier exchange has cleared it. After that an empty tile's accumulator
+  // stays zero, since only an evaluated pair adds to it.
+  assign readout = clear[17] & filled;
 
   // STAGES 1 TO 5: DISPLACEMENT AND r2
   lrf_tile_distance u_distance (
@@ -205,7 +210,7 @@ module lrf_tile (
     .displacement   (displacement_late),
     .live           (live[17]),
     .clear          (clear[17]),
-    .readout        (readout[17]),
+    .readout        (readout),
     .pp_data        (pp_data)
   );
 

@@ -5,7 +5,9 @@ module lrf_tile_coeff_table (
   input  logic        write,
   input  logic [3:0]  kind,
   input  logic [4:0]  row,            // set, segment
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [53:0] value,          // c2, c1, c0
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]  segment_c2,
   input  logic [3:0]  segment_c1,
   input  logic [3:0]  segment_c0,
@@ -16,6 +18,7 @@ module lrf_tile_coeff_table (
 );
 
   logic [53:0] rows [32];
+  logic [29:0] cutoff_low;
   logic        kernel_select;
 
   // COEFFICIENT ROWS
@@ -30,13 +33,16 @@ module lrf_tile_coeff_table (
   end
 
   // CUTOFF
-  lrf_tile_bank #(.WIDTH(32)) u_cutoff (
+  // The top clamps the cutoff to 32767^2, below 2^30, so its two high bits are never set.
+  lrf_tile_bank #(.WIDTH(30)) u_cutoff (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (write && kind == 4'd1),
-    .d       (value[31:0]),
-    .q       (cutoff)
+    .d       (value[29:0]),
+    .q       (cutoff_low)
   );
+
+  assign cutoff = {2'b00, cutoff_low};
 
   // KERNEL SELECT
   always_ff @(posedge clk) begin

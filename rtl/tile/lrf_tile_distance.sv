@@ -12,14 +12,13 @@ module lrf_tile_distance (
   logic [50:0]  difference_d;
   logic [50:0]  difference_q;
   logic [47:0]  displacement_d;
-  logic [131:0] partial_d;
-  logic [131:0] partial_q;
   logic [86:0]  square_d;
   logic [86:0]  square_q;
-  logic [29:0]  square_x;
-  logic [29:0]  square_y;
-  logic [29:0]  square_z;
-  logic [31:0]  distance_sq_d;
+  logic [29:0]  square [3];
+  logic [31:0]  distance_sum;
+  logic [30:0]  distance_sq_d;
+  logic [30:0]  distance_sq_q;
+  logic [30:0]  distance_sq_late;
 
   // STAGE 1: WRAPPING DIFFERENCE
   for (genvar axis = 0; axis < 3; axis++) begin : g_difference
@@ -61,75 +60,54 @@ module lrf_tile_distance (
     .q       (displacement)
   );
 
-  // STAGE 3: SQUARE PARTIAL PRODUCTS
+  // STAGE 3: SQUARES
   // Bit 1 of a square is always zero, so it is dropped from the squares that are carried.
-  for (genvar axis = 0; axis < 3; axis++) begin : g_partial
-    logic [15:0] high;
-    logic [15:0] low;
+  for (genvar axis = 0; axis < 3; axis++) begin : g_square
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [13:0] high_square;
-    logic [15:0] low_square;
+    logic [31:0] full_square;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [15:0] mixed;
 
-    assign high = {{8{displacement[16*axis+15]}}, displacement[16*axis+8 +: 8]};
-    assign low  = {8'd0, displacement[16*axis +: 8]};
+    assign full_square = $signed(displacement[16*axis +: 16]) * $signed(displacement[16*axis +: 16]);
 
-    // The square is exact below 2^30, so the high square is only needed modulo 2^14.
-    assign high_square = high[13:0] * high[13:0];
-    assign mixed       = high * low;
-    assign low_square  = low * low;
-
-    assign partial_d[44*axis +: 44] = {high_square[13:2], high_square[0], mixed, low_square[15:2], low_square[0]};
+    assign square_d[29*axis +: 29] = {full_square[29:2], full_square[0]};
   end
 
-  lrf_tile_bank #(.WIDTH(132)) u_rank4 (
+  lrf_tile_bank #(.WIDTH(87)) u_rank4 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[4]),
-    .d       (partial_d),
-    .q       (partial_q)
-  );
-
-  // STAGE 4: SQUARES
-  for (genvar axis = 0; axis < 3; axis++) begin : g_square
-    logic [12:0] high_square;
-    logic [15:0] mixed;
-    logic [14:0] low_square;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [29:0] square;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign {high_square, mixed, low_square} = partial_q[44*axis +: 44];
-
-    assign square = {high_square[12:1], 1'b0, high_square[0], 16'd0}
-                  + {{5{mixed[15]}}, mixed, 9'd0}
-                  + {14'd0, low_square[14:1], 1'b0, low_square[0]};
-
-    assign square_d[29*axis +: 29] = {square[29:2], square[0]};
-  end
-
-  lrf_tile_bank #(.WIDTH(87)) u_rank5 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (enable[5]),
     .d       (square_d),
     .q       (square_q)
   );
 
-  // STAGE 5: SUM OF SQUARES
-  assign square_x = {square_q[28:1], 1'b0, square_q[0]};
-  assign square_y = {square_q[57:30], 1'b0, square_q[29]};
-  assign square_z = {square_q[86:59], 1'b0, square_q[58]};
+  // STAGE 4: SUM OF SQUARES
+  // Rank 5 holds r2, and rank 6 only carries it to the kernel at the frozen latency.
+  for (genvar axis = 0; axis < 3; axis++) begin : g_unpack
+    assign square[axis] = {square_q[29*axis+1 +: 28], 1'b0, square_q[29*axis]};
+  end
 
-  assign distance_sq_d = {2'd0, square_x} + {2'd0, square_y} + {2'd0, square_z};
+  assign distance_sum = {2'd0, square[0]} + {2'd0, square[1]} + {2'd0, square[2]};
 
-  lrf_tile_bank #(.WIDTH(32)) u_rank6 (
+  // The cutoff is below 2^30, so bits 31 and 30 only tell that r2 is past it and travel as one bit.
+  assign distance_sq_d = {|distance_sum[31:30], distance_sum[29:0]};
+
+  lrf_tile_bank #(.WIDTH(31)) u_rank5 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (enable[5]),
+    .d       (distance_sq_d),
+    .q       (distance_sq_q)
+  );
+
+  // STAGE 5: CARRY r2
+  lrf_tile_bank #(.WIDTH(31)) u_rank6 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[6]),
-    .d       (distance_sq_d),
-    .q       (distance_sq)
+    .d       (distance_sq_q),
+    .q       (distance_sq_late)
   );
+
+  assign distance_sq = {1'b0, distance_sq_late};
 
 endmodule

@@ -9,15 +9,9 @@ module lrf_tile_horner (
   output logic [17:0] result
 );
 
-  logic [26:0] multiplicand_wide;
-  logic [26:0] high_part;
-  logic [26:0] low_part;
-  logic [45:0] partial_d;
-  logic [45:0] partial_q;
-  logic [26:0] high_part_q;
-  logic [17:0] low_part_q;
-  logic        low_sticky_q;
-  logic [26:0] product;            // t * s / 2^9
+  logic [35:0] product;            // t * s
+  logic [18:0] rounded_d;
+  logic [18:0] rounded_q;
   logic [36:0] addend_d;
   logic [36:0] addend_q;
   logic [17:0] coefficient_q;
@@ -26,30 +20,24 @@ module lrf_tile_horner (
   logic [18:0] sum;
   logic [17:0] result_d;
 
-  // PARTIAL PRODUCTS BY HALVES OF t
-  assign multiplicand_wide = {{9{multiplicand[17]}}, multiplicand};
+  // WHOLE PRODUCT
+  // The product is formed in one stage, so only its 18-bit quotient and the
+  // round-up bit are registered.
+  assign product = $signed(multiplicand) * $signed({1'b0, offset});
 
-  assign high_part = multiplicand_wide * {18'd0, offset[17:9]};
-  assign low_part  = multiplicand_wide * {18'd0, offset[8:0]};
+  assign rounded_d = {product[35:18], product[17] & (product[18] | (|product[16:0]))};
 
-  // The low 9 bits of the product only decide the rounding, so they travel as one bit.
-  assign partial_d = {high_part, low_part[26:9], |low_part[8:0]};
-
-  lrf_tile_bank #(.WIDTH(46)) u_partial (
+  lrf_tile_bank #(.WIDTH(19)) u_partial (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[0]),
-    .d       (partial_d),
-    .q       (partial_q)
+    .d       (rounded_d),
+    .q       (rounded_q)
   );
 
-  // PRODUCT, ROUNDING BIT AND COEFFICIENT READ
-  assign {high_part_q, low_part_q, low_sticky_q} = partial_q;
-
-  assign product = high_part_q + {{9{low_part_q[17]}}, low_part_q};
-
+  // COEFFICIENT READ
   // The round-up bit goes in as the carry of the next addition.
-  assign addend_d = {coefficient, product[26:9], product[8] & (product[9] | low_sticky_q | (|product[7:0]))};
+  assign addend_d = {coefficient, rounded_q};
 
   lrf_tile_bank #(.WIDTH(37)) u_addend (
     .clk     (clk),
