@@ -1,25 +1,33 @@
 # FLOORPLAN CHECK
-# Holds the placed level and the flow's settings to the floorplan targets
+# Holds the level at the floorplan and once placed, and the flow's settings, to
+# the floorplan targets
 CHECK_DB ?= $(OUT)/5_place.def
+CHECK_FLOORPLAN_DB ?= $(OUT)/2_floorplan.def
 FLOORPLAN_CHECK = LEVEL=$(LEVEL) CHECK_TARGETS=checks/$(LEVEL).targets.tcl \
   openroad -no_init -no_splash -threads $(THREADS) -exit checks/floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-faults
 
-check-floorplan: $(CHECK_DB)
+check-floorplan: $(CHECK_FLOORPLAN_DB) $(CHECK_DB)
 	@mkdir -p $(OUT)/reports
-	CHECK_DEF=$(CHECK_DB) CHECK_REPORT=$(OUT)/reports/floorplan_check.txt $(FLOORPLAN_CHECK) > $(OUT)/logs/floorplan_check.log 2>&1 || \
+	CHECK_STAGE=floorplan CHECK_DEF=$(CHECK_FLOORPLAN_DB) CHECK_REPORT=$(OUT)/reports/floorplan_stage_check.txt \
+	  $(FLOORPLAN_CHECK) > $(OUT)/logs/floorplan_stage_check.log 2>&1 || \
+	  { cat $(OUT)/reports/floorplan_stage_check.txt; exit 1; }
+	@cat $(OUT)/reports/floorplan_stage_check.txt
+	CHECK_STAGE=place CHECK_DEF=$(CHECK_DB) CHECK_REPORT=$(OUT)/reports/floorplan_check.txt \
+	  $(FLOORPLAN_CHECK) > $(OUT)/logs/floorplan_check.log 2>&1 || \
 	  { cat $(OUT)/reports/floorplan_check.txt; exit 1; }
 	@cat $(OUT)/reports/floorplan_check.txt
 
 # Each damaged copy must fail with its own message, and so must a flow that
 # routes above the specification's top layer.
-check-floorplan-faults: $(CHECK_DB)
+check-floorplan-faults: $(CHECK_FLOORPLAN_DB) $(CHECK_DB)
 	@rm -rf $(OUT)/faults && mkdir -p $(OUT)/faults
-	python3 tests/cases/floorplan/faults.py $(CHECK_DB) $(OUT)/faults
+	python3 tests/cases/floorplan/faults.py $(CHECK_DB) $(OUT)/faults --floorplan $(CHECK_FLOORPLAN_DB)
 	@for fault in $(OUT)/faults/*.def; do \
 	  name=$$(basename $$fault .def); \
-	  if CHECK_DEF=$$fault CHECK_REPORT=$(OUT)/faults/$$name.txt $(FLOORPLAN_CHECK) > $(OUT)/faults/$$name.log 2>&1; then \
+	  if CHECK_STAGE=$$(cat $(OUT)/faults/$$name.stage) CHECK_DEF=$$fault CHECK_REPORT=$(OUT)/faults/$$name.txt \
+	    $(FLOORPLAN_CHECK) > $(OUT)/faults/$$name.log 2>&1; then \
 	    echo "floorplan check passed the damaged copy $$name"; exit 1; fi; \
 	  grep -q "$$(cat $(OUT)/faults/$$name.expect)" $(OUT)/faults/$$name.txt || \
 	    { echo "floorplan check failed $$name for another reason"; cat $(OUT)/faults/$$name.txt; exit 1; }; \

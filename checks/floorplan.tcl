@@ -1,5 +1,6 @@
 set level $::env(LEVEL)
 set def_file $::env(CHECK_DEF)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 set targets $::env(CHECK_TARGETS)
 set report_file $::env(CHECK_REPORT)
 
@@ -80,14 +81,29 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set percent [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-set problems {}
-if {$utilization ne ""} {
-  lassign $utilization low high
-  if {$percent < $low || $percent > $high} {
-    lappend problems [format "%.1f%% outside %s to %s%%" $percent $low $high]
+# The floorplan holds the plan's figure closely, and placement may add its
+# buffers on top of it.
+switch $stage {
+  floorplan {
+    set band $floorplan_utilization
+    set name "utilization at the floorplan"
+  }
+  place {
+    set band $utilization
+    set name "utilization"
+  }
+  default {
+    error "unknown stage $stage"
   }
 }
-verdict "utilization" $problems [format "%.1f%%" $percent]
+set problems {}
+if {$band ne ""} {
+  lassign $band low high
+  if {$percent < $low || $percent > $high} {
+    lappend problems [format "%.2f%% outside %s to %s%%" $percent $low $high]
+  }
+}
+verdict $name $problems [format "%.2f%%" $percent]
 
 # OUTLINE
 set ratio [expr {double([$die dx]) / [$die dy]}]

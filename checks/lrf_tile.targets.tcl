@@ -1,6 +1,8 @@
-# The plan's 58% holds at the floorplan, with the flops counted at their scan
-# twins' size. Placement adds port buffers and repair, so up to 64% passes here.
+# The plan's 58% holds at the floorplan to half a point, with the flops counted
+# at their scan twins' size. Placement adds port buffers and repair, so up to
+# 64% passes there.
 set utilization {56 64}
+set floorplan_utilization {57.5 58.5}
 
 # About 80 um along the spine by 108 um across it
 set aspect {0.65 0.85}

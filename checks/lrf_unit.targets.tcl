@@ -1,5 +1,6 @@
 # The unit has no utilization target of its own: its core is set by the tiles
 set utilization {}
+set floorplan_utilization {}
 
 # About 3:1
 set aspect {2.7 3.4}

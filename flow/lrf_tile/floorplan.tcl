@@ -1,11 +1,11 @@
 # OUTLINE
-# The outline is frozen with the pins at 57.294 x 77.760 um of core, where
-# release 2.0's cells stood at 57.6%, the flops counted at the size of their
-# scan twins. It is 1.35 times as tall as it is wide and a whole number of row
-# pairs, so a mirrored copy keeps its rails.
+# The outline is frozen with the pins at 56.592 x 76.140 um of core, where
+# release 3.0's cells stand at 58.0%, the flops counted at the size of their
+# scan twins (2,497.8 um2). It is 1.35 times as tall as it is wide and a whole
+# number of row pairs, so a mirrored copy keeps its rails.
 set core_margin 1.08
-set core_width 57.294
-set core_height 77.760
+set core_width 56.592
+set core_height 76.140
 
 # TAPS
 # Taps stand 50 um apart in a row and alternate between rows, so each well,
