@@ -83,7 +83,10 @@ set x_grid $site_size
 while {$x_grid % [[[$db getTech] findLayer M5] getPitch]} {
   incr x_grid $site_size
 }
-set column_pitch [expr {ceil(($tile_width + $channel) * $dbu / $x_grid) * $x_grid / $dbu}]
+# The sum is rounded to whole database units first, or a pitch that falls on
+# the grid can take one step more.
+set column_span [expr {round(($tile_width + $channel) * $dbu)}]
+set column_pitch [expr {int(ceil($column_span / double($x_grid))) * $x_grid / double($dbu)}]
 
 # OUTLINE
 set array_width [expr {($columns - 1) * $column_pitch + $tile_width}]

@@ -4,9 +4,41 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# TILE COLUMNS
+# The M7 straps stand at a sixth of the column pitch, so they cross every tile
+# at the same places. Their M2 to M7 via stacks in the spine rows close the
+# vertical tracks under them, and a pair that fell on a tile's clock and reset
+# pins left the global route one track short there. The straps are set half a
+# strap pitch from the clock pin, midway between two pairs.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lrf_tile"} {
+    lappend columns [[$inst getBBox] xMin]
+  }
+}
+set columns [lsort -integer -unique $columns]
+if {[llength $columns] < 2} {
+  fail "no tile columns to set the straps by"
+}
+set column_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+set strap_pitch [expr {$column_pitch / 6}]
+if {$strap_pitch * 6 != $column_pitch} {
+  fail "column pitch [expr {$column_pitch / double($dbu)}] um is not six whole strap pitches"
+}
+set clock_pin [lindex [[[[ord::get_db] findMaster lrf_tile] findMTerm clk] getMPins] 0]
+set clock_box [lindex [$clock_pin getGeometry] 0]
+set clock_x [expr {[lindex $columns 0] + ([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set strap_width 0.544
+set strap_spacing 0.352
+set pair_middle [expr {round(($strap_width + $strap_spacing) * $dbu / 2)}]
+set core_x [[$block getCoreArea] xMin]
+set strap_offset [expr {($clock_x + $strap_pitch / 2 - $pair_middle - $core_x) % $strap_pitch}]
+
 # CORE GRID
 # The rails rise straight to M7, so M3 to M6 stay free for the spine and the
-# west block. M7 straps cross every tile and every row at a 10.8 um pitch, M8
+# west block. M7 straps cross every tile and every row at that pitch, M8
 # and M9 form the mesh above them, and the unit's supply pins are on M9. The
 # M8 and M9 straps are as wide as the deck allows (2 um), and the M9 straps
 # stand 12.5 um apart, so that each rail's bumps, 50 um apart, sit on every
@@ -15,7 +47,8 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing \
+  -pitch [expr {$strap_pitch / double($dbu)}] -offset [expr {$strap_offset / double($dbu)}]
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
