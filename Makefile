@@ -162,6 +162,16 @@ DOC_PICTURE ?= routed
 doc/images/$(TOP)_routed.png: $(OUT)/$(DOC_PICTURE).png
 	convert $< -resize 600x -colors 32 $@
 
+# ROUTE USAGE
+# The share of the M2 to M7 tracks that the unit's global route takes in the
+# spine, from the stage's own route written out as guides
+.PHONY: route-usage
+route-usage: $(OUT)/6_2_groute.odb
+	$(call run_pnr,flow/route_usage.tcl) > $(OUT)/logs/route_usage.log 2>&1 || \
+	  { tail -5 $(OUT)/logs/route_usage.log; exit 1; }
+	python3 flow/route_usage.py $(OUT)/reports/route_usage.grid $(OUT)/reports/route_usage.guide \
+	  | tee $(OUT)/reports/route_usage.txt
+
 # HAND-OFF
 # Both levels' views for integration, from the finished layouts, with a
 # manifest of the file, the stage that wrote it and the commit
