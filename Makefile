@@ -172,6 +172,22 @@ route-usage: $(OUT)/6_2_groute.odb
 	python3 flow/route_usage.py $(OUT)/reports/route_usage.grid $(OUT)/reports/route_usage.guide \
 	  | tee $(OUT)/reports/route_usage.txt
 
+# STRIP FILL
+# Standard cells and their share of the rows in each strip of the unit, placed
+# and routed. The layouts are read as they stand and never rebuilt, so a
+# missing one fails the report.
+STRIP_DEFS ?= $(OUT)/5_place.def $(OUT)/6_final.def
+strip_run = python3 checks/strip_fill.py $(addprefix --lef ,$(2)) $(1)
+
+.PHONY: strip-fill
+strip-fill:
+	$(if $(filter lrf_unit,$(LEVEL)),,$(error strip-fill measures the unit: LEVEL=lrf_unit))
+	@mkdir -p $(OUT)/reports
+	@$(call strip_run,$(STRIP_DEFS),$(CELL_LEFS)) > $(OUT)/reports/strip_fill.new || \
+	  { cat $(OUT)/reports/strip_fill.new; rm $(OUT)/reports/strip_fill.new; exit 1; }
+	@mv $(OUT)/reports/strip_fill.new $(OUT)/reports/strip_fill.txt
+	@cat $(OUT)/reports/strip_fill.txt
+
 # HAND-OFF
 # Both levels' views for integration, from the finished layouts, with a
 # manifest of the file, the stage that wrote it and the commit

@@ -293,6 +293,25 @@ check-hold-buffers-faults:
 	  echo "caught $$netlist with $$power: $$(grep -m1 '^FAIL' <<< "$$out")"; \
 	done < $(HOLD_CASES)/faults.txt
 
+# STRIP FILL REPORT
+# The written unit must give its total, and each damaged copy its message
+STRIP_CASES = tests/cases/strip_fill
+
+.PHONY: check-strip-fill-faults
+check-strip-fill-faults:
+	@while IFS=$$'\t' read -r def lef expect; do \
+	  out=$$($(call strip_run,$(STRIP_CASES)/$$def,$(STRIP_CASES)/$$lef) 2>&1) || \
+	    { echo "strip fill failed $$def with $$lef: $$out"; exit 1; }; \
+	  grep -qxF "$$expect" <<< "$$out" || { echo "strip fill measured $$def otherwise: $$out"; exit 1; }; \
+	  echo "passed $$def: $$expect"; \
+	done < $(STRIP_CASES)/passes.txt
+	@while IFS=$$'\t' read -r def lef expect; do \
+	  if out=$$($(call strip_run,$(STRIP_CASES)/$$def,$(STRIP_CASES)/$$lef) 2>&1); then \
+	    echo "strip fill passed the damaged input $$def with $$lef"; exit 1; fi; \
+	  grep -qxF "$$expect" <<< "$$out" || { echo "strip fill failed $$def with $$lef for another reason: $$out"; exit 1; }; \
+	  echo "caught $$def with $$lef: $$expect"; \
+	done < $(STRIP_CASES)/faults.txt
+
 # POWER BREAKDOWN
 # A signed-off level's power by group and by cell class, from its sign-off
 # run and finished netlist. The unit counts each tile at the tile run's

@@ -17,12 +17,13 @@ signoff_step() {
 # MODEL
 step model_tests python3 -m pytest -q tests
 
-# The IR shares, hold buffer, spare and power breakdown checks on their
-# written inputs; sign-off gives them real ones
+# The IR shares, hold buffer, spare, power breakdown and strip fill checks on
+# their written inputs; sign-off and the layouts give them real ones
 step ir_shares_faults make check-ir-faults
 step hold_buffers_faults make check-hold-buffers-faults
 step spares_faults make check-spares-faults
 step power_breakdown_faults make check-power-breakdown-faults
+step strip_fill_faults make check-strip-fill-faults
 
 # The ECO patch engine on its written case and bad layouts, and the trial
 # copies on a stale patch and a trial that changes no vector
