@@ -3,7 +3,8 @@ Integration notes
 
 These notes are for placing ``lrf_unit`` on the die, eight times. The ports and
 their behaviour are defined in *Omeyocan-LRF interface*, and the floorplan and
-clocking in *Omeyocan-LRF specification*. Every figure below is release
+clocking in *Omeyocan-LRF specification*, sections Floorplan and Clocks, modes
+and test. Every figure below is release
 2.1's, from ``make signoff`` on a clean checkout of commit e10203d
 (*Sign-off from a clean checkout*, in the run records), unless it names
 another run. The

@@ -400,6 +400,232 @@ cycle over the compute phase. The goals are one pair per tile per cycle in the
 best 64-cycle window of the compute phase and at least 0.85 over the whole
 compute phase.
 
+Floorplan
+---------
+
+Both outlines are derived, not chosen. The tile is sized from its own
+netlist and frozen with its pins, and the unit is built around sixteen copies
+of it. Every length below is in um on ASAP7's grid, where a site is 0.054 um
+wide and a row 0.27 um high. Row pairs (0.54 um) keep a mirrored copy on its
+rails. Both levels have a core margin of 1.08 um.
+
+============ ============================== ================================
+level        core                           outline
+============ ============================== ================================
+``lrf_tile`` 56.592 x 76.140                58.752 x 78.300 (4,600.3 um²)
+``lrf_unit`` 574.776 x 184.680              576.936 x 186.840 (107,794.7 um²)
+============ ============================== ================================
+
+Tile outline
+~~~~~~~~~~~~
+
+The floorplan stage counts the cell area of the tile's synthesized netlist
+with every flop at the size of its scan twin, since the flops are swapped for
+scan flops after the floorplan. The core must hold that area at 58%
+utilization and be 1.35 times as tall as it is wide, with its width a whole
+number of sites and its height a whole number of row pairs. The outline is
+then frozen together with the pins. The
+netlist gives 2,497.8 um², which the core of 56.592 x 76.140 um (1,048 sites
+by 141 row pairs) holds at 57.97%. The floorplan check holds the tile at
+57.5 to 58.5% at the floorplan and at 56 to 64% once placed, because
+placement adds port buffers and repair on top.
+
+Unit outline
+~~~~~~~~~~~~
+
+The unit's outline follows from the tile, the SRAMs and the strips between
+them, as the unit's floorplan computes it:
+
+- The column pitch is the tile's width plus a 2.16 um channel, rounded up to
+  a multiple of 0.432 um, the least step on both the site and the M5 pitch
+  (0.048 um). Every tile then has its spine pins on track as the first one
+  does. This gives 58.752 + 2.16 = 60.912 um, exactly 141 steps, and an array
+  of 7 x 60.912 + 58.752 = 485.136 um.
+- The west block is, from west to east, the port strip (14.04), a halo, the
+  position column (16.72), a halo, the logic channel (21.6), a halo, the force
+  column (16.72) and a halo, 73.40 um in all. A halo of 1.08 um stands on
+  every side of a macro.
+- The core is 73.40 + 1.08 + 485.136 + 1.08 + 14.04 = 574.736 um wide with
+  the east strip, rounded up to 574.776 um (10,644 sites).
+- Each outer strip is a halo and eight rows, 3.24 um. The south row stands on
+  the first row above it that is also on the M4 pitch, at y = 4.32.
+- The north row is mirrored. It stands on the first row at least one spine
+  (20.52 um) above the south row where the mirror images of its M4 pins fall
+  on the M4 pitch. This is 104.22, so the rows stand 21.6 um apart.
+- The core is 104.22 + 78.30 + 3.24 − 1.08 = 184.68 um high, 342 row pairs.
+
+Strips
+~~~~~~
+
+The unit's standard cells stand in the strips that the macros leave. The
+port and east strips are 14.04 um wide, just over the 14 um under which the
+rows beside a macro get no taps.
+
+=================== ========= ============================================
+strip               size      holds, and why it is this size
+=================== ========= ============================================
+port strip          14.04     the buffers of the west ports, the front
+                    wide      end's word registers and the export's output
+                              registers. The west ports enter across it on
+                              M4, and ``pt_in`` on M6.
+position column     16.72     the two position SRAMs, flush with the core's
+                    wide      edges. Its rows lie in the 16.44 um gap
+                              between them, on the spine's line.
+logic channel       21.6      front end, sequencer, force banks and export,
+                    wide      between the two columns' pins. The 2.16 um in
+                              front of each SRAM's pins are kept free at
+                              placement for the hold buffers of its inputs.
+force column        16.72     the four force SRAMs. Its rows lie east of the
+                    wide      narrower fz macros and in the 13.08 um gap
+                              between them.
+spine               20.52     the j bus registers, the column sums and the
+                    high      partial tree. Its height was set from the
+                              global route's congestion map of the placed
+                              unit, where the west half carries both copies
+                              of the j bus and the returning half sums. The
+                              north row's pin grid widens it to 21.6.
+channels            2.16      nothing. Two halos wide, without rows, for the
+                    wide      straight ``pt_*`` wires between tiles.
+south, north outer  8 rows    the buffers of the tiles' scan ports (96 a
+                    and halo  strip) and strip spare groups.
+east strip          14.04     the 264 ``pt_out`` buffers and two spare
+                    wide      groups. Its width keeps its rows' taps.
+=================== ========= ============================================
+
+``make LEVEL=lrf_unit strip-fill`` counts the standard cells in each strip of
+the placed and the routed unit, with taps, end caps, fill, decap and tie cells
+left out, and writes ``reports/strip_fill.txt``. The share is the cells' area
+over the area of the strip's rows. For the layouts of this release:
+
+=================== ========= ======== ========= ======== ========
+strip               rows um²  placed   cells um² placed   routed
+                              cells              share    share
+=================== ========= ======== ========= ======== ========
+port strip          2,438.3   1,200    168.1     6.9%     7.9%
+position column     203.1     563      89.1      43.9%    52.1%
+logic channel       3,682.8   4,317    707.4     19.2%    18.9%
+force column        745.8     900      162.0     21.7%    22.2%
+spine               8,383.2   11,659   1,871.5   22.3%    21.2%
+south outer strip   523.9     112      7.9       1.5%     2.7%
+north outer strip   523.9     129      9.7       1.9%     3.0%
+channels            none      0        0         none     none
+east strip          2,453.3   268      19.5      0.8%     0.8%
+all                 18,954.5  19,148   3,035.2   16.0%    15.8%
+=================== ========= ======== ========= ======== ========
+
+The spine's rows are counted between the tile rows over the array. The rows
+in the gaps of the two SRAM columns are counted with their column. The routed
+unit has 20,384 counted cells.
+
+``make LEVEL=lrf_unit route-usage`` gives the share of the M2 to M7 tracks
+that the global route takes in the spine. The west half of the spine uses
+26.0% of them, and M4, its busiest layer, 44.9% on average. Its fullest gcell
+is at 109% on M4. The east half uses 15.9%.
+
+Tile and macro placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile k stands in column k/2, in the south row for even k. The south row is
+upright (R0) below the spine and the north row mirrored (MX) above it, so the
+spine pins of every tile face the spine. The first column stands at x = 75.6
+and the others 60.912 um apart, which leaves channels of 2.16 um. The
+floorplan check allows channels of at most 12 um.
+
+The SRAMs' pins face the logic channel, and their read data leaves next to
+the spine. Each column's lower and upper macros are flush with the core's
+south and north edges, and the spine runs on through the gap between them.
+
+=============================== ================= ============= ===========
+instance                        macro             orientation   origin
+=============================== ================= ============= ===========
+``u_position_even``             fakeram_256x128   R180          16.2, 1.08
+``u_position_odd``              fakeram_256x128   MY            16.2, 101.52
+``u_force_xy_even``             fakeram_256x64    MX            56.7, 1.08
+``u_force_z_even``              fakeram7_256x32   MX            56.7, 44.28
+``u_force_z_odd``               fakeram7_256x32   R0            56.7, 99.36
+``u_force_xy_odd``              fakeram_256x64    R0            56.7, 142.56
+=============================== ================= ============= ===========
+
+The instances are the macros of the wrappers under ``u_position_memory`` and
+``u_force_banks``. The position macros are 16.72 x 84 um, the fx, fy macros 16.72 x 42 um and
+the fz macros 8.36 x 42 um. Every macro, tiles included, has a halo of
+1.08 um without cells. Each macro is moved by whole sites and rows from its
+planned corner until every pin is on a track.
+
+Pins
+~~~~
+
+Pins are 0.2 um long, which meets the least metal area on M4 to M6, and each
+stands on a track of its layer.
+
+===== ====== ===== ==========================================================
+level edge   layer pins
+===== ====== ===== ==========================================================
+tile  north  M5    the j bus and the partial, bit by bit per axis
+                   (``jb_data[i]`` beside ``pp_data[i]``): x, the low half
+                   of y, then ``jb_kind``, ``jb_sel``, ``jb_data[111:96]``,
+                   ``clk``, ``rst_n``, ``scan_en`` and ``jb_data[127:112]``
+                   in the middle, then the high half of y and z
+tile  west   M4    ``pt_in[131:0]``, from 8% to 48% of the height, on the
+                   outer half away from the spine
+tile  east   M4    ``pt_out[131:0]``, at the heights of ``pt_in``
+tile  south  M5    ``scan_in`` and ``scan_out``, each chain in its own sixth
+                   of the edge with its input to the west
+tile  over   M6    VDD and VSS
+unit  west   M6    ``pt_in``, each bit at the height of its pin on the first
+                   tile of its row (``[131:0]`` south, ``[263:132]`` north)
+unit  east   M4    ``pt_out``, each bit at the height of its pin on the last
+                   tile of its row
+unit  north, M5    ``scan_in`` and ``scan_out`` of the tiles, right outside
+      south        each tile's own scan pins, chains 12c to 12c + 5 for
+                   column c of the south row and 12c + 6 to 12c + 11 for the
+                   north row
+unit  west   M4    ``scan_en``, ``clk`` and ``rst_n`` within 2 um of the
+                   middle, the import port with ``imp_ready`` and
+                   ``frame_error`` above them and the export port below, up
+                   to 2 um from the ``pt_in`` bands
+unit  west   M4    the unit's own chains, ``scan_in[101:96]`` and
+                   ``scan_out[101:96]``, below the south ``pt_in`` band
+unit  over   M9    VDD and VSS
+===== ====== ===== ==========================================================
+
+Power grid
+~~~~~~~~~~
+
+The tile's grid stops at M6, whose straps are its supply pins. The unit takes
+its rails straight up to M7, so M3 to M6 stay free for the spine and the west
+block, and it joins the tiles' M6 straps from its M7 straps.
+
+===== ====================================== ==================================
+layer tile                                   unit
+===== ====================================== ==================================
+M1,M2 rails along the rows, 0.018 wide       rails along the rows, 0.018 wide
+M4    none                                   the SRAMs' supply bars
+M5    straps 0.12 wide, 5.4 pitch            over the SRAMs, 0.12 wide, 4.32
+                                             pitch
+M6    straps 0.288 wide, 5.4 pitch, the      over the SRAMs, 0.544 wide, 5.4
+      supply pins                            pitch, and the tiles' pins
+M7    none                                   straps 0.544 wide, 0.352 apart,
+                                             at a sixth of the column pitch
+                                             (10.152), half a strap pitch from
+                                             each tile's ``clk`` pin
+M8    none                                   straps 2.0 wide, 10.8 pitch
+M9    none                                   straps 2.0 wide, 12.5 pitch, the
+                                             supply pins
+===== ====================================== ==================================
+
+The M7 straps cross every tile at the same places. Their via stacks close the
+vertical tracks under them in the spine's rows, so each tile's ``clk`` pin is
+set midway between two strap pairs, and no pair stands over its ``clk`` and
+``rst_n`` pins. The via arrays from M2 and from M6 to M7 have a cut pitch of
+0.078 um and those from M8 to M9 0.114 um, because the default arrays break
+the V6 cut spacing and the check of the layout's wires. Each rail's bumps
+stand 50 um apart on every fourth M9 strap of its net.
+
+Taps stand 50 um apart in a row and alternate between rows, so each well has
+one every 25 um. The same cell ends every row. The IR drop shares of the two
+levels are given under *Power and IR drop*.
+
 Power and IR drop
 -----------------
 
