@@ -58,7 +58,7 @@ TILE_RANKS = tuple((re.compile(pattern), offset) for pattern, offset in (
     (r"u_kernel\.u_second\.u_result\.", 13),
     (r"u_force\.(u_pp\.|accumulator\[)", 18),
 ))
-TILE_CONTROL = re.compile(r"slot_pair|slot_load|slot_config|atom_valid|live\[\d+\]|clear\[\d+\]|readout\[\d+\]"
+TILE_CONTROL = re.compile(r"slot_pair|slot_load|slot_config|atom_valid|live\[\d+\]|clear\[\d+\]|readout\[\d+\]|filled"
                           r"|u_force\.pp_dirty|u_(displacement|charge_product)\.slot\[\d+\]")
 TILE_RANK_COUNT = 18
 TILE_GROUPS = tuple(f"rank {rank}" for rank in range(1, TILE_RANK_COUNT + 1)) + (
