@@ -66,6 +66,9 @@ ECO_TRIAL_LEVEL = $(if $(findstring unit,$(TRIAL)),lrf_unit,lrf_tile)
 ECO_TRIAL_NAME = $(subst _trial,-trial,$(TRIAL))
 # The copy builds in its own build folder, whatever BUILD_ROOT this build has
 ECO_TRIAL_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) THREADS=$(THREADS) BUILD_ROOT=build
+# Sign-off jobs of a trial, pinned so that a trial beside other runs keeps to
+# its share of the cores
+ECO_SIGNOFF_JOBS ?= 6
 # ECO_RECORD=--record writes the trials' figures into the copy's run table
 ECO_RECORD ?=
 
@@ -92,7 +95,7 @@ eco-trial:
 	  BLOCK_NETLISTS=build/base/lrf_tile/6_final.v
 	$(ECO_TRIAL_MAKE) LEVEL=$(ECO_TRIAL_LEVEL) check-spares SPARES_DEF=build/ECO/6_final.def SPARES_LAYOUT=eco \
 	  OUT=build/ECO
-	cd $(ECO_COPY) && signoff run signoff/$(TRIAL).toml --out build/signoff/$(ECO_TRIAL_NAME) $(ECO_RECORD) \
+	cd $(ECO_COPY) && signoff run signoff/$(TRIAL).toml -j $(ECO_SIGNOFF_JOBS) --out build/signoff/$(ECO_TRIAL_NAME) $(ECO_RECORD) \
 	  > build/signoff_$(TRIAL).log 2>&1 || true
 	tail -3 $(ECO_COPY)/build/signoff_$(TRIAL).log
 	test $(ECO_TRIAL_LEVEL) = lrf_unit || $(MAKE) --no-print-directory eco-trial-unit TRIAL=$(TRIAL)
@@ -108,7 +111,7 @@ eco-trial-unit:
 	cd $(ECO_COPY) && python3 flow/eco_def.py compare --source build/base/lrf_unit/6_final.def \
 	  --out build/ECO/lrf_unit/6_final.def | tee build/ECO/lrf_unit/held.txt
 	$(ECO_TRIAL_MAKE) LEVEL=lrf_unit check-flat FLAT_TILE_BUILD=build/ECO FLAT_UNIT_BUILD=build/base/lrf_unit
-	cd $(ECO_COPY) && signoff run signoff/lrf_unit_tile_trial.toml --out build/signoff/lrf_unit-tile_trial $(ECO_RECORD) \
+	cd $(ECO_COPY) && signoff run signoff/lrf_unit_tile_trial.toml -j $(ECO_SIGNOFF_JOBS) --out build/signoff/lrf_unit-tile_trial $(ECO_RECORD) \
 	  > build/signoff_lrf_unit_tile_trial.log 2>&1 || true
 	tail -3 $(ECO_COPY)/build/signoff_lrf_unit_tile_trial.log
 
