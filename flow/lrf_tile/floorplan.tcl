@@ -1,7 +1,7 @@
 # OUTLINE
 # The outline is frozen with the pins at 56.592 x 76.140 um of core, where
-# release 3.0's cells stand at 58.0%, the flops counted at the size of their
-# scan twins (2,497.8 um2). It is 1.35 times as tall as it is wide and a whole
+# release 3.0's cells stand at 58.3%, the flops counted at the size of their
+# scan twins (2,514.2 um2). It is 1.35 times as tall as it is wide and a whole
 # number of row pairs, so a mirrored copy keeps its rails.
 set core_margin 1.08
 set core_width 56.592

@@ -21,8 +21,10 @@ module lrf_tile_force (
   logic [25:0]  scale_product;     // qq * g / 2^9, modulo 2^26
   logic [17:0]  scale_d;
   logic [17:0]  scale;
+  logic [25:0]  scale_wide;
+  logic [131:0] force_partial_d;
+  logic [131:0] force_partial_q;
   logic [53:0]  force_d;
-  logic [53:0]  force_early;
   logic [53:0]  force_q;
   logic [95:0]  accumulator;
   logic [95:0]  pp_data_d;
@@ -67,38 +69,53 @@ module lrf_tile_force (
     .q       (scale)
   );
 
-  // STAGE 15: f = rhe(k * d, 15)
-  // Each product is formed whole in one stage, so rank 16 holds f and rank 17
-  // only carries it at the frozen latency.
-  for (genvar axis = 0; axis < 3; axis++) begin : g_force
-    logic [33:0] product;
+  // STAGE 15: k * d PARTIAL PRODUCTS
+  assign scale_wide = {{8{scale[17]}}, scale};
 
-    assign product = $signed(scale) * $signed(displacement[16*axis +: 16]);
+  for (genvar axis = 0; axis < 3; axis++) begin : g_force_partial
+    logic [24:0] high_part;
+    logic [25:0] low_part;
+
+    assign high_part = scale_wide[24:0] * {{17{displacement[16*axis+15]}}, displacement[16*axis+8 +: 8]};
+    assign low_part  = scale_wide * {18'd0, displacement[16*axis +: 8]};
+
+    assign force_partial_d[44*axis +: 44] = {high_part, low_part[25:8], |low_part[7:0]};
+  end
+
+  lrf_tile_bank #(.WIDTH(132)) u_rank16 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (enable[16]),
+    .d       (force_partial_d),
+    .q       (force_partial_q)
+  );
+
+  // STAGE 16: f = rhe(k * d, 15)
+  for (genvar axis = 0; axis < 3; axis++) begin : g_force
+    logic [24:0] high_part;
+    logic [17:0] low_part;
+    logic        low_sticky;
+    logic [24:0] product;
+
+    assign {high_part, low_part, low_sticky} = force_partial_q[44*axis +: 44];
+
+    assign product = high_part + {{7{low_part[17]}}, low_part};
 
     lrf_tile_round #(
-      .SHIFT     (15),
+      .SHIFT     (7),
       .OUT_WIDTH (18)
     ) u_round (
-      .value  (product[32:0]),
-      .sticky (1'b0),
+      .value  (product),
+      .sticky (low_sticky),
       .result (force_d[18*axis +: 18])
     );
   end
 
-  lrf_tile_bank #(.WIDTH(54)) u_rank16 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (enable[16]),
-    .d       (force_d),
-    .q       (force_early)
-  );
-
-  // STAGE 16: CARRY f
   lrf_tile_bank #(.WIDTH(54)) u_rank17 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (enable[17]),
-    .d       (force_early),
+    .d       (force_d),
     .q       (force_q)
   );
 
