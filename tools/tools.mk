@@ -25,6 +25,19 @@ export PNR_HOOKS = tools/hooks.tcl
 SIM_TOOL = poppy
 run_sim = $(SIM_TOOL) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps --cache $(1)/cache -f $(2) --top $(3)
 
+# Options of a gate-level run with and without delays. $(call sim_sdf,FILE,SCOPE)
+# annotates the typical values of FILE on SCOPE, and $(call sim_activity,FILE,SCOPE)
+# writes the toggles of SCOPE's nets as SAIF. -sdf_port_wires also applies the
+# wires to the tile's output ports, so that every INTERCONNECT entry can be
+# held to be applied. It takes 2.1's tile from 23 s to 93 s with the same
+# toggle counts. Timing checks only report here and are left off, because
+# they cost another 33 s. With them on, neither 2.1's nor 3.0's tile had a
+# violation at TT, and the toggle counts stayed the same.
+sim_sdf = -sdf typ:$(2)=$(1) -sdf_port_wires +notimingchecks
+sim_untimed = -nospecify
+sim_activity = --activity $(1) --activity-scope $(2)
+SIM_SDF_SUMMARY = python3 tools/sim_sdf_summary.py
+
 # EQUIVALENCE
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one level down.
