@@ -549,3 +549,70 @@ check-eco-patch:
 	@grep -qF "$$(cat $(ECO_CASES)/force.expect)" $(ECO_OUT)/unforced.log || \
 	  { echo "eco patch failed --force r9=1 for another reason"; cat $(ECO_OUT)/unforced.log; exit 1; }
 	@echo "caught r9: $$(grep -m1 '^FAIL' $(ECO_OUT)/unforced.log)"
+
+# GLITCH POWER
+# A routed tile's power by stage at the typical corner, from the power
+# workload simulated on its netlist with the SDF of its TT parasitics and
+# again without delays. GLITCH_BASE, another routed tile, is run the same way
+# and each merged stage of GLITCH_BUILD is held to its own.
+GLITCH_BUILD ?= $(OUT)
+GLITCH_LABEL ?= $(notdir $(abspath $(GLITCH_BUILD)/..))
+GLITCH_BASE ?=
+GLITCH_BASE_LABEL ?= $(notdir $(abspath $(GLITCH_BASE)/..))
+GLITCH_OUT ?= $(BUILD_ROOT)/checks/glitch
+GLITCH_MODELS = $(BUILD_ROOT)/checks/cells/asap7_timed.v
+GLITCH_SCOPE = lrf_tile_tb.dut
+glitch_run = python3 checks/glitch_power.py run --build $(1) --label $(2) --out $(3) --models $(GLITCH_MODELS) \
+  --bench tb/lrf_tile_tb.sv --limits signoff/lrf_tile.limits.toml \
+  --pnr "$(call run_pnr,checks/glitch_power.tcl)" \
+  --simulate "$(call run_sim,$(3),$(3)/files.f,lrf_tile_tb)" \
+  --timed="$(call sim_sdf,{sdf},$(GLITCH_SCOPE))" --untimed="$(sim_untimed)" \
+  --activity="$(call sim_activity,{saif},$(GLITCH_SCOPE))" --annotation "$(SIM_SDF_SUMMARY)"
+
+$(GLITCH_MODELS): checks/glitch_power.py
+	python3 checks/glitch_power.py models --kit $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+.PHONY: check-glitch-power check-glitch-power-faults
+check-glitch-power: $(GLITCH_MODELS)
+	@test "$(LEVEL)" = lrf_tile || { echo "FAIL glitch power: the check runs on lrf_tile"; exit 1; }
+	@rm -rf $(GLITCH_OUT)/$(GLITCH_LABEL) && mkdir -p $(GLITCH_OUT)
+	$(call glitch_run,$(GLITCH_BUILD),$(GLITCH_LABEL),$(GLITCH_OUT)/$(GLITCH_LABEL)) > $(GLITCH_OUT)/$(GLITCH_LABEL).log 2>&1 || \
+	  { grep -E '^FAIL|^run|exit' $(GLITCH_OUT)/$(GLITCH_LABEL).log; exit 1; }
+	@sed -n '/^group/,$$p' $(GLITCH_OUT)/$(GLITCH_LABEL)/table.txt
+ifneq ($(GLITCH_BASE),)
+	@rm -rf $(GLITCH_OUT)/$(GLITCH_BASE_LABEL)
+	$(call glitch_run,$(GLITCH_BASE),$(GLITCH_BASE_LABEL),$(GLITCH_OUT)/$(GLITCH_BASE_LABEL)) > $(GLITCH_OUT)/$(GLITCH_BASE_LABEL).log 2>&1 || \
+	  { grep -E '^FAIL|^run|exit' $(GLITCH_OUT)/$(GLITCH_BASE_LABEL).log; exit 1; }
+	@sed -n '/^group/,$$p' $(GLITCH_OUT)/$(GLITCH_BASE_LABEL)/table.txt
+	python3 checks/glitch_power.py decide --base $(GLITCH_OUT)/$(GLITCH_BASE_LABEL)/table.tsv \
+	  --new $(GLITCH_OUT)/$(GLITCH_LABEL)/table.tsv --base-label $(GLITCH_BASE_LABEL) --new-label $(GLITCH_LABEL) \
+	  --out $(GLITCH_OUT)/decisions.txt
+endif
+
+# Bad inputs made from the last good run of GLITCH_BUILD: a missing SDF, an
+# SDF whose u_force cells the simulator can't find, activity without the nets
+# of rank 17, a netlist without rank 17 and a power report with a line that
+# can't be read. Each must fail with the message that faults.txt gives.
+GLITCH_FAULTS = $(GLITCH_OUT)/faults
+GLITCH_CASES = tests/cases/glitch
+glitch_table = python3 checks/glitch_power.py table --spef $(GLITCH_BUILD)/6_final_tt.spef --label $(1) --out $(2) \
+  --pnr "$(call run_pnr,checks/glitch_power.tcl)"
+
+check-glitch-power-faults: $(GLITCH_MODELS)
+	@test -f $(GLITCH_OUT)/$(GLITCH_LABEL)/table.tsv || \
+	  { echo "FAIL glitch power faults: no run of $(GLITCH_LABEL), run make check-glitch-power first"; exit 1; }
+	@rm -rf $(GLITCH_FAULTS) && mkdir -p $(GLITCH_FAULTS)
+	python3 $(GLITCH_CASES)/faults.py --run $(GLITCH_OUT)/$(GLITCH_LABEL) --netlist $(GLITCH_BUILD)/6_final.v \
+	  --out $(GLITCH_FAULTS)
+	@while IFS=$$'\t' read -r name step expect; do \
+	  run=$(GLITCH_FAULTS)/$$name; options=$$(cat $$run.args); status=0; \
+	  if [ "$$step" = run ]; then \
+	    $(call glitch_run,$(GLITCH_BUILD),$$name,$$run) $$options > $$run.log 2>&1 || status=$$?; \
+	  else \
+	    $(call glitch_table,$$name,$$run) $$(grep -q -- --netlist $$run.args || echo --netlist $(GLITCH_BUILD)/6_final.v) \
+	      $$options > $$run.log 2>&1 || status=$$?; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then echo "glitch power check passed the bad input $$name"; exit 1; fi; \
+	  grep -qF "$$expect" $$run.log || { echo "glitch power check failed $$name for another reason"; tail -5 $$run.log; exit 1; }; \
+	  echo "caught $$name: $$(grep -m1 '^FAIL' $$run.log)"; \
+	done < $(GLITCH_CASES)/faults.txt

@@ -108,6 +108,7 @@ sign-off command's early checks on both placed levels.
     make release     # the sign-off command's release bars on the built layouts
     make handoff     # both levels' hand-off views
     make LEVEL=lrf_unit check-power   # a signed-off level's power by group and by cell class
+    make check-glitch-power GLITCH_BUILD=... GLITCH_BASE=...   # a routed tile's power by stage with and without delays, its merges against a base tile
     make eco-trial TRIAL=lrf_tile_trial   # an ECO trial on this build's layouts, in a copy
     make LEVEL=lrf_tile synth floorplan pdn gplace place cts groute route final gds views
     make LEVEL=lrf_unit place          # builds the tile's views first
