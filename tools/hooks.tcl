@@ -23,6 +23,11 @@ proc pnr_options {command} {
         return -hold_missed_only
       }
     }
+    write_sdf {
+      # Arcs that timing leaves out, such as those from pins held by the case
+      # analysis, are otherwise written as 0 (STA-3199, 478 rows on the tile).
+      return -compute_unused_arcs
+    }
   }
   return {}
 }
