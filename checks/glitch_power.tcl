@@ -34,7 +34,7 @@ read_spef $spef
 
 # SDF
 if {$step eq "sdf"} {
-  write_sdf -divider . -include_typ -compute_unused_arcs $::env(GLITCH_SDF)
+  write_sdf {*}[pnr_options write_sdf] -divider . -include_typ $::env(GLITCH_SDF)
   exit 0
 }
 
