@@ -579,3 +579,16 @@ markers. Area is the standard-cell area.
      - 0
      - 2,764 (tile), 2,906 (top)
      - signoff_run.rst
+   * - glitch power of 3.0's merges against 2.1, tile
+     - 0fcf35d (3.0 first layout), e10203d (2.1)
+     - ``lrf_tile``
+     - routed tiles simulated with and without SDF at TT, 11.015 against
+       11.696 mW with delays. Squares, Horner products and readout taken,
+       force product not taken (+0.033 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - glitch_power.rst
