@@ -46,11 +46,12 @@ proc pnr_settings {} {
 # ROUTED REPAIR
 # laypnr repairs a routed layout on its own extraction, routes and extracts
 # again in rounds, and takes back a round that loses. The level's margins
-# count on top of the timing it reads.
+# count on top of the timing it reads, and its hold repair keeps the level's
+# floor of setup slack, as at the earlier stages.
 proc repair_routed {markers} {
   with_hold_cells {
     repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
-      -hold_args [pnr_options repair_hold] \
+      -hold_args [concat [pnr_options repair_hold] [hold_setup_floor]] \
       -extract_args [list -ext_model_file $::env(RCX_RULES)] \
       -route_args [list -output_drc $markers]
   }
