@@ -8,9 +8,10 @@ reading of the spare-cell and metal-only ECO plan of release 1.2 added rows E1
 to E5. Rows E6 to E9 come from a reading of release 1.3's metal-only ECO, the
 error causes of the export record, before it was built. Rows G1 to G5 come
 from a reading of release 2.0's plan, the 893 ps grade with the error causes
-in the RTL, against its budgets, and rows P1 to P5 from a reading of release
+in the RTL, against its budgets, rows P1 to P5 from a reading of release
 2.1's plan to take 5% off the energy of a pair interaction in the same
-outline. Each row below was
+outline, and rows A1 to A3 from a reading of release 3.0's plan to recover
+area in a smaller outline at the same period. Each row below was
 shown with a concrete failing case, and the plan was fixed as stated.
 The last column names the bench run or flow run that covers the row. A row
 whose run has not been made yet says so.
@@ -323,3 +324,50 @@ whose run has not been made yet says so.
        must stay positive.
      - the clock balance report of the unit's tree stage and the flat
        timing check of the release run
+   * - A1
+     - The area study measured the two reset classes at no register and
+       +0.8 and +5.8 um². Without their reset, ``live[16:2]`` drives the
+       stage clock gates' enables, which stay unknown until about the
+       sixteenth reset edge, so both levels' four-state checks fail from
+       the second cycle after reset. The ``clear`` chain with ``slot_load``
+       ahead of it is 17 registers deep against a 16-cycle reset, so after
+       power-up ``filled``, and at the first exchange the readout and
+       ``pp_data``, are unknown.
+     - high
+     - No register loses its reset. The readout flag's 15 registers still
+       go, since ``filled`` keeps its reset.
+     - the four-state checks of both levels and their damaged copies (the
+       tile's ``clear`` and ``control_reset`` copies fail on ``pp_data``),
+       the scan reset check on the finished netlists, and the benches'
+       reset runs
+   * - A2
+     - The cuts remove the register between the partial-product rows and
+       the final adder of eight multiplies (three squares, two Horner
+       products, three force products). The sign-off power run has no cell
+       delays, so the glitches that now reach those adders are not counted,
+       and the sign-off figure can fall by about 4% while the tile's real
+       power rises. Even without delays, whole squares raised the logic
+       power by 49 uW.
+     - medium
+     - Each merged stage is compared between 2.1's and 3.0's routed tiles in
+       a run with delays (SDF at TT on the tile workload), stage by stage,
+       and a merge whose stage draws more than its registers save is not
+       taken. The documents say that the sign-off figure leaves glitch
+       power out.
+     - the delay-annotated power comparison of the two tiles in the run
+       records (the force products drew 0.033 mW more with delays and were
+       not taken)
+   * - A3
+     - A tile floor of 4,400 um² leaves a core of about 4,115 um², where the
+       study's netlist stands at 60.5%, and the floorplan check, which read
+       placement only in a 56 to 64% band, passes it. At the other end, a
+       78.30 um tile puts the north row 1.08 um higher to keep its M4 pins
+       on the pitch, and the column pitch rounds to 0.432 um, so the unit
+       comes to about 576.7 x 186.8 um (107,750 um²), only 250 um² under a
+       108,000 um² ceiling.
+     - medium
+     - The floorplan check holds the tile at 58 ± 0.5% at the floorplan
+       stage as well. The tile's floor is 4,500 um² and the unit's goal
+       105,000 to 108,500 um².
+     - the floorplan check at both stages (a copy with ten rows taken off,
+       at 60.10%, fails it), and the outline goals of both levels
