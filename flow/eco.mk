@@ -140,11 +140,11 @@ check-eco-apply-faults:
 	done < $(ECO_APPLY_CASES)/faults.txt
 
 # On the finished tile with a hold uncertainty of 120 ps, the first round
-# must pad the port, the clock gate enables and the register D that the
-# listed nets reach, and its edits must apply to the base. The last round
+# must pad the port, the clock gate enables and the register D on the nets at
+# the listed ports and pins, and its edits must apply to the base. The last round
 # must refuse the same misses.
 ECO_HOLD_CASES = tests/cases/eco_hold
-eco_hold_run = STAGE_DIR=$(OUT) ECO_NETS=$(ECO_HOLD_CASES)/touched.txt ECO_HOLD_EDITS=$(CHECKS_OUT)/eco_hold/edits_$(1).txt \
+eco_hold_run = STAGE_DIR=$(OUT) ECO_NETS=$(CHECKS_OUT)/eco_hold/touched.txt ECO_HOLD_EDITS=$(CHECKS_OUT)/eco_hold/edits_$(1).txt \
   ECO_ROUND=$(1) ECO_LAST_ROUND=$(ECO_LAST_ROUND) ECO_HOLD_EXTRA=$(ECO_HOLD_CASES)/hold_uncertainty.tcl \
   $(call run_pnr,flow/eco_hold.tcl) > $(CHECKS_OUT)/eco_hold/round_$(1).log 2>&1
 
@@ -152,6 +152,8 @@ eco_hold_run = STAGE_DIR=$(OUT) ECO_NETS=$(ECO_HOLD_CASES)/touched.txt ECO_HOLD_
 check-eco-hold-faults:
 	@test -f $(OUT)/6_final.odb || { echo "FAIL ECO hold faults: no finished $(LEVEL)"; exit 1; }
 	@rm -rf $(CHECKS_OUT)/eco_hold && mkdir -p $(CHECKS_OUT)/eco_hold
+	python3 $(ECO_HOLD_CASES)/nets.py --netlist $(OUT)/6_final.v --ends $(ECO_HOLD_CASES)/ends.txt \
+	  --out $(CHECKS_OUT)/eco_hold/touched.txt
 	@$(call eco_hold_run,1) || { tail -3 $(CHECKS_OUT)/eco_hold/round_1.log; exit 1; }
 	@for kind in port enable register; do \
 	  grep -q "^ECO hold: .* ($$kind) at " $(CHECKS_OUT)/eco_hold/round_1.log || \
