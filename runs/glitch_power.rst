@@ -181,6 +181,43 @@ force         +0.032          +0.033           +0.046
 readout       -0.022          -0.022           -0.022
 ============= =============== ================ =================
 
+Outcome
+-------
+
+Release 3.0 takes the squares, both Horner products and the readout flag,
+and keeps 2.1's force partial-product rank (``u_force.u_rank16`` of 132
+bits and stage 16's final adder), by the rule above. The tile then has
+3,947 registers against 3,869 with every merge, and 2,514.2 um² of cells at
+scan size, which the frozen core holds at 58.3%. The comparison of the
+release's own routed tile with 2.1's is under *Release layout* below.
+
+Release layout
+--------------
+
+The same command on the routed tile of the clean run of release 3.0
+(``make signoff`` on a clean checkout of dfdab6b, *Sign-off from a clean
+checkout*), against 2.1's tile again, gave the tables
+``glitch_power/lrf_tile_3.0_release.txt`` and
+``glitch_power/decisions_release.txt``. 2.1's table gave the same power
+figures as before, and only its run times differ.
+
+===================== ====== ====== ====== =========== ========== =========
+merge                 2.1    3.0    change registers   glitch     decision
+                      mW     mW     mW     saved (mW)  added (mW)
+===================== ====== ====== ====== =========== ========== =========
+squares               1.375  1.119  -0.256 0.229       -0.016     taken
+Horner first product  0.788  0.639  -0.149 0.056       -0.045     taken
+Horner second product 0.743  0.648  -0.095 0.053       -0.016     taken
+force product         2.084  2.091  +0.007 0.004       -0.003     not merged
+readout               0.023  0.001  -0.022 0.022       0.000      taken
+===================== ====== ====== ====== =========== ========== =========
+
+Each merge that the release takes draws less with delays than 2.1's stage.
+The force product is built as in 2.1, and its +0.007 mW is the difference
+between the two layouts (the check prints "not taken" for any rise). The
+release's tile draws 11.073 mW with delays against 2.1's 11.696 mW, and
+9.383 mW without, of which 1.690 mW (15.3%) is glitch.
+
 Bad inputs
 ----------
 
@@ -205,10 +242,10 @@ garbled_report   power report line 11: unparsed line
 Not checked
 -----------
 
-- 3.0's tile is a first layout. Its placement, repair buffers (693 against
-  549) and clock tree (0.892 against 0.972 mW) differ from the release's
-  layout, and the force product's margin of 0.033 mW is under 2% of the
-  stage. It must be run again on the release's layout.
+- The decisions were made on 3.0's first layout, with every merge in. The
+  force product's margin there was 0.033 mW, under 2% of the stage, and
+  it was not built again with another layout. The kept merges were run
+  again on the release's layout (above).
 - Only one workload was run, with the bench's one data seed, from an
   unknown start state in both runs. Pair slots fill every cycle of it, so
   the figures are those of a fully loaded tile.
