@@ -425,8 +425,8 @@ scan flops after the floorplan. The core must hold that area at 58%
 utilization and be 1.35 times as tall as it is wide, with its width a whole
 number of sites and its height a whole number of row pairs. The outline is
 then frozen together with the pins. The
-netlist gives 2,497.8 um², which the core of 56.592 x 76.140 um (1,048 sites
-by 141 row pairs) holds at 57.97%. The floorplan check holds the tile at
+netlist gives 2,514.2 um², which the core of 56.592 x 76.140 um (1,048 sites
+by 141 row pairs) holds at 58.35%. The floorplan check holds the tile at
 57.5 to 58.5% at the floorplan and at 56 to 64% once placed, because
 placement adds port buffers and repair on top.
 
@@ -501,26 +501,26 @@ over the area of the strip's rows. For the layouts of this release:
 strip               rows um²  placed   cells um² placed   routed
                               cells              share    share
 =================== ========= ======== ========= ======== ========
-port strip          2,438.3   1,200    168.1     6.9%     7.9%
-position column     203.1     563      89.1      43.9%    52.1%
-logic channel       3,682.8   4,317    707.4     19.2%    18.9%
-force column        745.8     900      162.0     21.7%    22.2%
-spine               8,383.2   11,659   1,871.5   22.3%    21.2%
+port strip          2,438.3   1,227    177.8     7.3%     8.3%
+position column     203.1     536      75.2      37.0%    41.6%
+logic channel       3,682.8   4,395    712.9     19.4%    19.1%
+force column        745.8     926      161.0     21.6%    22.2%
+spine               8,383.2   11,530   1,781.2   21.2%    21.0%
 south outer strip   523.9     112      7.9       1.5%     2.7%
-north outer strip   523.9     129      9.7       1.9%     3.0%
+north outer strip   523.9     112      7.9       1.5%     2.7%
 channels            none      0        0         none     none
 east strip          2,453.3   268      19.5      0.8%     0.8%
-all                 18,954.5  19,148   3,035.2   16.0%    15.8%
+all                 18,954.5  19,106   2,943.5   15.5%    15.6%
 =================== ========= ======== ========= ======== ========
 
 The spine's rows are counted between the tile rows over the array. The rows
 in the gaps of the two SRAM columns are counted with their column. The routed
-unit has 20,384 counted cells.
+unit has 20,339 counted cells.
 
 ``make LEVEL=lrf_unit route-usage`` gives the share of the M2 to M7 tracks
 that the global route takes in the spine. The west half of the spine uses
-26.0% of them, and M4, its busiest layer, 44.9% on average. Its fullest gcell
-is at 109% on M4. The east half uses 15.9%.
+26.1% of them, and M4, its busiest layer, 45.0% on average. Its fullest gcell
+is at 108% on M4. The east half uses 16.0%.
 
 Tile and macro placement
 ~~~~~~~~~~~~~~~~~~~~~~~~
