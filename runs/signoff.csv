@@ -1,16 +1,16 @@
 name,figure,value
-lrf_tile,cell_area_um2,2764.46
-lrf_tile,core_area_um2,4455.18
-lrf_tile,die_area_um2,4751.56
+lrf_tile,cell_area_um2,2700.84
+lrf_tile,core_area_um2,4308.91
+lrf_tile,die_area_um2,4600.28
 lrf_tile,excepted_endpoints,0
 lrf_tile,exceptions,2
-lrf_tile,hold_slack_ns,0.003823
+lrf_tile,hold_slack_ns,0.006715
 lrf_tile,period_ns,0.893
-lrf_tile,power_mw,9.80783
-lrf_tile,setup_slack_ns,0.041195
-lrf_tile,synth_cells,13467
-lrf_tile,timed_endpoints,17140
-lrf_tile,wire_length_um,76228.4
+lrf_tile,power_mw,9.29379
+lrf_tile,setup_slack_ns,0.042338
+lrf_tile,synth_cells,13136
+lrf_tile,timed_endpoints,16446
+lrf_tile,wire_length_um,74020.6
 lrf_tile-trial,cell_area_um2,2782.42
 lrf_tile-trial,core_area_um2,4455.18
 lrf_tile-trial,die_area_um2,4751.56
@@ -27,21 +27,21 @@ lrf_unit,bench_compute_overhead_cycles,35
 lrf_unit,bench_pairs_per_cycle,15.074
 lrf_unit,bench_peak_pairs_per_cycle,16
 lrf_unit,bench_tiles,16
-lrf_unit,cell_area_um2,2905.87
-lrf_unit,core_area_um2,108652
-lrf_unit,die_area_um2,110317
-lrf_unit,energy_per_pair_pj,12.1272
+lrf_unit,cell_area_um2,2966.75
+lrf_unit,core_area_um2,106150
+lrf_unit,die_area_um2,107795
+lrf_unit,energy_per_pair_pj,11.627
 lrf_unit,excepted_endpoints,0
 lrf_unit,exceptions,2
-lrf_unit,hold_slack_ns,0.008119
+lrf_unit,hold_slack_ns,0.005644
 lrf_unit,peak_pairs_per_tile_cycle,1
 lrf_unit,period_ns,0.893
-lrf_unit,power_mw,204.71
-lrf_unit,setup_slack_ns,0.026953
+lrf_unit,power_mw,196.265
+lrf_unit,setup_slack_ns,0.017455
 lrf_unit,sustained_pairs_per_tile_cycle,0.942125
-lrf_unit,synth_cells,13047
-lrf_unit,timed_endpoints,24656
-lrf_unit,wire_length_um,358185
+lrf_unit,synth_cells,12915
+lrf_unit,timed_endpoints,24658
+lrf_unit,wire_length_um,357474
 lrf_unit-tile_trial,bench_compute_overhead_cycles,35
 lrf_unit-tile_trial,bench_pairs_per_cycle,15.074
 lrf_unit-tile_trial,bench_peak_pairs_per_cycle,16
