@@ -5,7 +5,7 @@ These notes are for placing ``lrf_unit`` on the die, eight times. The ports and
 their behaviour are defined in *Omeyocan-LRF interface*, and the floorplan and
 clocking in *Omeyocan-LRF specification*, sections Floorplan and Clocks, modes
 and test. Every figure below is release
-2.1's, from ``make signoff`` on a clean checkout of commit e10203d
+3.0's, from ``make signoff`` on a clean checkout of commit dfdab6b
 (*Sign-off from a clean checkout*, in the run records), unless it names
 another run. The
 SRAMs have a typical view only, so each figure marked *estimate* rests on it.
@@ -44,52 +44,60 @@ constraints without the ports' driving cells, so no view takes another
 corner's delays and no arc counts a driver twice. The tile's Liberty view was
 held against flat timing: the unit is timed once with the tiles as that view
 (sign-off) and once with their routed netlists and SPEF (the flat timing
-check). Flat, the unit's worst setup at SS is +17.4 ps, from ``imp_data``
-into the front end, and its worst hold at FF +7.1 ps. Flat timing read port paths up to 7 ps worse
+check). Flat, the unit's worst setup at SS is +10.0 ps, from ``imp_type``
+into the front end, and its worst hold at FF +7.3 ps, inside a tile. Flat timing read port paths up to 7 ps worse
 than the view, and it counts the budgets from the mean of every register,
 the tiles' included, so the unit repairs hold at ``pt_in`` and ``scan_in``
 for data 10 ps earlier than their budget, and at ``imp_*``, ``rst_n`` and
 ``exp_ready`` 15 ps earlier. Paths inside the SRAMs are estimates.
 
-Release 2.1 against 2.0
+Release 3.0 against 2.1
 -----------------------
 
-Release 2.1 is built anew at the same period for less power. For the
-integrator, the power and the timing views change, and nothing else at the
-unit's edge:
+Release 3.0 is built anew at the same period in a smaller outline. For the
+integrator, the outline, the pin positions, the power and the timing views
+change:
 
-- The outline, pins, pin order, layers, supply straps, port budgets and
-  latencies are those of 2.0, so a die built for 2.0 takes the 2.1 layout
-  in the same place. Every mask changes, since the layouts were built again.
-- The unit draws 204.7 mW at TT on the sustained workload against 235.5 mW
-  (estimate), 12.13 pJ a pair interaction against 13.95 pJ. The tile's
-  carried fields clock one register bank a cycle, and its clock tree has
-  smaller buffers (*Power recovery at 893 ps*).
-- Take the 2.1 Liberty, SPEF, netlist and SDC of both levels from
-  ``build/handoff/``. The tile's insertion delay changed, and the unit's
-  tree was balanced to it again.
+- The unit is 576.936 x 186.840 um (107,794.7 um²) against 583.686 x
+  189.0 um (110,316.7 um²). The pin order, edges and layers, the supply
+  layers, the port budgets and the latencies are those of 2.1, but each pin
+  moves with the tiles and the outline (table below), so a die built for 2.1
+  needs its floorplan and its wiring to the unit redone. Every mask
+  changes.
+- The unit draws 196.3 mW at TT on the sustained workload against 204.7 mW
+  (estimate), 11.63 pJ a pair interaction against 12.13 pJ. The sign-off
+  power run has no cell delays, so glitch power is not in these figures. In
+  a run with delays the tile draws 11.07 mW against 2.1's 11.70 mW
+  (*Glitch power of release 3.0's merged stages*).
+- Take the 3.0 LEF, GDS, Liberty, SPEF, netlist and SDC of both levels from
+  ``build/handoff/``. The unit's insertion delay is 7 ps shorter.
 
 =================================== =============== ===============
-figure                              2.0             2.1
+figure                              2.1             3.0
 =================================== =============== ===============
-worst setup at SS, sign-off         +17.4 ps        +27.0 ps
-worst hold at FF, sign-off          +7.8 ps         +8.1 ps
-flat timing, setup at SS            +5.3 ps         +17.4 ps
-flat timing, hold at FF             +5.8 ps         +7.1 ps
-unit power, sustained workload, TT  235.5 mW        204.7 mW
+outline                             583.686 x       576.936 x
+                                    189.0 um        186.840 um
+worst setup at SS, sign-off         +27.0 ps        +17.5 ps
+worst hold at FF, sign-off          +8.1 ps         +5.6 ps
+flat timing, setup at SS            +17.4 ps        +10.0 ps
+flat timing, hold at FF             +7.1 ps         +7.3 ps
+unit power, sustained workload, TT  204.7 mW        196.3 mW
                                     (estimate)      (estimate)
-static drop, tile and top together  1.87% of 3%     1.84% of 3%
+static drop, tile and top together  1.84% of 3%     1.65% of 3%
 =================================== =============== ===============
 
-2.0's flat setup was read with a delay that the router's timer adds at
-gates whose inputs it takes to switch together. By the Liberty tables, as
-2.1 is read, 2.0's layouts give +11.6 ps (*Timing correlation of the f_i
-accumulate*).
+Pins keep the rules that placed them in 2.1. On the west edge ``clk``,
+``rst_n`` and ``scan_en`` stand within 2 um of the edge's middle, with the
+import port above them and the export port below. ``pt_in`` and ``pt_out``
+stand at the heights of the pass-through pins of the first and last tile of
+their row, and the scan ports right outside each tile's own scan pins, so
+they follow the tiles' new column pitch of 60.912 um (2.1: 61.776 um) and
+row heights. The LEF of ``make handoff`` gives every pin's place.
 
 Outline and layers
 ------------------
 
-The unit is 583.686 x 189.0 um (110,316.7 um²), with the clock and the
+The unit is 576.936 x 186.840 um (107,794.7 um²), with the clock and the
 streams on the west edge. Signals use M1 to M7 over the whole outline, and
 the unit's supply straps cover it on M8 and M9, so every layer over the unit
 is reserved and no chip wire may cross it. No keep-out around it is needed
@@ -124,12 +132,12 @@ insertion delay. Sign-off reads that mean as:
 ====== ========================================
 corner mean clock arrival at the unit's registers
 ====== ========================================
-SS     418 ps
-TT     324 ps
-FF     271 ps
+SS     411 ps
+TT     318 ps
+FF     265 ps
 ====== ========================================
 
-The port registers lie within 29.5 ps of the mean, against 44.7 ps. The
+The port registers lie within 34.3 ps of the mean, against 44.7 ps. The
 front end's frame registers that capture from ``imp_*`` are clocked one
 buffer after their leaf, about 20 ps later. The tiles hang on one tap per
 column and are balanced through their own insertion delay, within 15 ps of
@@ -187,8 +195,8 @@ Scan
 ----
 
 ``scan_en`` is 0 in functional mode and 1 in shift mode, and shift runs at
-100 MHz. There are 102 chains: six in each tile, of 688 (16 chains) or 689
-(80 chains) flops, and the top's six, of 580 or 581, with the spare flops
+100 MHz. There are 102 chains: six in each tile, of 660 (80 chains) or 659
+(16 chains) flops, and the top's six, of 579 to 581, with the spare flops
 among them. Each level's chains
 follow its clock tree, so a chain's flops are not in the order of their
 places. Chain k of tile t runs
@@ -207,13 +215,13 @@ NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2, XNOR2x2 and AO21x1, a scan flop
 (SDFHx1), a TIELO and a TIEHI, three BUFx2 and the delay cells HB1xp67 to
 HB4xp67, all LVT and named ``spare_gNN_ROLE``. Their inputs are tied low and
 their outputs are unloaded; the spare flops are stitched into the scan chains
-on the free-running clock. Each tile holds 13 groups (234 spares, 1.55% of
-its cells, every cell within 18.0 um of a group). The top holds 26 such
+on the free-running clock. Each tile holds 12 groups (216 spares, 1.45% of
+its cells, every cell within 17.7 um of a group). The top holds 27 such
 groups in the west block and the spine, 18 strip groups of an inverter, a
 buffer and the ties in the strips beyond the tile rows, and 7 groups of a
-flop and its tie near the front end: 554 spares, 2.82% of its cells, every
-cell of the west block and the spine within 33.7 um of a complete group and
-every strip cell within 32.5 um of a strip group. Eight spare flops lie
+flop and its tie near the front end: 572 spares, 2.80% of its cells, every
+cell of the west block and the spine within 36.4 um of a complete group and
+every strip cell within 30.3 um of a strip group. Ten spare flops lie
 within 40 um of the front end's centre, enough for a change of eight
 registers there.
 
@@ -247,11 +255,11 @@ analysis again.
 =================================== =============================
 figure                              value
 =================================== =============================
-unit power, sustained workload, TT  204.7 mW (estimate)
-of which the sixteen tiles          156.9 mW (9.81 mW each)
+unit power, sustained workload, TT  196.3 mW (estimate)
+of which the sixteen tiles          148.7 mW (9.29 mW each)
 of which the six SRAMs              31.8 mW, their Liberty power and
                                     the specification's 12.4 mW
-static drop at the top, worst rail  1.51% of its 2.0%
-static drop in a tile               0.32% of its 1.0%
-together, worst rail                1.84% of 3%
+static drop at the top, worst rail  1.18% of its 2.0%
+static drop in a tile               0.47% of its 1.0%
+together, worst rail                1.65% of 3%
 =================================== =============================
