@@ -592,3 +592,61 @@ markers. Area is the standard-cell area.
      - 
      - 
      - glitch_power.rst
+   * - first layouts of release 3.0, every cut
+     - 0fcf35d, 0d8a3cf
+     - both
+     - finished layouts; a column pitch rounded a step too far (61.344 um)
+       and one track of overflow over column 1's clock pin, both mended;
+       import +30.8 ps in the flow
+     - tile +32.7, unit +30.8 (flow)
+     - 0
+     - tile +5.7, unit +8.8 (flow)
+     - 0
+     - 0
+     - 2,711 (tile, flow)
+     - area_recovery.rst
+   * - tile and unit with the force rank kept
+     - 805b693
+     - both
+     - finished layouts; import +9.3 ps in the flow, from delay cells of the
+       routed repair's hold repair
+     - tile +35.1, unit +9.3 (flow)
+     - 0
+     - tile +7.3, unit +8.9 (flow)
+     - 0
+     - 0
+     - 2,726 (tile, flow)
+     - area_recovery.rst
+   * - routed repair with the setup floor
+     - 1c38c37
+     - ``lrf_unit``
+     - finished layout; import +18.3 ps in the flow
+     - +18.3 (flow)
+     - 0
+     - +8.9 (flow)
+     - 0
+     - 0
+     - 
+     - area_recovery.rst
+   * - sign-off from a clean checkout, release 3.0
+     - dfdab6b
+     - both
+     - ``make signoff``: SIGNOFF PASS 27 and 29, own checks 26 of 26
+     - tile +42.3, unit +17.5
+     - 0
+     - tile +6.7, unit +5.6
+     - 0
+     - 0
+     - 2,701 (tile), 2,967 (top)
+     - signoff_run.rst
+   * - glitch power of the release's tile against 2.1
+     - dfdab6b's clean run, e10203d
+     - ``lrf_tile``
+     - 11.073 against 11.696 mW with delays; every kept merge draws less
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - glitch_power.rst

@@ -15,6 +15,9 @@ with ``flow/retime.tcl``. Its report at the time, with the router's own
 delay for inputs that switch together, read the ranks up to 46.5 ps lower
 (rank 18) and the tile at +34.4 ps.
 
+Release 3.0's ranks, with its merged squares and Horner products, are in
+*Area recovery of release 3.0*, beside 2.1's.
+
 In 2.1 the displacement and the charge product are carried by delay rings:
 their entries are rank 4, and the last bank of each keeps the rank that the
 last bank of the delay line had (15 and 13). Sign-off reads the tile's worst
