@@ -7,6 +7,132 @@ figures of each release come from that run, and from the run or check named
 in the last column of its table. Records cited in parentheses are run
 records, and the sign-off printouts are in ``runs/``.
 
+Release 2.1
+-----------
+
+Release 2.1 (release commit edee629, layouts of e10203d) takes 13% off the energy of a pair interaction at 893 ps, in the
+same outline and pins, with the same tile count, latencies, cycle-level
+behaviour and port budgets. The specification's goal is now at most
+13.25 pJ, measured over the whole workload in the functional mode at TT.
+
+The tile's two delay lines, which carried the displacement and the charge
+product down twelve and ten register banks that all clocked every cycle,
+are rings in which one bank is written a cycle, and the tile's clock tree
+takes smaller buffers in larger clusters. Together they take the tile from
+11.70 to 9.81 mW. At the unit, hold repair keeps a floor of setup slack,
+which closes the import paths with more margin than 2.0. The SRAM clock
+gates and two changes of the top were built and measured but are not in the
+release (*Power recovery at 893 ps*). The flat check and the stage reports
+now time by the Liberty tables, as sign-off does (*Timing correlation of
+the f_i accumulate*), and the metal-only ECO's join of new pins to a kept
+net is mended.
+
+The 2.0 figures come from ``make signoff`` on a clean checkout of 9d4cccd,
+and those of 2.1 from ``make signoff`` on a clean checkout of e10203d
+(*Sign-off from a clean checkout*), beside the specification's limits,
+and ``make release`` passed on the same layouts. Later commits change only
+documents and records, and two ECO scripts without a change of behaviour
+(the ECO checks pass on the release's tile). Setup and hold of 2.1 are read by the Liberty
+tables, 2.0's as recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (893 ps)
+     - 2.1 target
+     - 2.1 (e10203d)
+   * - sign-off
+     - PASS 27, PASS 29
+     - SIGNOFF PASS both levels
+     - PASS, 27 passed; PASS, 29 passed
+   * - energy per pair interaction, TT, sustained
+     - 13.95 pJ, 235.5 mW
+     - at most 13.25 pJ
+     - 12.127 pJ, 204.7 mW (estimate)
+   * - tile power, TT, tile workload
+     - 11.70 mW
+     - by class
+     - 9.81 mW: registers 4.16, clock 1.16, logic 4.48
+   * - setup at SS / hold at FF, tile
+     - +41.0 / +5.8 ps
+     - positive
+     - +41.2 / +3.8 ps
+   * - setup at SS / hold at FF, unit
+     - +17.4 / +7.8 ps
+     - positive
+     - +27.0 / +8.1 ps
+   * - flat timing, both modes, setup / hold
+     - +5.3 / +5.8 ps
+     - positive, correlation explained
+     - +17.4 / +7.1 ps
+   * - tile ranks, unit groups (flow)
+     - every rank +34.4 ps or more; import +14.8 ps
+     - +15 ps or more; import at least 2.0's
+     - every rank +37.0 ps or more; import +26.7 ps, spine +37.3 ps
+   * - tiles' registers against the top's
+     - within 13 ps
+     - within 15 ps
+     - 12.2 ps at SS, 11.2 ps at FF
+   * - bench in cycles, latencies
+     - 16, 1.000, 0.942; 18, 8
+     - unchanged
+     - unchanged; 18, 8
+   * - SLVT share, tile, top, unit
+     - 15.1, 14.1, 15.0%
+     - at most 25%
+     - 16.2, 15.6, 16.2%
+   * - static IR drop, tile, top
+     - 0.45%, 1.42%
+     - within 1.0% and 2.0%
+     - 0.32%, 1.51% (1.84% together)
+   * - outline, tile utilization at floorplan, channels
+     - 4,751.6 / 110,316.7 um², 57.6%, 2.32 um
+     - unchanged, floorplan check passes
+     - unchanged; 58.3% (frozen outline), check passes
+   * - scan
+     - 102 chains, at most 686
+     - at most 1,000, all shifting, scan reset passes
+     - 102 chains, at most 689, all shifting; scan reset passes
+   * - hold buffers, spares
+     - 88 / 1,009; tile 1.65%, top 2.81%
+     - within their checks' bounds
+     - 65 / 895; tile 1.55% (18.01 um), top 2.82% (33.70 um)
+   * - ECO trials
+     - tile trial with kept wiring stopped on one marker
+     - every trial signs off
+     - both sign off with kept wiring: tile trial PASS 27 (28 seen from the unit), unit trial PASS 29
+   * - area study
+     - none
+     - register cuts and a 58% outline measured
+     - 251 registers, 88 um², 0.56 mW a tile (*Tile register cuts and an outline at 58%*)
+
+Open at 2.1:
+
+- The SRAM clock gates (3.88 mW on 2.0's tile) are not in the release: with
+  the ring tile the unit's import paths then missed at global route, since
+  ``atom_count``, clocked a buffer after its leaf, took hold padding at its
+  own D pin. The two changes of the top (about 0.2 mW each, at the layout
+  noise) are not in the release either. All three are kept as patches in
+  the run records.
+- The tile's logic was not downsized: the router's power recovery saved
+  nothing on 2.0's tile, and the clock tree's buffers are still not resized
+  after routing.
+- The tile's hold at sign-off is +3.8 ps (2.0: +5.8 ps), and the unit's
+  import paths, though at +26.7 ps in this layout, moved from +7 to +27 ps
+  between layouts during the work.
+- The tile's timing views are written with the router's own delay for
+  inputs that switch together, which makes them a little pessimistic
+  against the flat check.
+- DRC runs on a sample of windows and the rules that stock blocks break are
+  not judged. LVS traces metal to the cells' pins. The SRAMs have typical
+  views only, so timing through them, the power and IR figures and the
+  energy per pair are estimates. Glitch power is left out of the power run.
+- The tile's RTL check rests some compare points on random cycles.
+
+To rebuild release 2.1, check out edee629 (its layouts are those of e10203d),
+link ``build/`` to an empty folder and run ``make signoff``.
+
 Release 2.0
 -----------
 
