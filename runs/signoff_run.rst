@@ -7,18 +7,18 @@ checks and the hand-off. We ran it on a fresh clone with ``build/`` linked
 to an empty folder under /var/cache and the specification's limits beside
 the clone. The script's own record is ``signoff_run.txt``, and the printouts
 of the two sign-off runs are ``lrf_tile_signoff.txt`` and
-``lrf_unit_signoff.txt``. This record is that of release 2.1. Release 2.0's
-run (commit 9d4cccd) is described in the same record at commit c300af0,
-1.3's at 59ff4d6, 1.2's at d1afe0f, 1.1's at 05782c9 and 1.0's at c3ca535.
+``lrf_unit_signoff.txt``. This record is that of release 3.0. Release 2.1's
+run (commit e10203d) is described in the same record at commit edee629,
+2.0's at c300af0, 1.3's at 59ff4d6, 1.2's at d1afe0f, 1.1's at 05782c9 and
+1.0's at c3ca535.
 
 The run
 -------
 
 ================================== ==========================================
-commit                             e10203d
-started                            2026-12-25 02:41 UTC
-duration                           59 minutes, beside a release run and an
-                                   ECO trial on the machine
+commit                             dfdab6b
+started                            2026-12-25 05:51 UTC
+duration                           35 minutes, beside CI on the machine
 verdict, ``lrf_tile``              SIGNOFF PASS, 27 checks passed
 verdict, ``lrf_unit``              SIGNOFF PASS, 29 checks passed
 own checks                         26 steps of 26 passed
@@ -28,27 +28,27 @@ largest process                    7.8 GB (the unit's sign-off, ``-j 8``)
 ============================= ================ ===================
 step                          time             largest process
 ============================= ================ ===================
-tile, RTL to GDS and views    67 s             0.7 GB
-tile sign-off                 774 s            3.1 GB
-unit, RTL to GDS and views    198 s            1.2 GB
-unit sign-off                 2,252 s          7.8 GB
-power breakdowns, both        9 s              not read
-floorplan checks, both        2 s              0.1 GB
-quick checks, both            16 s             0.6 GB
-scan faults, both             28 s             not read
-flat timing, 4 sessions       24 s             1.3 GB
-IR shares, hold buffers,      9 s              not read
+tile, RTL to GDS and views    48 s             0.7 GB
+tile sign-off                 361 s            2.9 GB
+unit, RTL to GDS and views    88 s             1.3 GB
+unit sign-off                 1,377 s          7.8 GB
+power breakdowns, both        7 s              not read
+floorplan checks, both        5 s              0.1 GB
+quick checks, both            18 s             0.6 GB
+scan faults, both             35 s             not read
+flat timing, 4 sessions       28 s             1.3 GB
+IR shares, hold buffers,      10 s             not read
 spares
-scan reset and its faults     61 s             not read
-ECO stage checks on the tile  49 s             not read
-ECO stage without forcing     54 s             not read
+scan reset and its faults     59 s             not read
+ECO stage checks on the tile  54 s             not read
+ECO stage without forcing     32 s             not read
 hand-off                      7 s              not read
 ============================= ================ ===================
 
 The only uncommitted change that the record names is ``runs/signoff.csv``,
-which the sign-off runs wrote. Both levels' DEFs are those of the earlier
-clean runs of 7f742bd and 1d04471, byte for byte (md5 66369fec... and
-fef80892...), since no layout script changed between those commits.
+which the sign-off runs wrote. Both levels' DEFs are byte for byte those of
+the working build that the layouts were closed in (md5 c79a2ca4... and
+b502bd8d...).
 
 Figures
 -------
@@ -56,23 +56,23 @@ Figures
 ============================ =============== ===============
 figure                       ``lrf_tile``    ``lrf_unit``
 ============================ =============== ===============
-worst setup, SS              +41.2 ps        +27.0 ps
-worst hold, FF               +3.8 ps         +8.1 ps
-mean clock arrival, SS /     as its Liberty  418 / 324 /
-TT / FF                                      271 ps
-static drop, worst rail      0.32%           1.51%
-power at TT, workload        9.81 mW         204.7 mW
-energy per pair interaction                  12.13 pJ
-hold buffers                 65              895 at the top
-spare groups, spares         13, 234         51, 554 at the
+worst setup, SS              +42.3 ps        +17.5 ps
+worst hold, FF               +6.7 ps         +5.6 ps
+mean clock arrival, SS /     as its Liberty  411 / 318 /
+TT / FF                                      265 ps
+static drop, worst rail      0.47%           1.18%
+power at TT, workload        9.29 mW         196.3 mW
+energy per pair interaction                  11.63 pJ
+hold buffers                 104             1,161 at the top
+spare groups, spares         12, 216         52, 572 at the
                                              top
-cells placed                 15,080          19,676
-die                          4,751.6 um²     110,316.7 um²
+cells placed                 14,943          20,437
+die                          4,600.3 um²     107,794.7 um²
 ============================ =============== ===============
 
 The unit's power counts each tile at the power of the tile's own run and
 the SRAMs at the specification's figures. The power breakdowns of the run
-are ``power_breakdown_2.1_tile.txt`` and ``power_breakdown_2.1_unit.txt``.
+are ``power_breakdown_3.0_tile.txt`` and ``power_breakdown_3.0_unit.txt``.
 The own checks gave:
 
 - the power breakdown of both levels, its totals equal to the sign-off
@@ -82,19 +82,22 @@ The own checks gave:
   finished netlists caught, and the scan reset check: every chain shifted
   with five patterns, each followed by a reset of 16 cycles and five frames
   with every record as expected, and its three damaged netlists caught,
-- four-state outputs, SLVT share (tile 16.2%, top 15.6%, whole unit
-  16.2%), tile latency 18 and pass-through latency 8,
+- four-state outputs, SLVT share, tile latency 18 and pass-through
+  latency 8,
 - no register added or removed between synthesis and the finished netlist
-  beyond the spare flops, which are listed apart,
-- utilization, outline, pin sides and channels at placement,
-- flat timing of the whole unit, both modes: +17.4 ps setup at SS, +7.1 ps
+  beyond the spare flops, which are listed apart (4,030 in the tile with its
+  clock gates, 3,531 at the top),
+- utilization at the floorplan (tile 58.35%) and once placed (61.57%),
+  outline, pin sides and channels (2.16 um),
+- flat timing of the whole unit, both modes: +10.0 ps setup at SS, +7.3 ps
   hold at FF,
-- IR shares: 0.32% in the tile and 1.51% at the top, 1.84% of 3%,
-- hold buffers: 65 in the tile (0.006 mW) and 895 at the top (0.172 mW),
-- spares: every tile cell within 18.01 um of a complete group (1.55% of the
-  cells), every cell of the top's west block and spine within 33.70 um,
-  every strip cell within 32.45 um of a strip group, eight spare flops near
-  the front end, 2.82% of the top's cells,
+- IR shares: 0.47% in the tile and 1.18% at the top, 1.65% of 3%,
+- hold buffers: 104 in the tile (0.013 mW) and 1,161 at the top
+  (0.197 mW),
+- spares: every tile cell within 17.66 um of a complete group (1.45% of the
+  cells), every cell of the top's west block and spine within 36.42 um,
+  every strip cell within 30.29 um of a strip group, ten spare flops near
+  the front end, 2.80% of the top's cells,
 - the ECO stage's routing trial on edited copies of the finished tile, its
   refusals of damaged results and bad edit lists, and its hold step's
   padding and refusal on a written case,
@@ -111,6 +114,8 @@ What was not checked
 - The SRAMs have typical views only, so every path and power figure that
   touches them is an estimate.
 - Power comes from a run without cell delays, so glitch power is left out.
+  The tile's run with delays is in *Glitch power of release 3.0's merged
+  stages*.
 - Equivalence and the RTL check compare with ``scan_en`` at 0; the scan
   chains are checked by the project's own scan checks alone.
 
@@ -118,25 +123,29 @@ Release run
 -----------
 
 ``make release`` ran the sign-off command with ``--release`` at both levels
-on the layouts of the clean run of 1d04471, with that run's recorded
-figures. Its DEFs and its ``runs/signoff.csv`` are byte for byte those of
-the run of e10203d above, and no file that ``make signoff`` reads changed
-between the two commits (only the pictures did). Under the release bars
-nothing may be open, and each recorded figure is compared with the new run.
-``signoff/pending`` is empty.
+on the layouts of the clean run above, in the same clone, with that run's
+recorded figures. Under the release bars nothing may be open, and each
+recorded figure is compared with the new run. ``signoff/pending`` is empty.
 
 ========================== ========================================== ==========
 run                        verdict                                    time
 ========================== ========================================== ==========
-``lrf_tile``               SIGNOFF PASS, 28 passed, 14 of 14 figures  712 s
-``lrf_unit``               SIGNOFF PASS, 30 passed, 21 of 21 figures  2,394 s
+``lrf_tile``               SIGNOFF PASS, 28 passed, 14 of 14 figures  387 s
+``lrf_unit``               SIGNOFF PASS, 30 passed, 21 of 21 figures  1,312 s
 ========================== ========================================== ==========
 
 The printouts are ``lrf_tile_release.txt`` and ``lrf_unit_release.txt``.
-The run of 7f742bd's layouts gave the same two verdicts.
 
 Earlier attempts
 ----------------
+
+Release 3.0 had no earlier clean run. Sign-off runs in the working build
+found, before it, the pending rows that the met outline goals left, the
+power breakdown's missing group for ``filled``, the ECO hold case's
+renumbered nets and the import group's hold padding at the routed repair
+(*Area recovery of release 3.0*).
+
+The attempts below are those of release 2.1.
 
 - **7f742bd.** Release 2.1's first clean run gave SIGNOFF PASS at both
   levels and passed 23 steps of 26. The ECO stage's routing trial with kept
