@@ -650,3 +650,28 @@ markers. Area is the standard-cell area.
      - 
      - 
      - glitch_power.rst
+   * - release run, release 3.0
+     - dfdab6b's clean run
+     - both
+     - ``make release``: SIGNOFF PASS 28 (14 of 14 figures) and 30 (21 of
+       21 figures)
+     - tile +42.3, unit +17.5
+     - 0
+     - tile +6.7, unit +5.6
+     - 0
+     - 0
+     - 2,701 (tile), 2,967 (top)
+     - signoff_run.rst
+   * - ECO trials on 3.0's layouts
+     - dfdab6b's clean run
+     - both
+     - tile trial SIGNOFF PASS 27, seen from the unit PASS 28; unit trial
+       stopped at the proof, undecided, and three more proofs by hand
+       undecided
+     - tile +42.3
+     - 0
+     - tile +6.7
+     - 0
+     - 0
+     - 
+     - spares_eco.rst

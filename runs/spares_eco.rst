@@ -419,3 +419,70 @@ tile seen from the unit         SIGNOFF PASS, 28
 =============================== ======================= =======================
 
 The row ``eco_trial_kept_wiring`` has left ``signoff/pending``.
+
+Release 3.0
+-----------
+
+Release 3.0 places the spares again in the smaller tile and unit with the
+same rules: 12 groups in the tile (216 spares, 1.45% of its cells, every
+cell within 17.66 um), and at the top 27 groups, 18 strip groups and 7 flop
+groups (572 spares, 2.80%, reach 36.42 um, strips 30.29 um, ten spare flops
+near the front end), from the clean run of dfdab6b. The tile needs one
+group fewer than 2.1's to cover its smaller core. The top's reach is set by a
+hold buffer that the routed repair placed after the groups.
+
+The ECO hold case now names its nets by the ports and pins they reach, in
+the finished netlist (``tests/cases/eco_hold/ends.txt``), since the nets'
+numbers change with each synthesis. Both trials were run with kept wiring
+on the layouts of the clean run of dfdab6b, with ``make eco-trial
+TRIAL=NAME THREADS=5 ECO_RECORD=--record``, the trial's sign-off runs now
+pinned at ``-j 6``:
+
+=============================== ======================= =======================
+figure                          tile trial              unit trial
+=============================== ======================= =======================
+patch                           3 changed endpoints, 1  1 changed endpoint, 1
+                                new register, 8 spares, new register, 5 spares,
+                                16 touched nets, 8      12 touched nets
+                                keeping their wiring
+                                (5 trimmed)
+proof of the edited netlist     passed in 42 s          undecided after 546 s
+                                                        (below)
+router markers that count       0                       not reached
+layers held                     V0, V6 and up           not reached
+hold cells added                0                       not reached
+worst setup / hold, ECO         +42.3 / +6.7 ps         not reached
+verdict                         SIGNOFF PASS, 27 passed not reached
+tile seen from the unit         SIGNOFF PASS, 28
+                                passed; flat timing
+                                +10.0 / +7.3 ps
+=============================== ======================= =======================
+
+The unit trial stops at the equivalence proof of the edited netlist against
+the netlist synthesized from the changed RTL: the checker finds neither a
+difference nor a relation between the two designs' registers, and gives no
+answer within its budget. The patch itself passed its own check, with 8,660
+endpoints of the edited base equal to the new netlist on fresh random
+patterns. The same trial on 2.1's layouts was proven in 90 s. On 3.0's
+layouts the patch rebuilt the new register's D from two spare gates and
+reused base nets that the random patterns matched to the new netlist's
+(``_09119_ = !_09417_``, ``_09131_ = _09610_``). If such a match holds only
+in the states that the design reaches, the proof needs an invariant that the
+checker did not find. Three more runs of the same proof were made by hand,
+each in a copy of the proof folder:
+
+========================================== ====================================
+run                                        verdict
+========================================== ====================================
+registers that no reset sets chosen after  undecided, search budget used up at
+reset (``unset_registers``), as the        560 s
+checker suggests
+three times the budget (3,600 s, 3,000 s   undecided, no relation found
+of search)
+the base's synthesis stages as hints       undecided, search budget used up at
+beside the new netlist's                   505 s
+========================================== ====================================
+
+The unit trial is therefore open, and stands as a row of the project's own
+in ``signoff/pending``. The ECO stage's own checks on the finished tile and
+the unit's forcing-off case passed in the clean run.
