@@ -46,8 +46,8 @@ Release 3.0 is release 2.1 in a smaller outline at 893 ps, with the same
 function, tile count, latencies, cycles at the ports, pin order, edges,
 layers and port budgets. The pins move with the outline, so it is not a
 drop-in replacement for 2.1. The tile drops 173 registers that carried
-partial products, a readout chain and four bits of r² and the cutoff, and its core is sized
-again at 58%. The unit's outline follows from the tile. A run with cell
+partial products, a readout chain and four bits of r² and the cutoff, and
+its core is sized again at 58%. The unit's outline follows from the tile. A run with cell
 delays kept the force multiply's partial-product rank, whose merge would
 have raised the stage's power through glitches (*Area recovery of release
 3.0*, *Glitch power of release 3.0's merged stages*). The specification now
