@@ -468,7 +468,7 @@ layouts the patch rebuilt the new register's D from two spare gates and
 reused base nets that the random patterns matched to the new netlist's
 (``_09119_ = !_09417_``, ``_09131_ = _09610_``). If such a match holds only
 in the states that the design reaches, the proof needs an invariant that the
-checker did not find. Three more runs of the same proof were made by hand,
+checker did not find. Four more runs of the same proof were made by hand,
 each in a copy of the proof folder:
 
 ========================================== ====================================
@@ -481,6 +481,9 @@ three times the budget (3,600 s, 3,000 s   undecided, no relation found
 of search)
 the base's synthesis stages as hints       undecided, search budget used up at
 beside the new netlist's                   505 s
+the three together (registers chosen after undecided, no relation found
+reset, 3,600 s with 3,000 s of search,
+both sets of stages as hints)
 ========================================== ====================================
 
 The unit trial is therefore open, and stands as a row of the project's own

@@ -129,7 +129,7 @@ with NumPy and pytest.
 
 - The unit's ECO trial on 3.0's layouts stops at the equivalence proof of
   its edited netlist, which stays undecided (no difference and no relation
-  between the registers found) in the stage's run and in three more runs
+  between the registers found) in the stage's run and in four more runs
   with other settings, where 2.1's was proven in 90 s. The patch passed its
   own random-pattern check. It stands as the row `eco_trial_unit_proof` of
   the project's own in `signoff/pending`. The tile's trial signs off.
