@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 """Names the nets at the listed ports and instance pins of a netlist."""
 import argparse
-import re
 import sys
 from pathlib import Path
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "checks"))
+from netlist import NetlistError, read_netlist  # noqa: E402
 
 
 def main():
@@ -16,18 +15,23 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
+    try:
+        modules = read_netlist(args.netlist)
+    except (OSError, NetlistError) as error:
+        sys.exit(f"FAIL eco hold nets: {error}")
     pins = {}
-    for _, name, connections in INSTANCE.findall(args.netlist.read_text()):
-        name = name[1:] if name.startswith("\\") else name
-        for pin, net in CONNECTION.findall(connections):
-            pins[f"{name}/{pin}"] = net
+    for module in modules.values():
+        for _, name, connections in module.instances:
+            name = name.lstrip("\\")
+            for pin, bits in connections.items():
+                pins[f"{name}/{pin}"] = bits
 
     nets = []
     for end in args.ends.read_text().split():
         if "/" not in end:
             nets.append(end)
-        elif end in pins and pins[end]:
-            nets.append(pins[end].lstrip("\\"))
+        elif len(pins.get(end, [])) == 1:
+            nets.append(pins[end][0])
         else:
             sys.exit(f"FAIL eco hold nets: {end} is not a connected pin of {args.netlist}")
         print(f"{end}: {nets[-1]}")
