@@ -101,9 +101,9 @@ def main():
                         if x1 < x_high_cell and x2 > x_low_cell:
                             nets[(x_low_cell, y_low)].add(net)
             shares = []
+            axis, positions = tracks[layer]
             for y_low, y_high in band:
                 for x_low_cell, x_high_cell in columns:
-                    axis, positions = tracks[layer]
                     low, high = (y_low, y_high) if axis == "y" else (x_low_cell, x_high_cell)
                     capacity = bisect.bisect_left(positions, high) - bisect.bisect_left(positions, low)
                     if capacity:
