@@ -57,8 +57,10 @@ The figures come from `make signoff` on a clean checkout of dfdab6b
 (*Sign-off from a clean checkout*), beside the specification's limits, and
 `make release` passed on the same layouts. Those of 2.1 come from the clean
 run of e10203d. The commits after dfdab6b change only documents and records
-up to the release commit 8d7d35e, and `signoff/pending`'s row of the
-project's own after it. The hand-off views were built by that run's `make
+up to the release commit 8d7d35e. After it come `signoff/pending`'s row of
+the project's own, and two mends without a change of behaviour: the ECO hold
+case's net namer, which make signoff's ECO step reads, and the route usage
+report (the ECO checks pass on the release's tile). The hand-off views were built by that run's `make
 handoff`. The power figures leave glitch power out, as the specification's
 power run does.
 
