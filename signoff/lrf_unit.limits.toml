@@ -95,12 +95,11 @@ value = "bench_pairs_per_cycle / bench_tiles"
 min = 0.85
 
 # Energy of one pair interaction in pJ at TT on the sustained workload, at most
-# 12.20 pJ, so that the smaller outline gives back none of the 12.13 pJ reached
-# at the same period in the larger one
+# 11.45 pJ, with the SRAMs clocked only in the cycles that read or write them
 [[goal]]
 figure = "energy_per_pair_pj"
 value = "power_mw * period_ns / bench_pairs_per_cycle"
-max = 12.20
+max = 11.45
 
 # The power window is the whole workload run, about 10,231 ns
 [[goal]]

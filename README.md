@@ -40,6 +40,14 @@ notes*.
 | 2.1 | 893 ps | edee629 | e10203d | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 26 of 26 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
 | 3.0 | 893 ps | 8d7d35e | dfdab6b | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 26 of 26 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
 
+## Work towards release 3.1
+
+The specification's energy goal is now at most 11.45 pJ a pair interaction,
+to be met by clocking the six SRAMs only in the cycles that access them.
+Until that is built the goal stands in `signoff/pending` with 3.0's figure
+(11.627 pJ), so `make signoff` on this commit reports the unit's energy
+against the new goal. Everything below describes release 3.0.
+
 ## Release 3.0
 
 Release 3.0 is release 2.1 in a smaller outline at 893 ps, with the same
