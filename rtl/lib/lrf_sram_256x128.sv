@@ -1,6 +1,8 @@
-// Single-port 256x128 SRAM.
+// Single-port 256x128 SRAM, clocked only in the cycles that access it.
 module lrf_sram_256x128 (
   input  logic         clk,
+  input  logic         reset_n,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -8,8 +10,19 @@ module lrf_sram_256x128 (
   output logic [127:0] read_data   // valid the cycle after a read
 );
 
+  logic macro_clk;
+
+  // The gate also opens in every reset cycle. Read data holds on idle edges,
+  // where the macro's model leaves it unknown, and no reader uses it then.
+  lrf_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),

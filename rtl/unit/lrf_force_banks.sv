@@ -304,6 +304,8 @@ module lrf_force_banks (
 
   lrf_sram_256x64 u_force_xy_even (
     .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .enable       (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
@@ -313,6 +315,8 @@ module lrf_force_banks (
 
   lrf_sram_256x32 u_force_z_even (
     .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .enable       (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
@@ -322,6 +326,8 @@ module lrf_force_banks (
 
   lrf_sram_256x64 u_force_xy_odd (
     .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .enable       (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),
@@ -331,6 +337,8 @@ module lrf_force_banks (
 
   lrf_sram_256x32 u_force_z_odd (
     .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .enable       (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),

@@ -1,6 +1,7 @@
 // Position memory: two 256x128 banks by address parity.
 module lrf_position_memory (
   input  logic         clk,
+  input  logic         reset_n,
   input  logic         scan_en,
 
   input  logic         write,
@@ -46,6 +47,8 @@ module lrf_position_memory (
 
   lrf_sram_256x128 u_position_even (
     .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .enable       (bank_enable[0]),
     .write_enable (write),
     .address      (bank_address[0]),
@@ -55,6 +58,8 @@ module lrf_position_memory (
 
   lrf_sram_256x128 u_position_odd (
     .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .enable       (bank_enable[1]),
     .write_enable (write),
     .address      (bank_address[1]),

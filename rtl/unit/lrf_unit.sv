@@ -90,6 +90,7 @@ module lrf_unit #(
 
   lrf_position_memory u_position_memory (
     .clk              (clk),
+    .reset_n          (reset_n),
     .scan_en          (scan_en),
     .write            (position_write),
     .write_address    (position_write_address),
