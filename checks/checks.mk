@@ -268,29 +268,38 @@ check-ir-faults:
 
 # HOLD BUFFERS
 # Hold buffers of the level's finished netlist, counted by the pins their
-# chains end at, with their power from the level's sign-off run
+# chains end at, with their power from the level's sign-off run. Every delay
+# cell that is not a spare counts, whatever its name. The bounds are release
+# 3.0's counts of cells named as hold buffers plus 10%, 104 at the tile and
+# 1,161 at the top. Note that 3.0's own netlists fail them, because 97 of the
+# tile's delay cells and 410 of the top's carry port buffer or rebuffer names
+# and count as well (201 and 1,571 in all).
+HOLD_BOUND_lrf_tile = 114
+HOLD_BOUND_lrf_unit = 1277
 HOLD_CASES = tests/cases/hold_buffers
-hold_run = python3 checks/hold_buffers.py --netlist $(1) --top $(2) --power $(3)
+hold_run = python3 checks/hold_buffers.py --netlist $(1) --top $(2) --power $(3) --bound=$(4)
 
 .PHONY: check-hold-buffers check-hold-buffers-faults
 check-hold-buffers:
-	$(call hold_run,$(BUILD_ROOT)/$(LEVEL)/6_final.v,$(TOP),$(BUILD_ROOT)/signoff/$(TOP)/power/instances.tsv) \
+	@test -n "$(HOLD_BOUND_$(LEVEL))" || { echo "FAIL hold buffers: no bound HOLD_BOUND_$(LEVEL) for $(LEVEL)"; exit 1; }
+	$(call hold_run,$(BUILD_ROOT)/$(LEVEL)/6_final.v,$(TOP),$(BUILD_ROOT)/signoff/$(TOP)/power/instances.tsv,$(HOLD_BOUND_$(LEVEL))) \
 	  --report $(CHECKS_OUT)/hold_buffers.txt
 
 # The written netlists must pass with the counts in passes.txt, and each
-# damaged netlist or power table must fail with its own message
+# damaged netlist, power table or bound must fail with its own message. Each
+# case gives its own bound, so that a small netlist can go over it.
 check-hold-buffers-faults:
-	@while IFS=$$'\t' read -r netlist power expect; do \
-	  out=$$($(call hold_run,$(HOLD_CASES)/$$netlist,hold_case,$(HOLD_CASES)/$$power) 2>&1) || \
+	@while IFS=$$'\t' read -r netlist power bound expect; do \
+	  out=$$($(call hold_run,$(HOLD_CASES)/$$netlist,hold_case,$(HOLD_CASES)/$$power,$$bound) 2>&1) || \
 	    { echo "hold buffer check failed $$netlist with $$power: $$out"; exit 1; }; \
 	  grep -qxF "$$expect" <<< "$$out" || { echo "hold buffer check counted $$netlist otherwise: $$out"; exit 1; }; \
-	  echo "passed $$netlist: $$expect"; \
+	  echo "passed $$netlist (bound $$bound): $$expect"; \
 	done < $(HOLD_CASES)/passes.txt
-	@while IFS=$$'\t' read -r netlist power expect; do \
-	  if out=$$($(call hold_run,$(HOLD_CASES)/$$netlist,hold_case,$(HOLD_CASES)/$$power) 2>&1); then \
-	    echo "hold buffer check passed the damaged input $$netlist with $$power"; exit 1; fi; \
+	@while IFS=$$'\t' read -r netlist power bound expect; do \
+	  if out=$$($(call hold_run,$(HOLD_CASES)/$$netlist,hold_case,$(HOLD_CASES)/$$power,$$bound) 2>&1); then \
+	    echo "hold buffer check passed the damaged input $$netlist with $$power, bound $$bound"; exit 1; fi; \
 	  grep -qF "$$expect" <<< "$$out" || { echo "hold buffer check failed $$netlist with $$power for another reason: $$out"; exit 1; }; \
-	  echo "caught $$netlist with $$power: $$(grep -m1 '^FAIL' <<< "$$out")"; \
+	  echo "caught $$netlist with $$power, bound $$bound: $$(grep -m1 '^FAIL' <<< "$$out")"; \
 	done < $(HOLD_CASES)/faults.txt
 
 # STRIP FILL REPORT

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import re
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
@@ -8,6 +9,8 @@ from pathlib import Path
 from netlist import SPARE_MASTERS, SPARE_PREFIX, STANDARD_CELL, NetlistError, classify_cell, read_netlist, spare_role
 
 BUFFER_BASES = ("BUF", "HB")
+DELAY_CELL = re.compile(r"^HB[1-4]xp67$")
+SHOWN_NAMES = 5
 FLOP_BASES = ("DFF", "SDF", "ASYNC_DFF")
 CLASSES = ("scan", "data", "logic", "macro", "port")
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -24,6 +27,11 @@ class CheckError(Exception):
 def is_buffer(cell):
     match = STANDARD_CELL.match(cell)
     return bool(match) and match.group("base").startswith(BUFFER_BASES)
+
+
+def is_delay_cell(cell):
+    match = STANDARD_CELL.match(cell)
+    return bool(match) and bool(DELAY_CELL.match(match.group("base")))
 
 
 def end_class(cell, pin):
@@ -169,6 +177,7 @@ def hold_table(args, emit):
     # Hold buffers and their ends
     chains = Chains(module)
     holds = []
+    unnamed = []
     problems = []
     spares = Counter()
     cells = 0
@@ -187,7 +196,11 @@ def hold_table(args, emit):
             else:
                 spares[cell] += 1
             continue
-        if not name.startswith("hold"):
+
+        # A delay cell counts whatever its name, so pads that a script of our
+        # own adds are counted as well as the router's
+        named = name.startswith("hold")
+        if not named and not is_delay_cell(cell):
             continue
         if not is_buffer(cell):
             problems.append(f"{name} is not a buffer ({cell})")
@@ -204,6 +217,8 @@ def hold_table(args, emit):
             problems.append(f"chain of {name}: {error}")
             continue
         holds.append((name, cell, ends))
+        if not named:
+            unnamed.append((name, cell))
     if problems:
         shown = problems[:10]
         if len(problems) > len(shown):
@@ -254,23 +269,44 @@ def hold_table(args, emit):
     else:
         emit("spare buffers, not counted: none")
 
+    # Count by master against the bound
+    masters = Counter(cell for _, cell, _ in holds)
+    parts = [f"{cell} {number}" for cell, number in sorted(masters.items())]
+    emit("by master: " + ", ".join(parts + [f"total {len(holds)}", f"bound {args.bound}"]))
+    if unnamed:
+        names = sorted(name for name, _ in unnamed)
+        more = f" and {len(names) - SHOWN_NAMES} more" if len(names) > SHOWN_NAMES else ""
+        emit(f"delay cells not named as hold buffers: {len(unnamed)} ("
+             + ", ".join(f"{cell} {number}" for cell, number in sorted(Counter(cell for _, cell in unnamed).items()))
+             + "), " + ", ".join(names[:SHOWN_NAMES]) + more)
+    else:
+        emit("delay cells not named as hold buffers: none")
+
     hold_mw = 1e3 * sum(watts.values())
     level_mw = 1e3 * level_w
     emit(f"cells: {cells} standard cells, {len(holds)} hold buffers ({100.0 * len(holds) / cells:.1f}%)")
     emit(f"power: {level_mw:.3f} mW over {len(power)} instances, hold buffers {hold_mw:.3f} mW "
          f"({100.0 * hold_mw / level_mw:.1f}%)")
-    emit(f"PASS hold buffers: {args.top} {len(holds)} of {cells} cells ({100.0 * len(holds) / cells:.1f}%), "
-         f"{hold_mw:.3f} mW of {level_mw:.3f} mW; "
+    if len(holds) > args.bound:
+        raise CheckError(f"{args.top} has {len(holds)} hold buffers, over the bound of {args.bound}"
+                         + (f", {len(unnamed)} of them delay cells under other names" if unnamed else ""))
+    emit(f"PASS hold buffers: {args.top} {len(holds)} of {cells} cells ({100.0 * len(holds) / cells:.1f}%) "
+         f"within the bound of {args.bound}, {hold_mw:.3f} mW of {level_mw:.3f} mW; "
          + ", ".join(f"{group} {buffers[group]}" for group in groups) + f"; spare buffers {sum(spares.values())}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold buffers of a finished netlist by the pins their chains end at.")
+    parser = argparse.ArgumentParser(description="Hold buffers of a finished netlist by the pins their chains end at, "
+                                     "held to a bound on their count.")
     parser.add_argument("--netlist", required=True, help="the level's finished netlist")
     parser.add_argument("--top", required=True, help="module of the level")
     parser.add_argument("--power", required=True, help="per-instance power table of the sign-off run")
+    parser.add_argument("--bound", type=int, required=True,
+                        help="most hold buffers the level may hold, delay cells of any name included")
     parser.add_argument("--report", help="file to write the table to as well")
     args = parser.parse_args()
+    if args.bound < 0:
+        parser.error("--bound takes a count of zero or more")
 
     lines = []
 
