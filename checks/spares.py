@@ -6,7 +6,8 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 from hold_buffers import is_buffer
-from netlist import LINK_INVERTER, SPARE_MASTERS, SPARE_PREFIX, NetlistError, read_lef, read_text, spare_role, spare_tie
+from layout import LayoutError, read_def, read_lef
+from netlist import LINK_INVERTER, SPARE_MASTERS, SPARE_PREFIX, spare_role, spare_tie
 
 ROLES = tuple(SPARE_MASTERS)
 # Kinds of group by their roles, smallest first: an extra flop with its tie,
@@ -15,96 +16,11 @@ ROLES = tuple(SPARE_MASTERS)
 KINDS = (("flop", ("flop", "tielo")), ("strip", ("inv", "buf0", "tielo", "tiehi")), ("complete", ROLES))
 SCAN_PINS = ("SI", "SE", "CLK")     # the spare flop's pins that stay off the tie
 ROTATED = ("E", "W", "FE", "FW")
-COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)", re.S)
-PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(N|S|E|W|FN|FS|FE|FW)\b")
-NET = re.compile(r"-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)\s*", re.S)
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SHOWN = 20
 
 
 class CheckError(Exception):
     pass
-
-
-# DEF
-class Layout:
-    def __init__(self, design, scale):
-        self.design = design
-        self.scale = scale      # database units per micron
-        self.components = {}    # name -> (master, x, y, orientation), x and y None when unplaced
-        self.nets = {}          # name -> [(instance, pin)], a port as ("PIN", port)
-        self.pin_nets = {}      # (instance, pin) -> net
-
-
-def section(text, name, origin):
-    """Statements of one DEF section, each with its first line number."""
-    head = re.search(rf"^{name}\s+(\d+)\s*;", text, re.M)
-    if head is None:
-        raise CheckError(f"{origin}: no {name} section")
-    end = re.compile(rf"^END {name}\b", re.M).search(text, head.end())
-    if end is None:
-        raise CheckError(f"{origin}: {name} section is not closed")
-    line = text.count("\n", 0, head.end()) + 1
-    position = head.end()
-    found = []
-    for match in re.finditer(r"[^;]*;", text[head.end():end.start()]):
-        body = match.group()
-        start = body.strip()
-        if start:
-            found.append((line + body[:len(body) - len(body.lstrip())].count("\n"), start[:-1].strip()))
-        line += body.count("\n")
-        position = head.end() + match.end()
-    if text[position:end.start()].strip():
-        raise CheckError(f"{origin} line {line}: unparsed {name} line {text[position:end.start()].strip()[:80]!r}")
-    return int(head.group(1)), found
-
-
-def read_def(path):
-    try:
-        text = read_text(path)
-    except (OSError, UnicodeDecodeError) as error:
-        raise CheckError(f"{path}: unreadable ({error})")
-    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
-    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
-    if units is None or design is None:
-        raise CheckError(f"{path}: no UNITS DISTANCE MICRONS or DESIGN line")
-    layout = Layout(design.group(1), int(units.group(1)))
-
-    # Components
-    declared, found = section(text, "COMPONENTS", path)
-    for line, statement in found:
-        match = COMPONENT.fullmatch(statement)
-        if match is None:
-            raise CheckError(f"{path} line {line}: unparsed component {statement[:80]!r}")
-        name, master, rest = match.groups()
-        placed = PLACEMENT.search(rest)
-        if placed is None and re.search(r"\+\s*(PLACED|FIXED|COVER)\b", rest):
-            raise CheckError(f"{path} line {line}: unparsed placement of {name}")
-        if placed is None:
-            layout.components[name] = (master, None, None, None)
-        else:
-            layout.components[name] = (master, int(placed.group(1)), int(placed.group(2)), placed.group(3))
-    if declared != len(found):
-        raise CheckError(f"{path}: {len(found)} components read, {declared} declared")
-
-    # Nets, whose routing after the first property is not read
-    declared, found = section(text, "NETS", path)
-    for line, statement in found:
-        match = NET.fullmatch(re.split(r"\s\+\s", statement, maxsplit=1)[0])
-        if match is None:
-            raise CheckError(f"{path} line {line}: unparsed net {statement[:80]!r}")
-        net = match.group(1)
-        connections = CONNECTION.findall(match.group(2))
-        layout.nets[net] = connections
-        for connection in connections:
-            if connection[0] == "PIN":
-                continue
-            if connection[0] not in layout.components:
-                raise CheckError(f"{path} line {line}: net {net} connects {connection[0]}, which is no component")
-            layout.pin_nets[connection] = net
-    if declared != len(found):
-        raise CheckError(f"{path}: {len(found)} nets read, {declared} declared")
-    return layout
 
 
 def describe(connections):
@@ -127,7 +43,7 @@ class Check:
         width, height = self.macros[master].size
         if orientation in ROTATED:
             width, height = height, width
-        left, bottom = x / self.layout.scale, y / self.layout.scale
+        left, bottom = x / self.layout.units, y / self.layout.units
         return left, bottom, left + width, bottom + height
 
     def centre(self, name):
@@ -210,8 +126,10 @@ class Check:
 
 
 def spare_table(args, emit):
-    macros = read_lef(args.lef)
-    layout = read_def(args.def_file)
+    macros = read_lef(args.lef).macros
+    layout = read_def(args.def_file, nets=True)
+    if layout.units is None or layout.design is None:
+        raise CheckError(f"{args.def_file}: no UNITS DISTANCE MICRONS or DESIGN line")
     check = Check(layout, macros, args.layout == "eco")
     problems = check.problems
     unknown = sorted({master for master, _, _, _ in layout.components.values() if master not in macros})
@@ -407,7 +325,7 @@ def main():
 
     try:
         problems = spare_table(args, emit)
-    except (CheckError, NetlistError) as error:
+    except (CheckError, LayoutError) as error:
         problems = [str(error)]
     for problem in problems[:SHOWN]:
         emit(f"FAIL spares: {problem}")

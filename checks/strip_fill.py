@@ -3,13 +3,7 @@ import argparse
 import re
 import sys
 
-ORIENTS = "N|S|E|W|FN|FS|FE|FW"
-ROW = re.compile(rf"ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+({ORIENTS})\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)\s*;$")
-UNITS = re.compile(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;$")
-DIEAREA = re.compile(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;$")
-COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)((?:\s+\+.*)?)\s*;$")
-PLACEMENT = re.compile(rf"\+\s*(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+({ORIENTS})\b")
-SIZE = re.compile(r"SIZE\s+(\d+(?:\.\d+)?)\s+BY\s+(\d+(?:\.\d+)?)\s*;$")
+from layout import LayoutError, read_def, read_lef
 
 # Standard cells that are counted apart from the logic
 LEFT_OUT = (
@@ -23,111 +17,24 @@ class InputError(Exception):
     pass
 
 
-def open_lines(path):
-    try:
-        return open(path)
-    except OSError:
-        raise InputError(f"{path}: no such file")
-
-
-def read_lefs(paths):
-    sizes = {}
-    blocks = set()
-    for path in paths:
-        block = None
-        for number, line in enumerate(open_lines(path), 1):
-            words = line.split()
-            if not words:
-                continue
-            if block is None:
-                if words[0] in ("MACRO", "SITE") and len(words) == 2:
-                    block = (words[0], words[1])
-                    sizes.setdefault(words[1], None)
-                continue
-            kind, name = block
-            if words == ["END", name]:
-                block = None
-            elif words[0] == "SIZE":
-                match = SIZE.match(line.strip())
-                if not match:
-                    raise InputError(f"{path} line {number}: unparsed SIZE line")
-                sizes[name] = (float(match.group(1)), float(match.group(2)))
-            elif kind == "MACRO" and words[:2] == ["CLASS", "BLOCK"]:
-                blocks.add(name)
-        if block is not None:
-            raise InputError(f"{path}: {block[0]} {block[1]} has no END")
-    return sizes, blocks
-
-
-def read_def(path):
-    layout = {"units": None, "die": None, "rows": [], "components": []}
-    declared = None
-    statement = None
-    for number, line in enumerate(open_lines(path), 1):
-        text = line.strip()
-        if declared is None:
-            if text.startswith("UNITS "):
-                match = UNITS.match(text)
-                if not match:
-                    raise InputError(f"{path} line {number}: unparsed UNITS line")
-                layout["units"] = int(match.group(1))
-            elif text.startswith("DIEAREA "):
-                match = DIEAREA.match(text)
-                if not match:
-                    raise InputError(f"{path} line {number}: unparsed DIEAREA line")
-                layout["die"] = tuple(int(value) for value in match.groups())
-            elif text.startswith("ROW "):
-                match = ROW.match(text)
-                if not match:
-                    raise InputError(f"{path} line {number}: unparsed ROW line")
-                name, site, x, y, orient, count, high, step, _ = match.groups()
-                if int(high) != 1:
-                    raise InputError(f"{path} line {number}: row {name} is {high} sites high")
-                layout["rows"].append((site, int(x), int(y), int(count), int(step)))
-            elif text.startswith("COMPONENTS "):
-                match = re.match(r"COMPONENTS\s+(\d+)\s*;$", text)
-                if not match:
-                    raise InputError(f"{path} line {number}: unparsed COMPONENTS line")
-                declared = int(match.group(1))
-            continue
-
-        if text == "END COMPONENTS":
-            break
-        if statement is None:
-            if not text.startswith("-"):
-                raise InputError(f"{path} line {number}: unparsed component line")
-            statement = (number, text)
-        else:
-            statement = (statement[0], statement[1] + " " + text)
-        if not text.endswith(";"):
-            continue
-        start, whole = statement
-        statement = None
-        match = COMPONENT.match(whole)
-        if not match:
-            raise InputError(f"{path} line {start}: unparsed component")
-        name, master, options = match.groups()
-        placed = PLACEMENT.search(options)
-        if not placed:
-            raise InputError(f"{path} line {start}: component {name} is not placed")
-        _, x, y, orient = placed.groups()
-        layout["components"].append((name, master, int(x), int(y), orient))
-    else:
-        raise InputError(f"{path}: no complete COMPONENTS section")
-
-    for key in ("units", "die"):
-        if layout[key] is None:
-            raise InputError(f"{path}: no {key.upper()} line")
-    if not layout["rows"]:
+def read_layout(path):
+    layout = read_def(path, placed=True)
+    if layout.units is None:
+        raise InputError(f"{path}: no UNITS line")
+    if layout.die is None:
+        raise InputError(f"{path}: no DIE line")
+    if not layout.rows:
         raise InputError(f"{path}: no rows")
-    if len(layout["components"]) != declared:
-        raise InputError(f"{path}: {len(layout['components'])} components, not the {declared} declared")
+    for row in layout.rows:
+        if row.high != 1:
+            raise InputError(f"{path} line {row.line}: row {row.name} is {row.high} sites high")
     return layout
 
 
-def box_of(component, sizes, units):
-    name, master, x, y, orient = component
-    size = sizes.get(master)
+def box_of(name, component, library, units):
+    master, x, y, orient = component
+    macro = library.macros.get(master)
+    size = macro.size if macro else None
     if size is None:
         raise InputError(f"master {master} of {name} has no size in the LEFs")
     width, height = (round(value * units) for value in size)
@@ -150,14 +57,15 @@ def sram_columns(srams):
     return columns
 
 
-def strips_of(layout, sizes, blocks, tile_master, units):
+def strips_of(layout, library, tile_master, units):
+    blocks = library.blocks()
     tiles = []
     srams = []
-    for component in layout["components"]:
-        if component[1] == tile_master:
-            tiles.append(box_of(component, sizes, units))
-        elif component[1] in blocks:
-            srams.append(box_of(component, sizes, units))
+    for name, component in layout.components.items():
+        if component[0] == tile_master:
+            tiles.append(box_of(name, component, library, units))
+        elif component[0] in blocks:
+            srams.append(box_of(name, component, library, units))
     if len(tiles) < 2:
         raise InputError(f"{len(tiles)} instances of {tile_master}")
     south = [tile for tile in tiles if tile[1] == min(box[1] for box in tiles)]
@@ -171,10 +79,10 @@ def strips_of(layout, sizes, blocks, tile_master, units):
         raise InputError(f"{len(columns)} SRAM columns west of the tiles, not two")
 
     core = (
-        min(row[1] for row in layout["rows"]),
-        min(row[2] for row in layout["rows"]),
-        max(row[1] + row[3] * row[4] for row in layout["rows"]),
-        max(row[2] for row in layout["rows"]) + round(sizes_of_sites(layout, sizes)[1] * units),
+        min(row.x for row in layout.rows),
+        min(row.y for row in layout.rows),
+        max(row.x + row.count * row.step for row in layout.rows),
+        max(row.y for row in layout.rows) + round(site_size(layout, library)[1] * units),
     )
     (position_west, position_east), (force_west, _) = columns
     south_low, south_high = south[0][1], south[0][3]
@@ -201,24 +109,27 @@ def strips_of(layout, sizes, blocks, tile_master, units):
     return core, strips, gaps, north_low - south_high
 
 
-def sizes_of_sites(layout, sizes):
-    names = {row[0] for row in layout["rows"]}
+def site_size(layout, library):
+    names = {row.site for row in layout.rows}
     if len(names) != 1:
         raise InputError(f"rows of {len(names)} sites")
     site = names.pop()
-    if sizes.get(site) is None:
+    found = library.sites.get(site)
+    if found is None or found.size is None:
         raise InputError(f"site {site} has no size in the LEFs")
-    return sizes[site]
+    return found.size
 
 
-def measure(path, sizes, blocks, tile_master):
-    layout = read_def(path)
-    units = layout["units"]
-    site_width, site_height = (round(value * units) for value in sizes_of_sites(layout, sizes))
-    core, strips, gaps, spine_gap = strips_of(layout, sizes, blocks, tile_master, units)
+def measure(path, library, tile_master):
+    layout = read_layout(path)
+    units = layout.units
+    site_width, site_height = (round(value * units) for value in site_size(layout, library))
+    core, strips, gaps, spine_gap = strips_of(layout, library, tile_master, units)
+    blocks = library.blocks()
 
     row_area = [0] * len(strips)
-    for _, x, y, count, step in layout["rows"]:
+    for row in layout.rows:
+        x, y, count, step = row.x, row.y, row.count, row.step
         if step != site_width:
             raise InputError(f"{path}: a row steps {step}, not the site width {site_width}")
         row = (x, y, x + count * step, y + site_height)
@@ -229,11 +140,11 @@ def measure(path, sizes, blocks, tile_master):
     cells = [0] * len(strips)
     cell_area = [0] * len(strips)
     left_out = {label: 0 for label, _ in LEFT_OUT}
-    for component in layout["components"]:
-        master = component[1]
+    for name, component in layout.components.items():
+        master = component[0]
         if master == tile_master or master in blocks:
             continue
-        box = box_of(component, sizes, units)
+        box = box_of(name, component, library, units)
         label = next((label for label, pattern in LEFT_OUT if pattern.match(master)), None)
         if label:
             left_out[label] += 1
@@ -246,7 +157,7 @@ def measure(path, sizes, blocks, tile_master):
                 cell_area[index] += (box[2] - box[0]) * (box[3] - box[1])
                 break
         else:
-            raise InputError(f"{component[0]} ({master}) lies in no strip")
+            raise InputError(f"{name} ({master}) lies in no strip")
 
     for index, (name, _, with_rows) in enumerate(strips):
         if with_rows and not row_area[index]:
@@ -282,9 +193,9 @@ def main():
     parser.add_argument("--tile", default="lrf_tile")
     args = parser.parse_args()
     try:
-        sizes, blocks = read_lefs(args.lef)
-        reports = [measure(path, sizes, blocks, args.tile) for path in args.defs]
-    except InputError as error:
+        library = read_lef(args.lef, complete=False)
+        reports = [measure(path, library, args.tile) for path in args.defs]
+    except (InputError, LayoutError) as error:
         print(f"FAIL strip fill: {error}")
         return 1
     print("\n\n".join("\n".join(lines) for lines in reports))
