@@ -219,6 +219,41 @@ check-known-faults:
 	  echo "caught $$name: $$(grep -m1 -F "$$(cat $$run.expect)" $$run.log | sed 's/^ *//')"; \
 	done
 
+# READ DATA CHECK
+# The unit's bench runs each of its tests under a monitor that holds every use
+# of an SRAM's read data to a read of that macro at the edge before
+READ_DATA_FILES = $(SIM_MODELS) $(SIM_RTL) tb/lrf_unit_tb.sv checks/unit_read_data_tb.sv
+READ_DATA_CASES = tests/cases/read_data
+read_data_run = python3 checks/read_data.py $(addprefix --files ,$(READ_DATA_FILES)) --design designs/lrf_unit.json \
+  $(1) --out $(2) --simulate "$(call run_sim,$(2),$(2)/files.f,unit_read_data_tb)"
+
+.PHONY: check-read-data check-read-data-faults
+
+check-read-data:
+	@test "$(LEVEL)" = lrf_unit || { echo "FAIL read data: the check runs on lrf_unit, which holds the SRAMs"; exit 1; }
+	$(call read_data_run,,$(CHECKS_OUT)/read_data)
+
+# Each RTL copy that loads read data a cycle late must fail with its own
+# message, and so must a run of a missing case, which checks no use
+check-read-data-faults:
+	@test "$(LEVEL)" = lrf_unit || { echo "FAIL read data: the check runs on lrf_unit, which holds the SRAMs"; exit 1; }
+	@rm -rf $(CHECKS_OUT)/read_data_faults && mkdir -p $(CHECKS_OUT)/read_data_faults
+	@while IFS=$$'\t' read -r name source expect; do \
+	  run=$(CHECKS_OUT)/read_data_faults/$$name; mkdir -p $$run; copy=$$run/$$(basename $$source); \
+	  patch -s -o - $$source $(READ_DATA_CASES)/$$name.patch > $$copy || \
+	    { echo "FAIL read data faults: $$name.patch does not apply to $$source"; exit 1; }; \
+	  if $(call read_data_run,--replace $$source=$$copy,$$run) > $$run.log 2>&1; then \
+	    echo "read data check passed the RTL copy $$name"; exit 1; fi; \
+	  grep -qF "$$expect" $$run.log || { echo "read data check failed $$name for another reason"; tail -20 $$run.log; exit 1; }; \
+	  echo "caught $$name: $$(grep -m1 -F "$$expect" $$run.log | sed 's/^ *//')"; \
+	done < $(READ_DATA_CASES)/faults.txt
+	@run=$(CHECKS_OUT)/read_data_faults/missing; \
+	if $(call read_data_run,--test read_data/none,$$run) > $$run.log 2>&1; then \
+	  echo "read data check passed a missing case"; exit 1; fi; \
+	grep -qF "no use of read data was checked" $$run.log || \
+	  { echo "read data check failed the missing case for another reason"; tail -20 $$run.log; exit 1; }; \
+	echo "caught missing: $$(grep -m1 '^FAIL' $$run.log)"
+
 # QUICK CHECKS
 .PHONY: check-quick check-quick-faults
 check-quick: check-scan check-slvt check-known check-latency check-registers

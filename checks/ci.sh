@@ -37,6 +37,12 @@ tile_function=$!
 signoff_step ci_unit_function signoff/lrf_unit.toml --only lock,design,bench,mutants,coverage -j 5 > "$log/unit_function.out" 2>&1 &
 unit_function=$!
 
+# SRAM READ DATA
+# The unit's RTL, whose SRAM outputs hold over idle edges, so a late use
+# shows no unknown value
+step unit_read_data make LEVEL=lrf_unit THREADS=2 check-read-data
+step unit_read_data_faults make LEVEL=lrf_unit THREADS=2 check-read-data-faults
+
 # TILE FLOW TO PLACEMENT
 step tile_flow make LEVEL=lrf_tile THREADS=4 ci place
 step tile_floorplan make LEVEL=lrf_tile THREADS=4 check-floorplan

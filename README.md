@@ -99,8 +99,9 @@ fifteen minutes. It runs the reference model's tests, the benches, coverage
 and mutant checks of both levels, the tile's and the unit's flow through
 placement with their constraint, floorplan, scan, SLVT, four-state, latency
 and register checks and the bad inputs of each, the scan reset check on the
-placed unit, the IR shares, hold buffer, spare cell, power breakdown
-and strip fill checks on their written inputs, the ECO patch script and the
+placed unit, the read data check on the unit's RTL and its late copies, the
+IR shares, hold buffer, spare cell, power breakdown and strip fill checks on
+their written inputs, the ECO patch script and the
 trial copies on their written cases, the equivalence check of the placed tile, and the
 sign-off command's early checks on both placed levels.
 
@@ -108,6 +109,7 @@ sign-off command's early checks on both placed levels.
     make release     # the sign-off command's release bars on the built layouts
     make handoff     # both levels' hand-off views
     make LEVEL=lrf_unit check-power   # a signed-off level's power by group and by cell class
+    make LEVEL=lrf_unit check-read-data check-read-data-faults   # each use of an SRAM's read data against a read of its macro at the edge before, and RTL copies that load it a cycle late
     make check-glitch-power GLITCH_BUILD=... GLITCH_BASE=...   # a routed tile's power by stage with and without delays, its merges against a base tile
     make LEVEL=lrf_unit route-usage strip-fill   # the spine's track usage and the strips' fill of the unit
     make eco-trial TRIAL=lrf_tile_trial   # an ECO trial on this build's layouts, in a copy
