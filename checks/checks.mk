@@ -305,12 +305,13 @@ check-ir-faults:
 # Hold buffers of the level's finished netlist, counted by the pins their
 # chains end at, with their power from the level's sign-off run. Every delay
 # cell that is not a spare counts, whatever its name. The bounds are release
-# 3.0's counts of cells named as hold buffers plus 10%, 104 at the tile and
-# 1,161 at the top. Note that 3.0's own netlists fail them, because 97 of the
-# tile's delay cells and 410 of the top's carry port buffer or rebuffer names
-# and count as well (201 and 1,571 in all).
-HOLD_BOUND_lrf_tile = 114
-HOLD_BOUND_lrf_unit = 1277
+# 3.0's counts plus 10%. Counted this way 3.0 has 201 at the tile and 1,571 at
+# the top, since 97 of the tile's delay cells and 410 of the top's carry port
+# buffer or rebuffer names. Counted by name it had 104 and 1,161, and bounds
+# from those (114 and 1,277) would fail 3.0's own tile, which this release
+# keeps.
+HOLD_BOUND_lrf_tile = 221
+HOLD_BOUND_lrf_unit = 1728
 HOLD_CASES = tests/cases/hold_buffers
 hold_run = python3 checks/hold_buffers.py --netlist $(1) --top $(2) --power $(3) --bound=$(4)
 
