@@ -172,6 +172,27 @@ route-usage: $(OUT)/6_2_groute.odb
 	python3 flow/route_usage.py $(OUT)/reports/route_usage.grid $(OUT)/reports/route_usage.guide \
 	  | tee $(OUT)/reports/route_usage.txt
 
+# IMPORT PATHS
+# The unit's worst import endpoints at a stage, with their clock against the
+# mean and the delay cells on their paths
+IMPORT_STAGE ?= 6_final
+.PHONY: import-paths
+import-paths:
+	$(if $(filter lrf_unit,$(LEVEL)),,$(error import-paths reads the unit: LEVEL=lrf_unit))
+	IMPORT_STAGE=$(IMPORT_STAGE) $(call run_pnr,flow/import_paths.tcl) > $(OUT)/logs/import_paths.log 2>&1 || \
+	  { tail -5 $(OUT)/logs/import_paths.log; exit 1; }
+	@cat $(OUT)/reports/$(IMPORT_STAGE)_import_paths.txt
+
+# SRAM PATHS
+# The unit's SRAM clock pins against the flops' mean, and the worst paths
+# into and out of the macros and into their clock gates' enables
+.PHONY: sram-paths
+sram-paths:
+	$(if $(filter lrf_unit,$(LEVEL)),,$(error sram-paths reads the unit: LEVEL=lrf_unit))
+	$(call run_pnr,flow/sram_paths.tcl) > $(OUT)/logs/sram_paths.log 2>&1 || \
+	  { tail -5 $(OUT)/logs/sram_paths.log; exit 1; }
+	@cat $(OUT)/reports/6_final_sram_paths.txt
+
 # STRIP FILL
 # Standard cells and their share of the rows in each strip of the unit, placed
 # and routed. The layouts are read as they stand and never rebuilt, so a

@@ -26,6 +26,10 @@ proc repair_stage {} {
   repair_timing -setup -setup_margin $::setup_margin
   with_hold_cells {
     with_port_hold_times {
+      # A level may first pad some short paths where only they run
+      if {[info procs repair_hold_branches] ne ""} {
+        repair_hold_branches $::hold_margin
+      }
       repair_timing -hold -hold_margin $::hold_margin {*}[hold_setup_floor] {*}[pnr_options repair_hold]
     }
   }

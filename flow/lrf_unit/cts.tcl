@@ -23,14 +23,28 @@ set clock_buffer_padding 1  ;# sites
 
 # The SRAMs are clocked ahead of the flops, which takes part of the 50 ps of
 # hold that their inputs need. Their inputs had 180 ps of setup to spare.
-set sram_buffer BUFx8_ASAP7_75t_L
+# Each SRAM's clock gate drives the pin's 25 fF itself, at x4, since a buffer
+# after an x1 gate took 10 ps of the lead at FF. The feed buffer from the
+# tree to the gate is a BUFx16f, which gave the position banks 4 ps more lead
+# than a BUFx8.
+set sram_buffer BUFx16f_ASAP7_75t_L
+set sram_gate_cell ICGx4_ASAP7_75t_L
 set sram_lead 25            ;# ps at FF
+set sram_lead_range {15 35} ;# ps at FF, through the gate
+set sram_gate_offset 2.5    ;# um from the SRAM's clock pin
 
 # A path from an import port is launched at the mean arrival and captured at
 # the register's early arrival, with no common clock path to credit, so the
-# front end's frame registers are clocked one buffer after their leaf. Their
-# own paths onwards have over 170 ps to spare at SS.
-set import_skew_buffer BUFx4_ASAP7_75t_L
+# front end's frame registers are clocked after their leaf. Their own paths
+# onwards have over 170 ps to spare at SS. Each leaf's registers get up to
+# import_stages buffers, each sized, until they sit within import_tolerance of
+# import_delay after the mean at SS. One BUFx4 for every leaf left them 22 to
+# 34 ps after it, and the early ones set the import group's slack. Sign-off
+# holds port registers within 44.65 ps of the mean.
+set import_skew_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set import_delay 34         ;# ps at SS
+set import_tolerance 4      ;# ps
+set import_stages 3
 
 proc clock_port_net {} {
   [[ord::get_db_block] findBTerm clk] getNet
@@ -42,12 +56,30 @@ proc centre {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+# The SRAM clock pin behind a clock gate, or an empty string
+proc gated_sram_pin {inst} {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # The tree builder puts the SRAMs on a macro tree of their own, apart from
-# the flops that they exchange data with. They leave the clock net while the
-# tree is built.
+# the flops that they exchange data with. Each SRAM is clocked through its
+# own clock gate, which leaves the clock net while the tree is built and is
+# placed beside the SRAM's clock pin.
 proc before_clock_tree {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set ::tile_clock_pins {}
   set ::sram_clock_pins {}
+  set ::sram_gates {}
   set ::free_flops {}
   foreach iterm [[clock_port_net] getITerms] {
     set inst [$iterm getInst]
@@ -55,14 +87,29 @@ proc before_clock_tree {} {
     if {[$master getName] eq "lrf_tile"} {
       lappend ::tile_clock_pins $iterm
     } elseif {[$master isBlock]} {
-      lappend ::sram_clock_pins $iterm
+      fail "[$inst getName] is clocked without its clock gate"
+    } elseif {[set sram_pin [gated_sram_pin $inst]] ne ""} {
+      lappend ::sram_clock_pins $sram_pin
+      lappend ::sram_gates $inst
       $iterm disconnect
     } elseif {[$master findMTerm SI] ne "NULL"} {
       lappend ::free_flops $inst
     }
   }
   if {![llength $::tile_clock_pins] || ![llength $::sram_clock_pins] || ![llength $::free_flops]} {
-    fail "the clock net lacks tiles, SRAMs or ungated flops"
+    fail "the clock net lacks tiles, gated SRAMs or ungated flops"
+  }
+
+  # SRAM GATES
+  foreach iterm $::sram_clock_pins gate $::sram_gates {
+    lassign [centre $iterm] x y
+    set macro [[$iterm getInst] getBBox]
+    set side [expr {$x * $dbu > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
+    set master [[ord::get_db] findMaster $::sram_gate_cell]
+    $gate swapMaster $master
+    $gate setLocation [expr {round(($x + $side * $::sram_gate_offset) * $dbu - [$master getWidth] / 2.0)}] \
+      [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+    $gate setPlacementStatus PLACED
   }
 
   # TAPS
@@ -187,6 +234,28 @@ proc tile_register_arrival {corner} {
   expr {$sum / [llength $::tile_clock_pins]}
 }
 
+# A clock buffer taken out again, its loads back on its input's net
+proc remove_clock_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+proc mean_arrival {pins scene} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin $scene]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
 # The SRAM's feed buffer on the output of a driver of the tree, one row from it
 # towards the SRAM
 proc feed_from {feed parent y} {
@@ -205,17 +274,17 @@ proc after_clock_tree {} {
   set dbu [$block getDbUnitsPerMicron]
 
   # SRAMS
-  # A buffer beside each SRAM's clock pin drives its 25 fF, and a feed buffer
-  # beside a driver of the tree above the nearest ungated flop drives the wire
-  # to it. The feed takes the driver that clocks the SRAM nearest sram_lead
-  # ahead of the registers at FF, where hold binds. Hung straight on a leaf,
-  # an SRAM was clocked 260 ps late.
+  # Each SRAM's clock gate is fed from a driver of the tree, through a feed
+  # buffer beside that driver above the nearest ungated flop. The feed takes
+  # the driver that clocks the SRAM nearest sram_lead ahead of the registers
+  # at FF, where hold binds. Hung straight on a leaf, an SRAM was clocked
+  # 260 ps late.
   set ::clock_tree_built 1
   estimate_parasitics -placement
   set target [expr {[mean_clock_arrival clk ff] - $::sram_lead}]
   set master [[ord::get_db] findMaster $::sram_buffer]
   set index 0
-  foreach iterm $::sram_clock_pins {
+  foreach iterm $::sram_clock_pins gate $::sram_gates {
     lassign [centre $iterm] x y
     set nearest {}
     foreach flop $::free_flops {
@@ -234,22 +303,13 @@ proc after_clock_tree {} {
       }
     }
 
-    set macro [[$iterm getInst] getBBox]
-    set side [expr {$x * $dbu > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
-    set buffer [odb::dbInst_create $block $master clock_sram_$index]
-    $buffer setLocation [expr {round(($x + $side * 2.5) * $dbu - [$master getWidth] / 2.0)}] \
-      [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clock_sram_wire_$index]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    $iterm connect $output
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
 
     set feed [odb::dbInst_create $block $master clock_sram_feed_$index]
     set wire [odb::dbNet_create $block clock_sram_feed_wire_$index]
     $wire setSigType CLOCK
     [$feed findITerm Y] connect $wire
-    [$buffer findITerm A] connect $wire
+    [$gate findITerm CLK] connect $wire
     set pin [sta_pin $iterm]
     set best {}
     foreach parent $drivers {
@@ -288,6 +348,7 @@ proc after_clock_tree {} {
   }
 
   # IMPORT REGISTERS
+  set target [expr {[mean_clock_arrival clk ss] + $::import_delay}]
   set ports [get_ports {imp_valid imp_type[*] imp_data[*]}]
   set leaves {}
   foreach pin [get_fanout -from $ports -endpoints_only] {
@@ -296,17 +357,51 @@ proc after_clock_tree {} {
     if {![string match u_front_end.* $name] || ![get_property [get_lib_cells -of_objects $inst] is_sequential]} {
       continue
     }
-    set clock [[$block findInst [string map {\\ {}} $name]] findITerm CLK]
+    set register [$block findInst [string map {\\ {}} $name]]
+    set clock [$register findITerm CLK]
     if {[free_running [$clock getNet]]} {
-      dict lappend leaves [[$clock getNet] getName] [get_pins [get_full_name $inst]/CLK]
+      set kind [expr {[[$register getMaster] findMTerm SI] ne "NULL" ? "flops" : "gates"}]
+      dict lappend leaves [list [[$clock getNet] getName] $kind] [get_pins [get_full_name $inst]/CLK]
     }
   }
   set index 0
-  dict for {leaf pins} $leaves {
+  dict for {key pins} $leaves {
+    lassign $key leaf kind
     set pins [lsort -unique $pins]
-    insert_buffer -buffer_cell $::import_skew_buffer -load_pins $pins \
-      -buffer_name clock_import_$index -net_name clock_import_wire_$index
-    puts "import registers: [llength $pins] on $leaf behind clock_import_$index"
+    set register [$block findInst [string map {\\ {}} [get_full_name [[lindex $pins 0] instance]]]]
+    set cells {}
+    set offset [expr {[mean_arrival $pins ss] - $target + $::import_delay}]
+    # A clock gate that the ports enable keeps one BUFx4 after its leaf, as
+    # its registers sit on its own branch, which the tree builder times
+    set stages [expr {$kind eq "gates" ? 1 : $::import_stages}]
+    set skew_buffers [expr {$kind eq "gates" ? [lrange $::import_skew_buffers 0 0] : $::import_skew_buffers}]
+    while {([llength $cells] == 0 || abs($::import_delay - $offset) > $::import_tolerance) && [llength $cells] < $stages} {
+      set name clock_import_$index[string repeat _b [llength $cells]]
+      insert_buffer -buffer_cell [lindex $::import_skew_buffers 0] -load_pins $pins \
+        -buffer_name $name -net_name ${name}_wire
+      set buffer [driver [[$register findITerm CLK] getNet]]
+      set best {}
+      foreach cell $skew_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set gap [expr {abs([mean_arrival $pins ss] - $target)}]
+        if {![llength $best] || $gap < [lindex $best 0]} {
+          set best [list $gap $cell]
+        }
+      }
+      # A further stage stays only if it brings the registers nearer
+      if {[llength $cells] && [lindex $best 0] >= abs($::import_delay - $offset)} {
+        remove_clock_buffer $buffer
+        estimate_parasitics -placement
+        break
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      estimate_parasitics -placement
+      lappend cells [lindex $best 1]
+      set offset [expr {[mean_arrival $pins ss] - $target + $::import_delay}]
+    }
+    puts [format "import %s: %d on %s behind clock_import_%d, %s, %.1f ps after the mean at ss" \
+      $kind [llength $pins] $leaf $index [join $cells " and "] $offset]
     incr index
   }
   if {!$index} {
@@ -327,9 +422,24 @@ proc after_clock_tree {} {
       fail [format "the tiles' registers are clocked %.1f ps from the top's at %s" [expr {$tiles - $top}] $corner]
     }
   }
+  # Each SRAM's clock pin against the flops' mean, ahead by sram_lead_range at FF
+  set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
+  set late {}
   foreach iterm $::sram_clock_pins {
     set pin [sta_pin $iterm]
-    puts $report [format "%s: %.1f ps at ss" [get_full_name $pin] [pin_arrival $pin ss]]
+    set leads {}
+    foreach corner {ss ff} {
+      dict set leads $corner [expr {[dict get $means $corner] - [pin_arrival $pin $corner]}]
+    }
+    puts $report [format "%s: %.1f ps ahead at ss, %.1f ps ahead at ff" [get_full_name $pin] \
+      [dict get $leads ss] [dict get $leads ff]]
+    lassign $::sram_lead_range low high
+    if {[dict get $leads ff] < $low || [dict get $leads ff] > $high} {
+      lappend late [get_full_name $pin]
+    }
   }
   close $report
+  if {[llength $late]} {
+    fail "SRAM clock pins outside $::sram_lead_range ps ahead of the flops at ff: $late"
+  }
 }
