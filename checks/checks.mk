@@ -100,7 +100,11 @@ check-scan-faults: $(CELL_MODELS) $(ICG_MODELS)
 # must run the first frames of a case exactly as its vectors give
 SCAN_RESET_CASE = tests/cases/frames
 SCAN_RESET_FRAMES = 5
-scan_reset_run = python3 checks/scan_reset.py --netlist=$(1) $(addprefix --block ,$(3)) $(SCAN_MODELS) \
+# The macros keep their read data over an edge without chip enable, as they
+# do in silicon (checks/scan_reset_srams.v)
+SCAN_RESET_MODELS = --models $(CELL_MODELS) --models $(ICG_MODELS) --models tb/models/ICGx1_ASAP7_75t_L.v \
+  --models checks/scan_reset_srams.v
+scan_reset_run = python3 checks/scan_reset.py --netlist=$(1) $(addprefix --block ,$(3)) $(SCAN_RESET_MODELS) \
   --top $(TOP) --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_LIMIT) --bench checks/scan_reset_tb.sv \
   --case $(4) --frames $(SCAN_RESET_FRAMES) \
   --out $(2) --simulate "$(call run_sim,$(2),$(2)/files.f,scan_reset_tb)"

@@ -49,8 +49,7 @@ def main():
     if missing:
         print(f"FAIL scan reset: missing {missing}")
         return 1
-    # The macros keep their read data over an idle edge, as the macro does
-    plusargs = [f"+shift_cycles={longest}", f"+case={args.case}", f"+frames={args.frames}", "+seed=1", "+sram_idle_holds"]
+    plusargs = [f"+shift_cycles={longest}", f"+case={args.case}", f"+frames={args.frames}", "+seed=1"]
     code, output = run(args.simulate, plusargs, args.out / "run.log")
 
     lines = output.splitlines()

@@ -12,14 +12,7 @@ module fakeram_256x64 (
   integer word;
 
   // An unknown write enable or address spoils every word, as an unknown
-  // access would in the macro. The macro keeps rd_out over an edge without
-  // ce_in, but the model makes it unknown there, so that a read used a cycle
-  // late shows. A bench that starts from arbitrary state, such as the scan
-  // reset check, asks for the macro's own behaviour with +sram_idle_holds.
-  reg idle_holds;
-
-  initial idle_holds = $test$plusargs("sram_idle_holds");
-
+  // access would in the macro. A cycle without ce_in leaves rd_out unknown.
   always @(posedge clk) begin
     if (ce_in === 1'b1) begin
       if (^{we_in, addr_in} === 1'bx) begin
@@ -31,9 +24,7 @@ module fakeram_256x64 (
       end
       rd_out <= memory[addr_in];
     end else if (ce_in === 1'b0) begin
-      if (!idle_holds) begin
-        rd_out <= {64{1'bx}};
-      end
+      rd_out <= {64{1'bx}};
     end else begin
       for (word = 0; word < 256; word = word + 1) begin
         memory[word] <= {64{1'bx}};
