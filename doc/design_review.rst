@@ -10,8 +10,11 @@ error causes of the export record, before it was built. Rows G1 to G5 come
 from a reading of release 2.0's plan, the 893 ps grade with the error causes
 in the RTL, against its budgets, rows P1 to P5 from a reading of release
 2.1's plan to take 5% off the energy of a pair interaction in the same
-outline, and rows A1 to A3 from a reading of release 3.0's plan to recover
-area in a smaller outline at the same period. Each row below was
+outline, rows A1 to A3 from a reading of release 3.0's plan to recover
+area in a smaller outline at the same period, and rows B1 to B5 from a
+reading of release 3.1's plan to gate the SRAMs' clocks, repair the import
+paths' hold at its cause and make the unit's ECO proof decidable in 3.0's
+outline. Each row below was
 shown with a concrete failing case, and the plan was fixed as stated.
 The last column names the bench run or flow run that covers the row. A row
 whose run has not been made yet says so.
@@ -371,3 +374,72 @@ whose run has not been made yet says so.
        105,000 to 108,500 um².
      - the floorplan check at both stages (a copy with ten rows taken off,
        at 60.10%, fails it), and the outline goals of both levels
+   * - B1
+     - The only unit built with SRAM clock gates (2.0's design) stopped at
+       global route with ``atom_count`` at −39.1 ps, −37.3 ps with a 40 ps
+       setup floor on hold repair and −27.0 ps with data padded 10 ps early.
+       The plan's cause came from 3.0's ungated layouts, and clocking the
+       import registers at their leaf gives back the 6 ps that their late
+       buffer gained in 2.0.
+     - high
+     - The gates and the import fix are built together on 3.0's unit before
+       either lands, with slack, clock arrival against the mean and the
+       path's cells recorded for the worst import endpoints with and without
+       gates. The repair is a setting of the unit, so the tile stays 3.0's.
+     - the unit's import path report on 3.0's layout, on the first gated
+       layout and on the release's (*SRAM clock gates and import hold of
+       release 3.1*), and the import group in the flow on every unit layout
+       of the release
+   * - B2
+     - The tree clocks the SRAMs 25 ps ahead of the flops at FF, and each
+       macro input has a 50 ps hold constraint. Balancing the gated pins
+       with the flops sends 508 macro inputs to hold repair, and
+       overshooting sends the read data into export and the force read
+       register there.
+     - medium
+     - Each macro pin, through its gate, stands 15 to 35 ps ahead of the
+       flops' mean arrival at FF, and the clock tree stage fails otherwise
+       (seen to fail with the range narrowed to 20 to 35 ps).
+     - the unit's clock balance report and ``make LEVEL=lrf_unit
+       sram-paths`` with each macro pin at SS and FF, hold at FF into and
+       out of the macros, and the hold buffer check's macro class against
+       3.0's
+   * - B3
+     - The hold buffer check passes at any count and counts only cells
+       named as hold buffers, so the top grew from 776 to 1,161 unseen, and
+       pads placed by a script of our own under another name would not be
+       counted.
+     - medium
+     - A bound per level at 3.0's count plus 10%, counting every delay cell
+       by type. Counted so, 3.0 has 201 in the tile and 1,571 at the top,
+       since port buffers and rebuffers were sized down to delay cells, so
+       the bounds are 221 and 1,728. Bounds from the counts by name (114 and
+       1,277) would fail 3.0's own tile, which 3.1 keeps.
+     - the check's two new bad inputs (a count over the bound, a delay cell
+       under another name) and the release run's counts
+   * - B4
+     - The port budgets count from the unit's mean clock arrival, which the
+       chip delivers early by that amount (3.0: 411, 318 and 265 ps at SS,
+       TT and FF). A new top tree moves it, and a shift of 6 ps at FF would
+       take 3.0's +5.6 ps hold at the ports below zero in a chip built for
+       3.0.
+     - medium
+     - The mean arrival stays within 5 ps of 3.0's at each corner, or the
+       integration notes say that 3.1 is not a drop-in.
+     - the mean arrival at SS, TT and FF in the release run's sign-off
+       report, against 3.0's, in *Integration notes*
+   * - B5
+     - The undecided proof reported neither a difference nor a relation
+       between the registers, and the named net matches depend on about ten
+       bits that random patterns mostly cover, so they may hold in every
+       state. Refusing unproven matches would then keep the same nets and
+       leave the proof undecided.
+     - medium
+     - The two matches are proven combinationally on 3.0's build and the
+       proof is run again with those nets rebuilt from spares by hand. The
+       patch finder changes only if that decides it, and otherwise the
+       cause is sought where the proof pairs the spare flop with
+       ``first_pending``.
+     - the two diagnostic runs on the clean run of dfdab6b, then both ECO
+       trials proven and signed off on 3.1's layouts (*Spare cells and
+       the metal-only ECO*, section Release 3.1)

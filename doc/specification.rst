@@ -327,9 +327,16 @@ ports         budget     share, 893 − 30 − budget     net of the early offse
 ``pt_*``      425 ps     438 ps                       about 383 ps
 ============= ========== ============================ =====================
 
-The front end's frame registers that capture from ``imp_*`` are clocked one
-buffer after their leaf, about 20 ps later, and their outputs keep over
-170 ps to spare.
+The front end's frame registers that capture from ``imp_*`` are clocked
+behind a buffer after their leaf. The buffer is sized for each leaf so that
+its registers sit about 34 ps after the mean at SS (about 20 ps at FF), within
+the 44.65 ps that a port register may stand from the mean. Their outputs keep
+over 170 ps to spare. A short path from ``imp_*``, ``rst_n`` or
+``exp_ready`` into these registers therefore needs hold delay at FF. It is
+placed first on a pin of the short path's own, through which at least 60 ps
+of setup still passes after the delay, so that the long paths from the other
+import bits, which meet the short path near the register, keep their time.
+Only what remains goes to the general hold repair.
 
 The tile's budgets are set against the spine and the neighbouring tile and
 keep their 943 ps values in time. At 893 ps the tile keeps the rest of the
@@ -366,6 +373,15 @@ stand in the RTL, with outputs tied low until the chains are stitched.
 
 Every stage register bank is loaded through a clock gate whose enable is the
 stage's valid bit. Clock gates and SRAMs sit behind wrappers.
+
+Each SRAM is clocked through a clock gate in its wrapper. The gate's enable is
+the macro's own chip enable, and it is also true in every cycle of the
+synchronous reset, and ``scan_en`` is its test enable. After an edge without
+a read, the macro's output is not refreshed, so read data is used only in the
+cycle after an edge that read it. The macros' inputs need about 50 ps of hold,
+so the clock tree clocks each macro ahead of the flops. Each macro's clock
+pin, measured through its gate, stands 15 to 35 ps ahead of the flops' mean
+arrival at FF (25 ps aimed for), and the clock tree stage fails otherwise.
 
 LVT is the base threshold. SLVT cells are at most 25% of the standard cells at
 each level and over the whole unit, with tap, fill and decap cells and macros
@@ -628,6 +644,13 @@ levels are given under *Power and IR drop*.
 
 Power and IR drop
 -----------------
+
+The energy of one pair interaction is at most 11.45 pJ, measured as the
+unit's power at TT over the whole sustained workload in mode ``func``, times
+the period, over the pairs evaluated per cycle. Each tile counts at the power
+of its own run, and each SRAM at its Liberty power plus the figures below.
+The SRAMs' Liberty views are typical only and charge every clock edge, so the
+saving from their clock gates is an estimate.
 
 Static IR drop is held within 3% per rail, shared as 1.0% inside a tile and
 2.0% at the top. The top's analysis counts 3 mW per 256x128, 2 mW per 256x64
