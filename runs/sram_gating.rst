@@ -151,8 +151,8 @@ On the committed settings (ef8509f, working build) no delay cell lies on the
 worst import paths, and
 the worst endpoint (``atom_count[5]``, +21.2 ps) is limited by its clock,
 27.2 ps after the mean at SS, on a leaf where one buffer gives at most
-28.5 ps. Sixteen delay cells from the general hold repair remain on long
-import paths, twelve placed at the clock tree stage and four at global
-route. The target of at least
+28.5 ps. Sixteen delay cells remain on long import paths, fifteen from the
+general hold repair and one from the branch repair, twelve of them placed at
+the clock tree stage and four at global route. The target of at least
 +20 ps is met on this layout with 1.2 ps to spare, and no run shows that it
 holds on other layouts of the same design.
