@@ -25,13 +25,18 @@ proc repair_stage {} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::setup_margin
   with_hold_cells {
-    with_port_hold_times {
+    with_port_hold_times [placed_port_hold_times] {
       # A level may first pad some short paths where only they run
       if {[info procs repair_hold_branches] ne ""} {
         repair_hold_branches $::hold_margin
       }
       repair_timing -hold -hold_margin $::hold_margin {*}[hold_setup_floor] {*}[pnr_options repair_hold]
     }
+  }
+
+  # A level may move some of the repair's cells before they are legalized
+  if {[info procs after_repair] ne ""} {
+    after_repair
   }
 }
 
@@ -44,18 +49,35 @@ proc hold_setup_floor {} {
 }
 
 # A level may have hold repaired at some inputs for data earlier than their
-# constraints give, as port_hold_min {PORTS PS ...}. The constraints are read
-# again afterwards.
-proc with_port_hold_times {script} {
-  if {![info exists ::port_hold_min]} {
+# constraints give, as port_hold_min {PORTS PS ...}, and may give the repairs
+# before routing times of their own as placed_port_hold_min. The constraints
+# are read again afterwards.
+proc with_port_hold_times {args} {
+  set script [lindex $args end]
+  set times [expr {[llength $args] > 1 ? [lindex $args 0] : [port_hold_times]}]
+  if {![llength $times]} {
     uplevel 1 $script
     return
   }
-  foreach {ports time} $::port_hold_min {
+  foreach {ports time} $times {
     set_input_delay {*}$::outside -min $time [get_ports $ports]
   }
   uplevel 1 $script
   read_budgets
+}
+
+proc port_hold_times {} {
+  if {[info exists ::port_hold_min]} {
+    return $::port_hold_min
+  }
+  return {}
+}
+
+proc placed_port_hold_times {} {
+  if {[info exists ::placed_port_hold_min]} {
+    return $::placed_port_hold_min
+  }
+  port_hold_times
 }
 
 # The kit's delay cells are barred with the other weak cells, and a level may

@@ -30,6 +30,11 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # before the top's at 893 ps. Hold from imp_data, rst_n and exp_ready read up
 # to 6.6 ps short there, so those ports are repaired for data 15 ps early.
 set port_hold_min {{pt_in[*] scan_in[*]} -10 {imp_valid imp_type[*] imp_data[*] rst_n exp_ready} -15}
+# Before routing, pt_in is repaired for data 10 ps earlier still. The routed
+# repair had put its last delay cells on pt_in beside the tiles' pins, beyond
+# the spares' reach (below), where no cell can be moved once it is routed,
+# and did so still with 4 ps more (41.5 um from the nearest group).
+set placed_port_hold_min {pt_in[*] -20 scan_in[*] -10 {imp_valid imp_type[*] imp_data[*] rst_n exp_ready} -15}
 
 # HOLD ON THE SHORT PATHS' OWN BRANCHES
 # The import registers capture about 20 ps after the mean at FF, so a short
@@ -87,4 +92,124 @@ proc repair_hold_branches {margin} {
     incr total [llength $padded]
   }
   puts "hold on own branches: $total delay cells in $round rounds"
+}
+
+# SPARE REACH
+# Every cell of the top must lie within 40 um of a complete spare group, so
+# that a metal-only change can reach it, but the groups are placed for the
+# cells that stand at global placement. A hold buffer that global route's
+# repair placed beside a tile's pt_in pin, east of the west block, lay
+# 45.5 um from its nearest group. A repair's cell beyond spare_reach moves
+# towards its driver, to the first point within reach.
+set spare_reach 34          ;# um, 6 um short of the bound for legalizing
+
+# Centres of the complete groups, and of the complete and strip groups, each
+# the middle of its members' extent, as the spare check takes them
+proc spare_centres {} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_g(\d+)_(\w+)$} [$inst getName] -> group role]} {
+      dict lappend members $group [list $role [$inst getBBox]]
+    }
+  }
+  set complete {}
+  set strips {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {group list} $members {
+    set roles [lmap member $list {lindex $member 0}]
+    set boxes [lmap member $list {lindex $member 1}]
+    set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / 2.0 / $dbu}]
+    if {"ao21" in $roles} {
+      lappend complete [list $x $y]
+      lappend strips [list $x $y]
+    } elseif {![llength [lmap role $roles {expr {$role in {inv buf0 tielo tiehi} ? [continue] : $role}}]]} {
+      lappend strips [list $x $y]
+    }
+  }
+  list $complete $strips
+}
+
+# The tiles' extent: cells east of it, or north or south of it within its
+# width, may be served by strip groups
+proc tile_span {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "lrf_tile"} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / double($dbu)}]
+}
+
+proc in_strips {span x y} {
+  lassign $span x_min x_max y_min y_max
+  expr {!($x < $x_min || ($x <= $x_max && $y >= $y_min && $y <= $y_max))}
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc spare_gap {groups span x y} {
+  lassign $groups complete strips
+  set gap {}
+  foreach centre [expr {[in_strips $span $x $y] ? $strips : $complete}] {
+    lassign $centre centre_x centre_y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$gap eq "" || $distance < $gap} {
+      set gap $distance
+    }
+  }
+  return $gap
+}
+
+proc after_repair {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups [spare_centres]
+  set span [tile_span]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [inst_centre $inst] x y
+    if {[spare_gap $groups $span $x $y] <= $::spare_reach} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      puts "[$inst getName] is out of reach of the spares, with no driver to move towards"
+      continue
+    }
+    set driver {}
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      puts "[$inst getName] is out of reach of the spares, with no driver to move towards"
+      continue
+    }
+    lassign [inst_centre $driver] driver_x driver_y
+    for {set step 1} {$step <= 100} {incr step} {
+      set new_x [expr {$x + ($driver_x - $x) * $step / 100.0}]
+      set new_y [expr {$y + ($driver_y - $y) * $step / 100.0}]
+      if {[spare_gap $groups $span $new_x $new_y] <= $::spare_reach} {
+        break
+      }
+    }
+    $inst setLocation [expr {round($new_x * $dbu - [$master getWidth] / 2.0)}] \
+      [expr {round($new_y * $dbu - [$master getHeight] / 2.0)}]
+    puts [format "%s moved %.1f um towards %s, into reach of the spares" [$inst getName] \
+      [expr {abs($new_x - $x) + abs($new_y - $y)}] [$driver getName]]
+  }
 }
