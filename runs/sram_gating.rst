@@ -111,9 +111,14 @@ branches, smallest cell that covers the      +22.9     +37.5     1,556      11 c
 miss, 4 rounds, floor 45 ps                                                 under 45 ps, a branch
                                                                             cell among them on the
                                                                             worst path
-branches, floor 60 ps (committed, ef8509f)   +21.2     +39.5     1,603      16 cells on 25 long
+branches, floor 60 ps (ef8509f)              +21.2     +39.5     1,603      16 cells on 25 long
                                                                             endpoints, none on the
-                                                                            worst paths
+                                                                            worst paths; a hold
+                                                                            buffer 45.5 um from its
+                                                                            spare group
+the same, spare reach kept, pt_in padded     +25.4     +35.5     1,458      33 cells on 26 long
+20 ps early before routing (2eb908e)                                        endpoints; spare reach
+                                                                            35.86 um
 ============================================ ========= ========= ========== ==========================
 
 Delay cells are counted by type outside the spares (HB1xp67 to HB4xp67),
@@ -144,15 +149,35 @@ with less than 60 ps of setup at SS.
   stage's estimate gave 45 ps and the finished layout 23, so the floor is
   60 ps.
 
+Spare reach
+-----------
+
+The clean run of 1aee52b signed off both levels, and one of the project's
+own checks failed: a hold buffer that global route's repair placed on
+``pt_in[85]`` beside the north tile of column 0, east of the west block,
+stood 45.52 um from its nearest spare group against the check's 40 um. The
+spare groups are placed for the cells that stand at global placement, and
+that channel holds none. A repair's cell beyond 34 um of a group now moves
+towards its driver before it is legalized (``after_repair``), which moved
+four hold buffers by 9 to 16 um. The routed repair then put an HB2 on
+``pt_in[131]`` at the same place, 41.53 um from its group, where no cell can
+move once it is routed, so before routing ``pt_in`` is now repaired for data
+20 ps early instead of 10 (the routed repair keeps 10). The reach is then
+35.86 um, and the top holds 1,458 delay cells.
+
 What limits the import group
 ----------------------------
 
-On the committed settings (ef8509f, working build) no delay cell lies on the
-worst import paths, and
-the worst endpoint (``atom_count[5]``, +21.2 ps) is limited by its clock,
-27.2 ps after the mean at SS, on a leaf where one buffer gives at most
-28.5 ps. Sixteen delay cells remain on long import paths, fifteen from the
-general hold repair and one from the branch repair, twelve of them placed at
-the clock tree stage and four at global route. The target of at least
-+20 ps is met on this layout with 1.2 ps to spare, and no run shows that it
-holds on other layouts of the same design.
+On the committed settings (2eb908e, working build, the same layout as the
+release's) the worst import endpoint is ``frame_error`` at +25.4 ps, with its
+clock 34.4 ps after the mean at SS and one HB1 (23.1 ps at SS) on its setup
+path, which the routed repair placed for the short path from
+``imp_data[80]``. Thirty-three delay cells sit on the setup paths of the 26
+import endpoints under 60 ps, against 32 on 25 in 3.0. Three of them are the
+branch repair's, and the general hold repair placed fifteen at the clock tree
+stage, five at global route and ten on the routed layout. So the plan's aim
+that no delay cell lie on a long import path is not met: the branch repair
+takes the padding of most short paths (392 cells at the clock tree stage and
+global route) off the long paths, but the general repair, which runs after
+it at every stage, still pads where the short and long paths meet. The
+target of at least +20 ps in the flow is met on this layout.
