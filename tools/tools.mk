@@ -71,6 +71,12 @@ $(OUT)/reports/4_equiv.txt: $(OUT)/stamps/equiv
 	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee $(abspath $(OUT))/logs/4_equiv.log
 	grep -v '^generated-by' $(OUT)/logs/4_equiv.log | tail -5 > $@
 
+# ECO CONE PROOF
+# The patch finder's proofs of a reused net or a patched endpoint: $(ECO_PROVE)
+# FOLDER proves FOLDER/in/candidate.v equal to FOLDER/in/golden.v, cones
+# without registers, and exits 0 equal, 1 different or 2 undecided.
+ECO_PROVE = bash tools/prove_cones.sh '$(LIBS_SS)' $(THREADS)
+
 # ECO PROOF
 # $(call prove_eco,FOLDER,NETLIST,NEW,REPORT) proves the netlist of an edited
 # layout equal to NEW, the netlist synthesized from the changed RTL, and adds
