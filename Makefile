@@ -298,7 +298,7 @@ metal-eco:
 	@test -f $(ECO_NEW) || { echo "FAIL metal ECO: no new netlist $(ECO_NEW)"; exit 1; }
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
 	python3 flow/eco_patch.py --base $(ECO_BASE_DIR)/6_final.v --def $(ECO_BASE_DIR)/6_final.def --new $(ECO_NEW) \
-	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) $(ECO_FORCE_ARGS) --out $(ECO_DIR)/patch \
+	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) $(ECO_FORCE_ARGS) --prove "$(ECO_PROVE)" --out $(ECO_DIR)/patch \
 	  2>&1 | tee $(ECO_DIR)/logs/eco_patch.log
 	cp $(ECO_DIR)/patch/edits.txt $(ECO_DIR)/edits.txt
 	$(eco_round)
@@ -340,7 +340,7 @@ ECO_FORCE_ARGS = $(addprefix --force ,$(ECO_FORCE_$(LEVEL)))
 eco-patch:
 	@test -n "$(NEW)" || { echo "FAIL eco patch: give the new netlist as NEW=FILE"; exit 1; }
 	python3 flow/eco_patch.py --base $(OUT)/6_final.v --def $(OUT)/6_final.def --new $(NEW) \
-	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) $(ECO_FORCE_ARGS) --out $(OUT)/eco_patch
+	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) $(ECO_FORCE_ARGS) --prove "$(ECO_PROVE)" --out $(OUT)/eco_patch
 
 # METAL-ONLY ECO
 # The nets listed in ECO_NETS are routed into ECO_DEF_IN, a finished layout

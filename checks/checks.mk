@@ -566,11 +566,16 @@ release:
 # changed netlist must give the expected edits. The same change must fail
 # with the group's gates moved out of reach, and with no spares at all. With
 # r1 forced its self-check must still pass, and a forced register that the
-# new netlist lacks must stop it.
+# new netlist lacks must stop it. In the unproven case a base net matches a
+# new net on the patterns but not in every state: the engine must leave it
+# unused, and with the patterns trusted its proof must refuse the patch.
 ECO_CASES = tests/cases/eco_patch
 ECO_OUT = $(BUILD_ROOT)/checks/eco_patch
 eco_run = python3 flow/eco_patch.py --base $(ECO_CASES)/base.v --def $(1) --new $(ECO_CASES)/new.v \
-  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach 12 --out $(2)
+  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach 12 --prove "$(ECO_PROVE)" --out $(2)
+ECO_UNPROVEN = $(ECO_CASES)/unproven
+eco_unproven_run = python3 flow/eco_patch.py --base $(ECO_UNPROVEN)/base.v --def $(ECO_UNPROVEN)/base.def \
+  --new $(ECO_UNPROVEN)/new.v --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach 12 --prove "$(ECO_PROVE)" --out $(1)
 
 .PHONY: check-eco-patch
 check-eco-patch:
@@ -598,6 +603,15 @@ check-eco-patch:
 	@grep -qF "$$(cat $(ECO_CASES)/force.expect)" $(ECO_OUT)/unforced.log || \
 	  { echo "eco patch failed --force r9=1 for another reason"; cat $(ECO_OUT)/unforced.log; exit 1; }
 	@echo "caught r9: $$(grep -m1 '^FAIL' $(ECO_OUT)/unforced.log)"
+	$(call eco_unproven_run,$(ECO_OUT)/unproven) > $(ECO_OUT)/unproven.log 2>&1 || { cat $(ECO_OUT)/unproven.log; exit 1; }
+	grep -qxF "$$(cat $(ECO_UNPROVEN)/left_unused.txt)" $(ECO_OUT)/unproven/patch.txt || \
+	  { echo "eco patch did not leave the unproven base net unused"; cat $(ECO_OUT)/unproven/patch.txt; exit 1; }
+	@grep '^PASS' $(ECO_OUT)/unproven.log
+	@if $(call eco_unproven_run,$(ECO_OUT)/trusted) --trust-patterns > $(ECO_OUT)/trusted.log 2>&1; then \
+	  echo "eco patch took the unproven match"; exit 1; fi
+	@grep -qF "$$(cat $(ECO_UNPROVEN)/trusted.expect)" $(ECO_OUT)/trusted.log || \
+	  { echo "eco patch failed the trusted patterns for another reason"; cat $(ECO_OUT)/trusted.log; exit 1; }
+	@echo "caught the unproven match: $$(grep -m1 '^FAIL' $(ECO_OUT)/trusted.log)"
 
 # GLITCH POWER
 # A routed tile's power by stage at the typical corner, from the power

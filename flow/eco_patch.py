@@ -3,6 +3,8 @@ import argparse
 import fnmatch
 import random
 import re
+import shlex
+import subprocess
 import sys
 import time
 from collections import defaultdict
@@ -994,6 +996,172 @@ def tree_value(tree, values, mask):
     return left & right if kind == "and" else left | right if kind == "or" else left ^ right
 
 
+# PROOF
+# A base net stands for a new net, and a patched endpoint for the new
+# netlist's, only where the equivalence checker proves them equal with every
+# register, box and input free. Both sides are cut there, and the cuts are
+# paired by name: ports by theirs, registers by the new netlist's.
+
+IDENTIFIER = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
+CONSTANT = "1'b"
+
+
+def verilog_name(net):
+    return net if IDENTIFIER.fullmatch(net) else f"\\{net} "
+
+
+def signal_name(net):
+    return net if net.startswith(CONSTANT) else verilog_name(net)
+
+
+def capture_polarity(cell, pin):
+    """The values of an output pin after the register captured 0 and 1."""
+    state, complement, tree = cell.state
+    inputs = {name: 0 for name in variables(tree)}
+    inputs[cell.data_pin] = 1
+    high = tree_value(tree, inputs, 1)
+    values = []
+    for data in (0, 1):
+        level = data if high else 1 - data
+        values.append(tree_value(cell.functions[pin], {state: level, complement: 1 - level}, 1))
+    return values
+
+
+class Cones:
+    """Cones of one design's nets, cut at registers, boxes and ports."""
+
+    def __init__(self, design, register_name, held):
+        self.design = design
+        self.register_name = register_name
+        self.held = held
+
+    def collect(self, nets):
+        cells, cuts, seen = [], {}, set()
+        work = list(nets)
+        while work:
+            net = work.pop()
+            if net is None or net in seen or net.startswith(CONSTANT):
+                continue
+            seen.add(net)
+            instance, pin = self.design.driver.get(net, (None, None))
+            if instance is None:
+                cuts[net] = ("port", pin or net)
+                continue
+            cell = self.design.cell(instance)
+            if cell.kind in ("flop", "latch"):
+                cuts[net] = ("reg", self.register_name(instance), instance, pin)
+            elif cell.kind != "comb":
+                cuts[net] = ("box", instance, pin)
+            else:
+                cells.append(instance)
+                pins = self.design.cells[instance][1]
+                work.extend(pins.get(source) for source in cell.inputs())
+        return cells, cuts
+
+    @staticmethod
+    def key(cut):
+        return cut[:2] if cut[0] == "reg" else cut
+
+    def module(self, cells, cuts, outputs, names):
+        """outputs: (net, inverted) or ('hold', enable nets, data net, register)"""
+        design = self.design
+        body, wires = [], set()
+        for net, cut in sorted(cuts.items()):
+            wires.add(net)
+            if cut[0] == "port" and cut[1] in self.held:
+                body.append(f"  assign {verilog_name(net)} = 1'b{self.held[cut[1]]};")
+                continue
+            source = names[self.key(cut)]
+            if cut[0] == "reg":
+                low, high = capture_polarity(design.cell(cut[2]), cut[3])
+                source = {(0, 1): source, (1, 0): f"~{source}"}.get((low, high), f"1'b{low}")
+            body.append(f"  assign {verilog_name(net)} = {source};")
+        for instance in cells:
+            master, pins = design.cells[instance]
+            cell = design.library[master]
+            wires.update(net for net in pins.values() if not net.startswith(CONSTANT))
+            if master == "assign":
+                body.append(f"  assign {verilog_name(pins['Y'])} = {signal_name(pins['A'])};")
+                continue
+            if not cell.inputs():
+                for pin in cell.outputs():
+                    if pins.get(pin):
+                        body.append(f"  assign {verilog_name(pins[pin])} = 1'b{tree_value(cell.functions[pin], {}, 1)};")
+                continue
+            bound = ", ".join(f".{pin}({signal_name(net)})" for pin, net in sorted(pins.items()) if net)
+            body.append(f"  {master} {verilog_name('cone_' + instance)} ({bound});")
+        ports = sorted(names.values(), key=lambda name: int(name[1:]))
+        results = [f"result_{number}" for number in range(len(outputs))]
+        for result, spec in zip(results, outputs):
+            if spec[0] == "hold":
+                _, enables, data, register = spec
+                enable = " & ".join(signal_name(net) for net in enables) or "1'b1"
+                body.append(f"  assign {result} = (({enable}) & {signal_name(data)}) | (~({enable}) & {names[('reg', register)]});")
+            elif spec[0] == "const":
+                body.append(f"  assign {result} = 1'b{spec[1]};")
+            else:
+                net, inverted = spec
+                body.append(f"  assign {result} = {'~' if inverted else ''}{signal_name(net)};")
+        lines = [f"module eco_cones ({', '.join(ports + results)});"]
+        lines += [f"  input {port};" for port in ports]
+        lines += [f"  output {result};" for result in results]
+        lines += [f"  wire {verilog_name(net)};" for net in sorted(wires)]
+        return "\n".join(lines + body + ["endmodule", ""])
+
+
+def spec_nets(spec):
+    if spec[0] == "hold":
+        return list(spec[1]) + [spec[2]]
+    return [] if spec[0] == "const" else [spec[0]]
+
+
+VERDICT_WORDS = {1: "differs in some state", 2: "undecided"}
+
+
+class Prover:
+    """Runs the equivalence checker on cones of the new netlist (the golden)
+    and of the base or edited netlist (the candidate)."""
+
+    def __init__(self, command, folder):
+        self.command = command
+        self.folder = Path(folder)
+        self.runs = 0
+        self.seconds = 0.0
+
+    def prove(self, golden, candidate, pairs):
+        """Verdicts for (golden output, candidate output) pairs: 0 equal, 1
+        different, 2 undecided. All pairs go in one run, and each alone if
+        that run does not pass."""
+        verdict = self.run(golden, candidate, pairs)
+        if verdict == 0 or len(pairs) == 1:
+            return [verdict] * len(pairs)
+        return [self.run(golden, candidate, [pair]) for pair in pairs]
+
+    def run(self, golden, candidate, pairs):
+        self.runs += 1
+        folder = self.folder / f"{self.runs:04d}"
+        (folder / "in").mkdir(parents=True, exist_ok=True)
+        golden_cells, golden_cuts = golden.collect([net for spec, _ in pairs for net in spec_nets(spec)])
+        candidate_cells, candidate_cuts = candidate.collect([net for _, spec in pairs for net in spec_nets(spec)])
+        keys = {Cones.key(cut) for cut in golden_cuts.values() if not (cut[0] == "port" and cut[1] in golden.held)}
+        keys |= {Cones.key(cut) for cut in candidate_cuts.values() if not (cut[0] == "port" and cut[1] in candidate.held)}
+        keys |= {("reg", spec[3]) for spec, _ in pairs if spec[0] == "hold"}
+        names = {key: f"s{number}" for number, key in enumerate(sorted(keys, key=str))}
+        (folder / "in" / "golden.v").write_text(golden.module(golden_cells, golden_cuts, [spec for spec, _ in pairs], names))
+        (folder / "in" / "candidate.v").write_text(candidate.module(candidate_cells, candidate_cuts, [spec for _, spec in pairs], names))
+        (folder / "inputs.txt").write_text("".join(f"{name} {' '.join(key)}\n" for key, name in names.items()))
+        (folder / "outputs.txt").write_text("".join(f"result_{number} {golden_spec} {candidate_spec}\n"
+                                                    for number, (golden_spec, candidate_spec) in enumerate(pairs)))
+        start = time.monotonic()
+        result = subprocess.run(f"{self.command} {shlex.quote(str(folder))}", shell=True,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        self.seconds += time.monotonic() - start
+        (folder / "verdict.txt").write_text(result.stdout + f"exit {result.returncode}\n")
+        if result.returncode not in (0, 1, 2):
+            raise EcoError(f"the equivalence checker did not run on {folder} (exit {result.returncode})")
+        return result.returncode
+
+
 # LAYOUT
 
 class Layout:
@@ -1202,6 +1370,11 @@ def main():
     parser.add_argument("--force-share", type=float, default=0.25, help="share of the patterns that are forced")
     parser.add_argument("--scan", action="append", default=["scan_in*", "scan_out*"],
                         help="port or macro pin of the scan chains")
+    parser.add_argument("--prove", required=True,
+                        help="command that proves FOLDER/in/candidate.v equal to FOLDER/in/golden.v, given FOLDER")
+    parser.add_argument("--trust-patterns", action="store_true",
+                        help="reuse base nets that match on the patterns alone, unproven, so that the proof "
+                             "of the patched endpoints has to refuse a wrong one")
     args = parser.parse_args()
     if args.patterns < 64:
         parser.error("--patterns must be 64 or more")
@@ -1279,28 +1452,47 @@ class Engine:
         self.note(f"read {len(self.layout.components)} components from {args.def_path}")
         self.check_forces()
         self.find_changes()
+        self.prover = Prover(args.prove, Path(args.out) / "proofs")
+        self.new_cones = Cones(self.new, lambda name: name, self.held)
+        self.base_cones = Cones(self.base, self.register_name, self.held)
         self.find_patch()
         self.write_changes()
         self.spares = find_spares(self.layout, self.base, self.library)
         self.check_spares()
         self.weights = defaultdict(dict)
         free = {role: list(spares) for role, spares in self.free.items()}
-        # A role that runs short near a part of the patch is priced up there and the patch mapped again
-        attempts = 40
-        for attempt in range(attempts):
-            try:
-                self.map_patch()
-                self.place_patch()
+        # An endpoint rebuilt from base nets that the proof does not pass is
+        # mapped again from the new netlist's gates
+        self.plain = set()
+        for _ in range(3):
+            # A role that runs short near a part of the patch is priced up there and the patch mapped again
+            attempts = 40
+            for attempt in range(attempts):
+                try:
+                    self.map_patch()
+                    self.place_patch()
+                    break
+                except Shortage as shortage:
+                    self.note(f"{shortage}; mapping again with {shortage.role} priced higher there")
+                    self.free = {role: list(spares) for role, spares in free.items()}
+                    prices = self.weights[shortage.label]
+                    prices[shortage.role] = prices.get(shortage.role, 1) + 1
+                    if attempt == attempts - 1 or shortage.role == "flop":
+                        raise
+            self.write_edits()
+            self.self_check()
+            failures = self.prove_patch()
+            if not failures:
                 break
-            except Shortage as shortage:
-                self.note(f"{shortage}; mapping again with {shortage.role} priced higher there")
-                self.free = {role: list(spares) for role, spares in free.items()}
-                prices = self.weights[shortage.label]
-                prices[shortage.role] = prices.get(shortage.role, 1) + 1
-                if attempt == attempts - 1 or shortage.role == "flop":
-                    raise
-        self.write_edits()
-        self.self_check()
+            again = {sink for sink, _, _ in failures if sink in self.rebuilt and sink not in self.plain}
+            if not again:
+                self.refuse(failures)
+            self.plain |= again
+            self.note(f"proof: {len(again)} endpoints rebuilt from base nets are not proven, mapped again "
+                      f"from the new netlist's gates")
+            self.free = {role: list(spares) for role, spares in free.items()}
+        else:
+            self.refuse(failures)
         self.write_mapping()
         self.note(f"wrote {self.args.out}/edits.txt and patch.txt")
 
@@ -1452,6 +1644,10 @@ class Engine:
         gates, root, inverted = design.clock_path(name, clocks[0])
         return tuple(rename(gate) for gate in gates), root, inverted
 
+    def register_name(self, name):
+        """A base or edited register by the new netlist's name it stands for"""
+        return self.aliases[name] if name in self.aliases else f"base {name}"
+
     def base_targets(self, key):
         """Base endpoints that must carry a new endpoint's function."""
         kind = key[0]
@@ -1480,6 +1676,8 @@ class Engine:
                 continue
             self.index.setdefault(value, []).append(net)
         self.new_clock = new.clock_nets()
+        self.refused = []
+        self.register_reads = set()
         patch = self.patch = Patch()
         self.classified = {}
         for key in self.changed:
@@ -1531,12 +1729,12 @@ class Engine:
         if net in self.classified:
             return self.classified[net]
         value = self.new_values.get(net, 0)
-        if value == 0 or value == self.mask:
+        if value in (0, self.mask) and self.accept_constant(net, 1 if value else 0):
             result = ("const", 1 if value else 0)
-        elif value in self.index:
+        elif value in self.index and self.accept(net, value, False):
             self.patch.reused[net] = value
             result = ("leaf", ("base", value))
-        elif (value ^ self.mask) in self.index:
+        elif (value ^ self.mask) in self.index and self.accept(net, value ^ self.mask, True):
             self.patch.inverted[net] = value ^ self.mask
             result = ("not", ("leaf", ("base", value ^ self.mask)))
         else:
@@ -1548,6 +1746,9 @@ class Engine:
             cell = self.new.cell(instance)
             if cell.kind in ("flop", "latch") and instance in self.matched:
                 # Kept register read for the first time
+                if net in self.register_reads:
+                    raise EcoError(f"output {net} of register {instance} is not proven equal to the base's")
+                self.register_reads.add(net)
                 base_name = self.matched[instance]
                 pins = self.base.cells[base_name][1]
                 for base_pin in self.base.cell(base_name).outputs():
@@ -1577,6 +1778,41 @@ class Engine:
                 result = ("leaf", ("patch", net))
         self.classified[net] = result
         return result
+
+    def accept(self, net, value, inverted):
+        """Keeps the base nets of a signature that the checker proves equal to
+        a new net, or to its complement. A signature left with none is
+        dropped, and so are the nets of the opposite signature that do not
+        prove to be the other polarity."""
+        if self.args.trust_patterns:
+            return True
+        proven = self.proven_nets(net, value, inverted)
+        if not proven:
+            return False
+        opposite = value ^ self.mask
+        if opposite in self.index:
+            self.proven_nets(net, opposite, not inverted)
+        return True
+
+    def proven_nets(self, net, value, inverted):
+        nets = self.index[value]
+        verdicts = self.prover.prove(self.new_cones, self.base_cones,
+                                     [((net, False), (base_net, inverted)) for base_net in nets])
+        proven = [base_net for base_net, verdict in zip(nets, verdicts) if verdict == 0]
+        self.refused += [(net, inverted, base_net, verdict) for base_net, verdict in zip(nets, verdicts) if verdict]
+        if proven:
+            self.index[value] = proven
+        else:
+            del self.index[value]
+        return proven
+
+    def accept_constant(self, net, bit):
+        if self.args.trust_patterns:
+            return True
+        verdict = self.prover.prove(self.new_cones, self.new_cones, [((net, False), ("const", bit))])[0]
+        if verdict:
+            self.refused.append((net, False, f"constant {bit}", verdict))
+        return verdict == 0
 
     def write_changes(self):
         report = self.report
@@ -1618,6 +1854,10 @@ class Engine:
         for name in sorted(self.patch.flops):
             report.line(f"{name} ({self.new.cells[name][0]}) new register")
         report.heading("Base nets reused")
+        if self.args.trust_patterns:
+            report.line("taken on the patterns alone, unproven (--trust-patterns)")
+        else:
+            report.line("each proven equal in every state, with registers, boxes and inputs free")
         for net, value in sorted(self.patch.reused.items()):
             report.line(f"{net} = {self.index[value][0]}" + (f" (or {len(self.index[value]) - 1} more)" if len(self.index[value]) > 1 else ""))
         for net, value in sorted(self.patch.inverted.items()):
@@ -1625,6 +1865,11 @@ class Engine:
         constants = sorted(net for net, tree in self.classified.items() if tree[0] == "const")
         for net in constants:
             report.line(f"{net} = constant {self.classified[net][1]}")
+        report.heading("Base nets not proven, left unused")
+        for net, inverted, base_net, verdict in self.refused:
+            report.line(f"{net} = {'!' if inverted else ''}{base_net}: {VERDICT_WORDS[verdict]}")
+        if not self.refused:
+            report.line("none")
         self.report.write()
         for text in self.clock_changes + self.problems:
             print(text)
@@ -1728,7 +1973,7 @@ class Engine:
                     # Nothing in reach of the anchor: mapped with every free role, and placement judges
                     self.roles = {role for role in ROLES if self.near(role, None, pool)}
                     cost = self.tree_cost(tree, set())
-                if cost > 0:
+                if cost > 0 and sink not in self.plain:
                     found = self.resubstitute(target, self.window(sink, tree), cost)
                     if found and found[0] < cost:
                         mapped = found[1]
@@ -2326,6 +2571,7 @@ class Engine:
         aliases = dict(self.aliases)
         for name in self.patch.flops:
             aliases[self.assigned[("flop", name)].name] = name
+        self.edited, self.edited_aliases = edited, aliases
         seed = self.args.seed + 1
         edited_values = simulate(edited, self.stimulus(seed, aliases))
         stimulus = self.stimulus(seed)
@@ -2355,6 +2601,54 @@ class Engine:
             raise EcoError(f"self-check: {len(failures)} endpoints of the edited base differ from the new netlist: "
                            + ", ".join(failures[:8]))
         self.note(f"self-check: {checked} endpoints of the edited base match the new netlist on fresh patterns")
+
+    # PROOF OF THE PATCH
+
+    def prove_patch(self):
+        """Each patched endpoint of the edited base against the new netlist's,
+        every register, box and input free"""
+        aliases = self.edited_aliases
+        cones = Cones(self.edited, lambda name: aliases[name] if name in aliases else f"base {name}", self.held)
+        points = self.edited.endpoints(self.scan, set(self.held))
+        pairs, owners = [], []
+        for key in self.changed:
+            net = self.new_points[key][2]
+            for target in self.base_targets(key):
+                pairs.append(((net, False), (points[target][2], False)))
+                owners.append((net, key_text(target)))
+        for name in sorted(self.patch.flops):
+            cell = self.new.cell(name)
+            data = self.new.cells[name][1].get(cell.data_pin, "1'b0")
+            enables = [self.new_points[("gate", gate)][2] for gate in self.patch.flops[name][0]]
+            spare = self.assigned[("flop", name)].name
+            pairs.append((("hold", enables, data, name) if enables else (data, False), (points[("reg", spare)][2], False)))
+            owners.append((("flop", name), f"D of new register {name} ({spare})"))
+        verdicts = self.prover.prove(self.new_cones, cones, pairs)
+        failures = [(sink, text, verdict) for (sink, text), verdict in zip(owners, verdicts) if verdict]
+        self.proven_points = len(pairs)
+        if not failures:
+            self.note(f"proof: {len(pairs)} patched endpoints of the edited base equal the new netlist in every state "
+                      f"({self.prover.runs} runs of the equivalence checker, {self.prover.seconds:.1f} s)")
+        return failures
+
+    def refuse(self, failures):
+        """Stops on a patch whose endpoints are not proven, naming the
+        reused base nets that do not prove equal to the new nets they stand for."""
+        used = {net for _, net, _, _ in self.reuse_choice}
+        culprits = []
+        for net, value in sorted(self.patch.reused.items()) + sorted(self.patch.inverted.items()):
+            inverted = net in self.patch.inverted
+            for base_net in self.index.get(value, []):
+                if base_net not in used:
+                    continue
+                verdict = self.prover.prove(self.new_cones, self.base_cones, [((net, False), (base_net, inverted))])[0]
+                if verdict:
+                    culprits.append(f"base net {base_net} for {'the complement of ' if inverted else ''}new net {net}")
+        text = ", ".join(f"{what} {VERDICT_WORDS[verdict].replace('differs', 'differs from the new netlist')}"
+                         for _, what, verdict in failures)
+        if culprits:
+            text += f"; it reuses {', '.join(culprits)}, a match seen on the patterns alone"
+        raise EcoError(f"patch not proven: {text}")
 
     def write_mapping(self):
         report = self.report
@@ -2415,6 +2709,9 @@ class Engine:
         used = len(self.assigned) + len(self.tiehi_used) + len(self.port_buffers)
         report.line(f"self-check passed: {self.checked} endpoints of the edited base equal the new netlist "
                     f"on {self.args.patterns} fresh patterns")
+        report.line(f"proof passed: {self.proven_points} patched endpoints of the edited base equal the new netlist "
+                    f"in every state, with registers, boxes and inputs free ({self.prover.runs} runs of the "
+                    f"equivalence checker, {self.prover.seconds:.1f} s)")
         report.line(f"PASS eco patch: {len(self.changed)} changed endpoints, {len(self.patch.flops)} new registers, "
                     f"{used} spares used")
         print(f"PASS eco patch: {len(self.changed)} changed endpoints, {len(self.patch.flops)} new registers, "
