@@ -298,7 +298,8 @@ metal-eco:
 	@test -f $(ECO_NEW) || { echo "FAIL metal ECO: no new netlist $(ECO_NEW)"; exit 1; }
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
 	python3 flow/eco_patch.py --base $(ECO_BASE_DIR)/6_final.v --def $(ECO_BASE_DIR)/6_final.def --new $(ECO_NEW) \
-	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) $(ECO_FORCE_ARGS) --prove "$(ECO_PROVE)" --out $(ECO_DIR)/patch \
+	  --lib "$(LIBS_SS)" --lef "$(CELL_LEFS)" --reach $(ECO_REACH_$(LEVEL)) $(ECO_FORCE_ARGS) --prove "$(ECO_PROVE)" $(ECO_PATCH_ARGS) \
+	  --out $(ECO_DIR)/patch \
 	  2>&1 | tee $(ECO_DIR)/logs/eco_patch.log
 	cp $(ECO_DIR)/patch/edits.txt $(ECO_DIR)/edits.txt
 	$(eco_round)
@@ -335,6 +336,10 @@ ECO_REACH_lrf_unit = 40
 ECO_FORCE_lrf_tile =
 ECO_FORCE_lrf_unit = u_front_end.atom_count=512 u_sequencer.remaining=0
 ECO_FORCE_ARGS = $(addprefix --force ,$(ECO_FORCE_$(LEVEL)))
+
+# More options of the patch finder in the stage, such as --trust-patterns for
+# the forcing check
+ECO_PATCH_ARGS ?=
 
 .PHONY: eco-patch
 eco-patch:

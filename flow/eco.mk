@@ -172,16 +172,17 @@ check-eco-hold-faults:
 
 # FORCING OFF
 # The written change of the unit in tests/cases/eco_force reads a state that
-# random patterns never give. With the patch's forcing off, it must stop the
-# stage at the proof with a difference, after a patch that passed its
-# self-check and before anything is routed. The changed RTL is synthesized in
-# a copy of the tracked files, beside a copy of this build's tile.
+# random patterns never give. With the patch's forcing off and its matches
+# taken on the patterns alone, the patch finder's own proof must stop the
+# stage, after a self-check that passed and before anything is routed. The
+# changed RTL is synthesized in a copy of the tracked files, beside a copy of
+# this build's tile.
 ECO_FORCE_PATCH = tests/cases/eco_force/walk_empty.patch
 ECO_FORCE_COPY = $(BUILD_ROOT)/eco/walk_empty
 ECO_FORCE_DIR = $(BUILD_ROOT)/checks/eco_force/off
 ECO_FORCE_BASE ?= $(BUILD_ROOT)/lrf_unit
 # The forcing of the checked run. The unit's own setting there must fail the
-# check, since the stage then passes the proof.
+# check, since the patch then takes the empty walk and passes the proofs.
 ECO_FORCE_CHECKED =
 
 .PHONY: check-eco-force-off
@@ -196,12 +197,12 @@ check-eco-force-off:
 	  > $(ECO_FORCE_COPY).synth.log 2>&1 || { tail -5 $(ECO_FORCE_COPY).synth.log; exit 1; }
 	@start=$$SECONDS; log=$(ECO_FORCE_DIR).log; \
 	if $(MAKE) --no-print-directory LEVEL=lrf_unit THREADS=$(THREADS) metal-eco ECO_FORCE_lrf_unit="$(ECO_FORCE_CHECKED)" \
-	  ECO_BASE_DIR=$(ECO_FORCE_BASE) ECO_NEW=$(ECO_FORCE_COPY)/build/lrf_unit/1_synth.v ECO_DIR=$(ECO_FORCE_DIR) \
-	  > $$log 2>&1; then \
+	  ECO_PATCH_ARGS=--trust-patterns ECO_BASE_DIR=$(ECO_FORCE_BASE) ECO_NEW=$(ECO_FORCE_COPY)/build/lrf_unit/1_synth.v \
+	  ECO_DIR=$(ECO_FORCE_DIR) > $$log 2>&1; then \
 	  echo "FAIL ECO forcing: the stage passed the walk flag"; exit 1; fi; \
-	grep -q '^PASS eco patch' $$log || { echo "FAIL ECO forcing: the stage stopped before the proof"; tail -5 $$log; exit 1; }; \
-	grep -qF 'FAIL metal ECO proof: the edited netlist differs from the new netlist' $$log || \
+	grep -q 'self-check: .* match the new netlist on fresh patterns' $$log || \
+	  { echo "FAIL ECO forcing: the stage stopped before the patch's self-check passed"; tail -5 $$log; exit 1; }; \
+	grep -qF 'FAIL eco patch: patch not proven: D of new register u_sequencer.walk_empty' $$log || \
 	  { echo "FAIL ECO forcing: the stage stopped for another reason"; tail -5 $$log; exit 1; }; \
-	test ! -e $(ECO_FORCE_DIR)/6_final.def || { echo "FAIL ECO forcing: the stage routed before it stopped"; exit 1; }; \
-	grep -m1 '^PASS eco patch' $$log; \
-	echo "caught the walk flag $(if $(ECO_FORCE_CHECKED),forced $(ECO_FORCE_CHECKED),without forcing): $$(grep -m1 '^FAIL metal ECO proof' $$log), stage $$((SECONDS - start)) s"
+	test ! -e $(ECO_FORCE_DIR)/edited.def || { echo "FAIL ECO forcing: the stage applied the edits before it stopped"; exit 1; }; \
+	echo "caught the walk flag $(if $(ECO_FORCE_CHECKED),forced $(ECO_FORCE_CHECKED),without forcing): $$(grep -m1 '^FAIL eco patch' $$log | cut -c1-240), stage $$((SECONDS - start)) s"

@@ -2644,10 +2644,15 @@ class Engine:
                 verdict = self.prover.prove(self.new_cones, self.base_cones, [((net, False), (base_net, inverted))])[0]
                 if verdict:
                     culprits.append(f"base net {base_net} for {'the complement of ' if inverted else ''}new net {net}")
+        for net, tree in sorted(self.classified.items()):
+            if tree[0] == "const" and \
+                    self.prover.prove(self.new_cones, self.new_cones, [((net, False), tree)])[0]:
+                culprits.append(f"constant {tree[1]} for new net {net}")
         text = ", ".join(f"{what} {VERDICT_WORDS[verdict].replace('differs', 'differs from the new netlist')}"
                          for _, what, verdict in failures)
         if culprits:
             text += f"; it reuses {', '.join(culprits)}, a match seen on the patterns alone"
+        (Path(self.args.out) / "edits.txt").unlink(missing_ok=True)
         raise EcoError(f"patch not proven: {text}")
 
     def write_mapping(self):
