@@ -1800,9 +1800,11 @@ class Engine:
                                      [((net, False), (base_net, inverted)) for base_net in nets])
         proven = [base_net for base_net, verdict in zip(nets, verdicts) if verdict == 0]
         self.refused += [(net, inverted, base_net, verdict) for base_net, verdict in zip(nets, verdicts) if verdict]
+        # A signature that another new net already stands on keeps its nets
+        in_use = set(self.patch.reused.values()) | set(self.patch.inverted.values())
         if proven:
             self.index[value] = proven
-        else:
+        elif value not in in_use and value ^ self.mask not in in_use:
             del self.index[value]
         return proven
 
