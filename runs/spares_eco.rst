@@ -489,3 +489,190 @@ both sets of stages as hints)
 The unit trial is therefore open, and stands as a row of the project's own
 in ``signoff/pending``. The ECO stage's own checks on the finished tile and
 the unit's forcing-off case passed in the clean run.
+
+Release 3.1
+-----------
+
+Release 3.0 left the unit trial undecided at the proof of the edited
+netlist. We found the cause in the patch. It rebuilt the D of
+``first_pending`` from the base net ``net7134``, which the random patterns
+had matched to the new netlist's ``_09131_ = (exp_ready & exp_last) |
+!reset_n``. That base net, like ``_09610_`` and the four other base nets of
+the same signature, also carries the force banks' ``clear_done``. It is 1
+where ``u_force_banks.state`` is ``STATE_CLEAR`` and ``clear_index`` is 255,
+and the new net can be 0 there. That is one state in 1,024 of those ten
+bits, and none of the patch's 2,048 patterns showed the difference.
+
+Cause
+~~~~~
+
+We proved the matches that 3.0's record names, each cone cut at registers,
+boxes and ports, with every register and input free and the registers
+paired by name (``tools/logs/lrf_unit_eco_trial_cones.txt``). The patch
+report writes a match as new net = base net, so ``_09119_`` and ``_09131_``
+are the new netlist's nets. An enumeration of every value of each support,
+with the patch finder's own cell models, agreed with the checker each time.
+
+=========================== ================================ ============================
+match (new = base)          support                          verdict
+=========================== ================================ ============================
+``_09119_ = !_09417_``      ``exp_ready``, ``reset_n``,      equal, 0.5 s
+                            ``u_export.count[1:0]``
+``_09131_ = _09610_``       new: the four above,             differs, 0.5 s, on 208 of
+                            ``u_export.read_pointer[1:0]``,  524,288 values, each with
+                            ``gen_entry[0..2].data[112]``.   ``clear_done``
+                            Base: these and
+                            ``u_force_banks.state[1:0]``,
+                            ``clear_index[7:0]``
+``_09131_ = net7134``       as above                         differs, 0.4 s, as above
+D of ``first_pending``      ten bits, with the spare flop    differs, 0.4 s, on 256 of
+against ``eco_net_2``       named ``first_pending``, and     1,048,576 values, each with
+                            the ten of the force banks       ``clear_done``
+=========================== ================================ ============================
+
+The checker's counterexample for ``_09131_`` has ``reset_n`` high,
+``exp_ready`` low, ``u_force_banks.state`` at ``STATE_CLEAR`` and
+``clear_index`` at 255, and the new net is 0 where the base net is 1. The
+edited design then sets ``first_pending`` in the cycle of ``clear_done``,
+which the new netlist does only on a popped last record or a reset. The
+force banks enter ``STATE_CLEAR`` from reset alone, and ``first_pending`` is
+set by reset, so the two designs part only if it has dropped by then, which
+takes a record popped during the 256 cycles of the clear that is not the
+last of its frame. We did not settle whether that can happen. To prove it
+can't, the checker would need a relation between the force banks' clear and
+the export buffer that holds for hundreds of cycles, and in 546 s it found
+neither that relation nor a trace.
+
+We then edited a copy of 3.0's edited netlist by hand, so that the spares
+build the two nets from the new netlist's own gates. ``spare_g14_and2``
+takes ``exp_valid`` and ``exp_ready`` (base nets ``net2764`` and
+``net4045``) into the NOR2 in place of ``_09604_``, and ``spare_g14_ao21``
+builds ``(exp_ready & exp_last) | !reset_n`` into the OR2 in place of
+``net7134``. The stage's proof job, with its own settings
+and four threads, decided it. A second copy rebuilt ``_09131_`` alone and
+kept ``_09604_``:
+
+======================================================= ========================
+edited netlist                                          stage's proof
+======================================================= ========================
+3.0's patch                                             undecided after 546 s
+both nets built from spares                             equal, 48 s
+``_09131_`` alone built from spares                     equal, 50 s
+======================================================= ========================
+
+The one match that holds only in reachable states is therefore the cause.
+Since the proof decided once it was gone, we did not look further into how
+the checker pairs the spare flop with ``first_pending``.
+
+The mend
+~~~~~~~~
+
+The patch finder now proves what it takes from the patterns before it uses
+it (``flow/eco_patch.py``):
+
+- A base net stands for a new net, or for its complement, only where the
+  equivalence checker proves the two cones equal with every register, box
+  and input free. The nets of a signature that do not prove are dropped from
+  it, and a new net with no proven base net is built from the new netlist's
+  gates on spares. A new net that the patterns read as a constant is proven
+  the same way.
+- After mapping, every patched endpoint of the edited base is proven against
+  the new netlist's, with the spare flops named by the new registers they
+  stand for. An endpoint rebuilt from base nets by resubstitution that fails
+  is mapped again from the new netlist's gates. A patch that still fails is
+  refused with ``FAIL eco patch: patch not proven``, naming the base nets and
+  constants it rests on, and leaves no edits.
+- The report lists the base nets that did not prove, under "Base nets not
+  proven, left unused".
+
+The checker runs through ``ECO_PROVE`` on cone pairs without registers, in
+half a second each. On 3.0's unit the finder made 25 runs in 16 s, refused
+15 base nets for ``_09131_`` (six of its signature and nine of the
+complement), and built it with ``spare_g14_ao21``.
+
+``check-eco-patch`` gains a second written level, ``unproven/``, whose base
+net ``n_rare`` matches the new ``a ^ c`` except when sixteen inputs are all
+1. The finder must leave ``n_rare`` unused and pass, and with
+``--trust-patterns`` (the matches taken on the patterns alone, as before) its
+proof must refuse the patch:
+
+.. code-block:: text
+
+   PASS eco patch: 1 changed endpoints, 0 new registers, 3 spares, 7 touched nets
+   caught the unproven match: FAIL eco patch: patch not proven: output z differs
+   from the new netlist in some state; it reuses base net n_rare for new net
+   _0_, a match seen on the patterns alone
+
+With the proof of constants, the forcing check's walk flag no longer gives a
+wrong patch, because the finder builds ``remaining == 0`` from spares.
+``check-eco-force-off`` now runs the stage with ``--trust-patterns`` and
+expects the finder's proof to stop it before any edit is applied.
+
+Trials on 3.0's layouts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both trials were run with kept wiring on copies of the clean run of dfdab6b
+(its ``lrf_tile``, ``lrf_unit`` and ``signoff/lrf_tile`` folders), with
+``make eco-trial TRIAL=NAME THREADS=4 ECO_SIGNOFF_JOBS=4
+ECO_RECORD=--record``. The copied tile's stamps were written again for four
+threads and the new ``tools/tools.mk``, since they differed in those lines
+alone, so that the trials took 3.0's layouts rather than a new build. The
+unit trial ran with the files of 6c02f02, before the finder kept a
+signature in use (860f114), and the tile trial with those of 95504e2.
+
+=============================== ======================= =======================
+figure                          tile trial              unit trial
+=============================== ======================= =======================
+patch                           3 changed endpoints, 1  1 changed endpoint, 1
+                                new register, 8 spares, new register, 7 spares,
+                                16 touched nets, the    16 touched nets
+                                same edits as 3.0's
+base nets not proven            none                    15, all for ``_09131_``
+proofs in the patch finder      11 runs, 6.9 s          25 runs, 15.8 s
+proof of the edited netlist     passed in 46 s          passed in 49 s (3.0:
+                                                        undecided after 546 s)
+nets keeping their wiring       8 of 16 (5 trimmed)     8 of 15 (3 trimmed),
+                                                        1 removed
+router markers that count       0                       0
+new wire                        213.9 um                276.7 um
+layers held                     V0, V6 and up           V0, V4 and up
+hold cells added                0                       0
+worst setup / hold, ECO         +42.3 / +6.7 ps         +16.7 / +5.6 ps (base
+                                                        +17.5 / +5.6 ps)
+verdict                         SIGNOFF PASS, 27 passed SIGNOFF FAIL, 28
+                                                        passed, ``goals``
+                                                        failed (below)
+tile seen from the unit         SIGNOFF OPEN, 27
+                                passed, ``goals`` open
+                                (below); flat timing
+                                +10.0 / +7.3 ps
+trial time                      65 min, 48 of them the  53 min, 50 of them
+                                unit's sign-off         sign-off
+=============================== ======================= =======================
+
+The unit trial failed one item, the energy goal (11.627 pJ a pair
+interaction against at most 11.45 pJ). The goal was tightened after release
+3.0, and ``signoff/pending`` holds it open for ``lrf_unit``, whose base
+layout the trial keeps, but its row does not name the trial's configuration.
+Each trial seen at the unit now brings its own row for that item
+(``tests/cases/eco/*/pending``). The tile trial, run after the rows were
+added, reads SIGNOFF OPEN at the unit on that item alone (11.628 pJ). A run
+of the goals alone read the unit trial's row as open, but the unit trial's
+whole sign-off was not run again with it.
+
+The row ``eco_trial_unit_proof`` has left ``signoff/pending``.
+
+What was not checked:
+
+- Whether a record can pop during the force banks' clear after reset, that
+  is, whether 3.0's patch was wrong in a reachable state or only unproven.
+- ``check-eco-faults``, ``check-eco-apply-faults`` and
+  ``check-eco-hold-faults``, since the route, the apply step and the hold
+  rounds did not change. ``check-eco-patch`` passed in 49 s and
+  ``check-eco-force-off`` in 18 s.
+- The finder's proofs cost most where the patterns read a new net as a
+  constant. Without forcing, the walk flag's patch took 169 runs of the
+  checker (111 s), because the patterns read 33 base nets as a constant 0
+  and 132 as a constant 1, and each is proven alone once the run over all
+  of them fails. The patch was proven and took 4 spares.
+- Neither trial was run again on 2.1's layouts.
