@@ -93,8 +93,7 @@ the level's own configuration. Its name is a variant of the level
 configuration's file name, though, so the level's rows do not reach a
 trial. A trial folder's ``pending`` holds the rows for its own
 configurations, and ``make eco-copy`` adds them to the copy's
-``signoff/pending``. Both trials seen at the unit carry the unit's open
-energy goal that way. The paths under ``build/ECO`` and ``build/base`` stand for
+``signoff/pending``. No trial has such rows at present. The paths under ``build/ECO`` and ``build/base`` stand for
 the ECO's outputs and the base layout, which the ECO stage provides in the
 copy. The frozen layers are left for the ECO stage to name.
 
