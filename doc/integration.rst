@@ -5,7 +5,7 @@ These notes are for placing ``lrf_unit`` on the die, eight times. The ports and
 their behaviour are defined in *Omeyocan-LRF interface*, and the floorplan and
 clocking in *Omeyocan-LRF specification*, sections Floorplan and Clocks, modes
 and test. Every figure below is release
-3.0's, from ``make signoff`` on a clean checkout of commit dfdab6b
+3.1's, from ``make signoff`` on a clean checkout of commit 7db08ba
 (*Sign-off from a clean checkout*, in the run records), unless it names
 another run. The
 SRAMs have a typical view only, so each figure marked *estimate* rests on it.
@@ -50,6 +50,42 @@ than the view, and it counts the budgets from the mean of every register,
 the tiles' included, so the unit repairs hold at ``pt_in`` and ``scan_in``
 for data 10 ps earlier than their budget, and at ``imp_*``, ``rst_n`` and
 ``exp_ready`` 15 ps earlier. Paths inside the SRAMs are estimates.
+
+Release 3.1 against 3.0
+-----------------------
+
+Release 3.1 is a drop-in replacement for 3.0. The unit's LEF is 3.0's byte
+for byte, so the outline, every pin, the layers and the obstructions stay.
+The tile is 3.0's, byte for byte. What changes for the integrator:
+
+- The mean clock arrival at the unit's registers, which the chip delivers
+  early, moves by 2.0, 1.3 and 0.7 ps at SS, TT and FF, within the 5 ps
+  that a chip built for 3.0 allows for its port budgets.
+- The six SRAMs are clocked only in the cycles that access them, through a
+  clock gate in each wrapper. Read data is used only in the cycle after a
+  read, as before, and the function, latencies and every cycle at the ports
+  are unchanged.
+- The unit draws 192.4 mW at TT on the sustained workload against 196.3 mW
+  (estimate), 11.40 pJ a pair interaction against 11.63 pJ. The saving
+  rests on the SRAMs' typical-only views, which charge every clock edge.
+- Take the 3.1 GDS, Liberty, SPEF, netlist and SDC of the unit from
+  ``build/handoff/``. The tile's views are 3.0's.
+
+=================================== =============== ===============
+figure                              3.0             3.1
+=================================== =============== ===============
+mean clock arrival, SS / TT / FF    410.5 / 317.7 / 412.5 / 319.0 /
+                                    265.3 ps        266.0 ps
+port registers from the mean, SS    34.3 ps         35.6 ps
+worst setup at SS, sign-off         +17.5 ps        +26.9 ps
+worst hold at FF, sign-off          +5.6 ps         +8.2 ps
+flat timing, setup at SS            +10.0 ps        +21.2 ps
+flat timing, hold at FF             +7.3 ps         +7.3 ps
+unit power, sustained workload, TT  196.3 mW        192.4 mW
+                                    (estimate)      (estimate)
+SRAMs' Liberty power                19.38 mW        15.50 mW
+static drop, tile and top together  1.65% of 3%     1.68% of 3%
+=================================== =============== ===============
 
 Release 3.0 against 2.1
 -----------------------
@@ -132,14 +168,16 @@ insertion delay. Sign-off reads that mean as:
 ====== ========================================
 corner mean clock arrival at the unit's registers
 ====== ========================================
-SS     411 ps
-TT     318 ps
-FF     265 ps
+SS     412.5 ps
+TT     319.0 ps
+FF     266.0 ps
 ====== ========================================
 
-The port registers lie within 34.3 ps of the mean, against 44.7 ps. The
-front end's frame registers that capture from ``imp_*`` are clocked one
-buffer after their leaf, about 20 ps later. The tiles hang on one tap per
+The port registers lie within 35.6 ps of the mean, against 44.65 ps. The
+front end's frame registers that capture from ``imp_*`` are clocked behind
+a buffer after their leaf, sized to put them about 34 ps after the mean at
+SS. The SRAMs are clocked through their clock gates 16 to 26 ps ahead of
+the flops' mean at FF. The tiles hang on one tap per
 column and are balanced through their own insertion delay, within 15 ps of
 the top's registers at the flow's clock-tree stage, on estimated wires. The tree is described in *Unit clock tree and hold repair* and
 *Hold buffer recovery*.
@@ -216,11 +254,11 @@ NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2, XNOR2x2 and AO21x1, a scan flop
 HB4xp67, all LVT and named ``spare_gNN_ROLE``. Their inputs are tied low and
 their outputs are unloaded; the spare flops are stitched into the scan chains
 on the free-running clock. Each tile holds 12 groups (216 spares, 1.45% of
-its cells, every cell within 17.7 um of a group). The top holds 27 such
+its cells, every cell within 17.7 um of a group). The top holds 26 such
 groups in the west block and the spine, 18 strip groups of an inverter, a
 buffer and the ties in the strips beyond the tile rows, and 7 groups of a
-flop and its tie near the front end: 572 spares, 2.80% of its cells, every
-cell of the west block and the spine within 36.4 um of a complete group and
+flop and its tie near the front end: 554 spares, 2.72% of its cells, every
+cell of the west block and the spine within 35.9 um of a complete group and
 every strip cell within 30.3 um of a strip group. Ten spare flops lie
 within 40 um of the front end's centre, enough for a change of eight
 registers there.
@@ -255,11 +293,11 @@ analysis again.
 =================================== =============================
 figure                              value
 =================================== =============================
-unit power, sustained workload, TT  196.3 mW (estimate)
+unit power, sustained workload, TT  192.4 mW (estimate)
 of which the sixteen tiles          148.7 mW (9.29 mW each)
-of which the six SRAMs              31.8 mW, their Liberty power and
+of which the six SRAMs              27.9 mW, their Liberty power and
                                     the specification's 12.4 mW
-static drop at the top, worst rail  1.18% of its 2.0%
+static drop at the top, worst rail  1.21% of its 2.0%
 static drop in a tile               0.47% of its 1.0%
-together, worst rail                1.65% of 3%
+together, worst rail                1.68% of 3%
 =================================== =============================

@@ -7,6 +7,131 @@ figures of each release come from that run, and from the run or check named
 in the last column of its table. Records cited in parentheses are run
 records, and the sign-off printouts are in ``runs/``.
 
+Release 3.0
+-----------
+
+Release 3.0 (release commit 8d7d35e, layouts of dfdab6b) is release 2.1 in a
+smaller outline at 893 ps, with the same function, tile count, latencies,
+cycles at the ports, pin order, edges, layers and port budgets. The pins
+move with the outline, so it is not a drop-in replacement for 2.1. The tile
+drops 173 registers that carried partial products, a readout chain and four
+bits of r² and the cutoff, and its core is sized again at 58%. The unit's
+outline follows from the tile. A run with cell delays kept the force
+multiply's partial-product rank, whose merge would have raised the stage's
+power through glitches (*Area recovery of release 3.0*, *Glitch power of
+release 3.0's merged stages*). The specification gained its floorplan
+section.
+
+The figures come from ``make signoff`` on a clean checkout of dfdab6b
+(*Sign-off from a clean checkout*), beside the specification's limits, and
+``make release`` passed on the same layouts. Those of 2.1 come from the clean
+run of e10203d. The commits after dfdab6b change only documents and records
+up to the release commit 8d7d35e. After it come a pending row of the
+project's own and two mends without a change of behaviour (the ECO hold
+case's net namer and the route usage report). The power figures leave
+glitch power out, as the specification's power run does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1 (e10203d)
+     - 3.0 target
+     - 3.0 (dfdab6b)
+   * - sign-off
+     - PASS 27, PASS 29
+     - SIGNOFF PASS both levels
+     - PASS, 27 passed; PASS, 29 passed
+   * - outline, tile / unit
+     - 4,751.6 / 110,316.7 um²
+     - at most 4,630 / 108,500 um², about 3:1
+     - 4,600.3 / 107,794.7 um², 3.09:1
+   * - tile utilization at floorplan; channels
+     - 58.3%; 2.32 um
+     - 58 ± 0.5%; at most 12 um
+     - 58.35%; 2.16 um
+   * - registers, tile cell area
+     - 4,120; 2,295.8 um² (synthesis)
+     - the study's cuts
+     - 3,947; 2,226.5 um² (synthesis), 2,700.8 um² at sign-off
+   * - energy per pair interaction, TT
+     - 12.127 pJ, 204.7 mW
+     - at most 12.20 pJ
+     - 11.627 pJ, 196.3 mW (estimate)
+   * - tile power by class
+     - 9.81 mW: registers 4.15, gates 0.21, clock buffers 0.95, logic 4.46
+     - by class, glitch compared
+     - 9.29 mW: registers 3.78, gates 0.22, clock buffers 0.87, logic 4.38; with delays 11.07 against 11.70 mW
+   * - setup at SS / hold at FF, tile
+     - +41.2 / +3.8 ps
+     - positive
+     - +42.3 / +6.7 ps
+   * - setup at SS / hold at FF, unit
+     - +27.0 / +8.1 ps
+     - positive
+     - +17.5 / +5.6 ps
+   * - flat timing, setup / hold
+     - +17.4 / +7.1 ps
+     - positive
+     - +10.0 / +7.3 ps
+   * - tile ranks, unit groups (flow)
+     - every rank +37.0 ps or more; import +26.7 ps
+     - +15 ps or more
+     - every rank +35.1 ps or more; import +18.3 ps, spine +54.0 ps
+   * - tiles' registers against the top's
+     - 12.2 ps SS, 11.2 ps FF
+     - within 15 ps
+     - 3.2 ps SS, 7.5 ps FF
+   * - bench in cycles, latencies
+     - 16, 1.000, 0.942; 18, 8
+     - unchanged
+     - unchanged; 18, 8
+   * - SLVT share, tile, top, unit
+     - 16.2, 15.6, 16.2%
+     - at most 25%
+     - 18.1, 10.8, 17.5%
+   * - static IR drop, tile, top
+     - 0.32%, 1.51%
+     - within 1.0% and 2.0%
+     - 0.47%, 1.18%
+   * - scan
+     - 102 chains, at most 689
+     - at most 1,000, all shifting, scan reset
+     - 102 chains, at most 660, all shifting; scan faults caught on the finished netlists; scan reset passes
+   * - hold buffers, spares
+     - 65 / 895; tile 1.55%, top 2.82%
+     - within their checks' bounds
+     - 104 / 1,161; tile 1.45% (17.66 um), top 2.80% (36.42 um)
+   * - ECO trials
+     - both sign off with kept wiring
+     - both sign off on 3.0's layouts
+     - tile trial PASS 27 with kept wiring (28 seen from the unit); unit trial open: its equivalence proof stays undecided (*Spare cells and the metal-only ECO*)
+
+Open at 3.0:
+
+- The unit's ECO trial on 3.0's layouts stopped at an undecided equivalence
+  proof, listed as the row ``eco_trial_unit_proof``. Release 3.1 found the
+  cause (*Spare cells and the metal-only ECO*, section Release 3.1).
+- The unit's import paths carried hold padding, and their slack moved from
+  +9.3 to +30.8 ps over 3.0's layouts. Sign-off setup (+17.5 ps) and flat
+  setup (+10.0 ps) of the unit were below 2.1's.
+- The top had 1,161 hold buffers against 895, and its spare reach of
+  36.42 um (bound 40) was set by a hold buffer of the routed repair. The
+  tile has 12 spare groups (1.45%) against 13 (1.55%).
+- The force multiply's merge was refused on 3.0's first layout by 0.033 mW
+  and was not built again with another layout.
+- Glitch power is measured only for the tile alone, on one workload and
+  seed at TT.
+- The SRAM clock gates and two changes of the top were kept as patches; the
+  clock tree's buffers are not resized after routing; the tile's timing
+  views are written with the router's own delay for inputs that switch
+  together; DRC runs on a sample of windows; LVS traces metal to the cells'
+  pins; the SRAMs have typical views only; the tile's RTL check rests some
+  compare points on random cycles.
+
+To rebuild release 3.0, check out 8d7d35e (its layouts are those of dfdab6b),
+link ``build/`` to an empty folder and run ``make signoff``.
+
 Release 2.1
 -----------
 

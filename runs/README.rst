@@ -675,3 +675,64 @@ markers. Area is the standard-cell area.
      - 0
      - 
      - spares_eco.rst
+   * - unit with SRAM clock gates, the measured patch
+     - c27c9b4
+     - ``lrf_unit``
+     - finished layout; import +28.0 ps, position banks 10.7 and 11.6 ps
+       ahead of the flops at FF at the clock tree stage, under the 15 ps
+       asked for
+     - +28.0 (flow)
+     - 0
+     - +8.9 (flow)
+     - 0
+     - 0
+     - 
+     - sram_gating.rst
+   * - import repair, about twenty runs of the unit with gates
+     - c27c9b4 with flow changes
+     - ``lrf_unit``
+     - finished layouts; import +13.8 to +26.1 ps; kept nets, late port
+       padding, sized import clock buffers and the branch repair
+     - +13.8 to +26.1 (flow)
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - sram_gating.rst
+   * - sign-off from a clean checkout, first try at 3.1
+     - 1aee52b
+     - both
+     - ``make signoff``: SIGNOFF PASS 27 and 29, own checks 25 of 26 (a
+       hold buffer 45.52 um from its spare group)
+     - tile +42.3, unit +25.4
+     - 0
+     - tile +6.7, unit +8.4
+     - 0
+     - 0
+     - 
+     - sram_gating.rst
+   * - unit ECO trial's proof, cause
+     - dfdab6b's clean run
+     - ``lrf_unit``
+     - the reused match ``_09131_ = _09610_`` differs in 208 of 524,288
+       states; with it built from spares the proof passes in 50 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - spares_eco.rst
+   * - sign-off from a clean checkout, release 3.1
+     - 7db08ba
+     - both
+     - ``make signoff``: SIGNOFF PASS 27 and 29, own checks 26 of 26;
+       11.400 pJ a pair interaction
+     - tile +42.3, unit +26.9
+     - 0
+     - tile +6.7, unit +8.2
+     - 0
+     - 0
+     - 2,701 (tile), 2,965 (top)
+     - signoff_run.rst

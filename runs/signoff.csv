@@ -27,21 +27,21 @@ lrf_unit,bench_compute_overhead_cycles,35
 lrf_unit,bench_pairs_per_cycle,15.074
 lrf_unit,bench_peak_pairs_per_cycle,16
 lrf_unit,bench_tiles,16
-lrf_unit,cell_area_um2,2966.75
+lrf_unit,cell_area_um2,2964.97
 lrf_unit,core_area_um2,106150
 lrf_unit,die_area_um2,107795
-lrf_unit,energy_per_pair_pj,11.627
+lrf_unit,energy_per_pair_pj,11.4
 lrf_unit,excepted_endpoints,0
 lrf_unit,exceptions,2
-lrf_unit,hold_slack_ns,0.005644
+lrf_unit,hold_slack_ns,0.008248
 lrf_unit,peak_pairs_per_tile_cycle,1
 lrf_unit,period_ns,0.893
-lrf_unit,power_mw,196.265
-lrf_unit,setup_slack_ns,0.017455
+lrf_unit,power_mw,192.434
+lrf_unit,setup_slack_ns,0.026949
 lrf_unit,sustained_pairs_per_tile_cycle,0.942125
-lrf_unit,synth_cells,12915
-lrf_unit,timed_endpoints,24658
-lrf_unit,wire_length_um,357474
+lrf_unit,synth_cells,12849
+lrf_unit,timed_endpoints,24668
+lrf_unit,wire_length_um,356626
 lrf_unit-tile_trial,bench_compute_overhead_cycles,35
 lrf_unit-tile_trial,bench_pairs_per_cycle,15.074
 lrf_unit-tile_trial,bench_peak_pairs_per_cycle,16

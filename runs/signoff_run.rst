@@ -7,8 +7,9 @@ checks and the hand-off. We ran it on a fresh clone with ``build/`` linked
 to an empty folder under /var/cache and the specification's limits beside
 the clone. The script's own record is ``signoff_run.txt``, and the printouts
 of the two sign-off runs are ``lrf_tile_signoff.txt`` and
-``lrf_unit_signoff.txt``. This record is that of release 3.0. Release 2.1's
-run (commit e10203d) is described in the same record at commit edee629,
+``lrf_unit_signoff.txt``. This record is that of release 3.1. Release 3.0's
+run (commit dfdab6b) is described in the same record at commit 8d7d35e,
+2.1's (commit e10203d) at edee629,
 2.0's at c300af0, 1.3's at 59ff4d6, 1.2's at d1afe0f, 1.1's at 05782c9 and
 1.0's at c3ca535.
 
@@ -16,39 +17,39 @@ The run
 -------
 
 ================================== ==========================================
-commit                             dfdab6b
-started                            2026-12-25 05:51 UTC
-duration                           35 minutes, beside CI on the machine
+commit                             7db08ba
+started                            2026-12-25 12:19 UTC
+duration                           37 minutes
 verdict, ``lrf_tile``              SIGNOFF PASS, 27 checks passed
 verdict, ``lrf_unit``              SIGNOFF PASS, 29 checks passed
 own checks                         26 steps of 26 passed
-largest process                    7.8 GB (the unit's sign-off, ``-j 8``)
+largest process                    7.9 GB (the unit's sign-off, ``-j 8``)
 ================================== ==========================================
 
 ============================= ================ ===================
 step                          time             largest process
 ============================= ================ ===================
-tile, RTL to GDS and views    48 s             0.7 GB
-tile sign-off                 361 s            2.9 GB
-unit, RTL to GDS and views    88 s             1.3 GB
-unit sign-off                 1,377 s          7.8 GB
-power breakdowns, both        7 s              not read
-floorplan checks, both        5 s              0.1 GB
-quick checks, both            18 s             0.6 GB
-scan faults, both             35 s             not read
-flat timing, 4 sessions       28 s             1.3 GB
-IR shares, hold buffers,      10 s             not read
+tile, RTL to GDS and views    44 s             0.7 GB
+tile sign-off                 387 s            3.2 GB
+unit, RTL to GDS and views    113 s            1.2 GB
+unit sign-off                 1,473 s          7.9 GB
+power breakdowns, both        6 s              not read
+floorplan checks, both        4 s              0.1 GB
+quick checks, both            14 s             0.6 GB
+scan faults, both             25 s             not read
+flat timing, 4 sessions       22 s             1.3 GB
+IR shares, hold buffers,      9 s              not read
 spares
-scan reset and its faults     59 s             not read
-ECO stage checks on the tile  54 s             not read
-ECO stage without forcing     32 s             not read
-hand-off                      7 s              not read
+scan reset and its faults     46 s             not read
+ECO stage checks on the tile  44 s             not read
+ECO stage without forcing     12 s             not read
+hand-off                      5 s              not read
 ============================= ================ ===================
 
 The only uncommitted change that the record names is ``runs/signoff.csv``,
 which the sign-off runs wrote. Both levels' DEFs are byte for byte those of
 the working build that the layouts were closed in (md5 c79a2ca4... and
-b502bd8d...).
+4c9f03ce...), and the tile's is that of release 3.0's clean run.
 
 Figures
 -------
@@ -56,24 +57,26 @@ Figures
 ============================ =============== ===============
 figure                       ``lrf_tile``    ``lrf_unit``
 ============================ =============== ===============
-worst setup, SS              +42.3 ps        +17.5 ps
-worst hold, FF               +6.7 ps         +5.6 ps
-mean clock arrival, SS /     as its Liberty  411 / 318 /
-TT / FF                                      265 ps
-static drop, worst rail      0.47%           1.18%
-power at TT, workload        9.29 mW         196.3 mW
-energy per pair interaction                  11.63 pJ
-hold buffers                 104             1,161 at the top
-spare groups, spares         12, 216         52, 572 at the
+worst setup, SS              +42.3 ps        +26.9 ps
+worst hold, FF               +6.7 ps         +8.2 ps
+mean clock arrival, SS /     as its Liberty  412.5 / 319.0 /
+TT / FF                                      266.0 ps
+port registers from the      7.3 ps          35.6 ps
+mean, SS
+static drop, worst rail      0.47%           1.21%
+power at TT, workload        9.29 mW         192.4 mW
+energy per pair interaction                  11.40 pJ
+delay cells, every type      201             1,499 at the top
+spare groups, spares         12, 216         51, 554 at the
                                              top
-cells placed                 14,943          20,437
+cells placed                 14,943          20,352
 die                          4,600.3 um²     107,794.7 um²
 ============================ =============== ===============
 
 The unit's power counts each tile at the power of the tile's own run and
-the SRAMs at the specification's figures. The power breakdowns of the run
-are ``power_breakdown_3.0_tile.txt`` and ``power_breakdown_3.0_unit.txt``.
-The own checks gave:
+the SRAMs at their Liberty power plus the specification's figures. The power
+breakdowns of the run are ``power_breakdown_3.1_tile.txt`` and
+``power_breakdown_3.1_unit.txt``. The own checks gave:
 
 - the power breakdown of both levels, its totals equal to the sign-off
   figures,
@@ -82,27 +85,28 @@ The own checks gave:
   finished netlists caught, and the scan reset check: every chain shifted
   with five patterns, each followed by a reset of 16 cycles and five frames
   with every record as expected, and its three damaged netlists caught,
-- four-state outputs, SLVT share, tile latency 18 and pass-through
-  latency 8,
+- four-state outputs, SLVT share (tile 18.08%, top 9.97%, unit 17.44%),
+  tile latency 18 and pass-through latency 8,
 - no register added or removed between synthesis and the finished netlist
   beyond the spare flops, which are listed apart (4,030 in the tile with its
-  clock gates, 3,531 at the top),
+  clock gates, 3,537 at the top with the six SRAM clock gates),
 - utilization at the floorplan (tile 58.35%) and once placed (61.57%),
   outline, pin sides and channels (2.16 um),
-- flat timing of the whole unit, both modes: +10.0 ps setup at SS, +7.3 ps
+- flat timing of the whole unit, both modes: +21.2 ps setup at SS, +7.3 ps
   hold at FF,
-- IR shares: 0.47% in the tile and 1.18% at the top, 1.65% of 3%,
-- hold buffers: 104 in the tile (0.013 mW) and 1,161 at the top
-  (0.197 mW),
+- IR shares: 0.47% in the tile and 1.21% at the top, 1.68% of 3%,
+- delay cells counted by type: 201 in the tile (bound 221) and 1,499 at the
+  top (bound 1,728), 507 of them ending at the SRAMs' inputs,
 - spares: every tile cell within 17.66 um of a complete group (1.45% of the
-  cells), every cell of the top's west block and spine within 36.42 um,
+  cells), every cell of the top's west block and spine within 35.86 um,
   every strip cell within 30.29 um of a strip group, ten spare flops near
-  the front end, 2.80% of the top's cells,
+  the front end, 2.72% of the top's cells,
 - the ECO stage's routing trial on edited copies of the finished tile, its
   refusals of damaged results and bad edit lists, and its hold step's
   padding and refusal on a written case,
-- the ECO stage on a written change of the unit with forcing off, stopped by
-  the proof with a difference at ``exp_data[123]``.
+- the ECO stage on a written change of the unit with its matches taken on
+  the patterns alone, refused by the patch finder's own proof (the walk
+  flag's D reuses a constant 0 that holds only on the patterns).
 
 What was not checked
 --------------------
@@ -112,7 +116,7 @@ What was not checked
 - LVS traces metal and vias to the cells' pins; ASAP7 has no device-level
   deck, and the tile inside the unit is traced to its pins only.
 - The SRAMs have typical views only, so every path and power figure that
-  touches them is an estimate.
+  touches them is an estimate, the SRAM clock gates' saving included.
 - Power comes from a run without cell delays, so glitch power is left out.
   The tile's run with delays is in *Glitch power of release 3.0's merged
   stages*.

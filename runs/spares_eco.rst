@@ -652,15 +652,14 @@ trial time                      65 min, 48 of them the  53 min, 50 of them
 
 The unit trial failed one item, the energy goal (11.627 pJ a pair
 interaction against at most 11.45 pJ). The goal was tightened after release
-3.0, and ``signoff/pending`` holds it open for ``lrf_unit``, whose base
-layout the trial keeps, but its row does not name the trial's configuration.
-Each trial seen at the unit now brings its own row for that item
-(``tests/cases/eco/*/pending``). The tile trial, run after the rows were
-added, reads SIGNOFF OPEN at the unit on that item alone (11.628 pJ). A run
-of the goals alone read the unit trial's row as open, but the unit trial's
-whole sign-off was not run again with it.
-
-The row ``eco_trial_unit_proof`` has left ``signoff/pending``.
+3.0, and ``signoff/pending`` then held it open for ``lrf_unit``, whose base
+layout the trial keeps, but its row does not name the trial's
+configuration. For these runs each trial seen at the unit brought its own
+row for that item in its folder's ``pending``, which ``make eco-copy`` adds
+to the copy. The tile trial, run with the row, read SIGNOFF OPEN at the unit
+on that item alone (11.628 pJ). A run of the goals alone read the unit
+trial's row as open, but the unit trial's whole sign-off was not run again
+with it. Release 3.1 meets the goal, so no trial folder holds such a row.
 
 What was not checked:
 

@@ -37,6 +37,38 @@ narrowed to 20 to 35 ps the stage failed as it should::
    FLOW-ERROR: SRAM clock pins outside 20 35 ps ahead of the flops at ff:
    u_position_memory.u_position_odd.u_macro/clk u_position_memory.u_position_even.u_macro/clk
 
+Power
+-----
+
+From the clean runs of dfdab6b (3.0) and 7db08ba (3.1), TT, the locked
+workload, each tile at its own run and each SRAM at its Liberty power plus
+the specification's figure (``power_breakdown_3.0_unit.txt``,
+``power_breakdown_3.1_unit.txt``):
+
+================================= ============ ============
+figure                            3.0 (mW)     3.1 (mW)
+================================= ============ ============
+position SRAMs, Liberty, each     3.25, 3.29   1.65, 1.67
+force xy SRAMs, Liberty, each     3.25, 3.26   3.08, 3.10
+force z SRAMs, Liberty, each      3.16, 3.17   3.00, 3.01
+SRAMs, Liberty                    19.38        15.50
+SRAMs' adders (specification)     12.40        12.40
+top registers                     5.22         5.26
+top clock gates                   0.43         0.51
+top clock buffers                 2.88         2.81
+top logic                         7.22         7.21
+16 tiles                          148.70       148.70
+unit                              196.27       192.43
+energy per pair interaction       11.627 pJ    11.400 pJ
+================================= ============ ============
+
+The position banks idle in about half the cycles of the workload and the
+force banks in about 5%, as 2.0's measurement found. The gates save
+3.88 mW of the SRAMs' Liberty power. At the top the clock gates draw
+0.08 mW more and the clock buffers 0.07 mW less, since the buffers after the
+SRAMs' pins went. The saving rests on the macros' typical-only views,
+which charge each clock edge, so it is an estimate.
+
 Import paths: the cause
 -----------------------
 
@@ -168,8 +200,8 @@ move once it is routed, so before routing ``pt_in`` is now repaired for data
 What limits the import group
 ----------------------------
 
-On the committed settings (2eb908e, working build, the same layout as the
-release's) the worst import endpoint is ``frame_error`` at +25.4 ps, with its
+On the release's layout (the clean run of 7db08ba, whose DEF is that of the
+working build of 2eb908e byte for byte) the worst import endpoint is ``frame_error`` at +25.4 ps, with its
 clock 34.4 ps after the mean at SS and one HB1 (23.1 ps at SS) on its setup
 path, which the routed repair placed for the short path from
 ``imp_data[80]``. Thirty-three delay cells sit on the setup paths of the 26
