@@ -134,8 +134,8 @@ recorded figure is compared with the new run. ``signoff/pending`` is empty.
 ========================== ========================================== ==========
 run                        verdict                                    time
 ========================== ========================================== ==========
-``lrf_tile``               SIGNOFF PASS, 28 passed, 14 of 14 figures  387 s
-``lrf_unit``               SIGNOFF PASS, 30 passed, 21 of 21 figures  1,312 s
+``lrf_tile``               SIGNOFF PASS, 28 passed, 14 of 14 figures  336 s
+``lrf_unit``               SIGNOFF PASS, 30 passed, 21 of 21 figures  1,433 s
 ========================== ========================================== ==========
 
 The printouts are ``lrf_tile_release.txt`` and ``lrf_unit_release.txt``.
@@ -143,11 +143,16 @@ The printouts are ``lrf_tile_release.txt`` and ``lrf_unit_release.txt``.
 Earlier attempts
 ----------------
 
-Release 3.0 had no earlier clean run. Sign-off runs in the working build
-found, before it, the pending rows that the met outline goals left, the
-power breakdown's missing group for ``filled``, the ECO hold case's
-renumbered nets and the import group's hold padding at the routed repair
-(*Area recovery of release 3.0*).
+The first clean run of release 3.1, on 1aee52b, signed off both levels
+(the unit at +25.4 ps setup and +8.4 ps hold, 192.78 mW, 11.42 pJ) and
+failed one of the 26 own steps: a hold buffer that global route's repair
+had placed on ``pt_in[85]`` stood 45.52 um from its nearest spare group,
+against the spare check's 40 um. The mend is in *SRAM clock gates and import
+hold of release 3.1*, section Spare reach. Before it, CI had failed the scan
+reset check on its own placed unit, where the SRAM models' unknown read data
+held by the clock gates reached a register at the end of a top chain, and a
+change to the locked SRAM models had failed the lock check. The scan reset
+check now runs its own models of the macros (``checks/scan_reset_srams.v``).
 
 The attempts below are those of release 2.1.
 
