@@ -736,3 +736,27 @@ markers. Area is the standard-cell area.
      - 0
      - 2,701 (tile), 2,965 (top)
      - signoff_run.rst
+   * - release run, release 3.1
+     - 7db08ba's clean run
+     - both
+     - ``make release``: SIGNOFF PASS 28 (14 of 14 figures) and 30 (21 of
+       21 figures)
+     - tile +42.3, unit +26.9
+     - 0
+     - tile +6.7, unit +8.2
+     - 0
+     - 0
+     - 2,701 (tile), 2,965 (top)
+     - signoff_run.rst
+   * - ECO trials on 3.1's layouts
+     - 7db08ba's clean run
+     - both
+     - tile trial SIGNOFF PASS 27, seen from the unit PASS 28; unit trial
+       proven in 18 s, SIGNOFF PASS 29
+     - tile +42.3, unit +27.0
+     - 0
+     - tile +6.7, unit +8.2
+     - 0
+     - 0
+     - 
+     - spares_eco.rst

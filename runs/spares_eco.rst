@@ -675,3 +675,44 @@ What was not checked:
   and 132 as a constant 1, and each is proven alone once the run over all
   of them fails. The patch was proven and took 4 spares.
 - Neither trial was run again on 2.1's layouts.
+
+Trials on 3.1's layouts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both trials ran with kept wiring on release 3.1's layouts, in the clone of
+the clean run of 7db08ba, after its ``make signoff``, with ``make eco-trial
+TRIAL=NAME THREADS=4 ECO_SIGNOFF_JOBS=4 ECO_RECORD=--record``, beside its
+``make release``. The tile is 3.0's, so the tile trial found the same patch
+as on 3.0's layouts. The unit's spares are those of 3.1's own plan.
+
+=============================== ======================= =======================
+figure                          tile trial              unit trial
+=============================== ======================= =======================
+patch                           3 changed endpoints, 1  1 changed endpoint, 1
+                                new register, 8 spares, new register, 7 spares,
+                                16 touched nets         16 touched nets
+proofs in the patch finder      11 runs, 5.5 s          8 runs, 3.4 s
+proof of the edited netlist     passed in 37 s          passed in 18 s, and in
+                                                        26 s after the hold
+                                                        round
+nets keeping their wiring       8 of 16 (5 trimmed)     8 of 16 (3 trimmed),
+                                                        1 removed
+router markers that count       0                       0
+new wire                        213.9 um                269.1 um
+layers held                     V0, V6 and up           V0, V4 and up
+hold cells added                0                       1 (margin 16 ps)
+worst setup / hold, ECO, flow   +35.1 / +7.3 ps         +25.4 / +8.9 ps, import
+                                                        group +25.4 ps
+verdict                         SIGNOFF PASS, 27 passed SIGNOFF PASS, 29 passed
+                                                        (+27.0 / +8.2 ps,
+                                                        11.40 pJ)
+tile seen from the unit         SIGNOFF PASS, 28
+                                passed (11.401 pJ);
+                                flat timing +21.2 /
+                                +7.3 ps
+trial time                      55 min                  46 min
+=============================== ======================= =======================
+
+The unit trial's proof decides in seconds on 3.1's layouts, as on 3.0's
+with the mend, and the trial signs off, so the row ``eco_trial_unit_proof``
+has left ``signoff/pending``.

@@ -12,9 +12,9 @@ holds the front end, sequencer, spine, force banks, export and six SRAMs. A
 
 ![Routed unit: SRAMs and the west block at the left, two rows of eight tiles facing the spine, supply straps left out](doc/images/lrf_unit_routed.png)
 
-The picture is the routed unit of release 3.0, drawn by
+The picture is the routed unit of release 3.1, drawn by
 `make LEVEL=lrf_unit doc/images/lrf_unit_routed.png` from layouts whose DEFs
-are those of the clean run of dfdab6b byte for byte. The routed tile is in
+are those of the clean run of 7db08ba byte for byte. The routed tile is in
 `doc/images/lrf_tile_routed.png`, and the spare groups of both levels in
 `doc/images/lrf_tile_spares.png` and `lrf_unit_spares.png`.
 
@@ -24,11 +24,12 @@ A release is named by its commit. The layouts that it signs off are those that
 `make signoff` builds from a clean checkout of the layout commit, and no file
 that `make signoff` reads changes between the two commits. To rebuild a
 release, check out its commit, link `build/` to an empty folder and run
-`make signoff`, then `make release`. Release 3.0 is the 1.12 GHz grade in a
-smaller outline. Release 2.1, the same grade in 2.1's outline, is rebuilt
-from edee629, release 2.0 from c300af0, and release 1.3, the 1.06 GHz
-grade, from 59ff4d6. The notes of the earlier releases are in *Release
-notes*.
+`make signoff`, then `make release`. Release 3.1 is the 1.12 GHz grade in
+3.0's outline with the SRAMs' clocks gated. Release 3.0, the same grade with
+ungated SRAMs, is rebuilt from 8d7d35e, release 2.1, in 2.1's larger
+outline, from edee629, release 2.0 from c300af0, and release 1.3, the
+1.06 GHz grade, from 59ff4d6. The notes of the earlier releases are in
+*Release notes*.
 
 | version | period | release commit | layout commit | `make signoff` | `make release` |
 | --- | --- | --- | --- | --- | --- |
@@ -39,58 +40,55 @@ notes*.
 | 2.0 | 893 ps | c300af0 | 9d4cccd | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 22 of 22 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
 | 2.1 | 893 ps | edee629 | e10203d | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 26 of 26 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
 | 3.0 | 893 ps | 8d7d35e | dfdab6b | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 26 of 26 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
+| 3.1 | 893 ps | the commit that adds this row | 7db08ba | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 26 of 26 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
 
-## Work towards release 3.1
+## Release 3.1
 
-The specification's energy goal is now at most 11.45 pJ a pair interaction,
-to be met by clocking the six SRAMs only in the cycles that access them.
-Until that is built the goal stands in `signoff/pending` with 3.0's figure
-(11.627 pJ), so `make signoff` on this commit reports the unit's energy
-against the new goal. Everything below describes release 3.0.
+Release 3.1 is release 3.0 with each of the six SRAMs clocked only in the
+cycles that access it, through a clock gate in its wrapper. The tile is
+3.0's, byte for byte. The unit keeps 3.0's outline, pins, function,
+latencies, cycles at the ports and port budgets, and its LEF is 3.0's byte
+for byte, so it is a drop-in replacement for 3.0 with new timing and power
+views (*Integration notes*). The import registers' clock and the hold
+repair of the short paths from the ports changed, and the metal-only ECO's
+patch finder now proves every net that it reuses (*SRAM clock gates and
+import hold of release 3.1*, *Spare cells and the metal-only ECO*).
 
-## Release 3.0
-
-Release 3.0 is release 2.1 in a smaller outline at 893 ps, with the same
-function, tile count, latencies, cycles at the ports, pin order, edges,
-layers and port budgets. The pins move with the outline, so it is not a
-drop-in replacement for 2.1. The tile drops 173 registers that carried
-partial products, a readout chain and four bits of r² and the cutoff, and
-its core is sized again at 58%. The unit's outline follows from the tile. A run with cell
-delays kept the force multiply's partial-product rank, whose merge would
-have raised the stage's power through glitches (*Area recovery of release
-3.0*, *Glitch power of release 3.0's merged stages*). The specification now
-has its floorplan section.
-
-The figures come from `make signoff` on a clean checkout of dfdab6b
+The figures come from `make signoff` on a clean checkout of 7db08ba
 (*Sign-off from a clean checkout*), beside the specification's limits, and
-`make release` passed on the same layouts. Those of 2.1 come from the clean
-run of e10203d. The commits after dfdab6b change only documents and records
-up to the release commit 8d7d35e. After it come `signoff/pending`'s row of
-the project's own, and two mends without a change of behaviour: the ECO hold
-case's net namer, which make signoff's ECO step reads, and the route usage
-report (the ECO checks pass on the release's tile). The hand-off views were built by that run's `make
-handoff`. The power figures leave glitch power out, as the specification's
-power run does.
+`make release` passed on the same layouts. Those of 3.0 come from the clean
+run of dfdab6b. The commits after 7db08ba change only documents and records
+up to the release commit, the one that adds 3.1's row to the table above.
+The hand-off views were built by that run's `make handoff`. The power
+figures leave glitch power out, as the specification's power run does, and
+rest on the SRAMs' typical views.
 
-| figure | 2.1 (e10203d) | 3.0 target | 3.0 (dfdab6b) |
+| figure | 3.0 (dfdab6b) | 3.1 target | 3.1 (7db08ba) |
 | --- | --- | --- | --- |
 | sign-off | PASS 27, PASS 29 | SIGNOFF PASS both levels | PASS, 27 passed; PASS, 29 passed |
-| outline, tile / unit | 4,751.6 / 110,316.7 um² | at most 4,630 / 108,500 um², about 3:1 | 4,600.3 / 107,794.7 um², 3.09:1 |
-| tile utilization at floorplan; channels | 58.3%; 2.32 um | 58 ± 0.5%; at most 12 um | 58.35%; 2.16 um |
-| registers, tile cell area | 4,120; 2,295.8 um² (synthesis) | the study's cuts | 3,947; 2,226.5 um² (synthesis), 2,700.8 um² at sign-off |
-| energy per pair interaction, TT | 12.127 pJ, 204.7 mW | at most 12.20 pJ | 11.627 pJ, 196.3 mW (estimate) |
-| tile power by class | 9.81 mW: registers 4.15, gates 0.21, clock buffers 0.95, logic 4.46 | by class, glitch compared | 9.29 mW: registers 3.78, gates 0.22, clock buffers 0.87, logic 4.38; with delays 11.07 against 11.70 mW |
-| setup at SS / hold at FF, tile | +41.2 / +3.8 ps | positive | +42.3 / +6.7 ps |
-| setup at SS / hold at FF, unit | +27.0 / +8.1 ps | positive | +17.5 / +5.6 ps |
-| flat timing, setup / hold | +17.4 / +7.1 ps | positive | +10.0 / +7.3 ps |
-| tile ranks, unit groups (flow) | every rank +37.0 ps or more; import +26.7 ps | +15 ps or more | every rank +35.1 ps or more; import +18.3 ps, spine +54.0 ps |
-| tiles' registers against the top's | 12.2 ps SS, 11.2 ps FF | within 15 ps | 3.2 ps SS, 7.5 ps FF |
-| bench in cycles, latencies | 16, 1.000, 0.942; 18, 8 | unchanged | unchanged; 18, 8 |
-| SLVT share, tile, top, unit | 16.2, 15.6, 16.2% | at most 25% | 18.1, 10.8, 17.5% |
-| static IR drop, tile, top | 0.32%, 1.51% | within 1.0% and 2.0% | 0.47%, 1.18% |
-| scan | 102 chains, at most 689 | at most 1,000, all shifting, scan reset | 102 chains, at most 660, all shifting; scan faults caught on the finished netlists; scan reset passes |
-| hold buffers, spares | 65 / 895; tile 1.55%, top 2.82% | within their checks' bounds | 104 / 1,161; tile 1.45% (17.66 um), top 2.80% (36.42 um) |
-| ECO trials | both sign off with kept wiring | both sign off on 3.0's layouts | tile trial PASS 27 with kept wiring (28 seen from the unit); unit trial open: its equivalence proof stays undecided (*Spare cells and the metal-only ECO*) |
+| energy per pair interaction, TT | 11.627 pJ, 196.27 mW | at most 11.45 pJ | 11.400 pJ, 192.43 mW (estimate) |
+| SRAMs, Liberty power | 19.38 mW | by class, before and after | 15.50 mW; position banks 1.65 and 1.67 mW (3.0: 3.25 and 3.29) |
+| tile | DEF of the clean run | byte-equal | byte-equal (md5 c79a2ca4...) |
+| import group (flow) | +18.3 ps | at least +20 ps | +25.4 ps |
+| other unit groups (flow) | spine +54.0, banks +58.7, export +115.8 ps | at least +15 ps | spine +35.5, banks +49.5, export +167.8, sequencer +77.0 ps |
+| macro clock pins ahead of the flops at FF | 21.8 to 32.6 ps | 15 to 35 ps, through the gates | 16.1 to 26.0 ps; delay cells at the macros' inputs 507 (3.0: 632) |
+| mean clock arrival, SS / TT / FF | 410.5 / 317.7 / 265.3 ps | within 5 ps | 412.5 / 319.0 / 266.0 ps |
+| setup at SS / hold at FF, unit | +17.5 / +5.6 ps | positive | +26.9 / +8.2 ps |
+| flat timing, setup / hold | +10.0 / +7.3 ps | positive | +21.2 / +7.3 ps |
+| tiles' registers against the top's | 3.2 ps SS, 7.5 ps FF | within 15 ps | 1.5 ps SS, 5.3 ps FF |
+| delay cells by type | tile 201, top 1,571 | within 221 and 1,728 | tile 201, top 1,499 |
+| spares | tile 1.45%, top 2.80% (36.42 um) | within their check's bounds | tile 1.45%, top 2.72% (35.86 um) |
+| SLVT, tile / top / unit | 18.1 / 10.8 / 17.5% | at most 25% | 18.1 / 10.0 / 17.4% |
+| static IR drop, tile, top | 0.47%, 1.18% | within 1.0% and 2.0% | 0.47%, 1.21% |
+| scan, bench, latencies | 102 chains at most 660; 16, 1.000, 0.942; 18, 8 | unchanged | unchanged |
+| ECO trials | tile PASS; unit proof undecided | both proven and signed off | tile trial PASS, 27 passed (PASS, 28 passed, seen from the unit); unit trial proven in 18 s, PASS, 29 passed; both with kept wiring |
+
+The SRAMs' figures of 3.0 are those of its clean run. Its macro clock pins
+and its delay cells were measured on that run's layouts by this release's
+reports (the clock pin part of `make LEVEL=lrf_unit sram-paths`, and the
+hold buffer check). The bounds of 221 and 1,728 are those counts plus 10%.
+The figures 114 and 1,277, which count cells by name, would fail 3.0's own
+tile, which this release keeps.
 
 ## Building, testing and sign-off
 
@@ -112,6 +110,7 @@ sign-off command's early checks on both placed levels.
     make LEVEL=lrf_unit check-read-data check-read-data-faults   # each use of an SRAM's read data against a read of its macro at the edge before, and RTL copies that load it a cycle late
     make check-glitch-power GLITCH_BUILD=... GLITCH_BASE=...   # a routed tile's power by stage with and without delays, its merges against a base tile
     make LEVEL=lrf_unit route-usage strip-fill   # the spine's track usage and the strips' fill of the unit
+    make LEVEL=lrf_unit import-paths sram-paths  # the worst import endpoints with their clock and delay cells, and the SRAMs' clock pins and paths
     make eco-trial TRIAL=lrf_tile_trial   # an ECO trial on this build's layouts, in a copy
     make LEVEL=lrf_tile synth floorplan pdn gplace place cts groute route final gds views
     make LEVEL=lrf_unit place          # builds the tile's views first
@@ -139,37 +138,47 @@ with NumPy and pytest.
 
 ## What is open, and what is not checked
 
-- The unit's ECO trial on 3.0's layouts stops at the equivalence proof of
-  its edited netlist, which stays undecided (no difference and no relation
-  between the registers found) in the stage's run and in four more runs
-  with other settings, where 2.1's was proven in 90 s. The patch passed its
-  own random-pattern check. It stands as the row `eco_trial_unit_proof` of
-  the project's own in `signoff/pending`. The tile's trial signs off.
-- The unit's import paths carry hold padding, because the ports are
-  repaired for data 15 ps before their budget, and their slack moved from
-  +9.3 to +30.8 ps over this release's layouts. The routed repair now keeps
-  the same 20 ps floor of setup as the earlier stages. Sign-off setup
-  (+17.5 ps) and flat setup (+10.0 ps) of the unit are below 2.1's.
-- The top has 1,161 hold buffers against 895, and its spare reach of
-  36.42 um (bound 40) is set by a hold buffer of the routed repair. The
-  tile has 12 spare groups (1.45%) against 13 (1.55%).
-- The force multiply's merge was refused on 3.0's first layout by
-  0.033 mW, and it was not built again with another layout. The tile's core
-  was sized for the netlist with that merge and holds the release's netlist
-  at 58.35%.
-- Glitch power is measured only for the tile alone, on one workload and
-  seed at TT, as an upper bound of the simulator's delay model. It is not in
-  the specification's power figure.
-- Carried from 2.1: the SRAM clock gates (3.88 mW on 2.0's tile) and two
-  changes of the top are kept as patches, not built; the clock tree's
-  buffers are not resized after routing; the tile's timing views are written
-  with the router's own delay for inputs that switch together, a little
-  pessimistic against flat timing.
+- No delay cell was to lie on a long import path. On 3.1's layout 33 delay
+  cells sit on the setup paths of the 26 import endpoints with less than
+  60 ps (3.0: 32 on 25), among them one HB1 on the worst path. The repair
+  of the short paths' own branches takes most of the padding off the long
+  paths, but the general hold repair, which follows it at every stage, still
+  pads where the short and long paths meet. The import group's +25.4 ps
+  holds on this layout; over the gated layouts built during the work it
+  read from +13.8 to +28.0 ps.
+- The spine group fell from +54.0 to +35.5 ps and the force banks from
+  +58.7 to +49.5 ps in the flow; both keep more than the +15 ps asked for.
+- The energy of 11.400 pJ a pair interaction is 0.05 pJ (about 0.8 mW)
+  under the goal. It rests on the SRAMs' typical-only views, which charge
+  every clock edge, so the gates' saving of 3.9 mW is an estimate.
+- The hold buffer check's bounds are 221 and 1,728, 3.0's counts of every
+  delay cell plus 10%, not the 114 and 1,277 that 3.0's counts by name
+  give, because 3.0's own tile has 201 delay cells by type.
+- The scan reset check runs its own models of the SRAMs, which keep their
+  read data over an edge without chip enable. The benches' models make it
+  unknown there, and the clock gates held that value into the reset. So the
+  scan reset check no longer sees an unknown read value after an idle edge.
+- The read data check holds each use of read data to some read of the same
+  macro at the edge before, not to the read that the use was meant for. Its
+  three late copies also fail the functional benches.
+- The unit's ECO trial on 3.0's layouts had reused a base net that equals
+  the new net only where the force banks' clear and the export agree. The
+  patch finder now proves every net it reuses, and both trials sign off on
+  3.1's layouts. Whether 3.0's patch was wrong in a reachable state, or only
+  unproven, was not settled, and neither trial was run again on 2.1's
+  layouts.
+- Carried from 3.0: the force multiply's merge was refused on 3.0's first
+  layout by 0.033 mW and not built again; glitch power is measured only for
+  the tile alone, on one workload and seed at TT; the tile has 12 spare
+  groups (1.45%) against 2.1's 13 (1.55%); the clock tree's buffers are not
+  resized after routing; the tile's timing views are written with the
+  router's own delay for inputs that switch together, a little pessimistic
+  against flat timing.
 - DRC runs on a sample of windows and the rules that stock blocks break are
   not judged. LVS traces metal to the cells' pins. The SRAMs have typical
   views only, so timing through them, the power and IR figures and the
   energy per pair are estimates.
 - The tile's RTL check rests some compare points on random cycles.
-- Release 2.1 stays buildable: check out edee629, link `build/` to an
-  empty folder and run `make signoff`. So do release 2.0, from c300af0, and
-  release 1.3, from 59ff4d6.
+- Release 3.0 stays buildable: check out 8d7d35e, link `build/` to an empty
+  folder and run `make signoff`. So do release 2.1, from edee629, release
+  2.0, from c300af0, and release 1.3, from 59ff4d6.
