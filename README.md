@@ -40,7 +40,7 @@ outline, from edee629, release 2.0 from c300af0, and release 1.3, the
 | 2.0 | 893 ps | c300af0 | 9d4cccd | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 22 of 22 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
 | 2.1 | 893 ps | edee629 | e10203d | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 26 of 26 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
 | 3.0 | 893 ps | 8d7d35e | dfdab6b | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 26 of 26 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
-| 3.1 | 893 ps | the commit that adds this row | 7db08ba | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 26 of 26 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
+| 3.1 | 893 ps | 254c833 | 7db08ba | `lrf_tile` PASS, 27 passed; `lrf_unit` PASS, 29 passed; own checks 26 of 26 | `lrf_tile` PASS, 28 passed, 14 of 14 figures; `lrf_unit` PASS, 30 passed, 21 of 21 figures |
 
 ## Release 3.1
 
@@ -58,7 +58,7 @@ The figures come from `make signoff` on a clean checkout of 7db08ba
 (*Sign-off from a clean checkout*), beside the specification's limits, and
 `make release` passed on the same layouts. Those of 3.0 come from the clean
 run of dfdab6b. The commits after 7db08ba change only documents and records
-up to the release commit, the one that adds 3.1's row to the table above.
+up to the release commit 254c833. After it the README names that commit.
 The hand-off views were built by that run's `make handoff`. The power
 figures leave glitch power out, as the specification's power run does, and
 rest on the SRAMs' typical views.
