@@ -4,6 +4,7 @@ set stage $::env(IMPORT_STAGE)
 load_stage $stage
 source $level_dir/route.tcl
 source $level_dir/repair.tcl
+source $level_dir/cts.tcl
 set ::clock_tree_built 1
 
 # PARASITICS
@@ -25,13 +26,7 @@ if {$stage eq "6_final"} {
 table_delays 1
 
 proc clock_offset {inst scene} {
-  with_output_to_variable text {
-    report_arrival -scene $scene -digits 3 [get_pins [get_full_name $inst]/CLK]
-  }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    fail "no clock arrival at [get_full_name $inst]"
-  }
-  expr {($early + $late) / 2.0 - [mean_clock_arrival clk $scene]}
+  expr {[pin_arrival [get_pins [get_full_name $inst]/CLK] $scene] - [mean_clock_arrival clk $scene]}
 }
 
 # Delay cells on a path, with their delay

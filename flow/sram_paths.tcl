@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/layout.tcl
+source $level_dir/cts.tcl
 load_stage 6_final
 set ::clock_tree_built 1
 read_parasitics 6_final
@@ -12,20 +13,11 @@ set channel [open $build/reports/6_final_sram_paths.txt w]
 
 # CLOCK PINS
 # Each macro's clock pin, through its gate, against the flops' mean arrival
-proc arrival {pin scene} {
-  with_output_to_variable text {
-    report_arrival -scene $scene -digits 3 $pin
-  }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    fail "no clock arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2.0}
-}
 puts $channel [format "%-44s %9s %9s" "clock pin" ahead_ss ahead_ff]
 foreach sram $srams {
   set pin [get_pins [get_full_name $sram]/clk]
   puts $channel [format "%-44s %9.1f %9.1f" [get_full_name $pin] \
-    [expr {[mean_clock_arrival clk ss] - [arrival $pin ss]}] [expr {[mean_clock_arrival clk ff] - [arrival $pin ff]}]]
+    [expr {[mean_clock_arrival clk ss] - [pin_arrival $pin ss]}] [expr {[mean_clock_arrival clk ff] - [pin_arrival $pin ff]}]]
 }
 
 # DATA PATHS
