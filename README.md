@@ -58,7 +58,10 @@ The figures come from `make signoff` on a clean checkout of 7db08ba
 (*Sign-off from a clean checkout*), beside the specification's limits, and
 `make release` passed on the same layouts. Those of 3.0 come from the clean
 run of dfdab6b. The commits after 7db08ba change only documents and records
-up to the release commit 254c833. After it the README names that commit.
+up to the release commit 254c833. After it come the README naming that
+commit, a mend of two reports without a change of behaviour (6a50db6, both
+reports on the release's layout byte-equal), and two rows of the project's
+own in `signoff/pending` for the two aims below that are not met.
 The hand-off views were built by that run's `make handoff`. The power
 figures leave glitch power out, as the specification's power run does, and
 rest on the SRAMs' typical views.
@@ -138,7 +141,8 @@ with NumPy and pytest.
 
 ## What is open, and what is not checked
 
-- No delay cell was to lie on a long import path. On 3.1's layout 33 delay
+- No delay cell was to lie on a long import path (pending row
+  `import_long_path_delay_cells`). On 3.1's layout 33 delay
   cells sit on the setup paths of the 26 import endpoints with less than
   60 ps (3.0: 32 on 25), among them one HB1 on the worst path. The repair
   of the short paths' own branches takes most of the padding off the long
@@ -151,7 +155,8 @@ with NumPy and pytest.
 - The energy of 11.400 pJ a pair interaction is 0.05 pJ (about 0.8 mW)
   under the goal. It rests on the SRAMs' typical-only views, which charge
   every clock edge, so the gates' saving of 3.9 mW is an estimate.
-- The hold buffer check's bounds are 221 and 1,728, 3.0's counts of every
+- The hold buffer check's bounds (pending row `hold_buffer_bounds`) are
+  221 and 1,728, 3.0's counts of every
   delay cell plus 10%, not the 114 and 1,277 that 3.0's counts by name
   give, because 3.0's own tile has 201 delay cells by type.
 - The scan reset check runs its own models of the SRAMs, which keep their
