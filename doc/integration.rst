@@ -216,7 +216,8 @@ every port gets half of it.
 Reset
 -----
 
-``rst_n`` is synchronous and must be held low for at least 16 cycles.
+``rst_n`` is synchronous and must be held low for at least 16 cycles of mode
+``func``.
 ``imp_ready`` rises at most 300 cycles after ``rst_n`` is sampled high, after
 the clear walk of the force banks. Configuration is kept across a reset, but
 is undefined after power-up and must be loaded before the first frame.
@@ -224,9 +225,9 @@ is undefined after power-up and must be loaded before the first frame.
 Latencies
 ---------
 
-``pt_out`` follows ``pt_in`` by exactly 8 cycles (``TILES/2``), in reset too,
-and needs nothing from the unit beyond ``clk``. A pair entering a tile leaves
-its partial force 18 cycles later. Both are frozen with the RTL and held by
+``pt_out`` follows ``pt_in`` by exactly 8 cycles (``TILES/2``) in every cycle
+of mode ``func``, reset included, and needs nothing from the unit beyond
+``clk``. A pair entering a tile leaves its partial force 18 cycles later. Both are frozen with the RTL and held by
 the latency check in every ``make signoff``.
 
 Scan

@@ -67,8 +67,9 @@ Handshakes
 A word moves on a stream in every cycle in which its valid and ready are both
 high at the rising edge of ``clk``. Once ``exp_valid`` is high, ``exp_valid``,
 ``exp_data`` and ``exp_last`` hold until ``exp_ready`` is high. ``exp_last`` is
-low whenever ``exp_valid`` is low. ``imp_ready`` is high only in the load phase,
-and the source may raise or drop ``imp_valid`` in any cycle.
+low whenever ``exp_valid`` is low. ``imp_ready`` is high in every cycle of the
+load phase and in no other, and the source may raise or drop ``imp_valid`` in
+any cycle.
 
 Import
 ------
@@ -134,7 +135,14 @@ bits         field
 
 ``exp_last`` is high with the record of address N − 1. Each force entry is
 written back to zero as it is read, so the banks start the next frame clear.
-The next frame's load phase starts after the last record has been accepted.
+
+- The first record is offered in the (C + 35)th cycle after the edge that
+  accepts the frame's last word, where C counts the cycles from the compute
+  phase's first slot to its last, idle cycles included (*Omeyocan-LRF
+  specification*, Compute).
+- Records are offered in consecutive cycles while ``exp_ready`` is high.
+- The next frame's load phase starts with the cycle after the edge that takes
+  the last record, and ``imp_ready`` is high from that cycle.
 
 Errors
 ------
@@ -142,7 +150,9 @@ Errors
 ``frame_error`` is set by any of these, in the cycle after the word is
 accepted:
 
-- a 513th atom in one frame,
+- an atom that arrives when 512 atoms of the frame are stored (an atom's
+  address is its index among the frame's stored atoms, a dropped atom takes
+  no address, and the 512 limit counts stored atoms),
 - an atom whose cell is lower than the previous stored atom's,
 - a cutoff above 1,073,676,289, which is clamped,
 - a reserved ``imp_type`` or an unknown configuration kind.
@@ -160,7 +170,7 @@ earlier drive the four bits zero.
 ===== ==================================================================
 bit   cause
 ===== ==================================================================
-124   an atom beyond the 512th of the frame, which is dropped
+124   an atom beyond the 512th stored atom of the frame, which is dropped
 125   an atom whose cell is lower than the previous stored atom's, which is
       dropped
 126   a cutoff above 1,073,676,289, which is clamped
@@ -188,22 +198,25 @@ Pass-through
 ------------
 
 ``pt_out`` equals ``pt_in`` delayed by exactly ``TILES/2`` cycles (8 at 16
-tiles), in every cycle, reset included. ``pt_in[263:132]`` crosses the north
-row and ``pt_in[131:0]`` the south row. There is no handshake.
+tiles), in every cycle of mode ``func``, reset included. ``pt_in[263:132]``
+crosses the north row and ``pt_in[131:0]`` the south row. There is no
+handshake.
 
 Reset
 -----
 
 ``rst_n`` is synchronous and active low, and must be held low for at least 16
-cycles. It is registered at the top and passed to the tiles through one more
-register. From the first cycle of the registered reset, ``imp_ready`` and
-``exp_valid`` are forced low, so no handshake completes while the logic behind
-either port is in reset. A transfer in the cycle in which ``rst_n`` is first
+cycles of mode ``func``. It is registered at the top and passed to the tiles
+through one more register. From the first cycle of the registered reset,
+``imp_ready`` and ``exp_valid`` are forced low, so no handshake completes while
+the logic behind either port is in reset. A transfer in the cycle in which ``rst_n`` is first
 sampled low completes on the port and is then discarded with the frame.
 
 A reset abandons the frame in progress, empties every tile, clears
 ``frame_error`` (low from the second cycle after ``rst_n`` is first sampled
-low) and starts the clear walk of the force banks. Configuration already in the
+low) and, once ``rst_n`` is sampled high, runs the clear walk of the force
+banks. In the first cycle, ``frame_error`` still shows a word accepted at the
+edge that first samples ``rst_n`` low. Configuration already in the
 tiles and the pass-through registers are unchanged. A configuration word
 accepted less than two cycles before ``rst_n`` is first sampled low is still
 in the spine and is lost. ``imp_ready`` rises at most 300

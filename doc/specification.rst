@@ -132,18 +132,20 @@ Load
 
 The import words, their formats and the errors they raise are defined in
 *Omeyocan-LRF interface*, sections Import and Errors. Atoms are stored in
-arrival order, so an atom's address is its arrival index within the frame,
-from 0 to at most 511. The front end computes each atom's cell and keeps a 27-entry cell start table. When an atom at address a has a
-higher cell c than the previous stored atom of the frame (cell −1 before the
-first), every entry from the previous cell plus one up to c is set to a. When
-the last record of the frame is accepted, every entry after the cell of the
-last stored atom is set to the atom count N. Cell c then holds addresses
-``start[c]`` to ``start[c+1] - 1``, with ``start[27] = N``, and an empty cell
-has zero length in every frame.
+arrival order, and an atom's address is its index among the frame's stored
+atoms, from 0 to at most 511. A dropped atom takes no address, and the 512
+limit counts stored atoms. The front end computes each atom's cell and keeps a
+27-entry cell start table. When an atom at address a has a higher cell c than
+the previous stored atom of the frame (cell −1 before the first), every entry
+from the previous cell plus one up to c is set to a. When the last record of
+the frame is accepted, every entry after the cell of the last stored atom is
+set to the atom count N. Cell c then holds addresses ``start[c]`` to
+``start[c+1] - 1``, with ``start[27] = N``, and an empty cell has zero length
+in every frame.
 
-An atom is dropped, and ``frame_error`` set, when it would be the 513th atom of
-the frame or when its cell is lower than that of the previous stored atom. A
-dropped last record still ends the frame.
+An atom is dropped, and ``frame_error`` set, when it would be the 513th stored
+atom of the frame or when its cell is lower than that of the previous stored
+atom. A dropped last record still ends the frame.
 
 From release 1.3 (in metal) and 2.0 (in the RTL) the front end also keeps
 the frame's error causes, one
@@ -186,9 +188,10 @@ pair is masked or not. The throughput figures count them.
 Export
 ~~~~~~
 
-Export starts once the last write of the compute phase has reached the banks.
-For each address from 0 to N − 1 in order, one record is sent, in the format
-of *Omeyocan-LRF interface*, section Export.
+Export starts once the last write of the compute phase has reached the banks,
+at the cycle given in *Omeyocan-LRF interface*, section Export. For each
+address from 0 to N − 1 in order, one record is sent, in that section's
+format.
 
 ``exp_last`` is high with the record of address N − 1. Once ``exp_valid`` is
 high, it and the record hold until ``exp_ready`` is high, as on the import
@@ -265,8 +268,8 @@ Pass-through
 Each tile has one 132-bit register from ``pt_in`` to ``pt_out``. It has no
 reset, so a reset of the unit never disturbs the chip network's traffic. At the
 top, ``pt_in[263:132]`` crosses the north row and ``pt_in[131:0]`` the south
-row, west to east, so ``pt_out`` equals ``pt_in`` delayed by exactly
-``TILES/2`` cycles (8 at 16 tiles).
+row, west to east, so in mode ``func`` ``pt_out`` equals ``pt_in`` delayed by
+exactly ``TILES/2`` cycles (8 at 16 tiles).
 
 Spine and force banks
 ---------------------
@@ -305,7 +308,7 @@ Clocks, modes and test
 There is one clock, ``clk``: 893 ps in mode ``func`` and 10 ns in mode
 ``shift``. Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV on
 cells and nets, at SS and at FF. There is no other clock, no asynchronous input
-and no crossing.
+and no crossing. ``clk`` may be stopped at either level between any two edges.
 
 Port budgets count from the mean clock arrival at the unit's registers. The
 top's clock tree is a trunk along the spine, balanced through each tile's
@@ -409,10 +412,10 @@ Throughput
 ----------
 
 At full occupancy every tile evaluates one pair per cycle. A group's walk
-streams one slot per cycle, except for one bubble where a walk skips empty
-or unmarked cells and lands on an address of the same parity as the last one,
-and each group costs up to ``TILES`` exchange slots. On a uniform 512-atom frame we expect about 0.93 pairs per tile per
-cycle over the compute phase. The goals are one pair per tile per cycle in the
+streams one slot per cycle, except for the idle cycles of the bank rule under
+Compute, and each group costs up to ``TILES`` exchange slots. On a uniform
+512-atom frame we expect about 0.93 pairs per tile per cycle over the compute
+phase. The goals are one pair per tile per cycle in the
 best 64-cycle window of the compute phase and at least 0.85 over the whole
 compute phase.
 
