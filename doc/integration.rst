@@ -227,8 +227,9 @@ Latencies
 
 ``pt_out`` follows ``pt_in`` by exactly 8 cycles (``TILES/2``) in every cycle
 of mode ``func``, reset included, and needs nothing from the unit beyond
-``clk``. A pair entering a tile leaves its partial force 18 cycles later. Both are frozen with the RTL and held by
-the latency check in every ``make signoff``.
+``clk``. A pair entering a tile leaves its partial force 18 cycles later. Both
+are frozen with the RTL and held by the latency check in every
+``make signoff``.
 
 Scan
 ----

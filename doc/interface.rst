@@ -150,9 +150,9 @@ Errors
 ``frame_error`` is set by any of these, in the cycle after the word is
 accepted:
 
-- an atom that arrives when 512 atoms of the frame are stored (an atom's
-  address is its index among the frame's stored atoms, a dropped atom takes
-  no address, and the 512 limit counts stored atoms),
+- an atom that arrives when 512 atoms of the frame are stored. A dropped atom
+  takes no address, and the 512 limit counts stored atoms (*Omeyocan-LRF
+  specification*, Load),
 - an atom whose cell is lower than the previous stored atom's,
 - a cutoff above 1,073,676,289, which is clamped,
 - a reserved ``imp_type`` or an unknown configuration kind.
@@ -209,8 +209,9 @@ Reset
 cycles of mode ``func``. It is registered at the top and passed to the tiles
 through one more register. From the first cycle of the registered reset,
 ``imp_ready`` and ``exp_valid`` are forced low, so no handshake completes while
-the logic behind either port is in reset. A transfer in the cycle in which ``rst_n`` is first
-sampled low completes on the port and is then discarded with the frame.
+the logic behind either port is in reset. A transfer in the cycle in which
+``rst_n`` is first sampled low completes on the port and is then discarded with
+the frame.
 
 A reset abandons the frame in progress, empties every tile, clears
 ``frame_error`` (low from the second cycle after ``rst_n`` is first sampled

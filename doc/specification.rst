@@ -415,9 +415,8 @@ At full occupancy every tile evaluates one pair per cycle. A group's walk
 streams one slot per cycle, except for the idle cycles of the bank rule under
 Compute, and each group costs up to ``TILES`` exchange slots. On a uniform
 512-atom frame we expect about 0.93 pairs per tile per cycle over the compute
-phase. The goals are one pair per tile per cycle in the
-best 64-cycle window of the compute phase and at least 0.85 over the whole
-compute phase.
+phase. The goals are one pair per tile per cycle in the best 64-cycle window of
+the compute phase and at least 0.85 over the whole compute phase.
 
 Floorplan
 ---------
