@@ -60,8 +60,10 @@ The figures come from `make signoff` on a clean checkout of 7db08ba
 run of dfdab6b. The commits after 7db08ba change only documents and records
 up to the release commit 254c833. After it come the README naming that
 commit, a mend of two reports without a change of behaviour (6a50db6, both
-reports on the release's layout byte-equal), and two rows of the project's
-own in `signoff/pending` for the two aims below that are not met.
+reports on the release's layout byte-equal), two rows of the project's
+own in `signoff/pending` for the two aims below that are not met, and nine
+port rules stated or corrected in the specification, the interface and the
+integration notes (44c0a38, 83bd3f8), which change documents only.
 The hand-off views were built by that run's `make handoff`. The power
 figures leave glitch power out, as the specification's power run does, and
 rest on the SRAMs' typical views.
